@@ -1,0 +1,191 @@
+============================
+humphreys-stq design review
+============================
+
+The plan was reviewed against the requirements before any design work. Each
+finding was shown with a failing case, and the humphreys-stq plan and interface
+carry its fix. Findings R1 to R5 were found later by reading the revised plan,
+with nothing run. Runs whose name is still open are marked "to be named".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 10 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Two stores to one set, taken a cycle apart, both read the index before
+       the first allocation is written. Both take the same way, and the second
+       seed overwrites the first store's word.
+     - blocks a requirement
+     - The pending-store table gives a younger request to the same set its view
+       of the ways.
+     - bench run (to be named) of back-to-back stores to one line and to one
+       set across a close, and the pipeline model
+   * - O2
+     - A store delays a load in bank 0 by a cycle, and a load to an idle bank
+       taken a cycle later reaches the top in the same cycle. One answer port
+       cannot return both.
+     - blocks a requirement
+     - Loads own the index read at n+3 and the line read at n+5, and all other
+       work takes the other cycles. A store is visible only after its last
+       write.
+     - latency run with store and drain traffic in the probed bank, and the
+       pipeline model for answer order
+   * - O3
+     - A byte store to a new line takes a way last used by another line with a
+       full mask. Loads of the new line's other words then hit the old bytes,
+       and the drain writes them.
+     - blocks a requirement
+     - An allocating store writes the whole row, with the older version merged
+       and its mask ORed with the strobes. Only a hit writes under the strobes
+       alone.
+     - bench run (to be named) that reuses a drained way for a partial store,
+       loads the other words and checks the drained beat
+   * - O4
+     - A drained line leaves the index before its write completes. A load then
+       misses, and the core pair's read of memory can pass the write in flight.
+     - risk
+     - Drained entries stay valid until their interval retires after its last
+       write response.
+     - bench run (to be named) with delayed write responses while loads probe
+       the draining lines
+   * - L1
+     - The index SRAMs hold unknown or stale rows after power-up, ``rst_n`` or
+       scan shift. The first load's hit mask is unknown, and new stores seed
+       from stale entries.
+     - blocks a requirement
+     - Each bank clears its 64 index rows after ``rst_n`` while
+       ``core_req_ready`` stays low. A_MEN is held low during shift.
+     - four-state reset run with a request at the first cycle of
+       ``core_req_ready``, and ``rst_n`` in mid-traffic followed by loads of
+       every line written before it (to be named)
+   * - L2
+     - After interval 5 fails, a store of 5 still on its way to a bank is
+       written after the sweep, or the restarted core seeds from an unswept
+       entry. Failed bytes then reach loads and memory.
+     - blocks a requirement
+     - ``core_req_ready`` is low until every bank has swept and no swept store
+       is left in the bypass. Unsent swept stores are never sent. A number is
+       reused only when nothing carries it.
+     - bench run (to be named) failing an interval while an older one drains
+       under AXI4 backpressure, with stores of the failed one still queued
+   * - L3
+     - An interval stores five new lines to one four-way set. The fifth store
+       waits, credits run out, ``core_req_ready`` falls and the close can
+       never be taken.
+     - blocks a requirement
+     - The store parks in the bypass and is written after its interval's bank
+       lines. ``core_close_req`` asks for the close, with four entries kept for
+       the requests that may follow.
+     - bench runs (to be named) with more stores to one set than it has ways
+       and more lines than a bank holds, and the message model for deadlock
+   * - L4
+     - With all eight intervals in use, the verdict comes while the request
+       carrying the close is held at the port. Dropping it shifts every later
+       verdict to the wrong interval.
+     - likely miss
+     - One early-verdict register holds it until the close is taken. A verdict
+       that finds it full is dropped and counted.
+     - bench run (to be named) raising the verdict while the close is stalled,
+       for a pass and a fail
+   * - L5
+     - ``rst_n`` comes after an address handshake with WREADY low. The
+       controller pairs the next data beat with the old address, and old
+       responses and verdicts count against new intervals.
+     - likely miss
+     - ``rst_n`` is also ARESETn of the AXI4 link and the reset of the core pair
+       and the checker.
+     - bench run (to be named) with ``rst_n`` alone while W is stalled, then a
+       full interval drained and checked
+   * - B1
+     - Bus pins on Metal3 and Metal5 suit the bank's port edge in R0. In R270
+       that edge is horizontal and the abstract blocks every bank layer, so no
+       via can reach the pins.
+     - likely miss
+     - Every bus pin has Metal3 and Metal4 shapes at one place. Rotated banks
+       are placed by script.
+     - global and detailed route of a top with one R270 bank before the pins
+       are frozen, with no pin-access error
+   * - B2
+     - Three 256x48 macros with 20 um between them fill a 1830 um bank to within
+       0.56 um, so the core margin and halos cannot fit.
+     - likely miss
+     - The bank is about 1870 x 640 um with 20 um between macros and to the
+       edges. No repeater stands over the rows.
+     - bank floorplan and placement run, with the floorplan check of macro
+       positions and halos
+   * - B3
+     - A 670 x 670 um corner sized by the arm width puts 260,000 um2 of cells at
+       58% density where 1,240 arm wires and the AXI4, AHB-Lite and core pins
+       meet.
+     - likely miss
+     - The corner region is sized from the synthesized area at about 50%
+       density and runs west along the south arm.
+     - top placement and global route with the measured density and no
+       overflow in the corner
+   * - B4
+     - Each far bank has 310 feedthrough inputs to tie, and its clock, reset and
+       scan nets have no route through the near bank.
+     - risk
+     - The top's rows fill every margin and channel. Ties sit beside the pins,
+       and the far banks' control nets run in the arm's outer margin, buffered
+       there.
+     - top placement with the ties placed and the far banks' clock slew within
+       its limit
+   * - B5
+     - The installed power-grid generator may not take the L polygon, and a
+       grid over the bounding box would lie over the core pair's notch.
+     - risk
+     - The top's grid is built as two rectangles if the polygon fails.
+     - check that no shape on any layer lies in the notch, seen to fail once on
+       a grid over the bounding box
+   * - R1
+     - Interval 2 parks a store to a line whose set is full. After a way frees,
+       interval 3 stores to that line in the bank, seeded without the parked
+       bytes. Loads rank the parked byte above interval 3's, and interval 3's
+       line write undoes it in memory.
+     - blocks a requirement
+     - Every later store to a line that has a parked store is parked too, until
+       the parked one retires.
+     - bench run (to be named) storing to a line from a younger interval while
+       an older store to it is parked, and the pipeline model
+   * - R2
+     - After a failure, a pass that the checker had already queued arrives and
+       is applied to the restarted interval, so its unverified stores are
+       written to memory.
+     - blocks a requirement
+     - The checker sends no verdict for a swept interval. The tracker discards
+       every verdict until ``core_req_ready`` rises again and counts them.
+     - bench run (to be named) sending a pass just after a fail, and the message
+       model
+   * - R3
+     - When interval 2 is freed before its entries are cleared, they rank as
+       the youngest against the new oldest interval 3. A load then returns an
+       interval 2 word over a younger version.
+     - blocks a requirement
+     - The retiring interval stays the oldest sent to the banks until every bank
+       reports its clear done.
+     - bench run (to be named) loading lines that hold versions of a retiring
+       and a younger interval during the clear, and the pipeline model
+   * - R4
+     - A verdict comes early, and the drain reads a line while the interval's
+       last store to it still waits for a bank credit. Memory misses that store.
+     - blocks a requirement
+     - A drain starts only after the close is taken and the bypass reports each
+       of the interval's stores visible or parked.
+     - bench run (to be named) with an early pass while the last stores wait for
+       credits, and the pipeline model
+   * - R5
+     - ``core_close_req`` stays high from one interval into the next. The new
+       interval has no bound on its requests, fills the reserve with parked
+       stores and can never close.
+     - blocks a requirement
+     - ``core_close_req`` is a level that applies to each interval. One opened
+       while it is high also closes within four requests, with entries kept
+       for them.
+     - bench run (to be named) holding ``core_close_req`` high across several
+       intervals, and the message model for deadlock

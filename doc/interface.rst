@@ -1,0 +1,1095 @@
+=======================
+humphreys-stq interface
+=======================
+
+``stq_top`` takes stores and load probes from the core pair and verdicts from
+the lockstep checker at the inner corner, writes verified stores to the memory
+controller over an AXI4 write master, and serves its registers to the
+configuration fabric over an AHB-Lite slave. Every port is sampled and driven on
+the rising edge of ``clk``, except the AHB-Lite slave on ``hclk``, the two
+resets and the test ports. Inside, ``stq_top`` drives four copies of the bank
+partition ``stq_bank``, whose own ports close this document.
+
+The structure, clocking, reset lengths and recovery times are given in the
+humphreys-stq plan. An "edge" below is a rising edge of the port's clock, and a
+signal is "high at an edge" when it is high in the cycle that ends at that edge.
+
+
+Ports of stq_top
+================
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 133 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``clk`` domain, active low. It is also ARESETn of the AXI4
+       link and the reset of the core pair and the checker.
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``hclk`` domain, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in shift mode. Bypasses the reset synchronizers.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 in shift mode. Selects the scan path, enables every clock gate and
+       blocks every SRAM access.
+   * - ``scan_in``
+     - in
+     - 5
+     - ``clk`` (bits 3 to 0), ``hclk`` (bit 4)
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 5
+     - ``clk`` (bits 3 to 0), ``hclk`` (bit 4)
+     - scan chain outputs
+
+.. list-table:: Core request, load answer and verdict
+   :header-rows: 1
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_req_valid``
+     - in
+     - 1
+     - ``clk``
+     - a request is offered
+   * - ``core_req_ready``
+     - out
+     - 1
+     - ``clk``
+     - the queue takes a request at this edge
+   * - ``core_req_store``
+     - in
+     - 1
+     - ``clk``
+     - 1 for a store, 0 for a load probe
+   * - ``core_req_addr``
+     - in
+     - 32
+     - ``clk``
+     - byte address of the word. Bits 1 and 0 are ignored.
+   * - ``core_req_data``
+     - in
+     - 32
+     - ``clk``
+     - store data, byte i in bits 8i+7 to 8i. Ignored for a load.
+   * - ``core_req_strb``
+     - in
+     - 4
+     - ``clk``
+     - byte strobes of a store, bit i for byte i. Ignored for a load.
+   * - ``core_req_close``
+     - in
+     - 1
+     - ``clk``
+     - the request is the last of the open interval
+   * - ``core_rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - answer to a load probe, one cycle
+   * - ``core_rsp_data``
+     - out
+     - 32
+     - ``clk``
+     - the word found. Bytes not hit read 0.
+   * - ``core_rsp_hit``
+     - out
+     - 4
+     - ``clk``
+     - bit i is set when byte i was found in the queue
+   * - ``core_close_req``
+     - out
+     - 1
+     - ``clk``
+     - asks the core pair to close the open interval
+   * - ``chk_verdict_valid``
+     - in
+     - 1
+     - ``clk``
+     - a verdict in this cycle
+   * - ``chk_verdict_pass``
+     - in
+     - 1
+     - ``clk``
+     - 1 for pass, 0 for fail
+
+.. list-table:: AXI4 write master
+   :header-rows: 1
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``m_axi_awvalid``
+     - out
+     - 1
+     - ``clk``
+     - write address valid
+   * - ``m_axi_awready``
+     - in
+     - 1
+     - ``clk``
+     - write address ready
+   * - ``m_axi_awid``
+     - out
+     - 4
+     - ``clk``
+     - always 0
+   * - ``m_axi_awaddr``
+     - out
+     - 32
+     - ``clk``
+     - line address times 16
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - ``clk``
+     - always 0, one beat
+   * - ``m_axi_awsize``
+     - out
+     - 3
+     - ``clk``
+     - always 3'b100, 16 bytes
+   * - ``m_axi_awburst``
+     - out
+     - 2
+     - ``clk``
+     - always 2'b01, INCR
+   * - ``m_axi_awlock``
+     - out
+     - 1
+     - ``clk``
+     - always 0
+   * - ``m_axi_awcache``
+     - out
+     - 4
+     - ``clk``
+     - from CTRL.awcache
+   * - ``m_axi_awprot``
+     - out
+     - 3
+     - ``clk``
+     - from CTRL.awprot
+   * - ``m_axi_awqos``
+     - out
+     - 4
+     - ``clk``
+     - always 0
+   * - ``m_axi_wvalid``
+     - out
+     - 1
+     - ``clk``
+     - write data valid
+   * - ``m_axi_wready``
+     - in
+     - 1
+     - ``clk``
+     - write data ready
+   * - ``m_axi_wdata``
+     - out
+     - 128
+     - ``clk``
+     - the line, word w in bits 32w+31 to 32w
+   * - ``m_axi_wstrb``
+     - out
+     - 16
+     - ``clk``
+     - byte strobes, bit 4w+i for byte i of word w
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - ``clk``
+     - always 1
+   * - ``m_axi_bvalid``
+     - in
+     - 1
+     - ``clk``
+     - write response valid
+   * - ``m_axi_bready``
+     - out
+     - 1
+     - ``clk``
+     - always 1 out of reset
+   * - ``m_axi_bid``
+     - in
+     - 4
+     - ``clk``
+     - ignored
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - ``clk``
+     - write response
+
+.. list-table:: AHB-Lite slave
+   :header-rows: 1
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - the slave is selected
+   * - ``ahb_haddr``
+     - in
+     - 32
+     - ``hclk``
+     - bits 7 to 0 give the register offset. Higher bits are ignored.
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - IDLE, BUSY, NONSEQ or SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - only 3'b010 (word) is accepted
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ``hclk``
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``hclk``
+     - ignored
+   * - ``ahb_hmastlock``
+     - in
+     - 1
+     - ``hclk``
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - the previous transfer on the bus has completed
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - this slave's transfer completes
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data, in the last cycle of an OKAY read, 0 otherwise
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 for OKAY, 1 for ERROR
+
+
+Addresses
+=========
+
+A line is 16 bytes. For a request address ``addr``, the line address is
+``addr[31:4]``, the word is ``addr[3:2]``, and strobe bit i covers byte i of the
+word (little-endian). The hash gives the bank and the set:
+
+- tag = ``addr[31:12]``
+- fold = tag[7:0] ^ tag[15:8] ^ {4'b0000, tag[19:16]}
+- {set[5:0], bank[1:0]} = ``addr[11:4]`` ^ fold
+
+Lines with the same bank and set share the four ways of that set. For example,
+lines 0x0000_0000, 0x0000_1010, 0x0000_2020, 0x0000_3030 and 0x0000_4040 all
+fall in set 0 of bank 0. The drain rebuilds ``addr[11:4]`` as {set, bank} ^ fold.
+
+
+Core requests and load answers
+==============================
+
+A request is taken at an edge where ``core_req_valid`` and ``core_req_ready``
+are both high, at most one per cycle. ``core_req_ready`` comes from a register
+and does not depend on the request offered in the same cycle, so it is the same
+for a load and for a store. A request that has not been taken may be changed or
+withdrawn. Every request taken belongs to the open interval.
+
+``core_req_ready`` is low in each of these cases, and may also be low for a few
+cycles while a bank queue or the stores in flight are at their limits:
+
+- while ``rst_n`` is low and during its recovery (see Resets in the
+  humphreys-stq plan)
+- while no interval is open
+- after a failed verdict, until the sweep is done (see Intervals and verdicts)
+- while the bypass has no entry that the next store could use (see Full sets
+  and parked stores)
+
+A load taken at edge n is answered eight cycles later. Its answer is loaded into
+the output register at edge n+8, and ``core_rsp_valid`` is high for the one
+cycle after that edge. This holds for every bank, with or without store and
+drain traffic, so answers come in the order of the loads.
+
+The answer is built byte by byte. For byte i of the load's word, let s be the
+youngest store taken before the load that has strobe i set for that word,
+leaving out the stores of intervals that failed before the load was taken.
+Loads taken close to a failure are covered in Requests that meet.
+
+- With no such store, ``core_rsp_hit[i]`` is 0 and the byte is 0.
+- When the load is taken before the edge that accepts the write response of the
+  last write of s's interval, ``core_rsp_hit[i]`` is 1 and the byte is s's byte.
+- When the load is taken at or after that edge, either ``core_rsp_hit[i]`` is 1
+  with s's byte, or it is 0 with the byte 0. The byte is then in memory, unless
+  that write had an error response.
+
+A store with no strobe set is taken and counted like any other and changes no
+byte.
+
+
+Intervals and verdicts
+======================
+
+Intervals carry numbers 0 to 7, used in ring order. After ``rst_n`` interval 0
+is open and the others are free. A request with ``core_req_close`` high is the
+last of its interval, and a load or a store may carry it. When it is taken the
+interval closes, and the next number opens if it is free. Otherwise no interval
+is open, and ``core_req_ready`` stays low until that number is free and opens.
+An interval frees after it has been written to memory, or when it is swept.
+
+Each cycle with ``chk_verdict_valid`` high carries one verdict, and verdicts may
+come in consecutive cycles. The checker sends one verdict for each closed
+interval, in interval order, and none for a swept interval.
+
+- A verdict applies to the oldest closed interval that has no verdict yet.
+- With no such interval, the verdict is held in the early-verdict register and
+  applies to the next interval whose close is taken.
+- A verdict that finds the early-verdict register full is dropped and counted in
+  VERDICT_ERRORS.
+- When a close is taken at the same edge that samples a verdict, the close is
+  handled first. It takes the held verdict, if any, and the new verdict then
+  applies by the rules above.
+
+A pass lets the interval drain in its turn (see AXI4 write master).
+
+A fail for interval k sweeps k and every younger interval up to the open one,
+because the core pair restarts from the checkpoint that opened k. Older intervals
+that passed keep draining. ``core_req_ready`` falls within two cycles of the
+edge at which the fail applies, which is the edge that samples it or, for a
+held verdict, the edge that takes the close. Requests taken in those cycles
+belong to the swept intervals, and a close among them opens no interval that
+survives.
+``core_req_ready`` stays low until every bank has swept and the bypass holds no
+store of a swept interval. Interval k is then open again, with no stores, and
+k+1 onward are free. Every verdict sampled after the edge at which the fail
+applies and before the first edge at which ``core_req_ready`` is high again is
+discarded and counted in VERDICTS_DISCARDED, and so is a verdict held in the
+early-verdict register at the failure.
+
+
+Full sets and parked stores
+===========================
+
+A store parks when its set holds no entry of its line for its own interval and
+every way of the set holds a valid entry. A store to a line that has a
+parked store parks too, whatever its interval, until the interval of that
+parked store is free. A parked store is held in the top, found by later loads
+as any queued store is, and written after its interval's bank lines. Parking
+changes no load answer and no memory contents. It shows only in
+``core_close_req``, STATUS and PARKED_STORES. Which stores park depends on when
+ways free up, so only the data outcome is fixed.
+
+``core_close_req`` comes from a register and is high while more than four
+bypass entries hold parked stores. The core pair must follow this rule, with
+``CLOSE_RESERVE`` = 4:
+
+- For each interval I, let e be the first edge after I opened at which
+  ``core_close_req`` is high.
+- From e on, counting a request taken at e, at most four requests of I may be
+  taken, and the last of them must carry ``core_req_close``.
+- The rule applies to every interval, also to one opened while
+  ``core_close_req`` is already high, and it holds even when ``core_close_req``
+  falls before I closes.
+
+The bypass keeps four entries for these requests, so a core pair that follows
+the rule can always close its interval. A core pair that breaks it can stall
+the port for good.
+
+
+AXI4 write master
+=================
+
+Every write is a single 16-byte beat with AWID 0 and WLAST 1. AWCACHE and AWPROT
+are taken from CTRL when the write address is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - AWADDR
+     - WSTRB
+     - WDATA
+   * - bank line
+     - line address times 16
+     - the version's 16-bit byte mask
+     - the version's bytes under the mask
+   * - parked store
+     - line address times 16
+     - its strobes in bits 4w+3 to 4w for its word w, 0 elsewhere
+     - its data in word w
+
+Bytes whose strobe is 0 carry no meaning. A version's mask covers the bytes of
+its own interval's stores and the bytes that it took over from the older live
+version of the line when it was made. Older intervals have already written
+those bytes, so writing them again changes nothing.
+
+Intervals drain strictly in order. Interval k starts to drain when it is the
+oldest interval that is not free, it has passed, its close has been taken and
+CTRL.drain_en is 1. Its writes are every bank line of k, in any order among the
+banks and sets, and then k's parked stores in the order they were taken. Each
+line has at most one bank-line write per interval. The writes of the next
+interval begin only after every write of k has been issued on AW and W. Clearing
+CTRL.drain_en stops further drains from starting, and a drain in progress
+finishes.
+
+The address and data of one write may be issued in either order or together,
+and W is never ahead of its AW by more than one write. ``m_axi_bready`` is high
+whenever the ``clk`` domain is out of reset. The number of writes outstanding
+is not fixed, and the responses are taken in write order.
+
+An interval retires after the response to its last write, whatever that
+response is. A response other than OKAY adds one to AXI_ERRORS, and when
+AXI_ERRORS was 0 its write address is captured in AXI_ERROR_ADDR. The write is
+not retried. An interval with no stores issues no write and retires when every
+bank has finished its drain.
+
+After every write has an OKAY response, memory holds for each line the bytes of
+the stores of passed intervals, applied in the order they were taken. No byte of
+a store of a failed interval is ever written.
+
+
+AHB-Lite slave
+==============
+
+A transfer is sampled at an ``hclk`` edge where ``ahb_hsel`` and ``ahb_hready``
+are high and ``ahb_htrans`` is NONSEQ or SEQ. With ``ahb_hsel`` high and IDLE or
+BUSY, the slave gives a zero-wait OKAY. Bursts are handled one beat at a time.
+
+A transfer is OKAY when it is a word (``ahb_hsize`` = 3'b010), ``ahb_haddr[1:0]``
+is 0, the offset is in the register map and the access is allowed there. A read
+of COUNT_CLEAR is allowed and returns 0. Every other transfer gets ERROR, with a
+write to a read-only register doing nothing. ERROR takes two cycles, the first
+with ``ahb_hreadyout`` low and the second with it high, ``ahb_hresp`` being 1 in
+both.
+
+Each register access crosses to the ``clk`` domain and back, so the slave
+inserts wait states (``ahb_hreadyout`` low, ``ahb_hresp`` 0) until it completes.
+Their number is not fixed. While ``clk`` runs at 133 MHz and its domain is out of
+reset, no transfer waits more than 16 ``hclk`` cycles. A read returns the
+register's value at one ``clk`` edge during the access, and a write takes effect
+at one ``clk`` edge.
+
+
+Registers
+=========
+
+Offsets are taken from ``ahb_haddr[7:0]``. Counters are 32 bits wide and
+saturate. CTRL and the counters are reset by ``rst_n`` only. Bits not listed
+read 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x5354_5101
+     - constant
+   * - 0x04
+     - CTRL
+     - RW
+     - 0x0000_0031
+     - configuration, below
+   * - 0x08
+     - STATUS
+     - RO
+     -
+     - state, below
+   * - 0x0C
+     - COUNT_CLEAR
+     - WO
+     -
+     - writing 1 to bit i clears the register at 0x10 + 4i (bits 0 to 9)
+   * - 0x10
+     - STORES
+     - RO
+     - 0
+     - stores taken
+   * - 0x14
+     - LOADS
+     - RO
+     - 0
+     - loads taken
+   * - 0x18
+     - PASSED
+     - RO
+     - 0
+     - intervals retired after a pass
+   * - 0x1C
+     - FAILED
+     - RO
+     - 0
+     - failed verdicts applied
+   * - 0x20
+     - LINES
+     - RO
+     - 0
+     - AXI4 write addresses issued
+   * - 0x24
+     - PARKED_STORES
+     - RO
+     - 0
+     - stores parked
+   * - 0x28
+     - VERDICT_ERRORS
+     - RO
+     - 0
+     - verdicts dropped at a full early-verdict register
+   * - 0x2C
+     - VERDICTS_DISCARDED
+     - RO
+     - 0
+     - verdicts discarded after a failure
+   * - 0x30
+     - AXI_ERRORS
+     - RO
+     - 0
+     - write responses other than OKAY
+   * - 0x34
+     - AXI_ERROR_ADDR
+     - RO
+     - 0
+     - write address of the first error response while AXI_ERRORS was 0
+
+.. list-table:: CTRL
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 0
+     - drain_en
+     - 1
+     - verified intervals may start to drain
+   * - 7 to 4
+     - awcache
+     - 4'b0011
+     - AWCACHE of every write
+   * - 10 to 8
+     - awprot
+     - 3'b000
+     - AWPROT of every write
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - init_done
+     - every bank has cleared its index after ``rst_n``
+   * - 3 to 1
+     - open
+     - number of the open interval
+   * - 4
+     - none_open
+     - no interval is open
+   * - 8 to 5
+     - in_use
+     - intervals that are not free, 0 to 8
+   * - 12 to 9
+     - parked
+     - bypass entries holding parked stores, saturating at 15
+   * - 13
+     - sweep
+     - a sweep is in progress
+   * - 14
+     - close_req
+     - the value of ``core_close_req``
+
+A counter whose event and clear fall on the same ``clk`` edge is cleared and
+then counts that event, so it reads 1. Clearing AXI_ERRORS also lets
+AXI_ERROR_ADDR capture the next error.
+
+
+Resets at the ports
+===================
+
+The minimum lengths and recovery times of both resets are given in the section
+Resets of the humphreys-stq plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - While ``rst_n`` is low
+     - While ``hresetn`` is low
+   * - ``core_req_ready``, ``core_rsp_valid``, ``core_close_req``
+     - 0
+     - unaffected
+   * - ``chk_*``
+     - ignored
+     - unaffected
+   * - ``m_axi_*`` outputs
+     - 0, so AWVALID, WVALID and BREADY are low
+     - unaffected
+   * - ``ahb_*`` outputs
+     - ERROR for every transfer, as below
+     - ``ahb_hreadyout`` 1, ``ahb_hresp`` 0, ``ahb_hrdata`` 0, and no transfer
+       is taken
+
+After ``rst_n`` interval 0 is open and the others free, no store is held, the
+counters are 0 and CTRL holds its reset value. Loads taken before ``rst_n`` fell
+get no answer, and writes or responses in flight on AXI4 are lost on both sides.
+``hresetn`` changes no register and no ``clk`` port.
+
+An AHB-Lite transfer meets ``rst_n`` as follows:
+
+- A transfer sampled while ``rst_n`` is low, or at the first ``hclk`` edge after
+  it rises, gets ERROR. It may first wait a few cycles when ``rst_n`` fell less
+  than three ``hclk`` cycles before.
+- A transfer sampled 80 ns or more after ``rst_n`` rises is served.
+- A transfer sampled between these gets either.
+- A transfer waiting when ``rst_n`` falls completes with ERROR, or with OKAY if
+  its access had already been carried out. The registers are reset either way.
+
+A transfer in progress when ``hresetn`` falls is abandoned. A write in it takes
+effect completely or not at all.
+
+
+Requests that meet
+==================
+
+Every case below follows from the rules above, and each is stated here so that
+a testbench can check it.
+
+Stores to one line
+   Within one interval, stores to a line merge into one version, and where their
+   strobes overlap the later store's byte wins. Stores of different intervals
+   make one version each. Loads see the youngest byte, and memory receives the
+   versions in interval order.
+
+Stores to one set
+   Stores to different lines of one set take different ways, however close
+   together they are taken. When more lines are live in a set than it has ways,
+   the extra stores park, and the outcome is the same as if they had not.
+
+A store and a load to one word
+   A load taken at any edge after a store finds the store's bytes, whether the
+   store is on its way to its bank, written there, or parked. A load taken
+   before a store never sees it.
+
+A load and the drain of its line
+   Draining does not change the answer. A drained version stays in the queue
+   until its interval retires, and a load can miss its bytes only as stated in
+   Core requests and load answers, after the write response for that line.
+   Drain reads never delay a load.
+
+A failed verdict against queued and parked stores
+   No store of a swept interval reaches memory or the answer to any load taken
+   after ``core_req_ready`` rises again. This holds for stores queued in a bank,
+   stores on their way there, and parked stores. A load taken before the edge at
+   which the fail applies is answered with those stores, as if nothing had
+   failed. The answer to a load taken at that edge or in the cycles before
+   ``core_req_ready`` falls is undefined, and the core pair discards it when it
+   restarts.
+
+A verdict before its close
+   It is held in the early-verdict register and applies to the interval whose
+   close is taken next, as a pass or as a fail. A second early verdict is dropped
+   and counted.
+
+A verdict and a close at one edge
+   The close is handled first, as stated in Intervals and verdicts.
+
+A full set and ``core_close_req``
+   After ``core_close_req`` rises, each open interval may send only the
+   requests that the rule in Full sets and parked stores allows, and every
+   interval can then close.
+
+AXI4 writes to one line
+   All writes share one ID and are issued in order, so the memory controller
+   completes them in that order. A line's writes come in interval order, and
+   within an interval its bank line comes before its parked stores. An error
+   response is counted and the interval retires without a retry.
+
+Register accesses and events
+   Each access is carried out at one ``clk`` edge, so it falls wholly before or
+   after any event. Counter clears and CTRL changes act as stated in Registers
+   and AXI4 write master.
+
+AHB-Lite access during each reset
+   The outcome is stated in Resets at the ports.
+
+
+Ports of stq_bank
+=================
+
+The bank partition is driven only by ``stq_top``. Its own inputs go straight into
+port registers, and its own outputs come straight from registers, all on
+``clk``. The feedthroughs carry a far bank's buses across a near bank with no
+register. A far bank's own ``ft_*`` inputs are tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset, released through the bank's own synchronizer
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - ``clk``
+     - scan chains
+   * - ``req_valid``
+     - in
+     - 1
+     - ``clk``
+     - a load or a store for this bank
+   * - ``req_store``
+     - in
+     - 1
+     - ``clk``
+     - 1 for a store, 0 for a load
+   * - ``req_id``
+     - in
+     - 5
+     - ``clk``
+     - bypass entry of a store, returned in ``vis_id``
+   * - ``req_set``
+     - in
+     - 6
+     - ``clk``
+     - set
+   * - ``req_tag``
+     - in
+     - 20
+     - ``clk``
+     - tag
+   * - ``req_word``
+     - in
+     - 2
+     - ``clk``
+     - word within the line
+   * - ``req_data``
+     - in
+     - 32
+     - ``clk``
+     - store data
+   * - ``req_strb``
+     - in
+     - 4
+     - ``clk``
+     - store byte strobes
+   * - ``req_intv``
+     - in
+     - 3
+     - ``clk``
+     - interval of a store
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``clk``
+     - a command
+   * - ``cmd_op``
+     - in
+     - 2
+     - ``clk``
+     - DRAIN (0), SWEEP (1) or CLEAR (2)
+   * - ``cmd_intv``
+     - in
+     - 3
+     - ``clk``
+     - interval of the command
+   * - ``cmd_oldest``
+     - in
+     - 3
+     - ``clk``
+     - oldest interval that is not free, a level
+   * - ``cmd_drn_ready``
+     - in
+     - 1
+     - ``clk``
+     - the top takes a drained line, a level
+   * - ``rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - load answer, one cycle
+   * - ``rsp_data``
+     - out
+     - 32
+     - ``clk``
+     - word of the youngest version, 0 where not hit
+   * - ``rsp_hit``
+     - out
+     - 4
+     - ``clk``
+     - that version's mask for the word
+   * - ``vis_valid``
+     - out
+     - 1
+     - ``clk``
+     - a store is finished, one cycle
+   * - ``vis_id``
+     - out
+     - 5
+     - ``clk``
+     - its ``req_id``
+   * - ``vis_parked``
+     - out
+     - 1
+     - ``clk``
+     - 1 when it was parked, 0 when written
+   * - ``drn_valid``
+     - out
+     - 1
+     - ``clk``
+     - a drained line, held until taken
+   * - ``drn_intv``
+     - out
+     - 3
+     - ``clk``
+     - its interval
+   * - ``drn_set``
+     - out
+     - 6
+     - ``clk``
+     - its set
+   * - ``drn_tag``
+     - out
+     - 20
+     - ``clk``
+     - its tag
+   * - ``drn_data``
+     - out
+     - 128
+     - ``clk``
+     - the line, word w in bits 32w+31 to 32w
+   * - ``drn_mask``
+     - out
+     - 16
+     - ``clk``
+     - its byte mask, bits 4w+3 to 4w for word w
+   * - ``done_valid``
+     - out
+     - 1
+     - ``clk``
+     - a command is finished, one cycle
+   * - ``done_op``
+     - out
+     - 2
+     - ``clk``
+     - its ``cmd_op``
+   * - ``done_intv``
+     - out
+     - 3
+     - ``clk``
+     - its ``cmd_intv``
+   * - ``crd_return``
+     - out
+     - 1
+     - ``clk``
+     - one queue slot freed, one cycle
+   * - ``init_done``
+     - out
+     - 1
+     - ``clk``
+     - the index is cleared after ``rst_n``, a level
+   * - ``ft_req_i``, ``ft_req_o``
+     - in, out
+     - 84 each
+     - ``clk``, no register
+     - far bank's request bus, in at the port edge and out at the far edge
+   * - ``ft_rsp_i``, ``ft_rsp_o``
+     - in, out
+     - 226 each
+     - ``clk``, no register
+     - far bank's response bus, in at the far edge and out at the port edge
+
+The request bus packs the ports in their order, the first in the top bit, and
+so does the response bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request bus bits
+     - Port
+     - Response bus bits
+     - Port
+   * - 83
+     - ``req_valid``
+     - 225
+     - ``rsp_valid``
+   * - 82
+     - ``req_store``
+     - 224 to 193
+     - ``rsp_data``
+   * - 81 to 77
+     - ``req_id``
+     - 192 to 189
+     - ``rsp_hit``
+   * - 76 to 71
+     - ``req_set``
+     - 188
+     - ``vis_valid``
+   * - 70 to 51
+     - ``req_tag``
+     - 187 to 183
+     - ``vis_id``
+   * - 50 to 49
+     - ``req_word``
+     - 182
+     - ``vis_parked``
+   * - 48 to 17
+     - ``req_data``
+     - 181
+     - ``drn_valid``
+   * - 16 to 13
+     - ``req_strb``
+     - 180 to 178
+     - ``drn_intv``
+   * - 12 to 10
+     - ``req_intv``
+     - 177 to 172
+     - ``drn_set``
+   * - 9
+     - ``cmd_valid``
+     - 171 to 152
+     - ``drn_tag``
+   * - 8 to 7
+     - ``cmd_op``
+     - 151 to 24
+     - ``drn_data``
+   * - 6 to 4
+     - ``cmd_intv``
+     - 23 to 8
+     - ``drn_mask``
+   * - 3 to 1
+     - ``cmd_oldest``
+     - 7
+     - ``done_valid``
+   * - 0
+     - ``cmd_drn_ready``
+     - 6 to 5
+     - ``done_op``
+   * -
+     -
+     - 4 to 2
+     - ``done_intv``
+   * -
+     -
+     - 1
+     - ``crd_return``
+   * -
+     -
+     - 0
+     - ``init_done``
+
+
+Bank protocol
+-------------
+
+- The top sends at most one request per cycle, and a command may come in the
+  same cycle as a load or a store. A store and a command that arrive together
+  are queued store first.
+- A load sampled by the bank's port register at edge m is answered by
+  ``rsp_*`` loaded at edge m+5. Loads take no credit and never wait.
+- A store or a command needs a credit. The top holds ``BANK_QUEUE`` = 8 credits
+  for each bank after ``rst_n``, and each ``crd_return`` pulse gives one back.
+- Stores and commands are done in the order they arrive, so a command sees every
+  earlier store finished.
+- A store that finds its line's entry for its own interval writes the bytes
+  under its strobes and ORs the strobes into the mask. Otherwise it takes an
+  invalid way and writes the whole row, with the youngest older version of the
+  line merged under it and that version's mask ORed with the strobes (zero
+  without an older version). With no invalid way it writes nothing.
+- Each store gets exactly one ``vis_valid`` report, in the order the stores
+  arrived, after its last write or with ``vis_parked`` = 1 when it wrote
+  nothing. This includes a store that a later SWEEP removes.
+- The load answer is the youngest valid version of the line, ranked by
+  (interval - ``cmd_oldest``) mod 8 with larger younger. ``rsp_hit`` is its mask
+  for the word, and bytes not hit read 0. With no version, both are 0.
+- DRAIN(k) sends every line of k on ``drn_*``, one line at each edge where
+  ``drn_valid`` and ``cmd_drn_ready`` are both high, and then reports done. The
+  entries of k stay valid.
+- SWEEP(k) and CLEAR(k) invalidate every entry of k and then report done.
+- Each command gets exactly one ``done_valid`` report, in command order.
+- While ``rst_n`` is low every output of the bank but the feedthroughs is 0.
+  After its release the bank writes valid = 0 to all 64 index rows and then
+  raises ``init_done``. The top sends nothing until ``init_done`` is high.
