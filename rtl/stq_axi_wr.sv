@@ -1,0 +1,394 @@
+// AXI4 write master that writes each verified interval to memory.
+module stq_axi_wr
+  import stq_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  // BANK DRAIN
+  input  logic [BANKS-1:0]             bank_drn_valid,
+  input  logic [BANKS-1:0][SET_W-1:0]  bank_drn_set,
+  input  logic [BANKS-1:0][TAG_W-1:0]  bank_drn_tag,
+  input  logic [BANKS-1:0][127:0]      bank_drn_data,
+  input  logic [BANKS-1:0][15:0]       bank_drn_mask,
+  output logic [BANKS-1:0]             drn_ready,
+
+  // TRACKER
+  input  logic                         drain_banks_done,
+  input  logic [INTV_W-1:0]            drain_intv,
+  output logic                         drain_issued,
+  output logic                         written_valid,
+  output logic [INTV_W-1:0]            written_intv,
+
+  // PARKED STORES
+  output logic                         park_req,
+  output logic [INTV_W-1:0]            park_intv,
+  output logic                         park_take,
+  input  logic                         park_found,
+  input  logic                         park_none,
+  input  logic [27:0]                  park_line,
+  input  logic [WORD_W-1:0]            park_word,
+  input  logic [31:0]                  park_data,
+  input  logic [3:0]                   park_strb,
+
+  // CONTROL AND EVENTS
+  input  logic [3:0]                   ctrl_awcache,
+  input  logic [2:0]                   ctrl_awprot,
+  output logic                         ev_line,
+  output logic                         ev_axi_error,
+  output logic [31:0]                  axi_error_addr,
+
+  // AXI4 WRITE
+  output logic                         m_axi_awvalid,
+  input  logic                         m_axi_awready,
+  output logic [3:0]                   m_axi_awid,
+  output logic [31:0]                  m_axi_awaddr,
+  output logic [7:0]                   m_axi_awlen,
+  output logic [2:0]                   m_axi_awsize,
+  output logic [1:0]                   m_axi_awburst,
+  output logic                         m_axi_awlock,
+  output logic [3:0]                   m_axi_awcache,
+  output logic [2:0]                   m_axi_awprot,
+  output logic [3:0]                   m_axi_awqos,
+  output logic                         m_axi_wvalid,
+  input  logic                         m_axi_wready,
+  output logic [127:0]                 m_axi_wdata,
+  output logic [15:0]                  m_axi_wstrb,
+  output logic                         m_axi_wlast,
+  input  logic                         m_axi_bvalid,
+  output logic                         m_axi_bready,
+  input  logic [1:0]                   m_axi_bresp
+);
+
+  localparam int LINE_SLOTS = 2;
+  localparam int OUTSTANDING = 16;                     // writes issued and not yet answered
+  localparam int COUNT_W = 12;
+  localparam int MARKERS = INTVS;
+
+  // FIXED FIELDS
+  assign m_axi_awid = 4'd0;
+  assign m_axi_awlen = 8'd0;
+  assign m_axi_awsize = 3'b100;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_awlock = 1'b0;
+  assign m_axi_awqos = 4'd0;
+  assign m_axi_wlast = 1'b1;
+
+  // OUTPUT STAGE
+  logic               out_free;
+  logic               issue_line;
+  logic               issue_park;
+  logic               issue;
+  logic [COUNT_W-1:0] write_count;
+  logic [COUNT_W-1:0] response_count;
+  logic [4:0]         outstanding;
+  logic               outstanding_ok;
+
+  assign out_free = (~m_axi_awvalid | m_axi_awready) & (~m_axi_wvalid | m_axi_wready);
+  assign outstanding_ok = outstanding < 5'(OUTSTANDING);
+
+  // LINE QUEUE
+  logic [TAG_W-1:0]   line_tag   [LINE_SLOTS];
+  logic [7:0]         line_index [LINE_SLOTS];     // {set, bank}
+  logic [127:0]       line_data  [LINE_SLOTS];
+  logic [15:0]        line_mask  [LINE_SLOTS];
+  logic               line_write;
+  logic [1:0]         line_count;
+  logic [1:0]         line_count_next;
+
+  assign line_write = |(drn_ready & bank_drn_valid);
+  assign issue_line = out_free & outstanding_ok & (line_count != 2'd0);
+  assign line_count_next = line_count + {1'b0, line_write} - {1'b0, issue_line};
+
+  // TRANSFER
+  logic [SET_W-1:0]   capture_set;
+  logic [BANK_W-1:0]  capture_bank;
+  logic [TAG_W-1:0]   capture_tag;
+  logic [127:0]       capture_data;
+  logic [15:0]        capture_mask;
+
+  always_comb begin
+    capture_set = '0;
+    capture_bank = '0;
+    capture_tag = '0;
+    capture_data = '0;
+    capture_mask = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      capture_set = capture_set | ({SET_W{drn_ready[b]}} & bank_drn_set[b]);
+      capture_bank = capture_bank | ({BANK_W{drn_ready[b]}} & b[BANK_W-1:0]);
+      capture_tag = capture_tag | ({TAG_W{drn_ready[b]}} & bank_drn_tag[b]);
+      capture_data = capture_data | ({128{drn_ready[b]}} & bank_drn_data[b]);
+      capture_mask = capture_mask | ({16{drn_ready[b]}} & bank_drn_mask[b]);
+    end
+  end
+
+  logic               write_slot;
+  logic               read_slot;
+
+  // Wide slots sit behind their own clock gates, because each is written once per line.
+  for (genvar slot = 0; slot < LINE_SLOTS; slot++) begin : g_line
+    logic         slot_clk;
+    logic [19:0]  tag;
+    logic [7:0]   index;
+    logic [127:0] data;
+    logic [15:0]  mask;
+
+    stq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (line_write & (write_slot == slot[0])),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      tag <= capture_tag;
+      index <= {capture_set, capture_bank};
+      data <= capture_data;
+      mask <= capture_mask;
+    end
+
+    assign line_tag[slot] = tag;
+    assign line_index[slot] = index;
+    assign line_data[slot] = data;
+    assign line_mask[slot] = mask;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      line_count <= line_count_next;
+      if (line_write) begin
+        write_slot <= ~write_slot;
+      end
+      if (issue_line) begin
+        read_slot <= ~read_slot;
+      end
+    end
+  end
+
+  // BANK GRANT
+  // One bank at a time sees drn_ready, and only while a slot is sure to be free at its transfer.
+  // The bank that transfers now goes to the back, because its valid may drop after the transfer.
+  logic [BANK_W-1:0]  grant_start;
+  logic [BANK_W-1:0]  search_start;
+  logic [BANKS-1:0]   grant_next;
+
+  always_comb begin
+    search_start = grant_start;
+    for (int b = 0; b < BANKS; b++) begin
+      if (drn_ready[b] && bank_drn_valid[b]) begin
+        search_start = b[BANK_W-1:0] + 2'd1;
+      end
+    end
+    grant_next = '0;
+    if (line_count_next <= 2'd1) begin
+      for (int offset = BANKS - 1; offset >= 0; offset--) begin
+        if (bank_drn_valid[search_start + offset[BANK_W-1:0]]) begin
+          grant_next = '0;
+          grant_next[search_start + offset[BANK_W-1:0]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drn_ready <= '0;
+      grant_start <= '0;
+    end else begin
+      drn_ready <= grant_next;
+      for (int b = 0; b < BANKS; b++) begin
+        if (line_write && drn_ready[b]) begin
+          grant_start <= b[BANK_W-1:0] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // INTERVAL PHASES
+  // Parked stores follow once every bank has sent its lines and the queue has emptied.
+  logic               banks_done;
+  logic               park_finish;
+
+  assign park_req = banks_done & (line_count == 2'd0);
+  assign issue_park = park_req & park_found & out_free & outstanding_ok;
+  assign park_take = issue_park;
+  assign park_finish = park_req & park_none;
+  assign issue = issue_line | issue_park;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      banks_done <= 1'b0;
+      park_intv <= '0;
+      drain_issued <= 1'b0;
+    end else begin
+      drain_issued <= park_finish;
+      if (drain_banks_done) begin
+        banks_done <= 1'b1;
+        park_intv <= drain_intv;
+      end else if (park_finish) begin
+        banks_done <= 1'b0;
+      end
+    end
+  end
+
+  // WRITE BUILD
+  logic [TAG_W-1:0]   head_tag;
+  logic [7:0]         head_fold;
+  logic [31:0]        line_addr;
+  logic [127:0]       park_beat;
+  logic [15:0]        park_lanes;
+
+  assign head_tag = line_tag[read_slot];
+  assign head_fold = head_tag[7:0] ^ head_tag[15:8] ^ {4'b0000, head_tag[19:16]};
+  assign line_addr = {head_tag, line_index[read_slot] ^ head_fold, 4'b0000};
+
+  always_comb begin
+    park_beat = '0;
+    park_lanes = '0;
+    park_beat[32*park_word +: 32] = park_data;
+    park_lanes[4*park_word +: 4] = park_strb;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_awvalid <= 1'b0;
+      m_axi_wvalid <= 1'b0;
+      m_axi_awaddr <= '0;
+      m_axi_awcache <= '0;
+      m_axi_awprot <= '0;
+      m_axi_wdata <= '0;
+      m_axi_wstrb <= '0;
+    end else begin
+      if (issue) begin
+        m_axi_awvalid <= 1'b1;
+        m_axi_wvalid <= 1'b1;
+        m_axi_awcache <= ctrl_awcache;
+        m_axi_awprot <= ctrl_awprot;
+      end else begin
+        if (m_axi_awready) begin
+          m_axi_awvalid <= 1'b0;
+        end
+        if (m_axi_wready) begin
+          m_axi_wvalid <= 1'b0;
+        end
+      end
+      if (issue_line) begin
+        m_axi_awaddr <= line_addr;
+        m_axi_wdata <= line_data[read_slot];
+        m_axi_wstrb <= line_mask[read_slot];
+      end else if (issue_park) begin
+        m_axi_awaddr <= {park_line, 4'b0000};
+        m_axi_wdata <= park_beat;
+        m_axi_wstrb <= park_lanes;
+      end
+    end
+  end
+
+  // ADDRESS HISTORY
+  // The address of every write in flight is kept so that an error response can report it.
+  logic [27:0]        sent_line [OUTSTANDING];
+  logic [27:0]        issue_line_addr;
+
+  assign issue_line_addr = issue_line ? line_addr[31:4] : park_line;
+
+  for (genvar slot = 0; slot < OUTSTANDING; slot++) begin : g_sent
+    logic        slot_clk;
+    logic [27:0] line;
+
+    stq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (issue & (write_count[3:0] == slot[3:0])),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      line <= issue_line_addr;
+    end
+
+    assign sent_line[slot] = line;
+  end
+
+  // RESPONSES
+  logic               response_valid;
+  logic [1:0]         response_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+      response_valid <= 1'b0;
+      response_code <= '0;
+      write_count <= '0;
+      response_count <= '0;
+      outstanding <= '0;
+      ev_line <= 1'b0;
+      ev_axi_error <= 1'b0;
+      axi_error_addr <= '0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      response_valid <= m_axi_bvalid & m_axi_bready;
+      response_code <= m_axi_bresp;
+      ev_line <= m_axi_awvalid & m_axi_awready;
+      ev_axi_error <= 1'b0;
+      outstanding <= outstanding + {4'd0, issue} - {4'd0, response_valid};
+      if (issue) begin
+        write_count <= write_count + COUNT_W'(1);
+      end
+      if (response_valid) begin
+        response_count <= response_count + COUNT_W'(1);
+        if (response_code != 2'b00) begin
+          ev_axi_error <= 1'b1;
+          axi_error_addr <= {sent_line[response_count[3:0]], 4'b0000};
+        end
+      end
+    end
+  end
+
+  // INTERVAL ENDS
+  // An interval retires when the response count reaches the write count taken at its end.
+  logic [INTV_W-1:0]  marker_intv  [MARKERS];
+  logic [COUNT_W-1:0] marker_count [MARKERS];
+  logic [2:0]         marker_write;
+  logic [2:0]         marker_read;
+  logic [3:0]         marker_used;
+  logic               marker_done;
+
+  logic [COUNT_W-1:0] marker_lead;
+
+  // Markers pop one a cycle while responses go on arriving, so a marker is done once the count reaches it.
+  assign marker_lead = marker_count[marker_read] - response_count;
+  assign marker_done = (marker_used != 4'd0) & ((marker_lead == '0) | marker_lead[COUNT_W-1]);
+
+  always_ff @(posedge clk) begin
+    if (park_finish) begin
+      marker_intv[marker_write] <= park_intv;
+      marker_count[marker_write] <= write_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_write <= '0;
+      marker_read <= '0;
+      marker_used <= '0;
+      written_valid <= 1'b0;
+      written_intv <= '0;
+    end else begin
+      written_valid <= marker_done;
+      written_intv <= marker_intv[marker_read];
+      marker_used <= marker_used + {3'd0, park_finish} - {3'd0, marker_done};
+      if (park_finish) begin
+        marker_write <= marker_write + 3'd1;
+      end
+      if (marker_done) begin
+        marker_read <= marker_read + 3'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,476 @@
+// Store bypass that holds stores on their way to the banks and merges them into load answers.
+module stq_bypass
+  import stq_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // PORT REGISTER
+  input  logic                   port_valid,
+  input  logic                   port_store,
+  input  logic                   port_close,
+  input  logic [27:0]            port_line,
+  input  logic [WORD_W-1:0]      port_word,
+  input  logic [31:0]            port_data,
+  input  logic [3:0]             port_strb,
+  input  logic [INTV_W-1:0]      port_intv,
+  input  logic                   port_ready,
+  output logic                   entries_ok,          // entry rule for the next ready
+  output logic [ID_W-1:0]        port_entry,
+  output logic                   port_park,              // store parked at acceptance, not sent to its bank
+
+  // BANK REPORTS
+  input  logic [BANKS-1:0]       bank_vis_valid,
+  input  logic [BANKS-1:0][ID_W-1:0] bank_vis_id,
+  input  logic [BANKS-1:0]       bank_vis_parked,
+  input  logic [BANKS-1:0]       bank_rsp_valid,
+  input  logic [BANKS-1:0][31:0] bank_rsp_data,
+  input  logic [BANKS-1:0][3:0]  bank_rsp_hit,
+
+  // TRACKER
+  input  logic                   fence_valid,         // a command that frees ways goes to the banks
+  input  logic                   sweep_valid,
+  input  logic [INTVS-1:0]       sweep_mask,
+  input  logic                   retire_valid,
+  input  logic [INTV_W-1:0]      retire_intv,
+  output logic [INTVS-1:0]       intv_settled,
+  output logic                   swept_busy,
+
+  // PARKED STORES TO THE WRITE MASTER
+  input  logic                   park_req,
+  input  logic [INTV_W-1:0]      park_intv,
+  input  logic                   park_take,
+  output logic                   park_found,
+  output logic                   park_none,
+  output logic [27:0]            park_line,
+  output logic [WORD_W-1:0]      park_word,
+  output logic [31:0]            park_data,
+  output logic [3:0]             park_strb,
+
+  // LOAD RESPONSE
+  output logic                   core_rsp_valid,
+  output logic [31:0]            core_rsp_data,
+  output logic [3:0]             core_rsp_hit,
+  output logic                   core_close_req,
+
+  // STATUS
+  output logic [3:0]             parked_count,
+  output logic                   ev_parked
+);
+
+  localparam int LOAD_STAGES = 7;                      // merge result held from edge n+1 to n+7
+
+  // ENTRY STATE
+  logic [ENTRIES-1:0]            live;
+  logic [ENTRIES-1:0]            parked;
+  logic [ENTRIES-1:0]            swept;
+  logic [ENTRIES-1:0]            fenced;                // sent to its bank ahead of a way-freeing command
+  logic [ENTRIES-1:0]            drained;
+
+  logic [ID_W-1:0]               park_index;           // entry shown on the park outputs
+
+  // ENTRY FIELDS
+  logic [27:0]                   entry_line   [ENTRIES];
+  logic [WORD_W-1:0]             entry_word   [ENTRIES];
+  logic [31:0]                   entry_data   [ENTRIES];
+  logic [3:0]                    entry_strb   [ENTRIES];
+  logic [INTV_W-1:0]             entry_intv   [ENTRIES];
+
+  // Only the upper triangle (i < k) of the age matrix is stored.
+  logic [ENTRIES-1:0]            later_stored [ENTRIES];     // k taken after i
+  logic [ENTRIES-1:0]            younger      [ENTRIES];     // younger[i][k]: k is younger than i
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (i < k) begin
+          younger[i][k] = later_stored[i][k];
+        end else if (i > k) begin
+          younger[i][k] = ~later_stored[k][i];
+        end else begin
+          younger[i][k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // REQUEST COMPARE
+  logic [ENTRIES-1:0]            line_match;
+  logic [ENTRIES-1:0]            word_match;
+  logic [ENTRIES-1:0]            lane_match   [4];
+  logic [ENTRIES-1:0]            lane_select  [4];
+  logic [31:0]                   merge_data;
+  logic [3:0]                    merge_hit;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      line_match[i] = live[i] & (entry_line[i] == port_line);
+      word_match[i] = line_match[i] & ~swept[i] & (entry_word[i] == port_word);
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        lane_match[l][i] = word_match[i] & entry_strb[i][l];
+      end
+    end
+  end
+
+  // YOUNGEST FIRST
+  always_comb begin
+    merge_data = '0;
+    for (int l = 0; l < 4; l++) begin
+      merge_hit[l] = |lane_match[l];
+      for (int i = 0; i < ENTRIES; i++) begin
+        lane_select[l][i] = lane_match[l][i] & ~|(lane_match[l] & younger[i]);
+        merge_data[8*l +: 8] = merge_data[8*l +: 8] | ({8{lane_select[l][i]}} & entry_data[i][8*l +: 8]);
+      end
+    end
+  end
+
+  // BANK REPORTS
+  logic [BANKS-1:0]              vis_valid;
+  logic [BANKS-1:0][ID_W-1:0]    vis_id;
+  logic [BANKS-1:0]              vis_parked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vis_valid <= '0;
+      vis_id <= '0;
+      vis_parked <= '0;
+    end else begin
+      vis_valid <= bank_vis_valid;
+      vis_id <= bank_vis_id;
+      vis_parked <= bank_vis_parked;
+    end
+  end
+
+  logic [ENTRIES-1:0]            vis_hit;
+  logic [ENTRIES-1:0]            vis_park_hit;
+  logic [ENTRIES-1:0]            park_event;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      vis_hit[i] = 1'b0;
+      vis_park_hit[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (vis_valid[b] && vis_id[b] == i[ID_W-1:0]) begin
+          vis_hit[i] = 1'b1;
+          vis_park_hit[i] = vis_park_hit[i] | vis_parked[b];
+        end
+      end
+    end
+  end
+
+  assign park_event = vis_park_hit & live & ~swept;
+
+  // STORE ACCEPTANCE
+  logic                          store_take;
+  logic [ENTRIES-1:0]            free_onehot;
+
+  assign store_take = port_valid & port_store;
+
+  always_comb begin
+    free_onehot = '0;
+    port_entry = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!live[i]) begin
+        free_onehot = '0;
+        free_onehot[i] = 1'b1;
+        port_entry = i[ID_W-1:0];
+      end
+    end
+  end
+
+  // A store follows a parked store of its line into the bypass. It does so too when the older store
+  // was sent to the bank ahead of a CLEAR or SWEEP and is not yet reported, because a way freed by that
+  // command would let this store allocate in a set where the older one found none, and the line that
+  // it seeds would then carry stale bytes over the parked store in memory.
+  assign port_park = store_take & |(line_match & ~swept & (parked | fenced | park_event));
+
+  // ENTRY UPDATE
+  logic [ENTRIES-1:0]            take;
+
+  assign take = free_onehot & {ENTRIES{store_take}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '0;
+      parked <= '0;
+      swept <= '0;
+      fenced <= '0;
+      drained <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (take[i]) begin
+          live[i] <= 1'b1;
+          parked[i] <= port_park;
+          swept[i] <= 1'b0;
+          fenced[i] <= fence_valid;
+          drained[i] <= 1'b0;
+        end else if (live[i]) begin
+          if (fence_valid && !parked[i]) begin
+            fenced[i] <= 1'b1;
+          end
+          if (park_take && park_index == i[ID_W-1:0]) begin
+            drained[i] <= 1'b1;
+          end
+          if (vis_hit[i] && !park_event[i]) begin
+            live[i] <= 1'b0;
+          end else if (vis_hit[i] && sweep_valid && sweep_mask[entry_intv[i]]) begin
+            live[i] <= 1'b0;
+          end else if (park_event[i]) begin
+            parked[i] <= 1'b1;
+          end
+          if (sweep_valid && sweep_mask[entry_intv[i]]) begin
+            if (parked[i]) begin
+              live[i] <= 1'b0;
+            end else begin
+              swept[i] <= 1'b1;
+            end
+          end
+          if (retire_valid && parked[i] && entry_intv[i] == retire_intv) begin
+            live[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // AGE MATRIX
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        later_stored[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        for (int k = i + 1; k < ENTRIES; k++) begin
+          if (take[k]) begin
+            later_stored[i][k] <= 1'b1;
+          end else if (take[i]) begin
+            later_stored[i][k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ENTRY FIELDS
+  // Each entry is written once, when it is taken, so its fields sit behind their own clock gate.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        entry_clk;
+    logic [27:0] line;
+    logic [1:0]  word;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    logic [2:0]  intv;
+
+    stq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (take[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line <= port_line;
+      word <= port_word;
+      data <= port_data;
+      strb <= port_strb;
+      intv <= port_intv;
+    end
+
+    assign entry_line[i] = line;
+    assign entry_word[i] = word;
+    assign entry_data[i] = data;
+    assign entry_strb[i] = strb;
+    assign entry_intv[i] = intv;
+  end
+
+  // SETTLED INTERVALS
+  logic [ENTRIES-1:0]            in_flight;
+
+  assign in_flight = live & ~parked & ~swept;
+
+  logic [INTVS-1:0]              intv_busy;
+
+  always_comb begin
+    for (int k = 0; k < INTVS; k++) begin
+      intv_busy[k] = store_take & (port_intv == k[INTV_W-1:0]);
+      for (int i = 0; i < ENTRIES; i++) begin
+        intv_busy[k] = intv_busy[k] | (in_flight[i] & (entry_intv[i] == k[INTV_W-1:0]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intv_settled <= '1;
+      swept_busy <= 1'b0;
+    end else begin
+      swept_busy <= |(live & swept);
+      intv_settled <= ~intv_busy;
+    end
+  end
+
+  // ENTRY COUNTS
+  logic [4:0]                    free_total;
+  logic [4:0]                    parked_total;
+  logic [2:0]                    park_new;
+  logic                          reserve_open;
+  logic [4:0]                    entries_needed;
+
+  always_comb begin
+    free_total = '0;
+    parked_total = '0;
+    park_new = {2'd0, port_park};
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_total = free_total + {4'd0, ~live[i]};
+      parked_total = parked_total + {4'd0, live[i] & parked[i]};
+      park_new = park_new + {2'd0, park_event[i]};
+    end
+  end
+
+  // Four entries stay for the requests that the core pair may send after it sees core_close_req.
+  assign entries_needed = 5'd1 + (reserve_open ? 5'd0 : CLOSE_RESERVE[4:0]) + {4'd0, store_take} + {4'd0, port_ready};
+  assign entries_ok = free_total >= entries_needed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_open <= 1'b0;
+      core_close_req <= 1'b0;
+      parked_count <= '0;
+    end else begin
+      core_close_req <= parked_total > 5'd4;
+      parked_count <= (parked_total > 5'd15) ? 4'd15 : parked_total[3:0];
+      if (core_close_req) begin
+        reserve_open <= 1'b1;
+      end else if (port_valid && port_close) begin
+        reserve_open <= 1'b0;
+      end
+    end
+  end
+
+  // PARK EVENTS
+  // Up to five stores can be parked in one cycle, and the counter takes one a cycle.
+  logic [4:0]                    park_backlog;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_backlog <= '0;
+    end else begin
+      park_backlog <= park_backlog + {2'd0, park_new} - {4'd0, ev_parked};
+    end
+  end
+
+  assign ev_parked = park_backlog != 5'd0;
+
+  // PARKED STORES IN ARRIVAL ORDER
+  logic [ENTRIES-1:0]            park_candidate;
+  logic [ENTRIES-1:0]            park_older;
+  logic [ENTRIES-1:0]            park_oldest;
+  logic [ID_W-1:0]               park_pick;
+  logic [27:0]                   pick_line;
+  logic [WORD_W-1:0]             pick_word;
+  logic [31:0]                   pick_data;
+  logic [3:0]                    pick_strb;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      park_candidate[i] = live[i] & parked[i] & ~drained[i] & (entry_intv[i] == park_intv);
+    end
+    park_older = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        park_older[i] = park_older[i] | (park_candidate[k] & younger[k][i]);
+      end
+    end
+    park_pick = '0;
+    pick_line = '0;
+    pick_word = '0;
+    pick_data = '0;
+    pick_strb = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      park_oldest[i] = park_candidate[i] & ~park_older[i];
+      park_pick = park_pick | ({ID_W{park_oldest[i]}} & i[ID_W-1:0]);
+      pick_line = pick_line | ({28{park_oldest[i]}} & entry_line[i]);
+      pick_word = pick_word | ({WORD_W{park_oldest[i]}} & entry_word[i]);
+      pick_data = pick_data | ({32{park_oldest[i]}} & entry_data[i]);
+      pick_strb = pick_strb | ({4{park_oldest[i]}} & entry_strb[i]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_found <= 1'b0;
+      park_none <= 1'b0;
+      park_index <= '0;
+      park_line <= '0;
+      park_word <= '0;
+      park_data <= '0;
+      park_strb <= '0;
+    end else if (!park_req || park_take) begin
+      park_found <= 1'b0;
+      park_none <= 1'b0;
+    end else begin
+      park_found <= |park_candidate;
+      park_none <= ~|park_candidate;
+      park_index <= park_pick;
+      park_line <= pick_line;
+      park_word <= pick_word;
+      park_data <= pick_data;
+      park_strb <= pick_strb;
+    end
+  end
+
+  // LOAD PIPELINE
+  logic [LOAD_STAGES-1:0]        load_valid;
+  logic [31:0]                   load_data    [LOAD_STAGES];
+  logic [3:0]                    load_hit     [LOAD_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid <= '0;
+      for (int s = 0; s < LOAD_STAGES; s++) begin
+        load_data[s] <= '0;
+        load_hit[s] <= '0;
+      end
+    end else begin
+      load_valid <= {load_valid[LOAD_STAGES-2:0], port_valid & ~port_store};
+      load_data[0] <= merge_data;
+      load_hit[0] <= merge_hit & {4{port_valid & ~port_store}};
+      for (int s = 1; s < LOAD_STAGES; s++) begin
+        load_data[s] <= load_data[s-1];
+        load_hit[s] <= load_hit[s-1];
+      end
+    end
+  end
+
+  // MERGE OVER THE BANK ANSWER
+  logic [31:0]                   bank_data;
+  logic [3:0]                    bank_hit;
+
+  always_comb begin
+    bank_data = '0;
+    bank_hit = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_data = bank_data | ({32{bank_rsp_valid[b]}} & bank_rsp_data[b]);
+      bank_hit = bank_hit | ({4{bank_rsp_valid[b]}} & bank_rsp_hit[b]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rsp_valid <= 1'b0;
+      core_rsp_data <= '0;
+      core_rsp_hit <= '0;
+    end else begin
+      core_rsp_valid <= load_valid[LOAD_STAGES-1];
+      for (int l = 0; l < 4; l++) begin
+        core_rsp_data[8*l +: 8] <= load_hit[LOAD_STAGES-1][l] ? load_data[LOAD_STAGES-1][8*l +: 8] : bank_data[8*l +: 8];
+      end
+      core_rsp_hit <= load_hit[LOAD_STAGES-1] | bank_hit;
+    end
+  end
+
+endmodule
