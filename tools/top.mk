@@ -1,0 +1,124 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
+
+# TOP LEVEL
+TOP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TOP_BUILD    ?= $(TOP_ROOT)/build/top
+TOP_CPUS     ?= 8-11
+TOP_THREADS  := 4
+TOP_RUN       = taskset -c $(TOP_CPUS)
+TOP_CONFIG   := $(TOP_ROOT)/flow/stq_top/config.mk
+TOP_RESULTS   = $(TOP_BUILD)/results/ihp-sg13g2/stq_top/base
+export TOP_SDC      := $(TOP_ROOT)/constraints/stq_top.sdc
+export TOP_NETLIST  ?= $(TOP_BUILD)/synth/synth.v
+
+# BANK VIEWS
+BANK_VIEWS   ?= $(TOP_ROOT)/build/bank/views
+export BANK_LEF      ?= $(BANK_VIEWS)/stq_bank.lef
+export BANK_LIB_SLOW ?= $(BANK_VIEWS)/stq_bank_slow.lib
+export BANK_LIB_FAST ?= $(BANK_VIEWS)/stq_bank_fast.lib
+export BANK_LIB_TYP  ?= $(BANK_VIEWS)/stq_bank_typ.lib
+
+# SYNTHESIS
+# The banks are left out of the sources, so each instance stays a black box timed by its views.
+TOP_RTL      ?= $(filter-out rtl/stq_bank%,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(TOP_ROOT)/designs/stq_top.json"))["files"]))'))
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB_SLOW) $(TOP_ROOT)/tools/synth.tcl
+	mkdir -p $(dir $@)
+	cd $(TOP_ROOT) && NUM_CORES=$(TOP_THREADS) CELL_LIB_SLOW=$(CELL_LIB_SLOW) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LIBS_SLOW=$(BANK_LIB_SLOW) MACRO_LEFS=$(BANK_LEF) \
+	  $(TOP_RUN) $(SYNTH_EXE) tools/synth.tcl stq_top $(dir $@) $(TOP_SDC) $(TOP_RTL) > $(dir $@)/synth.log 2>&1 \
+	  || (tail -20 $(dir $@)/synth.log; exit 1)
+
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+# FLOORPLAN AND PLACEMENT
+# The netlist comes from synthesis above, so the flow's own synthesis outputs are taken as
+# made (-o) and each call runs only the stages that are out of date.
+TOP_FLOW = $(TOP_RUN) $(FLOW_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_BUILD) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: top-floorplan top-place
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=2_floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place place_repair_timing
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_6_place_repair_timing
+
+# DEF OF A STAGE
+# The router's database is read by the router alone, so each stage is also written as DEF.
+.PHONY: top-def
+top-def:
+	cd $(TOP_RESULTS) && STAGE=$(TOP_STAGE) $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) \
+	  -exit $(TOP_ROOT)/flow/stq_top/write_def.tcl > $(TOP_STAGE)_def.log 2>&1
+
+# NOTCH CHECK OF A STAGE
+# The flow checks the grid when it is built, and this target checks any later stage.
+TOP_STAGE    ?= 3_6_place_repair_timing
+TOP_OUTLINE   = $(shell sed -n 's/^export DIE_AREA = //p' $(TOP_CONFIG))
+.PHONY: top-notch
+top-notch:
+	cd $(TOP_RESULTS) && STAGE=$(TOP_STAGE) DIE_AREA="$(TOP_OUTLINE)" $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) \
+	  -exit $(TOP_ROOT)/flow/stq_top/notch_stage.tcl > $(TOP_BUILD)/notch_$(TOP_STAGE).log 2>&1 \
+	  || (tail -5 $(TOP_BUILD)/notch_$(TOP_STAGE).log; exit 1)
+	grep "^notch" $(TOP_BUILD)/notch_$(TOP_STAGE).log
+
+# PLACED TIMING
+.PHONY: top-placed-timing
+top-placed-timing:
+	cd $(TOP_RESULTS) && STAGE=3_6_place_repair_timing SLOW_LIBS="$(CELL_LIB_SLOW) $(BANK_LIB_SLOW)" \
+	  FAST_LIBS="$(CELL_LIB_FAST) $(BANK_LIB_FAST)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(TOP_RUN) $(PNR_EXE) \
+	  -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/placed_timing.tcl > $(TOP_BUILD)/placed_timing.rpt 2>&1
+	grep -E "^(worst|tns)" $(TOP_BUILD)/placed_timing.rpt
+
+# PIN ACCESS TRIAL
+# Routes the interface nets of one R270 bank on the placed top. A violation left by the
+# router fails the trial.
+TOP_TRIAL = $(TOP_BUILD)/pin_access
+.PHONY: top-pin-access
+top-pin-access:
+	mkdir -p $(TOP_TRIAL)
+	cd $(TOP_RESULTS) && STAGE=3_6_place_repair_timing TRIAL_DIR=$(TOP_TRIAL) LAYERS_TCL=$(TOP_ROOT)/flow/stq_top/layers.tcl \
+	  $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/pin_access_trial.tcl \
+	  > $(TOP_TRIAL)/trial.log 2>&1
+	grep -E "Number of violations|Total wire length =|pin access trial" $(TOP_TRIAL)/trial.log
+	grep -q "Complete detail routing" $(TOP_TRIAL)/trial.log
+	test ! -s $(TOP_TRIAL)/drc.rpt
+
+# GLOBAL ROUTE BEFORE THE TREE
+TOP_ROUTE = $(TOP_BUILD)/global_route
+.PHONY: top-global-route
+top-global-route:
+	mkdir -p $(TOP_ROUTE)
+	cd $(TOP_RESULTS) && STAGE=3_6_place_repair_timing ROUTE_DIR=$(TOP_ROUTE) LAYERS_TCL=$(TOP_ROOT)/flow/stq_top/layers.tcl \
+	  $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/global_route.tcl \
+	  > $(TOP_ROUTE)/global_route.log 2>&1
+	grep -E "Total|overflow|Overflow" $(TOP_ROUTE)/global_route.log | tail -20
+
+# PICTURE
+.PHONY: top-picture
+top-picture:
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(BANK_LEF)" PICTURE_DEF=$(TOP_RESULTS)/3_6_place_repair_timing.def \
+	PICTURE_PNG=$(TOP_BUILD)/stq_top_placed.png PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+	PICTURE_CORNER="3780 0 5361.12 760" PICTURE_CORNER_PNG=$(TOP_BUILD)/stq_top_corner.png \
+	  $(TOP_RUN) $(VIEW_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/picture.tcl
+
+# SIGN-OFF
+.PHONY: top-early top-design
+top-early:
+	cd $(TOP_ROOT) && $(TOP_RUN) $(SIGNOFF_EXE) run signoff/stq_top.toml --early $(TOP_RESULTS)/3_6_place_repair_timing.def \
+	  -D bank_views=$(BANK_VIEWS) -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff_early
+
+top-design:
+	cd $(TOP_ROOT) && $(SIGNOFF_EXE) run signoff/stq_top.toml --only lock,design -D bank_views=$(BANK_VIEWS) --out $(TOP_BUILD)/signoff_design
