@@ -1,0 +1,59 @@
+BANK_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR      := $(abspath $(BANK_FLOW_DIR)/../..)
+
+# DESIGN
+export DESIGN_NAME     = stq_bank
+export DESIGN_NICKNAME = stq_bank
+export PLATFORM        = ihp-sg13g2
+export SDC_FILE        = $(REPO_DIR)/constraints/stq_bank.sdc
+export SKIP_REPORT_METRICS = 1
+
+# VIEWS
+# SRAM_VIEWS may name a folder of corrected SRAM Liberty files; the platform's are the default.
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_VIEWS ?= $(PLATFORM_DIR)/lib
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_typ_1p20V_25C.lib)
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export CORNERS         = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# FLOORPLAN
+# Three 256x48 macros and four 20 um gaps give the width, 3 x 596.48 + 4 x 20 = 1869.44 um.
+export DIE_AREA        = 0 0 1870 640
+export CORE_AREA       = 0 0 1870 640
+export MAKE_TRACKS     = $(BANK_FLOW_DIR)/tracks.tcl
+export PRE_FLOORPLAN_TCL  = $(BANK_FLOW_DIR)/keep_repeaters.tcl
+export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
+
+# PINS
+# The pin script runs in the floorplan step as its footprint, so the flow's own pin placer stays out.
+export FOOTPRINT_TCL   = $(BANK_FLOW_DIR)/pins.tcl
+
+# MACROS AND ROWS
+export MACRO_PLACEMENT_TCL  = $(BANK_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BANK_FLOW_DIR)/regions.tcl
+export MACRO_PLACE_HALO     = 4 4
+export TAPCELL_TCL          = $(BANK_FLOW_DIR)/rows.tcl
+
+# POWER GRID
+export PDN_TCL         = $(BANK_FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(BANK_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(BANK_FLOW_DIR)/place_repair.tcl
+
+# CLOCK TREE AND REPAIR
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT   = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(BANK_FLOW_DIR)/route_layers.tcl
