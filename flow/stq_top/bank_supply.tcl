@@ -1,0 +1,32 @@
+# Supply pins of the bank on TopMetal1, as a list of {offset net width}, lowest first. The
+# offset runs from the instance's west edge to each pin's centre line in R0, and from its
+# south edge in R270.
+proc supply_pins {master orient} {
+  set bank_width [ord::dbu_to_microns [$master getWidth]]
+  set pins {}
+  foreach net {VDD VSS} {
+    foreach mpin [[$master findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          set centre [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
+          if {$orient eq "R270"} {
+            set centre [expr {$bank_width - $centre}]
+          }
+          lappend pins [list $centre $net [ord::dbu_to_microns [$box getDX]]]
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 $pins]
+}
+
+# Distance from the lowest supply pin to the next pin of the same net
+proc supply_pitch {pins} {
+  lassign [lindex $pins 0] first net
+  foreach pin [lrange $pins 1 end] {
+    if {[lindex $pin 1] eq $net} {
+      return [expr {[lindex $pin 0] - $first}]
+    }
+  }
+  error "the bank has one $net supply pin on TopMetal1"
+}
