@@ -1,0 +1,1057 @@
+-- SIZES
+const
+  INTERVALS: 3;
+  BANKS: 2;
+  LINES: 2;                 -- both lines share one set of bank 0
+  BYTES: 1;
+  WAYS: 1;
+  VALUES: 2;
+  ENTRIES: 3;               -- bypass entries
+  CLOSE_RESERVE: 2;
+  CLOSE_LIMIT: 0;           -- core_close_req while more parked entries than this
+  QUEUE: 2;                 -- bank queue slots
+  AXI_DEPTH: 1;             -- writes awaiting their response
+  STORES: 3;                -- stores the core pair issues in one run
+  REQUESTS: 4;              -- requests of any kind in one run, closing loads aside
+
+-- RULES UNDER TEST
+const
+  RULE_PARK_LATER: true;
+  RULE_DISCARD_STALE: true;
+  RULE_OLDEST_UNTIL_CLEAR: true;
+  RULE_DRAIN_AFTER_VISIBLE: true;
+  RULE_CLOSE_PER_INTERVAL: true;
+
+-- TYPES
+type
+  interval_t: 0..INTERVALS-1;
+  bank_t: 0..BANKS-1;
+  line_t: scalarset(LINES);
+  byte_t: 0..BYTES-1;
+  way_t: scalarset(WAYS);
+  value_t: 0..VALUES;       -- 0 is the reset content of memory
+  store_value_t: 1..VALUES;
+  entry_t: scalarset(ENTRIES);
+  rank_t: 0..ENTRIES-1;
+  strobe_t: 1..1;
+  mask_t: array [byte_t] of boolean;
+  data_t: array [byte_t] of value_t;
+  phase_t: enum { FREE, OPEN, CLOSED, VERIFIED, DRAINING, RETIRING, FAILED };
+  status_t: enum { WAITING, SENT, PARKED };
+  kind_t: enum { STORE, COMMAND };
+  close_mode_t: enum { NORMAL, COUNTING, SPENT };
+
+  version_t: record
+    valid: boolean;
+    line: line_t;
+    interval: interval_t;
+    data: data_t;
+    mask: mask_t;
+  end;
+
+  item_t: record
+    kind: kind_t;
+    entry: entry_t;
+    interval: interval_t;
+  end;
+
+  queue_t: record
+    count: 0..QUEUE;
+    items: array [0..QUEUE-1] of item_t;
+  end;
+
+  bypass_entry_t: record
+    used: boolean;
+    status: status_t;
+    rank: rank_t;           -- number of older entries in use
+    line: line_t;
+    interval: interval_t;
+    value: store_value_t;
+    mask: mask_t;
+    written: boolean;       -- parked store already sent on AXI4
+  end;
+
+  drain_line_t: record
+    valid: boolean;
+    line: line_t;
+    interval: interval_t;
+    data: data_t;
+    mask: mask_t;
+  end;
+
+  request_t: record
+    valid: boolean;
+    store: boolean;
+    close: boolean;
+    line: line_t;
+    value: store_value_t;
+    mask: mask_t;
+  end;
+
+  verdict_t: record
+    full: boolean;
+    pass: boolean;
+    target: interval_t;     -- interval the checker meant
+  end;
+
+-- STATE
+var
+  -- tracker
+  phase: array [interval_t] of phase_t;
+  oldest: interval_t;
+  next_open: interval_t;
+  early: verdict_t;
+  sweeping: boolean;
+  to_send: array [bank_t] of array [interval_t] of boolean;
+  outstanding: array [interval_t] of array [bank_t] of boolean;
+  finished: array [interval_t] of boolean;
+
+  -- bypass
+  entries: array [entry_t] of bypass_entry_t;
+
+  -- banks
+  ways: array [bank_t] of array [way_t] of version_t;
+  queue: array [bank_t] of queue_t;
+  drained: array [bank_t] of array [way_t] of boolean;
+  drain_out: array [bank_t] of drain_line_t;
+
+  -- AXI4 and memory
+  responses: record
+    count: 0..AXI_DEPTH;
+    intervals: array [0..AXI_DEPTH-1] of interval_t;
+  end;
+  memory: array [line_t] of data_t;
+
+  -- core pair and checker
+  request: request_t;
+  core_interval: interval_t;
+  close_mode: close_mode_t;
+  close_count: 0..CLOSE_RESERVE;
+  stores_left: 0..STORES;
+  requests_left: 0..REQUESTS;
+  open_busy: boolean;       -- open interval has taken a request
+  checker_next: interval_t;
+  stale: verdict_t;         -- verdict already on its way when a failure is sent
+
+  -- reference
+  written: array [interval_t] of array [line_t] of data_t;
+  committed: array [line_t] of data_t;
+  ghost_oldest: interval_t;
+
+-- HELPERS
+-- bank 1 holds no line and sees commands only
+function bank_of(line: line_t): bank_t;
+begin
+  return 0;
+end;
+
+function next_interval(i: interval_t): interval_t;
+begin
+  return (i + 1) % INTERVALS;
+end;
+
+function age(i: interval_t): interval_t;
+begin
+  return (i + INTERVALS - oldest) % INTERVALS;
+end;
+
+function ghost_age(i: interval_t): interval_t;
+begin
+  return (i + INTERVALS - ghost_oldest) % INTERVALS;
+end;
+
+function live(i: interval_t): boolean;
+begin
+  return phase[i] != FREE & phase[i] != FAILED;
+end;
+
+function strobe_mask(s: strobe_t): mask_t;
+var m: mask_t;
+begin
+  for lane: byte_t do
+    m[lane] := true;
+  end;
+  return m;
+end;
+
+function parked_count(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if entries[e].used & entries[e].status = PARKED then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function close_request(): boolean;
+begin
+  return parked_count() > CLOSE_LIMIT;
+end;
+
+function free_entries(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if !entries[e].used then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function open_interval_exists(): boolean;
+begin
+  return exists i: interval_t do phase[i] = OPEN end;
+end;
+
+function open_interval(): interval_t;
+begin
+  for i: interval_t do
+    if phase[i] = OPEN then
+      return i;
+    end;
+  end;
+  error "no open interval";
+end;
+
+-- youngest value of a byte among stores of intervals up to a given age
+function reference(line: line_t; b: byte_t; limit: interval_t): value_t;
+var i: interval_t;
+begin
+  for a := limit to 0 by -1 do
+    i := (ghost_oldest + a) % INTERVALS;
+    if live(i) & written[i][line][b] != 0 then
+      return written[i][line][b];
+    end;
+  end;
+  return committed[line][b];
+end;
+
+function interval_in_use(i: interval_t): boolean;
+begin
+  for b: bank_t do
+    for w: way_t do
+      if ways[b][w].valid & ways[b][w].interval = i then
+        return true;
+      end;
+    end;
+    if drain_out[b].valid & drain_out[b].interval = i then
+      return true;
+    end;
+    for q := 0 to QUEUE-1 do
+      if q < queue[b].count & queue[b].items[q].interval = i then
+        return true;
+      end;
+    end;
+  end;
+  for e: entry_t do
+    if entries[e].used & entries[e].interval = i then
+      return true;
+    end;
+  end;
+  for r := 0 to AXI_DEPTH-1 do
+    if r < responses.count & responses.intervals[r] = i then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- BYPASS ENTRIES
+procedure free_entry(e: entry_t);
+begin
+  for other: entry_t do
+    if entries[other].used & entries[other].rank > entries[e].rank then
+      entries[other].rank := entries[other].rank - 1;
+    end;
+  end;
+  undefine entries[e];
+  entries[e].used := false;
+end;
+
+-- TRACKER
+procedure update_oldest();
+begin
+  if exists i: interval_t do phase[i] != FREE end then
+    for n := 1 to INTERVALS do
+      if phase[ghost_oldest] = FREE then
+        ghost_oldest := next_interval(ghost_oldest);
+      end;
+    end;
+  else
+    ghost_oldest := next_open;
+  end;
+  oldest := ghost_oldest;
+
+  -- without the rule the oldest pointer leaves an interval at its last response
+  if !RULE_OLDEST_UNTIL_CLEAR then
+    for n := 1 to INTERVALS do
+      if phase[oldest] = RETIRING then
+        oldest := next_interval(oldest);
+      end;
+    end;
+  end;
+end;
+
+procedure open_next();
+begin
+  if !sweeping & !open_interval_exists() & phase[next_open] = FREE then
+    assert !interval_in_use(next_open) "interval number reused while an entry carries it";
+    phase[next_open] := OPEN;
+  end;
+end;
+
+-- core pair restarts from the checkpoint that opened k
+procedure restart(k: interval_t);
+begin
+  undefine request;
+  request.valid := false;
+  core_interval := k;
+  close_mode := NORMAL;
+  close_count := 0;
+  next_open := k;
+  open_busy := false;
+end;
+
+procedure fail(k: interval_t);
+var i: interval_t;
+begin
+  sweeping := true;
+  for a := ghost_age(k) to INTERVALS-1 do
+    i := (ghost_oldest + a) % INTERVALS;
+    if phase[i] != FREE then
+      assert phase[i] = OPEN | phase[i] = CLOSED "failed verdict reaches a verified interval";
+      phase[i] := FAILED;
+      undefine written[i];
+      for l: line_t do
+        for b: byte_t do
+          written[i][l][b] := 0;
+        end;
+      end;
+      for b: bank_t do
+        to_send[b][i] := true;
+        outstanding[i][b] := true;
+      end;
+    end;
+  end;
+
+  -- held verdict of a swept interval
+  undefine early;
+  early.full := false;
+
+  -- bypass entries never sent and parked ones leave at once
+  for e: entry_t do
+    if entries[e].used then
+      if phase[entries[e].interval] = FAILED & entries[e].status != SENT then
+        free_entry(e);
+      end;
+    end;
+  end;
+
+  restart(k);
+end;
+
+procedure apply_verdict(pass: boolean; target: interval_t; i: interval_t);
+begin
+  assert target = i "verdict applied to another interval";
+  if pass then
+    phase[i] := VERIFIED;
+  else
+    fail(i);
+  end;
+end;
+
+procedure verdict(pass: boolean; target: interval_t);
+var found: boolean;
+    k: interval_t;
+begin
+  if sweeping & RULE_DISCARD_STALE then
+    return;
+  end;
+  found := false;
+  for a := 0 to INTERVALS-1 do
+    if !found & phase[(ghost_oldest + a) % INTERVALS] = CLOSED then
+      found := true;
+      k := (ghost_oldest + a) % INTERVALS;
+    end;
+  end;
+  if found then
+    apply_verdict(pass, target, k);
+  elsif !pass then
+    -- the core pair abandons its close, so an early failure applies at once
+    if open_interval_exists() then
+      apply_verdict(pass, target, open_interval());
+    else
+      assert target = next_open "verdict applied to another interval";
+      restart(target);
+    end;
+  elsif early.full then
+    error "verdict finds the early register full";
+  else
+    early.full := true;
+    early.pass := pass;
+    early.target := target;
+  end;
+end;
+
+procedure close_interval(i: interval_t);
+var pass: boolean;
+    target: interval_t;
+begin
+  phase[i] := CLOSED;
+  open_busy := false;
+  next_open := next_interval(i);
+  core_interval := next_interval(i);
+  if RULE_CLOSE_PER_INTERVAL then
+    close_mode := NORMAL;
+    close_count := 0;
+  elsif close_mode = COUNTING then
+    close_mode := SPENT;
+    close_count := 0;
+  end;
+  open_next();
+  if early.full then
+    pass := early.pass;
+    target := early.target;
+    undefine early;
+    early.full := false;
+    apply_verdict(pass, target, i);
+  end;
+end;
+
+-- START
+startstate "reset"
+begin
+  for i: interval_t do
+    phase[i] := FREE;
+    undefine finished[i];
+    for b: bank_t do
+      to_send[b][i] := false;
+      outstanding[i][b] := false;
+    end;
+    for l: line_t do
+      for b: byte_t do
+        written[i][l][b] := 0;
+      end;
+    end;
+  end;
+  phase[0] := OPEN;
+  oldest := 0;
+  ghost_oldest := 0;
+  next_open := 0;
+  undefine early;
+  early.full := false;
+  sweeping := false;
+
+  for e: entry_t do
+    undefine entries[e];
+    entries[e].used := false;
+  end;
+
+  for b: bank_t do
+    for w: way_t do
+      undefine ways[b][w];
+      ways[b][w].valid := false;
+    end;
+    undefine queue[b];
+    queue[b].count := 0;
+    for w: way_t do
+      drained[b][w] := false;
+    end;
+    undefine drain_out[b];
+    drain_out[b].valid := false;
+  end;
+
+  undefine responses;
+  responses.count := 0;
+  for l: line_t do
+    for b: byte_t do
+      memory[l][b] := 0;
+      committed[l][b] := 0;
+    end;
+  end;
+
+  undefine request;
+  request.valid := false;
+  core_interval := 0;
+  close_mode := NORMAL;
+  close_count := 0;
+  stores_left := STORES;
+  requests_left := REQUESTS;
+  open_busy := false;
+  checker_next := 0;
+  undefine stale;
+  stale.full := false;
+end;
+
+-- CORE PAIR
+function may_present(close: boolean): boolean;
+var counting: boolean;
+    count: 0..CLOSE_RESERVE;
+begin
+  if request.valid | sweeping then
+    return false;
+  end;
+  counting := close_mode = COUNTING | (close_mode = NORMAL & close_request());
+  count := (close_mode = COUNTING) ? close_count : 0;
+  if counting then
+    return count < CLOSE_RESERVE & (count + 1 < CLOSE_RESERVE | close);
+  end;
+  return true;
+end;
+
+ruleset line: line_t; strobe: strobe_t; value: store_value_t; close: boolean do
+  rule "core presents a store"
+    may_present(close) & stores_left > 0 & requests_left > 0
+  ==>
+  begin
+    stores_left := stores_left - 1;
+    requests_left := requests_left - 1;
+    request.valid := true;
+    request.store := true;
+    request.close := close;
+    request.line := line;
+    request.value := value;
+    request.mask := strobe_mask(strobe);
+  end;
+end;
+
+ruleset line: line_t; close: boolean do
+  rule "core presents a load"
+    may_present(close) & (requests_left > 0 | (close & open_busy))
+  ==>
+  begin
+    if requests_left > 0 then
+      requests_left := requests_left - 1;
+    end;
+    request.valid := true;
+    request.store := false;
+    request.close := close;
+    request.line := line;
+    undefine request.value;
+    undefine request.mask;
+  end;
+end;
+
+rule "core sees core_close_req"
+  close_mode = SPENT & !close_request()
+==>
+begin
+  close_mode := NORMAL;
+end;
+
+-- REQUEST PORT
+function store_fits(): boolean;
+var free: 0..ENTRIES;
+begin
+  free := free_entries();
+  return free > CLOSE_RESERVE | (close_request() & free > 0);
+end;
+
+procedure load(line: line_t; i: interval_t);
+var b: bank_t;
+    best: 0..INTERVALS;
+    hit: mask_t;
+    data: data_t;
+    view: value_t;
+begin
+  b := bank_of(line);
+  best := INTERVALS;
+  for lane: byte_t do
+    hit[lane] := false;
+    data[lane] := 0;
+  end;
+
+  -- bank answer, youngest version
+  for w: way_t do
+    if ways[b][w].valid & ways[b][w].line = line then
+      if best = INTERVALS | age(ways[b][w].interval) > best then
+        best := age(ways[b][w].interval);
+        for lane: byte_t do
+          hit[lane] := ways[b][w].mask[lane];
+          data[lane] := ways[b][w].mask[lane] ? ways[b][w].data[lane] : 0;
+        end;
+      end;
+    end;
+  end;
+
+  -- bypass merge, youngest last
+  for r: rank_t do
+    for e: entry_t do
+      if entries[e].used & entries[e].rank = r & entries[e].line = line then
+        if phase[entries[e].interval] != FAILED then
+          for lane: byte_t do
+            if entries[e].mask[lane] then
+              hit[lane] := true;
+              data[lane] := entries[e].value;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- a byte without a hit is read from memory by the core pair
+  for lane: byte_t do
+    view := hit[lane] ? data[lane] : memory[line][lane];
+    assert view = reference(line, lane, ghost_age(i)) "load misses the youngest older value";
+  end;
+end;
+
+rule "accept request"
+  request.valid & !sweeping & open_interval_exists() & (!request.store | store_fits())
+==>
+var i: interval_t;
+    e: entry_t;
+    park: boolean;
+begin
+  i := open_interval();
+  assert core_interval = i "core pair and tracker disagree on the open interval";
+  open_busy := true;
+
+  if close_mode = NORMAL & close_request() then
+    close_mode := COUNTING;
+    close_count := 0;
+  end;
+  if close_mode = COUNTING then
+    assert close_count < CLOSE_RESERVE "request beyond CLOSE_RESERVE";
+    close_count := close_count + 1;
+  end;
+
+  if request.store then
+    for f: entry_t do
+      if !entries[f].used then
+        e := f;
+      end;
+    end;
+    park := false;
+    if RULE_PARK_LATER then
+      for f: entry_t do
+        if entries[f].used & entries[f].status = PARKED & entries[f].line = request.line then
+          park := true;
+        end;
+      end;
+    end;
+    entries[e].used := true;
+    entries[e].status := park ? PARKED : WAITING;
+    entries[e].rank := ENTRIES - free_entries() - 1;
+    entries[e].line := request.line;
+    entries[e].interval := i;
+    entries[e].value := request.value;
+    entries[e].mask := request.mask;
+    entries[e].written := false;
+    for lane: byte_t do
+      if request.mask[lane] then
+        written[i][request.line][lane] := request.value;
+      end;
+    end;
+  else
+    load(request.line, i);
+  end;
+
+  if request.close then
+    close_interval(i);
+  end;
+  undefine request;
+  request.valid := false;
+end;
+
+-- CHECKER
+function checker_ready(k: interval_t): boolean;
+begin
+  return phase[k] = CLOSED
+       | (request.valid & request.close & core_interval = k & (phase[k] = OPEN | phase[k] = FREE));
+end;
+
+ruleset pass: boolean do
+  rule "checker sends a verdict"
+    !sweeping & checker_ready(checker_next)
+  ==>
+  var k: interval_t;
+  begin
+    k := checker_next;
+    checker_next := next_interval(k);
+    if !pass & checker_ready(checker_next) then
+      stale.full := true;
+      stale.pass := true;
+      stale.target := checker_next;
+    end;
+    verdict(pass, k);
+    if !pass then
+      checker_next := k;
+    end;
+  end;
+end;
+
+rule "stale verdict arrives"
+  stale.full & sweeping
+==>
+var pass: boolean;
+    target: interval_t;
+begin
+  pass := stale.pass;
+  target := stale.target;
+  undefine stale;
+  stale.full := false;
+  verdict(pass, target);
+end;
+
+-- TRACKER RULES
+ruleset i: interval_t do
+  rule "start drain"
+    phase[i] = VERIFIED
+    & !sweeping
+    & (forall j: interval_t do
+         ghost_age(j) < ghost_age(i) -> (phase[j] = RETIRING | (phase[j] = DRAINING & finished[j]))
+       end)
+    & (RULE_DRAIN_AFTER_VISIBLE ->
+         !(exists e: entry_t do entries[e].used & entries[e].interval = i & entries[e].status != PARKED end))
+  ==>
+  begin
+    phase[i] := DRAINING;
+    finished[i] := false;
+    for b: bank_t do
+      to_send[b][i] := true;
+      outstanding[i][b] := true;
+    end;
+  end;
+end;
+
+ruleset b: bank_t; i: interval_t do
+  rule "send command"
+    to_send[b][i] & queue[b].count < QUEUE
+  ==>
+  begin
+    to_send[b][i] := false;
+    queue[b].items[queue[b].count].kind := COMMAND;
+    undefine queue[b].items[queue[b].count].entry;
+    queue[b].items[queue[b].count].interval := i;
+    queue[b].count := queue[b].count + 1;
+  end;
+end;
+
+rule "sweep done"
+  sweeping
+  & (forall i: interval_t do
+       phase[i] = FAILED -> (forall b: bank_t do !outstanding[i][b] & !to_send[b][i] end)
+     end)
+  & !(exists e: entry_t do entries[e].used & phase[entries[e].interval] = FAILED end)
+==>
+begin
+  for i: interval_t do
+    if phase[i] = FAILED then
+      phase[i] := FREE;
+    end;
+  end;
+  sweeping := false;
+  undefine stale;
+  stale.full := false;
+  update_oldest();
+  open_next();
+end;
+
+-- BYPASS TO BANKS
+ruleset e: entry_t do
+  rule "send store"
+    entries[e].used & entries[e].status = WAITING
+    & queue[bank_of(entries[e].line)].count < QUEUE
+    & !(exists f: entry_t do
+          entries[f].used & entries[f].status = WAITING & entries[f].rank < entries[e].rank
+          & bank_of(entries[f].line) = bank_of(entries[e].line)
+        end)
+  ==>
+  var b: bank_t;
+  begin
+    b := bank_of(entries[e].line);
+    entries[e].status := SENT;
+    queue[b].items[queue[b].count].kind := STORE;
+    queue[b].items[queue[b].count].entry := e;
+    queue[b].items[queue[b].count].interval := entries[e].interval;
+    queue[b].count := queue[b].count + 1;
+  end;
+end;
+
+-- BANKS
+procedure pop(b: bank_t);
+begin
+  for q := 0 to QUEUE-1 do
+    if q + 1 < queue[b].count then
+      queue[b].items[q] := queue[b].items[q + 1];
+    end;
+  end;
+  queue[b].count := queue[b].count - 1;
+  undefine queue[b].items[queue[b].count];
+end;
+
+procedure bank_store(b: bank_t; e: entry_t);
+var i: interval_t;
+    line: line_t;
+    found: boolean;
+    target: way_t;
+    best: 0..INTERVALS;
+    seed: version_t;
+begin
+  i := entries[e].interval;
+  line := entries[e].line;
+
+  -- swept interval
+  if phase[i] = FAILED then
+    free_entry(e);
+    return;
+  end;
+
+  -- hit on the entry of its own interval
+  found := false;
+  for w: way_t do
+    if ways[b][w].valid & ways[b][w].line = line & ways[b][w].interval = i then
+      found := true;
+      target := w;
+    end;
+  end;
+  if found then
+    for lane: byte_t do
+      if entries[e].mask[lane] then
+        ways[b][target].data[lane] := entries[e].value;
+        ways[b][target].mask[lane] := true;
+      end;
+    end;
+    free_entry(e);
+    return;
+  end;
+
+  -- allocate, seeded with the youngest older version
+  for w: way_t do
+    if !found & !ways[b][w].valid then
+      found := true;
+      target := w;
+    end;
+  end;
+  if !found then
+    entries[e].status := PARKED;
+    return;
+  end;
+  best := INTERVALS;
+  for lane: byte_t do
+    seed.data[lane] := 0;
+    seed.mask[lane] := false;
+  end;
+  for w: way_t do
+    if ways[b][w].valid & ways[b][w].line = line & age(ways[b][w].interval) < age(i) then
+      if best = INTERVALS | age(ways[b][w].interval) > best then
+        best := age(ways[b][w].interval);
+        seed.data := ways[b][w].data;
+        seed.mask := ways[b][w].mask;
+      end;
+    end;
+  end;
+  ways[b][target].valid := true;
+  ways[b][target].line := line;
+  ways[b][target].interval := i;
+  for lane: byte_t do
+    if entries[e].mask[lane] then
+      ways[b][target].data[lane] := entries[e].value;
+      ways[b][target].mask[lane] := true;
+    else
+      ways[b][target].data[lane] := seed.mask[lane] ? seed.data[lane] : 0;
+      ways[b][target].mask[lane] := seed.mask[lane];
+    end;
+  end;
+  free_entry(e);
+end;
+
+ruleset b: bank_t do
+  rule "bank takes a store"
+    queue[b].count > 0 & queue[b].items[0].kind = STORE
+  ==>
+  begin
+    bank_store(b, queue[b].items[0].entry);
+    pop(b);
+  end;
+
+  rule "bank takes a command"
+    queue[b].count > 0 & queue[b].items[0].kind = COMMAND & !drain_out[b].valid
+  ==>
+  var i: interval_t;
+      found: boolean;
+  begin
+    i := queue[b].items[0].interval;
+    if phase[i] = DRAINING then
+      found := false;
+      for w: way_t do
+        if !found & !drained[b][w] & ways[b][w].valid & ways[b][w].interval = i then
+          found := true;
+          drain_out[b].valid := true;
+          drain_out[b].line := ways[b][w].line;
+          drain_out[b].interval := i;
+          drain_out[b].data := ways[b][w].data;
+          drain_out[b].mask := ways[b][w].mask;
+          drained[b][w] := true;
+        end;
+      end;
+      if !found then
+        for w: way_t do
+          drained[b][w] := false;
+        end;
+        outstanding[i][b] := false;
+        pop(b);
+      end;
+    elsif phase[i] = RETIRING | phase[i] = FAILED then
+      for w: way_t do
+        if ways[b][w].valid & ways[b][w].interval = i then
+          undefine ways[b][w];
+          ways[b][w].valid := false;
+        end;
+      end;
+      outstanding[i][b] := false;
+      pop(b);
+    else
+      error "bank command for an interval that expects none";
+    end;
+  end;
+end;
+
+-- AXI4 WRITE MASTER
+procedure axi_write(line: line_t; i: interval_t; data: data_t; mask: mask_t);
+begin
+  assert phase[i] = DRAINING & !finished[i] "write of an interval that is not draining";
+  assert !(exists j: interval_t do
+             ghost_age(j) < ghost_age(i) & phase[j] = DRAINING & !finished[j]
+           end) "write ahead of an older interval";
+  for lane: byte_t do
+    if mask[lane] then
+      memory[line][lane] := data[lane];
+    end;
+  end;
+  responses.intervals[responses.count] := i;
+  responses.count := responses.count + 1;
+end;
+
+ruleset b: bank_t do
+  rule "write a bank line"
+    drain_out[b].valid & responses.count < AXI_DEPTH
+  ==>
+  begin
+    axi_write(drain_out[b].line, drain_out[b].interval, drain_out[b].data, drain_out[b].mask);
+    undefine drain_out[b];
+    drain_out[b].valid := false;
+  end;
+end;
+
+ruleset e: entry_t do
+  rule "write a parked store"
+    entries[e].used & entries[e].status = PARKED & !entries[e].written
+    & phase[entries[e].interval] = DRAINING & !finished[entries[e].interval]
+    & (forall b: bank_t do
+         !outstanding[entries[e].interval][b] & !to_send[b][entries[e].interval] & !drain_out[b].valid
+       end)
+    & !(exists f: entry_t do
+          entries[f].used & entries[f].status = PARKED & !entries[f].written
+          & entries[f].interval = entries[e].interval & entries[f].rank < entries[e].rank
+        end)
+    & responses.count < AXI_DEPTH
+  ==>
+  var data: data_t;
+  begin
+    for lane: byte_t do
+      data[lane] := entries[e].mask[lane] ? entries[e].value : 0;
+    end;
+    axi_write(entries[e].line, entries[e].interval, data, entries[e].mask);
+    entries[e].written := true;
+  end;
+end;
+
+ruleset i: interval_t do
+  rule "last write of an interval issued"
+    phase[i] = DRAINING & !finished[i]
+    & (forall b: bank_t do !outstanding[i][b] & !to_send[b][i] & !drain_out[b].valid end)
+    & !(exists e: entry_t do
+          entries[e].used & entries[e].interval = i & entries[e].status = PARKED & !entries[e].written
+        end)
+  ==>
+  begin
+    finished[i] := true;
+    for l: line_t do
+      for lane: byte_t do
+        assert memory[l][lane] = reference(l, lane, ghost_age(i)) "memory misses the youngest verified value";
+      end;
+    end;
+  end;
+end;
+
+rule "write response"
+  responses.count > 0
+==>
+begin
+  for r := 0 to AXI_DEPTH-1 do
+    if r + 1 < responses.count then
+      responses.intervals[r] := responses.intervals[r + 1];
+    end;
+  end;
+  responses.count := responses.count - 1;
+  undefine responses.intervals[responses.count];
+end;
+
+-- Intervals retire in order. A younger interval cleared first would leave an older
+-- version of its lines valid, and loads would return it.
+ruleset i: interval_t do
+  rule "retire"
+    phase[i] = DRAINING & finished[i]
+    & (forall j: interval_t do ghost_age(j) < ghost_age(i) -> phase[j] = FREE end)
+    & !(exists r: 0..AXI_DEPTH-1 do r < responses.count & responses.intervals[r] = i end)
+  ==>
+  begin
+    phase[i] := RETIRING;
+    undefine finished[i];
+    for b: bank_t do
+      to_send[b][i] := true;
+      outstanding[i][b] := true;
+    end;
+    update_oldest();
+  end;
+
+  rule "clear done"
+    phase[i] = RETIRING & (forall b: bank_t do !outstanding[i][b] & !to_send[b][i] end)
+  ==>
+  begin
+    for e: entry_t do
+      if entries[e].used then
+        if entries[e].interval = i then
+          assert entries[e].status = PARKED "store of a retired interval left in the bypass";
+          free_entry(e);
+        end;
+      end;
+    end;
+    phase[i] := FREE;
+    for l: line_t do
+      for lane: byte_t do
+        if written[i][l][lane] != 0 then
+          committed[l][lane] := written[i][l][lane];
+        end;
+        written[i][l][lane] := 0;
+      end;
+    end;
+    update_oldest();
+    open_next();
+  end;
+end;
+
+-- PROPERTIES
+invariant "one open interval at most"
+  forall i: interval_t do
+    forall j: interval_t do
+      (phase[i] = OPEN & phase[j] = OPEN) -> i = j
+    end
+  end;
+
+-- the run ends here, so this state is not a deadlock
+rule "run complete"
+  requests_left = 0 & !request.valid & !sweeping
+  & (forall i: interval_t do phase[i] = FREE | phase[i] = OPEN end)
+  & (forall e: entry_t do !entries[e].used end)
+==>
+begin
+end;

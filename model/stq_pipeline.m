@@ -1,0 +1,717 @@
+-- SIZES
+const
+  INTERVALS: 3;
+  WAYS: 2;                  -- one set, so the index is one row
+  LINES: 2;                 -- both lines map to that set
+  LANES: 2;                 -- byte lanes of the word
+  VALUES: 2;
+  PENDING: 2;               -- pending-store table
+  QUEUE: 2;
+  ENTRIES: 3;               -- bypass entries
+  REQUESTS: 3;              -- requests the core pair issues in one run
+  LATENCY: 8;
+
+-- RULES UNDER TEST
+const
+  RULE_PENDING_VIEW: true;        -- younger store takes its view of the ways from the table
+  RULE_COMMAND_WAITS: true;       -- command starts with the pending-store table empty
+  RULE_VISIBLE_IN_ORDER: true;    -- stores leave the table and report visible in arrival order
+  RULE_LOAD_KEEPS_OLDEST: true;   -- load compares ages against the oldest interval of its index read
+
+-- TYPES
+type
+  interval_t: 0..INTERVALS-1;
+  way_t: 0..WAYS-1;
+  line_t: 0..LINES-1;
+  lane_t: 0..LANES-1;
+  value_t: 0..VALUES;
+  store_value_t: 1..VALUES;
+  stage_t: 1..LATENCY;
+  entry_t: 0..ENTRIES-1;
+  slot_t: 0..PENDING-1;
+  phase_t: enum { FREE, OPEN, CLOSED, DRAINING, DRAINED, CLEARING };
+  kind_t: enum { NONE, LOAD, STORE };
+  step_t: enum { INDEX_DATA, COMPARED, SEED_DATA, WRITING };
+  outcome_t: enum { HIT, ALLOCATE, PARK };
+  command_t: enum { DRAIN, CLEAR_INDEX };
+  engine_t: enum { IDLE, INDEX_READ, INDEX_HELD, LINE_READS, INDEX_WRITE };
+
+  tag_t: record
+    valid: boolean;
+    line: line_t;
+    interval: interval_t;
+  end;
+
+  row_t: array [way_t] of tag_t;
+
+  cell_t: record
+    data: array [lane_t] of value_t;
+    mask: array [lane_t] of boolean;
+  end;
+
+  word_t: array [lane_t] of value_t;
+
+  request_t: record
+    kind: kind_t;
+    line: line_t;
+    interval: interval_t;
+    lane: lane_t;           -- store
+    value: store_value_t;   -- store
+    entry: entry_t;         -- store
+    expect: word_t;         -- load, youngest older value as the core pair sees it
+    bypass: cell_t;         -- load, from n+1
+    row: row_t;             -- load, index data at n+3 and n+4
+    base: interval_t;       -- load, oldest interval at n+3
+    found: boolean;         -- load, from n+5
+    cell: cell_t;           -- load, line data at n+5 and n+6
+  end;
+
+  pending_t: record
+    used: boolean;
+    step: step_t;
+    entry: entry_t;
+    line: line_t;
+    interval: interval_t;
+    lane: lane_t;
+    value: store_value_t;
+    row: row_t;
+    outcome: outcome_t;
+    way: way_t;
+    seed_way: way_t;
+    seeded: boolean;        -- older version exists
+    seed: cell_t;
+    row_written: boolean;
+    index_written: boolean;
+  end;
+
+  item_t: record
+    store: boolean;
+    entry: entry_t;
+    command: command_t;
+    interval: interval_t;
+  end;
+
+  bypass_entry_t: record
+    used: boolean;
+    parked: boolean;
+    rank: 0..ENTRIES-1;
+    line: line_t;
+    interval: interval_t;
+    lane: lane_t;
+    value: store_value_t;
+  end;
+
+-- STATE
+var
+  index: row_t;
+  lines: array [way_t] of cell_t;
+
+  stage: array [stage_t] of request_t;
+  pending: array [slot_t] of pending_t;
+  queue: record
+    count: 0..QUEUE;
+    items: array [0..QUEUE-1] of item_t;
+  end;
+  engine: engine_t;
+  engine_row: row_t;
+  engine_read: array [way_t] of boolean;
+
+  entries: array [entry_t] of bypass_entry_t;
+
+  phase: array [interval_t] of phase_t;
+  oldest: interval_t;
+  open_interval: interval_t;
+  requests_left: 0..REQUESTS;
+
+  written: array [interval_t] of array [line_t] of word_t;
+  memory: array [line_t] of word_t;
+
+-- HELPERS
+function age(i: interval_t): interval_t;
+begin
+  return (i + INTERVALS - oldest) % INTERVALS;
+end;
+
+function age_from(i: interval_t; base: interval_t): interval_t;
+begin
+  return (i + INTERVALS - base) % INTERVALS;
+end;
+
+function live(i: interval_t): boolean;
+begin
+  return phase[i] != FREE;
+end;
+
+function reference(line: line_t; lane: lane_t; limit: interval_t): value_t;
+var i: interval_t;
+begin
+  for a := limit to 0 by -1 do
+    i := (oldest + a) % INTERVALS;
+    if live(i) & written[i][line][lane] != 0 then
+      return written[i][line][lane];
+    end;
+  end;
+  return memory[line][lane];
+end;
+
+function free_entries(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if !entries[e].used then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure free_entry(e: entry_t);
+begin
+  for other: entry_t do
+    if entries[other].used & entries[other].rank > entries[e].rank then
+      entries[other].rank := entries[other].rank - 1;
+    end;
+  end;
+  undefine entries[e];
+  entries[e].used := false;
+end;
+
+function pending_count(): 0..PENDING;
+var n: 0..PENDING;
+begin
+  n := 0;
+  for s: slot_t do
+    if pending[s].used then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- pending slots are kept in arrival order from slot 0
+procedure remove_pending(s: slot_t);
+begin
+  for t: slot_t do
+    if t >= s & t < PENDING-1 then
+      pending[t] := pending[t + 1];
+    end;
+  end;
+  undefine pending[PENDING-1];
+  pending[PENDING-1].used := false;
+end;
+
+procedure clear_request(p: stage_t);
+begin
+  undefine stage[p];
+  stage[p].kind := NONE;
+end;
+
+procedure pop();
+begin
+  for q := 0 to QUEUE-1 do
+    if q + 1 < queue.count then
+      queue.items[q] := queue.items[q + 1];
+    end;
+  end;
+  queue.count := queue.count - 1;
+  undefine queue.items[queue.count];
+end;
+
+-- BANK STORE ENGINE
+-- the view of the ways that a store compares against
+function view(s: slot_t): row_t;
+var r: row_t;
+begin
+  r := pending[s].row;
+  if RULE_PENDING_VIEW then
+    for t: slot_t do
+      if t < s & pending[t].used & pending[t].step != INDEX_DATA & pending[t].outcome != PARK then
+        r[pending[t].way].valid := true;
+        r[pending[t].way].line := pending[t].line;
+        r[pending[t].way].interval := pending[t].interval;
+      end;
+    end;
+  end;
+  return r;
+end;
+
+-- the ways as they will be once every older store has written
+function truth(s: slot_t): row_t;
+var r: row_t;
+begin
+  r := index;
+  for t: slot_t do
+    if t < s & pending[t].used & pending[t].step != INDEX_DATA & pending[t].outcome != PARK then
+      r[pending[t].way].valid := true;
+      r[pending[t].way].line := pending[t].line;
+      r[pending[t].way].interval := pending[t].interval;
+    end;
+  end;
+  return r;
+end;
+
+procedure compare(s: slot_t);
+var r: row_t;
+    actual: row_t;
+    found: boolean;
+    best: 0..INTERVALS;
+begin
+  r := view(s);
+  actual := truth(s);
+  found := false;
+  for w: way_t do
+    if r[w].valid & r[w].line = pending[s].line & r[w].interval = pending[s].interval then
+      found := true;
+      pending[s].outcome := HIT;
+      pending[s].way := w;
+    end;
+  end;
+  if !found then
+    for w: way_t do
+      if !found & !r[w].valid then
+        found := true;
+        pending[s].outcome := ALLOCATE;
+        pending[s].way := w;
+        assert !actual[w].valid "two stores allocate one way";
+      end;
+    end;
+  end;
+  if !found then
+    pending[s].outcome := PARK;
+    undefine pending[s].way;
+    return;
+  end;
+
+  -- youngest older version seeds an allocation
+  pending[s].seeded := false;
+  if pending[s].outcome = ALLOCATE then
+    best := INTERVALS;
+    for w: way_t do
+      if r[w].valid & r[w].line = pending[s].line & age(r[w].interval) < age(pending[s].interval) then
+        if best = INTERVALS | age(r[w].interval) > best then
+          best := age(r[w].interval);
+          pending[s].seeded := true;
+          pending[s].seed_way := w;
+        end;
+      end;
+    end;
+  end;
+  pending[s].row_written := false;
+  pending[s].index_written := pending[s].outcome = HIT;
+end;
+
+-- STATE AT RESET
+startstate "reset"
+begin
+  for w: way_t do
+    index[w].valid := false;
+    undefine index[w].line;
+    undefine index[w].interval;
+    for lane: lane_t do
+      lines[w].data[lane] := 0;
+      lines[w].mask[lane] := false;
+    end;
+    engine_read[w] := false;
+  end;
+  for p: stage_t do
+    clear_request(p);
+  end;
+  for s: slot_t do
+    undefine pending[s];
+    pending[s].used := false;
+  end;
+  undefine queue;
+  queue.count := 0;
+  engine := IDLE;
+  undefine engine_row;
+  for e: entry_t do
+    undefine entries[e];
+    entries[e].used := false;
+  end;
+  for i: interval_t do
+    phase[i] := FREE;
+    for l: line_t do
+      for lane: lane_t do
+        written[i][l][lane] := 0;
+      end;
+    end;
+  end;
+  phase[0] := OPEN;
+  oldest := 0;
+  open_interval := 0;
+  requests_left := REQUESTS;
+  for l: line_t do
+    for lane: lane_t do
+      memory[l][lane] := 0;
+    end;
+  end;
+end;
+
+-- ONE CLOCK EDGE
+procedure clock(kind: kind_t; line: line_t; lane: lane_t; value: store_value_t; close: boolean;
+                command: boolean; what: command_t; target: interval_t);
+var index_busy: boolean;
+    line_busy: boolean;
+    old_index: row_t;
+    old_lines: array [way_t] of cell_t;
+    next: array [stage_t] of request_t;
+    best: 0..INTERVALS;
+    e: entry_t;
+    s: slot_t;
+    done: boolean;
+    answer: value_t;
+    k: interval_t;
+    base: interval_t;
+    expected: value_t;
+begin
+  old_index := index;
+  old_lines := lines;
+  index_busy := false;
+  line_busy := false;
+  for p: stage_t do
+    undefine next[p];
+    next[p].kind := NONE;
+  end;
+
+  -- n+8 output register and its check
+  if stage[7].kind = LOAD then
+    for b: lane_t do
+      if stage[7].bypass.mask[b] then
+        answer := stage[7].bypass.data[b];
+      elsif stage[7].cell.mask[b] then
+        answer := stage[7].cell.data[b];
+      else
+        answer := memory[stage[7].line][b];
+      end;
+      assert answer = stage[7].expect[b] "load misses the youngest older value";
+    end;
+  end;
+
+  -- load stages
+  for p := 1 to LATENCY-2 do
+    if stage[p].kind = LOAD then
+      next[p + 1] := stage[p];
+    end;
+  end;
+  if stage[2].kind = LOAD then
+    next[3].row := old_index;
+    next[3].base := oldest;
+    index_busy := true;
+  end;
+  if stage[4].kind = LOAD then
+    base := RULE_LOAD_KEEPS_OLDEST ? stage[4].base : oldest;
+    best := INTERVALS;
+    next[5].found := false;
+    for w: way_t do
+      if stage[4].row[w].valid & stage[4].row[w].line = stage[4].line then
+        if best = INTERVALS | age_from(stage[4].row[w].interval, base) > best then
+          best := age_from(stage[4].row[w].interval, base);
+          next[5].found := true;
+          next[5].cell := old_lines[w];
+        end;
+      end;
+    end;
+    if !next[5].found then
+      for b: lane_t do
+        next[5].cell.data[b] := 0;
+        next[5].cell.mask[b] := false;
+      end;
+    end;
+    line_busy := true;
+  end;
+
+  -- pending stores, oldest first
+  for t: slot_t do
+    if pending[t].used then
+      if pending[t].step = INDEX_DATA then
+        pending[t].step := COMPARED;
+        compare(t);
+        if pending[t].outcome = PARK then
+          entries[pending[t].entry].parked := true;
+        end;
+      elsif pending[t].step = COMPARED & pending[t].outcome = ALLOCATE & pending[t].seeded then
+        if !line_busy then
+          line_busy := true;
+          pending[t].seed := old_lines[pending[t].seed_way];
+          pending[t].step := SEED_DATA;
+        end;
+      elsif pending[t].step = COMPARED | pending[t].step = SEED_DATA then
+        pending[t].step := WRITING;
+      end;
+    end;
+  end;
+  for t: slot_t do
+    if pending[t].used & pending[t].step = WRITING & pending[t].outcome != PARK then
+      if !pending[t].row_written & !line_busy then
+        line_busy := true;
+        pending[t].row_written := true;
+        if pending[t].outcome = ALLOCATE then
+          for b: lane_t do
+            lines[pending[t].way].data[b] := pending[t].seeded ? pending[t].seed.data[b] : 0;
+            lines[pending[t].way].mask[b] := pending[t].seeded ? pending[t].seed.mask[b] : false;
+          end;
+        end;
+        lines[pending[t].way].data[pending[t].lane] := pending[t].value;
+        lines[pending[t].way].mask[pending[t].lane] := true;
+      elsif !pending[t].index_written & !index_busy then
+        index_busy := true;
+        pending[t].index_written := true;
+        index[pending[t].way].valid := true;
+        index[pending[t].way].line := pending[t].line;
+        index[pending[t].way].interval := pending[t].interval;
+      end;
+    end;
+  end;
+
+  -- stores that are written or parked leave the table and their bypass entries
+  for n := 1 to PENDING do
+    done := false;
+    for t: slot_t do
+      if !done & pending[t].used & pending[t].step != INDEX_DATA & (t = 0 | !RULE_VISIBLE_IN_ORDER) then
+        if pending[t].outcome = PARK then
+          done := true;
+          s := t;
+        elsif pending[t].row_written & pending[t].index_written then
+          done := true;
+          s := t;
+          free_entry(pending[t].entry);
+        end;
+      end;
+    end;
+    if done then
+      remove_pending(s);
+    end;
+  end;
+
+  -- command engine
+  if engine = INDEX_READ & !index_busy then
+    index_busy := true;
+    engine_row := old_index;
+    engine := INDEX_HELD;
+  elsif engine = INDEX_HELD then
+    engine := (queue.items[0].command = DRAIN) ? LINE_READS : INDEX_WRITE;
+  elsif engine = LINE_READS & !line_busy then
+    k := queue.items[0].interval;
+    done := true;
+    for w: way_t do
+      if done & !engine_read[w] & engine_row[w].valid & engine_row[w].interval = k then
+        done := false;
+        engine_read[w] := true;
+        line_busy := true;
+        for f: entry_t do
+          assert !(entries[f].used & !entries[f].parked & entries[f].interval = k
+                   & entries[f].line = engine_row[w].line)
+                 "drain reads a line before its last store is written";
+        end;
+        if !(exists f: entry_t do entries[f].used & entries[f].parked end) then
+          for b: lane_t do
+            expected := reference(engine_row[w].line, b, age(k));
+            assert old_lines[w].mask[b] ? old_lines[w].data[b] = expected
+                                        : memory[engine_row[w].line][b] = expected
+                   "drain reads a stale line";
+          end;
+        end;
+      end;
+    end;
+    if done then
+      for w: way_t do
+        engine_read[w] := false;
+      end;
+      engine := IDLE;
+      phase[k] := DRAINED;
+      pop();
+    end;
+  elsif engine = INDEX_WRITE & !index_busy then
+    k := queue.items[0].interval;
+    index_busy := true;
+    for w: way_t do
+      if engine_row[w].valid & engine_row[w].interval = k then
+        index[w].valid := false;
+        undefine index[w].line;
+        undefine index[w].interval;
+      end;
+    end;
+    engine := IDLE;
+
+    -- interval retires
+    for l: line_t do
+      for b: lane_t do
+        if written[k][l][b] != 0 then
+          memory[l][b] := written[k][l][b];
+        end;
+        written[k][l][b] := 0;
+      end;
+    end;
+    for f: entry_t do
+      if entries[f].used then
+        if entries[f].interval = k then
+          free_entry(f);
+        end;
+      end;
+    end;
+    phase[k] := FREE;
+    oldest := (k + 1) % INTERVALS;
+    undefine engine_row;
+    pop();
+  end;
+
+  -- queue head
+  if queue.count > 0 then
+    if queue.items[0].store then
+      if !index_busy & pending_count() < PENDING then
+        index_busy := true;
+        s := pending_count();
+        e := queue.items[0].entry;
+        pending[s].used := true;
+        pending[s].step := INDEX_DATA;
+        pending[s].entry := e;
+        pending[s].line := entries[e].line;
+        pending[s].interval := entries[e].interval;
+        pending[s].lane := entries[e].lane;
+        pending[s].value := entries[e].value;
+        pending[s].row := old_index;
+        undefine pending[s].outcome;
+        pending[s].row_written := false;
+        pending[s].index_written := false;
+        pop();
+      end;
+    end;
+  end;
+  if queue.count > 0 then
+    if !queue.items[0].store & engine = IDLE
+       & (phase[queue.items[0].interval] = DRAINING | phase[queue.items[0].interval] = CLEARING)
+       & (!RULE_COMMAND_WAITS | pending_count() = 0) then
+      engine := INDEX_READ;
+    end;
+  end;
+
+  -- bank port register to the queue
+  if stage[2].kind = STORE then
+    queue.items[queue.count].store := true;
+    queue.items[queue.count].entry := stage[2].entry;
+    undefine queue.items[queue.count].command;
+    queue.items[queue.count].interval := stage[2].interval;
+    queue.count := queue.count + 1;
+  elsif command then
+    queue.items[queue.count].store := false;
+    undefine queue.items[queue.count].entry;
+    queue.items[queue.count].command := what;
+    queue.items[queue.count].interval := target;
+    queue.count := queue.count + 1;
+    phase[target] := (what = DRAIN) ? DRAINING : CLEARING;
+  end;
+  if stage[1].kind = STORE then
+    next[2] := stage[1];
+  end;
+
+  -- n+1 dispatch register and bypass lookup
+  if stage[1].kind = LOAD then
+    for b: lane_t do
+      next[2].bypass.data[b] := 0;
+      next[2].bypass.mask[b] := false;
+    end;
+    for r := 0 to ENTRIES-1 do
+      for f: entry_t do
+        if entries[f].used & entries[f].rank = r & entries[f].line = stage[1].line then
+          next[2].bypass.data[entries[f].lane] := entries[f].value;
+          next[2].bypass.mask[entries[f].lane] := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- acceptance at n
+  if kind != NONE then
+    requests_left := requests_left - 1;
+    next[1].kind := kind;
+    next[1].line := line;
+    next[1].interval := open_interval;
+    if kind = STORE then
+      for f: entry_t do
+        if !entries[f].used then
+          e := f;
+        end;
+      end;
+      entries[e].used := true;
+      entries[e].parked := false;
+      entries[e].rank := ENTRIES - free_entries() - 1;
+      entries[e].line := line;
+      entries[e].interval := open_interval;
+      entries[e].lane := lane;
+      entries[e].value := value;
+      next[1].lane := lane;
+      next[1].value := value;
+      next[1].entry := e;
+      written[open_interval][line][lane] := value;
+    else
+      for b: lane_t do
+        next[1].expect[b] := reference(line, b, age(open_interval));
+      end;
+    end;
+  end;
+  if close then
+    phase[open_interval] := CLOSED;
+    open_interval := (open_interval + 1) % INTERVALS;
+    assert phase[open_interval] = FREE "close with every interval in use";
+    phase[open_interval] := OPEN;
+  end;
+
+  stage := next;
+end;
+
+-- INPUTS
+function queue_room(): boolean;
+begin
+  -- one slot for each store already on its way
+  return queue.count + (stage[1].kind = STORE ? 1 : 0) + (stage[2].kind = STORE ? 1 : 0) < QUEUE;
+end;
+
+function may_close(): boolean;
+begin
+  return phase[(open_interval + 1) % INTERVALS] = FREE;
+end;
+
+ruleset close: boolean do
+  rule "idle cycle"
+    close -> may_close()
+  ==>
+  begin
+    clock(NONE, 0, 0, 1, close, false, DRAIN, 0);
+  end;
+end;
+
+ruleset line: line_t; close: boolean do
+  rule "load"
+    requests_left > 0 & (close -> may_close())
+  ==>
+  begin
+    clock(LOAD, line, 0, 1, close, false, DRAIN, 0);
+  end;
+end;
+
+ruleset line: line_t; lane: lane_t; value: store_value_t; close: boolean do
+  rule "store"
+    requests_left > 0 & free_entries() > 0 & queue_room() & (close -> may_close())
+  ==>
+  begin
+    clock(STORE, line, lane, value, close, false, DRAIN, 0);
+  end;
+end;
+
+ruleset k: interval_t do
+  rule "drain command"
+    phase[k] = CLOSED & k = oldest & stage[2].kind != STORE & queue_room()
+    & !(exists f: entry_t do entries[f].used & !entries[f].parked & entries[f].interval = k end)
+  ==>
+  begin
+    clock(NONE, 0, 0, 1, false, true, DRAIN, k);
+  end;
+
+  rule "clear command"
+    phase[k] = DRAINED & stage[2].kind != STORE & queue_room()
+  ==>
+  begin
+    clock(NONE, 0, 0, 1, false, true, CLEAR_INDEX, k);
+  end;
+end;

@@ -1,0 +1,59 @@
+import re, sys
+kind, log, out, title = sys.argv[1:5]
+addr = {'0': 0x00000000, '1': 0x00001010, 'line_t_0': 0x00000000, 'line_t_1': 0x00001010}
+rules = []
+on = False
+for line in open(log):
+    if 'error trace' in line:
+        on = True
+    m = re.match(r'Rule "([^"]+)"(.*) fired\.', line.strip())
+    if on and m:
+        params = dict(re.findall(r'(\w+): (\w+)', m.group(2)))
+        rules.append((m.group(1), params))
+rows = []
+pending = None
+for n, (name, p) in enumerate(rules):
+    if kind == 'messages':
+        if name == 'core presents a store':
+            pending = ('store', addr[p['line']], int(p['value']), 1, p['close'] == 'true')
+        elif name == 'core presents a load':
+            pending = ('load', addr[p['line']], 0, 0, p['close'] == 'true')
+        elif name == 'accept request':
+            rows.append(pending)
+        elif name == 'checker sends a verdict':
+            rows.append(('verdict', 'pass' if p['pass'] == 'true' else 'fail'))
+        elif name == 'stale verdict arrives':
+            rows.append(('verdict', 'pass'))
+        elif name == 'write response':
+            rows.append(('bresp',))
+    else:
+        cycle = n
+        if name == 'store':
+            lane = int(p['lane'])
+            rows.append((cycle, 'store', addr[p['line']], int(p['value']) << (8 * lane), 1 << lane, p['close'] == 'true'))
+        elif name == 'load':
+            rows.append((cycle, 'load', addr[p['line']], 0, 0, p['close'] == 'true'))
+        elif name == 'idle cycle' and p['close'] == 'true':
+            rows.append((cycle, 'load', 0x20, 0, 0, True))
+        elif name == 'drain command':
+            rows.append((cycle, 'verdict', 'pass'))
+        elif name == 'clear command':
+            rows.append((cycle, 'bresp'))
+with open(out, 'w') as f:
+    f.write('# %s\n' % title)
+    f.write('# converted from the counterexample trace of the %s model\n' % ('message' if kind == 'messages' else 'pipeline'))
+    for i, r in enumerate(rows):
+        if kind == 'messages':
+            at, r = i, r
+        else:
+            at, r = r[0], r[1:]
+        if r[0] in ('store', 'load'):
+            op, a, d, s, c = r
+            if op == 'store':
+                f.write('%-3d store addr=0x%08x data=0x%08x strb=%s close=%d\n' % (at, a, d, format(s, '04b'), c))
+            else:
+                f.write('%-3d load  addr=0x%08x close=%d\n' % (at, a, c))
+        elif r[0] == 'verdict':
+            f.write('%-3d verdict %s\n' % (at, r[1]))
+        else:
+            f.write('%-3d bresp\n' % at)
