@@ -15,14 +15,79 @@
     "rtl/stq_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.518, "target_ns": 7.518}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "stq_tb",
+    "files": [
+      "rtl/stq_sync.sv",
+      "rtl/stq_req_port.sv",
+      "rtl/stq_bypass.sv",
+      "rtl/stq_tracker.sv",
+      "rtl/stq_axi_wr.sv",
+      "rtl/stq_ahb_slave.sv",
+      "rtl/stq_csr.sv",
+      "rtl/stq_top.sv",
+      "tb/stq_tb_pkg.sv",
+      "tb/stq_tb_interval.sv",
+      "tb/stq_tb_model.sv",
+      "tb/stq_tb_core.sv",
+      "tb/stq_tb_checker.sv",
+      "tb/stq_tb_axi_slave.sv",
+      "tb/stq_tb_ahb_master.sv",
+      "tb/stq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=parking",
+      "+test=verdicts",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=registers",
+      "+test=axi",
+      "+test=random",
+      "+test=traces"
+    ],
+    "seconds": 10,
+    "defines": [],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank1"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "model": "tb/stq_tb_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/stq_bank/config.mk", "sdc": ["constraints/stq_bank.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/stq_bank/config.mk",
+    "sdc": [
+      "constraints/stq_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1750 @@
+module stq_tb;
+  import stq_tb_pkg::*;
+
+  localparam int WAYS = stq_pkg::WAYS;
+  localparam int SETS = stq_pkg::SETS;
+  localparam int CLOSE_LAG = 64;        // cycles that core_close_req may take to follow the parked count
+  localparam int STATUS_POLLS = 400;
+
+  // CLOCKS
+  real clk_period;
+  real hclk_period;
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+
+  // The periods are set in the same process that runs the clocks, so no start state can race them.
+  initial begin
+    clk_period = 7.518;
+    hclk_period = 20.0;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk = 0;
+    hclk = 0;
+    rst_n = 1;
+    hresetn = 1;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      forever #(hclk_period / 2.0) hclk = ~hclk;
+    join
+  end
+
+  // PORTS OF THE DESIGN
+  logic         core_req_valid;
+  logic         core_req_ready;
+  logic         core_req_store;
+  logic [31:0]  core_req_addr;
+  logic [31:0]  core_req_data;
+  logic [3:0]   core_req_strb;
+  logic         core_req_close;
+  logic         core_rsp_valid;
+  logic [31:0]  core_rsp_data;
+  logic [3:0]   core_rsp_hit;
+  logic         core_close_req;
+  logic         chk_verdict_valid;
+  logic         chk_verdict_pass;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [3:0]   m_axi_awid;
+  logic [31:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awlock;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         ahb_hsel;
+  logic [31:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hmastlock;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic [4:0]   scan_out;
+
+  // BENCH MODELS
+  logic         model_req_valid;
+  logic         model_req_store;
+  logic [31:0]  model_req_addr;
+  logic [31:0]  model_req_data;
+  logic [3:0]   model_req_strb;
+  logic         model_req_close;
+  logic         model_verdict_valid;
+  logic         model_verdict_pass;
+  logic         model_awready;
+  logic         model_wready;
+  logic         model_bvalid;
+  logic [3:0]   model_bid;
+  logic [1:0]   model_bresp;
+  logic         model_hsel;
+  logic [31:0]  model_haddr;
+  logic [1:0]   model_htrans;
+  logic         model_hwrite;
+  logic [2:0]   model_hsize;
+  logic [2:0]   model_hburst;
+  logic [3:0]   model_hprot;
+  logic         model_hmastlock;
+  logic [31:0]  model_hwdata;
+
+  // Random inputs stand in for the models before the first reset, to give a random start state.
+  bit           scramble;
+  logic [255:0] noise;
+
+  initial begin
+    scramble = 0;
+    noise = 0;
+  end
+
+  assign core_req_valid = scramble ? noise[0] : model_req_valid;
+  assign core_req_store = scramble ? noise[1] : model_req_store;
+  assign core_req_addr = scramble ? noise[63:32] : model_req_addr;
+  assign core_req_data = scramble ? noise[95:64] : model_req_data;
+  assign core_req_strb = scramble ? noise[5:2] : model_req_strb;
+  assign core_req_close = scramble ? noise[6] : model_req_close;
+  assign chk_verdict_valid = scramble ? noise[7] : model_verdict_valid;
+  assign chk_verdict_pass = scramble ? noise[8] : model_verdict_pass;
+  assign m_axi_awready = scramble ? noise[9] : model_awready;
+  assign m_axi_wready = scramble ? noise[10] : model_wready;
+  assign m_axi_bvalid = scramble ? noise[11] : model_bvalid;
+  assign m_axi_bid = scramble ? noise[15:12] : model_bid;
+  assign m_axi_bresp = scramble ? noise[17:16] : model_bresp;
+  assign ahb_hsel = scramble ? noise[18] : model_hsel;
+  assign ahb_haddr = scramble ? {24'h0, noise[103:96]} : model_haddr;
+  assign ahb_htrans = scramble ? noise[20:19] : model_htrans;
+  assign ahb_hwrite = scramble ? noise[21] : model_hwrite;
+  assign ahb_hsize = scramble ? noise[24:22] : model_hsize;
+  assign ahb_hburst = scramble ? noise[27:25] : model_hburst;
+  assign ahb_hprot = scramble ? noise[31:28] : model_hprot;
+  assign ahb_hmastlock = scramble ? noise[104] : model_hmastlock;
+  assign ahb_hwdata = scramble ? noise[136:105] : model_hwdata;
+  assign ahb_hready = ahb_hreadyout;
+
+  stq_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .test_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (5'b0),
+    .scan_out         (scan_out),
+    .core_req_valid   (core_req_valid),
+    .core_req_ready   (core_req_ready),
+    .core_req_store   (core_req_store),
+    .core_req_addr    (core_req_addr),
+    .core_req_data    (core_req_data),
+    .core_req_strb    (core_req_strb),
+    .core_req_close   (core_req_close),
+    .core_rsp_valid   (core_rsp_valid),
+    .core_rsp_data    (core_rsp_data),
+    .core_rsp_hit     (core_rsp_hit),
+    .core_close_req   (core_close_req),
+    .chk_verdict_valid(chk_verdict_valid),
+    .chk_verdict_pass (chk_verdict_pass),
+    .m_axi_awvalid    (m_axi_awvalid),
+    .m_axi_awready    (m_axi_awready),
+    .m_axi_awid       (m_axi_awid),
+    .m_axi_awaddr     (m_axi_awaddr),
+    .m_axi_awlen      (m_axi_awlen),
+    .m_axi_awsize     (m_axi_awsize),
+    .m_axi_awburst    (m_axi_awburst),
+    .m_axi_awlock     (m_axi_awlock),
+    .m_axi_awcache    (m_axi_awcache),
+    .m_axi_awprot     (m_axi_awprot),
+    .m_axi_awqos      (m_axi_awqos),
+    .m_axi_wvalid     (m_axi_wvalid),
+    .m_axi_wready     (m_axi_wready),
+    .m_axi_wdata      (m_axi_wdata),
+    .m_axi_wstrb      (m_axi_wstrb),
+    .m_axi_wlast      (m_axi_wlast),
+    .m_axi_bvalid     (m_axi_bvalid),
+    .m_axi_bready     (m_axi_bready),
+    .m_axi_bid        (m_axi_bid),
+    .m_axi_bresp      (m_axi_bresp),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hburst       (ahb_hburst),
+    .ahb_hprot        (ahb_hprot),
+    .ahb_hmastlock    (ahb_hmastlock),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hresp        (ahb_hresp)
+  );
+
+  stq_tb_core u_core (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_req_valid (model_req_valid),
+    .core_req_ready (core_req_ready),
+    .core_req_store (model_req_store),
+    .core_req_addr  (model_req_addr),
+    .core_req_data  (model_req_data),
+    .core_req_strb  (model_req_strb),
+    .core_req_close (model_req_close),
+    .core_close_req (core_close_req)
+  );
+
+  stq_tb_checker u_checker (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .core_req_valid    (core_req_valid),
+    .core_req_ready    (core_req_ready),
+    .core_req_close    (core_req_close),
+    .chk_verdict_valid (model_verdict_valid),
+    .chk_verdict_pass  (model_verdict_pass)
+  );
+
+  stq_tb_axi_slave u_axi (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (m_axi_awvalid),
+    .awready (model_awready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .wvalid  (m_axi_wvalid),
+    .wready  (model_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .bvalid  (model_bvalid),
+    .bready  (m_axi_bready),
+    .bid     (model_bid),
+    .bresp   (model_bresp)
+  );
+
+  stq_tb_ahb_master u_ahb (
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (model_hsel),
+    .ahb_haddr     (model_haddr),
+    .ahb_htrans    (model_htrans),
+    .ahb_hwrite    (model_hwrite),
+    .ahb_hsize     (model_hsize),
+    .ahb_hburst    (model_hburst),
+    .ahb_hprot     (model_hprot),
+    .ahb_hmastlock (model_hmastlock),
+    .ahb_hwdata    (model_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  // FAILURE
+  function automatic void bench_fail(string message);
+    $display("ERROR: %s", message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // MONITOR STATE
+  stq_tb_model model;
+  int          cycle;
+  bit          armed;                   // the design has been reset, so its outputs are judged
+  int          reset_cycles;
+  int          released_for;            // edges since rst_n rose
+  bit [31:0]   aw_addr_q[$];
+  bit [3:0]    aw_cache_q[$];
+  bit [2:0]    aw_prot_q[$];
+  bit [127:0]  w_data_q[$];
+  bit [15:0]   w_strb_q[$];
+  int          aw_count;
+  int          w_count;
+  bit          image_due;
+  bit          prev_awvalid;
+  bit          prev_awready;
+  bit [31:0]   prev_awaddr;
+  bit          prev_wvalid;
+  bit          prev_wready;
+  bit [127:0]  prev_wdata;
+  int          close_high_for;
+  int          close_low_for;
+
+  // LATENCY FIGURES
+  int          latency_min[4];
+  int          latency_max[4];
+  int          latency_loads[4];
+  int          latency_all_min;
+  int          latency_all_max;
+
+  // GENERATOR BOOKKEEPING
+  int          generated_keys[$];       // set keys of generated stores not yet accepted
+  bit          generator_strict;        // every store counts as a new line in its set
+  bit          generated_close[$];
+  int          stores_accepted;
+  int          loads_accepted;
+  int          closes_accepted;
+
+  initial begin
+    model = new(WAYS);
+    cycle = 0;
+    armed = 0;
+    reset_cycles = 0;
+    released_for = 0;
+    aw_count = 0;
+    w_count = 0;
+    image_due = 0;
+    prev_awvalid = 0;
+    prev_awready = 0;
+    prev_awaddr = 0;
+    prev_wvalid = 0;
+    prev_wready = 0;
+    prev_wdata = 0;
+    close_high_for = 0;
+    close_low_for = 0;
+    stores_accepted = 0;
+    loads_accepted = 0;
+    closes_accepted = 0;
+    generator_strict = 0;
+    clear_latency();
+  end
+
+  function automatic void clear_latency();
+    for (int b = 0; b < 4; b++) begin
+      latency_min[b] = 1000000;
+      latency_max[b] = -1;
+      latency_loads[b] = 0;
+    end
+    latency_all_min = 1000000;
+    latency_all_max = -1;
+  endfunction
+
+  function automatic void clear_axi_tracking();
+    aw_addr_q.delete();
+    aw_cache_q.delete();
+    aw_prot_q.delete();
+    w_data_q.delete();
+    w_strb_q.delete();
+    aw_count = 0;
+    w_count = 0;
+    prev_awvalid = 0;
+    prev_wvalid = 0;
+  endfunction
+
+  function automatic bit unknown_control();
+    return $isunknown({core_req_ready, core_rsp_valid, core_close_req, m_axi_awvalid, m_axi_wvalid, m_axi_bready});
+  endfunction
+
+  // MONITOR
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles++;
+      if (armed && reset_cycles > 1) begin
+        if (core_req_ready !== 1'b0 || core_rsp_valid !== 1'b0 || core_close_req !== 1'b0)
+          bench_fail($sformatf("core_req_ready %b, core_rsp_valid %b, core_close_req %b while rst_n is low",
+                               core_req_ready, core_rsp_valid, core_close_req));
+        if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0)
+          bench_fail($sformatf("AWVALID %b, WVALID %b, BREADY %b while rst_n (ARESETn) is low", m_axi_awvalid,
+                               m_axi_wvalid, m_axi_bready));
+      end
+      model.reset();
+      released_for = 0;
+      clear_axi_tracking();
+      generated_keys.delete();
+      generated_close.delete();
+      image_due = 0;
+      close_high_for = 0;
+      close_low_for = 0;
+    end
+    else if (armed) begin
+      reset_cycles = 0;
+      cycle++;
+      released_for++;
+      if (unknown_control())
+        bench_fail($sformatf("cycle %0d: unknown value on a control output (ready %b rsp %b close_req %b awvalid %b wvalid %b bready %b)",
+                             cycle, core_req_ready, core_rsp_valid, core_close_req, m_axi_awvalid, m_axi_wvalid,
+                             m_axi_bready));
+
+      // requests and verdicts
+      model.ready_sample(core_req_ready, cycle);
+      if (core_req_valid && core_req_ready) begin
+        request_t request;
+        request.store = core_req_store;
+        request.addr = core_req_addr;
+        request.data = core_req_data;
+        request.strb = core_req_strb;
+        request.close = core_req_close;
+        request.gap = 0;
+        model.accept(request, cycle);
+        if (generated_keys.size() > 0) begin
+          void'(generated_keys.pop_front());
+          void'(generated_close.pop_front());
+        end
+        if (request.store)
+          stores_accepted++;
+        else
+          loads_accepted++;
+        if (request.close)
+          closes_accepted++;
+      end
+      if (chk_verdict_valid)
+        model.verdict(chk_verdict_pass, cycle);
+
+      // write channels
+      // the synchronized reset lets go within three edges
+      if (released_for > 3 && m_axi_bready !== 1'b1)
+        bench_fail($sformatf("cycle %0d: BREADY low out of reset", cycle));
+      if (prev_awvalid && !prev_awready && (!m_axi_awvalid || m_axi_awaddr != prev_awaddr))
+        bench_fail($sformatf("cycle %0d: AW request %h withdrawn or changed before AWREADY", cycle, prev_awaddr));
+      if (prev_wvalid && !prev_wready && (!m_axi_wvalid || m_axi_wdata != prev_wdata))
+        bench_fail($sformatf("cycle %0d: W beat withdrawn or changed before WREADY", cycle));
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (m_axi_awlen != 0 || m_axi_awsize != 3'b100 || m_axi_awburst != 2'b01 || m_axi_awid != 0
+            || m_axi_awlock != 0 || m_axi_awqos != 0)
+          bench_fail($sformatf("cycle %0d: AW %h with AWLEN %0d AWSIZE %0d AWBURST %0d AWID %0d AWLOCK %0d AWQOS %0d",
+                               cycle, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awid,
+                               m_axi_awlock, m_axi_awqos));
+        aw_addr_q.push_back(m_axi_awaddr);
+        aw_cache_q.push_back(m_axi_awcache);
+        aw_prot_q.push_back(m_axi_awprot);
+        aw_count++;
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        if (m_axi_wlast !== 1'b1)
+          bench_fail($sformatf("cycle %0d: W beat without WLAST", cycle));
+        w_data_q.push_back(m_axi_wdata);
+        w_strb_q.push_back(m_axi_wstrb);
+        w_count++;
+        if (w_count > aw_count + 1)
+          bench_fail($sformatf("cycle %0d: W is more than one write ahead of AW", cycle));
+      end
+      prev_awvalid = m_axi_awvalid;
+      prev_awready = m_axi_awready;
+      prev_awaddr = m_axi_awaddr;
+      prev_wvalid = m_axi_wvalid;
+      prev_wready = m_axi_wready;
+      prev_wdata = m_axi_wdata;
+      if (image_due) begin
+        image_due = 0;
+        compare_image();
+      end
+      while (aw_addr_q.size() > 0 && w_data_q.size() > 0) begin
+        bit done;
+        done = model.axi_write(aw_addr_q.pop_front(), w_data_q.pop_front(), w_strb_q.pop_front(),
+                               aw_cache_q.pop_front(), aw_prot_q.pop_front(), cycle);
+        if (done)
+          image_due = 1;
+      end
+      if (m_axi_bvalid && m_axi_bready)
+        model.axi_response(m_axi_bresp, cycle);
+
+      // load answers
+      if (core_rsp_valid) begin
+        int bank;
+        int latency;
+        bank = model.loads.size() > 0 ? bank_of({model.loads[0].line, 4'h0}) : 0;
+        latency = model.response(core_rsp_data, core_rsp_hit, cycle);
+        if (latency >= 0) begin
+          latency_loads[bank]++;
+          if (latency < latency_min[bank])
+            latency_min[bank] = latency;
+          if (latency > latency_max[bank])
+            latency_max[bank] = latency;
+          if (latency < latency_all_min)
+            latency_all_min = latency;
+          if (latency > latency_all_max)
+            latency_all_max = latency;
+        end
+      end
+      model.check_overdue(cycle);
+
+      // close request follows the parked count
+      begin
+        int sure;
+        int most;
+        model.parked_in_use(cycle, sure, most);
+        close_high_for = sure > 4 ? close_high_for + 1 : 0;
+        close_low_for = most <= 4 ? close_low_for + 1 : 0;
+        if (close_high_for > CLOSE_LAG && core_close_req !== 1'b1)
+          bench_fail($sformatf("cycle %0d: core_close_req low while %0d parked stores are in use", cycle, sure));
+        if (close_low_for > CLOSE_LAG && core_close_req !== 1'b0)
+          bench_fail($sformatf("cycle %0d: core_close_req high while at most %0d parked stores are in use", cycle, most));
+      end
+
+      if (model.error != "")
+        bench_fail(model.error);
+      if (u_ahb.protocol_error != "")
+        bench_fail(u_ahb.protocol_error);
+    end
+  end
+
+  // MEMORY IMAGE
+  function automatic void compare_image();
+    foreach (model.memory[addr])
+      if (!u_axi.memory.exists(addr) || u_axi.memory[addr] != model.memory[addr])
+        bench_fail($sformatf("cycle %0d: memory byte %h is %h, the model holds %h", cycle, addr,
+                             u_axi.memory.exists(addr) ? u_axi.memory[addr] : 8'h00, model.memory[addr]));
+    foreach (u_axi.memory[addr])
+      if (!model.memory.exists(addr))
+        bench_fail($sformatf("cycle %0d: memory byte %h was written, the model holds no value there", cycle, addr));
+  endfunction
+
+  // WATCHDOG
+  longint watchdog_ns;
+
+  initial begin
+    watchdog_ns = 400000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(watchdog_ns * 1.0);
+    bench_fail($sformatf("watchdog: run still going at %0d ns", watchdog_ns));
+  end
+
+  // CYCLE HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic hcycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_ready(int limit = 82);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("core_req_ready not high %0d cycles after rst_n", limit));
+    end while (core_req_ready !== 1'b1);
+  endtask
+
+  // RESETS
+  // Both resets from time zero, released at an hclk and a clk edge.
+  task automatic start();
+    rst_n = 0;
+    hresetn = 0;
+    armed = 1;
+    cycles(16);
+    @(negedge hclk);
+    hresetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready();
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    rst_n = 0;
+    cycles(length);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic pulse_bus_reset(int length);
+    hresetn = 0;
+    hcycles(length);
+    @(negedge hclk);
+    hresetn = 1;
+  endtask
+
+  // REGISTER ACCESS
+  task automatic ahb(bit write, bit [31:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output int resp,
+                     input bit [2:0] size = 3'd2, input bit [1:0] trans = 2'b10);
+    int waits;
+    u_ahb.transfer(write, addr, size, wdata, trans, rdata, resp, waits);
+    if (resp == AHB_TIMEOUT)
+      bench_fail($sformatf("AHB transfer to %h did not finish in %0d cycles", addr, u_ahb.WAIT_LIMIT));
+  endtask
+
+  task automatic csr_read(bit [7:0] offset, output bit [31:0] data);
+    int resp;
+    int waits;
+    u_ahb.transfer(0, {24'h0, offset}, 3'd2, 0, 2'b10, data, resp, waits);
+    if (resp != AHB_OKAY || waits > u_ahb.SERVED_WAIT_LIMIT)
+      bench_fail($sformatf("read of CSR %h answered %0d after %0d wait cycles", offset, resp, waits));
+  endtask
+
+  task automatic csr_write(bit [7:0] offset, bit [31:0] data);
+    bit [31:0] unused;
+    int resp;
+    int waits;
+    u_ahb.transfer(1, {24'h0, offset}, 3'd2, data, 2'b10, unused, resp, waits);
+    if (resp != AHB_OKAY || waits > u_ahb.SERVED_WAIT_LIMIT)
+      bench_fail($sformatf("write of CSR %h answered %0d after %0d wait cycles", offset, resp, waits));
+    if (offset == CSR_CTRL)
+      model.ctrl = data & CTRL_FIELDS;
+    if (offset == CSR_COUNT_CLEAR)
+      model.clear_counters(data);
+  endtask
+
+  task automatic csr_expect(bit [7:0] offset, bit [31:0] value, bit [31:0] mask, string what);
+    bit [31:0] data;
+    csr_read(offset, data);
+    if ((data & mask) != (value & mask))
+      bench_fail($sformatf("%s: CSR %h reads %h, expected %h under mask %h", what, offset, data, value, mask));
+  endtask
+
+  task automatic set_drain(bit enable);
+    csr_write(CSR_CTRL, (model.ctrl & ~32'h1) | 32'(enable));
+  endtask
+
+  task automatic check_counters(string what);
+    bit [31:0] data;
+    for (int i = 0; i < COUNTERS; i++) begin
+      csr_read(8'(CSR_STORES + 4 * i), data);
+      if (data != 32'(model.counters[i]))
+        bench_fail($sformatf("%s: counter at %h reads %0d (%h), the model counts %0d (%h)", what, CSR_STORES + 4 * i,
+                             data, data, model.counters[i], 32'(model.counters[i])));
+    end
+  endtask
+
+  // QUIET POINTS
+  // Every request sent, every closed interval retired, and the design reports one interval in use.
+  task automatic wait_quiet(string what, int limit = 20000);
+    int waited;
+    bit [31:0] status;
+    u_core.wait_idle(limit);
+    waited = 0;
+    while (!model.quiet()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("%s: intervals not retired after %0d cycles (%0d closed without verdict)", what, limit,
+                             model.unverdicted_closed()));
+    end
+    for (int poll = 0; ; poll++) begin
+      csr_read(CSR_STATUS, status);
+      if (status[8:5] == 1 && !status[13])
+        break;
+      if (poll > STATUS_POLLS)
+        bench_fail($sformatf("%s: STATUS %h still shows %0d intervals in use", what, status, status[8:5]));
+    end
+    // parked stores leave when their interval frees, and core_close_req follows one register later
+    if (status[12:9] != 0)
+      bench_fail($sformatf("%s: STATUS %h shows %0d parked stores with every interval free", what, status,
+                           status[12:9]));
+    if (status[14])
+      csr_read(CSR_STATUS, status);
+    model.mark_all_freed();
+    u_checker.forget();
+    if (status[0] != 1 || status[3:1] != 3'(model.open_interval().number) || status[4] || status[12:9] != 0
+        || status[14])
+      bench_fail($sformatf("%s: STATUS %h when quiet, expected init done, open interval %0d, no parked store",
+                           what, status, model.open_interval().number));
+  endtask
+
+  // REQUEST HELPERS
+  task automatic store(bit [31:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF, bit close = 0, int gap = 0);
+    u_core.push(store_request(addr, data, strb, close, gap));
+  endtask
+
+  task automatic load(bit [31:0] addr, bit close = 0, int gap = 0);
+    u_core.push(load_request(addr, close, gap));
+  endtask
+
+  // RANDOM TRAFFIC
+  bit [31:0] recent_lines[$];
+
+  function automatic bit generated_close_queued();
+    foreach (generated_close[i])
+      if (generated_close[i])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int queued_in_set(int key);
+    int count;
+    count = 0;
+    foreach (generated_keys[i])
+      if (generated_keys[i] == key)
+        count++;
+    return count;
+  endfunction
+
+  // A store target that can never make the design's parking decision depend on retirement timing.
+  function automatic bit store_target_ok(bit [31:0] addr);
+    int key;
+    int sure;
+    int maybe;
+    key = bank_of(addr) * 64 + set_of(addr);
+    model.line_parked(addr[31:4], cycle, sure, maybe);
+    if (sure + maybe > 0)
+      return 0;
+    if (!generator_strict && model.open_has_line(addr) && !generated_close_queued())
+      return 1;
+    return model.set_load(addr, cycle) + queued_in_set(key) < WAYS;
+  endfunction
+
+  function automatic bit [31:0] random_addr(int bank);
+    int target_bank;
+    target_bank = bank < 0 ? int'($urandom() % 4) : bank;
+    return make_addr(target_bank, $urandom() % SETS, 20'h0_1000 + 20'($urandom() % 64), $urandom() % 4);
+  endfunction
+
+  function automatic bit [3:0] random_strobes();
+    bit [3:0] strb;
+    strb = 4'($urandom());
+    if (($urandom() % 3) == 0 || strb == 0)
+      strb = 4'hF;
+    return strb;
+  endfunction
+
+  // Offers requests back to back; bank < 0 spreads them, store_pct of them are stores.
+  task automatic random_traffic(int requests, int store_pct, int length_min, int length_max, int bank = -1,
+                                bit end_with_close = 1, int avoid_key = -1);
+    int left;
+    left = length_min + ($urandom() % (length_max - length_min + 1));
+    for (int n = 0; n < requests; n++) begin
+      request_t request;
+      bit [31:0] addr;
+      bit is_store;
+      bit close;
+      while (u_core.pending() >= 2 || rst_n !== 1'b1)
+        @(posedge clk);
+      left--;
+      close = left <= 0 || (end_with_close && n == requests - 1);
+      if (left <= 0)
+        left = length_min + ($urandom() % (length_max - length_min + 1));
+      is_store = ($urandom() % 100) < store_pct;
+      addr = 0;
+      if (is_store) begin
+        bit found;
+        found = 0;
+        for (int attempt = 0; attempt < 24 && !found; attempt++) begin
+          if (recent_lines.size() > 0 && ($urandom() % 100) < 45)
+            addr = {recent_lines[$urandom() % recent_lines.size()][31:4], 2'($urandom()), 2'b00};
+          else
+            addr = random_addr(bank);
+          found = store_target_ok(addr) && (bank_of(addr) * 64 + set_of(addr)) != avoid_key;
+        end
+        if (!found)
+          is_store = 0;
+      end
+      generated_keys.push_back(is_store ? bank_of(addr) * 64 + set_of(addr) : -1);
+      generated_close.push_back(close);
+      if (is_store) begin
+        request = store_request(addr, $urandom(), random_strobes(), close);
+        recent_lines.push_back(addr);
+        if (recent_lines.size() > 48)
+          void'(recent_lines.pop_front());
+      end
+      else begin
+        if (recent_lines.size() > 0 && ($urandom() % 100) < 70)
+          addr = {recent_lines[$urandom() % recent_lines.size()][31:4], 2'($urandom()), 2'b00};
+        else
+          addr = random_addr(bank);
+        request = load_request(addr, close);
+      end
+      u_core.push(request);
+    end
+  endtask
+
+  // SCRAMBLED START
+  // Drives random inputs with both resets inactive, then asserts both at their minimum lengths.
+  task automatic random_start();
+    scramble = 1;
+    armed = 0;
+    u_ahb.judging = 0;
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk);
+      for (int w = 0; w < 8; w++)
+        noise[32 * w +: 32] = $urandom();
+      if (($urandom() % 4) == 0)
+        hresetn = 1'($urandom());
+    end
+    hresetn = 1;
+    #(($urandom() % 7000) / 1000.0);
+    u_ahb.judging = 1;
+    rst_n = 0;
+    hresetn = 0;
+    scramble = 0;
+    armed = 1;
+    fork
+      begin
+        #80.0;
+        hresetn = 1;
+      end
+      begin
+        #90.3;
+        rst_n = 1;
+      end
+    join
+  endtask
+
+  // RESULT
+  task automatic finish_run(string what);
+    wait_quiet(what);
+    check_counters(what);
+    if (model.error != "")
+      bench_fail(model.error);
+    $display("%s: %0d stores, %0d loads, %0d intervals closed, %0d AXI4 writes, %0d cycles", what,
+             stores_accepted, loads_accepted, closes_accepted, u_axi.writes, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // SEQUENCE HELPERS
+
+
+  task automatic wait_closed(int count, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (model.unverdicted_closed() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        bench_fail($sformatf("%0d closed intervals awaited for %0d cycles, %0d closed", count, limit,
+                             model.unverdicted_closed()));
+    end
+  endtask
+
+  task automatic wait_stalled(int quiet_cycles, int limit = 5000);
+    int idle;
+    int waited;
+    int seen;
+    idle = 0;
+    waited = 0;
+    seen = stores_accepted + loads_accepted;
+    while (idle < quiet_cycles) begin
+      @(posedge clk);
+      waited++;
+      if (stores_accepted + loads_accepted != seen) begin
+        seen = stores_accepted + loads_accepted;
+        idle = 0;
+      end
+      else
+        idle++;
+      if (waited > limit)
+        bench_fail("the core port never stalled");
+    end
+  endtask
+
+  task automatic expect_status(bit [31:0] value, bit [31:0] mask, string what);
+    csr_expect(CSR_STATUS, value, mask, what);
+  endtask
+
+  function automatic bit [31:0] status_value(int open_number, bit none_open, int in_use, int parked, bit close_req);
+    return {17'h0, close_req, 1'b0, 4'(parked), 4'(in_use), none_open, 3'(open_number), 1'b1};
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint unsigned offered;
+    longint unsigned accepted;
+    real rate;
+    start();
+    u_checker.configure(1, 0, 1, 10);
+    u_axi.configure(100, 100, 0, 4, 0);
+    offered = u_core.offered_cycles;
+    accepted = u_core.accepted_requests;
+    model.drain_cycles = 0;
+    model.drain_lines = 0;
+    random_traffic(2400, 45, 16, 40);
+    u_core.wait_idle();
+    rate = 100.0 * (u_core.accepted_requests - accepted) / (u_core.offered_cycles - offered);
+    wait_quiet("workload");
+    $display("FIGURE request_rate_pct %0.1f", rate);
+    if (model.drain_lines == 0)
+      bench_fail("workload drained no line");
+    $display("FIGURE drain_cycles_per_line %0.2f", 1.0 * model.drain_cycles / model.drain_lines);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int lat_min[8];
+    int lat_max[8];
+    int lat_count[8];
+    start();
+    u_checker.configure(1, 0, 1, 6);
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [31:0] lines[$];
+
+      // probed bank idle apart from the loads
+      for (int i = 0; i < 6; i++) begin
+        lines.push_back(make_addr(bank, 8 * i + bank, 20'h0_5000 + 20'(i), i % 4));
+        store(lines[i], $urandom(), random_strobes());
+      end
+      u_core.wait_idle();
+      cycles(40);
+      clear_latency();
+      for (int i = 0; i < 16; i++)
+        load(i < 12 ? lines[i % 6] : random_addr(bank), 0, i % 3);
+      load(lines[0], 1);
+      u_core.wait_idle();
+      cycles(12);
+      lat_min[bank] = latency_min[bank];
+      lat_max[bank] = latency_max[bank];
+      lat_count[bank] = latency_loads[bank];
+      wait_quiet("latency idle");
+
+      // stores and a drain in the probed bank; the drained interval waits for its verdict
+      u_checker.configure(0, 0, 1, 6);
+      for (int i = 0; i < 20; i++)
+        store(make_addr(bank, i, 20'h0_5100 + 20'(i), i % 4), $urandom(), 4'hF, i == 19);
+      u_core.wait_idle();
+      cycles(20);
+      u_checker.forget();
+      u_checker.configure(1, 0, 1, 6);
+      clear_latency();
+      for (int i = 0; i < 48; i++) begin
+        bit [31:0] addr;
+        addr = make_addr(bank, (i * 5) % SETS, 20'h0_5200 + 20'(i % 3), i % 4);
+        if (i % 2 == 0)
+          store(addr, $urandom(), random_strobes(), i % 12 == 10);
+        else
+          load(i % 4 == 1 ? make_addr(bank, (i / 2) % 20, 20'h0_5100 + 20'((i / 2) % 20), 0) : addr, i == 47);
+      end
+      cycles(3);
+      u_checker.send(1);
+      u_core.wait_idle();
+      cycles(12);
+      lat_min[bank + 4] = latency_min[bank];
+      lat_max[bank + 4] = latency_max[bank];
+      lat_count[bank + 4] = latency_loads[bank];
+      wait_quiet("latency busy");
+    end
+    begin
+      int all_min;
+      int all_max;
+      all_min = 1000000;
+      all_max = -1;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (lat_count[bank] == 0 || lat_count[bank + 4] == 0)
+          bench_fail($sformatf("bank %0d answered no load", bank));
+        $display("bank %0d: %0d loads idle at %0d to %0d cycles, %0d loads under store and drain traffic at %0d to %0d cycles",
+                 bank, lat_count[bank], lat_min[bank], lat_max[bank], lat_count[bank + 4], lat_min[bank + 4],
+                 lat_max[bank + 4]);
+        for (int phase = 0; phase < 2; phase++) begin
+          if (lat_min[bank + 4 * phase] < all_min)
+            all_min = lat_min[bank + 4 * phase];
+          if (lat_max[bank + 4 * phase] > all_max)
+            all_max = lat_max[bank + 4 * phase];
+        end
+      end
+      $display("FIGURE load_latency_max_cycles %0d", all_max);
+      $display("FIGURE load_latency_min_cycles %0d", all_min);
+    end
+  endtask
+
+  // ORDERING CASES
+  // Back-to-back stores to one line and one set, across a close, over an older version.
+  task automatic case_stale_index();
+    bit [31:0] line_a;
+    bit [31:0] line_b;
+    line_a = make_addr(1, 5, 20'h0_2001, 0);
+    line_b = make_addr(1, 5, 20'h0_2002, 0);
+    u_checker.configure(0, 0, 1, 1);
+    for (int w = 0; w < 4; w++)
+      store(line_a + 32'(4 * w), 32'hA0A0_0000 + 32'(w), 4'hF, w == 3);
+    store(line_a, 32'h1111_1111, 4'b0011);
+    store(line_a + 4, 32'h2222_2222, 4'b1100);
+    store(line_a, 32'h3333_3333, 4'b1100, 1);
+    store(line_a + 8, 32'h4444_4444, 4'b0001);
+    store(line_b, 32'h5555_5555, 4'hF);
+    store(line_b + 12, 32'h6666_6666, 4'b1000);
+    for (int w = 0; w < 4; w++)
+      load(line_a + 32'(4 * w));
+    load(line_b);
+    load(line_b + 12);
+    for (int w = 0; w < 4; w++)
+      load(line_a + 32'(4 * w), 0, 3);
+    load(line_b + 4, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_checker.send(1);
+    u_checker.send(1);
+    wait_quiet("stale index read");
+    for (int w = 0; w < 4; w++)
+      load(line_a + 32'(4 * w));
+    load(line_b, 1);
+    u_checker.configure(1, 0, 1, 4);
+    wait_quiet("stale index read");
+  endtask
+
+  // A seeding store, then a store to another word of its line, at each spacing.
+  task automatic case_seed_spacing();
+    u_checker.configure(1, 0, 30, 40);
+    for (int gap = 0; gap < 8; gap++) begin
+      bit [31:0] line;
+      line = make_addr(gap % 4, 6 + gap, 20'h0_2010 + 20'(gap), 0);
+      store(line + 8, 32'h8335_5928 + 32'(gap), 4'hF, 1);
+      store(line + 12, $urandom(), 4'hF);
+      for (int i = 0; i < gap; i++)
+        load(make_addr((gap + 1) % 4, i, 20'h0_2020, 0));
+      store(line + 8, 32'h827E_EA7B, 4'b0010);
+      load(line + 8);
+      load(line + 12, 1);
+    end
+    wait_quiet("seed spacing");
+  endtask
+
+  // A partial store into a way that held a full line.
+  task automatic case_reused_way();
+    bit [31:0] fresh;
+    u_checker.configure(1, 0, 1, 4);
+    for (int t = 0; t < WAYS; t++)
+      for (int w = 0; w < 4; w++)
+        store(make_addr(2, 9, 20'h0_2100 + 20'(t), w), $urandom(), 4'hF, t == WAYS - 1 && w == 3);
+    wait_quiet("reused way fill");
+    fresh = make_addr(2, 9, 20'h0_2180, 0);
+    store(fresh, 32'hC3C3_C3C3, 4'b0001);
+    for (int w = 0; w < 4; w++)
+      load(fresh + 32'(4 * w));
+    for (int w = 0; w < 4; w++)
+      load(fresh + 32'(4 * w), w == 3, 6);
+    wait_quiet("reused way");
+  endtask
+
+  // Loads of lines whose writes wait for their responses.
+  task automatic case_held_response();
+    bit [31:0] lines[$];
+    int waited;
+    u_checker.configure(1, 0, 1, 4);
+    u_axi.hold_responses = 1;
+    for (int i = 0; i < 6; i++) begin
+      lines.push_back(make_addr(i % 4, 20 + i, 20'h0_2200 + 20'(i), 0));
+      for (int w = 0; w < 4; w++)
+        store(lines[i] + 32'(4 * w), $urandom(), 4'hF, i == 5 && w == 3);
+    end
+    u_core.wait_idle();
+    waited = 0;
+    while (u_axi.writes < 6) begin
+      @(posedge clk);
+      if (++waited > 3000)
+        bench_fail("held responses: the six lines were not written");
+    end
+    for (int round = 0; round < 2; round++) begin
+      foreach (lines[i])
+        for (int w = 0; w < 4; w++)
+          load(lines[i] + 32'(4 * w));
+      u_core.wait_idle();
+      cycles(80);
+    end
+    u_axi.hold_responses = 0;
+    wait_quiet("held responses");
+    foreach (lines[i])
+      load(lines[i] + 4, i == 5);
+    wait_quiet("held responses");
+  endtask
+
+  // Loads across the retirement of an older version of their line.
+  task automatic case_retire_window();
+    bit [31:0] line;
+    line = make_addr(3, 17, 20'h0_2300, 1);
+    u_checker.configure(0, 0, 1, 1);
+    store(line, 32'h0101_0101, 4'hF, 1);
+    store(line, 32'h0202_0202, 4'hF, 1);
+    u_core.wait_idle();
+    u_axi.configure(100, 100, 10, 20, 0);
+    for (int i = 0; i < 160; i++)
+      load(line);
+    cycles(20);
+    u_checker.send(1);
+    u_core.wait_idle();
+    u_checker.send(1);
+    u_axi.configure(100, 100, 0, 3, 0);
+    u_checker.forget();
+    u_checker.configure(1, 0, 1, 4);
+    load(line, 1);
+    wait_quiet("retire window");
+  endtask
+
+  // A pass held early, then the close on a store that the drain must include.
+  task automatic case_early_drain();
+    bit [31:0] line;
+    u_checker.configure(0, 0, 1, 1);
+    for (int variant = 0; variant < 3; variant++) begin
+      line = make_addr(0, 30 + variant, 20'h0_2400 + 20'(variant), 2);
+      if (variant == 0)
+        store(line, 32'h1234_5678, 4'hF);
+      u_core.wait_idle();
+      cycles(4);
+      u_checker.send(1);
+      cycles(3);
+      for (int i = 0; i < 8; i++)
+        store(make_addr(0, 40 + i, 20'h0_2480 + 20'(variant), i % 4), $urandom(), 4'hF);
+      if (variant == 2)
+        store(line, 32'hDEAD_0000, 4'b0011);
+      store(line, 32'h00BE_EF00 + 32'(variant), variant == 0 ? 4'b0110 : 4'b1100, 1);
+      load(line);
+      wait_quiet("early pass and close on a store");
+    end
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
+  task automatic test_ordering();
+    start();
+    case_stale_index();
+    case_seed_spacing();
+    case_reused_way();
+    case_held_response();
+    case_retire_window();
+    case_early_drain();
+  endtask
+
+  // PARKING CASES
+  // More new lines in one set than it has ways, and a second store to the parked line.
+  task automatic case_set_overflow();
+    bit [31:0] lines[$];
+    u_checker.configure(0, 0, 1, 1);
+    for (int t = 0; t <= WAYS; t++) begin
+      lines.push_back(make_addr(0, 12, 20'h0_3000 + 20'(t), t % 4));
+      store(lines[t], $urandom(), 4'hF);
+    end
+    store(lines[WAYS] + 4, 32'h7777_7777, 4'b0110);
+    foreach (lines[i])
+      load(lines[i]);
+    load(lines[WAYS] + 4, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("set overflow");
+  endtask
+
+  // More lines than the bank holds, closed on core_close_req.
+  task automatic case_bank_overflow();
+    u_checker.configure(0, 0, 1, 4);
+    u_checker.forget();
+    for (int set = 0; set < SETS; set++)
+      for (int t = 0; t < WAYS; t++)
+        store(make_addr(2, set, 20'h0_3100 + 20'(t), (set + t) % 4), $urandom(), random_strobes());
+    for (int i = 0; i < 5; i++)
+      store(make_addr(2, 3 * i, 20'h0_3180 + 20'(i), i % 4), $urandom(), 4'hF);
+    for (int i = 0; i < 6; i++)
+      load(make_addr(i % 2, i, 20'h0_3190, 0), i == 5);
+    u_core.wait_idle();
+    cycles(CLOSE_LAG);
+    expect_status(status_value(0, 0, 0, 5, 1), 32'h0000_5E00, "bank overflow");
+    u_checker.configure(1, 0, 1, 4);
+    wait_quiet("bank overflow", 40000);
+  endtask
+
+  // A store to a line whose parked store has not retired parks too, even with a way free.
+  task automatic case_parked_line();
+    bit [31:0] line;
+    bit [31:0] other;
+    int filler;
+    int parking;
+    bit [31:0] status;
+    line = make_addr(1, 40, 20'h0_3300, 0);
+    other = make_addr(1, 40, 20'h0_3301, 1);
+    u_checker.configure(0, 0, 1, 1);
+    filler = model.open_interval().id;
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(1, 40, 20'h0_3200 + 20'(t), 0), $urandom(), 4'hF, t == WAYS - 1);
+    u_core.wait_idle();
+    parking = model.open_interval().id;
+    store(line, 32'h1111_1111, 4'hF);
+    load(line);
+    load(other, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    for (int poll = 0; ; poll++) begin
+      csr_read(CSR_STATUS, status);
+      if (status[8:5] == 2)
+        break;
+      if (poll > STATUS_POLLS)
+        bench_fail($sformatf("parked line: STATUS %h, the filling interval never retired (%0d of its %0d writes issued, %0d answered)",
+                             status, model.intervals[filler].writes_issued, model.intervals[filler].writes_total(),
+                             model.intervals[filler].writes_acked));
+    end
+    model.mark_freed(filler);
+    store(line, 32'h2222_2222, 4'b0110);
+    store(other, 32'h3333_3333, 4'hF);
+    load(line);
+    load(other);
+    u_core.wait_idle();
+    cycles(10);
+    u_checker.send(1);
+    while (model.intervals[parking].last_response_cycle < 0)
+      @(posedge clk);
+    cycles(30);
+    store(line, 32'h4444_4444, 4'b1001);
+    load(line);
+    load(line, 1, 12);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("parked line");
+    load(line, 1);
+    u_checker.configure(1, 0, 1, 4);
+    wait_quiet("parked line");
+  endtask
+
+  // core_close_req held high by parked stores, so every interval closes within the reserve.
+  task automatic case_close_level();
+    int key;
+    int closes;
+    int forced;
+    u_checker.configure(0, 0, 1, 4);
+    u_checker.forget();
+    key = 3 * 64 + 7;
+    for (int t = 0; t < WAYS + 5; t++)
+      store(make_addr(3, 7, 20'h0_3400 + 20'(t), t % 4), $urandom(), 4'hF);
+    u_core.wait_idle();
+    closes = closes_accepted;
+    forced = u_core.forced_closes;
+    generator_strict = 1;
+    fork
+      random_traffic(90, 40, 60, 60, -1, 1, key);
+      begin
+        wait_stalled(60);
+        expect_status(status_value(0, 1, 8, 5, 1), 32'h0000_5FF0, "close request level");
+        u_checker.configure(1, 0, 1, 4);
+      end
+    join
+    generator_strict = 0;
+    u_core.wait_idle();
+    if (u_core.forced_closes - forced < 8)
+      bench_fail($sformatf("close request level: only %0d intervals closed on core_close_req",
+                           u_core.forced_closes - forced));
+    wait_quiet("close request level", 40000);
+  endtask
+
+  task automatic test_parking();
+    start();
+    case_set_overflow();
+    case_bank_overflow();
+    case_parked_line();
+    case_close_level();
+  endtask
+
+  // VERDICT CASES
+  // Failed verdict while an older interval drains under backpressure.
+  task automatic case_fail_while_draining();
+    bit [31:0] lines[$];
+    u_checker.configure(0, 0, 1, 1);
+    u_axi.configure(25, 25, 5, 30, 0);
+    for (int i = 0; i < 40; i++) begin
+      lines.push_back(make_addr(i % 4, (7 * i) % SETS, 20'h0_4000 + 20'(i % 5), i % 4));
+      store(lines[i], $urandom(), 4'hF, i == 39);
+    end
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    for (int i = 0; i < 16; i++)
+      store(i < 8 ? lines[3 * i] : make_addr(i % 4, 50 + i % 8, 20'h0_4080, i % 4), $urandom(), random_strobes(),
+            i == 15);
+    for (int i = 0; i < 6; i++)
+      store(i < 3 ? lines[i + 1] : make_addr(i % 4, 58, 20'h0_40C0 + 20'(i), 1), $urandom(), 4'hF);
+    wait_closed(1);
+    u_checker.send(0);
+    wait_ready(4000);
+    foreach (lines[i])
+      load(lines[i]);
+    for (int i = 0; i < 8; i++)
+      store(lines[3 * i], $urandom(), 4'b0101, i == 7);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_axi.configure(100, 100, 0, 3, 0);
+    wait_quiet("fail while draining", 40000);
+  endtask
+
+  // All eight intervals in use, and verdicts raised while the close waits.
+  task automatic case_stalled_close(bit pass);
+    bit [31:0] stalled;
+    int closes;
+    u_checker.configure(0, 0, 1, 1);
+    u_axi.configure(0, 0, 0, 3, 0);
+    closes = closes_accepted;
+    for (int i = 0; i < 8; i++) begin
+      store(make_addr(i % 4, 10 + i, 20'h0_4100 + 20'(pass), 0), $urandom(), 4'hF);
+      store(make_addr((i + 1) % 4, 20 + i, 20'h0_4100 + 20'(pass), 3), $urandom(), 4'hF, 1);
+    end
+    stalled = make_addr(2, 33, 20'h0_4180 + 20'(pass), 2);
+    store(stalled, 32'h5A5A_0000 + 32'(pass), 4'hF, 1);
+    while (closes_accepted - closes < 8)
+      @(posedge clk);
+    wait_stalled(40);
+    expect_status(status_value(0, 1, 8, 0, 0), 32'h0000_1FF0, "eight intervals in use");
+    for (int i = 0; i < 8; i++)
+      u_checker.send(1);
+    cycles(6);
+    u_checker.send(pass);
+    if (pass) begin
+      cycles(3);
+      u_checker.send(1);
+    end
+    cycles(6);
+    if (u_core.pending() != 1 || core_req_ready !== 1'b0)
+      bench_fail("stalled close: the close-carrying request was accepted before any interval retired");
+    u_axi.configure(100, 100, 0, 3, 0);
+    u_core.wait_idle(20000);
+    wait_ready(4000);
+    load(stalled, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("stalled close", 40000);
+  endtask
+
+  // A leftover pass just after a failure is discarded and counted.
+  task automatic case_leftover_verdict();
+    bit [31:0] lines[$];
+    u_checker.configure(0, 0, 1, 1);
+    for (int i = 0; i < 6; i++)
+      lines.push_back(make_addr(i % 4, 44 + i, 20'h0_4200, i % 4));
+    foreach (lines[i])
+      store(lines[i], $urandom(), 4'hF, i == 5);
+    foreach (lines[i])
+      store(lines[i], $urandom(), 4'b1010, i == 5);
+    for (int i = 0; i < 4; i++)
+      store(lines[i], $urandom(), 4'b0001);
+    wait_closed(2);
+    u_checker.send(0);
+    u_checker.send(1);
+    wait_ready(4000);
+    foreach (lines[i])
+      load(lines[i]);
+    foreach (lines[i])
+      store(lines[i], $urandom(), 4'b0110, i == 5);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("leftover verdict");
+  endtask
+
+  task automatic test_verdicts();
+    start();
+    case_fail_while_draining();
+    case_stalled_close(1);
+    case_stalled_close(0);
+    case_leftover_verdict();
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
+  // CORE RESET CASES
+  task automatic test_core_reset();
+    bit [31:0] lines[$];
+    bit [31:0] data;
+    int resp;
+    int waits;
+    start();
+    u_checker.configure(1, 0, 1, 8);
+    u_axi.configure(70, 70, 0, 10, 0);
+
+    // rst_n alone in mid-traffic, first request in the first ready cycle, then every line written before
+    fork
+      random_traffic(260, 55, 6, 16);
+      begin
+        cycles(220);
+        foreach (model.history[line])
+          lines.push_back({line, 4'h0});
+        #(($urandom() % 7000) / 1000.0);
+        pulse_core_reset(12);
+      end
+    join
+    foreach (lines[i])
+      load(lines[i] + 32'(4 * (i % 4)));
+    random_traffic(60, 50, 8, 12);
+    wait_quiet("rst_n in traffic");
+
+    // AW accepted with W held, then rst_n alone
+    u_axi.hold_w = 1;
+    for (int i = 0; i < 4; i++)
+      store(make_addr(i, 60, 20'h0_6000, i), $urandom(), 4'hF, i == 3);
+    while (aw_addr_q.size() == 0)
+      @(posedge clk);
+    cycles(3);
+    pulse_core_reset(12);
+    u_axi.hold_w = 0;
+    wait_ready();
+    for (int i = 0; i < 8; i++)
+      store(make_addr(i % 4, 60, 20'h0_6000, i % 4), $urandom(), random_strobes(), i == 7);
+    wait_quiet("AW held at rst_n");
+
+    // transfers while the core domain is held in reset
+    rst_n = 0;
+    cycles(10);
+    ahb(0, CSR_ID, 0, data, resp);
+    u_ahb.transfer(0, CSR_STATUS, 3'd2, 0, 2'b10, data, resp, waits);
+    if (resp != AHB_ERROR || waits > 1)
+      bench_fail($sformatf("CSR read during rst_n answered %0d after %0d wait cycles, expected ERROR without waiting",
+                           resp, waits));
+    cycles(30);
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready();
+
+    // rst_n in each cycle of a register transfer
+    for (int offset = 0; offset < 30; offset++) begin
+      csr_write(CSR_CTRL, 32'h0000_0541);
+      fork
+        begin
+          ahb(offset % 2, offset % 2 ? CSR_CTRL : CSR_STATUS, 32'h0000_0541, data, resp);
+          if (resp != AHB_OKAY && resp != AHB_ERROR)
+            bench_fail($sformatf("transfer cut by rst_n at offset %0d answered %0d", offset, resp));
+        end
+        begin
+          cycles(offset);
+          #0.5;
+          pulse_core_reset(12);
+        end
+      join
+      wait_ready();
+      csr_expect(CSR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after rst_n");
+      csr_expect(CSR_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after rst_n");
+    end
+    for (int i = 0; i < 12; i++)
+      store(make_addr(i % 4, i, 20'h0_6100, i % 4), $urandom(), 4'hF, i == 11);
+    wait_quiet("rst_n in transfers");
+  endtask
+
+  // BUS RESET CASES
+  task automatic test_bus_reset();
+    bit [31:0] data;
+    int resp;
+    int waits;
+
+    // both resets at their minimum lengths from a random state, then first accesses
+    fork
+      random_start();
+      begin
+        @(negedge rst_n);
+        @(posedge hresetn);
+        ahb(0, CSR_ID, 0, data, resp);
+        if (!(resp == AHB_ERROR || (resp == AHB_OKAY && data == ID_VALUE)))
+          bench_fail($sformatf("first access after hresetn answered %0d with %h", resp, data));
+      end
+    join
+    u_axi.memory.delete();
+    u_axi.writes = 0;
+    load(make_addr(1, 1, 20'h0_7000, 0));
+    wait_ready();
+    csr_expect(CSR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after both resets");
+    csr_expect(CSR_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after both resets");
+    check_counters("after both resets");
+    u_checker.configure(1, 0, 1, 8);
+    random_traffic(120, 50, 8, 16);
+    wait_quiet("after both resets");
+
+    // hresetn alone in mid-traffic and in each cycle of a transfer
+    csr_write(CSR_CTRL, 32'h0000_0351);
+    fork
+      random_traffic(900, 45, 8, 20);
+      begin
+        cycles(60);
+        fork
+          ahb(0, CSR_STORES, 0, data, resp);
+          begin
+            hcycles(2);
+            #1.0;
+            pulse_bus_reset(4);
+          end
+        join
+        ahb(0, CSR_CTRL, 0, data, resp);
+        if (resp != AHB_OKAY || (data & CTRL_FIELDS) != 32'h0000_0351)
+          bench_fail($sformatf("first access after hresetn answered %0d with CTRL %h", resp, data));
+        for (int offset = 0; offset < 14; offset++) begin
+          bit [31:0] previous;
+          bit [31:0] value;
+          bit write;
+          previous = model.ctrl;
+          write = offset % 2;
+          value = previous ^ 32'h1;
+          fork
+            begin
+              ahb(write, write ? CSR_CTRL : CSR_STATUS, value, data, resp);
+              if (resp == AHB_TIMEOUT)
+                bench_fail($sformatf("transfer cut by hresetn at offset %0d timed out", offset));
+            end
+            begin
+              hcycles(offset);
+              #3.0;
+              pulse_bus_reset(4);
+            end
+          join
+          u_ahb.transfer(0, CSR_ID, 3'd2, 0, 2'b10, data, resp, waits);
+          if (resp != AHB_OKAY || data != ID_VALUE)
+            bench_fail($sformatf("first access after hresetn at offset %0d answered %0d with %h", offset, resp, data));
+          csr_read(CSR_CTRL, data);
+          if (data != previous && !(write && data == value))
+            bench_fail($sformatf("CTRL %h after hresetn cut a transfer at offset %0d, expected %h%s", data, offset,
+                                 previous, write ? $sformatf(" or %h", value) : ""));
+          model.ctrl = data;
+        end
+      end
+    join
+    csr_write(CSR_CTRL, CTRL_RESET);
+  endtask
+
+  // REGISTERS
+  task automatic expect_error(bit write, bit [31:0] addr, bit [2:0] size, string what, bit [1:0] trans = 2'b10);
+    bit [31:0] data;
+    int resp;
+    ahb(write, addr, 32'hFFFF_FFFF, data, resp, size, trans);
+    if (resp != AHB_ERROR)
+      bench_fail($sformatf("%s at %h size %0d answered %0d, expected ERROR", what, addr, size, resp));
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    int resp;
+    int waits;
+    bit [31:0] values[$];
+    int lines_before;
+    start();
+
+    // reset values
+    csr_expect(CSR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    csr_expect(CSR_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL reset");
+    expect_status(status_value(0, 0, 1, 0, 0), 32'hFFFF_FFFF, "STATUS after reset");
+    csr_expect(CSR_COUNT_CLEAR, 0, 32'hFFFF_FFFF, "read of COUNT_CLEAR");
+    check_counters("counters after reset");
+    ahb(0, 32'hABCD_EF00, 0, data, resp);
+    if (resp != AHB_OKAY || data != ID_VALUE)
+      bench_fail($sformatf("ID through upper address bits: %0d %h", resp, data));
+
+    // CTRL fields
+    values = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_05A1, 32'h0000_02D0, CTRL_RESET};
+    foreach (values[i]) begin
+      csr_write(CSR_CTRL, values[i]);
+      csr_expect(CSR_CTRL, values[i] & CTRL_FIELDS, 32'hFFFF_FFFF, "CTRL write");
+    end
+
+    // error responses
+    expect_error(0, CSR_ID, 3'd0, "byte read");
+    expect_error(0, CSR_ID, 3'd1, "halfword read");
+    expect_error(1, CSR_CTRL, 3'd0, "byte write");
+    expect_error(0, 32'h0000_0001, 3'd2, "unaligned read");
+    expect_error(0, 32'h0000_0006, 3'd2, "unaligned read");
+    expect_error(1, 32'h0000_0005, 3'd2, "unaligned write");
+    for (int offset = 8'h38; offset <= 8'hFC; offset += 4)
+      if (offset < 8'h48 || offset > 8'hF0)
+        expect_error(offset % 8 == 0, 32'(offset), 3'd2, "unmapped address");
+    expect_error(1, CSR_ID, 3'd2, "write to ID");
+    expect_error(1, CSR_STATUS, 3'd2, "write to STATUS");
+    for (int i = 0; i < COUNTERS; i++)
+      expect_error(1, 32'(CSR_STORES + 4 * i), 3'd2, "write to a counter");
+    csr_expect(CSR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after writes");
+    csr_expect(CSR_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after refused writes");
+    u_ahb.transfer(0, CSR_ID, 3'd2, 0, 2'b00, data, resp, waits);
+    if (resp != AHB_OKAY || waits != 0)
+      bench_fail($sformatf("IDLE transfer answered %0d after %0d waits", resp, waits));
+    u_ahb.transfer(1, CSR_CTRL, 3'd2, 0, 2'b01, data, resp, waits);
+    if (resp != AHB_OKAY || waits != 0)
+      bench_fail($sformatf("BUSY transfer answered %0d after %0d waits", resp, waits));
+    csr_expect(CSR_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after IDLE and BUSY");
+
+    // every counter moves
+    u_checker.configure(0, 0, 1, 1);
+    for (int t = 0; t <= WAYS; t++)
+      store(make_addr(1, 22, 20'h0_8000 + 20'(t), 0), $urandom(), 4'hF, t == WAYS);
+    for (int i = 0; i < 6; i++)
+      load(make_addr(1, 22, 20'h0_8000 + 20'(i), 0), i == 5);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_checker.send(1);
+    cycles(4);
+    u_checker.send(1);
+    u_checker.send(1);
+    wait_quiet("parked and passed");
+    for (int i = 0; i < 4; i++)
+      store(make_addr(i, 23, 20'h0_8100, i), $urandom(), 4'hF, i == 3);
+    for (int i = 0; i < 4; i++)
+      store(make_addr(i, 24, 20'h0_8100, i), $urandom(), 4'hF, i == 3);
+    wait_closed(1);
+    u_checker.send(0);
+    u_checker.send(1);
+    wait_ready(4000);
+    load(make_addr(0, 23, 20'h0_8100, 0), 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+
+    // AXI4 error address, cache and protection from CTRL
+    csr_write(CSR_COUNT_CLEAR, 32'h0000_0300);
+    check_counters("after clearing the AXI4 error counters");
+    csr_write(CSR_CTRL, 32'h0000_06A1);
+    u_axi.errors_to_inject = 2;
+    for (int i = 0; i < 6; i++)
+      store(make_addr(i % 4, 25 + i, 20'h0_8200, i % 4), $urandom(), 4'hF, i == 5);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("AXI4 errors");
+    check_counters("every counter");
+
+    // drain_en holds a verified interval
+    set_drain(0);
+    lines_before = u_axi.writes;
+    for (int i = 0; i < 4; i++)
+      store(make_addr(i, 26, 20'h0_8300, i), $urandom(), 4'hF, i == 3);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    expect_status(status_value(0, 0, 2, 0, 0), 32'h0000_7FF1, "STATUS with a verified interval held");
+    cycles(300);
+    if (u_axi.writes != lines_before)
+      bench_fail("an AXI4 write was issued while CTRL.drain_en was 0");
+    set_drain(1);
+    csr_write(CSR_CTRL, CTRL_RESET);
+    wait_quiet("drain_en");
+
+    // clear each counter alone
+    for (int i = 0; i < COUNTERS; i++) begin
+      csr_write(CSR_COUNT_CLEAR, 32'(1) << i);
+      check_counters($sformatf("after clearing counter %0d", i));
+    end
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
+  // AXI4 BACKPRESSURE AND ERRORS
+  task automatic test_axi();
+    start();
+    u_checker.configure(1, 0, 1, 8);
+    u_axi.configure(35, 45, 0, 40, 0);
+    random_traffic(700, 50, 10, 30);
+    wait_quiet("backpressure");
+    csr_write(CSR_COUNT_CLEAR, 32'h0000_0300);
+    u_axi.configure(60, 60, 0, 20, 8);
+    u_axi.errors_to_inject = 1;
+    fork
+      random_traffic(600, 50, 10, 30);
+      begin
+        cycles(200);
+        u_axi.hold_w = 1;
+        cycles(250);
+        u_axi.hold_w = 0;
+        cycles(100);
+        u_axi.hold_responses = 1;
+        cycles(250);
+        u_axi.hold_responses = 0;
+      end
+    join
+    wait_quiet("errors and stalls", 40000);
+    if (model.counters[C_AXI_ERRORS] == 0)
+      bench_fail("no AXI4 error response was given");
+  endtask
+
+  // MODEL COUNTEREXAMPLES
+  // Each step waits for the requests before it, so a verdict meets exactly the closes that the trace put ahead.
+  task automatic replay(string name);
+    int fd;
+    string text;
+    string op;
+    string word;
+    int step;
+    int fields;
+    bit [31:0] addr;
+    bit [31:0] data;
+    bit [3:0] strb;
+    int close;
+    fd = $fopen({"tests/cases/", name}, "r");
+    if (fd == 0)
+      bench_fail($sformatf("cannot read tests/cases/%s", name));
+    u_checker.configure(0, 0, 1, 1);
+    u_axi.hold_responses = 1;
+    u_axi.responses_released = 0;
+    while ($fgets(text, fd) > 0) begin
+      if (text.len() < 2 || text[0] == "#")
+        continue;
+      fields = $sscanf(text, "%d %s", step, op);
+      if (fields != 2)
+        bench_fail($sformatf("%s: unreadable line: %s", name, text));
+      case (op)
+        "store": begin
+          fields = $sscanf(text, "%d %s addr=%h data=%h strb=%b close=%d", step, op, addr, data, strb, close);
+          if (fields != 6)
+            bench_fail($sformatf("%s: unreadable store: %s", name, text));
+          store(addr, data, strb, close != 0);
+        end
+        "load": begin
+          fields = $sscanf(text, "%d %s addr=%h close=%d", step, op, addr, close);
+          if (fields != 4)
+            bench_fail($sformatf("%s: unreadable load: %s", name, text));
+          load(addr, close != 0);
+        end
+        "verdict": begin
+          fields = $sscanf(text, "%d %s %s", step, op, word);
+          if (fields != 3 || (word != "pass" && word != "fail"))
+            bench_fail($sformatf("%s: unreadable verdict: %s", name, text));
+          u_core.wait_idle(4000);
+          cycles(2);
+          u_checker.send(word == "pass");
+        end
+        "bresp": begin
+          int waited;
+          u_core.wait_idle(4000);
+          waited = 0;
+          while (u_axi.pending_responses() <= u_axi.responses_released && waited < 200) begin
+            @(posedge clk);
+            waited++;
+          end
+          u_axi.responses_released++;
+        end
+        default:
+          bench_fail($sformatf("%s: unknown step %s", name, op));
+      endcase
+    end
+    $fclose(fd);
+
+    // close what the trace left open and pass it
+    load(0, 1);
+    u_core.wait_idle(4000);
+    cycles(4);
+    u_axi.hold_responses = 0;
+    while (model.unverdicted_closed() > 0) begin
+      u_checker.send(1);
+      cycles(2);
+    end
+    wait_quiet(name);
+  endtask
+
+  task automatic test_traces();
+    string names[$];
+    names = '{"model_drain_before_visible.txt", "model_load_oldest.txt", "model_park_later.txt",
+              "model_pending_view.txt", "model_retire_order.txt", "model_stale_verdict.txt",
+              "model_visible_order.txt"};
+    start();
+    foreach (names[i])
+      replay(names[i]);
+  endtask
+
+  // RANDOM WITH FAILURES
+  task automatic test_random();
+    start();
+    u_checker.configure(1, 15, 0, 12);
+    u_axi.configure(70, 70, 0, 16, 0);
+    random_traffic(1600, 50, 4, 24);
+    u_checker.configure(1, 0, 0, 12);
+    load(make_addr(0, 0, 20'h0_9000, 0), 1);
+    wait_quiet("random with failures", 40000);
+  endtask
+
+  initial begin
+    string test;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    #0.001;
+    case (test)
+      "workload":  test_workload();
+      "latency":   test_latency();
+      "ordering":  test_ordering();
+      "parking":   test_parking();
+      "verdicts":  test_verdicts();
+      "core_reset": test_core_reset();
+      "bus_reset": test_bus_reset();
+      "registers": test_registers();
+      "axi":       test_axi();
+      "random":    test_random();
+      "traces":    test_traces();
+      default:     bench_fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run(test);
+  end
+
+endmodule

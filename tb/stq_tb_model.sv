@@ -1,0 +1,662 @@
+class stq_tb_model;
+
+  int ways;
+  stq_tb_interval intervals[$];         // indexed by id
+  int live[$];                          // ids since reset that were not swept, oldest first
+  int open_id;
+  int store_seq;
+
+  // VERDICTS
+  bit early_valid;
+  bit early_pass;
+  bit sweep_window;                     // from a failure until core_req_ready is high again
+  bit swept_taking;                     // requests still taken before core_req_ready falls belong to the sweep
+  int sweep_cycle;
+
+  // HISTORY AND BANK OCCUPANCY
+  stq_tb_pkg::store_t history [bit [27:0]][$];
+  stq_tb_pkg::entry_t entries [int][$];
+  int parked_lines [bit [27:0]][$];     // interval ids with a parked store to the line
+  stq_tb_pkg::load_t loads[$];
+
+  // MEMORY, WRITES, REGISTERS
+  byte unsigned memory [bit [31:0]];
+  int write_owner[$];
+  bit [31:0] write_address[$];
+  longint unsigned counters [stq_tb_pkg::COUNTERS];
+  bit [31:0] ctrl;
+
+  // DRAIN FIGURE
+  longint unsigned drain_cycles;
+  longint unsigned drain_lines;
+
+  string error;                         // first mismatch, empty while none
+
+  bit debug;
+
+  function new(int ways);
+    this.ways = ways;
+    debug = $test$plusargs("debug");
+    error = "";
+    drain_cycles = 0;
+    drain_lines = 0;
+    reset();
+  endfunction
+
+  function void fail(string message);
+    if (error == "")
+      error = message;
+  endfunction
+
+  // Stores to a line, for failure messages.
+  function string line_story(bit [27:0] line);
+    string text;
+    text = "";
+    if (!history.exists(line))
+      return " (no store to the line since reset)";
+    foreach (history[line][k]) begin
+      stq_tb_pkg::store_t store;
+      string notes;
+      store = history[line][k];
+      notes = "";
+      if (intervals[store.interval].swept)
+        notes = {notes, " swept"};
+      if (store.parked)
+        notes = {notes, " parked"};
+      text = {text, $sformatf("\n  store %0d interval %0d%0s word %0d strb %b data %h", store.seq, store.interval,
+                              notes, store.word, store.strb, store.data)};
+    end
+    return text;
+  endfunction
+
+  // RESET
+  function void reset();
+    stq_tb_interval first;
+    intervals.delete();
+    live.delete();
+    history.delete();
+    entries.delete();
+    parked_lines.delete();
+    loads.delete();
+    write_owner.delete();
+    write_address.delete();
+    foreach (counters[i])
+      counters[i] = 0;
+    ctrl = stq_tb_pkg::CTRL_RESET;
+    store_seq = 0;
+    early_valid = 0;
+    early_pass = 0;
+    sweep_window = 0;
+    swept_taking = 0;
+    sweep_cycle = 0;
+    first = new(0, 0);
+    intervals.push_back(first);
+    live.push_back(0);
+    open_id = 0;
+  endfunction
+
+  // INTERVAL QUERIES
+  function stq_tb_interval open_interval();
+    return intervals[open_id];
+  endfunction
+
+  function bit maybe_freed(stq_tb_interval interval, int cycle);
+    if (interval.freed)
+      return 1;
+    return interval.last_response_cycle >= 0 && interval.last_response_cycle <= cycle;
+  endfunction
+
+  function int live_position(int id);
+    foreach (live[i])
+      if (live[i] == id)
+        return i;
+    return -1;
+  endfunction
+
+  function int intervals_in_use();
+    int count;
+    count = 0;
+    foreach (live[i])
+      if (!intervals[live[i]].freed)
+        count++;
+    return count;
+  endfunction
+
+  function int unverdicted_closed();
+    int count;
+    count = 0;
+    foreach (live[i])
+      if (intervals[live[i]].closed && !intervals[live[i]].has_verdict)
+        count++;
+    return count;
+  endfunction
+
+  // True when every closed interval has retired in the model.
+  function bit quiet();
+    foreach (live[i]) begin
+      stq_tb_interval interval;
+      interval = intervals[live[i]];
+      if (interval.closed && interval.last_response_cycle < 0)
+        return 0;
+    end
+    return loads.size() == 0;
+  endfunction
+
+  // The design reports one interval in use, so every closed one is free.
+  function void mark_all_freed();
+    foreach (live[i])
+      if (live[i] != open_id)
+        intervals[live[i]].freed = 1;
+    prune();
+  endfunction
+
+  // An interval seen freed through a status read.
+  function void mark_freed(int id);
+    intervals[id].freed = 1;
+    prune();
+  endfunction
+
+  function void prune();
+    while (live.size() > 1 && intervals[live[0]].freed)
+      void'(live.pop_front());
+  endfunction
+
+  // A request in an interval proves that the number eight places back is free again.
+  function void note_open(stq_tb_interval interval, int cycle);
+    int position;
+    position = live_position(interval.id);
+    for (int i = 0; i <= position - 8; i++) begin
+      stq_tb_interval old;
+      old = intervals[live[i]];
+      if (!old.freed && old.last_response_cycle < 0)
+        fail($sformatf("cycle %0d: request accepted into ring number %0d while interval %0d of that number has not retired",
+                       cycle, interval.number, old.id));
+      old.freed = 1;
+    end
+    prune();
+  endfunction
+
+  // OCCUPANCY
+  function void set_occupancy(int key, int cycle, output int sure, output int maybe);
+    stq_tb_pkg::entry_t kept[$];
+    sure = 0;
+    maybe = 0;
+    if (!entries.exists(key))
+      return;
+    foreach (entries[key][i]) begin
+      stq_tb_interval interval;
+      interval = intervals[entries[key][i].interval];
+      if (interval.swept || interval.freed)
+        continue;
+      kept.push_back(entries[key][i]);
+      if (maybe_freed(interval, cycle))
+        maybe++;
+      else
+        sure++;
+    end
+    entries[key] = kept;
+  endfunction
+
+  function void line_parked(bit [27:0] line, int cycle, output int sure, output int maybe);
+    sure = 0;
+    maybe = 0;
+    if (!parked_lines.exists(line))
+      return;
+    foreach (parked_lines[line][i]) begin
+      stq_tb_interval interval;
+      interval = intervals[parked_lines[line][i]];
+      if (interval.swept || interval.freed)
+        continue;
+      if (maybe_freed(interval, cycle))
+        maybe++;
+      else
+        sure++;
+    end
+  endfunction
+
+  function void parked_in_use(int cycle, output int sure, output int most);
+    sure = 0;
+    most = 0;
+    foreach (live[i]) begin
+      stq_tb_interval interval;
+      interval = intervals[live[i]];
+      if (interval.freed)
+        continue;
+      most += interval.parked.size();
+      if (!maybe_freed(interval, cycle))
+        sure += interval.parked.size();
+    end
+  endfunction
+
+  // Number of bank entries that a new line in this set may find taken, for the traffic generator.
+  function int set_load(bit [31:0] addr, int cycle);
+    int sure;
+    int maybe;
+    set_occupancy(stq_tb_pkg::bank_of(addr) * 64 + stq_tb_pkg::set_of(addr), cycle, sure, maybe);
+    return sure + maybe;
+  endfunction
+
+  function bit open_has_line(bit [31:0] addr);
+    return intervals[open_id].line_mask.exists(addr[31:4]);
+  endfunction
+
+  // REQUESTS
+  function void accept(stq_tb_pkg::request_t request, int cycle);
+    stq_tb_interval interval;
+    if (swept_taking) begin
+      stq_tb_pkg::load_t load;
+      if (request.store)
+        counters[stq_tb_pkg::C_STORES]++;
+      else begin
+        counters[stq_tb_pkg::C_LOADS]++;
+        load.accept_cycle = cycle;
+        load.line = request.addr[31:4];
+        load.word = request.addr[3:2];
+        load.undefined = 1;
+        loads.push_back(load);
+      end
+      return;
+    end
+    interval = intervals[open_id];
+    interval.requests++;
+    if (interval.requests == 1)
+      note_open(interval, cycle);
+    if (request.store)
+      accept_store(request, interval, cycle);
+    else
+      accept_load(request, cycle);
+    if (request.close)
+      close_open(cycle);
+  endfunction
+
+  function void accept_store(stq_tb_pkg::request_t request, stq_tb_interval interval, int cycle);
+    stq_tb_pkg::store_t store;
+    bit [27:0] line;
+    int key;
+    int sure;
+    int maybe;
+    bit park;
+
+    line = request.addr[31:4];
+    key = stq_tb_pkg::bank_of(request.addr) * 64 + stq_tb_pkg::set_of(request.addr);
+    counters[stq_tb_pkg::C_STORES]++;
+
+    // parking decision
+    park = 0;
+    line_parked(line, cycle, sure, maybe);
+    if (sure > 0)
+      park = 1;
+    else if (maybe > 0)
+      fail($sformatf("cycle %0d: store to %h may or may not park behind a retiring parked store (bench sequence fault)",
+                     cycle, request.addr));
+    else if (!interval.line_mask.exists(line)) begin
+      set_occupancy(key, cycle, sure, maybe);
+      if (sure >= ways)
+        park = 1;
+      else if (sure + maybe >= ways)
+        fail($sformatf("cycle %0d: store to %h may or may not find a free way (bench sequence fault)",
+                       cycle, request.addr));
+    end
+
+    store.seq = store_seq++;
+    store.interval = interval.id;
+    store.line = line;
+    store.word = request.addr[3:2];
+    store.strb = request.strb;
+    store.data = request.data;
+    store.parked = park;
+    history[line].push_back(store);
+
+    if (park) begin
+      interval.parked.push_back(store);
+      parked_lines[line].push_back(interval.id);
+      counters[stq_tb_pkg::C_PARKED]++;
+    end
+    else begin
+      stq_tb_pkg::entry_t entry;
+      if (!interval.line_mask.exists(line)) begin
+        interval.line_mask[line] = 0;
+        interval.line_data[line] = 0;
+        interval.line_done[line] = 0;
+        interval.lines_left++;
+        entry.interval = interval.id;
+        entry.line = line;
+        entries[key].push_back(entry);
+      end
+      for (int b = 0; b < 4; b++)
+        if (request.strb[b]) begin
+          interval.line_mask[line][4 * store.word + b] = 1;
+          interval.line_data[line][32 * store.word + 8 * b +: 8] = request.data[8 * b +: 8];
+        end
+    end
+  endfunction
+
+  function void close_open(int cycle);
+    stq_tb_interval closing;
+    stq_tb_interval next;
+    closing = intervals[open_id];
+    closing.closed = 1;
+    closing.close_cycle = cycle;
+    next = new(intervals.size(), (closing.number + 1) % 8);
+    intervals.push_back(next);
+    live.push_back(next.id);
+    open_id = next.id;
+    if (early_valid) begin
+      early_valid = 0;
+      apply_verdict(closing, early_pass, cycle);
+    end
+    advance(cycle);
+  endfunction
+
+  // LOAD EXPECTATION
+  function void expect_load(bit [27:0] line, bit [1:0] word, int cycle,
+                            output bit [3:0] must_hit, output bit [3:0] may_hit, output bit [31:0] value);
+    must_hit = 0;
+    may_hit = 0;
+    value = 0;
+    if (!history.exists(line))
+      return;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = history[line].size() - 1; k >= 0; k--) begin
+        stq_tb_pkg::store_t store;
+        stq_tb_interval interval;
+        store = history[line][k];
+        interval = intervals[store.interval];
+        if (interval.swept || store.word != word || !store.strb[b])
+          continue;
+        value[8 * b +: 8] = store.data[8 * b +: 8];
+        if (maybe_freed(interval, cycle))
+          may_hit[b] = 1;
+        else
+          must_hit[b] = 1;
+        break;
+      end
+    end
+  endfunction
+
+  function void accept_load(stq_tb_pkg::request_t request, int cycle);
+    stq_tb_pkg::load_t load;
+    counters[stq_tb_pkg::C_LOADS]++;
+    load.accept_cycle = cycle;
+    load.line = request.addr[31:4];
+    load.word = request.addr[3:2];
+    expect_load(load.line, load.word, cycle, load.must_hit, load.may_hit, load.value);
+    load.undefined = 0;
+    loads.push_back(load);
+  endfunction
+
+  function string judge(bit [31:0] data, bit [3:0] hit, bit [3:0] must_hit, bit [3:0] may_hit, bit [31:0] value);
+    for (int b = 0; b < 4; b++) begin
+      if (must_hit[b] && !hit[b])
+        return $sformatf("byte %0d: hit 0, expected hit 1 with %h", b, value[8 * b +: 8]);
+      if (hit[b] && !must_hit[b] && !may_hit[b])
+        return $sformatf("byte %0d: hit 1 with %h, expected hit 0", b, data[8 * b +: 8]);
+      if (hit[b] && data[8 * b +: 8] != value[8 * b +: 8])
+        return $sformatf("byte %0d: data %h, expected %h", b, data[8 * b +: 8], value[8 * b +: 8]);
+      if (!hit[b] && data[8 * b +: 8] != 0)
+        return $sformatf("byte %0d: hit 0 with data %h, expected 0", b, data[8 * b +: 8]);
+    end
+    return "";
+  endfunction
+
+  // Returns the latency of the answered load, or -1.
+  function int response(bit [31:0] data, bit [3:0] hit, int cycle);
+    stq_tb_pkg::load_t load;
+    string first;
+    int latency;
+    if (loads.size() == 0) begin
+      fail($sformatf("cycle %0d: core_rsp_valid with no load outstanding", cycle));
+      return -1;
+    end
+    load = loads.pop_front();
+    latency = cycle - load.accept_cycle - 1;
+    if (latency != 8)
+      fail($sformatf("cycle %0d: load of %h accepted at cycle %0d answered after %0d cycles, expected exactly 8",
+                     cycle, {load.line, load.word, 2'b00}, load.accept_cycle, latency));
+    first = load.undefined ? "" : judge(data, hit, load.must_hit, load.may_hit, load.value);
+    if (first != "")
+      fail($sformatf("cycle %0d: load of %h accepted at cycle %0d: data %h hit %b: %s%s",
+                     cycle, {load.line, load.word, 2'b00}, load.accept_cycle, data, hit, first, line_story(load.line)));
+    return latency;
+  endfunction
+
+  // A load whose answer is more than 8 cycles late.
+  function void check_overdue(int cycle);
+    if (loads.size() > 0 && cycle - loads[0].accept_cycle - 1 > 8)
+      fail($sformatf("cycle %0d: load of %h accepted at cycle %0d has no answer after 8 cycles",
+                     cycle, {loads[0].line, loads[0].word, 2'b00}, loads[0].accept_cycle));
+  endfunction
+
+  // VERDICTS
+  // core_req_ready must fall within two cycles of a failure, and the window ends when it is high again.
+  function void ready_sample(bit ready, int cycle);
+    if (!sweep_window || cycle <= sweep_cycle)
+      return;
+    if (!ready)
+      swept_taking = 0;
+    else if (swept_taking) begin
+      if (cycle > sweep_cycle + 2)
+        fail($sformatf("cycle %0d: core_req_ready still high three cycles after the failure at cycle %0d",
+                       cycle, sweep_cycle));
+    end
+    else
+      sweep_window = 0;
+  endfunction
+
+  function void verdict(bit pass, int cycle);
+    if (sweep_window && cycle > sweep_cycle) begin
+      counters[stq_tb_pkg::C_DISCARDED]++;
+      return;
+    end
+    foreach (live[i]) begin
+      stq_tb_interval interval;
+      interval = intervals[live[i]];
+      if (interval.closed && !interval.has_verdict) begin
+        apply_verdict(interval, pass, cycle);
+        return;
+      end
+    end
+    if (!early_valid) begin
+      early_valid = 1;
+      early_pass = pass;
+    end
+    else
+      counters[stq_tb_pkg::C_VERDICT_ERRORS]++;
+  endfunction
+
+  function void apply_verdict(stq_tb_interval interval, bit pass, int cycle);
+    interval.has_verdict = 1;
+    interval.pass = pass;
+    interval.verdict_cycle = cycle;
+    if (pass)
+      advance(cycle);
+    else
+      sweep(interval, cycle);
+  endfunction
+
+  function void sweep(stq_tb_interval failed, int cycle);
+    int position;
+    stq_tb_interval reopened;
+    counters[stq_tb_pkg::C_FAILED]++;
+    if (early_valid) begin
+      early_valid = 0;
+      counters[stq_tb_pkg::C_DISCARDED]++;
+    end
+    position = live_position(failed.id);
+    for (int i = position; i < live.size(); i++)
+      intervals[live[i]].swept = 1;
+    while (live.size() > position)
+      void'(live.pop_back());
+    reopened = new(intervals.size(), failed.number);
+    intervals.push_back(reopened);
+    live.push_back(reopened.id);
+    open_id = reopened.id;
+    sweep_window = 1;
+    sweep_cycle = cycle;
+
+    swept_taking = 1;
+
+    // a load taken at the failing edge has no fixed answer
+    foreach (loads[i])
+      if (loads[i].accept_cycle == cycle)
+        loads[i].undefined = 1;
+  endfunction
+
+  // DRAIN ORDER
+  function void advance(int cycle);
+    foreach (live[i]) begin
+      stq_tb_interval interval;
+      interval = intervals[live[i]];
+      if (interval.written)
+        continue;
+      if (!(interval.closed && interval.has_verdict && interval.pass))
+        break;
+      if (interval.drain_start_cycle < 0)
+        interval.drain_start_cycle = cycle;
+      if (interval.writes_total() == 0) begin
+        interval.written = 1;
+        interval.last_write_cycle = cycle;
+        continue;
+      end
+      break;
+    end
+    retire(cycle);
+  endfunction
+
+  function void retire(int cycle);
+    foreach (live[i]) begin
+      stq_tb_interval interval;
+      interval = intervals[live[i]];
+      if (interval.last_response_cycle >= 0)
+        continue;
+      if (!(interval.written && interval.writes_acked == interval.writes_issued))
+        break;
+      interval.last_response_cycle = cycle;
+      counters[stq_tb_pkg::C_PASSED]++;
+    end
+  endfunction
+
+  // AXI4 WRITES
+  // Returns 1 when the write completes its interval, so that the memory image can be compared.
+  function bit axi_write(bit [31:0] addr, bit [127:0] data, bit [15:0] strb, bit [3:0] cache, bit [2:0] prot,
+                         int cycle);
+    stq_tb_interval interval;
+    bit [27:0] line;
+    bit found;
+
+    counters[stq_tb_pkg::C_LINES]++;
+    advance(cycle);
+    found = 0;
+    foreach (live[i])
+      if (!intervals[live[i]].written) begin
+        interval = intervals[live[i]];
+        found = 1;
+        break;
+      end
+    if (!found || !(interval.closed && interval.has_verdict && interval.pass)) begin
+      fail($sformatf("cycle %0d: AXI4 write to %h while no verified interval has writes left", cycle, addr));
+      return 0;
+    end
+    if (cache != ctrl[7:4] || prot != ctrl[10:8])
+      fail($sformatf("cycle %0d: AXI4 write to %h with AWCACHE %h AWPROT %h, CTRL gives %h and %h",
+                     cycle, addr, cache, prot, ctrl[7:4], ctrl[10:8]));
+    if (addr[3:0] != 0)
+      fail($sformatf("cycle %0d: AXI4 write address %h is not line aligned", cycle, addr));
+    line = addr[31:4];
+
+    if (interval.lines_left > 0) begin
+      if (!interval.line_mask.exists(line) || interval.line_done[line]) begin
+        fail($sformatf("cycle %0d: AXI4 write to %h is not a line of interval %0d left to drain (%0d lines left)",
+                       cycle, addr, interval.id, interval.lines_left));
+        return 0;
+      end
+      for (int b = 0; b < 16; b++) begin
+        bit [31:0] byte_addr;
+        byte_addr = {line, 4'(b)};
+        if (interval.line_mask[line][b]) begin
+          if (!strb[b] || data[8 * b +: 8] != interval.line_data[line][8 * b +: 8]) begin
+            fail($sformatf("cycle %0d: AXI4 line %h of interval %0d byte %0d: strobe %b data %h, expected %h%s",
+                           cycle, addr, interval.id, b, strb[b], data[8 * b +: 8],
+                           interval.line_data[line][8 * b +: 8], line_story(line)));
+            return 0;
+          end
+        end
+        else if (strb[b]) begin
+          if (!memory.exists(byte_addr) || memory[byte_addr] != data[8 * b +: 8]) begin
+            fail($sformatf("cycle %0d: AXI4 line %h of interval %0d writes byte %0d (%h) that no older verified store holds%s",
+                           cycle, addr, interval.id, b, data[8 * b +: 8], line_story(line)));
+            return 0;
+          end
+        end
+      end
+      interval.line_done[line] = 1;
+      interval.lines_left--;
+    end
+    else begin
+      stq_tb_pkg::store_t store;
+      bit [15:0] lane;
+      store = interval.parked[interval.parked_next];
+      lane = 16'(store.strb) << (4 * store.word);
+      if (line != store.line || strb != lane) begin
+        fail($sformatf("cycle %0d: AXI4 write %h strobes %h, expected parked store %0d of interval %0d at %h strobes %h",
+                       cycle, addr, strb, interval.parked_next, interval.id, {store.line, 4'h0}, lane));
+        return 0;
+      end
+      for (int b = 0; b < 4; b++)
+        if (store.strb[b] && data[32 * store.word + 8 * b +: 8] != store.data[8 * b +: 8]) begin
+          fail($sformatf("cycle %0d: AXI4 parked store %h byte %0d: data %h, expected %h",
+                         cycle, addr, 4 * store.word + b, data[32 * store.word + 8 * b +: 8], store.data[8 * b +: 8]));
+          return 0;
+        end
+      interval.parked_next++;
+    end
+
+    for (int b = 0; b < 16; b++)
+      if (strb[b])
+        memory[{line, 4'(b)}] = data[8 * b +: 8];
+    write_owner.push_back(interval.id);
+    write_address.push_back(addr);
+    interval.writes_issued++;
+    if (interval.first_write_cycle < 0)
+      interval.first_write_cycle = cycle;
+    interval.last_write_cycle = cycle;
+    if (interval.lines_left == 0 && interval.parked_next == interval.parked.size()) begin
+      interval.written = 1;
+      drain_cycles += cycle - interval.drain_start_cycle + 1;
+      drain_lines += interval.writes_total();
+      if (debug)
+        $display("drain interval %0d: verified %0d start %0d first write %0d last write %0d lines %0d",
+                 interval.id, interval.verdict_cycle, interval.drain_start_cycle, interval.first_write_cycle,
+                 cycle, interval.writes_total());
+      advance(cycle);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function void axi_response(bit [1:0] resp, int cycle);
+    stq_tb_interval interval;
+    bit [31:0] addr;
+    if (write_owner.size() == 0) begin
+      fail($sformatf("cycle %0d: AXI4 write response with no write outstanding", cycle));
+      return;
+    end
+    interval = intervals[write_owner.pop_front()];
+    addr = write_address.pop_front();
+    interval.writes_acked++;
+    if (resp != 0) begin
+      if (counters[stq_tb_pkg::C_AXI_ERRORS] == 0)
+        counters[stq_tb_pkg::C_AXI_ERROR_ADDR] = addr;
+      counters[stq_tb_pkg::C_AXI_ERRORS]++;
+    end
+    retire(cycle);
+  endfunction
+
+  // REGISTERS
+  function void clear_counters(bit [31:0] mask);
+    for (int i = 0; i < stq_tb_pkg::COUNTERS; i++)
+      if (mask[i])
+        counters[i] = 0;
+  endfunction
+
+endclass
