@@ -59,4 +59,227 @@ module stq_bank
   output logic [RSP_BUS_W-1:0] ft_rsp_o
 );
 
+  // RESET
+  logic reset_n;
+
+  stq_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reset_n)
+  );
+
+  // Scan chains are stitched after placement.
+  assign scan_out = '0;
+
+  // PORT AND QUEUE
+  logic                   load_valid;
+  logic [SET_W-1:0]       load_set;
+  logic [TAG_W-1:0]       load_tag;
+  logic [WORD_W-1:0]      load_word;
+  logic [INTV_W-1:0]      oldest;
+  logic                   head_store;
+  logic                   head_command;
+  logic [ID_W-1:0]        head_id;
+  logic [SET_W-1:0]       head_set;
+  logic [TAG_W-1:0]       head_tag;
+  logic [WORD_W-1:0]      head_word;
+  logic [31:0]            head_data;
+  logic [3:0]             head_strb;
+  logic [INTV_W-1:0]      head_intv;
+  logic [1:0]             head_op;
+  logic                   store_issue;
+  logic                   command_pop;
+
+  stq_bank_in u_in (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .req_valid    (req_valid),
+    .req_store    (req_store),
+    .req_id       (req_id),
+    .req_set      (req_set),
+    .req_tag      (req_tag),
+    .req_word     (req_word),
+    .req_data     (req_data),
+    .req_strb     (req_strb),
+    .req_intv     (req_intv),
+    .cmd_valid    (cmd_valid),
+    .cmd_op       (cmd_op),
+    .cmd_intv     (cmd_intv),
+    .cmd_oldest   (cmd_oldest),
+    .load_valid   (load_valid),
+    .load_set     (load_set),
+    .load_tag     (load_tag),
+    .load_word    (load_word),
+    .oldest       (oldest),
+    .head_store   (head_store),
+    .head_command (head_command),
+    .head_id      (head_id),
+    .head_set     (head_set),
+    .head_tag     (head_tag),
+    .head_word    (head_word),
+    .head_data    (head_data),
+    .head_strb    (head_strb),
+    .head_intv    (head_intv),
+    .head_op      (head_op),
+    .head_pop     (store_issue | command_pop),
+    .crd_return   (crd_return)
+  );
+
+  // INDEX
+  logic                   load_read;
+  logic                   load_found;
+  logic [7:0]             load_row;
+  logic [WORD_W-1:0]      load_line_word;
+  logic                   store_idle;
+  logic                   line_head;
+  logic                   line_full;
+  logic                   line_seed;
+  logic [7:0]             line_row;
+  logic [7:0]             line_seed_row;
+  logic [WORD_W-1:0]      line_word;
+  logic [31:0]            line_data;
+  logic [3:0]             line_strb;
+  logic                   line_done;
+  logic                   alloc_valid;
+  logic [SET_W-1:0]       alloc_set;
+  logic [INTV_W-1:0]      alloc_intv;
+  logic                   command_active;
+  logic                   index_free;
+  logic                   command_read;
+  logic                   command_clear;
+  logic [SET_W-1:0]       command_set;
+  logic [WAYS-1:0]        command_ways;
+  logic [WAYS-1:0]        index_valid;
+  logic [WAYS*INTV_W-1:0] index_intv;
+  logic [WAYS*TAG_W-1:0]  index_tag;
+
+  stq_bank_index u_index (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .init_done      (init_done),
+    .load_valid     (load_valid),
+    .load_set       (load_set),
+    .load_tag       (load_tag),
+    .load_word      (load_word),
+    .oldest         (oldest),
+    .load_read      (load_read),
+    .load_found     (load_found),
+    .load_row       (load_row),
+    .load_line_word (load_line_word),
+    .store_valid    (head_store),
+    .store_id       (head_id),
+    .store_set      (head_set),
+    .store_tag      (head_tag),
+    .store_word     (head_word),
+    .store_data     (head_data),
+    .store_strb     (head_strb),
+    .store_intv     (head_intv),
+    .store_issue    (store_issue),
+    .store_idle     (store_idle),
+    .head_line      (line_head),
+    .head_full      (line_full),
+    .head_seed      (line_seed),
+    .head_row       (line_row),
+    .head_seed_row  (line_seed_row),
+    .head_word      (line_word),
+    .head_data      (line_data),
+    .head_strb      (line_strb),
+    .line_done      (line_done),
+    .vis_valid      (vis_valid),
+    .vis_id         (vis_id),
+    .vis_parked     (vis_parked),
+    .alloc_valid    (alloc_valid),
+    .alloc_set      (alloc_set),
+    .alloc_intv     (alloc_intv),
+    .command_active (command_active),
+    .index_free     (index_free),
+    .command_read   (command_read),
+    .command_clear  (command_clear),
+    .command_set    (command_set),
+    .command_ways   (command_ways),
+    .index_valid    (index_valid),
+    .index_intv     (index_intv),
+    .index_tag      (index_tag)
+  );
+
+  // LINES
+  logic                   drain_read;
+  logic [7:0]             drain_row;
+  logic [143:0]           line_rdata;
+
+  stq_bank_line u_line (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .load_read      (load_read),
+    .load_found     (load_found),
+    .load_row       (load_row),
+    .load_line_word (load_line_word),
+    .rsp_valid      (rsp_valid),
+    .rsp_data       (rsp_data),
+    .rsp_hit        (rsp_hit),
+    .head_line      (line_head),
+    .head_full      (line_full),
+    .head_seed      (line_seed),
+    .head_row       (line_row),
+    .head_seed_row  (line_seed_row),
+    .head_word      (line_word),
+    .head_data      (line_data),
+    .head_strb      (line_strb),
+    .line_done      (line_done),
+    .command_active (command_active),
+    .drain_read     (drain_read),
+    .drain_row      (drain_row),
+    .line_rdata     (line_rdata)
+  );
+
+  // DRAIN, SWEEP AND CLEAR
+  stq_bank_drain u_drain (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .command_valid  (head_command),
+    .command_op     (head_op),
+    .command_intv   (head_intv),
+    .store_idle     (store_idle),
+    .command_pop    (command_pop),
+    .alloc_valid    (alloc_valid),
+    .alloc_set      (alloc_set),
+    .alloc_intv     (alloc_intv),
+    .command_active (command_active),
+    .index_free     (index_free),
+    .command_read   (command_read),
+    .command_clear  (command_clear),
+    .command_set    (command_set),
+    .command_ways   (command_ways),
+    .index_valid    (index_valid),
+    .index_intv     (index_intv),
+    .index_tag      (index_tag),
+    .line_free      (~load_read),
+    .drain_read     (drain_read),
+    .drain_row      (drain_row),
+    .line_rdata     (line_rdata),
+    .cmd_drn_ready  (cmd_drn_ready),
+    .drn_valid      (drn_valid),
+    .drn_intv       (drn_intv),
+    .drn_set        (drn_set),
+    .drn_tag        (drn_tag),
+    .drn_data       (drn_data),
+    .drn_mask       (drn_mask),
+    .done_valid     (done_valid),
+    .done_op        (done_op),
+    .done_intv      (done_intv)
+  );
+
+  // FEEDTHROUGHS
+  stq_bank_ft u_ft (
+    .ft_req_i (ft_req_i),
+    .ft_req_o (ft_req_o),
+    .ft_rsp_i (ft_rsp_i),
+    .ft_rsp_o (ft_rsp_o)
+  );
+
 endmodule

@@ -1,0 +1,359 @@
+// Per-interval set maps and the drain, sweep and clear walks over them.
+module stq_bank_drain
+  import stq_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // COMMAND AT THE QUEUE HEAD
+  input  logic                    command_valid,
+  input  logic [1:0]              command_op,
+  input  logic [INTV_W-1:0]       command_intv,
+  input  logic                    store_idle,
+  output logic                    command_pop,
+
+  // SET MAP UPDATE
+  input  logic                    alloc_valid,
+  input  logic [SET_W-1:0]        alloc_set,
+  input  logic [INTV_W-1:0]       alloc_intv,
+
+  // INDEX ACCESS
+  output logic                    command_active,
+  input  logic                    index_free,
+  output logic                    command_read,
+  output logic                    command_clear,
+  output logic [SET_W-1:0]        command_set,
+  output logic [WAYS-1:0]         command_ways,
+  input  logic [WAYS-1:0]         index_valid,
+  input  logic [WAYS*INTV_W-1:0]  index_intv,
+  input  logic [WAYS*TAG_W-1:0]   index_tag,
+
+  // LINE ACCESS
+  input  logic                    line_free,
+  output logic                    drain_read,
+  output logic [7:0]              drain_row,
+  input  logic [143:0]            line_rdata,
+
+  // DRAIN OUTPUT
+  input  logic                    cmd_drn_ready,
+  output logic                    drn_valid,
+  output logic [INTV_W-1:0]       drn_intv,
+  output logic [SET_W-1:0]        drn_set,
+  output logic [TAG_W-1:0]        drn_tag,
+  output logic [127:0]            drn_data,
+  output logic [15:0]             drn_mask,
+
+  // COMMAND DONE
+  output logic                    done_valid,
+  output logic [1:0]              done_op,
+  output logic [INTV_W-1:0]       done_intv
+);
+
+  localparam int WAY_W = 2;
+
+  localparam logic [2:0] WALK_IDLE = 3'd0;
+  localparam logic [2:0] WALK_FIND = 3'd1;    // first set of the map
+  localparam logic [2:0] WALK_READ = 3'd2;    // index read of that set
+  localparam logic [2:0] WALK_HOLD = 3'd3;    // index data on its way
+  localparam logic [2:0] WALK_DECIDE = 3'd4;  // ways of the interval
+  localparam logic [2:0] WALK_CLEAR = 3'd5;   // valid bits written to 0
+  localparam logic [2:0] WALK_LINES = 3'd6;   // one line read per way
+  localparam logic [2:0] WALK_FINISH = 3'd7;
+
+  logic                 draining;
+  logic [2:0]           walk;
+  logic [SET_W:0]       cursor;
+  logic [SET_W-1:0]     walk_set;
+  logic [WAYS-1:0]      walk_ways;
+  logic [SETS-1:0]      map [INTVS];
+  logic [SETS-1:0]      candidates;
+  logic                 next_found;
+  logic [SET_W-1:0]     next_set;
+  logic [WAYS-1:0]      interval_ways;
+  logic [WAY_W-1:0]     line_way;
+  logic [WAYS-1:0]      line_way_bit;
+  logic                 finish;
+  logic                 flight;
+  logic [WAY_W-1:0]     flight_way;
+  logic [SET_W-1:0]     flight_set;
+  logic [WAYS*TAG_W-1:0] walk_tags;
+  logic [1:0]           walk_op;
+  logic [INTV_W-1:0]    walk_intv;
+
+  assign draining = walk_op == CMD_DRAIN;
+
+  // SET MAPS
+  // The allocation is registered first to keep the store decision path off the clock gate enables.
+  logic                 added;
+  logic [SET_W-1:0]     added_set;
+  logic [INTV_W-1:0]    added_intv;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      added <= 1'b0;
+      added_set <= '0;
+      added_intv <= '0;
+    end else begin
+      added <= alloc_valid;
+      added_set <= alloc_set;
+      added_intv <= alloc_intv;
+    end
+  end
+
+  for (genvar k = 0; k < INTVS; k++) begin : g_map
+    logic            add;
+    logic            wipe;
+    logic            map_clock;
+    logic [SETS-1:0] sets;
+
+    assign add = added & (added_intv == INTV_W'(k));
+    assign wipe = finish & ~draining & (walk_intv == INTV_W'(k));
+
+    stq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (add | wipe),
+      .scan_en (scan_en),
+      .gclk    (map_clock)
+    );
+
+    always_ff @(posedge map_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        sets <= '0;
+      end else if (wipe) begin
+        sets <= '0;
+      end else begin
+        sets[added_set] <= 1'b1;
+      end
+    end
+
+    assign map[k] = sets;
+  end
+
+  // NEXT SET
+  assign candidates = map[walk_intv] & ({SETS{1'b1}} << cursor);
+
+  // Lowest candidate found in two levels of eight, to keep the search shallow.
+  localparam int GROUPS = SETS / 8;
+
+  logic [GROUPS-1:0] group_found;
+  logic [2:0]        group_low [GROUPS];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_found[g] = candidates[8*g +: 8] != 8'd0;
+      group_low[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (candidates[8*g + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+    end
+    next_found = group_found != '0;
+    next_set = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_found[g]) begin
+        next_set = {3'(g), group_low[g]};
+      end
+    end
+  end
+
+  // The next set is registered, so a walk step waits one cycle after the cursor or the interval moves.
+  logic             next_ready;
+  logic             next_found_q;
+  logic [SET_W-1:0] next_set_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_ready <= 1'b0;
+      next_found_q <= 1'b0;
+      next_set_q <= '0;
+    end else begin
+      next_ready <= (walk != WALK_IDLE) & ~command_read;
+      next_found_q <= next_found;
+      next_set_q <= next_set;
+    end
+  end
+
+  // WAYS OF THE INTERVAL
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    assign interval_ways[w] = index_valid[w] & (index_intv[INTV_W*w +: INTV_W] == walk_intv);
+  end
+
+  // The first line of a set is read straight from the index data, in the slot that the walk's own index
+  // read kept free of loads.
+  logic [WAYS-1:0] pick_ways;
+  logic [WAYS-1:0] remaining_ways;
+
+  assign pick_ways = (walk == WALK_DECIDE) ? interval_ways : walk_ways;
+
+  always_comb begin
+    line_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (pick_ways[w]) begin
+        line_way = WAY_W'(w);
+      end
+    end
+  end
+
+  assign line_way_bit = WAYS'(1) << line_way;
+  assign remaining_ways = pick_ways & ~(drain_read ? line_way_bit : '0);
+
+  // INDEX AND LINE REQUESTS
+  // When a set needs nothing more, the next set's index read goes out in the same cycle.
+  logic set_done;
+  logic chain_read;
+
+  assign set_done = ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & drain_read)) & (remaining_ways == '0);
+  assign chain_read = set_done & next_found_q & index_free;
+  assign command_read = ((walk == WALK_READ) & index_free) | chain_read;
+  assign command_clear = (walk == WALK_CLEAR) & index_free;
+  assign command_active = walk != WALK_IDLE;
+  assign command_set = ((walk == WALK_DECIDE) | (walk == WALK_LINES)) ? next_set_q : walk_set;
+  assign command_ways = walk_ways;
+  assign drain_read = draining & ((walk == WALK_DECIDE) | (walk == WALK_LINES)) & (pick_ways != '0) & line_free & ~flight
+                      & (~drn_valid | cmd_drn_ready);
+  assign drain_row = {walk_set, line_way};
+  assign finish = (walk == WALK_FINISH) & ~(draining & (drn_valid | flight));
+  assign command_pop = finish;
+
+  // WALK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk <= WALK_IDLE;
+      walk_op <= '0;
+      walk_intv <= '0;
+      cursor <= '0;
+      walk_set <= '0;
+      walk_ways <= '0;
+    end else begin
+      case (walk)
+        WALK_IDLE: begin
+          cursor <= '0;
+          if (command_valid & store_idle) begin
+            walk_op <= command_op;
+            walk_intv <= command_intv;
+            walk <= WALK_FIND;
+          end
+        end
+        WALK_FIND: begin
+          if (next_ready) begin
+            walk_set <= next_set_q;
+            walk <= next_found_q ? WALK_READ : WALK_FINISH;
+          end
+        end
+        WALK_READ: begin
+          if (command_read) begin
+            cursor <= {1'b0, walk_set} + 1'b1;
+            walk <= WALK_HOLD;
+          end
+        end
+        WALK_HOLD: walk <= WALK_DECIDE;
+        WALK_DECIDE: begin
+          walk_ways <= remaining_ways;
+          if (chain_read) begin
+            walk_set <= next_set_q;
+            cursor <= {1'b0, next_set_q} + 1'b1;
+            walk <= WALK_HOLD;
+          end else if (set_done) begin
+            walk_set <= next_set_q;
+            walk <= next_found_q ? WALK_READ : WALK_FINISH;
+          end else begin
+            walk <= draining ? WALK_LINES : WALK_CLEAR;
+          end
+        end
+        WALK_CLEAR: begin
+          if (command_clear) begin
+            walk_set <= next_set_q;
+            walk <= next_found_q ? WALK_READ : WALK_FINISH;
+          end
+        end
+        WALK_LINES: begin
+          if (drain_read) begin
+            walk_ways <= remaining_ways;
+          end
+          if (chain_read) begin
+            walk_set <= next_set_q;
+            cursor <= {1'b0, next_set_q} + 1'b1;
+            walk <= WALK_HOLD;
+          end else if (set_done) begin
+            walk_set <= next_set_q;
+            walk <= next_found_q ? WALK_READ : WALK_FINISH;
+          end
+        end
+        default: begin
+          if (finish) begin
+            walk <= WALK_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // TAGS OF THE SET
+  logic tag_clock;
+
+  stq_clock_gate u_tag_gate (
+    .clk     (clk),
+    .enable  ((walk == WALK_DECIDE) & draining),
+    .scan_en (scan_en),
+    .gclk    (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
+    walk_tags <= index_tag;
+  end
+
+  // DRAIN OUTPUT
+  // The line goes from the macro outputs straight into the output register.
+  logic drain_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight <= 1'b0;
+      flight_way <= '0;
+      flight_set <= '0;
+      drn_valid <= 1'b0;
+    end else begin
+      flight <= drain_read;
+      flight_way <= line_way;
+      flight_set <= walk_set;
+      if (flight) begin
+        drn_valid <= 1'b1;
+      end else if (cmd_drn_ready) begin
+        drn_valid <= 1'b0;
+      end
+    end
+  end
+
+  stq_clock_gate u_drain_gate (
+    .clk     (clk),
+    .enable  (flight),
+    .scan_en (scan_en),
+    .gclk    (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock) begin
+    drn_data <= line_rdata[127:0];
+    drn_mask <= line_rdata[143:128];
+    drn_set <= flight_set;
+    drn_tag <= walk_tags[TAG_W*flight_way +: TAG_W];
+    drn_intv <= walk_intv;
+  end
+
+  // COMMAND DONE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_op <= '0;
+      done_intv <= '0;
+    end else begin
+      done_valid <= finish;
+      if (finish) begin
+        done_op <= walk_op;
+        done_intv <= walk_intv;
+      end
+    end
+  end
+
+endmodule

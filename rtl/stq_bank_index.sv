@@ -1,0 +1,513 @@
+// Set index of the bank: version lookup for loads, way allocation and the pending-store table for stores.
+module stq_bank_index
+  import stq_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  output logic                      init_done,
+
+  // LOAD
+  input  logic                      load_valid,
+  input  logic [SET_W-1:0]          load_set,
+  input  logic [TAG_W-1:0]          load_tag,
+  input  logic [WORD_W-1:0]         load_word,
+  input  logic [INTV_W-1:0]         oldest,
+  output logic                      load_read,        // load owns the line port at the next edge
+  output logic                      load_found,
+  output logic [7:0]                load_row,
+  output logic [WORD_W-1:0]         load_line_word,
+
+  // STORE AT THE QUEUE HEAD
+  input  logic                      store_valid,
+  input  logic [ID_W-1:0]           store_id,
+  input  logic [SET_W-1:0]          store_set,
+  input  logic [TAG_W-1:0]          store_tag,
+  input  logic [WORD_W-1:0]         store_word,
+  input  logic [31:0]               store_data,
+  input  logic [3:0]                store_strb,
+  input  logic [INTV_W-1:0]         store_intv,
+  output logic                      store_issue,
+  output logic                      store_idle,
+
+  // LINE WORK OF THE OLDEST PENDING STORE
+  output logic                      head_line,
+  output logic                      head_full,
+  output logic                      head_seed,
+  output logic [7:0]                head_row,
+  output logic [7:0]                head_seed_row,
+  output logic [WORD_W-1:0]         head_word,
+  output logic [31:0]               head_data,
+  output logic [3:0]                head_strb,
+  input  logic                      line_done,
+
+  // STORE VISIBLE
+  output logic                      vis_valid,
+  output logic [ID_W-1:0]           vis_id,
+  output logic                      vis_parked,
+
+  // SET MAP UPDATE
+  output logic                      alloc_valid,
+  output logic [SET_W-1:0]          alloc_set,
+  output logic [INTV_W-1:0]         alloc_intv,
+
+  // COMMAND ACCESS
+  input  logic                      command_active,
+  output logic                      index_free,
+  input  logic                      command_read,
+  input  logic                      command_clear,
+  input  logic [SET_W-1:0]          command_set,
+  input  logic [WAYS-1:0]           command_ways,
+  output logic [WAYS-1:0]           index_valid,
+  output logic [WAYS*INTV_W-1:0]    index_intv,
+  output logic [WAYS*TAG_W-1:0]     index_tag
+);
+
+  localparam int SLOTS = 4;             // 32-bit way slots in one index row
+  localparam int SLOT_PAD = 32 - 1 - INTV_W - TAG_W;
+  localparam int WAY_W = 2;
+  localparam int PENDING = 4;           // stores between index read and retirement
+  localparam int POINTER_W = $clog2(PENDING);
+
+  // INIT CLEAR
+  logic [SET_W-1:0] init_set;
+  logic             init_write;
+
+  assign init_write = ~init_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_set <= '0;
+      init_done <= 1'b0;
+    end else if (init_write & ~load_valid) begin
+      init_set <= init_set + 1'b1;
+      init_done <= &init_set;
+    end
+  end
+
+  // INDEX PORT
+  logic                   index_en;
+  logic                   index_we;
+  logic [SET_W-1:0]       index_addr;
+  logic [SLOTS*32-1:0]    index_wdata;
+  logic [SLOTS*32-1:0]    index_wmask;
+  logic [SLOTS*32-1:0]    index_rdata;
+  logic                   head_index_write;
+  logic [WAY_W-1:0]       head_way;
+  logic [INTV_W-1:0]      head_intv;
+  logic [TAG_W-1:0]       head_tag;
+  logic [SET_W-1:0]       head_set;
+  logic                   store_read;
+
+  // Commands run only while no store is in flight, so the walk's requests never meet the store side's.
+  assign index_free = ~load_valid & init_done;
+
+  always_comb begin
+    index_addr = store_set;
+    if (load_valid) begin
+      index_addr = load_set;
+    end else if (init_write) begin
+      index_addr = init_set;
+    end else if (command_active) begin
+      index_addr = command_set;
+    end else if (head_index_write) begin
+      index_addr = head_set;
+    end
+  end
+
+  assign index_en = load_valid | init_write | command_read | command_clear | head_index_write | store_read;
+  assign index_we = ~load_valid & (init_write | command_clear | head_index_write);
+
+  // Write data and mask matter only on a write, so they skip the port priority above.
+  logic [SLOTS-1:0] slot_mask;
+  logic             clearing;
+
+  assign clearing = init_write | command_clear;
+  assign slot_mask = init_write ? '1 : (command_clear ? SLOTS'(command_ways) : SLOTS'(1) << head_way);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    assign index_wmask[32*s +: 32] = {32{slot_mask[s]}};
+    assign index_wdata[32*s +: 32] = clearing ? 32'd0 : {SLOT_PAD'(0), 1'b1, head_intv, head_tag};
+  end
+
+  stq_sram_64x64 u_index_low (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (index_en),
+    .we      (index_we),
+    .addr    (index_addr),
+    .wdata   (index_wdata[63:0]),
+    .wmask   (index_wmask[63:0]),
+    .rdata   (index_rdata[63:0])
+  );
+
+  stq_sram_64x64 u_index_high (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (index_en),
+    .we      (index_we),
+    .addr    (index_addr),
+    .wdata   (index_wdata[127:64]),
+    .wmask   (index_wmask[127:64]),
+    .rdata   (index_rdata[127:64])
+  );
+
+  // INDEX DATA REGISTER
+  // Loaded straight from the macro outputs, in the cycle after a read only.
+  logic index_read_last;
+  logic index_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_read_last <= 1'b0;
+    end else begin
+      index_read_last <= index_en & ~index_we;
+    end
+  end
+
+  stq_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (index_read_last),
+    .scan_en (scan_en),
+    .gclk    (index_clock)
+  );
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_index_data
+    always_ff @(posedge index_clock) begin
+      index_valid[w] <= index_rdata[32*w + TAG_W + INTV_W];
+      index_intv[INTV_W*w +: INTV_W] <= index_rdata[32*w + TAG_W +: INTV_W];
+      index_tag[TAG_W*w +: TAG_W] <= index_rdata[32*w +: TAG_W];
+    end
+  end
+
+  // LOAD STAGES
+  logic                load3_valid;
+  logic [SET_W-1:0]    load3_set;
+  logic [TAG_W-1:0]    load3_tag;
+  logic [WORD_W-1:0]   load3_word;
+  logic                load4_valid;
+  logic [SET_W-1:0]    load4_set;
+  logic [TAG_W-1:0]    load4_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load3_valid <= 1'b0;
+      load4_valid <= 1'b0;
+    end else begin
+      load3_valid <= load_valid;
+      load4_valid <= load3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load3_set <= load_set;
+    load3_tag <= load_tag;
+    load3_word <= load_word;
+    load4_set <= load3_set;
+    load4_tag <= load3_tag;
+    load_line_word <= load3_word;
+  end
+
+  // YOUNGEST VERSION FOR LOADS
+  logic [WAY_W-1:0]  load_way;
+  logic [INTV_W-1:0] load_age;
+
+  always_comb begin
+    load_found = 1'b0;
+    load_way = '0;
+    load_age = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      logic [INTV_W-1:0] age;
+      age = index_intv[INTV_W*w +: INTV_W] - oldest;
+      if (index_valid[w] && index_tag[TAG_W*w +: TAG_W] == load4_tag && (!load_found || age > load_age)) begin
+        load_found = 1'b1;
+        load_way = WAY_W'(w);
+        load_age = age;
+      end
+    end
+  end
+
+  assign load_read = load4_valid;
+  assign load_row = {load4_set, load_way};
+
+  // STORE PROBE
+  // A store reads its set, then decides in the cycle after the index data register loads.
+  logic                probe_read;
+  logic                probe_decide;
+  logic [ID_W-1:0]     probe_id;
+  logic [SET_W-1:0]    probe_set;
+  logic [TAG_W-1:0]    probe_tag;
+  logic [WORD_W-1:0]   probe_word;
+  logic [31:0]         probe_data;
+  logic [3:0]          probe_strb;
+  logic [INTV_W-1:0]   probe_intv;
+  logic                probe_clock;
+  logic [POINTER_W:0]  table_count;
+  logic                table_room;
+
+  assign table_room = table_count + (POINTER_W+1)'(probe_decide) < (POINTER_W+1)'(PENDING);
+  assign store_read = store_valid & index_free & ~head_index_write & ~probe_read & table_room;
+  assign store_issue = store_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_read <= 1'b0;
+      probe_decide <= 1'b0;
+    end else begin
+      probe_read <= store_read;
+      probe_decide <= probe_read;
+    end
+  end
+
+  stq_clock_gate u_probe_gate (
+    .clk     (clk),
+    .enable  (store_read),
+    .scan_en (scan_en),
+    .gclk    (probe_clock)
+  );
+
+  always_ff @(posedge probe_clock) begin
+    probe_id <= store_id;
+    probe_set <= store_set;
+    probe_tag <= store_tag;
+    probe_word <= store_word;
+    probe_data <= store_data;
+    probe_strb <= store_strb;
+    probe_intv <= store_intv;
+  end
+
+  // PENDING-STORE TABLE
+  logic                entry_valid [PENDING];
+  logic                entry_line [PENDING];
+  logic                entry_index [PENDING];
+  logic                entry_alloc [PENDING];
+  logic                entry_parked [PENDING];
+  logic                entry_seed [PENDING];
+  logic [WAY_W-1:0]    entry_seed_way [PENDING];
+  logic [WAY_W-1:0]    entry_way [PENDING];
+  logic [ID_W-1:0]     entry_id [PENDING];
+  logic [SET_W-1:0]    entry_set [PENDING];
+  logic [TAG_W-1:0]    entry_tag [PENDING];
+  logic [WORD_W-1:0]   entry_word [PENDING];
+  logic [31:0]         entry_data [PENDING];
+  logic [3:0]          entry_strb [PENDING];
+  logic [INTV_W-1:0]   entry_intv [PENDING];
+  logic [POINTER_W-1:0] push_pointer;
+  logic [POINTER_W-1:0] pop_pointer;
+
+  // WAY VIEW OF THE PROBED SET
+  // Allocations still in the table override the stale ways that the probe read. Their set match is
+  // registered in the read cycle, because an entry pushed after that belongs to a younger store.
+  logic [PENDING-1:0]     probe_match;
+  logic [PENDING-1:0]     probe_same_line;
+  logic [WAYS-1:0]        view_valid;
+  logic [WAYS-1:0]        view_line;
+  logic [INTV_W-1:0]      view_intv [WAYS];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < PENDING; e++) begin
+      probe_match[e] <= entry_valid[e] & entry_alloc[e] & (entry_set[e] == probe_set);
+      probe_same_line[e] <= entry_tag[e] == probe_tag;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      view_valid[w] = index_valid[w];
+      view_line[w] = index_tag[TAG_W*w +: TAG_W] == probe_tag;
+      view_intv[w] = index_intv[INTV_W*w +: INTV_W];
+      for (int e = 0; e < PENDING; e++) begin
+        if (probe_match[e] && entry_valid[e] && entry_way[e] == WAY_W'(w)) begin
+          view_valid[w] = 1'b1;
+          view_line[w] = probe_same_line[e];
+          view_intv[w] = entry_intv[e];
+        end
+      end
+    end
+  end
+
+  // STORE DECISION
+  logic                   decide_hit;
+  logic [WAY_W-1:0]       decide_hit_way;
+  logic                   decide_free;
+  logic [WAY_W-1:0]       decide_free_way;
+  logic                   decide_seed;
+  logic [WAY_W-1:0]       decide_seed_way;
+  logic [INTV_W-1:0]      decide_seed_age;
+  logic                   push;
+
+  always_comb begin
+    decide_hit = 1'b0;
+    decide_hit_way = '0;
+    decide_free = 1'b0;
+    decide_free_way = '0;
+    decide_seed = 1'b0;
+    decide_seed_way = '0;
+    decide_seed_age = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (!view_valid[w]) begin
+        decide_free = 1'b1;
+        decide_free_way = WAY_W'(w);
+      end
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      logic [INTV_W-1:0] age;
+      age = view_intv[w] - oldest;
+      if (view_valid[w] && view_line[w]) begin
+        if (view_intv[w] == probe_intv) begin
+          decide_hit = 1'b1;
+          decide_hit_way = WAY_W'(w);
+        end else if (!decide_seed || age > decide_seed_age) begin
+          decide_seed = 1'b1;
+          decide_seed_way = WAY_W'(w);
+          decide_seed_age = age;
+        end
+      end
+    end
+  end
+
+  assign push = probe_decide;
+  assign alloc_valid = push & ~decide_hit & decide_free;
+  assign alloc_set = probe_set;
+  assign alloc_intv = probe_intv;
+
+  // TABLE ENTRIES
+  logic [POINTER_W-1:0] head_pointer;
+  logic                 pop;
+
+  for (genvar e = 0; e < PENDING; e++) begin : g_entry
+    logic take;
+    logic entry_clock;
+
+    assign take = push & (push_pointer == POINTER_W'(e));
+
+    stq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (take),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    logic                alloc;
+    logic                parked;
+    logic                seed;
+    logic [WAY_W-1:0]    seed_way;
+    logic [WAY_W-1:0]    way;
+    logic [ID_W-1:0]     id;
+    logic [SET_W-1:0]    set;
+    logic [TAG_W-1:0]    tag;
+    logic [WORD_W-1:0]   word;
+    logic [31:0]         data;
+    logic [3:0]          strb;
+    logic [INTV_W-1:0]   intv;
+
+    always_ff @(posedge entry_clock) begin
+      alloc <= ~decide_hit & decide_free;
+      parked <= ~decide_hit & ~decide_free;
+      seed <= decide_seed;
+      seed_way <= decide_seed_way;
+      way <= decide_hit ? decide_hit_way : decide_free_way;
+      id <= probe_id;
+      set <= probe_set;
+      tag <= probe_tag;
+      word <= probe_word;
+      data <= probe_data;
+      strb <= probe_strb;
+      intv <= probe_intv;
+    end
+
+    assign entry_alloc[e] = alloc;
+    assign entry_parked[e] = parked;
+    assign entry_seed[e] = seed;
+    assign entry_seed_way[e] = seed_way;
+    assign entry_way[e] = way;
+    assign entry_id[e] = id;
+    assign entry_set[e] = set;
+    assign entry_tag[e] = tag;
+    assign entry_word[e] = word;
+    assign entry_data[e] = data;
+    assign entry_strb[e] = strb;
+    assign entry_intv[e] = intv;
+
+    logic occupied;
+    logic line_work;
+    logic index_work;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        occupied <= 1'b0;
+        line_work <= 1'b0;
+        index_work <= 1'b0;
+      end else if (take) begin
+        occupied <= 1'b1;
+        line_work <= decide_hit | decide_free;
+        index_work <= ~decide_hit & decide_free;
+      end else if (head_pointer == POINTER_W'(e)) begin
+        if (pop) begin
+          occupied <= 1'b0;
+        end
+        if (line_done) begin
+          line_work <= 1'b0;
+        end
+        if (head_index_write) begin
+          index_work <= 1'b0;
+        end
+      end
+    end
+
+    assign entry_valid[e] = occupied;
+    assign entry_line[e] = line_work;
+    assign entry_index[e] = index_work;
+  end
+
+  assign head_pointer = pop_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_pointer <= '0;
+      pop_pointer <= '0;
+      table_count <= '0;
+    end else begin
+      push_pointer <= push_pointer + POINTER_W'(push);
+      pop_pointer <= pop_pointer + POINTER_W'(pop);
+      table_count <= table_count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
+    end
+  end
+
+  // HEAD OF THE TABLE
+  // The index entry is written after the row, so that no load finds a valid way before its data.
+  logic head_valid;
+
+  assign head_valid = entry_valid[head_pointer];
+  assign head_line = head_valid & entry_line[head_pointer];
+  assign head_full = entry_alloc[head_pointer];
+  assign head_seed = entry_seed[head_pointer];
+  assign head_way = entry_way[head_pointer];
+  assign head_set = entry_set[head_pointer];
+  assign head_tag = entry_tag[head_pointer];
+  assign head_intv = entry_intv[head_pointer];
+  assign head_row = {head_set, head_way};
+  assign head_seed_row = {head_set, entry_seed_way[head_pointer]};
+  assign head_word = entry_word[head_pointer];
+  assign head_data = entry_data[head_pointer];
+  assign head_strb = entry_strb[head_pointer];
+  assign head_index_write = head_valid & ~entry_line[head_pointer] & entry_index[head_pointer] & index_free;
+  assign pop = head_valid & ~entry_line[head_pointer] & ~entry_index[head_pointer];
+  assign store_idle = (table_count == '0) & ~probe_read & ~probe_decide;
+
+  // VISIBLE REPORT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vis_valid <= 1'b0;
+      vis_id <= '0;
+      vis_parked <= 1'b0;
+    end else begin
+      vis_valid <= pop;
+      if (pop) begin
+        vis_id <= entry_id[head_pointer];
+        vis_parked <= entry_parked[head_pointer];
+      end
+    end
+  end
+
+endmodule
