@@ -30,10 +30,11 @@ $(SRAM_VIEWS)/%.lib: $(KIT_DIR)/lib/%.lib
 
 export CELL_LIB_SLOW
 export MACRO_LIBS_SLOW := $(foreach sram,$(BANK_SRAMS),$(SRAM_VIEWS)/$(sram)_$(SRAM_SLOW).lib)
+MACRO_LIBS_FAST := $(foreach sram,$(BANK_SRAMS),$(SRAM_VIEWS)/$(sram)_$(SRAM_FAST).lib)
 export MACRO_LEFS      := $(foreach sram,$(BANK_SRAMS),$(call sram_lef,$(sram)))
 export TECH_LEF CELL_LEF
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-views bank-ci bank-check bank-early bank-design \
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-final bank-signoff bank-views bank-image-routed bank-ci bank-check bank-early bank-design \
         bank-equiv bank-image bank-clean
 
 # SYNTHESIS
@@ -45,21 +46,66 @@ $(BANK_BUILD)/synth/synth.v: $(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools
 
 bank-synth: $(BANK_BUILD)/synth/synth.v
 
-# The flow takes the netlist and constraints as its synthesis results. A stage is redone when the content of
-# its inputs changed: a new netlist or constraint file, or a newer hook than the stage's database.
+# STAGE INPUTS
+# The flow takes the netlist and constraints as its synthesis results. A stage is redone when the content of its
+# inputs changed: a netlist or constraint file of new content, or hooks and settings whose SHA-256 differs from the
+# stamp written when the stage's database was last made. Settings count by their section of the flow's config.mk
+# (FILE#SECTION, with _ for a space in the section's heading). Dates play no part, so a checkout or a copy that
+# touches a file redoes nothing. Removing a stage's database makes the flow redo it and every later stage.
+BANK_HOOKS := flow/stq_bank
+BANK_SETTINGS := $(BANK_HOOKS)/config.mk
+BANK_STAGE_INPUTS := \
+  2_1_floorplan:$(BANK_SETTINGS)\#DESIGN,$(BANK_SETTINGS)\#VIEWS,$(BANK_SETTINGS)\#FLOORPLAN,$(BANK_SETTINGS)\#PINS,$(BANK_HOOKS)/tracks.tcl,$(BANK_HOOKS)/keep_repeaters.tcl,$(BANK_HOOKS)/pins.tcl,$(BANK_HOOKS)/scan_swap.tcl \
+  2_2_floorplan_macro:$(BANK_SETTINGS)\#MACROS_AND_ROWS,$(BANK_HOOKS)/macros.tcl,$(BANK_HOOKS)/regions.tcl \
+  2_3_floorplan_tapcell:$(BANK_HOOKS)/rows.tcl \
+  2_4_floorplan_pdn:$(BANK_SETTINGS)\#POWER_GRID,$(BANK_HOOKS)/pdn.tcl \
+  3_3_place_gp:$(BANK_SETTINGS)\#PLACEMENT,$(BANK_HOOKS)/scan_stitch.tcl,$(BANK_HOOKS)/route_layers.tcl \
+  3_4_place_resized:$(BANK_HOOKS)/place_repair.tcl \
+  4_1_cts:$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/pre_cts.tcl,$(BANK_HOOKS)/post_cts.tcl,$(BANK_SDC) \
+  5_1_grt:$(BANK_SETTINGS)\#ROUTING,$(BANK_HOOKS)/route_layers.tcl,$(BANK_HOOKS)/antenna_guard.tcl \
+  5_2_route:$(BANK_HOOKS)/pin_vias.tcl \
+  5_3_fillcell:$(BANK_SETTINGS)\#FILL
+
+# Prints the SHA-256 of one stage's inputs.
+define bank_stage_sum
+	stage_sum() { \
+	  for item in $$(echo $$1 | tr , ' '); do \
+	    file=$${item%%#*}; \
+	    if [ "$$file" = "$$item" ]; then cat $$file; \
+	    else awk -v head="# $$(echo $${item#*#} | tr _ ' ')" \
+	      '$$0 == head { on = 1 } /^# [A-Z][A-Z ]*$$/ && $$0 != head { on = 0 } on' $$file; fi; \
+	  done | sha256sum | cut -d' ' -f1; \
+	}
+endef
+
 define bank_stage_inputs
-	mkdir -p $(BANK_RESULTS)
-	for file in 1_2_yosys.v:$(BANK_BUILD)/synth/synth.v 1_2_yosys.sdc:$(BANK_SDC); do \
+	mkdir -p $(BANK_RESULTS) $(BANK_LOGS)
+	@for file in 1_2_yosys.v:$(BANK_BUILD)/synth/synth.v 1_2_yosys.sdc:$(BANK_SDC); do \
 	  target=$(BANK_RESULTS)/$${file%%:*}; source=$${file#*:}; \
 	  if ! cmp -s $$source $$target; then cp $$source $$target; rm -f $(BANK_RESULTS)/1_synth.*; fi; \
 	done
-	for pair in 2_1_floorplan:flow/stq_bank/scan_swap.tcl 2_2_floorplan_macro:flow/stq_bank/regions.tcl \
-	            2_1_floorplan:flow/stq_bank/tracks.tcl 2_1_floorplan:flow/stq_bank/keep_repeaters.tcl \
-	            2_1_floorplan:flow/stq_bank/route_layers.tcl 2_1_floorplan:flow/stq_bank/config.mk \
-	            3_3_place_gp:flow/stq_bank/scan_stitch.tcl 3_4_place_resized:flow/stq_bank/place_repair.tcl; do \
-	  stage=$(BANK_RESULTS)/$${pair%%:*}.odb; hook=$${pair#*:}; \
-	  if [ -f $$stage ] && [ $$hook -nt $$stage ]; then rm -f $$stage; fi; \
+	@$(bank_stage_sum); \
+	for entry in $(BANK_STAGE_INPUTS); do \
+	  stage=$(BANK_RESULTS)/$${entry%%:*}; \
+	  if [ -f $$stage.odb ] && [ "$$(cat $$stage.inputs 2>/dev/null)" != "$$(stage_sum $${entry#*:})" ]; then \
+	    echo "inputs of $${entry%%:*} changed: redoing it"; rm -f $$stage.odb; \
+	  fi; \
 	done
+endef
+
+define bank_stage_stamps
+	@$(bank_stage_sum); \
+	for entry in $(BANK_STAGE_INPUTS); do \
+	  stage=$(BANK_RESULTS)/$${entry%%:*}; \
+	  if [ -f $$stage.odb ]; then stage_sum $${entry#*:} > $$stage.inputs; fi; \
+	done
+endef
+
+# One call of the flow up to a result, with the inputs checked before and stamped after.
+define bank_flow_to
+	$(bank_stage_inputs)
+	$(BANK_RUN) $(BANK_FLOW) $(1)
+	$(bank_stage_stamps)
 endef
 
 define bank_def
@@ -67,21 +113,29 @@ define bank_def
 	  $(BANK_RUN) $(PNR_EXE) -exit -no_splash flow/stq_bank/write_def.tcl > $(BANK_LOGS)/$(1)_def.log 2>&1
 endef
 
+# Timing of a saved stage at both corners, with placement or global-route parasitics.
+define bank_timing
+	STAGE_ODB=$(BANK_RESULTS)/$(1).odb BANK_SDC=$(BANK_SDC) PARASITICS=$(2) \
+	  SLOW_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" FAST_LIBS="$(CELL_LIB_FAST) $(MACRO_LIBS_FAST)" \
+	  RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  $(BANK_RUN) $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/stq_bank/report_stage.tcl \
+	  > $(BANK_BUILD)/$(1)_timing.rpt 2>&1
+	grep -E "^(corner|wns|tns|worst|utilization|cells|overflow|sram)" $(BANK_BUILD)/$(1)_timing.rpt
+endef
+
 # FLOORPLAN, GRID, SCAN SWAP
 bank-floorplan: $(BANK_BUILD)/synth/synth.v
-	$(bank_stage_inputs)
-	$(BANK_RUN) $(BANK_FLOW) $(BANK_RESULTS)/2_floorplan.odb
+	$(call bank_flow_to,$(BANK_RESULTS)/2_floorplan.odb)
 	$(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn,$(call bank_def,$(stage));)
 
 # GLOBAL PLACEMENT AND SCAN STITCH
 bank-gpl: bank-floorplan
-	$(bank_stage_inputs)
-	$(BANK_RUN) $(BANK_FLOW) $(BANK_RESULTS)/3_3_place_gp.odb
+	$(call bank_flow_to,$(BANK_RESULTS)/3_3_place_gp.odb)
 	$(call bank_def,3_3_place_gp)
 
 # DETAILED PLACEMENT AND PLACED TIMING
 bank-place: bank-gpl
-	$(BANK_RUN) $(BANK_FLOW) $(BANK_RESULTS)/3_5_place_dp.odb
+	$(call bank_flow_to,$(BANK_RESULTS)/3_5_place_dp.odb)
 	$(call bank_def,3_4_place_resized)
 	$(call bank_def,3_5_place_dp)
 	cp $(BANK_RESULTS)/3_5_place_dp.def $(BANK_BUILD)/stq_bank_placed.def
@@ -91,21 +145,54 @@ bank-place: bank-gpl
 	  > $(BANK_BUILD)/placed_timing.rpt 2>&1
 	grep -E "^(wns|tns|worst)" $(BANK_BUILD)/placed_timing.rpt
 
+# CLOCK TREE, SRAM CLOCK BRANCHES, REPAIR
+bank-cts: bank-place
+	$(call bank_flow_to,$(BANK_RESULTS)/4_cts.odb)
+	$(call bank_def,4_1_cts)
+	grep -E "^sram clocks|^worst slack|^tns" $(BANK_LOGS)/4_1_cts.log
+	$(call bank_timing,4_1_cts,placement)
+
+# GLOBAL ROUTE AND ANTENNA REPAIR
+# Routing is judged here first: overflow in the log, timing from global-route parasitics.
+bank-grt: bank-cts
+	$(call bank_flow_to,$(BANK_RESULTS)/5_1_grt.odb)
+	$(call bank_def,5_1_grt)
+	grep -E "GRT-0096|GRT-0018|Total|overflow" $(BANK_LOGS)/5_1_grt.log | tail -8
+	$(call bank_timing,5_1_grt,global_routing)
+
+# DETAILED ROUTE AND FILL
+bank-route: bank-grt
+	$(call bank_flow_to,$(BANK_RESULTS)/5_route.odb)
+	$(call bank_def,5_2_route)
+	$(call bank_def,5_3_fillcell)
+	grep -E "DRT-0199|Number of violations|antenna" $(BANK_LOGS)/5_2_route.log | tail -6
+
+# FINAL REPORT AND GDS
+# The flow's last step extracts the layout, writes the final database, DEF and netlist, and KLayout merges the
+# GDS of the cells and SRAMs into it.
+bank-final: bank-route
+	$(call bank_flow_to,$(BANK_RESULTS)/6_final.gds)
+	cp $(BANK_RESULTS)/6_final.def $(BANK_BUILD)/stq_bank_final.def
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/stq_bank.gds
+	cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/stq_bank_final.v
+
 # VIEWS FOR THE TOP
-# A timing view for each corner and the abstract, from the placed bank with ideal clocks. They stand in for the
-# routed bank's views until it exists.
+# A timing view for each corner, written in a session of its own from the routed bank and its extracted
+# parasitics, with the constraints read without the driving cell, and the abstract with the GDS beside it.
 BANK_VIEW_DIR := $(abspath $(BANK_BUILD)/views)
-bank-views: bank-place
+bank-views: bank-final
 	mkdir -p $(BANK_VIEW_DIR)
 	for corner in slow:$(SRAM_SLOW):$(CELL_LIB_SLOW) fast:$(SRAM_FAST):$(CELL_LIB_FAST) typ:$(SRAM_TYP):$(CELL_LIB_TYP); do \
 	  set -- $$(echo $$corner | tr : ' '); name=$$1; sram=$$2; cells=$$3; \
 	  VIEW_CORNER=$$name VIEW_LIBS="$$cells $(foreach sram,$(BANK_SRAMS),$(SRAM_VIEWS)/$(sram)_$$sram.lib)" \
-	    STAGE_ODB=$(BANK_RESULTS)/3_5_place_dp.odb BANK_SDC=$(BANK_SDC) TIMING_VIEWS=1 VIEWS_DIR=$(BANK_VIEW_DIR) \
-	    RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	    STAGE_ODB=$(BANK_RESULTS)/6_final.odb STAGE_SPEF=$(BANK_RESULTS)/6_final.spef BANK_SDC=$(BANK_SDC) \
+	    TIMING_VIEWS=1 VIEWS_DIR=$(BANK_VIEW_DIR) RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
 	    $(BANK_RUN) $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/stq_bank/write_views.tcl \
 	    > $(BANK_VIEW_DIR)/$$name.log 2>&1 || exit 1; \
 	done
-	ls $(BANK_VIEW_DIR)/stq_bank.lef $(BANK_VIEW_DIR)/stq_bank_slow.lib $(BANK_VIEW_DIR)/stq_bank_fast.lib $(BANK_VIEW_DIR)/stq_bank_typ.lib
+	cp $(BANK_BUILD)/stq_bank.gds $(BANK_VIEW_DIR)/stq_bank.gds
+	ls $(BANK_VIEW_DIR)/stq_bank.lef $(BANK_VIEW_DIR)/stq_bank.gds \
+	  $(BANK_VIEW_DIR)/stq_bank_slow.lib $(BANK_VIEW_DIR)/stq_bank_fast.lib $(BANK_VIEW_DIR)/stq_bank_typ.lib
 
 # The CI target: the flow through global placement and the detailed placement that makes it legal, then the
 # floorplan and constraint checks on it.
@@ -154,16 +241,25 @@ bank-equiv: bank-place
 	  "log_file: eqcheck.log" > $(BANK_EQUIV)/job.yaml
 	cd $$(realpath $(BANK_EQUIV)) && $(BANK_RUN) $(EQUIV_EXE) --config job.yaml
 
-# PICTURE
+# PICTURES
 bank-image: $(BANK_BUILD)/stq_bank_placed.def
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	  BANK_DEF=$(BANK_BUILD)/stq_bank_placed.def BANK_IMAGE=$(BANK_BUILD)/stq_bank_placed.png \
+	  $(BANK_RUN) $(VIEW_EXE) -exit -no_splash flow/stq_bank/image.tcl
+
+bank-image-routed: $(BANK_BUILD)/stq_bank_final.def
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	  BANK_DEF=$(BANK_BUILD)/stq_bank_final.def BANK_IMAGE=$(BANK_BUILD)/stq_bank_routed.png \
 	  $(BANK_RUN) $(VIEW_EXE) -exit -no_splash flow/stq_bank/image.tcl
 
 # SIGN-OFF
 bank-early: $(BANK_BUILD)/stq_bank_placed.def
 	$(BANK_RUN) $(SIGNOFF_EXE) run signoff/stq_bank.toml --early $(BANK_BUILD)/stq_bank_placed.def -j $(NUM_CORES) \
 	  --out $(BANK_BUILD)/signoff_early
+
+# The whole sign-off on the routed bank, in the background of a long wait.
+bank-signoff: $(BANK_BUILD)/stq_bank_final.def $(BANK_BUILD)/stq_bank.gds
+	$(BANK_RUN) $(SIGNOFF_EXE) run signoff/stq_bank.toml -j $(NUM_CORES) --out $(BANK_BUILD)/signoff_full
 
 bank-design:
 	$(BANK_RUN) $(SIGNOFF_EXE) run signoff/stq_bank.toml --only lock,design --out $(BANK_BUILD)/signoff_design
