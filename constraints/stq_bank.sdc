@@ -82,6 +82,12 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_ports rst_n]
 }
 
+# SRAM OUTPUTS
+# The SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a picofarad library, a limit in farads that no
+# load can meet. The outputs are held to the end of their delay tables, 0.064 pF, instead.
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] -filter "direction == output"]
+set_max_capacitance 0.064 $sram_outputs
+
 # SCAN AND TEST
 set_input_delay {*}$outside -max $input_budget [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in* scan_en test_mode}]

@@ -351,8 +351,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $allowed} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+        && [[$decoder getLayer] getName] ni $allowed} {
       incr high_wires
     }
   }
@@ -395,6 +398,63 @@ foreach net {VDD VSS} {
 }
 if {!$loose} {
   pass "every supply pin is on VDD or VSS, and both grids are connected"
+}
+
+# SUPPLY PINS AND BAND STRAPS
+# The top joins the bank's TopMetal1 supply pins from its own stubs at the south edge, so each net has pins that
+# reach within 2 um of that edge and none outside the die. The band between the macro rows has Metal5 straps of
+# each net.
+set pin_reach 2.0
+set band_low [um [$die yMin]]
+set band_high [um [$die yMax]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set band_low [expr {max($band_low, [um [$box yMax]])}]
+  } else {
+    set band_high [expr {min($band_high, [um [$box yMin]])}]
+  }
+}
+set before $failures
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$net eq "NULL" || $bterm eq "NULL"} {
+    fail "supply $name has no net or no port"
+    continue
+  }
+  set lowest ""
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        fail "supply pin of $name at ([um [$box xMin]], [um [$box yMin]]) lies outside the die"
+      }
+      if {$lowest eq "" || [$box yMin] < $lowest} {
+        set lowest [$box yMin]
+      }
+    }
+  }
+  if {$lowest eq "" || [um [expr {$lowest - [$die yMin]}]] > $pin_reach} {
+    fail "supply pins of $name end [expr {$lowest eq "" ? "nowhere" : [format %.2f [um [expr {$lowest - [$die yMin]}]]]}] um from the south edge"
+  }
+  set straps 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [um [$box yMin]] > $band_low
+          && [um [$box yMax]] < $band_high && [$box getDX] > [$box getDY]} {
+        incr straps
+      }
+    }
+  }
+  if {!$straps} {
+    fail "the band has no Metal5 strap of $name"
+  }
+}
+if {$failures == $before} {
+  pass "TopMetal1 supply pins inside the die and within $pin_reach um of the south edge, Metal5 straps in the band"
 }
 
 # CONSTRAINTS

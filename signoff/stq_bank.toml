@@ -20,6 +20,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# SRAM OUTPUTS
+[[timing.macro_pin]]
+name = ["u_index.u_index_*.u_macro/A_DOUT*", "u_line.g_macro*.u_line.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a picofarad library, a value in farads that no load meets; the SDC holds these pins to 0.064 pF, where the delay tables end"
+
 # PORT BUDGETS
 [[timing.port]]
 name = "*"

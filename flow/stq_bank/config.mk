@@ -23,8 +23,10 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # FLOORPLAN
 # Three 256x48 macros and four 20 um gaps give the width, 3 x 596.48 + 4 x 20 = 1869.44 um.
+# The core starts one track above the die edge, so that the edge rails and the supply pins over them stay inside
+# the die.
 export DIE_AREA        = 0 0 1870 640
-export CORE_AREA       = 0 0 1870 640
+export CORE_AREA       = 0 0.42 1870 639.58
 export MAKE_TRACKS     = $(BANK_FLOW_DIR)/tracks.tcl
 export PRE_FLOORPLAN_TCL  = $(BANK_FLOW_DIR)/keep_repeaters.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
@@ -50,10 +52,24 @@ export POST_GLOBAL_PLACE_TCL  = $(BANK_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(BANK_FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE AND REPAIR
-export HOLD_SLACK_MARGIN = 0.1
-export TNS_END_PERCENT   = 100
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(BANK_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BANK_FLOW_DIR)/post_cts.tcl
+export BANK_SDC_FILE          = $(SDC_FILE)
+# Hold into the SRAM inputs needs the margin.
+export HOLD_SLACK_MARGIN      = 0.1
+export TNS_END_PERCENT        = 100
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(BANK_FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/antenna_guard.tcl
+export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW_DIR)/pin_vias.tcl
+
+# FILL
+# Decap cells break the kit's Metal1 spacing, so the rows take plain fill cells only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,7 +1,7 @@
 # MACRO ROWS
 # The line SRAMs form the south row, flipped (MX) so that their pins face up into the band. The index SRAMs form
-# the north row in R0, pins down, against the east end where the port registers are. Macros stand 20 um apart
-# and 20 um from the edges.
+# the north row in R0, pins down, centred, so that both ends of the band stay open up to the north edge for the
+# port pins and their wires. Macros stand 20 um apart and at least 20 um from the edges.
 
 # The flow sources hooks inside a procedure, so the values that the procedures below read are global.
 global block dbu
@@ -45,12 +45,16 @@ if {$x > $die_width + 1e-6} {
 }
 
 # NORTH ROW
-set x [expr {$die_width - $macro_margin}]
-foreach inst [lreverse [macros_of RM_IHPSG13_1P_64x64_*]] {
-  set x [expr {$x - [width_of $inst]}]
+set north_row [macros_of RM_IHPSG13_1P_64x64_*]
+set row_width [expr {$macro_margin * ([llength $north_row] - 1)}]
+foreach inst $north_row {
+  set row_width [expr {$row_width + [width_of $inst]}]
+}
+set x [expr {round(($die_width - $row_width) / 2 / 0.01) * 0.01}]
+foreach inst $north_row {
   set y [expr {$die_height - $macro_margin - [height_of $inst]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-  set x [expr {$x - $macro_margin}]
+  set x [expr {$x + [width_of $inst] + $macro_margin}]
 }
 
 foreach inst [$block getInsts] {

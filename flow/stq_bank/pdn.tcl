@@ -12,10 +12,41 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps are the bank's supply pins, and the top reaches them from TopMetal2.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# The rails reach TopMetal1 through via stacks. Metal5 straps along the band would block the stacks of the rails
-# within some 8 um of them, and the grid generator cannot repair those channels, so the band has none.
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 13.6
+
+# BAND STRAPS
+# Metal5 runs along the rails, and pdngen cannot stack a rail's vias to TopMetal1 through a Metal5 strap above it,
+# not even one of its own net. The band's straps therefore lie midway between two rails, a VDD and VSS pair every
+# ten rows, and only between the macro rows: in the margins beside the macros the rails have too few TopMetal1
+# straps to lose any of them.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_low [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set band_low $core_low
+set band_high [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set band_low [expr {max($band_low, [$box yMax] / double($dbu) + $halo_y)}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin] / double($dbu) - $halo_y)}]
+  }
+}
+set row_height 3.78
+set band_strap 1.4
+set band_pitch [expr {10 * $row_height}]
+set first_row [expr {int(ceil(($band_low - $core_low) / $row_height))}]
+set band_offset [expr {($first_row + 0.5) * $row_height}]
+set band_pairs [expr {int(floor(($band_high - $core_low - $band_offset - $row_height - $band_strap / 2) / $band_pitch)) + 1}]
+add_pdn_stripe -grid core -layer Metal5 -width $band_strap -spacing [expr {$row_height - $band_strap}] \
+  -pitch $band_pitch -offset $band_offset -number_of_straps $band_pairs -starts_with POWER
+# The TopMetal1 straps run to the die's edges, so that the top's stubs at the south edge reach them.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAM supply pins run upright on Metal4 over the whole macro height, VDDARRAY! only above 45 um of it.

@@ -11,10 +11,11 @@ set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pin_layers [list [$tech findLayer Metal3] [$tech findLayer Metal4]]
 
-# The box is 0.70 um high, so that it covers a Metal3 track (0.42 um pitch) in R0 and a Metal4 track
-# (0.48 um pitch) in R270, and the pitch of 0.96 um leaves the 0.21 um spacing between boxes.
-set pin_pitch 0.96
-set pin_height 0.70
+# The box is 0.62 um high and centred on a Metal3 track (0.42 um pitch), so that it also covers a Metal4 track
+# (0.48 um pitch) in R270. The pitch of two Metal3 tracks, 0.84 um, leaves 0.22 um between boxes.
+set track_pitch 0.42
+set pin_pitch [expr {2 * $track_pitch}]
+set pin_height 0.62
 set pin_depth 1.00
 
 proc um {value} {
@@ -88,11 +89,14 @@ if {$total != [llength [$block getBTerms]] || [llength [bus_bits ft_req_i]] != $
 }
 
 # EAST EDGE
-# From the south: responses beside the line rows, then clock, reset and test, then requests beside the index
-# row. Each own pin has its feedthrough partner one pitch above it.
+# From the south: responses, then clock, reset and test, then requests. Each own pin has its feedthrough partner
+# one pitch above it. The pins stack down from the highest track below the north edge, beside the band and the
+# open ends of the index row. The 20 um margins beside the line row cannot carry the wires of more than its top
+# few pins.
 set count [expr {$total - $request_width - $response_width}]
 set span [expr {($count - 1) * $pin_pitch}]
-set y [expr {round(([$die yMax] / double($dbu) - $span) / 2 / 0.005) * 0.005}]
+set top_track [expr {floor(([$die yMax] / double($dbu) - $pin_height / 2 - $track_pitch) / $track_pitch)}]
+set y [expr {$top_track * $track_pitch - $span}]
 
 set bit [expr {$response_width - 1}]
 foreach name $response_bits {

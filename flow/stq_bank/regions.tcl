@@ -79,7 +79,8 @@ foreach macro [$block getInsts] {
 
 # FEEDTHROUGH REPEATERS
 # The repeater at each end of a feedthrough stands at the edge of its pin, so that the bit crosses the bank as
-# one wire. West repeaters fill a strip along the west edge, east ones join the port registers.
+# one wire. West repeaters fill a strip along the west edge above the line row, east ones join the port
+# registers.
 set west_repeaters {}
 set east_repeaters {}
 foreach bterm [$block getBTerms] {
@@ -98,13 +99,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set west_limit [$die xMax]
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] isBlock]} {
-    set west_limit [expr {min($west_limit, [[$macro getBBox] xMin] - round($halo_x * $dbu))}]
-  }
-}
-hold_in_region west_repeaters [$die xMin] [$die yMin] $west_limit [$die yMax] $west_repeaters
+set strip_width 40.0
+set west_limit [expr {[$die xMin] + round($strip_width * $dbu)}]
+hold_in_region west_repeaters [$die xMin] $band_low $west_limit [$die yMax] $west_repeaters
 puts "regions: [llength $west_repeaters] repeaters along the west edge"
 
 # PORT REGISTERS

@@ -4,9 +4,15 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
+set ::clock_tree_built 1
 read_sdc $::env(BANK_SDC)
+set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The top adds its own clock latency to the bank's pins.
 set_clock_latency -source 0 [all_clocks]
