@@ -148,11 +148,14 @@ module stq_ahb_slave (
   end
 
   // READ DATA
+  // The data is shown only in the last cycle of an OKAY read and is 0 in every other cycle.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       ahb_hrdata <= '0;
-    end else if (finish) begin
+    end else if (finish && !csr_write && !csr_err) begin
       ahb_hrdata <= csr_rdata;
+    end else begin
+      ahb_hrdata <= '0;
     end
   end
 

@@ -8,6 +8,7 @@ module stq_axi_wr
 
   // BANK DRAIN
   input  logic [BANKS-1:0]             bank_drn_valid,
+  input  logic [BANKS-1:0][INTV_W-1:0] bank_drn_intv,
   input  logic [BANKS-1:0][SET_W-1:0]  bank_drn_set,
   input  logic [BANKS-1:0][TAG_W-1:0]  bank_drn_tag,
   input  logic [BANKS-1:0][127:0]      bank_drn_data,
@@ -15,8 +16,8 @@ module stq_axi_wr
   output logic [BANKS-1:0]             drn_ready,
 
   // TRACKER
-  input  logic                         drain_banks_done,
-  input  logic [INTV_W-1:0]            drain_intv,
+  input  logic                         drain_banks_done,   // every bank has sent the interval being written
+  input  logic [INTV_W-1:0]            drain_intv,         // interval being written
   output logic                         drain_issued,
   output logic                         written_valid,
   output logic [INTV_W-1:0]            written_intv,
@@ -61,7 +62,6 @@ module stq_axi_wr
   input  logic [1:0]                   m_axi_bresp
 );
 
-  localparam int LINE_SLOTS = 2;
   localparam int OUTSTANDING = 16;                     // writes issued and not yet answered
   localparam int COUNT_W = 12;
   localparam int MARKERS = INTVS;
@@ -88,145 +88,110 @@ module stq_axi_wr
   assign out_free = (~m_axi_awvalid | m_axi_awready) & (~m_axi_wvalid | m_axi_wready);
   assign outstanding_ok = outstanding < 5'(OUTSTANDING);
 
-  // LINE QUEUE
-  logic [TAG_W-1:0]   line_tag   [LINE_SLOTS];
-  logic [7:0]         line_index [LINE_SLOTS];     // {set, bank}
-  logic [127:0]       line_data  [LINE_SLOTS];
-  logic [15:0]        line_mask  [LINE_SLOTS];
-  logic               line_write;
-  logic [1:0]         line_count;
-  logic [1:0]         line_count_next;
+  // LINE INPUT REGISTERS
+  // The far banks' drain buses arrive late through the near bank's feedthrough, so every bank's bus
+  // goes straight into a register of its own. A bank is taken every other cycle, which is the rate at
+  // which it can send lines, and only while its register is empty or being emptied. A line of a later
+  // interval waits in the register, and the bank behind it, until that interval is written.
+  logic [BANKS-1:0]              taken;                // cmd_drn_ready of the last cycle
+  logic [BANKS-1:0]              arrived;              // the bank's drn_valid at the last edge
+  logic [BANKS-1:0]              held;
+  logic [BANKS-1:0]              slot_full;
+  logic [BANKS-1:0]              slot_match;
+  logic [BANKS-1:0]              slot_move;
+  logic [INTV_W-1:0]             slot_intv  [BANKS];
+  logic [TAG_W-1:0]              slot_tag   [BANKS];
+  logic [7:0]                    slot_index [BANKS];   // {set, bank}
+  logic [127:0]                  slot_data  [BANKS];
+  logic [15:0]                   slot_mask  [BANKS];
 
-  assign line_write = |(drn_ready & bank_drn_valid);
-  assign issue_line = out_free & outstanding_ok & (line_count != 2'd0);
-  assign line_count_next = line_count + {1'b0, line_write} - {1'b0, issue_line};
-
-  // TRANSFER
-  logic [SET_W-1:0]   capture_set;
-  logic [BANK_W-1:0]  capture_bank;
-  logic [TAG_W-1:0]   capture_tag;
-  logic [127:0]       capture_data;
-  logic [15:0]        capture_mask;
-
-  always_comb begin
-    capture_set = '0;
-    capture_bank = '0;
-    capture_tag = '0;
-    capture_data = '0;
-    capture_mask = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      capture_set = capture_set | ({SET_W{drn_ready[b]}} & bank_drn_set[b]);
-      capture_bank = capture_bank | ({BANK_W{drn_ready[b]}} & b[BANK_W-1:0]);
-      capture_tag = capture_tag | ({TAG_W{drn_ready[b]}} & bank_drn_tag[b]);
-      capture_data = capture_data | ({128{drn_ready[b]}} & bank_drn_data[b]);
-      capture_mask = capture_mask | ({16{drn_ready[b]}} & bank_drn_mask[b]);
-    end
-  end
-
-  logic               write_slot;
-  logic               read_slot;
-
-  // Wide slots sit behind their own clock gates, because each is written once per line.
-  for (genvar slot = 0; slot < LINE_SLOTS; slot++) begin : g_line
-    logic         slot_clk;
-    logic [19:0]  tag;
-    logic [7:0]   index;
-    logic [127:0] data;
-    logic [15:0]  mask;
+  for (genvar b = 0; b < BANKS; b++) begin : g_slot
+    logic               slot_clk;
+    logic [INTV_W-1:0]  intv;
+    logic [SET_W-1:0]   set;
+    logic [TAG_W-1:0]   tag;
+    logic [127:0]       data;
+    logic [15:0]        mask;
 
     stq_clock_gate u_gate (
       .clk     (clk),
-      .enable  (line_write & (write_slot == slot[0])),
+      .enable  (drn_ready[b]),
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      tag <= capture_tag;
-      index <= {capture_set, capture_bank};
-      data <= capture_data;
-      mask <= capture_mask;
+      intv <= bank_drn_intv[b];
+      set <= bank_drn_set[b];
+      tag <= bank_drn_tag[b];
+      data <= bank_drn_data[b];
+      mask <= bank_drn_mask[b];
     end
 
-    assign line_tag[slot] = tag;
-    assign line_index[slot] = index;
-    assign line_data[slot] = data;
-    assign line_mask[slot] = mask;
+    assign slot_intv[b] = intv;
+    assign slot_tag[b] = tag;
+    assign slot_index[b] = {set, BANK_W'(b)};
+    assign slot_data[b] = data;
+    assign slot_mask[b] = mask;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_count <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
-    end else begin
-      line_count <= line_count_next;
-      if (line_write) begin
-        write_slot <= ~write_slot;
-      end
-      if (issue_line) begin
-        read_slot <= ~read_slot;
-      end
-    end
-  end
-
-  // BANK GRANT
-  // One bank at a time sees drn_ready, and only while a slot is sure to be free at its transfer.
-  // The bank that transfers now goes to the back, because its valid may drop after the transfer.
-  logic [BANK_W-1:0]  grant_start;
-  logic [BANK_W-1:0]  search_start;
-  logic [BANKS-1:0]   grant_next;
+  assign slot_full = (taken & arrived) | held;
 
   always_comb begin
-    search_start = grant_start;
     for (int b = 0; b < BANKS; b++) begin
-      if (drn_ready[b] && bank_drn_valid[b]) begin
-        search_start = b[BANK_W-1:0] + 2'd1;
-      end
-    end
-    grant_next = '0;
-    if (line_count_next <= 2'd1) begin
-      for (int offset = BANKS - 1; offset >= 0; offset--) begin
-        if (bank_drn_valid[search_start + offset[BANK_W-1:0]]) begin
-          grant_next = '0;
-          grant_next[search_start + offset[BANK_W-1:0]] = 1'b1;
-        end
-      end
+      slot_match[b] = slot_full[b] & (slot_intv[b] == drain_intv);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drn_ready <= '0;
-      grant_start <= '0;
+      taken <= '0;
+      arrived <= '0;
+      held <= '0;
     end else begin
-      drn_ready <= grant_next;
-      for (int b = 0; b < BANKS; b++) begin
-        if (line_write && drn_ready[b]) begin
-          grant_start <= b[BANK_W-1:0] + 2'd1;
-        end
+      drn_ready <= ~drn_ready & (~slot_full | slot_move);
+      taken <= drn_ready;
+      arrived <= bank_drn_valid;
+      held <= slot_full & ~slot_move;
+    end
+  end
+
+  // LINE CHOICE
+  // Lines of the interval being written go out one a cycle, the lowest bank first.
+  logic [BANK_W-1:0]  pick;
+  logic               line_ready;
+
+  always_comb begin
+    pick = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (slot_match[b]) begin
+        pick = b[BANK_W-1:0];
       end
     end
   end
 
+  assign line_ready = |slot_match;
+  assign issue_line = out_free & outstanding_ok & line_ready;
+  assign slot_move = issue_line ? (BANKS'(1) << pick) : '0;
+
   // INTERVAL PHASES
-  // Parked stores follow once every bank has sent its lines and the queue has emptied.
+  // Parked stores follow once every bank has sent its lines and none of them is left in a register.
   logic               banks_done;
   logic               park_finish;
 
-  assign park_req = banks_done & (line_count == 2'd0);
+  assign park_req = banks_done & ~line_ready;
   assign issue_park = park_req & park_found & out_free & outstanding_ok;
   assign park_take = issue_park;
   assign park_finish = park_req & park_none;
   assign issue = issue_line | issue_park;
+  assign drain_issued = park_finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       banks_done <= 1'b0;
       park_intv <= '0;
-      drain_issued <= 1'b0;
     end else begin
-      drain_issued <= park_finish;
       if (drain_banks_done) begin
         banks_done <= 1'b1;
         park_intv <= drain_intv;
@@ -243,9 +208,9 @@ module stq_axi_wr
   logic [127:0]       park_beat;
   logic [15:0]        park_lanes;
 
-  assign head_tag = line_tag[read_slot];
+  assign head_tag = slot_tag[pick];
   assign head_fold = head_tag[7:0] ^ head_tag[15:8] ^ {4'b0000, head_tag[19:16]};
-  assign line_addr = {head_tag, line_index[read_slot] ^ head_fold, 4'b0000};
+  assign line_addr = {head_tag, slot_index[pick] ^ head_fold, 4'b0000};
 
   always_comb begin
     park_beat = '0;
@@ -279,8 +244,8 @@ module stq_axi_wr
       end
       if (issue_line) begin
         m_axi_awaddr <= line_addr;
-        m_axi_wdata <= line_data[read_slot];
-        m_axi_wstrb <= line_mask[read_slot];
+        m_axi_wdata <= slot_data[pick];
+        m_axi_wstrb <= slot_mask[pick];
       end else if (issue_park) begin
         m_axi_awaddr <= {park_line, 4'b0000};
         m_axi_wdata <= park_beat;
@@ -371,16 +336,15 @@ module stq_axi_wr
     end
   end
 
+  assign written_valid = marker_done;
+  assign written_intv = marker_intv[marker_read];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_write <= '0;
       marker_read <= '0;
       marker_used <= '0;
-      written_valid <= 1'b0;
-      written_intv <= '0;
     end else begin
-      written_valid <= marker_done;
-      written_intv <= marker_intv[marker_read];
       marker_used <= marker_used + {3'd0, park_finish} - {3'd0, marker_done};
       if (park_finish) begin
         marker_write <= marker_write + 3'd1;

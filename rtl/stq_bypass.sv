@@ -15,7 +15,7 @@ module stq_bypass
   input  logic [31:0]            port_data,
   input  logic [3:0]             port_strb,
   input  logic [INTV_W-1:0]      port_intv,
-  input  logic                   port_ready,
+  input  logic                   accept_store,        // a store is accepted at this edge
   output logic                   entries_ok,          // entry rule for the next ready
   output logic [ID_W-1:0]        port_entry,
   output logic                   port_park,              // store parked at acceptance, not sent to its bank
@@ -29,7 +29,6 @@ module stq_bypass
   input  logic [BANKS-1:0][3:0]  bank_rsp_hit,
 
   // TRACKER
-  input  logic                   fence_valid,         // a command that frees ways goes to the banks
   input  logic                   sweep_valid,
   input  logic [INTVS-1:0]       sweep_mask,
   input  logic                   retire_valid,
@@ -65,7 +64,6 @@ module stq_bypass
   logic [ENTRIES-1:0]            live;
   logic [ENTRIES-1:0]            parked;
   logic [ENTRIES-1:0]            swept;
-  logic [ENTRIES-1:0]            fenced;                // sent to its bank ahead of a way-freeing command
   logic [ENTRIES-1:0]            drained;
 
   logic [ID_W-1:0]               park_index;           // entry shown on the park outputs
@@ -181,36 +179,33 @@ module stq_bypass
     end
   end
 
-  // A store follows a parked store of its line into the bypass. It does so too when the older store
-  // was sent to the bank ahead of a CLEAR or SWEEP and is not yet reported, because a way freed by that
-  // command would let this store allocate in a set where the older one found none, and the line that
-  // it seeds would then carry stale bytes over the parked store in memory.
-  assign port_park = store_take & |(line_match & ~swept & (parked | fenced | park_event));
+  // A store follows a parked store of its line into the bypass, so that no younger version of the
+  // line reaches its bank ahead of the parked bytes.
+  assign port_park = store_take & |(line_match & ~swept & (parked | park_event));
 
   // ENTRY UPDATE
   logic [ENTRIES-1:0]            take;
+  logic                          take_swept;
 
   assign take = free_onehot & {ENTRIES{store_take}};
+
+  // A store taken in the cycle of the sweep belongs to a swept interval too.
+  assign take_swept = sweep_valid & sweep_mask[port_intv];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live <= '0;
       parked <= '0;
       swept <= '0;
-      fenced <= '0;
       drained <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (take[i]) begin
-          live[i] <= 1'b1;
+          live[i] <= ~(port_park & take_swept);
           parked[i] <= port_park;
-          swept[i] <= 1'b0;
-          fenced[i] <= fence_valid;
+          swept[i] <= take_swept;
           drained[i] <= 1'b0;
         end else if (live[i]) begin
-          if (fence_valid && !parked[i]) begin
-            fenced[i] <= 1'b1;
-          end
           if (park_take && park_index == i[ID_W-1:0]) begin
             drained[i] <= 1'b1;
           end
@@ -331,18 +326,19 @@ module stq_bypass
     end
   end
 
+  // STATUS takes the count straight from the entries, so it changes at the edge that frees them.
+  assign parked_count = (parked_total > 5'd15) ? 4'd15 : parked_total[3:0];
+
   // Four entries stay for the requests that the core pair may send after it sees core_close_req.
-  assign entries_needed = 5'd1 + (reserve_open ? 5'd0 : CLOSE_RESERVE[4:0]) + {4'd0, store_take} + {4'd0, port_ready};
+  assign entries_needed = 5'd1 + (reserve_open ? 5'd0 : CLOSE_RESERVE[4:0]) + {4'd0, store_take} + {4'd0, accept_store};
   assign entries_ok = free_total >= entries_needed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_open <= 1'b0;
       core_close_req <= 1'b0;
-      parked_count <= '0;
     end else begin
       core_close_req <= parked_total > 5'd4;
-      parked_count <= (parked_total > 5'd15) ? 4'd15 : parked_total[3:0];
       if (core_close_req) begin
         reserve_open <= 1'b1;
       end else if (port_valid && port_close) begin

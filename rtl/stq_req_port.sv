@@ -15,6 +15,8 @@ module stq_req_port
   input  logic                         core_req_close,
 
   // READY TERMS
+  output logic                         accept_store,       // a store is accepted at this edge
+  output logic                         accept_close,       // a close is accepted at this edge
   input  logic                         init_done,
   input  logic                         accept_ok,
   input  logic                         entries_ok,
@@ -148,9 +150,15 @@ module stq_req_port
     end
   end
 
+  // ACCEPTED NOW
+  // The ready register looks at the request taken at this edge, which keeps the rules exact without
+  // making ready depend on the request that it answers.
+  assign accept_store = core_req_valid & core_req_ready & core_req_store;
+  assign accept_close = core_req_valid & core_req_ready & core_req_close;
+
   // CREDITS
-  // A grant must cover the store in the port register, one that may be accepted now and
-  // one command in each of the next two cycles, so ready needs three spare credits per bank.
+  // A grant must leave a credit in every bank after the store in the port register, the store taken
+  // now and the command sent now, and a command takes a credit only when those stores still have theirs.
   logic [BANKS-1:0][3:0] credit;
   logic [BANKS-1:0]      credit_return;
   logic [BANKS-1:0]      credit_ready;
@@ -172,8 +180,8 @@ module stq_req_port
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      credit_ready[b] = credit[b] >= 4'd3 + {3'd0, store_pending[b]} + {3'd0, core_req_ready};
-      credit_command[b] = credit[b] >= 4'd1 + {3'd0, store_pending[b]} + {3'd0, core_req_ready};
+      credit_ready[b] = credit[b] >= 4'd1 + {3'd0, store_pending[b]} + {3'd0, accept_store} + {3'd0, cmd_issue};
+      credit_command[b] = credit[b] >= 4'd1 + {3'd0, store_pending[b]} + {3'd0, accept_store};
     end
   end
 

@@ -16,7 +16,14 @@ module stq_reset_sync (
     end
   end
 
-  // Scan controls the reset straight from its port.
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  // TEST BYPASS
+  // A kit mux selects the port reset in test_mode, so synthesis cannot rebuild it from gates that
+  // could glitch the reset.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[1]),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

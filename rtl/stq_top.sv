@@ -397,6 +397,8 @@ module stq_top
   logic [ID_W-1:0]              port_entry;
   logic                         port_park;
   logic                         entries_ok;
+  logic                         accept_store;
+  logic                         accept_close;
   logic                         accept_ok;
   logic                         all_init_done;
   logic [INTV_W-1:0]            open_intv;
@@ -415,6 +417,8 @@ module stq_top
     .core_req_data   (core_req_data),
     .core_req_strb   (core_req_strb),
     .core_req_close  (core_req_close),
+    .accept_store    (accept_store),
+    .accept_close    (accept_close),
     .init_done       (all_init_done),
     .accept_ok       (accept_ok),
     .entries_ok      (entries_ok),
@@ -447,7 +451,6 @@ module stq_top
   // STORE BYPASS
   logic [INTVS-1:0]             intv_settled;
   logic                         swept_busy;
-  logic                         fence_issue;
   logic                         sweep_valid;
   logic [INTVS-1:0]             sweep_mask;
   logic                         retire_valid;
@@ -476,7 +479,7 @@ module stq_top
     .port_data       (port_data),
     .port_strb       (port_strb),
     .port_intv       (open_intv),
-    .port_ready      (core_req_ready),
+    .accept_store    (accept_store),
     .entries_ok      (entries_ok),
     .port_entry      (port_entry),
     .port_park       (port_park),
@@ -486,7 +489,6 @@ module stq_top
     .bank_rsp_valid  (rsp_valid),
     .bank_rsp_data   (rsp_data),
     .bank_rsp_hit    (rsp_hit),
-    .fence_valid     (fence_issue),
     .sweep_valid     (sweep_valid),
     .sweep_mask      (sweep_mask),
     .retire_valid    (retire_valid),
@@ -532,6 +534,7 @@ module stq_top
     .chk_verdict_pass   (chk_verdict_pass),
     .port_ready         (core_req_ready),
     .port_close         (port_close),
+    .accept_close       (accept_close),
     .accept_ok          (accept_ok),
     .open_intv          (open_intv),
     .intv_settled       (intv_settled),
@@ -542,7 +545,6 @@ module stq_top
     .retire_intv        (retire_intv),
     .cmd_credit_ok      (cmd_credit_ok),
     .cmd_issue          (cmd_issue),
-    .fence_issue        (fence_issue),
     .cmd_valid          (cmd_valid),
     .cmd_op             (cmd_op),
     .cmd_intv           (cmd_intv),
@@ -579,6 +581,7 @@ module stq_top
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .bank_drn_valid   (drn_valid),
+    .bank_drn_intv    (drn_intv),
     .bank_drn_set     (drn_set),
     .bank_drn_tag     (drn_tag),
     .bank_drn_data    (drn_data),

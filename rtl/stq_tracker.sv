@@ -12,6 +12,7 @@ module stq_tracker
   // REQUEST PORT
   input  logic                   port_ready,         // core_req_ready as registered
   input  logic                   port_close,         // closing request in the port register
+  input  logic                   accept_close,       // closing request accepted at this edge
   output logic                   accept_ok,          // interval rule for the next ready
   output logic [INTV_W-1:0]      open_intv,
 
@@ -26,7 +27,6 @@ module stq_tracker
   // BANK COMMANDS
   input  logic                   cmd_credit_ok,
   output logic                   cmd_issue,
-  output logic                   fence_issue,        // CLEAR or SWEEP, which free ways in the banks
   output logic                   cmd_valid,
   output logic [1:0]             cmd_op,
   output logic [INTV_W-1:0]      cmd_intv,
@@ -38,8 +38,8 @@ module stq_tracker
 
   // WRITE MASTER
   input  logic                   drain_en,
-  output logic                   drain_banks_done,   // every bank has sent the draining interval
-  output logic [INTV_W-1:0]      drain_intv,
+  output logic                   drain_banks_done,   // every bank has sent the interval being written
+  output logic [INTV_W-1:0]      drain_intv,         // interval being written
   input  logic                   drain_issued,       // every write of the draining interval is issued
   input  logic                   written_valid,      // last write response of an interval
   input  logic [INTV_W-1:0]      written_intv,
@@ -108,7 +108,7 @@ module stq_tracker
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      done_drain[b] = done_valid[b] & (done_op[b] == CMD_DRAIN) & (done_intv[b] == drain_intv);
+      done_drain[b] = done_valid[b] & (done_op[b] == CMD_DRAIN);
       done_clear[b] = done_valid[b] & (done_op[b] == CMD_CLEAR) & (done_intv[b] == head);
       done_sweep[b] = done_valid[b] & (done_op[b] == CMD_SWEEP);
     end
@@ -118,8 +118,8 @@ module stq_tracker
   logic                   early_valid;
   logic                   early_pass;
   logic                   discarding;
-  logic                   drain_busy;
-  logic [BANKS-1:0]       drain_mask;
+  logic [1:0]             drains_open;        // drains sent whose writes are not all issued
+  logic [BANKS-1:0][1:0]  drains_done;        // done reports not yet matched to the interval being written
   logic                   drain_reported;
   logic                   clear_busy;
   logic [BANKS-1:0]       clear_mask;
@@ -133,6 +133,10 @@ module stq_tracker
   logic                   retire_now;
 
   assign retire_now = clear_busy & (&clear_mask);
+
+  // Parked stores leave at the edge that frees their interval, so STATUS shows both at once.
+  assign retire_valid = retire_now;
+  assign retire_intv = head;
 
   // CLOSE AND VERDICT
   logic [3:0]             closed_after_close;
@@ -214,20 +218,28 @@ module stq_tracker
   // COMMAND CHOICE
   logic                   want_sweep;
   logic                   want_clear;
+  logic                   last_written;
   logic                   want_drain;
+  logic                   drain_free;
   logic                   issue_sweep;
   logic                   issue_clear;
   logic                   issue_drain;
   logic                   sweep_finish;
 
   assign want_sweep = sweep_active & (sweep_left != 4'd0);
-  assign want_clear = (count_drain != 4'd0) & written[head] & ~clear_busy;
-  assign want_drain = (count_verified != 4'd0) & ~drain_busy & drain_en & intv_settled[drain_pointer];
+  // The clear may go out at the edge that takes the last write response, because a load taken from that
+  // edge on may find the line in memory instead.
+  assign last_written = written[head] | (written_valid & (written_intv == head));
+  assign want_clear = (count_drain != 4'd0) & last_written & ~clear_busy;
+  // The next interval's drain goes to the banks once they have sent every line of the one before,
+  // while the write master still writes that one's lines and parked stores. Sent earlier, it would
+  // stop each bank's queue until the write master turns to it.
+  assign drain_free = (drains_open == 2'd0) | ((drains_open == 2'd1) & drain_reported);
+  assign want_drain = (count_verified != 4'd0) & drain_free & drain_en & intv_settled[drain_pointer];
   assign issue_sweep = cmd_credit_ok & want_sweep;
   assign issue_clear = cmd_credit_ok & ~want_sweep & want_clear;
   assign issue_drain = cmd_credit_ok & ~want_sweep & ~want_clear & want_drain;
   assign cmd_issue = issue_sweep | issue_clear | issue_drain;
-  assign fence_issue = issue_sweep | issue_clear;
 
   always_comb begin
     sweep_finish = sweep_active & (sweep_left == 4'd0) & ~swept_busy & (sweep_settle == 2'd0);
@@ -239,17 +251,17 @@ module stq_tracker
   end
 
   // ACCEPT RULE
-  // A close may sit in the port register and another may be accepted in this cycle, so up to two
-  // new intervals must be free before the next request can be granted.
+  // A close may sit in the port register and another may be accepted at this edge, and each of them
+  // needs a free interval to open before the next request can be granted.
   logic [1:0]             opens_needed;
 
-  assign opens_needed = {1'b0, port_close} + {1'b0, port_ready};
+  assign opens_needed = {1'b0, port_close} + {1'b0, accept_close};
   assign accept_ok = open_valid
                    & ~sweep_active
                    & ~fail_start
                    & ~(verdict_valid & ~verdict_pass)
                    & ~(chk_verdict_valid & ~chk_verdict_pass)
-                   & ~(early_valid & ~early_pass & (port_close | port_ready))
+                   & ~(early_valid & ~early_pass & (port_close | accept_close))
                    & (free_count >= {2'd0, opens_needed});
 
   // INTERVAL STATE
@@ -302,29 +314,37 @@ module stq_tracker
   end
 
   // DRAIN
+  // Each bank reports its drains in command order, so its oldest unmatched report belongs to the
+  // interval being written.
+  logic [BANKS-1:0]       drain_seen;
+  logic                   drain_report;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      drain_seen[b] = drains_done[b] != 2'd0;
+    end
+  end
+
+  assign drain_report = (drains_open != 2'd0) & ~drain_reported & (&drain_seen);
+  assign drain_banks_done = drain_report;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_busy <= 1'b0;
+      drains_open <= '0;
+      drains_done <= '0;
       drain_intv <= '0;
-      drain_mask <= '0;
       drain_reported <= 1'b0;
-      drain_banks_done <= 1'b0;
     end else begin
-      drain_banks_done <= 1'b0;
-      if (issue_drain) begin
-        drain_busy <= 1'b1;
-        drain_intv <= drain_pointer;
-        drain_mask <= '0;
+      drains_open <= drains_open + {1'b0, issue_drain} - {1'b0, drain_issued};
+      for (int b = 0; b < BANKS; b++) begin
+        drains_done[b] <= drains_done[b] + {1'b0, done_drain[b]} - {1'b0, drain_report};
+      end
+      if (drain_report) begin
+        drain_reported <= 1'b1;
+      end
+      if (drain_issued) begin
         drain_reported <= 1'b0;
-      end else begin
-        drain_mask <= drain_mask | done_drain;
-        if (drain_busy && (&drain_mask) && !drain_reported) begin
-          drain_reported <= 1'b1;
-          drain_banks_done <= 1'b1;
-        end
-        if (drain_issued) begin
-          drain_busy <= 1'b0;
-        end
+        drain_intv <= drain_intv + 3'd1;
       end
     end
   end
@@ -334,12 +354,8 @@ module stq_tracker
     if (!rst_n) begin
       clear_busy <= 1'b0;
       clear_mask <= '0;
-      retire_valid <= 1'b0;
-      retire_intv <= '0;
       ev_passed <= 1'b0;
     end else begin
-      retire_valid <= retire_now;
-      retire_intv <= head;
       ev_passed <= retire_now;
       if (issue_clear) begin
         clear_busy <= 1'b1;
