@@ -429,7 +429,15 @@ Full sets and parked stores
 A store parks when its set holds no entry of its line for its own interval and
 every way of the set holds a valid entry. A store to a line that has a
 parked store parks too, whatever its interval, until the interval of that
-parked store is free. A parked store is held in the top, found by later loads
+parked store is free.
+
+Each set of a bank also has a park marker. When a store parks in a set, the
+marker takes that store's interval. A store that finds no entry of its line
+for its own interval in a marked set parks, even when a way is free, and a
+store that finds its own interval's entry is not affected. The marker is
+removed when a CLEAR or SWEEP of the marked interval finishes in that bank.
+The marker keeps the rule above for stores that were already on their way to
+the bank when the first store parked. A parked store is held in the top, found by later loads
 as any queued store is, and written after its interval's bank lines. Parking
 changes no load answer and no memory contents. It shows only in
 ``core_close_req``, STATUS and PARKED_STORES. Which stores park depends on when

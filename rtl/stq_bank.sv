@@ -145,6 +145,8 @@ module stq_bank
   logic                   alloc_valid;
   logic [SET_W-1:0]       alloc_set;
   logic [INTV_W-1:0]      alloc_intv;
+  logic                   wipe_valid;
+  logic [INTV_W-1:0]      wipe_intv;
   logic                   command_active;
   logic                   index_free;
   logic                   command_read;
@@ -194,6 +196,8 @@ module stq_bank
     .alloc_valid    (alloc_valid),
     .alloc_set      (alloc_set),
     .alloc_intv     (alloc_intv),
+    .wipe_valid     (wipe_valid),
+    .wipe_intv      (wipe_intv),
     .command_active (command_active),
     .index_free     (index_free),
     .command_read   (command_read),
@@ -249,6 +253,8 @@ module stq_bank
     .alloc_valid    (alloc_valid),
     .alloc_set      (alloc_set),
     .alloc_intv     (alloc_intv),
+    .wipe_valid     (wipe_valid),
+    .wipe_intv      (wipe_intv),
     .command_active (command_active),
     .index_free     (index_free),
     .command_read   (command_read),

@@ -19,6 +19,8 @@ module stq_bank_drain
   input  logic [INTV_W-1:0]       alloc_intv,
 
   // INDEX ACCESS
+  output logic                    wipe_valid,
+  output logic [INTV_W-1:0]       wipe_intv,
   output logic                    command_active,
   input  logic                    index_free,
   output logic                    command_read,
@@ -63,7 +65,8 @@ module stq_bank_drain
 
   logic                 draining;
   logic [2:0]           walk;
-  logic [SET_W:0]       cursor;
+  logic [SETS-1:0]      walk_map;
+  logic                 walk_load;
   logic [SET_W-1:0]     walk_set;
   logic [WAYS-1:0]      walk_ways;
   logic [SETS-1:0]      map [INTVS];
@@ -131,7 +134,10 @@ module stq_bank_drain
   end
 
   // NEXT SET
-  assign candidates = map[walk_intv] & ({SETS{1'b1}} << cursor);
+  // The walk takes its own copy of the interval's map in its first cycle and clears each set as it
+  // reads it. No store changes a map while a command walks, because commands start only with the
+  // store side idle.
+  assign candidates = walk_map;
 
   // Lowest candidate found in two levels of eight, to keep the search shallow.
   localparam int GROUPS = SETS / 8;
@@ -158,7 +164,7 @@ module stq_bank_drain
     end
   end
 
-  // The next set is registered, so a walk step waits one cycle after the cursor or the interval moves.
+  // The next set is registered, so a walk step waits one cycle after the map copy changes.
   logic             next_ready;
   logic             next_found_q;
   logic [SET_W-1:0] next_set_q;
@@ -169,7 +175,7 @@ module stq_bank_drain
       next_found_q <= 1'b0;
       next_set_q <= '0;
     end else begin
-      next_ready <= (walk != WALK_IDLE) & ~command_read;
+      next_ready <= (walk != WALK_IDLE) & ~command_read & ~walk_load;
       next_found_q <= next_found;
       next_set_q <= next_set;
     end
@@ -216,6 +222,8 @@ module stq_bank_drain
   assign drain_row = {walk_set, line_way};
   assign finish = (walk == WALK_FINISH) & ~(draining & (drn_valid | flight));
   assign command_pop = finish;
+  assign wipe_valid = finish & ~draining;
+  assign wipe_intv = walk_intv;
 
   // WALK
   always_ff @(posedge clk or negedge rst_n) begin
@@ -223,20 +231,25 @@ module stq_bank_drain
       walk <= WALK_IDLE;
       walk_op <= '0;
       walk_intv <= '0;
-      cursor <= '0;
+      walk_map <= '0;
+      walk_load <= 1'b0;
       walk_set <= '0;
       walk_ways <= '0;
     end else begin
       case (walk)
         WALK_IDLE: begin
-          cursor <= '0;
           if (command_valid & store_idle) begin
             walk_op <= command_op;
             walk_intv <= command_intv;
+            walk_load <= 1'b1;
             walk <= WALK_FIND;
           end
         end
         WALK_FIND: begin
+          walk_load <= 1'b0;
+          if (walk_load) begin
+            walk_map <= map[walk_intv];
+          end
           if (next_ready) begin
             walk_set <= next_set_q;
             walk <= next_found_q ? WALK_READ : WALK_FINISH;
@@ -244,7 +257,7 @@ module stq_bank_drain
         end
         WALK_READ: begin
           if (command_read) begin
-            cursor <= {1'b0, walk_set} + 1'b1;
+            walk_map[walk_set] <= 1'b0;
             walk <= WALK_HOLD;
           end
         end
@@ -253,7 +266,7 @@ module stq_bank_drain
           walk_ways <= remaining_ways;
           if (chain_read) begin
             walk_set <= next_set_q;
-            cursor <= {1'b0, next_set_q} + 1'b1;
+            walk_map[next_set_q] <= 1'b0;
             walk <= WALK_HOLD;
           end else if (set_done) begin
             walk_set <= next_set_q;
@@ -274,7 +287,7 @@ module stq_bank_drain
           end
           if (chain_read) begin
             walk_set <= next_set_q;
-            cursor <= {1'b0, next_set_q} + 1'b1;
+            walk_map[next_set_q] <= 1'b0;
             walk <= WALK_HOLD;
           end else if (set_done) begin
             walk_set <= next_set_q;

@@ -52,6 +52,8 @@ module stq_bank_index
   output logic [INTV_W-1:0]         alloc_intv,
 
   // COMMAND ACCESS
+  input  logic                      wipe_valid,       // a clear or sweep finishes
+  input  logic [INTV_W-1:0]         wipe_intv,
   input  logic                      command_active,
   output logic                      index_free,
   input  logic                      command_read,
@@ -188,6 +190,8 @@ module stq_bank_index
   logic                load4_valid;
   logic [SET_W-1:0]    load4_set;
   logic [TAG_W-1:0]    load4_tag;
+  logic [INTV_W-1:0]   load3_oldest;
+  logic [INTV_W-1:0]   load4_oldest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,26 +210,45 @@ module stq_bank_index
     load4_set <= load3_set;
     load4_tag <= load3_tag;
     load_line_word <= load3_word;
+    load3_oldest <= oldest;
+    load4_oldest <= load3_oldest;
   end
+
+  // YOUNGEST OF FOUR WAYS
+  // Pairs first, then the two winners, to keep the age compares off a priority chain. A tie goes to
+  // the lower way.
+  function automatic logic [WAY_W:0] youngest(input logic [3:0] found, input logic [4*INTV_W-1:0] ages);
+    logic              low_way;
+    logic              high_way;
+    logic [INTV_W-1:0] low_age;
+    logic [INTV_W-1:0] high_age;
+    low_way = found[1] & (~found[0] | (ages[INTV_W +: INTV_W] > ages[0 +: INTV_W]));
+    high_way = found[3] & (~found[2] | (ages[3*INTV_W +: INTV_W] > ages[2*INTV_W +: INTV_W]));
+    low_age = low_way ? ages[INTV_W +: INTV_W] : ages[0 +: INTV_W];
+    high_age = high_way ? ages[3*INTV_W +: INTV_W] : ages[2*INTV_W +: INTV_W];
+    if ((found[3:2] != 2'b00) && ((found[1:0] == 2'b00) || (high_age > low_age))) begin
+      return {1'b1, 1'b1, high_way};
+    end
+    return {found[1:0] != 2'b00, 1'b0, low_way};
+  endfunction
 
   // YOUNGEST VERSION FOR LOADS
-  logic [WAY_W-1:0]  load_way;
-  logic [INTV_W-1:0] load_age;
+  // Ages count from the oldest interval of the index read, because the index may still hold a
+  // retiring interval that the port's oldest has already passed.
+  logic [WAY_W-1:0]    load_way;
+  logic [3:0]          load_match;
+  logic [4*INTV_W-1:0] load_ages;
 
   always_comb begin
-    load_found = 1'b0;
-    load_way = '0;
-    load_age = '0;
+    load_match = '0;
+    load_ages = '0;
     for (int w = 0; w < WAYS; w++) begin
-      logic [INTV_W-1:0] age;
-      age = index_intv[INTV_W*w +: INTV_W] - oldest;
-      if (index_valid[w] && index_tag[TAG_W*w +: TAG_W] == load4_tag && (!load_found || age > load_age)) begin
-        load_found = 1'b1;
-        load_way = WAY_W'(w);
-        load_age = age;
-      end
+      load_match[w] = index_valid[w] & (index_tag[TAG_W*w +: TAG_W] == load4_tag);
+      load_ages[INTV_W*w +: INTV_W] = index_intv[INTV_W*w +: INTV_W] - load4_oldest;
     end
   end
+
+  assign {load_found, load_way} = youngest(load_match, load_ages);
 
   assign load_read = load4_valid;
   assign load_row = {load4_set, load_way};
@@ -296,33 +319,45 @@ module stq_bank_index
   logic [POINTER_W-1:0] pop_pointer;
 
   // WAY VIEW OF THE PROBED SET
-  // Allocations still in the table override the stale ways that the probe read. Their set match is
-  // registered in the read cycle, because an entry pushed after that belongs to a younger store.
-  logic [PENDING-1:0]     probe_match;
-  logic [PENDING-1:0]     probe_same_line;
+  // Allocations still in the table override the stale ways that the probe read. They are taken and
+  // registered in the cycle after the read, because an entry pushed later belongs to a younger store
+  // and one that leaves later may have written its index after the read.
+  logic [WAYS-1:0]        table_valid;
+  logic [WAYS-1:0]        table_line;
+  logic [INTV_W-1:0]      table_intv [WAYS];
+  logic [WAYS-1:0]        pending_valid;
+  logic [WAYS-1:0]        pending_line;
+  logic [INTV_W-1:0]      pending_intv [WAYS];
   logic [WAYS-1:0]        view_valid;
   logic [WAYS-1:0]        view_line;
   logic [INTV_W-1:0]      view_intv [WAYS];
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < PENDING; e++) begin
-      probe_match[e] <= entry_valid[e] & entry_alloc[e] & (entry_set[e] == probe_set);
-      probe_same_line[e] <= entry_tag[e] == probe_tag;
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      table_valid[w] = 1'b0;
+      table_line[w] = 1'b0;
+      table_intv[w] = '0;
+      for (int e = 0; e < PENDING; e++) begin
+        if (entry_valid[e] && entry_alloc[e] && entry_set[e] == probe_set && entry_way[e] == WAY_W'(w)) begin
+          table_valid[w] = 1'b1;
+          table_line[w] = entry_tag[e] == probe_tag;
+          table_intv[w] = entry_intv[e];
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_valid <= table_valid;
+    pending_line <= table_line;
+    pending_intv <= table_intv;
   end
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      view_valid[w] = index_valid[w];
-      view_line[w] = index_tag[TAG_W*w +: TAG_W] == probe_tag;
-      view_intv[w] = index_intv[INTV_W*w +: INTV_W];
-      for (int e = 0; e < PENDING; e++) begin
-        if (probe_match[e] && entry_valid[e] && entry_way[e] == WAY_W'(w)) begin
-          view_valid[w] = 1'b1;
-          view_line[w] = probe_same_line[e];
-          view_intv[w] = entry_intv[e];
-        end
-      end
+      view_valid[w] = pending_valid[w] | index_valid[w];
+      view_line[w] = pending_valid[w] ? pending_line[w] : index_tag[TAG_W*w +: TAG_W] == probe_tag;
+      view_intv[w] = pending_valid[w] ? pending_intv[w] : index_intv[INTV_W*w +: INTV_W];
     end
   end
 
@@ -333,7 +368,8 @@ module stq_bank_index
   logic [WAY_W-1:0]       decide_free_way;
   logic                   decide_seed;
   logic [WAY_W-1:0]       decide_seed_way;
-  logic [INTV_W-1:0]      decide_seed_age;
+  logic [3:0]             seed_match;
+  logic [4*INTV_W-1:0]    seed_ages;
   logic                   push;
 
   always_comb begin
@@ -341,9 +377,8 @@ module stq_bank_index
     decide_hit_way = '0;
     decide_free = 1'b0;
     decide_free_way = '0;
-    decide_seed = 1'b0;
-    decide_seed_way = '0;
-    decide_seed_age = '0;
+    seed_match = '0;
+    seed_ages = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (!view_valid[w]) begin
         decide_free = 1'b1;
@@ -351,23 +386,75 @@ module stq_bank_index
       end
     end
     for (int w = 0; w < WAYS; w++) begin
-      logic [INTV_W-1:0] age;
-      age = view_intv[w] - oldest;
+      seed_ages[INTV_W*w +: INTV_W] = view_intv[w] - oldest;
       if (view_valid[w] && view_line[w]) begin
         if (view_intv[w] == probe_intv) begin
           decide_hit = 1'b1;
           decide_hit_way = WAY_W'(w);
-        end else if (!decide_seed || age > decide_seed_age) begin
-          decide_seed = 1'b1;
-          decide_seed_way = WAY_W'(w);
-          decide_seed_age = age;
+        end else begin
+          seed_match[w] = 1'b1;
         end
       end
     end
   end
 
+  assign {decide_seed, decide_seed_way} = youngest(seed_match, seed_ages);
+
+  // PARK MARKERS
+  // A set in which a store parked takes no new line until the marked interval is cleared or swept,
+  // so a store already on its way to the bank cannot overtake a parked one.
+  logic [SETS-1:0]   marker_valid;
+  logic [INTV_W-1:0] marker_intv [SETS];
+  logic              decide_marked;
+  logic              decide_alloc;
+  logic              decide_park;
+  logic              mark;
+  logic [SET_W-1:0]  mark_set;
+  logic [INTV_W-1:0] mark_intv;
+
+  assign decide_marked = marker_valid[probe_set];
+  assign decide_alloc = ~decide_hit & decide_free & ~decide_marked;
+  assign decide_park = ~decide_hit & ~decide_alloc;
+
+  // The park is registered before it sets the marker, to keep the decision off the marker enables. The
+  // next decision comes two cycles later at the earliest, so it still sees the marker.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark <= 1'b0;
+    end else begin
+      mark <= push & decide_park;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_set <= probe_set;
+    mark_intv <= probe_intv;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_valid <= '0;
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        if (mark && mark_set == SET_W'(s)) begin
+          marker_valid[s] <= 1'b1;
+        end else if (wipe_valid && marker_intv[s] == wipe_intv) begin
+          marker_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SETS; s++) begin
+      if (mark && mark_set == SET_W'(s)) begin
+        marker_intv[s] <= mark_intv;
+      end
+    end
+  end
+
   assign push = probe_decide;
-  assign alloc_valid = push & ~decide_hit & decide_free;
+  assign alloc_valid = push & decide_alloc;
   assign alloc_set = probe_set;
   assign alloc_intv = probe_intv;
 
@@ -402,8 +489,8 @@ module stq_bank_index
     logic [INTV_W-1:0]   intv;
 
     always_ff @(posedge entry_clock) begin
-      alloc <= ~decide_hit & decide_free;
-      parked <= ~decide_hit & ~decide_free;
+      alloc <= decide_alloc;
+      parked <= decide_park;
       seed <= decide_seed;
       seed_way <= decide_seed_way;
       way <= decide_hit ? decide_hit_way : decide_free_way;
@@ -440,8 +527,8 @@ module stq_bank_index
         index_work <= 1'b0;
       end else if (take) begin
         occupied <= 1'b1;
-        line_work <= decide_hit | decide_free;
-        index_work <= ~decide_hit & decide_free;
+        line_work <= ~decide_park;
+        index_work <= decide_alloc;
       end else if (head_pointer == POINTER_W'(e)) begin
         if (pop) begin
           occupied <= 1'b0;
@@ -492,7 +579,8 @@ module stq_bank_index
   assign head_data = entry_data[head_pointer];
   assign head_strb = entry_strb[head_pointer];
   assign head_index_write = head_valid & ~entry_line[head_pointer] & entry_index[head_pointer] & index_free;
-  assign pop = head_valid & ~entry_line[head_pointer] & ~entry_index[head_pointer];
+  // A store leaves with its last write, so the next one can start in the following cycle.
+  assign pop = head_valid & (~entry_line[head_pointer] | line_done) & (~entry_index[head_pointer] | head_index_write);
   assign store_idle = (table_count == '0) & ~probe_read & ~probe_decide;
 
   // VISIBLE REPORT
