@@ -1,0 +1,156 @@
+# OWN CHECKS
+# Each run is pinned to two CPUs outside the layout's and has a time limit. A run that does not print its PASS
+# line fails, whatever its exit code.
+include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
+
+CHECKS_BUILD    ?= build/checks
+CHECKS_CPUS     ?= 12-13
+CHECKS_THREADS  := 2
+CHECKS_TIMEOUT  ?= 900
+CHECKS_RUN       = taskset -c $(CHECKS_CPUS) timeout $(CHECKS_TIMEOUT)
+
+# LEVELS
+CHECK_BANK_NETLIST ?= build/bank/stq_bank_final.v
+CHECK_BANK_DEF     ?= build/bank/stq_bank_final.def
+CHECK_BANK_LEF     ?= build/bank/views/stq_bank.lef
+CHECK_TOP_RESULTS  ?= build/top/results/ihp-sg13g2/stq_top/base
+CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_TOP_DEF      ?= $(CHECK_TOP_RESULTS)/6_final.def
+CHECK_SRAMS        := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+CHECK_MACRO_LEFS   := $(foreach sram,$(CHECK_SRAMS),$(call sram_lef,$(sram)))
+
+# SIMULATION MODELS
+# The kit's cell and SRAM models, run without their timing blocks.
+KIT_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS   := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                -v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(foreach sram,$(CHECK_SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,-v $(KIT_MODELS)/sg13g2_sram/verilog/$(sram).v)
+SIM_OPTIONS  := --threads $(CHECKS_THREADS) -nospecify --seed 1
+
+# Prints a run's results without the tools' notes, and fails unless the log holds the PASS line given.
+define check_result
+	grep -v -E "^(\[(INFO|WARNING)|read |generated-by)" $(1) | tail -40 || true
+	grep -q "^$(2): PASS" $(1)
+endef
+
+.PHONY: check-own check-scan check-scan-bank check-scan-top check-reset check-reset-rtl check-reset-netlist
+
+# Every check runs, one after the other, and any failure fails the whole.
+check-own:
+	status=0; \
+	for target in check-scan check-reset check-flat check-clocks; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+# SCAN SHIFT
+# The chains are traced on the netlist for their lengths, then the simulator shifts a pattern through all of
+# them. SCAN_EDIT names an edit script from tests/cases that breaks the netlist before the trace.
+SCAN_EDIT ?=
+
+define scan_check
+	rm -rf $(CHECKS_BUILD)/scan_$(1)
+	mkdir -p $(CHECKS_BUILD)/scan_$(1)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS)" SCAN_NETLISTS="$(2)" SCAN_TOP=$(3) \
+	  SCAN_CHAINS=$(4) SCAN_DIR=$(CHECKS_BUILD)/scan_$(1) SCAN_EDIT=$(SCAN_EDIT) \
+	  $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads $(CHECKS_THREADS) scripts/scan_shift.tcl \
+	  > $(CHECKS_BUILD)/scan_$(1)/trace.log 2>&1 || true
+	$(call check_result,$(CHECKS_BUILD)/scan_$(1)/trace.log,scan trace)
+	cd $(CHECKS_BUILD)/scan_$(1) && $(CHECKS_RUN) $(SIM_EXE) sim $(SIM_OPTIONS) $(5) +incdir+. \
+	  $(CURDIR)/scripts/scan_shift_tb.sv $(if $(SCAN_EDIT),edited.v,$(foreach file,$(2),$(CURDIR)/$(file))) $(SIM_MODELS) \
+	  --top scan_shift_tb > sim.log 2>&1 || true
+	$(call check_result,$(CHECKS_BUILD)/scan_$(1)/sim.log,scan shift)
+endef
+
+check-scan: check-scan-bank check-scan-top
+
+check-scan-bank:
+	$(call scan_check,bank,$(CHECK_BANK_NETLIST),stq_bank,4,)
+
+check-scan-top:
+	$(call scan_check,top,$(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST),stq_top,5,-DSCAN_TOP)
+
+# FOUR-STATE RESET
+# The top from unknown state with both resets at their minimum lengths, on a copy of the RTL and on the routed
+# netlists. RESET_PATCH names a patch from tests/cases that the RTL copy takes first.
+RESET_PATCH ?=
+TOP_RTL_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/stq_top.json"))["files"]))')
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	rm -rf $(CHECKS_BUILD)/reset_rtl
+	mkdir -p $(CHECKS_BUILD)/reset_rtl
+	cp -r rtl $(CHECKS_BUILD)/reset_rtl/rtl
+	$(if $(RESET_PATCH),patch -d $(CHECKS_BUILD)/reset_rtl -p1 < $(RESET_PATCH))
+	cd $(CHECKS_BUILD)/reset_rtl && $(CHECKS_RUN) $(SIM_EXE) sim $(SIM_OPTIONS) $(CURDIR)/scripts/reset_xcheck_tb.sv \
+	  $(TOP_RTL_FILES) $(SIM_MODELS) --top reset_xcheck_tb > sim.log 2>&1 || true
+	$(call check_result,$(CHECKS_BUILD)/reset_rtl/sim.log,reset check)
+
+check-reset-netlist:
+	rm -rf $(CHECKS_BUILD)/reset_netlist
+	mkdir -p $(CHECKS_BUILD)/reset_netlist
+	ls $(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST)
+	cd $(CHECKS_BUILD)/reset_netlist && $(CHECKS_RUN) $(SIM_EXE) sim $(SIM_OPTIONS) $(CURDIR)/scripts/reset_xcheck_tb.sv \
+	  $(CURDIR)/$(CHECK_TOP_NETLIST) $(CURDIR)/$(CHECK_BANK_NETLIST) $(SIM_MODELS) --top reset_xcheck_tb > sim.log 2>&1 || true
+	$(call check_result,$(CHECKS_BUILD)/reset_netlist/sim.log,reset check)
+
+# FLAT TIMING
+# Both levels' routed netlists, linked with their hierarchy, with each level's own extracted parasitics and the
+# top's constraints, in each mode. FLAT_LEVEL=bank times the bank alone with its own constraints. FLAT_EDIT names
+# an edit script from tests/cases that changes the inputs before they are read.
+FLAT_LEVEL ?= top
+FLAT_EDIT  ?=
+CHECK_SLOW_LIBS := $(CELL_LIB_SLOW) $(foreach sram,$(CHECK_SRAMS),$(call sram_lib,$(sram),$(SRAM_SLOW)))
+CHECK_FAST_LIBS := $(CELL_LIB_FAST) $(foreach sram,$(CHECK_SRAMS),$(call sram_lib,$(sram),$(SRAM_FAST)))
+# The parasitics are those that each level's sign-off run extracted at its slow and fast corners, so the checks
+# run after sign-off. Where it has not run yet, the flow's own extraction (6_final.spef, with 6_final.v as the
+# netlist) can be named for both corners.
+CHECK_BANK_SIGNOFF   ?= build/signoff/stq_bank
+CHECK_TOP_SIGNOFF    ?= build/signoff/stq_top
+CHECK_BANK_SPEF_SLOW ?= $(CHECK_BANK_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CHECK_BANK_SPEF_FAST ?= $(CHECK_BANK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+CHECK_TOP_SPEF_SLOW  ?= $(CHECK_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CHECK_TOP_SPEF_FAST  ?= $(CHECK_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+FLAT_SETTINGS = FLAT_LEVEL=$(FLAT_LEVEL) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS)" \
+  SLOW_LIBS="$(CHECK_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" \
+  FLAT_BANK_NETLIST=$(CHECK_BANK_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  FLAT_BANK_SPEF_SLOW=$(CHECK_BANK_SPEF_SLOW) FLAT_BANK_SPEF_FAST=$(CHECK_BANK_SPEF_FAST) \
+  FLAT_TOP_SPEF_SLOW=$(CHECK_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(CHECK_TOP_SPEF_FAST) \
+  FLAT_SDC=constraints/stq_$(FLAT_LEVEL).sdc FLAT_EDIT=$(FLAT_EDIT)
+
+.PHONY: check-flat
+check-flat:
+	rm -rf $(CHECKS_BUILD)/flat_$(FLAT_LEVEL)
+	mkdir -p $(CHECKS_BUILD)/flat_$(FLAT_LEVEL)
+	for mode in func shift; do \
+	  $(FLAT_SETTINGS) FLAT_MODE=$$mode $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads $(CHECKS_THREADS) \
+	    scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_$(FLAT_LEVEL)/$$mode.log 2>&1; \
+	  grep -E "^(FAIL|mode|  |bus|parasitics|flat)" $(CHECKS_BUILD)/flat_$(FLAT_LEVEL)/$$mode.log || true; \
+	done; \
+	grep -q "^flat timing: PASS" $(CHECKS_BUILD)/flat_$(FLAT_LEVEL)/func.log && \
+	  grep -q "^flat timing: PASS" $(CHECKS_BUILD)/flat_$(FLAT_LEVEL)/shift.log
+
+# CLOCKS AND UTILIZATION
+# Utilization of the bank and of the top's corner region from their final DEF, then the skew and insertion
+# delay at the registers on both ends of every bus, flat, in functional mode. UTIL_EDIT and CLOCK_EDIT name
+# edit scripts from tests/cases that change the layout or the timed design before they are measured.
+UTIL_EDIT  ?=
+CLOCK_EDIT ?=
+
+.PHONY: check-clocks
+check-clocks:
+	rm -rf $(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)
+	mkdir -p $(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS)" UTIL_LEVEL=bank UTIL_DEF=$(CHECK_BANK_DEF) \
+	  UTIL_EDIT=$(UTIL_EDIT) $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads $(CHECKS_THREADS) scripts/utilization.tcl \
+	  > $(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_bank.log 2>&1 || true
+	$(if $(filter top,$(FLAT_LEVEL)),TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS) $(CHECK_BANK_LEF)" \
+	  UTIL_LEVEL=top UTIL_DEF=$(CHECK_TOP_DEF) UTIL_EDIT=$(UTIL_EDIT) $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash \
+	  -threads $(CHECKS_THREADS) scripts/utilization.tcl > $(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_top.log 2>&1 || true)
+	$(FLAT_SETTINGS) FLAT_MODE=func CLOCK_EDIT=$(CLOCK_EDIT) $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash \
+	  -threads $(CHECKS_THREADS) scripts/clock_report.tcl > $(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/clocks.log 2>&1 || true
+	$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_bank.log,utilization)
+	$(if $(filter top,$(FLAT_LEVEL)),$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_top.log,utilization))
+	$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/clocks.log,clock report)
