@@ -265,6 +265,10 @@ module stq_tb;
   bit [31:0]   aw_addr_q[$];
   bit [3:0]    aw_cache_q[$];
   bit [2:0]    aw_prot_q[$];
+  bit [31:0]   aw_ctrl_before_q[$];
+  bit [31:0]   aw_ctrl_after_q[$];
+  bit [31:0]   aw_ctrl_before;             // CTRL values that the pending address was issued between
+  bit [31:0]   aw_ctrl_after;
   bit [127:0]  w_data_q[$];
   bit [15:0]   w_strb_q[$];
   int          aw_count;
@@ -332,6 +336,8 @@ module stq_tb;
     aw_addr_q.delete();
     aw_cache_q.delete();
     aw_prot_q.delete();
+    aw_ctrl_before_q.delete();
+    aw_ctrl_after_q.delete();
     w_data_q.delete();
     w_strb_q.delete();
     aw_count = 0;
@@ -385,6 +391,9 @@ module stq_tb;
         request.close = core_req_close;
         request.gap = 0;
         model.accept(request, cycle);
+        if (model.debug)
+          $display("cycle %0d: %s %h data %h strb %b close %b in interval %0d", cycle, request.store ? "store" : "load",
+                   request.addr, request.data, request.strb, request.close, model.open_id);
         if (generated_keys.size() > 0) begin
           void'(generated_keys.pop_front());
           void'(generated_close.pop_front());
@@ -396,8 +405,11 @@ module stq_tb;
         if (request.close)
           closes_accepted++;
       end
-      if (chk_verdict_valid)
+      if (chk_verdict_valid) begin
+        if (model.debug)
+          $display("cycle %0d: verdict %s", cycle, chk_verdict_pass ? "pass" : "fail");
         model.verdict(chk_verdict_pass, cycle);
+      end
 
       // write channels
       // the synchronized reset lets go within three edges
@@ -407,6 +419,10 @@ module stq_tb;
         bench_fail($sformatf("cycle %0d: AW request %h withdrawn or changed before AWREADY", cycle, prev_awaddr));
       if (prev_wvalid && !prev_wready && (!m_axi_wvalid || m_axi_wdata != prev_wdata))
         bench_fail($sformatf("cycle %0d: W beat withdrawn or changed before WREADY", cycle));
+      if (m_axi_awvalid && (!prev_awvalid || prev_awready)) begin
+        aw_ctrl_before = model.ctrl;
+        aw_ctrl_after = model.ctrl_next;
+      end
       if (m_axi_awvalid && m_axi_awready) begin
         if (m_axi_awlen != 0 || m_axi_awsize != 3'b100 || m_axi_awburst != 2'b01 || m_axi_awid != 0
             || m_axi_awlock != 0 || m_axi_awqos != 0)
@@ -416,6 +432,8 @@ module stq_tb;
         aw_addr_q.push_back(m_axi_awaddr);
         aw_cache_q.push_back(m_axi_awcache);
         aw_prot_q.push_back(m_axi_awprot);
+        aw_ctrl_before_q.push_back(aw_ctrl_before);
+        aw_ctrl_after_q.push_back(aw_ctrl_after);
         aw_count++;
       end
       if (m_axi_wvalid && m_axi_wready) begin
@@ -439,8 +457,11 @@ module stq_tb;
       end
       while (aw_addr_q.size() > 0 && w_data_q.size() > 0) begin
         bit done;
+        if (model.debug)
+          $display("cycle %0d: AXI4 write %h strobes %h data %h", cycle, aw_addr_q[0], w_strb_q[0], w_data_q[0]);
         done = model.axi_write(aw_addr_q.pop_front(), w_data_q.pop_front(), w_strb_q.pop_front(),
-                               aw_cache_q.pop_front(), aw_prot_q.pop_front(), cycle);
+                               aw_cache_q.pop_front(), aw_prot_q.pop_front(), aw_ctrl_before_q.pop_front(),
+                               aw_ctrl_after_q.pop_front(), cycle);
         if (done)
           image_due = 1;
       end
@@ -577,6 +598,8 @@ module stq_tb;
     bit [31:0] unused;
     int resp;
     int waits;
+    if (offset == CSR_CTRL)
+      model.ctrl_next = data & CTRL_FIELDS;
     u_ahb.transfer(1, {24'h0, offset}, 3'd2, data, 2'b10, unused, resp, waits);
     if (resp != AHB_OKAY || waits > u_ahb.SERVED_WAIT_LIMIT)
       bench_fail($sformatf("write of CSR %h answered %0d after %0d wait cycles", offset, resp, waits));
@@ -1138,6 +1161,15 @@ module stq_tb;
     bit [31:0] status;
     line = make_addr(1, 40, 20'h0_3300, 0);
     other = make_addr(1, 40, 20'h0_3301, 1);
+
+    // An interval that saw core_close_req may be closed after any of its next four requests, which would split
+    // the filler. Close it with a load and start in one that opened with every interval free and the level low.
+    if (u_core.seen) begin
+      load(make_addr(1, 41, 20'h0_3300, 0), 1);
+      wait_quiet("parked line start");
+    end
+    if (u_core.seen || core_close_req !== 1'b0)
+      bench_fail("parked line: the open interval has already seen core_close_req");
     u_checker.configure(0, 0, 1, 1);
     filler = model.open_interval().id;
     for (int t = 0; t < WAYS; t++)
@@ -1216,8 +1248,8 @@ module stq_tb;
     start();
     case_set_overflow();
     case_bank_overflow();
-    case_parked_line();
     case_close_level();
+    case_parked_line();
   endtask
 
   // VERDICT CASES
@@ -1454,6 +1486,8 @@ module stq_tb;
           previous = model.ctrl;
           write = offset % 2;
           value = previous ^ 32'h1;
+          if (write)
+            model.ctrl_next = value;
           fork
             begin
               ahb(write, write ? CSR_CTRL : CSR_STATUS, value, data, resp);
@@ -1474,6 +1508,7 @@ module stq_tb;
             bench_fail($sformatf("CTRL %h after hresetn cut a transfer at offset %0d, expected %h%s", data, offset,
                                  previous, write ? $sformatf(" or %h", value) : ""));
           model.ctrl = data;
+          model.ctrl_next = data;
         end
       end
     join
@@ -1566,6 +1601,7 @@ module stq_tb;
     u_checker.send(1);
 
     // AXI4 error address, cache and protection from CTRL
+    wait_quiet("verdicts around a failure");
     csr_write(CSR_COUNT_CLEAR, 32'h0000_0300);
     check_counters("after clearing the AXI4 error counters");
     csr_write(CSR_CTRL, 32'h0000_06A1);

@@ -30,7 +30,7 @@ module stq_tb_ahb_master
   bit judging;                          // cleared while the bench drives random inputs
   int edges_since_release;
   int edges_in_reset;
-  logic reading;                        // data phase of a read in progress
+  bit read_phase;                       // data phase of a read sampled from the bus
 
   initial begin
     ahb_hsel = 0;
@@ -48,7 +48,7 @@ module stq_tb_ahb_master
     judging = 1;
     edges_since_release = 0;
     edges_in_reset = 0;
-    reading = 0;
+    read_phase = 0;
     trace = $test$plusargs("ahb_trace");
   end
 
@@ -61,7 +61,6 @@ module stq_tb_ahb_master
   always @(negedge hresetn) begin
     idle();
     reset_seen = judging;
-    reading <= 0;
   end
 
   // OUTPUT CHECKS
@@ -77,10 +76,16 @@ module stq_tb_ahb_master
     else begin
       edges_in_reset = 0;
       edges_since_release++;
-      if (reset_seen && ahb_hrdata !== 32'h0 && !(reading === 1'b1 && ahb_hready === 1'b1 && ahb_hresp === 1'b0)
+      if (reset_seen && ahb_hrdata !== 32'h0 && !(read_phase && ahb_hready === 1'b1 && ahb_hresp === 1'b0)
           && protocol_error == "")
         protocol_error = $sformatf("%t: HRDATA %h outside the last cycle of an OKAY read", $time, ahb_hrdata);
     end
+
+    // The data phase is taken from the bus values that this edge samples, so no task timing enters it
+    if (hresetn !== 1'b1)
+      read_phase = 0;
+    else if (ahb_hready === 1'b1)
+      read_phase = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b0;
   end
 
   // One transfer, address phase in the next cycle; resp is AHB_OKAY, AHB_ERROR, AHB_ABORTED or AHB_TIMEOUT.
@@ -100,6 +105,12 @@ module stq_tb_ahb_master
         return;
     end
     transfers++;
+
+    // The bus is driven a picosecond after the event that starts each phase and never at an hclk edge. At an
+    // edge, the Verilator schedule can let this task's updates reach the monitor above before it runs.
+    #0.001;
+    if (hresetn !== 1'b1)
+      return;
 
     // address phase
     ahb_hsel <= 1;
@@ -124,9 +135,11 @@ module stq_tb_ahb_master
     end while (ahb_hready !== 1'b1);
 
     // data phase
+    #0.001;
+    if (hresetn !== 1'b1)
+      return;
     idle();
     ahb_hwdata <= wdata;
-    reading <= !write && trans[1];
     waits = 0;
     error_first = 0;
     forever begin
@@ -134,7 +147,6 @@ module stq_tb_ahb_master
       if (hresetn !== 1'b1)
         return;
       if (ahb_hready === 1'b1) begin
-        reading <= 0;
         rdata = ahb_hrdata;
         resp = ahb_hresp === 1'b1 ? AHB_ERROR : AHB_OKAY;
         if (trace)

@@ -25,6 +25,7 @@ class stq_tb_model;
   bit [31:0] write_address[$];
   longint unsigned counters [stq_tb_pkg::COUNTERS];
   bit [31:0] ctrl;
+  bit [31:0] ctrl_next;                 // value of a CTRL write in progress, else ctrl
 
   // DRAIN FIGURE
   longint unsigned drain_cycles;
@@ -83,6 +84,7 @@ class stq_tb_model;
     foreach (counters[i])
       counters[i] = 0;
     ctrl = stq_tb_pkg::CTRL_RESET;
+    ctrl_next = stq_tb_pkg::CTRL_RESET;
     store_seq = 0;
     early_valid = 0;
     early_pass = 0;
@@ -538,8 +540,9 @@ class stq_tb_model;
 
   // AXI4 WRITES
   // Returns 1 when the write completes its interval, so that the memory image can be compared.
+  // A CTRL write takes effect at one clk edge inside its access, so an address issued then may carry either value.
   function bit axi_write(bit [31:0] addr, bit [127:0] data, bit [15:0] strb, bit [3:0] cache, bit [2:0] prot,
-                         int cycle);
+                         bit [31:0] ctrl_before, bit [31:0] ctrl_after, int cycle);
     stq_tb_interval interval;
     bit [27:0] line;
     bit found;
@@ -557,9 +560,10 @@ class stq_tb_model;
       fail($sformatf("cycle %0d: AXI4 write to %h while no verified interval has writes left", cycle, addr));
       return 0;
     end
-    if (cache != ctrl[7:4] || prot != ctrl[10:8])
-      fail($sformatf("cycle %0d: AXI4 write to %h with AWCACHE %h AWPROT %h, CTRL gives %h and %h",
-                     cycle, addr, cache, prot, ctrl[7:4], ctrl[10:8]));
+    if ((cache != ctrl_before[7:4] || prot != ctrl_before[10:8]) && (cache != ctrl_after[7:4] || prot != ctrl_after[10:8]))
+      fail($sformatf("cycle %0d: AXI4 write to %h with AWCACHE %h AWPROT %h, CTRL gives %h and %h%s", cycle, addr,
+                     cache, prot, ctrl_before[7:4], ctrl_before[10:8], ctrl_after == ctrl_before ? "" :
+                     $sformatf(" (or %h and %h while it changes)", ctrl_after[7:4], ctrl_after[10:8])));
     if (addr[3:0] != 0)
       fail($sformatf("cycle %0d: AXI4 write address %h is not line aligned", cycle, addr));
     line = addr[31:4];
