@@ -17,6 +17,7 @@ export BANK_LEF      ?= $(BANK_VIEWS)/stq_bank.lef
 export BANK_LIB_SLOW ?= $(BANK_VIEWS)/stq_bank_slow.lib
 export BANK_LIB_FAST ?= $(BANK_VIEWS)/stq_bank_fast.lib
 export BANK_LIB_TYP  ?= $(BANK_VIEWS)/stq_bank_typ.lib
+export BANK_GDS      ?= $(BANK_VIEWS)/stq_bank.gds
 
 # SYNTHESIS
 # The banks are left out of the sources, so each instance stays a black box timed by its views.
@@ -34,20 +35,40 @@ top-synth: $(TOP_NETLIST)
 
 # FLOORPLAN AND PLACEMENT
 # The netlist comes from synthesis above, so the flow's own synthesis outputs are taken as
-# made (-o) and each call runs only the stages that are out of date.
+# made (-o) and each call runs only the stages that are out of date. A stage is also redone
+# when a hook script or the settings are newer than its database.
 TOP_FLOW = $(TOP_RUN) $(FLOW_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_HOOKS = $(TOP_ROOT)/flow/stq_top
+TOP_STAGE_HOOKS = \
+  2_1_floorplan:$(TOP_CONFIG) 2_1_floorplan:$(TOP_HOOKS)/tracks.tcl 2_1_floorplan:$(TOP_HOOKS)/pins.tcl \
+  2_1_floorplan:$(TOP_HOOKS)/outline.tcl 2_1_floorplan:$(TOP_ROOT)/flow/stq_bank/scan_swap.tcl \
+  2_2_floorplan_macro:$(TOP_HOOKS)/place_banks.tcl 2_2_floorplan_macro:$(TOP_HOOKS)/bank_supply.tcl \
+  2_4_floorplan_pdn:$(TOP_HOOKS)/pdn.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/post_pdn.tcl \
+  2_4_floorplan_pdn:$(TOP_HOOKS)/south_feed.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/outer_margins.tcl \
+  3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
+  5_1_grt:$(TOP_HOOKS)/bank_antennas.tcl 2_1_floorplan:$(TOP_HOOKS)/layers.tcl
 
+define top_stale_stages
+	for pair in $(TOP_STAGE_HOOKS); do \
+	  stage=$(TOP_RESULTS)/$${pair%%:*}.odb; hook=$${pair#*:}; \
+	  if [ -f $$stage ] && [ $$hook -nt $$stage ]; then echo "$$hook is newer than $$stage"; rm -f $$stage; fi; \
+	done
+endef
+
+# The flow takes both files as made, so a new netlist or constraint file also removes the
+# first database, and every stage after it is then redone.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || (cp $< $@ && rm -f $(TOP_RESULTS)/1_synth.*)
 
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || (cp $< $@ && rm -f $(TOP_RESULTS)/1_synth.*)
 
 .PHONY: top-floorplan top-place
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(top_stale_stages)
 	$(TOP_FLOW) floorplan
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=2_floorplan
 
@@ -55,6 +76,30 @@ top-place: top-floorplan
 	$(TOP_FLOW) place place_repair_timing
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_6_place_repair_timing
+
+# CLOCK TREE AND ROUTING
+# Each stage keeps its database and DEF. The GDS waits for the bank's own GDS.
+.PHONY: top-cts top-grt top-route
+top-cts: top-place
+	$(top_stale_stages)
+	$(TOP_FLOW) $(TOP_RESULTS)/4_cts.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=4_cts
+
+top-grt: top-cts
+	$(top_stale_stages)
+	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=5_1_grt
+
+top-route: top-grt
+	$(TOP_FLOW) $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=5_2_route
+
+# FILL AND GDS
+# The GDS takes the four bank instances from the bank's own GDS.
+.PHONY: top-final
+top-final: top-route $(BANK_GDS)
+	$(TOP_FLOW) finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=6_final
 
 # DEF OF A STAGE
 # The router's database is read by the router alone, so each stage is also written as DEF.
@@ -74,13 +119,29 @@ top-notch:
 	  || (tail -5 $(TOP_BUILD)/notch_$(TOP_STAGE).log; exit 1)
 	grep "^notch" $(TOP_BUILD)/notch_$(TOP_STAGE).log
 
-# PLACED TIMING
-.PHONY: top-placed-timing
+# TOPMETAL2 SPACING OF A STAGE
+.PHONY: top-tm2
+top-tm2:
+	cd $(TOP_RESULTS) && STAGE=$(TOP_STAGE) $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) \
+	  -exit $(TOP_ROOT)/flow/stq_top/tm2_stage.tcl > $(TOP_BUILD)/tm2_$(TOP_STAGE).log 2>&1 \
+	  || (tail -5 $(TOP_BUILD)/tm2_$(TOP_STAGE).log; exit 1)
+	grep "^TopMetal2" $(TOP_BUILD)/tm2_$(TOP_STAGE).log
+
+# TIMING OF A STAGE
+# Slack at the slow corner for setup and the fast one for hold, with the utilization of the
+# corner region, in timing_STAGE.rpt.
+TOP_STAGE_SDC = $(TOP_RESULTS)/$(if $(filter 2_% 3_%,$(TOP_STAGE)),3_place,$(if $(filter 4_%,$(TOP_STAGE)),4_cts,5_1_grt)).sdc
+.PHONY: top-timing top-placed-timing
+top-timing:
+	cd $(TOP_RESULTS) && STAGE=$(TOP_STAGE) STAGE_SDC=$(TOP_STAGE_SDC) \
+	  SLOW_LIBS="$(CELL_LIB_SLOW) $(BANK_LIB_SLOW)" FAST_LIBS="$(CELL_LIB_FAST) $(BANK_LIB_FAST)" \
+	  DIE_AREA="$(TOP_OUTLINE)" LAYERS_TCL=$(TOP_ROOT)/flow/stq_top/layers.tcl PLATFORM_DIR=$(KIT_DIR) \
+	  $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/stage_timing.tcl \
+	  > $(TOP_BUILD)/timing_$(TOP_STAGE).rpt 2>&1
+	grep -E "^(worst|tns|corner region)" $(TOP_BUILD)/timing_$(TOP_STAGE).rpt
+
 top-placed-timing:
-	cd $(TOP_RESULTS) && STAGE=3_6_place_repair_timing SLOW_LIBS="$(CELL_LIB_SLOW) $(BANK_LIB_SLOW)" \
-	  FAST_LIBS="$(CELL_LIB_FAST) $(BANK_LIB_FAST)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(TOP_RUN) $(PNR_EXE) \
-	  -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/placed_timing.tcl > $(TOP_BUILD)/placed_timing.rpt 2>&1
-	grep -E "^(worst|tns)" $(TOP_BUILD)/placed_timing.rpt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-timing TOP_STAGE=3_6_place_repair_timing
 
 # PIN ACCESS TRIAL
 # Routes the interface nets of one R270 bank on the placed top. A violation left by the
@@ -111,7 +172,7 @@ top-global-route:
 top-picture:
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(BANK_LEF)" PICTURE_DEF=$(TOP_RESULTS)/3_6_place_repair_timing.def \
 	PICTURE_PNG=$(TOP_BUILD)/stq_top_placed.png PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
-	PICTURE_CORNER="3780 0 5361.12 760" PICTURE_CORNER_PNG=$(TOP_BUILD)/stq_top_corner.png \
+	PICTURE_CORNER="3780 0 $(word 3,$(TOP_OUTLINE)) 760" PICTURE_CORNER_PNG=$(TOP_BUILD)/stq_top_corner.png \
 	  $(TOP_RUN) $(VIEW_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/picture.tcl
 
 # SIGN-OFF
