@@ -92,7 +92,9 @@ set_output_delay {*}$outside_ahb -min 0.0 [get_ports {scan_out[4]}]
 # RESETS
 if {$mode eq "shift"} {
   # With test_mode high the resets bypass their synchronizers and come straight from the tester.
-  set_input_delay {*}$outside -max 10.0 [get_ports rst_n]
+  # rst_n also reaches the AHB-Lite front end's core-reset synchronizer, a crossing bounded at
+  # one core period, so the tester drives it within the core port's 3 ns.
+  set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
   set_input_delay {*}$outside_ahb -max 10.0 [get_ports hresetn]
   set_input_delay {*}$outside_ahb -min 0.0 [get_ports hresetn]

@@ -39,7 +39,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 {*}[strap_settings R0]
 add_pdn_stripe -grid top -layer TopMetal2 {*}[strap_settings R270]
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# The rails meet the TopMetal1 straps through two cuts a layer. Stacks as wide as the strap
+# took the signal tracks under and across every strap column of the corner region, and the
+# global route overflowed only there.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # BANKS

@@ -43,3 +43,36 @@ puts [format "corner region %.2f x %.2f um, inner corner (%.2f %.2f), margins ea
 if {$east_gap < $margin || $north_gap < $margin || $corner_west > $inner_x} {
   error "the banks do not fit the outline with $margin um margins"
 }
+
+# INNER MARGIN OF THE SOUTH ARM
+# Nothing of the top sits between the south arm's banks and the notch, and the rail of the top
+# row there lies on the notch edge, where no strap can reach it. The rows are therefore cut
+# back to the near bank's port edge, so that no rail is left unfed. The row on the notch edge
+# is cut back to the inner corner, since its rail is fed only from its east end.
+set trim_x [ord::microns_to_dbu [expr {$near_x + $bank_width - 15.0}]]
+set arm_top [ord::microns_to_dbu [expr {$margin + $bank_height}]]
+set trimmed 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $arm_top || [$box yMax] > [ord::microns_to_dbu $inner_y] || [$box xMin] >= $trim_x} {
+    continue
+  }
+  set row_trim $trim_x
+  if {[$box yMax] == [ord::microns_to_dbu $inner_y]} {
+    set row_trim [ord::microns_to_dbu $inner_x]
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  incr trimmed
+  set start [expr {int(ceil(double($row_trim) / $site_width)) * $site_width}]
+  if {$row_end > $start} {
+    odb::dbRow_create [ord::get_db_block] $name $site $start $y $orient HORIZONTAL \
+      [expr {($row_end - $start) / $site_width}] $site_width
+  }
+}
+puts "inner margin of the south arm: $trimmed rows cut back to x [format %.2f [ord::dbu_to_microns $trim_x]]"

@@ -1,7 +1,8 @@
 # SCAN CHAINS
-# Chains 0 to 3 hold the clk flip-flops in four bands from south to north, chain 4 the hclk
-# flip-flops. Each chain is stitched by location after global placement, runs west along the
-# lower half of its band and back east along the upper half, and starts and ends at its ports.
+# Chain i of 0 to 3 enters at scan_in[i], passes chain i of each bank, then the clk flip-flops
+# of one of four bands from south to north, and leaves at scan_out[i]. Chain 4 holds the hclk
+# flip-flops alone. The top's part of each chain is stitched by location after global
+# placement, and runs west along the lower half of its band and back east along the upper half.
 
 # The flow sources hooks inside a procedure, so the values that the procedures read are global.
 global block
@@ -148,6 +149,25 @@ for {set chain 0} {$chain < 5} {incr chain} {
     $in_port connect [odb::dbNet_create $block "scan_in\[$chain\]"]
   }
   set previous [inner_net [$in_port getNet]]
+
+  # Each arm is passed near bank first, so that every far bank joins its near one through
+  # the arm's outer margin.
+  if {$chain < 4} {
+    foreach name {u_bank2 u_bank3 u_bank1 u_bank0} {
+      set bank [$block findInst $name]
+      set bank_in [$bank findITerm "scan_in\[$chain\]"]
+      set bank_out [$bank findITerm "scan_out\[$chain\]"]
+      if {[$bank_in getNet] ne "NULL"} {
+        $bank_in disconnect
+      }
+      $bank_in connect $previous
+      if {[$bank_out getNet] eq "NULL"} {
+        $bank_out connect [odb::dbNet_create $block "${name}_scan_out\[$chain\]"]
+      }
+      set previous [$bank_out getNet]
+    }
+  }
+
   foreach inst [lindex $chains $chain] {
     set data [$inst findITerm SCD]
     if {[$data getNet] ne "NULL"} {
@@ -183,8 +203,19 @@ for {set chain 0} {$chain < 5} {incr chain} {
       $iterm connect $previous
     }
   }
-  foreach bterm [$out_net getBTerms] {
-    $bterm connect $previous
+  # A port that the tie drove straight gets a buffer of its own beside it, so that the last
+  # flip-flop does not drive the pin.
+  if {[llength [$out_net getBTerms]] > 0} {
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+    set port_box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
+    $port_buffer setLocation [$port_box xMin] [$port_box yMin]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_pin\[$chain\]"]
+    [$port_buffer findITerm X] connect $port_net
+    foreach bterm [$out_net getBTerms] {
+      $bterm connect $port_net
+    }
   }
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $out_net

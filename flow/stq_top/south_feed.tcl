@@ -9,6 +9,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   lassign [$inst getOrigin] origin_x origin_y
+  set bank_height [[$inst getMaster] getHeight]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
@@ -16,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $top_metal} {
+        if {[$box getTechLayer] ne $top_metal || [$box getDY] < 0.95 * $bank_height} {
           continue
         }
         set swire [odb::dbSWire_create $net ROUTED]
