@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are at the slow
+corner, hold at the fast one. Stage figures come from the flow's own reports
+unless the stage is "sign-off", which is the sign-off command's extracted
+timing. A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - bank
+     - detailed placement
+     - 0.00
+     - 0.00
+     - -0.36 (before the tree)
+     - -
+     - -
+     - 8,823 cells at synthesis, 46.2% utilization
+     - `r01_bank_trial_placement.rst`
+   * - r02
+     - top, stand-in bank
+     - detailed placement, interface route of u_bank2
+     - -0.27
+     - -7.92
+     - +0.05
+     - 8 (before the tree)
+     - 0 in the trial
+     - 18,087 cells at synthesis, corner 1550.88 x 680.4 um
+     - `r02_top_standin_placement.rst`
+   * - r03
+     - bank
+     - sign-off (layout, timing, DRC, LVS)
+     - +0.036
+     - 0.00
+     - +0.022
+     - 47 at global route, 0 after detailed route
+     - 0
+     - 12,906 cells, 48.0% utilization
+     - `r03_bank_route.rst`
+   * - r04
+     - top
+     - GDS, sign-off timing
+     - -0.160
+     - -1.355
+     - -0.049 (removal, shift)
+     - 1 track at global route
+     - 0 router violations
+     - 18,104 cells at synthesis, corner 1314.32 x 680.4 um
+     - `r04_top_route.rst`
