@@ -5,7 +5,10 @@ humphreys-stq design review
 The plan was reviewed against the requirements before any design work. Each
 finding was shown with a failing case, and the humphreys-stq plan and interface
 carry its fix. Findings R1 to R5 were found later by reading the revised plan,
-with nothing run. Runs whose name is still open are marked "to be named".
+with nothing run. Findings V1 to V4 came from the protocol models and the
+testbench after the RTL was written. A run named in the last column is a run of
+the testbench, a case replayed by its traces run, or a layout run of the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +26,8 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - blocks a requirement
      - The pending-store table gives a younger request to the same set its view
        of the ways.
-     - bench run (to be named) of back-to-back stores to one line and to one
-       set across a close, and the pipeline model
+     - ordering run (back-to-back stores to one line and to one set across a
+       close), the traces run (``model_pending_view``) and the pipeline model
    * - O2
      - A store delays a load in bank 0 by a cycle, and a load to an idle bank
        taken a cycle later reaches the top in the same cycle. One answer port
@@ -33,8 +36,9 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - Loads own the index read at n+3 and the line read at n+5, and all other
        work takes the other cycles. A store is visible only after its last
        write.
-     - latency run with store and drain traffic in the probed bank, and the
-       pipeline model for answer order
+     - latency run, with store and drain traffic in the probed bank (8
+       cycles minimum and maximum from every bank), and the pipeline model for
+       answer order
    * - O3
      - A byte store to a new line takes a way last used by another line with a
        full mask. Loads of the new line's other words then hit the old bytes,
@@ -43,16 +47,16 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - An allocating store writes the whole row, with the older version merged
        and its mask ORed with the strobes. Only a hit writes under the strobes
        alone.
-     - bench run (to be named) that reuses a drained way for a partial store,
-       loads the other words and checks the drained beat
+     - ordering run (a drained way reused for a partial store, the other
+       words loaded and the drained beat checked)
    * - O4
      - A drained line leaves the index before its write completes. A load then
        misses, and the core pair's read of memory can pass the write in flight.
      - risk
      - Drained entries stay valid until their interval retires after its last
        write response.
-     - bench run (to be named) with delayed write responses while loads probe
-       the draining lines
+     - ordering run (delayed write responses while loads probe the draining
+       lines)
    * - L1
      - The index SRAMs hold unknown or stale rows after power-up, ``rst_n`` or
        scan shift. The first load's hit mask is unknown, and new stores seed
@@ -60,9 +64,9 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - blocks a requirement
      - Each bank clears its 64 index rows after ``rst_n`` while
        ``core_req_ready`` stays low. A_MEN is held low during shift.
-     - four-state reset run with a request at the first cycle of
-       ``core_req_ready``, and ``rst_n`` in mid-traffic followed by loads of
-       every line written before it (to be named)
+     - core_reset run (``rst_n`` in mid-traffic, a request in the first
+       ready cycle, then loads of every line written before it), the
+       bus_reset run from a random start state, and the four-state reset run
    * - L2
      - After interval 5 fails, a store of 5 still on its way to a bank is
        written after the sweep, or the restarted core seeds from an unswept
@@ -71,8 +75,8 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - ``core_req_ready`` is low until every bank has swept and no swept store
        is left in the bypass. Unsent swept stores are never sent. A number is
        reused only when nothing carries it.
-     - bench run (to be named) failing an interval while an older one drains
-       under AXI4 backpressure, with stores of the failed one still queued
+     - verdicts run (a fail while an older interval drains under AXI4
+       backpressure, with stores of the failed one still queued)
    * - L3
      - An interval stores five new lines to one four-way set. The fifth store
        waits, credits run out, ``core_req_ready`` falls and the close can
@@ -81,8 +85,8 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - The store parks in the bypass and is written after its interval's bank
        lines. ``core_close_req`` asks for the close, with four entries kept for
        the requests that may follow.
-     - bench runs (to be named) with more stores to one set than it has ways
-       and more lines than a bank holds, and the message model for deadlock
+     - parking run (more stores to one set than it has ways, and more lines
+       than a bank holds), and the message model for deadlock
    * - L4
      - With all eight intervals in use, the verdict comes while the request
        carrying the close is held at the port. Dropping it shifts every later
@@ -90,8 +94,8 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - likely miss
      - One early-verdict register holds it until the close is taken. A verdict
        that finds it full is dropped and counted.
-     - bench run (to be named) raising the verdict while the close is stalled,
-       for a pass and a fail
+     - verdicts run (the verdict raised while the close is stalled, for a
+       pass and a fail)
    * - L5
      - ``rst_n`` comes after an address handshake with WREADY low. The
        controller pairs the next data beat with the old address, and old
@@ -99,8 +103,9 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - likely miss
      - ``rst_n`` is also ARESETn of the AXI4 link and the reset of the core pair
        and the checker.
-     - bench run (to be named) with ``rst_n`` alone while W is stalled, then a
-       full interval drained and checked
+     - core_reset run (``rst_n`` alone while W is stalled, then a full
+       interval drained and checked), and the bus_reset run from a random start
+       state
    * - B1
      - Bus pins on Metal3 and Metal5 suit the bank's port edge in R0. In R270
        that edge is horizontal and the abstract blocks every bank layer, so no
@@ -108,16 +113,17 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - likely miss
      - Every bus pin has Metal3 and Metal4 shapes at one place. Rotated banks
        are placed by script.
-     - global and detailed route of a top with one R270 bank before the pins
-       are frozen, with no pin-access error
+     - pin-access trial of one R270 bank, 860 nets with no violation, on the
+       stand-in (r02) and on the routed bank's views (r04). It was seen to fail
+       on a bad abstract (r02).
    * - B2
      - Three 256x48 macros with 20 um between them fill a 1830 um bank to within
        0.56 um, so the core margin and halos cannot fit.
      - likely miss
      - The bank is about 1870 x 640 um with 20 um between macros and to the
        edges. No repeater stands over the rows.
-     - bank floorplan and placement run, with the floorplan check of macro
-       positions and halos
+     - bank floorplan, placement and route with the floorplan check of macro
+       positions and halos (r03)
    * - B3
      - A 670 x 670 um corner sized by the arm width puts 260,000 um2 of cells at
        58% density where 1,240 arm wires and the AXI4, AHB-Lite and core pins
@@ -125,8 +131,8 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - likely miss
      - The corner region is sized from the synthesized area at about 50%
        density and runs west along the south arm.
-     - top placement and global route with the measured density and no
-       overflow in the corner
+     - top placement and global route with the corner sized from the
+       measured area, 50.3% after placement and an overflow of one track (r04)
    * - B4
      - Each far bank has 310 feedthrough inputs to tie, and its clock, reset and
        scan nets have no route through the near bank.
@@ -134,15 +140,16 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - The top's rows fill every margin and channel. Ties sit beside the pins,
        and the far banks' control nets run in the arm's outer margin, buffered
        there.
-     - top placement with the ties placed and the far banks' clock slew within
-       its limit
+     - top placement and route with the ties, diodes and far-bank control
+       nets in the outer margins (r04). The far banks' clock slew has not been
+       measured on sign-off's parasitics yet.
    * - B5
      - The installed power-grid generator may not take the L polygon, and a
        grid over the bounding box would lie over the core pair's notch.
      - risk
      - The top's grid is built as two rectangles if the polygon fails.
-     - check that no shape on any layer lies in the notch, seen to fail once on
-       a grid over the bounding box
+     - notch check, no shape in the notch (r02, r04). The grid took the L
+       polygon, so the two rectangles were not needed.
    * - R1
      - Interval 2 parks a store to a line whose set is full. After a way frees,
        interval 3 stores to that line in the bank, seeded without the parked
@@ -151,8 +158,8 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - blocks a requirement
      - Every later store to a line that has a parked store is parked too, until
        the parked one retires.
-     - bench run (to be named) storing to a line from a younger interval while
-       an older store to it is parked, and the pipeline model
+     - parking run (a younger interval stores to a line while an older store
+       to it is parked), and the traces run (``model_park_later``)
    * - R2
      - After a failure, a pass that the checker had already queued arrives and
        is applied to the restarted interval, so its unverified stores are
@@ -160,8 +167,8 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - blocks a requirement
      - The checker sends no verdict for a swept interval. The tracker discards
        every verdict until ``core_req_ready`` rises again and counts them.
-     - bench run (to be named) sending a pass just after a fail, and the message
-       model
+     - verdicts run (a pass just after a fail), the traces run
+       (``model_stale_verdict``), and the message model
    * - R3
      - When interval 2 is freed before its entries are cleared, they rank as
        the youngest against the new oldest interval 3. A load then returns an
@@ -169,16 +176,16 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - blocks a requirement
      - The retiring interval stays the oldest sent to the banks until every bank
        reports its clear done.
-     - bench run (to be named) loading lines that hold versions of a retiring
-       and a younger interval during the clear, and the pipeline model
+     - ordering run (loads of lines that hold versions of a retiring and a
+       younger interval during the clear), and the pipeline model
    * - R4
      - A verdict comes early, and the drain reads a line while the interval's
        last store to it still waits for a bank credit. Memory misses that store.
      - blocks a requirement
      - A drain starts only after the close is taken and the bypass reports each
        of the interval's stores visible or parked.
-     - bench run (to be named) with an early pass while the last stores wait for
-       credits, and the pipeline model
+     - ordering run (an early pass while the last stores wait for credits),
+       and the traces run (``model_drain_before_visible``)
    * - R5
      - ``core_close_req`` stays high from one interval into the next. The new
        interval has no bound on its requests, fills the reserve with parked
@@ -187,5 +194,43 @@ with nothing run. Runs whose name is still open are marked "to be named".
      - ``core_close_req`` is a level that applies to each interval. One opened
        while it is high also closes within four requests, with entries kept
        for them.
-     - bench run (to be named) holding ``core_close_req`` high across several
-       intervals, and the message model for deadlock
+     - parking run (``core_close_req`` held high across several
+       intervals), and the message model for deadlock
+   * - V1
+     - Intervals 0 and 1 both hold a version of one line and both drain.
+       Interval 1 finishes its writes first and its clear removes its entry,
+       while interval 0's older entry is still valid. A load of the line then
+       returns interval 0's bytes.
+     - blocks a requirement
+     - Intervals retire in order. CLEAR(k+1) goes out only after every bank
+       has reported the clear of k done.
+     - message model, and the traces run (``model_retire_order``)
+   * - V2
+     - A store of interval 3 to a line is already on its way to the bank when
+       interval 2's store to that line parks, so the bypass does not park it.
+       A clear frees a way of the set before it reaches the head of the queue,
+       and it allocates without the parked bytes, as in R1.
+     - blocks a requirement
+     - Each set has a park marker that takes the parked store's interval. A
+       store that finds no entry of its line for its own interval in a marked
+       set parks, until a CLEAR or SWEEP of the marked interval finishes in
+       that bank.
+     - parking run (a store to a line whose parked store has not retired, with
+       a way free)
+   * - V3
+     - A load reads the index one cycle before the clear of interval 0 writes
+       it, and ``cmd_oldest`` moves to interval 1 before the load's compare.
+       Interval 0's entry then ranks as the youngest, and the load returns its
+       stale bytes.
+     - blocks a requirement
+     - A load carries ``cmd_oldest`` from its index read to its compare.
+     - pipeline model, and the traces run (``model_load_oldest``)
+   * - V4
+     - An interval holds bank lines and a parked store. The AXI4 master writes
+       the parked store before one of the interval's bank lines (parking run,
+       cycle 2491). The write order that the interface states, every bank line
+       of the interval and then its parked stores, is broken.
+     - blocks a requirement
+     - Open. The AXI4 master must issue an interval's parked stores only after
+       its last bank line.
+     - parking run, which fails until the fix

@@ -502,10 +502,10 @@ whenever the ``clk`` domain is out of reset. The number of writes outstanding
 is not fixed, and the responses are taken in write order.
 
 An interval retires after the response to its last write, whatever that
-response is. A response other than OKAY adds one to AXI_ERRORS, and when
-AXI_ERRORS was 0 its write address is captured in AXI_ERROR_ADDR. The write is
-not retried. An interval with no stores issues no write and retires when every
-bank has finished its drain.
+response is, and never before an older interval. A response other than OKAY
+adds one to AXI_ERRORS, and when AXI_ERRORS was 0 its write address is captured
+in AXI_ERROR_ADDR. The write is not retried. An interval with no stores issues
+no write and retires when every bank has finished its drain.
 
 After every write has an OKAY response, memory holds for each line the bytes of
 the stores of passed intervals, applied in the order they were taken. No byte of
@@ -808,7 +808,9 @@ register. A far bank's own ``ft_*`` inputs are tied low.
      - in
      - 1
      - asynchronous
-     - reset, released through the bank's own synchronizer
+     - reset, released through the bank's own synchronizer. The top drives it
+       from its own synchronized core reset, so the bank leaves reset four
+       ``clk`` edges after ``rst_n`` of the top rises.
    * - ``test_mode``
      - in
      - 1
@@ -1076,6 +1078,8 @@ Bank protocol
 - The top sends at most one request per cycle, and a command may come in the
   same cycle as a load or a store. A store and a command that arrive together
   are queued store first.
+- The top sends the stores of one bank in the order it took them from the core
+  pair.
 - A load sampled by the bank's port register at edge m is answered by
   ``rsp_*`` loaded at edge m+5. Loads take no credit and never wait.
 - A store or a command needs a credit. The top holds ``BANK_QUEUE`` = 8 credits
@@ -1086,17 +1090,22 @@ Bank protocol
   under its strobes and ORs the strobes into the mask. Otherwise it takes an
   invalid way and writes the whole row, with the youngest older version of the
   line merged under it and that version's mask ORed with the strobes (zero
-  without an older version). With no invalid way it writes nothing.
+  without an older version). With no invalid way, or with the set's park
+  marker set, it writes nothing (see Full sets and parked stores).
 - Each store gets exactly one ``vis_valid`` report, in the order the stores
   arrived, after its last write or with ``vis_parked`` = 1 when it wrote
   nothing. This includes a store that a later SWEEP removes.
 - The load answer is the youngest valid version of the line, ranked by
-  (interval - ``cmd_oldest``) mod 8 with larger younger. ``rsp_hit`` is its mask
-  for the word, and bytes not hit read 0. With no version, both are 0.
+  (interval - ``cmd_oldest``) mod 8 with larger younger. The load uses
+  ``cmd_oldest`` as it stood when it read the index, even when the value
+  changes before its compare. ``rsp_hit`` is its mask for the word, and bytes
+  not hit read 0. With no version, both are 0.
 - DRAIN(k) sends every line of k on ``drn_*``, one line at each edge where
   ``drn_valid`` and ``cmd_drn_ready`` are both high, and then reports done. The
   entries of k stay valid.
 - SWEEP(k) and CLEAR(k) invalidate every entry of k and then report done.
+- The top sends CLEAR(k+1) to any bank only after every bank has reported done
+  for CLEAR(k), so intervals retire in order.
 - Each command gets exactly one ``done_valid`` report, in command order.
 - While ``rst_n`` is low every output of the bank but the feedthroughs is 0.
   After its release the bank writes valid = 0 to all 64 index rows and then
