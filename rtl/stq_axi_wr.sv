@@ -283,6 +283,14 @@ module stq_axi_wr
   logic               response_valid;
   logic [1:0]         response_code;
 
+  // Both next counts are formed ahead of issue, which arrives late from m_axi_awready, so issue
+  // only selects between them.
+  logic [4:0]         outstanding_kept;
+  logic [4:0]         outstanding_raised;
+
+  assign outstanding_kept = outstanding - {4'd0, response_valid};
+  assign outstanding_raised = outstanding_kept + 5'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_bready <= 1'b0;
@@ -300,7 +308,7 @@ module stq_axi_wr
       response_code <= m_axi_bresp;
       ev_line <= m_axi_awvalid & m_axi_awready;
       ev_axi_error <= 1'b0;
-      outstanding <= outstanding + {4'd0, issue} - {4'd0, response_valid};
+      outstanding <= issue ? outstanding_raised : outstanding_kept;
       if (issue) begin
         write_count <= write_count + COUNT_W'(1);
       end

@@ -58,7 +58,8 @@ module stq_bypass
   output logic                   ev_parked
 );
 
-  localparam int LOAD_STAGES = 7;                      // merge result held from edge n+1 to n+7
+  localparam int LOAD_STAGES = 7;                      // load valid held from edge n+1 to n+7
+  localparam int MERGE_STAGES = LOAD_STAGES - 1;       // merge result held from edge n+2 to n+7
 
   // ENTRY STATE
   logic [ENTRIES-1:0]            live;
@@ -96,19 +97,36 @@ module stq_bypass
   // REQUEST COMPARE
   logic [ENTRIES-1:0]            line_match;
   logic [ENTRIES-1:0]            word_match;
-  logic [ENTRIES-1:0]            lane_match   [4];
-  logic [ENTRIES-1:0]            lane_select  [4];
-  logic [31:0]                   merge_data;
-  logic [3:0]                    merge_hit;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       line_match[i] = live[i] & (entry_line[i] == port_line);
       word_match[i] = line_match[i] & ~swept[i] & (entry_word[i] == port_word);
     end
+  end
+
+  // LOAD MATCH
+  // A load's matches are registered at n+1 and merged youngest first by n+2. Entry fields and ages
+  // change only when an entry is taken, and no entry is taken at the edge that registers a load,
+  // so the merge reads them as they were at the compare.
+  logic [ENTRIES-1:0]            load_match;
+  logic [ENTRIES-1:0]            lane_match   [4];
+  logic [ENTRIES-1:0]            lane_select  [4];
+  logic [31:0]                   merge_data;
+  logic [3:0]                    merge_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_match <= '0;
+    end else begin
+      load_match <= word_match & {ENTRIES{port_valid & ~port_store}};
+    end
+  end
+
+  always_comb begin
     for (int l = 0; l < 4; l++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        lane_match[l][i] = word_match[i] & entry_strb[i][l];
+        lane_match[l][i] = load_match[i] & entry_strb[i][l];
       end
     end
   end
@@ -421,21 +439,21 @@ module stq_bypass
 
   // LOAD PIPELINE
   logic [LOAD_STAGES-1:0]        load_valid;
-  logic [31:0]                   load_data    [LOAD_STAGES];
-  logic [3:0]                    load_hit     [LOAD_STAGES];
+  logic [31:0]                   load_data    [MERGE_STAGES];
+  logic [3:0]                    load_hit     [MERGE_STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid <= '0;
-      for (int s = 0; s < LOAD_STAGES; s++) begin
+      for (int s = 0; s < MERGE_STAGES; s++) begin
         load_data[s] <= '0;
         load_hit[s] <= '0;
       end
     end else begin
       load_valid <= {load_valid[LOAD_STAGES-2:0], port_valid & ~port_store};
       load_data[0] <= merge_data;
-      load_hit[0] <= merge_hit & {4{port_valid & ~port_store}};
-      for (int s = 1; s < LOAD_STAGES; s++) begin
+      load_hit[0] <= merge_hit;
+      for (int s = 1; s < MERGE_STAGES; s++) begin
         load_data[s] <= load_data[s-1];
         load_hit[s] <= load_hit[s-1];
       end
@@ -463,9 +481,9 @@ module stq_bypass
     end else begin
       core_rsp_valid <= load_valid[LOAD_STAGES-1];
       for (int l = 0; l < 4; l++) begin
-        core_rsp_data[8*l +: 8] <= load_hit[LOAD_STAGES-1][l] ? load_data[LOAD_STAGES-1][8*l +: 8] : bank_data[8*l +: 8];
+        core_rsp_data[8*l +: 8] <= load_hit[MERGE_STAGES-1][l] ? load_data[MERGE_STAGES-1][8*l +: 8] : bank_data[8*l +: 8];
       end
-      core_rsp_hit <= load_hit[LOAD_STAGES-1] | bank_hit;
+      core_rsp_hit <= load_hit[MERGE_STAGES-1] | bank_hit;
     end
   end
 
