@@ -624,7 +624,8 @@ module stq_tb;
     bit [31:0] data;
     for (int i = 0; i < COUNTERS; i++) begin
       csr_read(8'(CSR_STORES + 4 * i), data);
-      if (data != 32'(model.counters[i]))
+      if (i == C_PARKED ? data < 32'(model.counters[i]) || data > 32'(model.counters[i] + model.parked_undecided) :
+                          data != 32'(model.counters[i]))
         bench_fail($sformatf("%s: counter at %h reads %0d (%h), the model counts %0d (%h)", what, CSR_STORES + 4 * i,
                              data, data, model.counters[i], 32'(model.counters[i])));
     end
@@ -704,6 +705,8 @@ module stq_tb;
       return 0;
     if (!generator_strict && model.open_has_line(addr) && !generated_close_queued())
       return 1;
+    if (model.set_marked(addr, cycle))
+      return 0;
     return model.set_load(addr, cycle) + queued_in_set(key) < WAYS;
   endfunction
 
@@ -1152,15 +1155,23 @@ module stq_tb;
     wait_quiet("bank overflow", 40000);
   endtask
 
-  // A store to a line whose parked store has not retired parks too, even with a way free.
+  // A store to a line whose parked store has not retired parks too, even with a way free. The park marker holds
+  // other lines of the set back as well, and a store that comes as the marking interval retires may go either way.
   task automatic case_parked_line();
     bit [31:0] line;
     bit [31:0] other;
+    bit [31:0] early;
+    bit [31:0] late;
+    bit [31:0] spare;
     int filler;
     int parking;
+    int marking;
     bit [31:0] status;
     line = make_addr(1, 40, 20'h0_3300, 0);
     other = make_addr(1, 40, 20'h0_3301, 1);
+    early = make_addr(1, 40, 20'h0_3302, 2);
+    late = make_addr(1, 40, 20'h0_3303, 3);
+    spare = make_addr(1, 40, 20'h0_3304, 0);
 
     // An interval that saw core_close_req may be closed after any of its next four requests, which would split
     // the filler. Close it with a load and start in one that opened with every interval free and the level low.
@@ -1205,6 +1216,36 @@ module stq_tb;
     store(line, 32'h4444_4444, 4'b1001);
     load(line);
     load(line, 1, 12);
+    u_core.wait_idle();
+    marking = model.open_interval().id - 1;
+    cycles(2);
+    u_checker.send(1);
+
+    // marker of a retiring interval
+    while (model.intervals[marking].last_response_cycle < 0)
+      @(posedge clk);
+    store(early, 32'h5555_5555, 4'hF);
+    store(early + 4, 32'h6666_6666, 4'b0011);
+    load(early);
+    load(early + 4, 1);
+    u_core.wait_idle();
+    marking = model.open_interval().id - 1;
+    cycles(2);
+    u_checker.send(1);
+    while (model.intervals[marking].last_response_cycle < 0)
+      @(posedge clk);
+    cycles(40);
+    store(late, 32'h7777_7777, 4'hF);
+    load(late, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("parked line");
+
+    // marker gone with every interval free, so two words make one bank line
+    store(spare, 32'h8888_8888, 4'hF);
+    store(spare + 4, 32'h9999_9999, 4'hF);
+    load(spare, 1);
     u_core.wait_idle();
     cycles(2);
     u_checker.send(1);

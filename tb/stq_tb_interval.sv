@@ -17,9 +17,15 @@ class stq_tb_interval;
   bit         line_done [bit [27:0]];
   int         lines_left;
 
-  // PARKED STORES IN ARRIVAL ORDER
+  // LINES THAT MAY HAVE PARKED, OWN BYTES ONLY
+  bit [127:0] undecided_data [bit [27:0]];
+  bit [15:0]  undecided_mask [bit [27:0]];
+  int         undecided_state [bit [27:0]];  // 0 undecided, 1 bank line, 2 parked
+
+  // PARKED STORES IN ARRIVAL ORDER, UNDECIDED ONES INCLUDED
   stq_tb_pkg::store_t parked[$];
   int parked_next;
+  bit parking_started;                  // first parked store written
 
   // WRITES AND RESPONSES
   bit written;                          // every write issued
@@ -43,6 +49,7 @@ class stq_tb_interval;
     verdict_cycle = -1;
     lines_left = 0;
     parked_next = 0;
+    parking_started = 0;
     written = 0;
     writes_issued = 0;
     writes_acked = 0;

@@ -17,6 +17,11 @@ class stq_tb_model;
   stq_tb_pkg::store_t history [bit [27:0]][$];
   stq_tb_pkg::entry_t entries [int][$];
   int parked_lines [bit [27:0]][$];     // interval ids with a parked store to the line
+  int undecided_lines [bit [27:0]][$];  // interval ids whose stores to the line may have parked
+
+  // PARK MARKERS, BY BANK AND SET
+  int marker_sure [int];                // interval that surely holds the marker
+  int marker_maybe [int][$];            // intervals that may hold it
   stq_tb_pkg::load_t loads[$];
 
   // MEMORY, WRITES, REGISTERS
@@ -24,6 +29,8 @@ class stq_tb_model;
   int write_owner[$];
   bit [31:0] write_address[$];
   longint unsigned counters [stq_tb_pkg::COUNTERS];
+  longint unsigned parked_undecided;    // PARKED_STORES may read this much above its count
+  int parked_generation;
   bit [31:0] ctrl;
   bit [31:0] ctrl_next;                 // value of a CTRL write in progress, else ctrl
 
@@ -78,11 +85,16 @@ class stq_tb_model;
     history.delete();
     entries.delete();
     parked_lines.delete();
+    undecided_lines.delete();
+    marker_sure.delete();
+    marker_maybe.delete();
     loads.delete();
     write_owner.delete();
     write_address.delete();
     foreach (counters[i])
       counters[i] = 0;
+    parked_undecided = 0;
+    parked_generation = 0;
     ctrl = stq_tb_pkg::CTRL_RESET;
     ctrl_next = stq_tb_pkg::CTRL_RESET;
     store_seq = 0;
@@ -179,10 +191,12 @@ class stq_tb_model;
   endfunction
 
   // OCCUPANCY
-  function void set_occupancy(int key, int cycle, output int sure, output int maybe);
+  // Entries that may be gone count in maybe, entries that may never have been made in undecided.
+  function void set_entries(int key, int cycle, output int sure, output int maybe, output int undecided);
     stq_tb_pkg::entry_t kept[$];
     sure = 0;
     maybe = 0;
+    undecided = 0;
     if (!entries.exists(key))
       return;
     foreach (entries[key][i]) begin
@@ -190,30 +204,95 @@ class stq_tb_model;
       interval = intervals[entries[key][i].interval];
       if (interval.swept || interval.freed)
         continue;
+      if (entries[key][i].undecided && interval.undecided_state[entries[key][i].line] == 2)
+        continue;
       kept.push_back(entries[key][i]);
       if (maybe_freed(interval, cycle))
         maybe++;
+      else if (entries[key][i].undecided && interval.undecided_state[entries[key][i].line] == 0)
+        undecided++;
       else
         sure++;
     end
     entries[key] = kept;
   endfunction
 
-  function void line_parked(bit [27:0] line, int cycle, output int sure, output int maybe);
+  function void set_occupancy(int key, int cycle, output int sure, output int maybe);
+    int undecided;
+    set_entries(key, cycle, sure, maybe, undecided);
+    maybe += undecided;
+  endfunction
+
+  function void line_parked_all(bit [27:0] line, int cycle, output int sure, output int maybe, output int undecided);
     sure = 0;
     maybe = 0;
-    if (!parked_lines.exists(line))
-      return;
-    foreach (parked_lines[line][i]) begin
+    undecided = 0;
+    if (parked_lines.exists(line))
+      foreach (parked_lines[line][i]) begin
+        stq_tb_interval interval;
+        interval = intervals[parked_lines[line][i]];
+        if (interval.swept || interval.freed)
+          continue;
+        if (maybe_freed(interval, cycle))
+          maybe++;
+        else
+          sure++;
+      end
+    if (undecided_lines.exists(line))
+      foreach (undecided_lines[line][i]) begin
+        stq_tb_interval interval;
+        interval = intervals[undecided_lines[line][i]];
+        if (interval.swept || interval.freed || interval.undecided_state[line] == 1)
+          continue;
+        if (maybe_freed(interval, cycle))
+          maybe++;
+        else if (interval.undecided_state[line] == 2)
+          sure++;
+        else
+          undecided++;
+      end
+  endfunction
+
+  function void line_parked(bit [27:0] line, int cycle, output int sure, output int maybe);
+    int undecided;
+    line_parked_all(line, cycle, sure, maybe, undecided);
+    maybe += undecided;
+  endfunction
+
+  // The marker goes when a CLEAR or SWEEP of its interval finishes in the bank, which the ports show only as a
+  // window from the interval's last write response until it is seen free.
+  function void set_marker(int key, int cycle, output bit sure, output bit maybe);
+    int kept[$];
+    sure = 0;
+    maybe = 0;
+    if (marker_sure.exists(key)) begin
       stq_tb_interval interval;
-      interval = intervals[parked_lines[line][i]];
+      interval = intervals[marker_sure[key]];
+      if (interval.swept || interval.freed)
+        marker_sure.delete(key);
+      else if (maybe_freed(interval, cycle))
+        maybe = 1;
+      else
+        sure = 1;
+    end
+    if (!marker_maybe.exists(key))
+      return;
+    foreach (marker_maybe[key][i]) begin
+      stq_tb_interval interval;
+      interval = intervals[marker_maybe[key][i]];
       if (interval.swept || interval.freed)
         continue;
-      if (maybe_freed(interval, cycle))
-        maybe++;
-      else
-        sure++;
+      kept.push_back(marker_maybe[key][i]);
+      maybe = 1;
     end
+    marker_maybe[key] = kept;
+  endfunction
+
+  function bit set_marked(bit [31:0] addr, int cycle);
+    bit sure;
+    bit maybe;
+    set_marker(stq_tb_pkg::bank_of(addr) * 64 + stq_tb_pkg::set_of(addr), cycle, sure, maybe);
+    return sure || maybe;
   endfunction
 
   function void parked_in_use(int cycle, output int sure, output int most);
@@ -224,9 +303,12 @@ class stq_tb_model;
       interval = intervals[live[i]];
       if (interval.freed)
         continue;
-      most += interval.parked.size();
-      if (!maybe_freed(interval, cycle))
-        sure += interval.parked.size();
+      foreach (interval.parked[k]) begin
+        most++;
+        if (!maybe_freed(interval, cycle) &&
+            (!interval.parked[k].undecided || interval.undecided_state[interval.parked[k].line] == 2))
+          sure++;
+      end
     end
   endfunction
 
@@ -277,27 +359,41 @@ class stq_tb_model;
     int key;
     int sure;
     int maybe;
-    bit park;
+    int undecided;
+    bit marked_sure;
+    bit marked_maybe;
+    int outcome;                        // 0 bank line, 1 parked, 2 either
+    bit line_rule;
 
     line = request.addr[31:4];
     key = stq_tb_pkg::bank_of(request.addr) * 64 + stq_tb_pkg::set_of(request.addr);
     counters[stq_tb_pkg::C_STORES]++;
 
     // parking decision
-    park = 0;
-    line_parked(line, cycle, sure, maybe);
-    if (sure > 0)
-      park = 1;
+    outcome = 0;
+    line_rule = 0;
+    line_parked_all(line, cycle, sure, maybe, undecided);
+    if (interval.undecided_state.exists(line))
+      outcome = 2;
+    else if (sure > 0) begin
+      outcome = 1;
+      line_rule = 1;
+    end
     else if (maybe > 0)
       fail($sformatf("cycle %0d: store to %h may or may not park behind a retiring parked store (bench sequence fault)",
                      cycle, request.addr));
     else if (!interval.line_mask.exists(line)) begin
-      set_occupancy(key, cycle, sure, maybe);
-      if (sure >= ways)
-        park = 1;
+      if (undecided > 0)
+        outcome = 2;
+      set_marker(key, cycle, marked_sure, marked_maybe);
+      set_entries(key, cycle, sure, maybe, undecided);
+      if (marked_sure || sure >= ways)
+        outcome = 1;
       else if (sure + maybe >= ways)
         fail($sformatf("cycle %0d: store to %h may or may not find a free way (bench sequence fault)",
                        cycle, request.addr));
+      else if (marked_maybe || sure + undecided >= ways)
+        outcome = 2;
     end
 
     store.seq = store_seq++;
@@ -306,13 +402,46 @@ class stq_tb_model;
     store.word = request.addr[3:2];
     store.strb = request.strb;
     store.data = request.data;
-    store.parked = park;
+    store.parked = outcome == 1;
+    store.undecided = outcome == 2;
+    store.generation = parked_generation;
     history[line].push_back(store);
 
-    if (park) begin
+    // A store parked behind its line is held in the top and need not reach the bank, so it may leave the marker as it was.
+    if (outcome == 1) begin
       interval.parked.push_back(store);
       parked_lines[line].push_back(interval.id);
       counters[stq_tb_pkg::C_PARKED]++;
+      if (line_rule)
+        marker_maybe[key].push_back(interval.id);
+      else begin
+        marker_sure[key] = interval.id;
+        marker_maybe.delete(key);
+      end
+    end
+    else if (outcome == 2) begin
+      if (debug)
+        $display("cycle %0d: store %0d to %h of interval %0d may park or take a way", cycle, store.seq, request.addr,
+                 interval.id);
+      interval.parked.push_back(store);
+      parked_undecided++;
+      if (!interval.undecided_state.exists(line)) begin
+        stq_tb_pkg::entry_t entry;
+        interval.undecided_state[line] = 0;
+        interval.undecided_mask[line] = 0;
+        interval.undecided_data[line] = 0;
+        undecided_lines[line].push_back(interval.id);
+        entry.interval = interval.id;
+        entry.line = line;
+        entry.undecided = 1;
+        entries[key].push_back(entry);
+      end
+      marker_maybe[key].push_back(interval.id);
+      for (int b = 0; b < 4; b++)
+        if (request.strb[b]) begin
+          interval.undecided_mask[line][4 * store.word + b] = 1;
+          interval.undecided_data[line][32 * store.word + 8 * b +: 8] = request.data[8 * b +: 8];
+        end
     end
     else begin
       stq_tb_pkg::entry_t entry;
@@ -323,6 +452,7 @@ class stq_tb_model;
         interval.lines_left++;
         entry.interval = interval.id;
         entry.line = line;
+        entry.undecided = 0;
         entries[key].push_back(entry);
       end
       for (int b = 0; b < 4; b++)
@@ -568,51 +698,51 @@ class stq_tb_model;
       fail($sformatf("cycle %0d: AXI4 write address %h is not line aligned", cycle, addr));
     line = addr[31:4];
 
-    if (interval.lines_left > 0) begin
-      if (!interval.line_mask.exists(line) || interval.line_done[line]) begin
-        fail($sformatf("cycle %0d: AXI4 write to %h is not a line of interval %0d left to drain (%0d lines left)",
-                       cycle, addr, interval.id, interval.lines_left));
+    skip_bank_resolved(interval);
+    if (!interval.parking_started && interval.line_mask.exists(line) && !interval.line_done[line]) begin
+      string message;
+      message = bank_line_error(interval, line, interval.line_mask[line], interval.line_data[line], addr, data, strb,
+                                cycle);
+      if (message != "") begin
+        fail(message);
         return 0;
-      end
-      for (int b = 0; b < 16; b++) begin
-        bit [31:0] byte_addr;
-        byte_addr = {line, 4'(b)};
-        if (interval.line_mask[line][b]) begin
-          if (!strb[b] || data[8 * b +: 8] != interval.line_data[line][8 * b +: 8]) begin
-            fail($sformatf("cycle %0d: AXI4 line %h of interval %0d byte %0d: strobe %b data %h, expected %h%s",
-                           cycle, addr, interval.id, b, strb[b], data[8 * b +: 8],
-                           interval.line_data[line][8 * b +: 8], line_story(line)));
-            return 0;
-          end
-        end
-        else if (strb[b]) begin
-          if (!memory.exists(byte_addr) || memory[byte_addr] != data[8 * b +: 8]) begin
-            fail($sformatf("cycle %0d: AXI4 line %h of interval %0d writes byte %0d (%h) that no older verified store holds%s",
-                           cycle, addr, interval.id, b, data[8 * b +: 8], line_story(line)));
-            return 0;
-          end
-        end
       end
       interval.line_done[line] = 1;
       interval.lines_left--;
     end
     else begin
-      stq_tb_pkg::store_t store;
-      bit [15:0] lane;
-      store = interval.parked[interval.parked_next];
-      lane = 16'(store.strb) << (4 * store.word);
-      if (line != store.line || strb != lane) begin
-        fail($sformatf("cycle %0d: AXI4 write %h strobes %h, expected parked store %0d of interval %0d at %h strobes %h",
-                       cycle, addr, strb, interval.parked_next, interval.id, {store.line, 4'h0}, lane));
+      bit undecided_line;
+      string bank_message;
+      string parked_message;
+      undecided_line = !interval.parking_started && interval.undecided_state.exists(line) &&
+                       interval.undecided_state[line] == 0;
+      bank_message = undecided_line ? bank_line_error(interval, line, interval.undecided_mask[line],
+                                                      interval.undecided_data[line], addr, data, strb, cycle) :
+                                      "not an undecided line";
+      parked_message = parked_error(interval, line, data, strb, addr, cycle);
+
+      // A lone store with nothing taken over writes the same beat either way, so its PARKED_STORES count stays open.
+      if (bank_message == "")
+        settle(interval, line, 1, !(interval.lines_left == 0 && parked_message == ""));
+      else if (interval.lines_left == 0 && parked_message == "") begin
+        if (!interval.parking_started) begin
+          interval.parking_started = 1;
+          foreach (interval.undecided_state[other])
+            if (interval.undecided_state[other] == 0)
+              settle(interval, other, 2, 1);
+        end
+        interval.parked_next++;
+      end
+      else begin
+        if (undecided_line)
+          fail(bank_message);
+        else if (interval.lines_left > 0)
+          fail($sformatf("cycle %0d: AXI4 write to %h is not a line of interval %0d left to drain (%0d lines left, %0d undecided)",
+                         cycle, addr, interval.id, interval.lines_left, undecided_left(interval)));
+        else
+          fail(parked_message);
         return 0;
       end
-      for (int b = 0; b < 4; b++)
-        if (store.strb[b] && data[32 * store.word + 8 * b +: 8] != store.data[8 * b +: 8]) begin
-          fail($sformatf("cycle %0d: AXI4 parked store %h byte %0d: data %h, expected %h",
-                         cycle, addr, 4 * store.word + b, data[32 * store.word + 8 * b +: 8], store.data[8 * b +: 8]));
-          return 0;
-        end
-      interval.parked_next++;
     end
 
     for (int b = 0; b < 16; b++)
@@ -624,18 +754,90 @@ class stq_tb_model;
     if (interval.first_write_cycle < 0)
       interval.first_write_cycle = cycle;
     interval.last_write_cycle = cycle;
-    if (interval.lines_left == 0 && interval.parked_next == interval.parked.size()) begin
+    skip_bank_resolved(interval);
+    if (interval.lines_left == 0 && undecided_left(interval) == 0 && interval.parked_next == interval.parked.size()) begin
       interval.written = 1;
       drain_cycles += cycle - interval.drain_start_cycle + 1;
-      drain_lines += interval.writes_total();
+      drain_lines += interval.writes_issued;
       if (debug)
         $display("drain interval %0d: verified %0d start %0d first write %0d last write %0d lines %0d",
                  interval.id, interval.verdict_cycle, interval.drain_start_cycle, interval.first_write_cycle,
-                 cycle, interval.writes_total());
+                 cycle, interval.writes_issued);
       advance(cycle);
       return 1;
     end
     return 0;
+  endfunction
+
+  // The bytes of a bank line write, own bytes under the mask and older verified bytes elsewhere.
+  function string bank_line_error(stq_tb_interval interval, bit [27:0] line, bit [15:0] mask, bit [127:0] expected,
+                                  bit [31:0] addr, bit [127:0] data, bit [15:0] strb, int cycle);
+    for (int b = 0; b < 16; b++) begin
+      bit [31:0] byte_addr;
+      byte_addr = {line, 4'(b)};
+      if (mask[b]) begin
+        if (!strb[b] || data[8 * b +: 8] != expected[8 * b +: 8])
+          return $sformatf("cycle %0d: AXI4 line %h of interval %0d byte %0d: strobe %b data %h, expected %h%s",
+                           cycle, addr, interval.id, b, strb[b], data[8 * b +: 8], expected[8 * b +: 8],
+                           line_story(line));
+      end
+      else if (strb[b]) begin
+        if (!memory.exists(byte_addr) || memory[byte_addr] != data[8 * b +: 8])
+          return $sformatf("cycle %0d: AXI4 line %h of interval %0d writes byte %0d (%h) that no older verified store holds%s",
+                           cycle, addr, interval.id, b, data[8 * b +: 8], line_story(line));
+      end
+    end
+    return "";
+  endfunction
+
+  // The next parked store in the order taken.
+  function string parked_error(stq_tb_interval interval, bit [27:0] line, bit [127:0] data, bit [15:0] strb,
+                               bit [31:0] addr, int cycle);
+    stq_tb_pkg::store_t store;
+    bit [15:0] lane;
+    if (interval.parked_next >= interval.parked.size())
+      return $sformatf("cycle %0d: AXI4 write %h strobes %h, interval %0d has no parked store left", cycle, addr, strb,
+                       interval.id);
+    store = interval.parked[interval.parked_next];
+    lane = 16'(store.strb) << (4 * store.word);
+    if (line != store.line || strb != lane)
+      return $sformatf("cycle %0d: AXI4 write %h strobes %h, expected parked store %0d of interval %0d at %h strobes %h",
+                       cycle, addr, strb, interval.parked_next, interval.id, {store.line, 4'h0}, lane);
+    for (int b = 0; b < 4; b++)
+      if (store.strb[b] && data[32 * store.word + 8 * b +: 8] != store.data[8 * b +: 8])
+        return $sformatf("cycle %0d: AXI4 parked store %h byte %0d: data %h, expected %h",
+                         cycle, addr, 4 * store.word + b, data[32 * store.word + 8 * b +: 8], store.data[8 * b +: 8]);
+    return "";
+  endfunction
+
+  // UNDECIDED LINES
+  function void skip_bank_resolved(stq_tb_interval interval);
+    while (interval.parked_next < interval.parked.size() && interval.parked[interval.parked_next].undecided &&
+           interval.undecided_state[interval.parked[interval.parked_next].line] == 1)
+      interval.parked_next++;
+  endfunction
+
+  function int undecided_left(stq_tb_interval interval);
+    int count;
+    count = 0;
+    foreach (interval.undecided_state[line])
+      if (interval.undecided_state[line] == 0)
+        count++;
+    return count;
+  endfunction
+
+  // Fixes how an undecided line was written and, when the write shows it, the count of its parked stores.
+  function void settle(stq_tb_interval interval, bit [27:0] line, int state, bit known);
+    interval.undecided_state[line] = state;
+    if (!known)
+      return;
+    foreach (interval.parked[k])
+      if (interval.parked[k].undecided && interval.parked[k].line == line &&
+          interval.parked[k].generation == parked_generation) begin
+        parked_undecided--;
+        if (state == 2)
+          counters[stq_tb_pkg::C_PARKED]++;
+      end
   endfunction
 
   function void axi_response(bit [1:0] resp, int cycle);
@@ -661,6 +863,10 @@ class stq_tb_model;
     for (int i = 0; i < stq_tb_pkg::COUNTERS; i++)
       if (mask[i])
         counters[i] = 0;
+    if (mask[stq_tb_pkg::C_PARKED]) begin
+      parked_undecided = 0;
+      parked_generation++;
+    end
   endfunction
 
 endclass

@@ -18,11 +18,14 @@ package stq_tb_pkg;
     bit [3:0]  strb;
     bit [31:0] data;
     bit        parked;
+    bit        undecided;               // parked or in a bank line, seen only at the drain
+    int        generation;              // PARKED_STORES clears before it was taken
   } store_t;
 
   typedef struct {
     int        interval;
     bit [27:0] line;
+    bit        undecided;
   } entry_t;
 
   typedef struct {
