@@ -147,8 +147,13 @@ module stq_bank
   logic [INTV_W-1:0]      alloc_intv;
   logic                   wipe_valid;
   logic [INTV_W-1:0]      wipe_intv;
-  logic                   command_active;
+  logic                   sweeping;
   logic                   index_free;
+  logic                   walk_claim;
+  logic                   store_quiet;
+  logic                   line_claim;
+  logic                   probe_busy;
+  logic [SET_W-1:0]       probe_busy_set;
   logic                   command_read;
   logic                   command_clear;
   logic [SET_W-1:0]       command_set;
@@ -198,8 +203,12 @@ module stq_bank
     .alloc_intv     (alloc_intv),
     .wipe_valid     (wipe_valid),
     .wipe_intv      (wipe_intv),
-    .command_active (command_active),
+    .sweeping       (sweeping),
     .index_free     (index_free),
+    .walk_claim     (walk_claim),
+    .store_quiet    (store_quiet),
+    .probe_busy_set (probe_busy_set),
+    .probe_busy     (probe_busy),
     .command_read   (command_read),
     .command_clear  (command_clear),
     .command_set    (command_set),
@@ -234,7 +243,7 @@ module stq_bank
     .head_data      (line_data),
     .head_strb      (line_strb),
     .line_done      (line_done),
-    .command_active (command_active),
+    .line_claim     (line_claim),
     .drain_read     (drain_read),
     .drain_row      (drain_row),
     .line_rdata     (line_rdata)
@@ -250,13 +259,17 @@ module stq_bank
     .command_intv   (head_intv),
     .store_idle     (store_idle),
     .command_pop    (command_pop),
+    .sweeping       (sweeping),
     .alloc_valid    (alloc_valid),
     .alloc_set      (alloc_set),
     .alloc_intv     (alloc_intv),
     .wipe_valid     (wipe_valid),
     .wipe_intv      (wipe_intv),
-    .command_active (command_active),
     .index_free     (index_free),
+    .store_quiet    (store_quiet),
+    .walk_claim     (walk_claim),
+    .probe_set      (probe_busy_set),
+    .probe_busy     (probe_busy),
     .command_read   (command_read),
     .command_clear  (command_clear),
     .command_set    (command_set),
@@ -265,6 +278,7 @@ module stq_bank
     .index_intv     (index_intv),
     .index_tag      (index_tag),
     .line_free      (~load_read),
+    .line_claim     (line_claim),
     .drain_read     (drain_read),
     .drain_row      (drain_row),
     .line_rdata     (line_rdata),

@@ -12,6 +12,7 @@ module stq_bank_drain
   input  logic [INTV_W-1:0]       command_intv,
   input  logic                    store_idle,
   output logic                    command_pop,
+  output logic                    sweeping,
 
   // SET MAP UPDATE
   input  logic                    alloc_valid,
@@ -21,8 +22,11 @@ module stq_bank_drain
   // INDEX ACCESS
   output logic                    wipe_valid,
   output logic [INTV_W-1:0]       wipe_intv,
-  output logic                    command_active,
   input  logic                    index_free,
+  input  logic                    store_quiet,      // no store work in the previous cycle
+  output logic                    walk_claim,
+  input  logic [SET_W-1:0]        probe_set,
+  input  logic                    probe_busy,
   output logic                    command_read,
   output logic                    command_clear,
   output logic [SET_W-1:0]        command_set,
@@ -33,6 +37,7 @@ module stq_bank_drain
 
   // LINE ACCESS
   input  logic                    line_free,
+  output logic                    line_claim,
   output logic                    drain_read,
   output logic [7:0]              drain_row,
   input  logic [143:0]            line_rdata,
@@ -135,8 +140,8 @@ module stq_bank_drain
 
   // NEXT SET
   // The walk takes its own copy of the interval's map in its first cycle and clears each set as it
-  // reads it. No store changes a map while a command walks, because commands start only with the
-  // store side idle.
+  // reads it. Stores beside a drain or clear belong to younger intervals, so they never change the
+  // walked interval's map.
   assign candidates = walk_map;
 
   // Lowest candidate found in two levels of eight, to keep the search shallow.
@@ -206,22 +211,31 @@ module stq_bank_drain
   assign remaining_ways = pick_ways & ~(drain_read ? line_way_bit : '0);
 
   // INDEX AND LINE REQUESTS
-  // When a set needs nothing more, the next set's index read goes out in the same cycle.
+  // The walk claims the ports from its registered state, so the store side yields without a path from
+  // the walk's decisions. When a set needs nothing more and the store side was quiet, the next set's
+  // index read goes out in the same cycle.
   logic set_done;
   logic chain_read;
 
+  assign walk_claim = (walk == WALK_READ) | (walk == WALK_CLEAR) | (((walk == WALK_DECIDE) | (walk == WALK_LINES)) & store_quiet);
+  assign line_claim = draining & ~flight & ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & (walk_ways != '0)));
   assign set_done = ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & drain_read)) & (remaining_ways == '0);
-  assign chain_read = set_done & next_found_q & index_free;
+  assign chain_read = set_done & next_found_q & index_free & store_quiet;
   assign command_read = ((walk == WALK_READ) & index_free) | chain_read;
-  assign command_clear = (walk == WALK_CLEAR) & index_free;
-  assign command_active = walk != WALK_IDLE;
+  // A store that has read this set and not yet decided would miss the clear, so the write waits for it.
+  assign command_clear = (walk == WALK_CLEAR) & index_free & ~(probe_busy & (probe_set == walk_set));
   assign command_set = ((walk == WALK_DECIDE) | (walk == WALK_LINES)) ? next_set_q : walk_set;
   assign command_ways = walk_ways;
-  assign drain_read = draining & ((walk == WALK_DECIDE) | (walk == WALK_LINES)) & (pick_ways != '0) & line_free & ~flight
-                      & (~drn_valid | cmd_drn_ready);
+  assign drain_read = line_claim & (pick_ways != '0) & line_free & (~drn_valid | cmd_drn_ready);
   assign drain_row = {walk_set, line_way};
   assign finish = (walk == WALK_FINISH) & ~(draining & (drn_valid | flight));
-  assign command_pop = finish;
+  assign sweeping = (walk != WALK_IDLE) & (walk_op == CMD_SWEEP);
+
+  // Drains and clears start at once and free their queue slot, so the stores behind them run beside the
+  // walk. A sweep waits for the store side to empty and holds it, because the stores behind it may
+  // belong to the swept intervals. Every store ahead of a clear decides before the walk can finish,
+  // which takes at least four cycles, so none of them misses the park marker that the clear removes.
+  assign command_pop = (walk == WALK_IDLE) & command_valid & ((command_op != CMD_SWEEP) | store_idle);
   assign wipe_valid = finish & ~draining;
   assign wipe_intv = walk_intv;
 
@@ -238,7 +252,7 @@ module stq_bank_drain
     end else begin
       case (walk)
         WALK_IDLE: begin
-          if (command_valid & store_idle) begin
+          if (command_pop) begin
             walk_op <= command_op;
             walk_intv <= command_intv;
             walk_load <= 1'b1;

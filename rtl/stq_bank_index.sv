@@ -54,8 +54,12 @@ module stq_bank_index
   // COMMAND ACCESS
   input  logic                      wipe_valid,       // a clear or sweep finishes
   input  logic [INTV_W-1:0]         wipe_intv,
-  input  logic                      command_active,
+  input  logic                      sweeping,
   output logic                      index_free,
+  input  logic                      walk_claim,
+  output logic                      store_quiet,
+  output logic [SET_W-1:0]          probe_busy_set,
+  output logic                      probe_busy,
   input  logic                      command_read,
   input  logic                      command_clear,
   input  logic [SET_W-1:0]          command_set,
@@ -101,7 +105,7 @@ module stq_bank_index
   logic [SET_W-1:0]       head_set;
   logic                   store_read;
 
-  // Commands run only while no store is in flight, so the walk's requests never meet the store side's.
+  // Loads first, then a command walk that claimed the port, then the store side.
   assign index_free = ~load_valid & init_done;
 
   always_comb begin
@@ -110,7 +114,7 @@ module stq_bank_index
       index_addr = load_set;
     end else if (init_write) begin
       index_addr = init_set;
-    end else if (command_active) begin
+    end else if (walk_claim) begin
       index_addr = command_set;
     end else if (head_index_write) begin
       index_addr = head_set;
@@ -269,7 +273,7 @@ module stq_bank_index
   logic                table_room;
 
   assign table_room = table_count + (POINTER_W+1)'(probe_decide) < (POINTER_W+1)'(PENDING);
-  assign store_read = store_valid & index_free & ~head_index_write & ~probe_read & table_room;
+  assign store_read = store_valid & ~sweeping & ~walk_claim & ~probe_read & table_room & index_free & ~head_index_write;
   assign store_issue = store_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -578,10 +582,20 @@ module stq_bank_index
   assign head_word = entry_word[head_pointer];
   assign head_data = entry_data[head_pointer];
   assign head_strb = entry_strb[head_pointer];
-  assign head_index_write = head_valid & ~entry_line[head_pointer] & entry_index[head_pointer] & index_free;
+  assign head_index_write = head_valid & ~entry_line[head_pointer] & entry_index[head_pointer] & index_free & ~walk_claim;
   // A store leaves with its last write, so the next one can start in the following cycle.
   assign pop = head_valid & (~entry_line[head_pointer] | line_done) & (~entry_index[head_pointer] | head_index_write);
   assign store_idle = (table_count == '0) & ~probe_read & ~probe_decide;
+  assign probe_busy = probe_read | probe_decide;
+  assign probe_busy_set = probe_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_quiet <= 1'b0;
+    end else begin
+      store_quiet <= store_idle & ~store_valid;
+    end
+  end
 
   // VISIBLE REPORT
   always_ff @(posedge clk or negedge rst_n) begin

@@ -27,7 +27,7 @@ module stq_bank_line
   output logic                line_done,
 
   // DRAIN
-  input  logic                command_active,
+  input  logic                line_claim,
   input  logic                drain_read,
   input  logic [7:0]          drain_row,
   output logic [143:0]        line_rdata
@@ -45,9 +45,9 @@ module stq_bank_line
   logic       full_write;
   logic       fill;
 
-  assign seed_read = (step == STEP_IDLE) & head_line & head_full & head_seed & ~load_read;
-  assign hit_write = (step == STEP_IDLE) & head_line & ~head_full & ~load_read;
-  assign full_write = (step == STEP_WRITE) & ~load_read;
+  assign seed_read = (step == STEP_IDLE) & head_line & head_full & head_seed & ~load_read & ~line_claim;
+  assign hit_write = (step == STEP_IDLE) & head_line & ~head_full & ~load_read & ~line_claim;
+  assign full_write = (step == STEP_WRITE) & ~load_read & ~line_claim;
   assign fill = ((step == STEP_IDLE) & head_line & head_full & ~head_seed) | (step == STEP_FILL);
   assign line_done = hit_write | full_write;
 
@@ -91,12 +91,12 @@ module stq_bank_line
     end
   end
 
-  // Drain reads come only while no store is in flight, so the two never meet at the port.
+  // Loads first, then a drain that claimed the port, then the store side.
   always_comb begin
     line_addr = head_row;
     if (load_read) begin
       line_addr = load_row;
-    end else if (command_active) begin
+    end else if (line_claim) begin
       line_addr = drain_row;
     end else if (seed_read) begin
       line_addr = head_seed_row;
