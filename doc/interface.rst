@@ -1084,8 +1084,15 @@ Bank protocol
   ``rsp_*`` loaded at edge m+5. Loads take no credit and never wait.
 - A store or a command needs a credit. The top holds ``BANK_QUEUE`` = 8 credits
   for each bank after ``rst_n``, and each ``crd_return`` pulse gives one back.
-- Stores and commands are done in the order they arrive, so a command sees every
-  earlier store finished.
+- Stores and commands start in the order they arrive. A SWEEP waits until every
+  earlier store is finished and holds the stores behind it while it runs. A
+  DRAIN or CLEAR frees its queue slot as it starts and walks its sets beside the
+  stores behind it. The top sends DRAIN(k) only when every store of k is visible
+  or parked, and younger stores never change k's entries. A CLEAR's index write
+  to a set waits while a store has read that set and not yet decided, and a
+  decided store writes only the way it takes, so no cleared entry comes back.
+  A done report can therefore come before the visible reports of earlier
+  stores of other intervals.
 - A store that finds its line's entry for its own interval writes the bytes
   under its strobes and ORs the strobes into the mask. Otherwise it takes an
   invalid way and writes the whole row, with the youngest older version of the
