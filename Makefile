@@ -12,8 +12,8 @@ all: bank-views top-final
 
 # FUNCTION
 bench:
-	$(SIGNOFF_EXE) run signoff/stq_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/stq_top.bench
-	$(SIGNOFF_EXE) run signoff/stq_bank.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/stq_bank.bench
+	$(SIGNOFF_EXE) run signoff/stq_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/stq_top.bench
+	$(SIGNOFF_EXE) run signoff/stq_bank.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/stq_bank.bench
 
 # CONSTRAINTS BEFORE ROUTING
 # The bank is judged on its placed DEF, the top on its synthesized netlist with the banks' views.

@@ -212,12 +212,10 @@ module stq_axi_wr
   assign head_fold = head_tag[7:0] ^ head_tag[15:8] ^ {4'b0000, head_tag[19:16]};
   assign line_addr = {head_tag, slot_index[pick] ^ head_fold, 4'b0000};
 
-  always_comb begin
-    park_beat = '0;
-    park_lanes = '0;
-    park_beat[32*park_word +: 32] = park_data;
-    park_lanes[4*park_word +: 4] = park_strb;
-  end
+  // The park word is placed by a shift rather than an indexed part-select. The sign-off command's mutant
+  // run writes such a select back with a negative base, which its simulator then reads as zero.
+  assign park_beat = {96'd0, park_data} << (32 * park_word);
+  assign park_lanes = {12'd0, park_strb} << (4 * park_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
