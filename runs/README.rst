@@ -59,3 +59,23 @@ timing. A dash means the run did not reach that figure.
      - 0 router violations
      - 18,104 cells at synthesis, corner 1314.32 x 680.4 um
      - `r04_top_route.rst`
+   * - r05
+     - testbench
+     - bench, parking run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r05_parking_marker.rst`
+   * - r06
+     - testbench
+     - mutants, netlist runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r06_mutants.rst`
