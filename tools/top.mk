@@ -175,6 +175,14 @@ top-picture:
 	PICTURE_CORNER="3780 0 $(word 3,$(TOP_OUTLINE)) 760" PICTURE_CORNER_PNG=$(TOP_BUILD)/stq_top_corner.png \
 	  $(TOP_RUN) $(VIEW_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/picture.tcl
 
+# The routed die at about 800 pixels across, and its corner region
+.PHONY: top-routed-picture
+top-routed-picture:
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(BANK_LEF)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	PICTURE_PNG=$(TOP_BUILD)/stq_top_routed.png PICTURE_RESOLUTION=6.4 QT_QPA_PLATFORM=offscreen \
+	PICTURE_CORNER="3780 0 $(word 3,$(TOP_OUTLINE)) 760" PICTURE_CORNER_PNG=$(TOP_BUILD)/stq_top_routed_corner.png \
+	  $(TOP_RUN) $(VIEW_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/picture.tcl
+
 # SIGN-OFF
 .PHONY: top-early top-design
 top-early:
