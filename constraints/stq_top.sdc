@@ -92,15 +92,29 @@ set_output_delay {*}$outside_ahb -min 0.0 [get_ports {scan_out[4]}]
 # RESETS
 if {$mode eq "shift"} {
   # With test_mode high the resets bypass their synchronizers and come straight from the tester.
-  # rst_n also reaches the AHB-Lite front end's core-reset synchronizer, a crossing bounded at
-  # one core period, so the tester drives it within the core port's 3 ns.
+  # rst_n also feeds the AHB-Lite front end's core-reset synchronizer, a crossing whose 7.5 ns
+  # bound counts from the mean clock arrival, about 3.6 ns into the tree at the slow corner.
+  # The tester therefore drives rst_n within the core port's 3 ns, where the scan ports' 10 ns
+  # would overrun that bound.
   set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
   set_input_delay {*}$outside_ahb -max 10.0 [get_ports hresetn]
   set_input_delay {*}$outside_ahb -min 0.0 [get_ports hresetn]
-} else {
+} elseif {$mode eq "func"} {
   # Both resets are asserted asynchronously and released through two-flop synchronizers,
   # so their inputs are bounded at one core period and have no hold check.
   set_max_delay -ignore_clock_latency 7.5 -from [get_ports {rst_n hresetn}]
   set_false_path -hold -from [get_ports {rst_n hresetn}]
+} else {
+  # The flow times rst_n as the shift mode does, so that hold repair meets the removal checks
+  # that the tester's reset makes through each synchronizer bypass, and setup repair keeps the
+  # bypassed reset within the bound of the crossing into the AHB-Lite front end. Recovery and
+  # bank paths get two core periods, because the functional bound of 7.5 ns counts no clock
+  # latency and shift runs at 40 ns.
+  set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
+  set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+  set_multicycle_path -setup 2 -from [get_ports rst_n]
+  set_multicycle_path -hold 1 -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 7.5 -from [get_ports hresetn]
+  set_input_delay {*}$outside_ahb -min 0.0 [get_ports hresetn]
 }

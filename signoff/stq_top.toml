@@ -107,10 +107,41 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, which also joins each bank's scan inputs to the chains; with scan_en low a bank's scan inputs select nothing, so they are held at 0 for the comparison"
+
+# FIXED AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awqos", "m_axi_wlast"]
+reason = "every write is a single 128-bit beat with one ID, unlocked and of one priority, so that the memory controller keeps the order"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register map decodes haddr[7:0] and ignores the rest of the address"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable fields are CTRL[10:0] and the ten COUNT_CLEAR bits, so no register takes write data above bit 10"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "NONSEQ and SEQ transfers are handled alike, IDLE and BUSY alike, and every access is a single word whatever its burst, protection or lock"
+
+[[allow]]
+what = "unread_input"
+names = ["core_req_addr[0]", "core_req_addr[1]"]
+reason = "requests address whole words and select their bytes with core_req_strb"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid"]
+reason = "every write uses AWID 0, so the response ID carries nothing"
 
 # RESETS
 [[crossing]]
@@ -124,6 +155,27 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "in test mode the synchronizers are bypassed and the tester drives the reset of every register"
+
+# REGISTER HANDSHAKE BETWEEN HCLK AND CLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.csr_req", "u_csr.csr_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop stq_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.stage[1]"]
+reason = "the core reset, as released by its synchronizer, tells the AHB-Lite front end through a two-flop stq_sync that the clk domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.csr_addr", "u_ahb_slave.csr_write", "u_ahb_slave.csr_wdata"]
+reason = "held by the front end from csr_req rising until the synchronized csr_ack, and taken by the register block only while its synchronized csr_req is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.csr_rdata", "u_csr.csr_err"]
+reason = "held by the register block while csr_ack is high, and read by the front end only once its synchronized csr_ack is high"
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # Outside shift the scan ports keep the core port's budget. In shift every functional port
