@@ -79,3 +79,13 @@ timing. A dash means the run did not reach that figure.
      - -
      - -
      - `r06_mutants.rst`
+   * - r07
+     - top
+     - GDS, sign-off timing
+     - +0.175 (func), -0.100 (shift)
+     - -0.100 (shift)
+     - +0.131
+     - 1 track at global route
+     - 0 router violations, deck not run
+     - 18,088 cells at synthesis
+     - `r07_top_rebuild.rst`
