@@ -5,7 +5,7 @@ humphreys-stq design review
 The plan was reviewed against the requirements before any design work. Each
 finding was shown with a failing case, and the humphreys-stq plan and interface
 carry its fix. Findings R1 to R5 were found later by reading the revised plan,
-with nothing run. Findings V1 to V4 came from the protocol models and the
+with nothing run. Findings V1 to V5 came from the protocol models and the
 testbench after the RTL was written. A run named in the last column is a run of
 the testbench, a case replayed by its traces run, or a layout run of the run
 records.
@@ -226,11 +226,19 @@ records.
      - A load carries ``cmd_oldest`` from its index read to its compare.
      - pipeline model, and the traces run (``model_load_oldest``)
    * - V4
-     - An interval holds bank lines and a parked store. The AXI4 master writes
-       the parked store before one of the interval's bank lines (parking run,
-       cycle 2491). The write order that the interface states, every bank line
-       of the interval and then its parked stores, is broken.
-     - blocks a requirement
-     - Open. The AXI4 master must issue an interval's parked stores only after
-       its last bank line.
-     - parking run, which fails until the fix
+     - The parking run saw an AXI4 write of a parked store where it expected a
+       bank line of the same interval. The bank had parked a store to another
+       line of a marked set with a way free, as the park marker allows, and the
+       testbench's model did not know the marker (r05).
+     - likely miss
+     - The model follows the marker and accepts either outcome where the
+       marker's removal is not visible at the ports. No RTL change.
+     - parking run (r05)
+   * - V5
+     - The sign-off command's mutant run read the indexed part-select that
+       places a parked store's word with a negative base and gave zero
+       strobes, so the parking run failed there before any mutant (r06).
+     - risk
+     - The word is placed by a shift, which every tool reads alike. The
+       netlists were not affected.
+     - mutant run (r06)
