@@ -89,3 +89,13 @@ timing. A dash means the run did not reach that figure.
      - 0 router violations, deck not run
      - 18,088 cells at synthesis
      - `r07_top_rebuild.rst`
+   * - r08
+     - bank
+     - GDS, whole sign-off
+     - -0.087
+     - -0.205
+     - met
+     - 0 after detailed route
+     - unfinished
+     - 14,589 cells, 51% utilization
+     - `r08_bank_drain_beside_stores.rst`
