@@ -42,7 +42,8 @@ Closed:
   mutants are caught at the top, and the synthesized and routed netlists pass every run from three random starts
   and all ones.
 - The bank partition placed, routed and written to GDS with its abstract and timing views; its whole sign-off run
-  passes every check but setup slack and the record, with power and IR drop from the workload.
+  passes every check but setup slack and the record, with power and IR drop from the workload; its DRC had not
+  finished at this commit (r08), and r03's layout was clean.
 - The top placed on the L floorplan with the four banks (R0 on the south arm, R270 on the east arm), routed and
   written to GDS with the four bank instances; notch and TopMetal2 spacing checks clean; the pin-access trial
   of an R270 bank clean.
