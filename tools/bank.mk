@@ -55,7 +55,7 @@ bank-synth: $(BANK_BUILD)/synth/synth.v
 BANK_HOOKS := flow/stq_bank
 BANK_SETTINGS := $(BANK_HOOKS)/config.mk
 BANK_STAGE_INPUTS := \
-  2_1_floorplan:$(BANK_SETTINGS)\#DESIGN,$(BANK_SETTINGS)\#VIEWS,$(BANK_SETTINGS)\#FLOORPLAN,$(BANK_SETTINGS)\#PINS,$(BANK_HOOKS)/tracks.tcl,$(BANK_HOOKS)/keep_repeaters.tcl,$(BANK_HOOKS)/pins.tcl,$(BANK_HOOKS)/scan_swap.tcl \
+  2_1_floorplan:$(BANK_SETTINGS)\#DESIGN,$(BANK_SETTINGS)\#VIEWS,$(BANK_HOOKS)/wire_rc.tcl,$(BANK_SETTINGS)\#FLOORPLAN,$(BANK_SETTINGS)\#PINS,$(BANK_HOOKS)/tracks.tcl,$(BANK_HOOKS)/keep_repeaters.tcl,$(BANK_HOOKS)/pins.tcl,$(BANK_HOOKS)/scan_swap.tcl \
   2_2_floorplan_macro:$(BANK_SETTINGS)\#MACROS_AND_ROWS,$(BANK_HOOKS)/macros.tcl,$(BANK_HOOKS)/regions.tcl \
   2_3_floorplan_tapcell:$(BANK_HOOKS)/rows.tcl \
   2_4_floorplan_pdn:$(BANK_SETTINGS)\#POWER_GRID,$(BANK_HOOKS)/pdn.tcl \
