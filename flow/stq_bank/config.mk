@@ -20,6 +20,8 @@ export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_typ_
 export LIB_FILES       = $(SLOW_LIB_FILES)
 export CORNERS         = slow fast
 export LOAD_ADDITIONAL_FILES = 0
+# Every stage estimates wires with the platform's layer values and this bank's own Metal5 value.
+export LAYER_PARASITICS_FILE = $(BANK_FLOW_DIR)/wire_rc.tcl
 
 # FLOORPLAN
 # Three 256x48 macros and four 20 um gaps give the width, 3 x 596.48 + 4 x 20 = 1869.44 um.
@@ -61,6 +63,9 @@ export POST_CTS_TCL           = $(BANK_FLOW_DIR)/post_cts.tcl
 export BANK_SDC_FILE          = $(SDC_FILE)
 # Hold into the SRAM inputs needs the margin.
 export HOLD_SLACK_MARGIN      = 0.1
+# Even with the bank's Metal5 value, one in ten endpoints within 1 ns of failing reads 0.074 ns or more better
+# at global route than on the extracted layout, so setup repair keeps 0.1 ns in hand.
+export SETUP_SLACK_MARGIN     = 0.1
 export TNS_END_PERCENT        = 100
 
 # ROUTING

@@ -10,7 +10,8 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(RC_SCRIPT)
+set ::env(PLATFORM_DIR) [file dirname $::env(RC_SCRIPT)]
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -$::env(PARASITICS)
 
 # SUMMARY
