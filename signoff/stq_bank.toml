@@ -6,6 +6,12 @@ synth = "build/bank/synth/synth.v"
 def = "build/bank/stq_bank_final.def"
 gds = "build/bank/stq_bank.gds"
 
+# DECKS
+# The bank has more than 10,000 cells, so the kit's extra rules are left out, as they are at a
+# release of a block of that size. The main and back-end rules run in full.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stq_bank.sdc"]

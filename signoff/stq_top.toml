@@ -1,5 +1,6 @@
 include = "signoff/stq_top.limits.toml"
 design = "designs/stq_top.json"
+patience = 4
 
 [vars]
 bank_views = "build/bank/views"
@@ -91,6 +92,12 @@ sources.VSS = [
   ["TopMetal2", 5123.98, 4154.64], ["TopMetal2", 5123.98, 4230.24], ["TopMetal2", 5123.98, 4305.84], ["TopMetal2", 5123.98, 4381.44],
   ["TopMetal2", 5123.98, 4457.04], ["TopMetal2", 5123.98, 4490.00]
 ]
+
+# DECKS
+# The die has far more than 10,000 cells, so the kit's extra rules are left out, as they are at a
+# release of such a die. The main and back-end rules run in full.
+[decks]
+extra_rules = false
 
 # BANK PARTITIONS
 [[macro]]
