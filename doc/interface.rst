@@ -975,7 +975,7 @@ register. A far bank's own ``ft_*`` inputs are tied low.
      - out
      - 1
      - ``clk``
-     - one queue slot freed, one cycle
+     - one store slot freed, one cycle
    * - ``init_done``
      - out
      - 1
@@ -1076,23 +1076,31 @@ Bank protocol
 -------------
 
 - The top sends at most one request per cycle, and a command may come in the
-  same cycle as a load or a store. A store and a command that arrive together
-  are queued store first.
+  same cycle as a load or a store.
 - The top sends the stores of one bank in the order it took them from the core
   pair.
 - A load sampled by the bank's port register at edge m is answered by
   ``rsp_*`` loaded at edge m+5. Loads take no credit and never wait.
-- A store or a command needs a credit. The top holds ``BANK_QUEUE`` = 8 credits
-  for each bank after ``rst_n``, and each ``crd_return`` pulse gives one back.
-- Stores and commands start in the order they arrive. A SWEEP waits until every
-  earlier store is finished and holds the stores behind it while it runs. A
-  DRAIN or CLEAR frees its queue slot as it starts and walks its sets beside the
-  stores behind it. The top sends DRAIN(k) only when every store of k is visible
-  or parked, and younger stores never change k's entries. A CLEAR's index write
+- A store needs a credit. The top holds ``BANK_QUEUE`` = 8 credits for each
+  bank after ``rst_n``, and each ``crd_return`` pulse gives one back. Commands
+  take no credit. They wait in a queue of their own, and the top keeps at most
+  ``CMD_QUEUE`` = 4 sweeps and clears and at most two drains on their way to a
+  bank, counted from its done reports.
+- Stores start in the order they arrive, and commands run beside them. A SWEEP
+  waits until every store that reached the bank before it has decided and
+  written, and holds the store side while it runs. The top accepts no request
+  between a failed verdict and the end of its sweep, so no store of a swept
+  interval arrives after the SWEEP. The top sends DRAIN(k) only when every
+  store of k is visible or parked, and CLEAR(k) only after k's last write
+  response, so younger stores never change k's entries. A CLEAR's index write
   to a set waits while a store has read that set and not yet decided, and a
   decided store writes only the way it takes, so no cleared entry comes back.
-  A done report can therefore come before the visible reports of earlier
-  stores of other intervals.
+  A done report can therefore come before the visible reports of stores of
+  other intervals.
+- A waiting DRAIN starts before any SWEEP or CLEAR, because the write master
+  takes lines in interval order. A CLEAR that is walking its sets gives the
+  walk to a waiting DRAIN between two sets and takes it back, ahead of every
+  later SWEEP and CLEAR, once no DRAIN waits.
 - A store that finds its line's entry for its own interval writes the bytes
   under its strobes and ORs the strobes into the mask. Otherwise it takes an
   invalid way and writes the whole row, with the youngest older version of the
@@ -1111,9 +1119,12 @@ Bank protocol
   ``drn_valid`` and ``cmd_drn_ready`` are both high, and then reports done. The
   entries of k stay valid.
 - SWEEP(k) and CLEAR(k) invalidate every entry of k and then report done.
-- The top sends CLEAR(k+1) to any bank only after every bank has reported done
-  for CLEAR(k), so intervals retire in order.
-- Each command gets exactly one ``done_valid`` report, in command order.
+- The top sends CLEAR(k+1) without waiting for the reports of CLEAR(k). Each
+  bank runs its clears in order, so interval k retires when every bank has
+  reported one more CLEAR done, and intervals retire in order.
+- Each command gets exactly one ``done_valid`` report. DRAIN reports come in
+  the order of the drains, and SWEEP and CLEAR reports in the order of those
+  commands. A DRAIN reports done once the write master has taken its last line.
 - While ``rst_n`` is low every output of the bank but the feedthroughs is 0.
   After its release the bank writes valid = 0 to all 64 index rows and then
   raises ``init_done``. The top sends nothing until ``init_done`` is high.

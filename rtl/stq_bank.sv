@@ -79,7 +79,6 @@ module stq_bank
   logic [WORD_W-1:0]      load_word;
   logic [INTV_W-1:0]      oldest;
   logic                   head_store;
-  logic                   head_command;
   logic [ID_W-1:0]        head_id;
   logic [SET_W-1:0]       head_set;
   logic [TAG_W-1:0]       head_tag;
@@ -87,8 +86,10 @@ module stq_bank
   logic [31:0]            head_data;
   logic [3:0]             head_strb;
   logic [INTV_W-1:0]      head_intv;
-  logic [1:0]             head_op;
   logic                   store_issue;
+  logic                   command_valid;
+  logic [1:0]             command_op;
+  logic [INTV_W-1:0]      command_intv;
   logic                   command_pop;
 
   stq_bank_in u_in (
@@ -114,7 +115,6 @@ module stq_bank
     .load_word    (load_word),
     .oldest       (oldest),
     .head_store   (head_store),
-    .head_command (head_command),
     .head_id      (head_id),
     .head_set     (head_set),
     .head_tag     (head_tag),
@@ -122,9 +122,12 @@ module stq_bank
     .head_data    (head_data),
     .head_strb    (head_strb),
     .head_intv    (head_intv),
-    .head_op      (head_op),
-    .head_pop     (store_issue | command_pop),
-    .crd_return   (crd_return)
+    .head_pop     (store_issue),
+    .crd_return   (crd_return),
+    .command_valid (command_valid),
+    .command_op   (command_op),
+    .command_intv (command_intv),
+    .command_pop  (command_pop)
   );
 
   // INDEX
@@ -250,14 +253,19 @@ module stq_bank
   );
 
   // DRAIN, SWEEP AND CLEAR
+  // A sweep starts once every store that reached the bank before it has decided and written.
+  logic stores_done;
+
+  assign stores_done = store_idle & ~head_store;
+
   stq_bank_drain u_drain (
     .clk            (clk),
     .rst_n          (reset_n),
     .scan_en        (scan_en),
-    .command_valid  (head_command),
-    .command_op     (head_op),
-    .command_intv   (head_intv),
-    .store_idle     (store_idle),
+    .command_valid  (command_valid),
+    .command_op     (command_op),
+    .command_intv   (command_intv),
+    .store_idle     (stores_done),
     .command_pop    (command_pop),
     .sweeping       (sweeping),
     .alloc_valid    (alloc_valid),

@@ -60,7 +60,6 @@ module stq_bank_drain
   localparam int WAY_W = 2;
 
   localparam logic [2:0] WALK_IDLE = 3'd0;
-  localparam logic [2:0] WALK_FIND = 3'd1;    // first set of the map
   localparam logic [2:0] WALK_READ = 3'd2;    // index read of that set
   localparam logic [2:0] WALK_HOLD = 3'd3;    // index data on its way
   localparam logic [2:0] WALK_DECIDE = 3'd4;  // ways of the interval
@@ -71,7 +70,6 @@ module stq_bank_drain
   logic                 draining;
   logic [2:0]           walk;
   logic [SETS-1:0]      walk_map;
-  logic                 walk_load;
   logic [SET_W-1:0]     walk_set;
   logic [WAYS-1:0]      walk_ways;
   logic [SETS-1:0]      map [INTVS];
@@ -139,48 +137,46 @@ module stq_bank_drain
   end
 
   // NEXT SET
-  // The walk takes its own copy of the interval's map in its first cycle and clears each set as it
-  // reads it. Stores beside a drain or clear belong to younger intervals, so they never change the
-  // walked interval's map.
-  assign candidates = walk_map;
-
-  // Lowest candidate found in two levels of eight, to keep the search shallow.
+  // The walk takes its own copy of the interval's map when it starts and clears each set as it reads it.
+  // Stores beside a drain or clear belong to younger intervals, so they never change the walked
+  // interval's map.
   localparam int GROUPS = SETS / 8;
 
-  logic [GROUPS-1:0] group_found;
-  logic [2:0]        group_low [GROUPS];
-
-  always_comb begin
+  // Lowest set of a map, found in two levels of eight to keep the search shallow.
+  function automatic logic [SET_W:0] lowest(input logic [SETS-1:0] sets);
+    logic [GROUPS-1:0] group_found;
+    logic [2:0]        group_low [GROUPS];
+    logic [SET_W:0]    result;
     for (int g = 0; g < GROUPS; g++) begin
-      group_found[g] = candidates[8*g +: 8] != 8'd0;
+      group_found[g] = sets[8*g +: 8] != 8'd0;
       group_low[g] = '0;
       for (int i = 7; i >= 0; i--) begin
-        if (candidates[8*g + i]) begin
+        if (sets[8*g + i]) begin
           group_low[g] = 3'(i);
         end
       end
     end
-    next_found = group_found != '0;
-    next_set = '0;
+    result = '0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
       if (group_found[g]) begin
-        next_set = {3'(g), group_low[g]};
+        result = {1'b1, 3'(g), group_low[g]};
       end
     end
-  end
+    return result;
+  endfunction
 
-  // The next set is registered, so a walk step waits one cycle after the map copy changes.
-  logic             next_ready;
+  assign candidates = walk_map;
+  assign {next_found, next_set} = lowest(candidates);
+
+  // The next set is registered for the steps that also decide on index data.
   logic             next_found_q;
   logic [SET_W-1:0] next_set_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_ready <= 1'b0;
       next_found_q <= 1'b0;
       next_set_q <= '0;
     end else begin
-      next_ready <= (walk != WALK_IDLE) & ~command_read & ~walk_load;
       next_found_q <= next_found;
       next_set_q <= next_set;
     end
@@ -217,25 +213,76 @@ module stq_bank_drain
   logic set_done;
   logic chain_read;
 
-  assign walk_claim = (walk == WALK_READ) | (walk == WALK_CLEAR) | (((walk == WALK_DECIDE) | (walk == WALK_LINES)) & store_quiet);
+  assign walk_claim = (walk == WALK_READ) | (walk == WALK_CLEAR) | ((walk == WALK_DECIDE) & ~draining)
+                    | (((walk == WALK_DECIDE) | (walk == WALK_LINES)) & store_quiet);
   assign line_claim = draining & ~flight & ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & (walk_ways != '0)));
   assign set_done = ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & drain_read)) & (remaining_ways == '0);
-  assign chain_read = set_done & next_found_q & index_free & store_quiet;
+  assign chain_read = set_done & draining & next_found_q & index_free & store_quiet;
   assign command_read = ((walk == WALK_READ) & index_free) | chain_read;
-  // A store that has read this set and not yet decided would miss the clear, so the write waits for it.
-  assign command_clear = (walk == WALK_CLEAR) & index_free & ~(probe_busy & (probe_set == walk_set));
-  assign command_set = ((walk == WALK_DECIDE) | (walk == WALK_LINES)) ? next_set_q : walk_set;
-  assign command_ways = walk_ways;
+  // A clear or sweep writes the set as soon as its index data arrives. A store that has read this set and
+  // not yet decided would miss the clear, so the write waits for it.
+  assign command_clear = ((walk == WALK_CLEAR) | ((walk == WALK_DECIDE) & ~draining)) & index_free
+                       & ~(probe_busy & (probe_set == walk_set));
+  assign command_set = (((walk == WALK_DECIDE) & draining) | (walk == WALK_LINES)) ? next_set_q : walk_set;
+  assign command_ways = (walk == WALK_DECIDE) ? interval_ways : walk_ways;
   assign drain_read = line_claim & (pick_ways != '0) & line_free & (~drn_valid | cmd_drn_ready);
   assign drain_row = {walk_set, line_way};
-  assign finish = (walk == WALK_FINISH) & ~(draining & (drn_valid | flight));
+  // A drain ends once its last line is read, and its done report waits for the write master to take that
+  // line from the output register, so the next command can start meanwhile.
+  logic              drain_owed;
+  logic              line_left;
+
+  assign finish = (walk == WALK_FINISH) & ~drain_owed;
+  assign line_left = draining & (flight | (drn_valid & ~cmd_drn_ready));
   assign sweeping = (walk != WALK_IDLE) & (walk_op == CMD_SWEEP);
 
-  // Drains and clears start at once and free their queue slot, so the stores behind them run beside the
-  // walk. A sweep waits for the store side to empty and holds it, because the stores behind it may
-  // belong to the swept intervals. Every store ahead of a clear decides before the walk can finish,
-  // which takes at least four cycles, so none of them misses the park marker that the clear removes.
-  assign command_pop = (walk == WALK_IDLE) & command_valid & ((command_op != CMD_SWEEP) | store_idle);
+  // Commands wait in a queue of their own and run beside the stores. Drains and clears start as soon as
+  // the walk is free, even in the cycle that ends the one before. A sweep waits until every store that
+  // reached the bank has decided and written, and holds the store side while it runs, because those
+  // stores may belong to the swept intervals.
+  // A clear gives the walk to a waiting drain between two sets and keeps the sets it has left, then
+  // takes the walk back ahead of the commands queued after it.
+  logic                 walk_free;
+  logic                 drain_waiting;
+  logic                 yield;
+  logic                 resume;
+  logic                 held;
+  logic [SETS-1:0]      held_map;
+  logic [INTV_W-1:0]    held_intv;
+
+  assign walk_free = (walk == WALK_IDLE) | finish;
+  assign drain_waiting = command_valid & (command_op == CMD_DRAIN);
+  assign yield = (walk_op == CMD_CLEAR) & ~held & drain_waiting & next_found_q
+               & (((walk == WALK_DECIDE) & command_clear) | ((walk == WALK_CLEAR) & command_clear));
+  assign resume = walk_free & held & ~drain_waiting;
+
+  // A walk starts on its interval's map, or on the sets that a held clear has left.
+  logic [SETS-1:0]      start_map;
+  logic                 start_found;
+  logic [SET_W-1:0]     start_set;
+
+  assign start_map = command_pop ? map[command_intv] : held_map;
+  assign {start_found, start_set} = lowest(start_map);
+  assign command_pop = (walk_free | yield) & command_valid & (drain_waiting | ~held)
+                     & ((command_op != CMD_SWEEP) | store_idle);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (yield) begin
+      held <= 1'b1;
+    end else if (resume) begin
+      held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (yield) begin
+      held_map <= walk_map;
+      held_intv <= walk_intv;
+    end
+  end
+
   assign wipe_valid = finish & ~draining;
   assign wipe_intv = walk_intv;
 
@@ -246,7 +293,6 @@ module stq_bank_drain
       walk_op <= '0;
       walk_intv <= '0;
       walk_map <= '0;
-      walk_load <= 1'b0;
       walk_set <= '0;
       walk_ways <= '0;
     end else begin
@@ -255,18 +301,15 @@ module stq_bank_drain
           if (command_pop) begin
             walk_op <= command_op;
             walk_intv <= command_intv;
-            walk_load <= 1'b1;
-            walk <= WALK_FIND;
-          end
-        end
-        WALK_FIND: begin
-          walk_load <= 1'b0;
-          if (walk_load) begin
-            walk_map <= map[walk_intv];
-          end
-          if (next_ready) begin
-            walk_set <= next_set_q;
-            walk <= next_found_q ? WALK_READ : WALK_FINISH;
+            walk_map <= start_map;
+            walk_set <= start_set;
+            walk <= start_found ? WALK_READ : WALK_FINISH;
+          end else if (resume) begin
+            walk_op <= CMD_CLEAR;
+            walk_intv <= held_intv;
+            walk_map <= start_map;
+            walk_set <= start_set;
+            walk <= start_found ? WALK_READ : WALK_FINISH;
           end
         end
         WALK_READ: begin
@@ -282,7 +325,13 @@ module stq_bank_drain
             walk_set <= next_set_q;
             walk_map[next_set_q] <= 1'b0;
             walk <= WALK_HOLD;
-          end else if (set_done) begin
+          end else if (yield) begin
+            walk_op <= command_op;
+            walk_intv <= command_intv;
+            walk_map <= start_map;
+            walk_set <= start_set;
+            walk <= start_found ? WALK_READ : WALK_FINISH;
+          end else if (set_done | command_clear) begin
             walk_set <= next_set_q;
             walk <= next_found_q ? WALK_READ : WALK_FINISH;
           end else begin
@@ -290,7 +339,13 @@ module stq_bank_drain
           end
         end
         WALK_CLEAR: begin
-          if (command_clear) begin
+          if (yield) begin
+            walk_op <= command_op;
+            walk_intv <= command_intv;
+            walk_map <= start_map;
+            walk_set <= start_set;
+            walk <= start_found ? WALK_READ : WALK_FINISH;
+          end else if (command_clear) begin
             walk_set <= next_set_q;
             walk <= next_found_q ? WALK_READ : WALK_FINISH;
           end
@@ -309,7 +364,19 @@ module stq_bank_drain
           end
         end
         default: begin
-          if (finish) begin
+          if (command_pop) begin
+            walk_op <= command_op;
+            walk_intv <= command_intv;
+            walk_map <= start_map;
+            walk_set <= start_set;
+            walk <= start_found ? WALK_READ : WALK_FINISH;
+          end else if (resume) begin
+            walk_op <= CMD_CLEAR;
+            walk_intv <= held_intv;
+            walk_map <= start_map;
+            walk_set <= start_set;
+            walk <= start_found ? WALK_READ : WALK_FINISH;
+          end else if (finish) begin
             walk <= WALK_IDLE;
           end
         end
@@ -369,13 +436,21 @@ module stq_bank_drain
   end
 
   // COMMAND DONE
+  // The first line taken after a drain ends is its last one, because no later line enters the output
+  // register before it leaves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      drain_owed <= 1'b0;
       done_valid <= 1'b0;
       done_op <= '0;
       done_intv <= '0;
     end else begin
-      done_valid <= finish;
+      if (finish & line_left) begin
+        drain_owed <= 1'b1;
+      end else if (drn_valid & cmd_drn_ready) begin
+        drain_owed <= 1'b0;
+      end
+      done_valid <= (finish & ~line_left) | (drain_owed & drn_valid & cmd_drn_ready);
       if (finish) begin
         done_op <= walk_op;
         done_intv <= walk_intv;

@@ -1,4 +1,4 @@
-// Bank port registers and the in-order queue of stores and commands.
+// Bank port registers, the store queue and the command queue.
 module stq_bank_in
   import stq_pkg::*;
 (
@@ -28,9 +28,8 @@ module stq_bank_in
   output logic [WORD_W-1:0]   load_word,
   output logic [INTV_W-1:0]   oldest,
 
-  // QUEUE HEAD
+  // STORE QUEUE HEAD
   output logic                head_store,
-  output logic                head_command,
   output logic [ID_W-1:0]     head_id,
   output logic [SET_W-1:0]    head_set,
   output logic [TAG_W-1:0]    head_tag,
@@ -38,13 +37,19 @@ module stq_bank_in
   output logic [31:0]         head_data,
   output logic [3:0]          head_strb,
   output logic [INTV_W-1:0]   head_intv,
-  output logic [1:0]          head_op,
   input  logic                head_pop,
-  output logic                crd_return
+  output logic                crd_return,
+
+  // COMMAND QUEUE HEAD
+  output logic                command_valid,
+  output logic [1:0]          command_op,
+  output logic [INTV_W-1:0]   command_intv,
+  input  logic                command_pop
 );
 
   localparam int QUEUE_W = $clog2(BANK_QUEUE);
-  localparam int ENTRY_W = 1 + ID_W + SET_W + TAG_W + WORD_W + 32 + 4 + INTV_W;
+  localparam int ENTRY_W = ID_W + SET_W + TAG_W + WORD_W + 32 + 4 + INTV_W;
+  localparam int COMMAND_W = $clog2(CMD_QUEUE);
   localparam int COUNT_W = QUEUE_W + 1;
 
   // PORT REGISTERS
@@ -93,51 +98,38 @@ module stq_bank_in
   assign load_word = port_word;
   assign oldest = port_oldest;
 
-  // QUEUE WRITE
-  // A store and a command that arrive together are queued store first.
+  // STORE QUEUE
   logic                write_store;
-  logic                write_command;
   logic [QUEUE_W-1:0]  write_pointer;
-  logic [QUEUE_W-1:0]  command_pointer;
   logic [QUEUE_W-1:0]  read_pointer;
   logic [COUNT_W-1:0]  count;
   logic [ENTRY_W-1:0]  store_entry;
-  logic [ENTRY_W-1:0]  command_entry;
+  logic [ENTRY_W-1:0]  slots [BANK_QUEUE];
 
   assign write_store = port_req_valid & port_req_store;
-  assign write_command = port_cmd_valid;
-  assign command_pointer = write_pointer + QUEUE_W'(write_store);
-  assign store_entry = {1'b0, port_id, port_set, port_tag, port_word, port_data, port_strb, port_intv};
-  assign command_entry = {1'b1, ID_W'(0), SET_W'(0), TAG_W'(0), port_cmd_op, 32'd0, 4'd0, port_cmd_intv};
-
-  // QUEUE SLOTS
-  logic [ENTRY_W-1:0] slots [BANK_QUEUE];
+  assign store_entry = {port_id, port_set, port_tag, port_word, port_data, port_strb, port_intv};
 
   for (genvar i = 0; i < BANK_QUEUE; i++) begin : g_slot
-    logic take_store;
-    logic take_command;
-    logic slot_clock;
+    logic               take;
+    logic               slot_clock;
+    logic [ENTRY_W-1:0] slot;
 
-    assign take_store = write_store & (write_pointer == QUEUE_W'(i));
-    assign take_command = write_command & (command_pointer == QUEUE_W'(i));
+    assign take = write_store & (write_pointer == QUEUE_W'(i));
 
     stq_clock_gate u_gate (
       .clk     (clk),
-      .enable  (take_store | take_command),
+      .enable  (take),
       .scan_en (scan_en),
       .gclk    (slot_clock)
     );
 
-    logic [ENTRY_W-1:0] slot;
-
     always_ff @(posedge slot_clock) begin
-      slot <= take_store ? store_entry : command_entry;
+      slot <= store_entry;
     end
 
     assign slots[i] = slot;
   end
 
-  // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -145,22 +137,81 @@ module stq_bank_in
       count <= '0;
       crd_return <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + QUEUE_W'(write_store) + QUEUE_W'(write_command);
+      write_pointer <= write_pointer + QUEUE_W'(write_store);
       read_pointer <= read_pointer + QUEUE_W'(head_pop);
-      count <= count + COUNT_W'(write_store) + COUNT_W'(write_command) - COUNT_W'(head_pop);
+      count <= count + COUNT_W'(write_store) - COUNT_W'(head_pop);
       crd_return <= head_pop;
     end
   end
 
-  // QUEUE HEAD
-  logic [ENTRY_W-1:0] head;
-  logic               head_valid;
+  assign head_store = count != '0;
+  assign {head_id, head_set, head_tag, head_word, head_data, head_strb, head_intv} = slots[read_pointer];
 
-  assign head = slots[read_pointer];
-  assign head_valid = count != '0;
-  assign head_store = head_valid & ~head[ENTRY_W-1];
-  assign head_command = head_valid & head[ENTRY_W-1];
-  assign {head_id, head_set, head_tag, head_word, head_data, head_strb, head_intv} = head[ENTRY_W-2:0];
-  assign head_op = head_word;
+  // COMMAND QUEUES
+  // Commands wait apart from the stores, so a drain that waits for the write master holds no store up.
+  // Drains have a queue of their own and go first, because the write master takes lines in interval
+  // order and a clear has no such wait behind it. The tracker keeps no more drains and commands on
+  // their way to a bank than these queues hold.
+  logic                   write_drain;
+  logic                   write_other;
+  logic [1:0]             drain_write_pointer;
+  logic [1:0]             drain_read_pointer;
+  logic [2:0]             drain_count;
+  logic [INTV_W-1:0]      drain_intvs [4];
+  logic                   drain_valid;
+  logic                   pop_drain;
+  logic [COMMAND_W-1:0]   other_write_pointer;
+  logic [COMMAND_W-1:0]   other_read_pointer;
+  logic [COMMAND_W:0]     other_count;
+  logic [1:0]             other_ops [CMD_QUEUE];
+  logic [INTV_W-1:0]      other_intvs [CMD_QUEUE];
+  logic                   pop_other;
+
+  // A drain that finds its queue empty can start from the port register.
+  logic                   drain_through;
+
+  assign drain_through = (drain_count == '0) & port_cmd_valid & (port_cmd_op == CMD_DRAIN);
+  assign write_drain = port_cmd_valid & (port_cmd_op == CMD_DRAIN) & ~(drain_through & command_pop);
+  assign write_other = port_cmd_valid & (port_cmd_op != CMD_DRAIN);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (write_drain && drain_write_pointer == 2'(i)) begin
+        drain_intvs[i] <= port_cmd_intv;
+      end
+    end
+    for (int i = 0; i < CMD_QUEUE; i++) begin
+      if (write_other && other_write_pointer == COMMAND_W'(i)) begin
+        other_ops[i] <= port_cmd_op;
+        other_intvs[i] <= port_cmd_intv;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_write_pointer <= '0;
+      drain_read_pointer <= '0;
+      drain_count <= '0;
+      other_write_pointer <= '0;
+      other_read_pointer <= '0;
+      other_count <= '0;
+    end else begin
+      drain_write_pointer <= drain_write_pointer + 2'(write_drain);
+      drain_read_pointer <= drain_read_pointer + 2'(pop_drain);
+      drain_count <= drain_count + 3'(write_drain) - 3'(pop_drain);
+      other_write_pointer <= other_write_pointer + COMMAND_W'(write_other);
+      other_read_pointer <= other_read_pointer + COMMAND_W'(pop_other);
+      other_count <= other_count + (COMMAND_W+1)'(write_other) - (COMMAND_W+1)'(pop_other);
+    end
+  end
+
+  assign drain_valid = (drain_count != '0) | drain_through;
+  assign pop_drain = command_pop & (drain_count != '0);
+  assign pop_other = command_pop & ~drain_valid;
+  assign command_valid = drain_valid | (other_count != '0);
+  assign command_op = drain_valid ? CMD_DRAIN : other_ops[other_read_pointer];
+  assign command_intv = drain_through ? port_cmd_intv
+                      : (drain_valid ? drain_intvs[drain_read_pointer] : other_intvs[other_read_pointer]);
 
 endmodule

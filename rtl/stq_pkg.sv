@@ -26,8 +26,9 @@ package stq_pkg;
   localparam logic [1:0] CMD_SWEEP = 2'd1;
   localparam logic [1:0] CMD_CLEAR = 2'd2;
 
-  // BANK QUEUE
-  localparam int BANK_QUEUE = 8;        // request and command slots, one credit each
+  // BANK QUEUES
+  localparam int BANK_QUEUE = 8;        // store slots, one credit each
+  localparam int CMD_QUEUE = 4;         // command slots
 
   // BUS WIDTHS
   localparam int REQ_BUS_W = 84;        // req_* and cmd_* packed, see stq_bank port order

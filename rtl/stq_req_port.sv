@@ -46,8 +46,6 @@ module stq_req_port
 
   // BANK CREDITS
   input  logic [BANKS-1:0]             bank_crd_return,
-  input  logic                         cmd_issue,
-  output logic                         cmd_credit_ok,
 
   // EVENTS
   output logic                         ev_store,
@@ -157,12 +155,10 @@ module stq_req_port
   assign accept_close = core_req_valid & core_req_ready & core_req_close;
 
   // CREDITS
-  // A grant must leave a credit in every bank after the store in the port register, the store taken
-  // now and the command sent now, and a command takes a credit only when those stores still have theirs.
+  // A grant must leave a credit in every bank after the store in the port register and the store taken now.
   logic [BANKS-1:0][3:0] credit;
   logic [BANKS-1:0]      credit_return;
   logic [BANKS-1:0]      credit_ready;
-  logic [BANKS-1:0]      credit_command;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,19 +169,16 @@ module stq_req_port
     end else begin
       credit_return <= bank_crd_return;
       for (int b = 0; b < BANKS; b++) begin
-        credit[b] <= credit[b] - {3'd0, store_pending[b] & ~port_park} - {3'd0, cmd_issue} + {3'd0, credit_return[b]};
+        credit[b] <= credit[b] - {3'd0, store_pending[b] & ~port_park} + {3'd0, credit_return[b]};
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      credit_ready[b] = credit[b] >= 4'd1 + {3'd0, store_pending[b]} + {3'd0, accept_store} + {3'd0, cmd_issue};
-      credit_command[b] = credit[b] >= 4'd1 + {3'd0, store_pending[b]} + {3'd0, accept_store};
+      credit_ready[b] = credit[b] >= 4'd1 + {3'd0, store_pending[b]} + {3'd0, accept_store};
     end
   end
-
-  assign cmd_credit_ok = &credit_command;
 
   // READY
   always_ff @(posedge clk or negedge rst_n) begin

@@ -119,7 +119,7 @@ module stq_top
   logic [BANKS-1:0][15:0]       drn_mask;
   logic [BANKS-1:0]             done_valid;
   logic [BANKS-1:0][1:0]        done_op;
-  logic [BANKS-1:0][INTV_W-1:0] done_intv;
+  logic [BANKS-1:0][INTV_W-1:0] done_intv;     // implied by each bank's command order, not read
   logic [BANKS-1:0]             crd_return;
   logic [BANKS-1:0]             init_done;
 
@@ -402,8 +402,6 @@ module stq_top
   logic                         accept_ok;
   logic                         all_init_done;
   logic [INTV_W-1:0]            open_intv;
-  logic                         cmd_issue;
-  logic                         cmd_credit_ok;
   logic                         ev_store;
   logic                         ev_load;
 
@@ -442,8 +440,6 @@ module stq_top
     .req_strb        (req_strb),
     .req_intv        (req_intv),
     .bank_crd_return (crd_return),
-    .cmd_issue       (cmd_issue),
-    .cmd_credit_ok   (cmd_credit_ok),
     .ev_store        (ev_store),
     .ev_load         (ev_load)
   );
@@ -543,15 +539,12 @@ module stq_top
     .sweep_mask         (sweep_mask),
     .retire_valid       (retire_valid),
     .retire_intv        (retire_intv),
-    .cmd_credit_ok      (cmd_credit_ok),
-    .cmd_issue          (cmd_issue),
     .cmd_valid          (cmd_valid),
     .cmd_op             (cmd_op),
     .cmd_intv           (cmd_intv),
     .cmd_oldest         (cmd_oldest),
     .bank_done_valid    (done_valid),
     .bank_done_op       (done_op),
-    .bank_done_intv     (done_intv),
     .bank_init_done     (init_done),
     .drain_en           (drain_en),
     .drain_banks_done   (drain_banks_done),

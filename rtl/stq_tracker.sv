@@ -25,15 +25,12 @@ module stq_tracker
   output logic [INTV_W-1:0]      retire_intv,
 
   // BANK COMMANDS
-  input  logic                   cmd_credit_ok,
-  output logic                   cmd_issue,
   output logic                   cmd_valid,
   output logic [1:0]             cmd_op,
   output logic [INTV_W-1:0]      cmd_intv,
   output logic [INTV_W-1:0]      cmd_oldest,
   input  logic [BANKS-1:0]       bank_done_valid,
   input  logic [BANKS-1:0][1:0]  bank_done_op,
-  input  logic [BANKS-1:0][INTV_W-1:0] bank_done_intv,
   input  logic [BANKS-1:0]       bank_init_done,
 
   // WRITE MASTER
@@ -78,7 +75,6 @@ module stq_tracker
   logic                   verdict_pass;
   logic [BANKS-1:0]       done_valid;
   logic [BANKS-1:0][1:0]  done_op;
-  logic [BANKS-1:0][INTV_W-1:0] done_intv;
   logic [BANKS-1:0]       init_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,14 +83,12 @@ module stq_tracker
       verdict_pass <= 1'b0;
       done_valid <= '0;
       done_op <= '0;
-      done_intv <= '0;
       init_seen <= '0;
     end else begin
       verdict_valid <= chk_verdict_valid;
       verdict_pass <= chk_verdict_pass;
       done_valid <= bank_done_valid;
       done_op <= bank_done_op;
-      done_intv <= bank_done_intv;
       init_seen <= bank_init_done;
     end
   end
@@ -102,14 +96,16 @@ module stq_tracker
   assign init_done = &init_seen;
 
   // DONE REPORTS
+  logic [BANKS-1:0]       done_other;
   logic [BANKS-1:0]       done_drain;
   logic [BANKS-1:0]       done_clear;
   logic [BANKS-1:0]       done_sweep;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      done_other[b] = done_valid[b] & (done_op[b] != CMD_DRAIN);
       done_drain[b] = done_valid[b] & (done_op[b] == CMD_DRAIN);
-      done_clear[b] = done_valid[b] & (done_op[b] == CMD_CLEAR) & (done_intv[b] == head);
+      done_clear[b] = done_valid[b] & (done_op[b] == CMD_CLEAR);
       done_sweep[b] = done_valid[b] & (done_op[b] == CMD_SWEEP);
     end
   end
@@ -121,8 +117,8 @@ module stq_tracker
   logic [1:0]             drains_open;        // drains sent whose writes are not all issued
   logic [BANKS-1:0][1:0]  drains_done;        // done reports not yet matched to the interval being written
   logic                   drain_reported;
-  logic                   clear_busy;
-  logic [BANKS-1:0]       clear_mask;
+  logic [3:0]             clears_open;        // clears sent whose interval has not retired
+  logic [BANKS-1:0][3:0]  clears_done;        // clear reports not yet matched to a retirement
   logic [INTVS-1:0]       written;
   logic [INTV_W-1:0]      sweep_next;
   logic [3:0]             sweep_left;
@@ -130,9 +126,18 @@ module stq_tracker
   logic [1:0]             sweep_settle;
 
   // RETIRE
+  // Each bank reports its clears in command order, so the head retires once every bank has reported
+  // one more clear.
   logic                   retire_now;
+  logic [BANKS-1:0]       clear_seen;
 
-  assign retire_now = clear_busy & (&clear_mask);
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      clear_seen[b] = clears_done[b] != 4'd0;
+    end
+  end
+
+  assign retire_now = (clears_open != 4'd0) & (&clear_seen);
 
   // Parked stores leave at the edge that frees their interval, so STATUS shows both at once.
   assign retire_valid = retire_now;
@@ -216,8 +221,12 @@ module stq_tracker
   end
 
   // COMMAND CHOICE
+  logic                   cmd_credit_ok;
+  logic                   cmd_issue;
+  logic                   issue_other;
   logic                   want_sweep;
   logic                   want_clear;
+  logic [INTV_W-1:0]      clear_pointer;
   logic                   last_written;
   logic                   want_drain;
   logic                   drain_free;
@@ -228,17 +237,20 @@ module stq_tracker
 
   assign want_sweep = sweep_active & (sweep_left != 4'd0);
   // The clear may go out at the edge that takes the last write response, because a load taken from that
-  // edge on may find the line in memory instead.
-  assign last_written = written[head] | (written_valid & (written_intv == head));
-  assign want_clear = (count_drain != 4'd0) & last_written & ~clear_busy;
-  // The next interval's drain goes to the banks once they have sent every line of the one before,
-  // while the write master still writes that one's lines and parked stores. Sent earlier, it would
-  // stop each bank's queue until the write master turns to it.
-  assign drain_free = (drains_open == 2'd0) | ((drains_open == 2'd1) & drain_reported);
-  assign want_drain = (count_verified != 4'd0) & drain_free & drain_en & intv_settled[drain_pointer];
+  // edge on may find the line in memory instead. Clears of later intervals follow without waiting for the
+  // reports, because each bank works its commands in order.
+  assign clear_pointer = head + clears_open[INTV_W-1:0];
+  assign last_written = written[clear_pointer] | (written_valid & (written_intv == clear_pointer));
+  assign want_clear = (count_drain > clears_open) & last_written;
+  // The next interval's drain goes to the banks while the write master still writes the one before, so
+  // its first lines wait at the top when that one ends. A bank holds a line of the later interval until
+  // the write master turns to it, and the commands behind that drain wait with it.
+  assign drain_free = drains_open != 2'd2;
+  // A verdict that passes the oldest closed interval lets its drain go out at once.
+  assign want_drain = (verified_next != 4'd0) & drain_free & drain_en & intv_settled[drain_pointer];
   assign issue_sweep = cmd_credit_ok & want_sweep;
   assign issue_clear = cmd_credit_ok & ~want_sweep & want_clear;
-  assign issue_drain = cmd_credit_ok & ~want_sweep & ~want_clear & want_drain;
+  assign issue_drain = ~(cmd_credit_ok & (want_sweep | want_clear)) & want_drain;
   assign cmd_issue = issue_sweep | issue_clear | issue_drain;
 
   always_comb begin
@@ -246,6 +258,32 @@ module stq_tracker
     for (int b = 0; b < BANKS; b++) begin
       if (sweep_pending[b] != 4'd0) begin
         sweep_finish = 1'b0;
+      end
+    end
+  end
+
+  // COMMAND ROOM
+  // Every sweep and clear ends in one done report from each bank, so those on their way to a bank are
+  // counted from the reports and kept within its command queue. Drains have a queue of their own that
+  // holds every drain that the drain count allows.
+  logic [BANKS-1:0][3:0]  commands_open;
+  logic [BANKS-1:0]       command_room;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      command_room[b] = commands_open[b] < 4'(CMD_QUEUE);
+    end
+  end
+
+  assign cmd_credit_ok = &command_room;
+  assign issue_other = issue_sweep | issue_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commands_open <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        commands_open[b] <= commands_open[b] + {3'd0, issue_other} - {3'd0, done_other[b]};
       end
     end
   end
@@ -352,18 +390,14 @@ module stq_tracker
   // CLEAR AND RETIRE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_busy <= 1'b0;
-      clear_mask <= '0;
+      clears_open <= '0;
+      clears_done <= '0;
       ev_passed <= 1'b0;
     end else begin
       ev_passed <= retire_now;
-      if (issue_clear) begin
-        clear_busy <= 1'b1;
-        clear_mask <= '0;
-      end else if (retire_now) begin
-        clear_busy <= 1'b0;
-      end else begin
-        clear_mask <= clear_mask | done_clear;
+      clears_open <= clears_open + {3'd0, issue_clear} - {3'd0, retire_now};
+      for (int b = 0; b < BANKS; b++) begin
+        clears_done[b] <= clears_done[b] + {3'd0, done_clear[b]} - {3'd0, retire_now};
       end
     end
   end
@@ -417,7 +451,7 @@ module stq_tracker
         cmd_intv <= sweep_next;
       end else if (issue_clear) begin
         cmd_op <= CMD_CLEAR;
-        cmd_intv <= head;
+        cmd_intv <= clear_pointer;
       end else if (issue_drain) begin
         cmd_op <= CMD_DRAIN;
         cmd_intv <= drain_pointer;
