@@ -1108,6 +1108,102 @@ module stq_tb;
     u_checker.configure(1, 0, 1, 4);
   endtask
 
+  // Lines of one set stored in turn within one interval, over older versions, at several spacings. Each store
+  // decides while the one before it is still between its index read and its line write.
+  task automatic case_set_neighbours();
+    int banks[7];
+    int gaps[7];
+    banks = '{1, 1, 1, 1, 0, 2, 3};
+    gaps = '{0, 1, 2, 3, 0, 0, 1};
+    foreach (banks[v]) begin
+      bit [31:0] lines[3];
+      for (int t = 0; t < 3; t++)
+        lines[t] = make_addr(banks[v], 13 + v, 20'h0_2500 + 20'(t), 0);
+      u_checker.configure(0, 0, 1, 1);
+
+      // older versions of two lines
+      store(lines[0], 32'h0F0F_0F0F + 32'(v), 4'hF);
+      store(lines[0] + 8, 32'h2D2D_2D2D, 4'b0110);
+      store(lines[1] + 4, 32'h1E1E_1E1E + 32'(v), 4'hF, 1);
+
+      // new versions of lines 0 and 2 in turn
+      store(lines[0] + 8, 32'hA0A0_0000 + 32'(v), 4'b1001, 0, gaps[v]);
+      store(lines[2], 32'hB0B0_0001 + 32'(v), 4'hF, 0, gaps[v]);
+      store(lines[0] + 12, 32'hA0A0_0002, 4'b0011, 0, gaps[v]);
+      store(lines[2] + 4, 32'hB0B0_0003, 4'b1100, 0, gaps[v]);
+      store(lines[0], 32'hA0A0_0004, 4'b0100, 0, gaps[v]);
+      store(lines[2] + 12, 32'hB0B0_0005, 4'hF, 0, gaps[v]);
+      store(lines[2], 32'hB0B0_0006, 4'b0010, 1, gaps[v]);
+
+      // loads while the stores are in flight and once they are written
+      for (int t = 0; t < 3; t++)
+        for (int w = 0; w < 4; w++)
+          load(lines[t] + 32'(4 * w));
+      for (int t = 0; t < 3; t++)
+        for (int w = 0; w < 4; w++)
+          load(lines[t] + 32'(4 * w), t == 2 && w == 3, t == 0 && w == 0 ? 30 : 0);
+      u_core.wait_idle();
+      cycles(2);
+      u_checker.send(1);
+      u_checker.send(1);
+      u_checker.send(1);
+      wait_quiet("lines of one set");
+    end
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
+  // Every way of several sets in one interval, drained under write backpressure while loads probe the lines.
+  task automatic case_drain_ways();
+    bit [31:0] lines[$];
+    u_checker.configure(0, 0, 1, 1);
+    u_axi.configure(30, 40, 0, 6, 0);
+    for (int s = 0; s < 3; s++)
+      for (int t = 0; t < WAYS; t++) begin
+        lines.push_back(make_addr(1, 20 + 2 * s, 20'h0_2600 + 20'(t), 0));
+        for (int w = 0; w < 4; w++)
+          if (w == t || w == (s + t + 1) % 4)
+            store(lines[$] + 32'(4 * w), $urandom(), random_strobes());
+      end
+    for (int t = 0; t < WAYS - 1; t++) begin
+      lines.push_back(make_addr(2, 21, 20'h0_2600 + 20'(t), 0));
+      store(lines[$] + 32'(4 * t), $urandom(), 4'hF);
+    end
+    load(lines[0], 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    for (int round = 0; round < 2; round++)
+      foreach (lines[i])
+        load(lines[i] + 32'(4 * ((i + round) % 4)), 0, i % 3);
+    load(lines[1], 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_axi.configure(100, 100, 0, 3, 0);
+    wait_quiet("every way of several sets");
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
+  // Stores queued in one bank, each loaded while later and earlier ones are reported visible.
+  task automatic case_visible_reports();
+    int banks[4];
+    banks = '{1, 0, 2, 3};
+    u_checker.configure(1, 0, 1, 4);
+    foreach (banks[v]) begin
+      bit [31:0] lines[$];
+      for (int i = 0; i < 14; i++) begin
+        lines.push_back(make_addr(banks[v], 30 + i, 20'h0_2700 + 20'(v), i % 4));
+        store(lines[i], $urandom(), random_strobes());
+      end
+      store(make_addr((banks[v] + 1) % 4, 30, 20'h0_2780, 1), $urandom(), 4'hF);
+      foreach (lines[i])
+        load(lines[i]);
+      foreach (lines[i])
+        load(lines[i], i == 13, i == 0 ? 20 : 0);
+    end
+    wait_quiet("visible reports");
+  endtask
+
   task automatic test_ordering();
     start();
     case_stale_index();
@@ -1116,6 +1212,9 @@ module stq_tb;
     case_held_response();
     case_retire_window();
     case_early_drain();
+    case_set_neighbours();
+    case_drain_ways();
+    case_visible_reports();
   endtask
 
   // PARKING CASES
@@ -1285,12 +1384,100 @@ module stq_tb;
     wait_quiet("close request level", 40000);
   endtask
 
+  // Two intervals hold park markers in two sets of one bank. The older one retires, and a new line of its set
+  // must then take a way while the younger marker and parked store stay.
+  task automatic case_two_markers(int bank);
+    bit [31:0] first_park;
+    bit [31:0] second_park;
+    bit [31:0] fresh;
+    bit [31:0] status;
+    int older;
+    u_checker.configure(0, 0, 1, 1);
+    older = model.open_interval().id;
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(bank, 50, 20'h0_3500 + 20'(t), t % 4), $urandom(), 4'hF);
+    first_park = make_addr(bank, 50, 20'h0_3580, 1);
+    store(first_park, 32'hA1A1_A1A1, 4'hF, 1);
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(bank, 51, 20'h0_3600 + 20'(t), t % 4), $urandom(), 4'hF);
+    second_park = make_addr(bank, 51, 20'h0_3680, 2);
+    store(second_park, 32'hB2B2_B2B2, 4'hF);
+    load(first_park);
+    load(second_park, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    for (int poll = 0; ; poll++) begin
+      csr_read(CSR_STATUS, status);
+      if (status[8:5] == 2)
+        break;
+      if (poll > STATUS_POLLS)
+        bench_fail($sformatf("two markers: STATUS %h, the older parking interval never retired", status));
+    end
+    model.mark_freed(older);
+
+    fresh = make_addr(bank, 50, 20'h0_3700, 3);
+    store(fresh, 32'hC3C3_C3C3, 4'hF);
+    load(second_park);
+    load(fresh);
+    load(fresh, 0, 12);
+    load(second_park, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_checker.send(1);
+    wait_quiet("two markers");
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
+  // A younger interval parks behind a parked store of its line, and the older one retires first.
+  task automatic case_parked_behind();
+    bit [31:0] line;
+    bit [31:0] status;
+    int older;
+    u_checker.configure(0, 0, 1, 1);
+    line = make_addr(3, 52, 20'h0_3880, 0);
+    older = model.open_interval().id;
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(3, 52, 20'h0_3800 + 20'(t), t % 4), $urandom(), 4'hF);
+    store(line, 32'h1111_1111, 4'hF);
+    store(line + 4, 32'h2222_2222, 4'b0011, 1);
+    store(line, 32'h3333_3333, 4'b0110);
+    store(line + 8, 32'h4444_4444, 4'hF);
+    load(line);
+    load(line + 4, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    for (int poll = 0; ; poll++) begin
+      csr_read(CSR_STATUS, status);
+      if (status[8:5] == 2)
+        break;
+      if (poll > STATUS_POLLS)
+        bench_fail($sformatf("parked behind: STATUS %h, the older parking interval never retired", status));
+    end
+    model.mark_freed(older);
+    expect_status(status_value(0, 0, 2, 2, 0), 32'h0000_1FE0, "parked behind, older retired");
+    for (int w = 0; w < 4; w++)
+      load(line + 32'(4 * w));
+    load(line, 1, 8);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_checker.send(1);
+    wait_quiet("parked behind");
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
   task automatic test_parking();
     start();
     case_set_overflow();
     case_bank_overflow();
     case_close_level();
     case_parked_line();
+    for (int bank = 0; bank < 4; bank++)
+      case_two_markers(bank);
+    case_parked_behind();
   endtask
 
   // VERDICT CASES
@@ -1389,16 +1576,107 @@ module stq_tb;
     wait_quiet("leftover verdict");
   endtask
 
+  // Parked stores spread over a dozen bypass entries drain once each. Then parked stores of a failed interval
+  // leave at once, while those of an older passed interval stay until it retires.
+  task automatic case_parked_sweep();
+    bit [31:0] lines[$];
+    bit [31:0] kept[2];
+    bit [31:0] swept[2];
+    u_checker.configure(0, 0, 1, 1);
+    u_checker.forget();
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(1, 60, 20'h0_4300 + 20'(t), t % 4), $urandom(), 4'hF, t == WAYS - 1);
+    for (int i = 0; i < 14; i++) begin
+      lines.push_back(make_addr(1, 60, 20'h0_4380 + 20'(i), i % 4));
+      store(lines[i], $urandom(), random_strobes(), i == 6);
+    end
+    load(lines[13], 1);
+    u_core.wait_idle();
+    cycles(4);
+    while (model.unverdicted_closed() > 0) begin
+      u_checker.send(1);
+      cycles(2);
+    end
+    u_checker.forget();
+    u_checker.configure(1, 0, 1, 4);
+    foreach (lines[i])
+      load(lines[i], i == 13);
+    wait_quiet("parked stores drained once");
+    u_checker.configure(0, 0, 1, 1);
+    u_checker.forget();
+
+    // An interval that saw core_close_req may be closed after any of its next four requests, so start in a fresh one.
+    if (u_core.seen) begin
+      load(make_addr(1, 61, 20'h0_4400, 0), 1);
+      u_core.wait_idle();
+      cycles(2);
+      u_checker.send(1);
+      wait_quiet("parked stores swept start");
+    end
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(1, 61, 20'h0_4400 + 20'(t), t % 4), $urandom(), 4'hF, t == WAYS - 1);
+    for (int i = 0; i < 2; i++) begin
+      kept[i] = make_addr(1, 61, 20'h0_4480 + 20'(i), i + 1);
+      store(kept[i], $urandom(), 4'hF, i == 1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      swept[i] = make_addr(1, 61, 20'h0_44C0 + 20'(i), i + 2);
+      store(swept[i], $urandom(), 4'hF, i == 1);
+    end
+    u_core.wait_idle();
+    cycles(40);
+    u_checker.send(1);
+    u_checker.send(1);
+    u_checker.send(0);
+    wait_ready(4000);
+    cycles(2);
+    for (int i = 0; i < 2; i++) begin
+      load(kept[i]);
+      load(swept[i]);
+    end
+    load(swept[0], 1, 10);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_checker.forget();
+    u_checker.configure(1, 0, 1, 4);
+    wait_quiet("parked stores swept", 40000);
+  endtask
+
   task automatic test_verdicts();
     start();
     case_fail_while_draining();
     case_stalled_close(1);
     case_stalled_close(0);
     case_leftover_verdict();
+    case_parked_sweep();
     u_checker.configure(1, 0, 1, 4);
   endtask
 
   // CORE RESET CASES
+  // rst_n a few cycles after a store is taken, while it is on its way into its bank or being decided there.
+  task automatic case_reset_after_store();
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [31:0] lines[3];
+      int taken;
+      for (int t = 0; t < 3; t++)
+        lines[t] = make_addr(1, 10 + offset, 20'h0_6200 + 20'(t), offset % 4);
+      taken = stores_accepted;
+      store(lines[0], $urandom(), 4'hF);
+      store(lines[1], $urandom(), 4'hF);
+      while (stores_accepted == taken)
+        @(posedge clk);
+      cycles(offset);
+      pulse_core_reset(12);
+      wait_ready();
+      store(lines[2], 32'h600D_0000 + 32'(offset), 4'hF);
+      foreach (lines[t])
+        load(lines[t]);
+      load(lines[0], 1, 10);
+      wait_quiet("rst_n after a store");
+    end
+  endtask
+
   task automatic test_core_reset();
     bit [31:0] lines[$];
     bit [31:0] data;
@@ -1473,6 +1751,7 @@ module stq_tb;
     for (int i = 0; i < 12; i++)
       store(make_addr(i % 4, i, 20'h0_6100, i % 4), $urandom(), 4'hF, i == 11);
     wait_quiet("rst_n in transfers");
+    case_reset_after_store();
   endtask
 
   // BUS RESET CASES
