@@ -119,7 +119,7 @@ module stq_top
   logic [BANKS-1:0][15:0]       drn_mask;
   logic [BANKS-1:0]             done_valid;
   logic [BANKS-1:0][1:0]        done_op;
-  logic [BANKS-1:0][INTV_W-1:0] done_intv;     // implied by each bank's command order, not read
+  logic [BANKS-1:0][INTV_W-1:0] done_intv;
   logic [BANKS-1:0]             crd_return;
   logic [BANKS-1:0]             init_done;
 
@@ -545,6 +545,7 @@ module stq_top
     .cmd_oldest         (cmd_oldest),
     .bank_done_valid    (done_valid),
     .bank_done_op       (done_op),
+    .bank_done_intv     (done_intv),
     .bank_init_done     (init_done),
     .drain_en           (drain_en),
     .drain_banks_done   (drain_banks_done),

@@ -31,6 +31,7 @@ module stq_tracker
   output logic [INTV_W-1:0]      cmd_oldest,
   input  logic [BANKS-1:0]       bank_done_valid,
   input  logic [BANKS-1:0][1:0]  bank_done_op,
+  input  logic [BANKS-1:0][INTV_W-1:0] bank_done_intv,
   input  logic [BANKS-1:0]       bank_init_done,
 
   // WRITE MASTER
@@ -75,6 +76,7 @@ module stq_tracker
   logic                   verdict_pass;
   logic [BANKS-1:0]       done_valid;
   logic [BANKS-1:0][1:0]  done_op;
+  logic [BANKS-1:0][INTV_W-1:0] done_intv;
   logic [BANKS-1:0]       init_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,32 +85,19 @@ module stq_tracker
       verdict_pass <= 1'b0;
       done_valid <= '0;
       done_op <= '0;
+      done_intv <= '0;
       init_seen <= '0;
     end else begin
       verdict_valid <= chk_verdict_valid;
       verdict_pass <= chk_verdict_pass;
       done_valid <= bank_done_valid;
       done_op <= bank_done_op;
+      done_intv <= bank_done_intv;
       init_seen <= bank_init_done;
     end
   end
 
   assign init_done = &init_seen;
-
-  // DONE REPORTS
-  logic [BANKS-1:0]       done_other;
-  logic [BANKS-1:0]       done_drain;
-  logic [BANKS-1:0]       done_clear;
-  logic [BANKS-1:0]       done_sweep;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      done_other[b] = done_valid[b] & (done_op[b] != CMD_DRAIN);
-      done_drain[b] = done_valid[b] & (done_op[b] == CMD_DRAIN);
-      done_clear[b] = done_valid[b] & (done_op[b] == CMD_CLEAR);
-      done_sweep[b] = done_valid[b] & (done_op[b] == CMD_SWEEP);
-    end
-  end
 
   // STATE REGISTERS
   logic                   early_valid;
@@ -124,6 +113,27 @@ module stq_tracker
   logic [3:0]             sweep_left;
   logic [BANKS-1:0][3:0]  sweep_pending;
   logic [1:0]             sweep_settle;
+
+  // DONE REPORTS
+  // Each bank reports its drains in order and its clears in order, so a report counts only when it
+  // names the interval that the bank's next report of its kind must carry.
+  logic [BANKS-1:0][INTV_W-1:0] drain_expected;
+  logic [BANKS-1:0][INTV_W-1:0] clear_expected;
+  logic [BANKS-1:0]       done_other;
+  logic [BANKS-1:0]       done_drain;
+  logic [BANKS-1:0]       done_clear;
+  logic [BANKS-1:0]       done_sweep;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      done_other[b] = done_valid[b] & (done_op[b] != CMD_DRAIN);
+      drain_expected[b] = drain_intv + INTV_W'(drains_done[b]) + INTV_W'(drain_reported);
+      clear_expected[b] = head + clears_done[b][INTV_W-1:0];
+      done_drain[b] = done_valid[b] & (done_op[b] == CMD_DRAIN) & (done_intv[b] == drain_expected[b]);
+      done_clear[b] = done_valid[b] & (done_op[b] == CMD_CLEAR) & (done_intv[b] == clear_expected[b]);
+      done_sweep[b] = done_valid[b] & (done_op[b] == CMD_SWEEP);
+    end
+  end
 
   // RETIRE
   // Each bank reports its clears in command order, so the head retires once every bank has reported
