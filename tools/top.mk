@@ -35,8 +35,7 @@ top-synth: $(TOP_NETLIST)
 
 # FLOORPLAN AND PLACEMENT
 # The netlist comes from synthesis above, so the flow's own synthesis outputs are taken as
-# made (-o) and each call runs only the stages that are out of date. A stage is also redone
-# when a hook script or the settings are newer than its database.
+# made (-o) and each call runs only the stages that are out of date.
 TOP_FLOW = $(TOP_RUN) $(FLOW_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_HOOKS = $(TOP_ROOT)/flow/stq_top
@@ -49,10 +48,31 @@ TOP_STAGE_HOOKS = \
   3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
   5_1_grt:$(TOP_HOOKS)/bank_antennas.tcl 2_1_floorplan:$(TOP_HOOKS)/layers.tcl
 
+# A stage is redone when the content of its hooks or settings changed: their SHA-256 is stamped
+# beside the stage's database when it is made. Dates play no part, so a new checkout redoes nothing.
+TOP_STAGES = $(sort $(foreach pair,$(TOP_STAGE_HOOKS),$(firstword $(subst :, ,$(pair)))))
+
+define top_stage_sum
+	stage_sum() { \
+	  for pair in $(TOP_STAGE_HOOKS); do [ "$${pair%%:*}" = "$$1" ] && cat $${pair#*:}; done | sha256sum | cut -d' ' -f1; \
+	}
+endef
+
 define top_stale_stages
-	for pair in $(TOP_STAGE_HOOKS); do \
-	  stage=$(TOP_RESULTS)/$${pair%%:*}.odb; hook=$${pair#*:}; \
-	  if [ -f $$stage ] && [ $$hook -nt $$stage ]; then echo "$$hook is newer than $$stage"; rm -f $$stage; fi; \
+	@$(top_stage_sum); \
+	for stage in $(TOP_STAGES); do \
+	  odb=$(TOP_RESULTS)/$$stage.odb; \
+	  if [ -f $$odb ] && [ "$$(cat $(TOP_RESULTS)/$$stage.inputs 2>/dev/null)" != "$$(stage_sum $$stage)" ]; then \
+	    echo "inputs of $$stage changed: redoing it"; rm -f $$odb; \
+	  fi; \
+	done
+endef
+
+define top_stage_stamps
+	@$(top_stage_sum); \
+	for stage in $(TOP_STAGES); do \
+	  odb=$(TOP_RESULTS)/$$stage.odb; \
+	  if [ -f $$odb ]; then stage_sum $$stage > $(TOP_RESULTS)/$$stage.inputs; fi; \
 	done
 endef
 
@@ -70,10 +90,12 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(top_stale_stages)
 	$(TOP_FLOW) floorplan
+	$(top_stage_stamps)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=2_floorplan
 
 top-place: top-floorplan
 	$(TOP_FLOW) place place_repair_timing
+	$(top_stage_stamps)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_6_place_repair_timing
 
@@ -83,11 +105,13 @@ top-place: top-floorplan
 top-cts: top-place
 	$(top_stale_stages)
 	$(TOP_FLOW) $(TOP_RESULTS)/4_cts.odb
+	$(top_stage_stamps)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=4_cts
 
 top-grt: top-cts
 	$(top_stale_stages)
 	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+	$(top_stage_stamps)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=5_1_grt
 
 top-route: top-grt
