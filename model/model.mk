@@ -1,6 +1,6 @@
 # MODEL CHECKING
 MODEL_BUILD := build/model
-MODEL_THREADS := 4
+MODEL_THREADS := 2
 MODEL_SECONDS := 300
 
 .PHONY: model model-stq_messages model-stq_pipeline

@@ -9,9 +9,12 @@ const
   ENTRIES: 3;               -- bypass entries
   CLOSE_RESERVE: 2;
   CLOSE_LIMIT: 0;           -- core_close_req while more parked entries than this
-  QUEUE: 2;                 -- bank queue slots
+  QUEUE: 2;                 -- store queue slots
+  DRAIN_QUEUE: 2;
+  CMD_QUEUE: 2;             -- sweeps and clears
+  DRAINS_OPEN: 2;           -- drains whose writes are not all issued
   AXI_DEPTH: 1;             -- writes awaiting their response
-  STORES: 3;                -- stores the core pair issues in one run
+  STORES: 2;                -- stores the core pair issues in one run
   REQUESTS: 4;              -- requests of any kind in one run, closing loads aside
 
 -- RULES UNDER TEST
@@ -21,6 +24,8 @@ const
   RULE_OLDEST_UNTIL_CLEAR: true;
   RULE_DRAIN_AFTER_VISIBLE: true;
   RULE_CLOSE_PER_INTERVAL: true;
+  RULE_DRAIN_FIRST: true;
+  RULE_CLEAR_IN_ORDER: true;
 
 -- TYPES
 type
@@ -38,7 +43,6 @@ type
   data_t: array [byte_t] of value_t;
   phase_t: enum { FREE, OPEN, CLOSED, VERIFIED, DRAINING, RETIRING, FAILED };
   status_t: enum { WAITING, SENT, PARKED };
-  kind_t: enum { STORE, COMMAND };
   close_mode_t: enum { NORMAL, COUNTING, SPENT };
 
   version_t: record
@@ -50,7 +54,6 @@ type
   end;
 
   item_t: record
-    kind: kind_t;
     entry: entry_t;
     interval: interval_t;
   end;
@@ -58,6 +61,16 @@ type
   queue_t: record
     count: 0..QUEUE;
     items: array [0..QUEUE-1] of item_t;
+  end;
+
+  drains_t: record
+    count: 0..DRAIN_QUEUE;
+    items: array [0..DRAIN_QUEUE-1] of interval_t;
+  end;
+
+  commands_t: record
+    count: 0..CMD_QUEUE;
+    items: array [0..CMD_QUEUE-1] of interval_t;
   end;
 
   bypass_entry_t: record
@@ -102,7 +115,7 @@ var
   next_open: interval_t;
   early: verdict_t;
   sweeping: boolean;
-  to_send: array [bank_t] of array [interval_t] of boolean;
+  to_sweep: array [interval_t] of boolean;
   outstanding: array [interval_t] of array [bank_t] of boolean;
   finished: array [interval_t] of boolean;
 
@@ -112,8 +125,11 @@ var
   -- banks
   ways: array [bank_t] of array [way_t] of version_t;
   queue: array [bank_t] of queue_t;
+  drains: array [bank_t] of drains_t;
+  commands: array [bank_t] of commands_t;
   drained: array [bank_t] of array [way_t] of boolean;
   drain_out: array [bank_t] of drain_line_t;
+  drain_owed: array [bank_t] of boolean;   -- done report waits for the last line to be taken
 
   -- AXI4 and memory
   responses: record
@@ -247,6 +263,16 @@ begin
         return true;
       end;
     end;
+    for q := 0 to DRAIN_QUEUE-1 do
+      if q < drains[b].count & drains[b].items[q] = i then
+        return true;
+      end;
+    end;
+    for q := 0 to CMD_QUEUE-1 do
+      if q < commands[b].count & commands[b].items[q] = i then
+        return true;
+      end;
+    end;
   end;
   for e: entry_t do
     if entries[e].used & entries[e].interval = i then
@@ -332,10 +358,7 @@ begin
           written[i][l][b] := 0;
         end;
       end;
-      for b: bank_t do
-        to_send[b][i] := true;
-        outstanding[i][b] := true;
-      end;
+      to_sweep[i] := true;
     end;
   end;
 
@@ -429,8 +452,8 @@ begin
   for i: interval_t do
     phase[i] := FREE;
     undefine finished[i];
+    to_sweep[i] := false;
     for b: bank_t do
-      to_send[b][i] := false;
       outstanding[i][b] := false;
     end;
     for l: line_t do
@@ -459,6 +482,11 @@ begin
     end;
     undefine queue[b];
     queue[b].count := 0;
+    undefine drains[b];
+    drains[b].count := 0;
+    undefine commands[b];
+    commands[b].count := 0;
+    drain_owed[b] := false;
     for w: way_t do
       drained[b][w] := false;
     end;
@@ -701,13 +729,44 @@ begin
 end;
 
 -- TRACKER RULES
+function older_than(j: interval_t; i: interval_t): boolean;
+begin
+  return ghost_age(j) < ghost_age(i);
+end;
+
+function drains_open(): 0..INTERVALS;
+var n: 0..INTERVALS;
+begin
+  n := 0;
+  for j: interval_t do
+    if phase[j] = DRAINING & !finished[j] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function command_room(): boolean;
+begin
+  return forall b: bank_t do commands[b].count < CMD_QUEUE end;
+end;
+
+procedure send_command(i: interval_t);
+begin
+  for b: bank_t do
+    assert commands[b].count < CMD_QUEUE "command queue overflow";
+    commands[b].items[commands[b].count] := i;
+    commands[b].count := commands[b].count + 1;
+    outstanding[i][b] := true;
+  end;
+end;
+
+-- The next drain goes out while the write master still writes the one before.
 ruleset i: interval_t do
   rule "start drain"
     phase[i] = VERIFIED
-    & !sweeping
-    & (forall j: interval_t do
-         ghost_age(j) < ghost_age(i) -> (phase[j] = RETIRING | (phase[j] = DRAINING & finished[j]))
-       end)
+    & (forall j: interval_t do older_than(j, i) -> (phase[j] = RETIRING | phase[j] = DRAINING) end)
+    & drains_open() < DRAINS_OPEN
     & (RULE_DRAIN_AFTER_VISIBLE ->
          !(exists e: entry_t do entries[e].used & entries[e].interval = i & entries[e].status != PARKED end))
   ==>
@@ -715,29 +774,29 @@ ruleset i: interval_t do
     phase[i] := DRAINING;
     finished[i] := false;
     for b: bank_t do
-      to_send[b][i] := true;
+      assert drains[b].count < DRAIN_QUEUE "drain queue overflow";
+      drains[b].items[drains[b].count] := i;
+      drains[b].count := drains[b].count + 1;
       outstanding[i][b] := true;
     end;
   end;
 end;
 
-ruleset b: bank_t; i: interval_t do
-  rule "send command"
-    to_send[b][i] & queue[b].count < QUEUE
+ruleset i: interval_t do
+  rule "send sweep"
+    to_sweep[i] & command_room()
+    & !(exists j: interval_t do to_sweep[j] & older_than(j, i) end)
   ==>
   begin
-    to_send[b][i] := false;
-    queue[b].items[queue[b].count].kind := COMMAND;
-    undefine queue[b].items[queue[b].count].entry;
-    queue[b].items[queue[b].count].interval := i;
-    queue[b].count := queue[b].count + 1;
+    to_sweep[i] := false;
+    send_command(i);
   end;
 end;
 
 rule "sweep done"
   sweeping
   & (forall i: interval_t do
-       phase[i] = FAILED -> (forall b: bank_t do !outstanding[i][b] & !to_send[b][i] end)
+       phase[i] = FAILED -> (!to_sweep[i] & forall b: bank_t do !outstanding[i][b] end)
      end)
   & !(exists e: entry_t do entries[e].used & phase[entries[e].interval] = FAILED end)
 ==>
@@ -768,7 +827,6 @@ ruleset e: entry_t do
   begin
     b := bank_of(entries[e].line);
     entries[e].status := SENT;
-    queue[b].items[queue[b].count].kind := STORE;
     queue[b].items[queue[b].count].entry := e;
     queue[b].items[queue[b].count].interval := entries[e].interval;
     queue[b].count := queue[b].count + 1;
@@ -863,43 +921,83 @@ begin
   free_entry(e);
 end;
 
+-- Stores and commands run side by side. A sweep waits for the store queue to empty, and the
+-- stores behind it wait for it.
 ruleset b: bank_t do
   rule "bank takes a store"
-    queue[b].count > 0 & queue[b].items[0].kind = STORE
+    queue[b].count > 0
   ==>
   begin
     bank_store(b, queue[b].items[0].entry);
     pop(b);
   end;
 
-  rule "bank takes a command"
-    queue[b].count > 0 & queue[b].items[0].kind = COMMAND & !drain_out[b].valid
+  rule "bank drains a line"
+    drains[b].count > 0 & !drain_out[b].valid
+    & (exists w: way_t do
+         !drained[b][w] & ways[b][w].valid & ways[b][w].interval = drains[b].items[0]
+       end)
   ==>
   var i: interval_t;
       found: boolean;
   begin
-    i := queue[b].items[0].interval;
-    if phase[i] = DRAINING then
-      found := false;
-      for w: way_t do
-        if !found & !drained[b][w] & ways[b][w].valid & ways[b][w].interval = i then
-          found := true;
-          drain_out[b].valid := true;
-          drain_out[b].line := ways[b][w].line;
-          drain_out[b].interval := i;
-          drain_out[b].data := ways[b][w].data;
-          drain_out[b].mask := ways[b][w].mask;
-          drained[b][w] := true;
-        end;
+    i := drains[b].items[0];
+    if phase[i] != DRAINING then
+      error "bank command for an interval that expects none";
+    end;
+    found := false;
+    for w: way_t do
+      if !found & !drained[b][w] & ways[b][w].valid & ways[b][w].interval = i then
+        found := true;
+        drain_out[b].valid := true;
+        drain_out[b].line := ways[b][w].line;
+        drain_out[b].interval := i;
+        drain_out[b].data := ways[b][w].data;
+        drain_out[b].mask := ways[b][w].mask;
+        drained[b][w] := true;
       end;
-      if !found then
-        for w: way_t do
-          drained[b][w] := false;
-        end;
-        outstanding[i][b] := false;
-        pop(b);
+    end;
+  end;
+
+  rule "bank ends a drain"
+    drains[b].count > 0 & !drain_owed[b]
+    & !(exists w: way_t do
+          !drained[b][w] & ways[b][w].valid & ways[b][w].interval = drains[b].items[0]
+        end)
+  ==>
+  var i: interval_t;
+  begin
+    i := drains[b].items[0];
+    if phase[i] != DRAINING then
+      error "bank command for an interval that expects none";
+    end;
+    for w: way_t do
+      drained[b][w] := false;
+    end;
+    if drain_out[b].valid then
+      assert drain_out[b].interval = i "drain line of another interval left behind";
+      drain_owed[b] := true;
+    else
+      outstanding[i][b] := false;
+    end;
+    for q := 0 to DRAIN_QUEUE-2 do
+      if q + 1 < drains[b].count then
+        drains[b].items[q] := drains[b].items[q + 1];
       end;
-    elsif phase[i] = RETIRING | phase[i] = FAILED then
+    end;
+    drains[b].count := drains[b].count - 1;
+    undefine drains[b].items[drains[b].count];
+  end;
+
+  rule "bank sweeps or clears"
+    commands[b].count > 0
+    & (RULE_DRAIN_FIRST -> drains[b].count = 0)
+    & (phase[commands[b].items[0]] = FAILED -> queue[b].count = 0)
+  ==>
+  var i: interval_t;
+  begin
+    i := commands[b].items[0];
+    if phase[i] = RETIRING | phase[i] = FAILED then
       for w: way_t do
         if ways[b][w].valid & ways[b][w].interval = i then
           undefine ways[b][w];
@@ -907,14 +1005,26 @@ ruleset b: bank_t do
         end;
       end;
       outstanding[i][b] := false;
-      pop(b);
     else
       error "bank command for an interval that expects none";
     end;
+    for q := 0 to CMD_QUEUE-2 do
+      if q + 1 < commands[b].count then
+        commands[b].items[q] := commands[b].items[q + 1];
+      end;
+    end;
+    commands[b].count := commands[b].count - 1;
+    undefine commands[b].items[commands[b].count];
   end;
 end;
 
 -- AXI4 WRITE MASTER
+function writing(i: interval_t): boolean;
+begin
+  return phase[i] = DRAINING & !finished[i]
+       & !(exists j: interval_t do older_than(j, i) & phase[j] = DRAINING & !finished[j] end);
+end;
+
 procedure axi_write(line: line_t; i: interval_t; data: data_t; mask: mask_t);
 begin
   assert phase[i] = DRAINING & !finished[i] "write of an interval that is not draining";
@@ -930,24 +1040,34 @@ begin
   responses.count := responses.count + 1;
 end;
 
+-- A bank holds a line of a later interval until the write master turns to that interval.
 ruleset b: bank_t do
   rule "write a bank line"
-    drain_out[b].valid & responses.count < AXI_DEPTH
+    drain_out[b].valid & responses.count < AXI_DEPTH & writing(drain_out[b].interval)
   ==>
   begin
     axi_write(drain_out[b].line, drain_out[b].interval, drain_out[b].data, drain_out[b].mask);
+    if drain_owed[b] then
+      drain_owed[b] := false;
+      outstanding[drain_out[b].interval][b] := false;
+    end;
     undefine drain_out[b];
     drain_out[b].valid := false;
   end;
 end;
 
+function bank_lines_written(i: interval_t): boolean;
+begin
+  return forall b: bank_t do
+           !outstanding[i][b] & !(drain_out[b].valid & drain_out[b].interval = i)
+         end;
+end;
+
 ruleset e: entry_t do
   rule "write a parked store"
     entries[e].used & entries[e].status = PARKED & !entries[e].written
-    & phase[entries[e].interval] = DRAINING & !finished[entries[e].interval]
-    & (forall b: bank_t do
-         !outstanding[entries[e].interval][b] & !to_send[b][entries[e].interval] & !drain_out[b].valid
-       end)
+    & writing(entries[e].interval)
+    & bank_lines_written(entries[e].interval)
     & !(exists f: entry_t do
           entries[f].used & entries[f].status = PARKED & !entries[f].written
           & entries[f].interval = entries[e].interval & entries[f].rank < entries[e].rank
@@ -966,8 +1086,7 @@ end;
 
 ruleset i: interval_t do
   rule "last write of an interval issued"
-    phase[i] = DRAINING & !finished[i]
-    & (forall b: bank_t do !outstanding[i][b] & !to_send[b][i] & !drain_out[b].valid end)
+    writing(i) & bank_lines_written(i)
     & !(exists e: entry_t do
           entries[e].used & entries[e].interval = i & entries[e].status = PARKED & !entries[e].written
         end)
@@ -995,26 +1114,26 @@ begin
   undefine responses.intervals[responses.count];
 end;
 
--- Intervals retire in order. A younger interval cleared first would leave an older
--- version of its lines valid, and loads would return it.
+-- Clears go out in interval order, each after its interval's last write response and without
+-- waiting for the clear before it. Every bank runs them in order, so an interval retires once it
+-- is the oldest and every bank has reported its clear.
 ruleset i: interval_t do
-  rule "retire"
-    phase[i] = DRAINING & finished[i]
-    & (forall j: interval_t do ghost_age(j) < ghost_age(i) -> phase[j] = FREE end)
+  rule "send clear"
+    phase[i] = DRAINING & finished[i] & command_room()
+    & (RULE_CLEAR_IN_ORDER ->
+         (forall j: interval_t do older_than(j, i) -> phase[j] = RETIRING end))
     & !(exists r: 0..AXI_DEPTH-1 do r < responses.count & responses.intervals[r] = i end)
   ==>
   begin
     phase[i] := RETIRING;
     undefine finished[i];
-    for b: bank_t do
-      to_send[b][i] := true;
-      outstanding[i][b] := true;
-    end;
+    send_command(i);
     update_oldest();
   end;
 
   rule "clear done"
-    phase[i] = RETIRING & (forall b: bank_t do !outstanding[i][b] & !to_send[b][i] end)
+    phase[i] = RETIRING & (forall b: bank_t do !outstanding[i][b] end)
+    & (forall j: interval_t do older_than(j, i) -> phase[j] = FREE end)
   ==>
   begin
     for e: entry_t do

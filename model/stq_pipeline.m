@@ -4,17 +4,20 @@ const
   WAYS: 2;                  -- one set, so the index is one row
   LINES: 2;                 -- both lines map to that set
   LANES: 2;                 -- byte lanes of the word
-  VALUES: 2;
+  VALUES: 1;
   PENDING: 2;               -- pending-store table
-  QUEUE: 2;
-  ENTRIES: 3;               -- bypass entries
+  QUEUE: 2;                 -- store queue
+  DRAIN_QUEUE: 2;
+  CMD_QUEUE: 2;             -- clears
+  DRAINS_OPEN: 2;
+  ENTRIES: 2;               -- bypass entries
   REQUESTS: 3;              -- requests the core pair issues in one run
   LATENCY: 8;
 
 -- RULES UNDER TEST
 const
   RULE_PENDING_VIEW: true;        -- younger store takes its view of the ways from the table
-  RULE_COMMAND_WAITS: true;       -- command starts with the pending-store table empty
+  RULE_CLEAR_WAITS_DECISION: true; -- clear writes the set only when no store has read it and not decided
   RULE_VISIBLE_IN_ORDER: true;    -- stores leave the table and report visible in arrival order
   RULE_LOAD_KEEPS_OLDEST: true;   -- load compares ages against the oldest interval of its index read
 
@@ -85,10 +88,18 @@ type
   end;
 
   item_t: record
-    store: boolean;
     entry: entry_t;
-    command: command_t;
     interval: interval_t;
+  end;
+
+  commands_t: record
+    count: 0..CMD_QUEUE;
+    items: array [0..CMD_QUEUE-1] of interval_t;
+  end;
+
+  drains_t: record
+    count: 0..DRAIN_QUEUE;
+    items: array [0..DRAIN_QUEUE-1] of interval_t;
   end;
 
   bypass_entry_t: record
@@ -112,7 +123,11 @@ var
     count: 0..QUEUE;
     items: array [0..QUEUE-1] of item_t;
   end;
+  drains: drains_t;
+  clears: commands_t;
   engine: engine_t;
+  engine_command: command_t;
+  engine_interval: interval_t;
   engine_row: row_t;
   engine_read: array [way_t] of boolean;
 
@@ -323,7 +338,13 @@ begin
   end;
   undefine queue;
   queue.count := 0;
+  undefine drains;
+  drains.count := 0;
+  undefine clears;
+  clears.count := 0;
   engine := IDLE;
+  undefine engine_command;
+  undefine engine_interval;
   undefine engine_row;
   for e: entry_t do
     undefine entries[e];
@@ -364,8 +385,10 @@ var index_busy: boolean;
     k: interval_t;
     base: interval_t;
     expected: value_t;
+    deciding: boolean;
 begin
   old_index := index;
+  deciding := exists t: slot_t do pending[t].used & pending[t].step = INDEX_DATA end;
   old_lines := lines;
   index_busy := false;
   line_busy := false;
@@ -490,9 +513,9 @@ begin
     engine_row := old_index;
     engine := INDEX_HELD;
   elsif engine = INDEX_HELD then
-    engine := (queue.items[0].command = DRAIN) ? LINE_READS : INDEX_WRITE;
+    engine := (engine_command = DRAIN) ? LINE_READS : INDEX_WRITE;
   elsif engine = LINE_READS & !line_busy then
-    k := queue.items[0].interval;
+    k := engine_interval;
     done := true;
     for w: way_t do
       if done & !engine_read[w] & engine_row[w].valid & engine_row[w].interval = k then
@@ -520,13 +543,17 @@ begin
       end;
       engine := IDLE;
       phase[k] := DRAINED;
-      pop();
+      undefine engine_command;
+      undefine engine_interval;
+      undefine engine_row;
     end;
-  elsif engine = INDEX_WRITE & !index_busy then
-    k := queue.items[0].interval;
+  elsif engine = INDEX_WRITE & !index_busy & !(RULE_CLEAR_WAITS_DECISION & deciding) then
+    k := engine_interval;
+    assert k = oldest "clear retires ahead of an older interval";
     index_busy := true;
     for w: way_t do
       if engine_row[w].valid & engine_row[w].interval = k then
+        assert index[w].valid & index[w].interval = k "clear removes another entry";
         index[w].valid := false;
         undefine index[w].line;
         undefine index[w].interval;
@@ -552,14 +579,14 @@ begin
     end;
     phase[k] := FREE;
     oldest := (k + 1) % INTERVALS;
+    undefine engine_command;
+    undefine engine_interval;
     undefine engine_row;
-    pop();
   end;
 
-  -- queue head
+  -- store queue head
   if queue.count > 0 then
-    if queue.items[0].store then
-      if !index_busy & pending_count() < PENDING then
+    if !index_busy & pending_count() < PENDING then
         index_busy := true;
         s := pending_count();
         e := queue.items[0].entry;
@@ -575,31 +602,54 @@ begin
         pending[s].row_written := false;
         pending[s].index_written := false;
         pop();
-      end;
-    end;
-  end;
-  if queue.count > 0 then
-    if !queue.items[0].store & engine = IDLE
-       & (phase[queue.items[0].interval] = DRAINING | phase[queue.items[0].interval] = CLEARING)
-       & (!RULE_COMMAND_WAITS | pending_count() = 0) then
-      engine := INDEX_READ;
     end;
   end;
 
-  -- bank port register to the queue
+  -- command queue heads, drains first
+  if engine = IDLE then
+    if drains.count > 0 then
+      engine := INDEX_READ;
+      engine_command := DRAIN;
+      engine_interval := drains.items[0];
+      for q := 0 to DRAIN_QUEUE-2 do
+        if q + 1 < drains.count then
+          drains.items[q] := drains.items[q + 1];
+        end;
+      end;
+      drains.count := drains.count - 1;
+      undefine drains.items[drains.count];
+    elsif clears.count > 0 then
+      engine := INDEX_READ;
+      engine_command := CLEAR_INDEX;
+      engine_interval := clears.items[0];
+      for q := 0 to CMD_QUEUE-2 do
+        if q + 1 < clears.count then
+          clears.items[q] := clears.items[q + 1];
+        end;
+      end;
+      clears.count := clears.count - 1;
+      undefine clears.items[clears.count];
+    end;
+  end;
+
+  -- bank port register to the queues
   if stage[2].kind = STORE then
-    queue.items[queue.count].store := true;
     queue.items[queue.count].entry := stage[2].entry;
-    undefine queue.items[queue.count].command;
     queue.items[queue.count].interval := stage[2].interval;
     queue.count := queue.count + 1;
-  elsif command then
-    queue.items[queue.count].store := false;
-    undefine queue.items[queue.count].entry;
-    queue.items[queue.count].command := what;
-    queue.items[queue.count].interval := target;
-    queue.count := queue.count + 1;
-    phase[target] := (what = DRAIN) ? DRAINING : CLEARING;
+  end;
+  if command then
+    if what = DRAIN then
+      assert drains.count < DRAIN_QUEUE "drain queue overflow";
+      drains.items[drains.count] := target;
+      drains.count := drains.count + 1;
+      phase[target] := DRAINING;
+    else
+      assert clears.count < CMD_QUEUE "command queue overflow";
+      clears.items[clears.count] := target;
+      clears.count := clears.count + 1;
+      phase[target] := CLEARING;
+    end;
   end;
   if stage[1].kind = STORE then
     next[2] := stage[1];
@@ -699,9 +749,30 @@ ruleset line: line_t; lane: lane_t; value: store_value_t; close: boolean do
   end;
 end;
 
+function older_all(k: interval_t; a: phase_t; b: phase_t; c: phase_t): boolean;
+begin
+  return forall j: interval_t do
+           age(j) < age(k) -> (phase[j] = a | phase[j] = b | phase[j] = c)
+         end;
+end;
+
+function count_phase(a: phase_t): 0..INTERVALS;
+var n: 0..INTERVALS;
+begin
+  n := 0;
+  for j: interval_t do
+    if phase[j] = a then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A drain goes out while the one before it is still on its way. Clears go out in order, each
+-- without waiting for the one before it to finish.
 ruleset k: interval_t do
   rule "drain command"
-    phase[k] = CLOSED & k = oldest & stage[2].kind != STORE & queue_room()
+    phase[k] = CLOSED & older_all(k, DRAINING, DRAINED, CLEARING) & count_phase(DRAINING) < DRAINS_OPEN
     & !(exists f: entry_t do entries[f].used & !entries[f].parked & entries[f].interval = k end)
   ==>
   begin
@@ -709,7 +780,7 @@ ruleset k: interval_t do
   end;
 
   rule "clear command"
-    phase[k] = DRAINED & stage[2].kind != STORE & queue_room()
+    phase[k] = DRAINED & older_all(k, CLEARING, CLEARING, CLEARING) & count_phase(CLEARING) < CMD_QUEUE
   ==>
   begin
     clock(NONE, 0, 0, 1, false, true, CLEAR_INDEX, k);
