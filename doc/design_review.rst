@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before any design work. Each
 finding was shown with a failing case, and the humphreys-stq plan and interface
 carry its fix. Findings R1 to R5 were found later by reading the revised plan,
 with nothing run. Findings V1 to V5 came from the protocol models and the
-testbench after the RTL was written. A run named in the last column is a run of
+testbench after the RTL was written. Findings N1 and N2 came from a review of
+the bank's command queues, each shown in a testbench run. A run named in the last column is a run of
 the testbench, a case replayed by its traces run, or a layout run of the run
 records.
 
@@ -242,3 +243,32 @@ records.
      - The word is placed by a shift, which every tool reads alike. The
        netlists were not affected.
      - mutant run (r06)
+   * - N1
+     - Interval 0 is open, none of its stores is on its way to a bank, and a
+       pass for it waits in the early-verdict register. Its closing request is
+       a store to bank 1, set 5. In the next cycle the tracker counted the
+       interval verified, while the bypass's settled flags, registered a cycle
+       earlier, did not yet hold the closing store. DRAIN(0) went out, bank 1
+       walked an empty map, the store allocated four cycles later, and interval
+       0 retired with no AXI4 write. Memory never received the store, which is
+       R4 again.
+     - blocks a requirement
+     - The drain is decided from the registered count of verified intervals,
+       so the settled flags include the closing store.
+     - ordering run (``case_close_alone``: the closing store alone, with the
+       pass held early and with the pass at the close), which fails on the
+       RTL before the fix
+   * - N2
+     - Interval 0 has 48 lines in bank 0 and interval 1 six in bank 1. DRAIN(1)
+       went out while interval 0 was still being written, and bank 1's walk
+       held its line port with a line of interval 1 waiting, so no store of
+       bank 1 could write. 64 stores of interval 2 spread over the banks took
+       154 cycles with ``core_req_ready`` low for 89, against 65 and 0 before
+       the command queues.
+     - risk
+     - The walk stops claiming the line port once its output line has waited
+       two cycles for the write master. A held clear still waits for such a
+       drain to end.
+     - workload run (request rate), and the same case rerun on the fixed RTL
+       (run r09)
+

@@ -215,7 +215,22 @@ module stq_bank_drain
 
   assign walk_claim = (walk == WALK_READ) | (walk == WALK_CLEAR) | ((walk == WALK_DECIDE) & ~draining)
                     | (((walk == WALK_DECIDE) | (walk == WALK_LINES)) & store_quiet);
-  assign line_claim = draining & ~flight & ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & (walk_ways != '0)));
+  // A line that the write master has left in the output register for two cycles belongs to an interval
+  // that it has not turned to yet, so the walk stops claiming the line port and the stores go on.
+  logic drn_waited;
+  logic drn_stuck;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drn_waited <= 1'b0;
+      drn_stuck <= 1'b0;
+    end else begin
+      drn_waited <= drn_valid & ~cmd_drn_ready;
+      drn_stuck <= drn_waited & drn_valid & ~cmd_drn_ready;
+    end
+  end
+
+  assign line_claim = draining & ~flight & ~drn_stuck & ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & (walk_ways != '0)));
   assign set_done = ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & drain_read)) & (remaining_ways == '0);
   assign chain_read = set_done & draining & next_found_q & index_free & store_quiet;
   assign command_read = ((walk == WALK_READ) & index_free) | chain_read;

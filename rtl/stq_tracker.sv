@@ -256,8 +256,9 @@ module stq_tracker
   // its first lines wait at the top when that one ends. A bank holds a line of the later interval until
   // the write master turns to it, and the commands behind that drain wait with it.
   assign drain_free = drains_open != 2'd2;
-  // A verdict that passes the oldest closed interval lets its drain go out at once.
-  assign want_drain = (verified_next != 4'd0) & drain_free & drain_en & intv_settled[drain_pointer];
+  // The registered count is used, so that a closing store taken at the edge that verifies its interval
+  // is already in the settled flags when the drain is decided.
+  assign want_drain = (count_verified != 4'd0) & drain_free & drain_en & intv_settled[drain_pointer];
   assign issue_sweep = cmd_credit_ok & want_sweep;
   assign issue_clear = cmd_credit_ok & ~want_sweep & want_clear;
   assign issue_drain = ~(cmd_credit_ok & (want_sweep | want_clear)) & want_drain;

@@ -1108,6 +1108,37 @@ module stq_tb;
     u_checker.configure(1, 0, 1, 4);
   endtask
 
+  // An interval made of its closing store alone, with its pass held early in one variant and sent in the
+  // cycle of the close in the other. The drain must still wait for that store to be written.
+  task automatic case_close_alone();
+    bit [31:0] line;
+    u_checker.configure(0, 0, 1, 1);
+    for (int variant = 0; variant < 2; variant++) begin
+      line = make_addr(1, 5 + variant, 20'h0_7700 + 20'(variant), variant);
+      u_core.wait_idle();
+      wait_quiet("before a closing store alone");
+      if (variant == 0) begin
+        u_checker.send(1);
+        cycles(3);
+        store(line, 32'hCAFE_0001, 4'hF, 1);
+      end
+      else begin
+        fork
+          store(line, 32'hCAFE_0002, 4'hF, 1);
+          begin
+            while (!(core_req_valid === 1'b1 && core_req_ready === 1'b1 && core_req_close === 1'b1))
+              @(posedge clk);
+            u_checker.send(1);
+          end
+        join
+      end
+      u_core.wait_idle();
+      load(line);
+      wait_quiet("closing store alone");
+    end
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
   // Lines of one set stored in turn within one interval, over older versions, at several spacings. Each store
   // decides while the one before it is still between its index read and its line write.
   task automatic case_set_neighbours();
@@ -1212,6 +1243,7 @@ module stq_tb;
     case_held_response();
     case_retire_window();
     case_early_drain();
+    case_close_alone();
     case_set_neighbours();
     case_drain_ways();
     case_visible_reports();
