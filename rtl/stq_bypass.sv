@@ -380,9 +380,14 @@ module stq_bypass
   assign ev_parked = park_backlog != 5'd0;
 
   // PARKED STORES IN ARRIVAL ORDER
+  // The oldest parked store of the interval is chosen in one cycle and read out in the next. The choice
+  // is dropped in the cycle that takes a store, so the next one is chosen after that store is marked
+  // written.
   logic [ENTRIES-1:0]            park_candidate;
   logic [ENTRIES-1:0]            park_older;
   logic [ENTRIES-1:0]            park_oldest;
+  logic [ENTRIES-1:0]            park_chosen;
+  logic                          park_chose;
   logic [ID_W-1:0]               park_pick;
   logic [27:0]                   pick_line;
   logic [WORD_W-1:0]             pick_word;
@@ -399,18 +404,35 @@ module stq_bypass
         park_older[i] = park_older[i] | (park_candidate[k] & younger[k][i]);
       end
     end
+    for (int i = 0; i < ENTRIES; i++) begin
+      park_oldest[i] = park_candidate[i] & ~park_older[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_chose <= 1'b0;
+      park_chosen <= '0;
+    end else if (!park_req || park_take) begin
+      park_chose <= 1'b0;
+    end else begin
+      park_chose <= 1'b1;
+      park_chosen <= park_oldest;
+    end
+  end
+
+  always_comb begin
     park_pick = '0;
     pick_line = '0;
     pick_word = '0;
     pick_data = '0;
     pick_strb = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      park_oldest[i] = park_candidate[i] & ~park_older[i];
-      park_pick = park_pick | ({ID_W{park_oldest[i]}} & i[ID_W-1:0]);
-      pick_line = pick_line | ({28{park_oldest[i]}} & entry_line[i]);
-      pick_word = pick_word | ({WORD_W{park_oldest[i]}} & entry_word[i]);
-      pick_data = pick_data | ({32{park_oldest[i]}} & entry_data[i]);
-      pick_strb = pick_strb | ({4{park_oldest[i]}} & entry_strb[i]);
+      park_pick = park_pick | ({ID_W{park_chosen[i]}} & i[ID_W-1:0]);
+      pick_line = pick_line | ({28{park_chosen[i]}} & entry_line[i]);
+      pick_word = pick_word | ({WORD_W{park_chosen[i]}} & entry_word[i]);
+      pick_data = pick_data | ({32{park_chosen[i]}} & entry_data[i]);
+      pick_strb = pick_strb | ({4{park_chosen[i]}} & entry_strb[i]);
     end
   end
 
@@ -423,12 +445,12 @@ module stq_bypass
       park_word <= '0;
       park_data <= '0;
       park_strb <= '0;
-    end else if (!park_req || park_take) begin
+    end else if (!park_req || park_take || !park_chose) begin
       park_found <= 1'b0;
       park_none <= 1'b0;
     end else begin
-      park_found <= |park_candidate;
-      park_none <= ~|park_candidate;
+      park_found <= |park_chosen;
+      park_none <= ~|park_chosen;
       park_index <= park_pick;
       park_line <= pick_line;
       park_word <= pick_word;
