@@ -46,7 +46,8 @@ TOP_STAGE_HOOKS = \
   2_4_floorplan_pdn:$(TOP_HOOKS)/pdn.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/post_pdn.tcl \
   2_4_floorplan_pdn:$(TOP_HOOKS)/south_feed.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/outer_margins.tcl \
   3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
-  5_1_grt:$(TOP_HOOKS)/bank_antennas.tcl 2_1_floorplan:$(TOP_HOOKS)/layers.tcl
+  5_1_grt:$(TOP_HOOKS)/bank_antennas.tcl 2_1_floorplan:$(TOP_HOOKS)/layers.tcl \
+  5_2_route:$(TOP_ROOT)/tools/top_route_repair.tcl
 
 # A stage is redone when the content of its hooks or settings changed: their SHA-256 is stamped
 # beside the stage's database when it is made. Dates play no part, so a new checkout redoes nothing.
@@ -115,7 +116,9 @@ top-grt: top-cts
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=5_1_grt
 
 top-route: top-grt
+	$(top_stale_stages)
 	$(TOP_FLOW) $(TOP_RESULTS)/5_2_route.odb
+	$(top_stage_stamps)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=5_2_route
 
 # FILL AND GDS
