@@ -52,6 +52,8 @@ export HOLD_SLACK_MARGIN = 0.15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/bank_antennas.tcl
+# Setup and hold are repaired once more on the routed, extracted design (r10).
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/top_route_repair.tcl
 
 # FILL
 # Decap cells break the Metal1 spacing rule beside some cells.
