@@ -1416,9 +1416,10 @@ module stq_tb;
     wait_quiet("close request level", 40000);
   endtask
 
-  // Two intervals hold park markers in two sets of one bank. The older one retires, and a new line of its set
-  // must then take a way while the younger marker and parked store stay.
-  task automatic case_two_markers(int bank);
+  // Two intervals hold park markers in neighbouring sets of one bank. The older one retires, and a new line of its
+  // set must then take a way while the younger marker and parked store stay. The new line gets two words, which
+  // reach memory as one bank line only when it took a way, and STATUS must count the younger parked store alone.
+  task automatic case_two_markers(int bank, int older_set, int younger_set);
     bit [31:0] first_park;
     bit [31:0] second_park;
     bit [31:0] fresh;
@@ -1427,12 +1428,12 @@ module stq_tb;
     u_checker.configure(0, 0, 1, 1);
     older = model.open_interval().id;
     for (int t = 0; t < WAYS; t++)
-      store(make_addr(bank, 50, 20'h0_3500 + 20'(t), t % 4), $urandom(), 4'hF);
-    first_park = make_addr(bank, 50, 20'h0_3580, 1);
+      store(make_addr(bank, older_set, 20'h0_3500 + 20'(t), t % 4), $urandom(), 4'hF);
+    first_park = make_addr(bank, older_set, 20'h0_3580, 1);
     store(first_park, 32'hA1A1_A1A1, 4'hF, 1);
     for (int t = 0; t < WAYS; t++)
-      store(make_addr(bank, 51, 20'h0_3600 + 20'(t), t % 4), $urandom(), 4'hF);
-    second_park = make_addr(bank, 51, 20'h0_3680, 2);
+      store(make_addr(bank, younger_set, 20'h0_3600 + 20'(t), t % 4), $urandom(), 4'hF);
+    second_park = make_addr(bank, younger_set, 20'h0_3680, 2);
     store(second_park, 32'hB2B2_B2B2, 4'hF);
     load(first_park);
     load(second_park, 1);
@@ -1448,11 +1449,17 @@ module stq_tb;
     end
     model.mark_freed(older);
 
-    fresh = make_addr(bank, 50, 20'h0_3700, 3);
+    // new line in the set whose marker went with the older interval
+    fresh = make_addr(bank, older_set, 20'h0_3700, 3);
     store(fresh, 32'hC3C3_C3C3, 4'hF);
+    store(fresh - 12, 32'hD4D4_D4D4, 4'b0101);
     load(second_park);
     load(fresh);
-    load(fresh, 0, 12);
+    load(fresh - 12, 0, 12);
+    u_core.wait_idle();
+    cycles(20);
+    expect_status(status_value(0, 0, 2, 1, 0), 32'h0000_1FE0,
+                  $sformatf("two markers in bank %0d, sets %0d and %0d", bank, older_set, younger_set));
     load(second_park, 1);
     u_core.wait_idle();
     cycles(2);
@@ -1507,8 +1514,10 @@ module stq_tb;
     case_bank_overflow();
     case_close_level();
     case_parked_line();
-    for (int bank = 0; bank < 4; bank++)
-      case_two_markers(bank);
+    for (int pair = 0; pair < SETS / 2; pair++) begin
+      case_two_markers(pair % 4, 2 * pair, 2 * pair + 1);
+      case_two_markers(pair % 4, 2 * pair + 1, 2 * pair);
+    end
     case_parked_behind();
   endtask
 
@@ -1709,6 +1718,37 @@ module stq_tb;
     end
   endtask
 
+  // A long interval in every bank, then two short ones in bank 0 alone. The short intervals settle while the
+  // last bank still waits for the slow write channel with the long one, so their drains wait in that bank.
+  task automatic drain_burst(bit [19:0] tag);
+    for (int i = 0; i < 32; i++)
+      store(make_addr(i % 4, 7 * (i / 4), tag, i % 4), $urandom(), random_strobes(), i == 31);
+    for (int k = 1; k < 3; k++)
+      for (int i = 0; i < 4; i++)
+        store(make_addr(0, 56 + 2 * i + k, tag + 20'(k), i), $urandom(), random_strobes(), i == 3);
+  endtask
+
+  // rst_n swept over a window of drain and clear traffic, each point followed by intervals drained in full.
+  task automatic case_reset_in_drains();
+    u_checker.configure(1, 0, 1, 2);
+    u_axi.configure(15, 15, 2, 8, 0);
+    for (int point = 0; point < 10; point++) begin
+      int taken;
+      taken = stores_accepted;
+      drain_burst(20'h0_6300);
+      while (stores_accepted - taken < 36)
+        @(posedge clk);
+      cycles(8 + 16 * point);
+      #(($urandom() % 7000) / 1000.0);
+      pulse_core_reset(12);
+      wait_ready();
+      drain_burst(20'h0_6380);
+      wait_quiet("rst_n in drains");
+    end
+    u_axi.configure(70, 70, 0, 10, 0);
+    u_checker.configure(1, 0, 1, 8);
+  endtask
+
   task automatic test_core_reset();
     bit [31:0] lines[$];
     bit [31:0] data;
@@ -1784,6 +1824,7 @@ module stq_tb;
       store(make_addr(i % 4, i, 20'h0_6100, i % 4), $urandom(), 4'hF, i == 11);
     wait_quiet("rst_n in transfers");
     case_reset_after_store();
+    case_reset_in_drains();
   endtask
 
   // BUS RESET CASES
