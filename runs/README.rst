@@ -99,3 +99,13 @@ timing. A dash means the run did not reach that figure.
      - unfinished
      - 14,589 cells, 51% utilization
      - `r08_bank_drain_beside_stores.rst`
+   * - r09
+     - bank
+     - GDS, whole sign-off
+     - +0.656
+     - 0.00
+     - +0.039
+     - 4 at global route, 0 after detailed route
+     - 0 (main and back-end rules)
+     - 10,257 cells at synthesis, 52% utilization
+     - `r09_bank_command_queues.rst`
