@@ -11,9 +11,10 @@ SIGNOFF_OUT := build/signoff
 all: bank-views top-final
 
 # FUNCTION
+# Coverage is judged from RTL freeze on.
 bench:
-	$(SIGNOFF_EXE) run signoff/stq_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/stq_top.bench
-	$(SIGNOFF_EXE) run signoff/stq_bank.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/stq_bank.bench
+	$(SIGNOFF_EXE) run signoff/stq_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/stq_top.bench
+	$(SIGNOFF_EXE) run signoff/stq_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/stq_bank.bench
 
 # CONSTRAINTS BEFORE ROUTING
 # The bank is judged on its placed DEF, the top on its synthesized netlist with the banks' views.
