@@ -18,13 +18,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # clk and hclk have no fixed phase. Every crossing is a two-flop synchronizer or data held
 # by the request and acknowledge handshake, so each path is bounded at one core period and
-# has no hold check. Shift runs the core clock at 40 ns, and the bound follows it.
-set crossing_bound 7.5
-if {$mode eq "shift"} {
-  set crossing_bound 40.0
-}
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [get_clocks clk]
+# has no hold check.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
@@ -95,8 +91,11 @@ set_output_delay {*}$outside_ahb -min 0.0 [get_ports {scan_out[4]}]
 
 # RESETS
 if {$mode eq "shift"} {
-  # With test_mode high the resets bypass their synchronizers and come straight from the tester,
-  # rst_n within the core port's budget.
+  # With test_mode high the resets bypass their synchronizers and come straight from the tester.
+  # rst_n also feeds the AHB-Lite front end's core-reset synchronizer, a crossing whose 7.5 ns
+  # bound counts from the mean clock arrival, about 3.6 ns into the tree at the slow corner.
+  # The tester therefore drives rst_n within the core port's 3 ns, where the scan ports' 10 ns
+  # would overrun that bound.
   set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
   set_input_delay {*}$outside_ahb -max 10.0 [get_ports hresetn]

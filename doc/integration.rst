@@ -171,8 +171,7 @@ Clocks and resets
 
 Setup uncertainty is 0.23 ns and hold uncertainty 50 ps. The two clocks meet
 only in the AHB-Lite register handshake and the core-reset indication, and each
-path between them is bounded at one core period (7.5 ns, 40 ns in shift) with
-no hold check. ``scan_en`` and
+path between them is bounded at 7.5 ns with no hold check, in every mode. ``scan_en`` and
 ``test_mode`` are static. Both are 1 in shift and 0 otherwise.
 
 .. list-table::
