@@ -35,6 +35,7 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # placer spreads the bypass into the arms' margins.
 export PLACE_DENSITY = 0.60
 export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(DESIGN_DIR)/rows.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
