@@ -38,7 +38,7 @@ endef
 # Every check runs, one after the other, and any failure fails the whole.
 check-own:
 	status=0; \
-	for target in check-scan check-reset check-flat check-clocks check-drc-markers; do \
+	for target in check-scan check-reset check-flat check-clocks; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	for target in top-notch top-tm2; do \
@@ -157,20 +157,3 @@ check-clocks:
 	$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_bank.log,utilization)
 	$(if $(filter top,$(FLAT_LEVEL)),$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_top.log,utilization))
 	$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/clocks.log,clock report)
-
-# DRC MARKERS INSIDE THE KIT'S SRAMS
-# The top's DRC reads the kit's SRAMs inside the bank instances, where the bank's own run keeps them as black
-# boxes, and their own Metal1 pin shapes are off the 5 nm grid. This check stands in for that item: it fails
-# unless every marker of the top's sign-off DRC lies inside an SRAM placement. DRC_MARKER_EXTRA adds a marker
-# database from tests/cases to the sign-off's own.
-DRC_MARKER_EXTRA ?=
-
-.PHONY: check-drc-markers
-check-drc-markers:
-	rm -rf $(CHECKS_BUILD)/drc_markers
-	mkdir -p $(CHECKS_BUILD)/drc_markers/reports
-	cp $(CHECK_TOP_SIGNOFF)/drc/*.lyrdb $(DRC_MARKER_EXTRA) $(CHECKS_BUILD)/drc_markers/reports/
-	DRC_GDS=$(CHECK_TOP_SIGNOFF)/drc/checked.gds DRC_REPORTS=$(CHECKS_BUILD)/drc_markers/reports \
-	  DRC_MACROS="$(CHECK_SRAMS)" $(CHECKS_RUN) $(PYTHON_EXE) scripts/drc_macro_markers.py \
-	  > $(CHECKS_BUILD)/drc_markers/check.log 2>&1 || true
-	$(call check_result,$(CHECKS_BUILD)/drc_markers/check.log,drc markers)

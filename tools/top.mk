@@ -47,7 +47,7 @@ TOP_STAGE_HOOKS = \
   2_4_floorplan_pdn:$(TOP_HOOKS)/south_feed.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/outer_margins.tcl \
   3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
   5_1_grt:$(TOP_HOOKS)/bank_antennas.tcl 2_1_floorplan:$(TOP_HOOKS)/layers.tcl \
-  5_2_route:$(TOP_ROOT)/tools/top_route_repair.tcl
+  5_2_route:$(TOP_ROOT)/tools/top_route_repair.tcl 2_3_floorplan_tapcell:$(TOP_HOOKS)/rows.tcl
 
 # A stage is redone when the content of its hooks or settings changed: their SHA-256 is stamped
 # beside the stage's database when it is made. Dates play no part, so a new checkout redoes nothing.
