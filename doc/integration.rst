@@ -225,16 +225,16 @@ top of both.
 
    * - Level
      - Share
-     - Flow's static analysis at default activity (est.)
+     - Sign-off static drop at the workload's activity
    * - bank
      - 2.0%
-     - 0.16% (r03 layout)
+     - 0.24% (r09)
    * - top
      - 1.0%
-     - 0.35% on VDD, 0.65% on VSS (r04 layout)
+     - 0.36% on VDD (r10)
 
-Sign-off's IR check has not run at either level, because it needs the activity
-of the workload run.
+The bank's drop is judged with ideal supplies on its TopMetal1 pins and the
+top's with the feed points along the south and east edges.
 
 
 Partition abstract and timing views
@@ -265,63 +265,38 @@ Port budgets of the humphreys-stq plan.
 Not signed off
 ==============
 
-Neither level has passed sign-off as a whole. The bank's layout, timing, DRC
-and LVS were clean at sign-off in r03. At the top, sign-off timing misses setup
-and removal (r04), and the bench, DRC, LVS and equivalence have not run on its
-layout. These items stand open:
+The bank partition is signed off: its whole sign-off run on the final GDS says
+SIGNOFF PASS (r09), and its GDS, abstract and timing views are the hand-off
+views. The top's whole run (r10) says SIGNOFF OPEN: it passes every check but
+its goals, which stay open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Level
      - Figure
-   * - parking run
-     - both
-     - fails on the AXI4 write order, a parked store written before a bank line
-       of its own interval at cycle 2491
-   * - mutants and netlist simulation
-     - both
-     - wait for every run to pass on the RTL
-   * - coverage
-     - both
-     - judged from RTL freeze, not reached
-   * - power and IR
-     - both
-     - not run, they need the workload's activity
-   * - setup, functional mode, slow corner
-     - top
-     - -0.160 ns on 16 endpoints (-1.355 ns in all), the bypass compare of all
-       24 entries and the byte merge in one cycle
-   * - removal, shift mode
-     - top
-     - -0.011 to -0.049 ns on ``rst_n`` into the two stages of the core reset
-       synchronizer
-   * - throughput
-     - top
-     - see Known limits
+   * - goals, request rate
+     - 99.2% in the sign-off workload run, against at least 99.9%
+   * - goals, drain rate
+     - 2.51 cycles per line, against at most 2.0
 
-The lookup miss needs a second register stage in the bypass. The merge is
-needed only at n+8, so the load latency stays at 8. In r04 the flow's
-constraints bounded ``rst_n`` by a maximum delay alone, so its hold repair
-never saw the removal check.
+The top's DRC keeps each bank instance as a black box, checked by the bank's
+own passing run, so the top must be signed off after the bank. The kit's extra
+DRC rules are left out at both levels, as they are at a release of a block of
+over 10,000 cells.
 
 
 Known limits
 ============
 
-- In the sign-off command's workload run the request rate is 99.9%, at its
-  target, and the drain takes 2.55 ``clk`` cycles per line against at most 2.0
-  (run r09). Other seeds of the workload gave 96.2 to 99.9%. The core pair sees
-  a shortfall as ``core_req_ready`` low. The drain figure is open.
+- The sign-off workload run gives a request rate of 99.2% and 2.51 ``clk``
+  cycles per drained line (r09). Other seeds of the workload gave 96.1 to 100%
+  and 2.45 to 2.52. The core pair sees a shortfall as ``core_req_ready`` low.
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run.
-- The bus slacks of the bus plan, 1.18 ns at the worst on the request to
-  ``u_bank0`` and 0.155 ns of hold on the AXI4 write at the fast corner, rest
-  on the flow's own extraction. Sign-off's extraction of the top read about
-  1 ns worse on its worst path (r04).
-- The outline is not fixed. The bank stays 1870 x 640 um at 48.0% utilization
-  (r03), below the 52% target, until RTL freeze sets its height from the
-  measured area, and the L follows the bank and the corner region.
-- Until the items in Not signed off are closed, the GDS and views come from the
-  best routed databases, r03 for the bank and r04 for the top.
+- Flat timing across both levels on the sign-off parasitics meets setup by
+  0.377 ns and hold by 0.029 ns in the functional mode, and every bus of the bus
+  plan has at least 1.4 ns of setup slack and 0.123 ns of hold.
+- The outline is fixed at RTL freeze: the bank is 1870 x 640 um at 51.4%, and
+  the top's corner region 1314.32 x 680.4 um at 53.5%, in a bounding box of
+  5124.48 x 4494.42 um.

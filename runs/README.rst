@@ -101,11 +101,21 @@ timing. A dash means the run did not reach that figure.
      - `r08_bank_drain_beside_stores.rst`
    * - r09
      - bank
-     - GDS, whole sign-off
-     - +0.656
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.691
      - 0.00
-     - +0.039
+     - +0.029
      - 4 at global route, 0 after detailed route
      - 0 (main and back-end rules)
-     - 10,257 cells at synthesis, 52% utilization
+     - 10,241 cells at synthesis, 52% utilization
      - `r09_bank_command_queues.rst`
+   * - r10
+     - top
+     - GDS, whole sign-off, SIGNOFF OPEN (goals)
+     - +0.349 (shift), +0.380 (func)
+     - 0.00
+     - +0.134
+     - 0 after detailed route
+     - 0 (main and back-end rules)
+     - 18,392 cells at synthesis, corner region 53.5%
+     - `r10_top_final.rst`

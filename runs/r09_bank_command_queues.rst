@@ -46,23 +46,33 @@ slow corner, 0.154 at the fast one, against the platform's 0.086) and keeps a
 0.1 ns setup margin. On the r08 RTL that took sign-off setup from -0.087 to
 +0.633 ns with hold at +0.067 ns.
 
-The whole sign-off run of the rebuilt bank passed every check but the mutants
-and the record:
+The first whole sign-off run of the rebuilt bank passed every check but the
+mutants (24 of 30 caught, 26 needed) and the record. Reading the done report's
+interval again in the tracker caught one more mutant. Two reviews of the new
+scheme then found a drain decided before an interval's closing store was in the
+bank (N1 in the design review) and a waiting drain holding its bank's line port
+(N2), both fixed. The testbench then gained park-marker cases over every pair
+of neighbour sets and resets among waiting drains, which caught three more.
+The last whole run, on the final layout, says SIGNOFF PASS:
 
 .. code-block:: text
 
    PASS  slack        42 of 42 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          11 of 11 items passed
-   FAIL  mutants      1 of 2 items passed
-           fail all: 80 % (at least 85), 24 of 30 caught
-   figures: bench_request_rate_pct=99.9 bench_drain_cycles_per_line=2.55
-     cell_area_um2=3.0202e+05 power_mw=21.331 setup_slack_ns=0.65597
-     hold_slack_ns=0.038897
+   PASS  mutants      2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   figures: bench_request_rate_pct=99.2 bench_drain_cycles_per_line=2.51
+     synth_cells=10241 cell_area_um2=2.9869e+05 power_mw=22.063
+     setup_slack_ns=0.69145 hold_slack_ns=0.028941
+   SIGNOFF PASS stq_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Reading the done report's interval again in the tracker caught one more mutant
-(25 of 30 in a later mutant run). Of the survivors, two leave a park marker's
-interval wrong in another set, one leaves the drain queue's count unreset, and
-three change only cycles or power (the first set a walk visits, the index SRAM
-enabled in idle cycles, a set map not wiped after a clear). The extra DRC rules
-were not run (they are left out at a release of a block this size).
+28 of 30 mutants are caught. The two survivors of the main draw are taken as
+not observable at the ports: the drain queue's count left unreset is emptied
+during the 12 reset cycles, and a wrong first set of a walk changes only the
+order of a drain's writes, which the specification leaves free. Three control
+survivors change only cycles or power. The kit's extra DRC rules were not run
+(they are left out at a release of a block this size). The request rate of the
+sign-off workload fell from 99.9 to 99.2% with the fixes of N1 and N2 and the
+bypass's two-cycle parked-store choice; over six seeds under Verilator the mean
+stayed at 98.6%.

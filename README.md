@@ -8,29 +8,31 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 
 ![Routed top level: the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
 
-The design is **not signed off**. The table gives each target of the specification against the latest measured
-figure; the runs are recorded in `runs/`.
+The bank partition is **signed off** (SIGNOFF PASS, run r09). The top is **not signed off**: its two throughput
+goals stay open (SIGNOFF OPEN), and every other check of its whole sign-off run passes (r10). The table gives each target of the specification against the
+measured figure; the runs are recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank -0.087 ns on 3 endpoints; top +0.175 ns in func, -0.100 ns on one endpoint in shift | r08, r07 |
-| Hold at the fast corner | slack at least 0 | bank met; top +0.131 ns | r08, r07 |
-| Flat timing across both levels, func | slack at least 0 | setup +0.220 ns, hold +0.063 ns, every bus of the bus plan positive (flow extraction) | own check on the r03 and r04 layouts |
-| Utilization of each partition | 52% | bank 51% (flow report); corner region 54.0% | r08, r04 |
+| Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank +0.691 ns; top +0.380 ns in func, +0.349 ns in shift | r09, r10 |
+| Hold at the fast corner | slack at least 0 | bank +0.029 ns; top +0.134 ns | r09, r10 |
+| Flat timing across both levels, sign-off parasitics | slack at least 0 | func setup +0.377 ns, hold +0.029 ns; shift setup +0.346 ns, hold +0.085 ns; every bus of the bus plan positive | own check, r10 |
+| Utilization of each partition | 52% | bank 51.4%; corner region 53.5% | own check, r09, r10 |
 | Channels between partitions | at most 30 um | 20.00 um in each arm, 30.24 um to the corner region | r04 |
-| Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the bank's floorplan check and the top's routing | r03, r07 |
-| Static IR drop | bank 2.0%, top 1.0% | bank passes at sign-off; top passed on the first rebuild of r07 | r08, r07 |
+| Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the floorplan check and the routing | r09, r10 |
+| TopMetal2 spacing (TM2.bR), no shape in the notch | 5 um, none | 0 pairs under 5 um, 0 shapes | own checks, r10 |
+| Static IR drop | bank 2.0%, top 1.0% | bank 0.24%, top 0.36% | r09, r10 |
 | Load probe latency, the same from every bank | at most 8 cycles, spread 0 | 8 cycles minimum and maximum from every bank | latency run |
-| Sustained request rate | at least 99.9% | 73.6% | workload run, as sign-off runs it |
-| Drain rate | at most 2.0 cycles per line | 3.62 cycles per line | workload run, as sign-off runs it |
-| Cells | bank at most 30,000, top's own at most 26,000 | bank 14,589 placed; top 18,088 at synthesis | r08, r07 |
-| DRC and LVS | clean, no waiver | bank LVS clean; bank DRC clean in r03, and on this state's layout the main and back-end decks ran while the extra rules had not finished at this commit; top not yet run on the final layout | r03, r08 |
+| Sustained request rate | at least 99.9% | 99.2% | workload run, as sign-off runs it (r09) |
+| Drain rate | at most 2.0 cycles per line | 2.51 cycles per line | workload run, as sign-off runs it (r09) |
+| Cells | bank at most 30,000, top's own at most 26,000 | bank 10,241 at synthesis, 14,316 placed; top's own 18,396 at synthesis | r09, r10 |
+| DRC and LVS | clean, no waiver | clean at both levels (main and back-end rules) | r09, r10 |
 
 ## Status
 
-Figures in this file come from the layouts built at commit 2e1b0f3 (r07, r08) and the runs named in the table; the
-later change of the AXI4 master to a shift (89eae0c) places the same bits and was not laid out again. The
-testbench, coverage and mutant figures are from this commit's CI run. Everything that is not met stands in
+RTL freeze is declared at commit 20178a0. Later RTL changes need a reason from a report, a review or a failing test.
+The figures above come from the bank layout built at commit 20178a0 (r09), the top layout built at commit c1ffec2
+(r10), and the sign-off runs named in the table; `runs/signoff.csv` holds the recorded figures of both levels. Everything that is not met stands in
 `signoff/pending` with its figure and cause.
 
 Closed:
@@ -38,47 +40,43 @@ Closed:
   finding and its covering run, and the integration notes.
 - Both protocol models run clean with `make model`; each counterexample they found is a case in `tests/cases/`.
 - The whole RTL of both levels at full size (`WAYS` = 4), and a self-checking testbench of eleven runs that all pass
-  under the sign-off command, with 90% line and branch coverage met at both levels. 26 of 30 and 14 of 20
-  mutants are caught at the top, and the synthesized and routed netlists pass every run from three random starts
-  and all ones.
-- The bank partition placed, routed and written to GDS with its abstract and timing views; its whole sign-off run
-  passes every check but setup slack and the record, with power and IR drop from the workload; its DRC had not
-  finished at this commit (r08), and r03's layout was clean.
-- The top placed on the L floorplan with the four banks (R0 on the south arm, R270 on the east arm), routed and
-  written to GDS with the four bank instances; notch and TopMetal2 spacing checks clean; the pin-access trial
-  of an R270 bank clean.
-- The own checks: scan shift through all five chains of the top and four of the bank, the four-state reset run,
-  flat timing across both levels, clocks and utilization, each seen to fail on a bad input.
+  under the sign-off command, with coverage met at both levels, the mutant bars met at both levels (28 of 30 at the
+  bank), and the synthesized and routed netlists passing every run from three random starts and all ones.
+- The bank partition: SIGNOFF PASS in one whole run of every check on its final GDS (r09).
+- The top placed on the L floorplan with the four banks (R0 on the south arm, R270 on the east arm), routed with a
+  repair on the extracted routed design, and written to GDS with the four bank instances. Its whole sign-off run
+  passes every check but the goals: timing in both modes at both corners, DRC, LVS, power and IR drop, the
+  levels check, with the figures recorded (r10).
+- The own checks, each seen to fail on a bad input: scan shift through all five chains of the top and four of the
+  bank, the four-state reset run on RTL and netlists, flat timing across both levels on the sign-off parasitics,
+  clocks, skew and utilization, no shape in the notch, and TopMetal2 spacing.
 - CI (`.ci/run`) as described below.
 
 Open:
-- Throughput: the workload reaches 73.6% of the requests offered (target 99.9%) and drains a line every 3.62
-  cycles (target 2.0). A bank decides a store at most every other cycle and sends a drained line at most every
-  other cycle.
-- Setup: -0.087 ns on three bank endpoints since drains and clears run beside stores, and -0.100 ns on one
-  top endpoint in shift mode (`rst_n` into the AHB-Lite front end's core-reset synchronizer).
-- The top's DRC, LVS and whole sign-off run on the final layout, the levels check (it needs the bank's PASS),
-  and the sign-off record of both levels.
-- Bank utilization is 48 to 51% against 52%; the bank outline is to be fixed from the measured area at RTL freeze,
-  which is not declared yet.
-- The surviving mutants listed in `runs/r06_mutants.rst` need better tests.
-- The sign-off command's mutant run misreads an indexed part-select with a negative base (`runs/r06_mutants.rst`);
-  the RTL uses a shift there.
+- Throughput: the sign-off workload reaches 99.2% of the requests offered (target 99.9%, other seeds 96.1 to 100%)
+  and drains at 2.51 cycles per line (target 2.0). The drain figure counts about 13 cycles from a verdict to the
+  first write, on intervals of about 11 lines; sending the drain before the verdict is the next step and was not
+  made.
+- The kit's extra DRC rules are left out at both levels, as they are at a release of a block of over 10,000 cells.
+- Mutant survivors: at the bank two of the main draw and three control mutants that we take as not observable at
+  the ports (r09); at the top a counter bit that needs 2^25 events, a parked entry left live after its write, and
+  a park-marker set compare in one bank (r10). The last two need better tests.
+- A clear that yields the walk to a drain between two sets is not reached by either protocol model.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the testbench through the sign-off command on both levels, the bank
-partition's flow through placement with its floorplan and scan check, the equivalence proof of that netlist against
-the RTL, and the early constraint checks of both levels.
+The test command is `bash .ci/run`. It runs the testbench, coverage and mutants through the sign-off command on both
+levels, the bank partition's flow through placement with its floorplan and scan check, the equivalence proof of that
+netlist against the RTL, and the early constraint checks of both levels.
 
 | Goal | What it does |
 |---|---|
-| `make bench` | the testbench on the RTL of both levels, judged by the sign-off command |
+| `make bench` | the testbench, coverage and mutants on the RTL of both levels, judged by the sign-off command |
 | `make ci` | the steps of `.ci/run` |
 | `make bank-views` | the bank from RTL to GDS, its abstract and a timing view per corner |
 | `make top-final` | the top from RTL to GDS, with the four bank instances |
 | `make signoff` | every level rebuilt to GDS and signed off, then the own checks |
-| `make check-own` | scan shift through every chain, the four-state reset run, flat timing, clocks and utilization |
+| `make check-own` | scan shift, four-state reset, flat timing, clocks and utilization, notch, TopMetal2 spacing |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
 
 The project needs the IHP SG13G2 kit, OpenROAD-flow-scripts, KLayout and the `signoff` command, which is the
@@ -97,7 +95,7 @@ equivalence tools, their versions and the step each runs are listed in `tools/RE
 | `flow/` | floorplan, grid, scan, clock, repair and routing scripts of each level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists what is open |
 | `scripts/` | the own checks |
-| `tests/cases/` | model counterexamples and the bad inputs that each own check fails on |
+| `tests/cases/` | model counterexamples, directed cases and the bad inputs that each own check fails on |
 | `doc/` | the plan (specification), the interface, the design review and the integration notes |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the team's own tools |
