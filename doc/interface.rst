@@ -1084,8 +1084,8 @@ Bank protocol
 - A store needs a credit. The top holds ``BANK_QUEUE`` = 8 credits for each
   bank after ``rst_n``, and each ``crd_return`` pulse gives one back. Commands
   take no credit. They wait in a queue of their own, and the top keeps at most
-  ``CMD_QUEUE`` = 4 sweeps and clears and at most two drains on their way to a
-  bank, counted from its done reports.
+  ``CMD_QUEUE`` = 4 sweeps and clears on their way to a bank, counted from its
+  done reports, and at most two drains whose writes are not all issued.
 - Stores start in the order they arrive, and commands run beside them. A SWEEP
   waits until every store that reached the bank before it has decided and
   written, and holds the store side while it runs. The top accepts no request
