@@ -25,3 +25,7 @@ uncertainty_ns = [0.05, 0.23]
 [[goal]]
 figure = "macro_area_um2"
 min = 313500                   # two 64x64 and three 256x48 SRAMs
+
+[[goal]]
+figure = "die_area_um2"
+max = 1197000                  # the 1870 x 640 um outline that 52% utilization gives (1,196,800 um2)

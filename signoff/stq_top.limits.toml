@@ -93,3 +93,7 @@ max = 8                        # load probe, no bank conflict
 figure = "load_latency_spread_cycles"
 value = "bench_load_latency_max_cycles - bench_load_latency_min_cycles"
 max = 0                        # the same latency from every bank
+
+[[goal]]
+figure = "die_area_um2"
+max = 23032000                 # bounding box of the L, 5124.48 x 4494.42 um (23,031,565 um2)
