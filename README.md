@@ -78,6 +78,7 @@ netlist against the RTL, and the early constraint checks of both levels.
 | `make signoff` | every level rebuilt to GDS and signed off, then the own checks |
 | `make check-own` | scan shift, four-state reset, flat timing, clocks and utilization, notch, TopMetal2 spacing |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
+| `make throughput` | the workload run on seeds 1 to 9 with its cycle accounting, summed up in `build/throughput/summary.txt` |
 
 The project needs the IHP SG13G2 kit, OpenROAD-flow-scripts, KLayout and the `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS signs a level off. The team's synthesis, place-and-route, simulation and
