@@ -3,6 +3,7 @@ include tools/bank.mk
 include tools/top.mk
 include model/model.mk
 include tools/checks.mk
+include tools/throughput.mk
 
 SIGNOFF_OUT := build/signoff
 
