@@ -7,8 +7,12 @@ finding was shown with a failing case, and the humphreys-stq plan and interface
 carry its fix. Findings R1 to R5 were found later by reading the revised plan,
 with nothing run. Findings V1 to V5 came from the protocol models and the
 testbench after the RTL was written. Findings N1 and N2 came from a review of
-the bank's command queues, each shown in a testbench run. A run named in the last column is a run of
-the testbench, a case replayed by its traces run, or a layout run of the run
+the bank's command queues, each shown in a testbench run. Findings A1 to A10
+came from a review of the drain read ahead of the verdict, and B1 to B9 from a
+review of the early retirement and the bank's scheduling, both by reading the
+changed plan, with nothing run. Findings V6 to V9 came from the protocol models
+and the testbench on that RTL. A run named in the last column is a run of the
+testbench, a case replayed by its traces run, or a layout run of the run
 records.
 
 .. list-table::
@@ -271,4 +275,173 @@ records.
        drain to end.
      - workload run (request rate), and the same case rerun on the fixed RTL
        (run r09)
-
+   * - A1
+     - Interval 4 is being written under AXI4 backpressure with its last line in
+       bank 1's drain output register, and interval 5 reads ahead behind it.
+       A fail of 5 sends CANCEL(5), and a bank that drops whatever is in its
+       output register loses a line of 4, so 4 never finishes or memory misses
+       its bytes.
+     - blocks a requirement
+     - CANCEL(k) acts only on work of k: the drain of k in the queue or the
+       walk, and a line of k in flight or in the output register.
+     - readahead run (fails with lines of the older interval held in the banks)
+   * - A2
+     - Interval 5 has one line, in bank 2, which the write master has already
+       taken into its input register, and bank 3 has reported its drain done.
+       A fail of 5 leaves the line in the register, and after the sweep the
+       reopened 5 writes it, with the old done reports still counted.
+     - blocks a requirement
+     - The write master drops every line of a swept interval while the sweep
+       runs, and the tracker takes the cancelled drain's reports off its
+       counts.
+     - readahead run, traces run (``model_stale_drain_report``)
+   * - A3
+     - ``CTRL.drain_en`` is cleared while interval 5 reads ahead, and 5 passes.
+       Its walk stops behind its lines, the CLEAR of 4 waits behind the walk,
+       and a fail of 6 waits with it, so the core port stalls until software
+       sets ``drain_en`` again.
+     - likely miss
+     - No drain is read ahead while ``drain_en`` is 0, and a drain once sent
+       is in progress and finishes after its pass.
+     - readahead run (``drain_en`` cleared during a read-ahead)
+   * - A4
+     - The specification said an interval starts to drain when it is the
+       oldest that is not free, while the design starts it when every older
+       interval has issued its last write. A bench built from the text expects
+       no write of k while k-1 waits for its response.
+     - likely miss
+     - The AXI4 write master section states the design's rule and when a drain
+       read ahead is in progress.
+     - registers run, readahead run
+   * - A5
+     - A fail is sampled at the edge that sends DRAIN(k), or is held in the
+       early-verdict register when the close is taken.
+     - risk
+     - A verdict sampled in the cycle the drain would go out goes first, a fail
+       applied at or after the edge that sends DRAIN(k) sends CANCEL(k), and a
+       held fail applies at the close, so its interval never reads ahead.
+     - verdicts run, readahead run (fails at 0 to 25 cycles after the close)
+   * - A6
+     - The bank protocol still said that the top sends DRAIN(k) only when every
+       store of k is visible, and had no rule for the bank's wait. A bank built
+       from the text may read a line before its last store is written.
+     - likely miss
+     - The bank protocol states that every store reaches its bank before the
+       DRAIN and that the bank starts DRAIN(k) only when no store of k is left
+       in it.
+     - traces run (``model_drain_fence``), ordering run
+   * - A7
+     - No protocol model covered the read-ahead, the CANCEL or the stale
+       reports.
+     - blocks a requirement
+     - Both models follow the read-ahead and found V6.
+     - ``make model``
+   * - A8
+     - The walk's claim of the index port in DECIDE adds a term to the bank's
+       worst path, from the queue's read pointer to the index SRAM inputs.
+     - risk
+     - The claim is formed from registered state only. The bank was closed
+       again at sign-off.
+     - run r13
+   * - A9
+     - The top's corner region had about 4,400 um2 left below 54% utilization.
+     - risk
+     - The top was placed again with the change and its utilization measured.
+     - run r13
+   * - A10
+     - With the drain waiting for the last stores of its interval in each bank,
+       the drain figure stays above 2.0.
+     - risk
+     - Taken as found: the figure came to 2.2 (run r12). It stays open.
+     - throughput runs (r11, r12)
+   * - B1
+     - All eight numbers are in use, bank 0 walks DRAIN(4), CLEAR(3) waits
+       behind it, and the reopened 3 sends a burst of stores to bank 0. Its
+       first store waits for CLEAR(3), the drain gives the ports to the stores
+       once eight wait, no store can start, and the port stalls for good.
+     - blocks a requirement
+     - A drain does not give the ports to the stores while the head store waits
+       for a clear.
+     - axi and bus_reset runs, which hung on the RTL before the fix (V8)
+   * - B2
+     - The reused number 3 has no store in bank 0, and its DRAIN(3) waits there
+       for the old CLEAR(3), which a waiting drain would pre-empt.
+     - blocks a requirement
+     - A DRAIN that waits for its number's clear does not count as waiting, so
+       the clears go first.
+     - parking run, workload run
+   * - B3
+     - The CLEAR cannot go out at the last write response, because the command
+       slots of a bank are full or the command register is taken, and a number
+       freed at the response reaches a bank before its CLEAR.
+     - blocks a requirement
+     - The number is freed in the cycle after the CLEAR goes out, never at the
+       response.
+     - workload run on nine seeds (r12)
+   * - B4
+     - A bank reports DRAIN(6) done with 6's line still in its output register,
+       and a fail of 6 finds the drain finished, so a bank that ignores the
+       CANCEL keeps the line past the sweep.
+     - blocks a requirement
+     - CANCEL(k) drops a line of k in the output register whatever the done
+       state.
+     - readahead run
+   * - B5
+     - A store of 6 parks six cycles after the last drain report of 6, and the
+       flag of parked stores was read before its report.
+     - risk
+     - The flag is read only once the bypass holds the report of every store of
+       the interval.
+     - parking run
+   * - B6
+     - The credit rule was not stated, and either reading of it fails (three
+       stores for two slots, or credits lost to parks at acceptance).
+     - risk
+     - The plan states the inequality and when a credit drops.
+     - workload run, parking run
+   * - B7
+     - Four more store slots put the bank over 52% of its outline.
+     - likely miss
+     - Measured on the new layout: see run r13.
+     - run r13
+   * - B8
+     - Twelve slots add a level to the path from the queue's read pointer to
+       the index SRAM inputs.
+     - likely miss
+     - Measured at sign-off: see run r13.
+     - run r13
+   * - B9
+     - The plan, the verification section and the L2 fix still said that a
+       number is reused only when no entry carries it.
+     - likely miss
+     - The text states the retired entries, and the models were extended.
+     - ``make model``
+   * - V6
+     - The message model: interval 0 is read ahead, its line waits in the write
+       master, and a fail leaves no drain open. In the first cycle of the sweep
+       the line matched the interval being written and was written.
+     - blocks a requirement
+     - A line of an interval being swept is never written.
+     - traces run (``model_swept_line_written``), verdicts and random runs,
+       which failed on the RTL before the fix
+   * - V7
+     - The testbench: a DRAIN that arrives at an empty drain queue while a
+       clear is taken from the other queue was neither started nor queued, and
+       its interval never finished.
+     - blocks a requirement
+     - The DRAIN skips the queue only when it is the command taken.
+     - parking run, which hung on the RTL before the fix
+   * - V8
+     - The testbench: B1 seen as a hang of the axi and bus_reset runs.
+     - blocks a requirement
+     - As B1.
+     - axi and bus_reset runs
+   * - V9
+     - The testbench: with retired entries holding their ways, the parking run
+       parked three stores more than the specification allows once an interval
+       has retired, and a directed store could not tell whether it found a way.
+     - likely miss
+     - A retired entry's way is free, a retired interval's park marker no
+       longer makes stores park, and a clear re-reads a set that a store wrote
+       after the clear's read.
+     - parking and core_reset runs

@@ -487,14 +487,18 @@ its own interval's stores and the bytes that it took over from the older live
 version of the line when it was made. Older intervals have already written
 those bytes, so writing them again changes nothing.
 
-Intervals drain strictly in order. Interval k starts to drain when it is the
-oldest interval that is not free, it has passed, its close has been taken and
+Intervals drain strictly in order. Interval k starts to drain once every older
+interval has issued its last write, k has passed, its close has been taken and
 CTRL.drain_en is 1. Its writes are every bank line of k, in any order among the
 banks and sets, and then k's parked stores in the order they were taken. Each
 line has at most one bank-line write per interval. The writes of the next
-interval begin only after every write of k has been issued on AW and W. Clearing
-CTRL.drain_en stops further drains from starting, and a drain in progress
-finishes.
+interval begin only after every write of k has been issued on AW and W.
+Clearing CTRL.drain_en stops further drains from starting, and a drain in
+progress finishes. The drain of k is in progress from two cycles after its
+close is taken, if at that time every older interval has passed, at most one
+older interval has writes left to issue and CTRL.drain_en is 1, because the
+banks then read k's lines ahead of its verdict. Such an interval is written
+once it passes, even when CTRL.drain_en has been cleared meanwhile.
 
 The address and data of one write may be issued in either order or together,
 and W is never ahead of its AW by more than one write. ``m_axi_bready`` is high
@@ -880,7 +884,7 @@ register. A far bank's own ``ft_*`` inputs are tied low.
      - in
      - 2
      - ``clk``
-     - DRAIN (0), SWEEP (1) or CLEAR (2)
+     - DRAIN (0), SWEEP (1), CLEAR (2) or CANCEL (3)
    * - ``cmd_intv``
      - in
      - 3
@@ -1081,7 +1085,7 @@ Bank protocol
   pair.
 - A load sampled by the bank's port register at edge m is answered by
   ``rsp_*`` loaded at edge m+5. Loads take no credit and never wait.
-- A store needs a credit. The top holds ``BANK_QUEUE`` = 8 credits for each
+- A store needs a credit. The top holds ``BANK_QUEUE`` = 10 credits for each
   bank after ``rst_n``, and each ``crd_return`` pulse gives one back. Commands
   take no credit. They wait in a queue of their own, and the top keeps at most
   ``CMD_QUEUE`` = 4 sweeps and clears on their way to a bank, counted from its
@@ -1090,9 +1094,14 @@ Bank protocol
   waits until every store that reached the bank before it has decided and
   written, and holds the store side while it runs. The top accepts no request
   between a failed verdict and the end of its sweep, so no store of a swept
-  interval arrives after the SWEEP. The top sends DRAIN(k) only when every
-  store of k is visible or parked, and CLEAR(k) only after k's last write
-  response, so younger stores never change k's entries. A CLEAR's index write
+  interval arrives after the SWEEP. The top sends every store to its bank at
+  the edge after it takes it from the core pair, unless the store parks at
+  acceptance, and sends DRAIN(k) only after k's close, so every store of k
+  reaches the bank before DRAIN(k). The bank starts DRAIN(k) only when every
+  store of k that has reached it has made its last write or parked, and a
+  DRAIN that waits for its stores lets a SWEEP or CLEAR go first. The top
+  sends CLEAR(k) only after k's last write response, so younger stores never
+  change k's entries. A CLEAR's index write
   to a set waits while a store has read that set and not yet decided, and a
   decided store writes only the way it takes, so no cleared entry comes back.
   A done report can therefore come before the visible reports of stores of
@@ -1113,18 +1122,37 @@ Bank protocol
 - The load answer is the youngest valid version of the line, ranked by
   (interval - ``cmd_oldest``) mod 8 with larger younger. The load uses
   ``cmd_oldest`` as it stood when it read the index, even when the value
-  changes before its compare. ``rsp_hit`` is its mask for the word, and bytes
+  changes before its compare. Entries of an interval whose CLEAR the bank's
+  port register had sampled before the load's index read are no version. ``rsp_hit`` is its mask for the word, and bytes
   not hit read 0. With no version, both are 0.
 - DRAIN(k) sends every line of k on ``drn_*``, one line at each edge where
   ``drn_valid`` and ``cmd_drn_ready`` are both high, and then reports done. The
-  entries of k stay valid.
+  entries of k stay valid. The top may send DRAIN(k) before k's verdict, and
+  may take one line of each bank before it.
+- CANCEL(k) names the last DRAIN sent and may come at any time after it. It
+  acts only on work of interval k. The bank drops DRAIN(k) from its drain
+  queue, or stops its walk if the walk is DRAIN(k), drops the line in
+  ``drn_*`` if ``drn_intv`` is k and forgets a line of k in flight. A line of
+  an older interval stays valid and is still sent. In a bank that has finished
+  DRAIN(k) and reported it, CANCEL(k) still drops a line of k in ``drn_*``. CANCEL takes no queue slot and gets no
+  done report, and a DRAIN that it cancels gets none either, unless the bank
+  sent that report before it sampled the CANCEL.
 - SWEEP(k) and CLEAR(k) invalidate every entry of k and then report done.
-- The top sends CLEAR(k+1) without waiting for the reports of CLEAR(k). Each
-  bank runs its clears in order, so interval k retires when every bank has
-  reported one more CLEAR done, and intervals retire in order.
-- Each command gets exactly one ``done_valid`` report. DRAIN reports come in
+- The top sends CLEAR(k) at k's last write response and reuses the number k
+  without waiting for its report. From the edge after the bank's port register
+  samples CLEAR(k), the entries of k are no version for a load or a store's
+  seed, and they keep their ways until the clear has passed them. A store of
+  interval k waits at the head of the store queue, and a DRAIN(k) in its
+  queue, until CLEAR(k) has finished in that bank. Such a DRAIN does not count
+  as waiting. While that store waits, a waiting SWEEP or CLEAR goes before any
+  DRAIN. A store may take the way of a retired entry as a free way, and a park
+  marker of a retired interval no longer makes a store park. The top counts the CLEAR
+  reports only for its command slots.
+- Each command but CANCEL, and a DRAIN that a CANCEL stops, gets exactly one
+  ``done_valid`` report. DRAIN reports come in
   the order of the drains, and SWEEP and CLEAR reports in the order of those
-  commands. A DRAIN reports done once the write master has taken its last line.
+  commands. A DRAIN reports done once its last line is in ``drn_*``, before
+  the top has taken it.
 - While ``rst_n`` is low every output of the bank but the feedthroughs is 0.
   After its release the bank writes valid = 0 to all 64 index rows and then
   raises ``init_done``. The top sends nothing until ``init_done`` is high.
