@@ -18,6 +18,10 @@ module stq_axi_wr
   // TRACKER
   input  logic                         drain_banks_done,   // every bank has sent the interval being written
   input  logic [INTV_W-1:0]            drain_intv,         // interval being written
+  input  logic                         drain_go,           // that interval may be written
+  input  logic                         drain_cancel,       // that interval failed while read ahead
+  input  logic                         sweep_active,
+  input  logic [INTVS-1:0]             sweep_mask,
   output logic                         drain_issued,
   output logic                         written_valid,
   output logic [INTV_W-1:0]            written_intv,
@@ -28,6 +32,7 @@ module stq_axi_wr
   output logic                         park_take,
   input  logic                         park_found,
   input  logic                         park_none,
+  input  logic [INTVS-1:0]             intv_parked,        // intervals with a parked store left to write
   input  logic [27:0]                  park_line,
   input  logic [WORD_W-1:0]            park_word,
   input  logic [31:0]                  park_data,
@@ -96,9 +101,12 @@ module stq_axi_wr
   logic [BANKS-1:0]              taken;                // cmd_drn_ready of the last cycle
   logic [BANKS-1:0]              arrived;              // the bank's drn_valid at the last edge
   logic [BANKS-1:0]              held;
+  logic [INTV_W-1:0]             arrived_intv [BANKS];
+  logic [BANKS-1:0]              waiting;              // a line of the interval being written is on the bus
   logic [BANKS-1:0]              slot_full;
   logic [BANKS-1:0]              slot_match;
   logic [BANKS-1:0]              slot_move;
+  logic [BANKS-1:0]              slot_drop;
   logic [INTV_W-1:0]             slot_intv  [BANKS];
   logic [TAG_W-1:0]              slot_tag   [BANKS];
   logic [7:0]                    slot_index [BANKS];   // {set, bank}
@@ -137,9 +145,11 @@ module stq_axi_wr
 
   assign slot_full = (taken & arrived) | held;
 
+  // Lines read ahead of a failed verdict may still arrive while the sweep runs, and are dropped.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      slot_match[b] = slot_full[b] & (slot_intv[b] == drain_intv);
+      slot_drop[b] = slot_full[b] & sweep_active & sweep_mask[slot_intv[b]];
+      slot_match[b] = slot_full[b] & (slot_intv[b] == drain_intv) & drain_go & ~slot_drop[b];
     end
   end
 
@@ -149,11 +159,17 @@ module stq_axi_wr
       taken <= '0;
       arrived <= '0;
       held <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        arrived_intv[b] <= '0;
+      end
     end else begin
-      drn_ready <= ~drn_ready & (~slot_full | slot_move);
+      drn_ready <= ~drn_ready & (~slot_full | slot_move | slot_drop);
       taken <= drn_ready;
       arrived <= bank_drn_valid;
-      held <= slot_full & ~slot_move;
+      held <= slot_full & ~slot_move & ~slot_drop;
+      for (int b = 0; b < BANKS; b++) begin
+        arrived_intv[b] <= bank_drn_intv[b];
+      end
     end
   end
 
@@ -176,14 +192,22 @@ module stq_axi_wr
   assign slot_move = issue_line ? (BANKS'(1) << pick) : '0;
 
   // INTERVAL PHASES
-  // Parked stores follow once every bank has sent its lines and none of them is left in a register.
+  // A bank reports its drain done once its last line is in its output register, so the parked stores
+  // follow only when no line of the interval is left on a bank's bus or in a register here. An interval
+  // without parked stores ends at once.
   logic               banks_done;
   logic               park_finish;
 
-  assign park_req = banks_done & ~line_ready;
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      waiting[b] = arrived[b] & ~taken[b] & (arrived_intv[b] == drain_intv);
+    end
+  end
+
+  assign park_req = banks_done & ~line_ready & ~(|waiting) & drain_go;
   assign issue_park = park_req & park_found & out_free & outstanding_ok;
   assign park_take = issue_park;
-  assign park_finish = park_req & park_none;
+  assign park_finish = park_req & (park_none | ~intv_parked[park_intv]);
   assign issue = issue_line | issue_park;
   assign drain_issued = park_finish;
 
@@ -192,7 +216,9 @@ module stq_axi_wr
       banks_done <= 1'b0;
       park_intv <= '0;
     end else begin
-      if (drain_banks_done) begin
+      if (drain_cancel) begin
+        banks_done <= 1'b0;
+      end else if (drain_banks_done) begin
         banks_done <= 1'b1;
         park_intv <= drain_intv;
       end else if (park_finish) begin

@@ -79,6 +79,11 @@ module stq_bank
   logic [WORD_W-1:0]      load_word;
   logic [INTV_W-1:0]      oldest;
   logic                   head_store;
+  logic                   head_ready;
+  logic                   stores_first;
+  logic                   store_index_write;
+  logic [SET_W-1:0]       store_index_set;
+  logic [INTVS-1:0]       retired;
   logic [ID_W-1:0]        head_id;
   logic [SET_W-1:0]       head_set;
   logic [TAG_W-1:0]       head_tag;
@@ -91,6 +96,10 @@ module stq_bank
   logic [1:0]             command_op;
   logic [INTV_W-1:0]      command_intv;
   logic                   command_pop;
+  logic                   cancel_valid;
+  logic [INTV_W-1:0]      cancel_intv;
+  logic                   store_done;
+  logic [INTV_W-1:0]      store_done_intv;
 
   stq_bank_in u_in (
     .clk          (clk),
@@ -115,6 +124,11 @@ module stq_bank
     .load_word    (load_word),
     .oldest       (oldest),
     .head_store   (head_store),
+    .head_ready   (head_ready),
+    .stores_first (stores_first),
+    .retired      (retired),
+    .clear_done   (done_valid & (done_op == CMD_CLEAR)),
+    .clear_done_intv (done_intv),
     .head_id      (head_id),
     .head_set     (head_set),
     .head_tag     (head_tag),
@@ -124,10 +138,14 @@ module stq_bank
     .head_intv    (head_intv),
     .head_pop     (store_issue),
     .crd_return   (crd_return),
+    .store_done   (store_done),
+    .store_done_intv (store_done_intv),
     .command_valid (command_valid),
     .command_op   (command_op),
     .command_intv (command_intv),
-    .command_pop  (command_pop)
+    .command_pop  (command_pop),
+    .cancel_valid (cancel_valid),
+    .cancel_intv  (cancel_intv)
   );
 
   // INDEX
@@ -179,7 +197,8 @@ module stq_bank
     .load_found     (load_found),
     .load_row       (load_row),
     .load_line_word (load_line_word),
-    .store_valid    (head_store),
+    .store_valid    (head_ready),
+    .retired        (retired),
     .store_id       (head_id),
     .store_set      (head_set),
     .store_tag      (head_tag),
@@ -189,6 +208,10 @@ module stq_bank
     .store_intv     (head_intv),
     .store_issue    (store_issue),
     .store_idle     (store_idle),
+    .store_done     (store_done),
+    .store_done_intv (store_done_intv),
+    .store_index_write (store_index_write),
+    .store_index_set (store_index_set),
     .head_line      (line_head),
     .head_full      (line_full),
     .head_seed      (line_seed),
@@ -268,6 +291,11 @@ module stq_bank
     .store_idle     (stores_done),
     .command_pop    (command_pop),
     .sweeping       (sweeping),
+    .cancel_valid   (cancel_valid),
+    .cancel_intv    (cancel_intv),
+    .stores_first   (stores_first),
+    .store_index_write (store_index_write),
+    .store_index_set (store_index_set),
     .alloc_valid    (alloc_valid),
     .alloc_set      (alloc_set),
     .alloc_intv     (alloc_intv),

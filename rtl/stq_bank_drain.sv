@@ -13,6 +13,11 @@ module stq_bank_drain
   input  logic                    store_idle,
   output logic                    command_pop,
   output logic                    sweeping,
+  input  logic                    cancel_valid,
+  input  logic [INTV_W-1:0]       cancel_intv,
+  input  logic                    stores_first,
+  input  logic                    store_index_write,
+  input  logic [SET_W-1:0]        store_index_set,
 
   // SET MAP UPDATE
   input  logic                    alloc_valid,
@@ -83,6 +88,7 @@ module stq_bank_drain
   logic                 flight;
   logic [WAY_W-1:0]     flight_way;
   logic [SET_W-1:0]     flight_set;
+  logic [INTV_W-1:0]    flight_intv;
   logic [WAYS*TAG_W-1:0] walk_tags;
   logic [1:0]           walk_op;
   logic [INTV_W-1:0]    walk_intv;
@@ -213,7 +219,14 @@ module stq_bank_drain
   logic set_done;
   logic chain_read;
 
-  assign walk_claim = (walk == WALK_READ) | (walk == WALK_CLEAR) | ((walk == WALK_DECIDE) & ~draining)
+  // A drain with sets left keeps the index port in DECIDE too, so that the next set's read goes out beside
+  // the line read and a set takes two cycles. A drain gives both ports to the stores while many of them
+  // wait, because the stores hold the bank's credits and a drain read ahead has time to spare.
+  logic drain_yields;
+
+  assign drain_yields = draining & stores_first;
+  assign walk_claim = ((walk == WALK_READ) & ~drain_yields) | (walk == WALK_CLEAR)
+                    | ((walk == WALK_DECIDE) & (~draining | (next_found_q & ~stores_first)))
                     | (((walk == WALK_DECIDE) | (walk == WALK_LINES)) & store_quiet);
   // A line that the write master has left in the output register for two cycles belongs to an interval
   // that it has not turned to yet, so the walk stops claiming the line port and the stores go on.
@@ -230,55 +243,93 @@ module stq_bank_drain
     end
   end
 
-  assign line_claim = draining & ~flight & ~drn_stuck & ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & (walk_ways != '0)));
+  assign line_claim = draining & ~flight & ~drn_stuck & (~stores_first | store_quiet)
+                    & ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & (walk_ways != '0)));
   assign set_done = ((walk == WALK_DECIDE) | ((walk == WALK_LINES) & drain_read)) & (remaining_ways == '0);
-  assign chain_read = set_done & draining & next_found_q & index_free & store_quiet;
-  assign command_read = ((walk == WALK_READ) & index_free) | chain_read;
+  assign chain_read = set_done & draining & next_found_q & index_free & (store_quiet | ((walk == WALK_DECIDE) & ~stores_first));
+  assign command_read = ((walk == WALK_READ) & index_free & ~drain_yields) | chain_read;
   // A clear or sweep writes the set as soon as its index data arrives. A store that has read this set and
   // not yet decided would miss the clear, so the write waits for it.
+  // A store may take the way of a retired entry, so a clear whose set was written by a store after the
+  // clear read it reads the set again instead of writing from stale data.
+  logic clear_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_stale <= 1'b0;
+    end else if (command_read) begin
+      clear_stale <= 1'b0;
+    end else if (store_index_write && store_index_set == walk_set) begin
+      clear_stale <= 1'b1;
+    end
+  end
+
   assign command_clear = ((walk == WALK_CLEAR) | ((walk == WALK_DECIDE) & ~draining)) & index_free
-                       & ~(probe_busy & (probe_set == walk_set));
+                       & ~clear_stale & ~(probe_busy & (probe_set == walk_set));
   assign command_set = (((walk == WALK_DECIDE) & draining) | (walk == WALK_LINES)) ? next_set_q : walk_set;
   assign command_ways = (walk == WALK_DECIDE) ? interval_ways : walk_ways;
   assign drain_read = line_claim & (pick_ways != '0) & line_free & (~drn_valid | cmd_drn_ready);
   assign drain_row = {walk_set, line_way};
-  // A drain ends once its last line is read, and its done report waits for the write master to take that
-  // line from the output register, so the next command can start meanwhile.
+  // A drain ends once its last line is read, and its done report waits until that line is in the output
+  // register, so the next command can start meanwhile. The write master sees the line there and does
+  // not count the drain as finished before it has taken it.
   logic              drain_owed;
   logic              line_left;
 
   assign finish = (walk == WALK_FINISH) & ~drain_owed;
-  assign line_left = draining & (flight | (drn_valid & ~cmd_drn_ready));
+  assign line_left = draining & flight;
   assign sweeping = (walk != WALK_IDLE) & (walk_op == CMD_SWEEP);
+
+  // CANCEL
+  // A cancelled drain stops where it is. Its line in flight and its line in the output register are
+  // dropped, but a line of the drain before it is still sent.
+  logic                 abort_walk;
+  logic                 kill_flight;
+  logic                 kill_line;
+  logic                 kill_owed;
+  logic [INTV_W-1:0]    owed_intv;
+
+  assign abort_walk = cancel_valid & draining & (walk != WALK_IDLE) & (walk_intv == cancel_intv);
+  assign kill_flight = cancel_valid & flight & (flight_intv == cancel_intv);
+  assign kill_line = cancel_valid & drn_valid & (drn_intv == cancel_intv);
+  assign kill_owed = cancel_valid & drain_owed & (owed_intv == cancel_intv);
 
   // Commands wait in a queue of their own and run beside the stores. Drains and clears start as soon as
   // the walk is free, even in the cycle that ends the one before. A sweep waits until every store that
   // reached the bank has decided and written, and holds the store side while it runs, because those
   // stores may belong to the swept intervals.
-  // A clear gives the walk to a waiting drain between two sets and keeps the sets it has left, then
-  // takes the walk back ahead of the commands queued after it.
+  // A clear gives the walk to a waiting drain between two sets, then takes the walk back ahead of the
+  // commands queued after it. A walk visits its sets in rising order, so the sets that a held clear has
+  // left are those of its map above the last one it cleared.
   logic                 walk_free;
   logic                 drain_waiting;
   logic                 yield;
   logic                 resume;
   logic                 held;
-  logic [SETS-1:0]      held_map;
   logic [INTV_W-1:0]    held_intv;
+  logic [SET_W-1:0]     held_set;
+  logic [SETS-1:0]      held_left;
 
   assign walk_free = (walk == WALK_IDLE) | finish;
   assign drain_waiting = command_valid & (command_op == CMD_DRAIN);
   assign yield = (walk_op == CMD_CLEAR) & ~held & drain_waiting & next_found_q
                & (((walk == WALK_DECIDE) & command_clear) | ((walk == WALK_CLEAR) & command_clear));
-  assign resume = walk_free & held & ~drain_waiting;
+  assign resume = walk_free & held & ~drain_waiting & ~abort_walk;
 
   // A walk starts on its interval's map, or on the sets that a held clear has left.
   logic [SETS-1:0]      start_map;
   logic                 start_found;
   logic [SET_W-1:0]     start_set;
 
-  assign start_map = command_pop ? map[command_intv] : held_map;
+  always_comb begin
+    for (int i = 0; i < SETS; i++) begin
+      held_left[i] = SET_W'(i) > held_set;
+    end
+  end
+
+  assign start_map = map[command_pop ? command_intv : held_intv] & (command_pop ? {SETS{1'b1}} : held_left);
   assign {start_found, start_set} = lowest(start_map);
-  assign command_pop = (walk_free | yield) & command_valid & (drain_waiting | ~held)
+  assign command_pop = (walk_free | yield) & command_valid & (drain_waiting | ~held) & ~abort_walk
                      & ((command_op != CMD_SWEEP) | store_idle);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -293,8 +344,8 @@ module stq_bank_drain
 
   always_ff @(posedge clk) begin
     if (yield) begin
-      held_map <= walk_map;
       held_intv <= walk_intv;
+      held_set <= walk_set;
     end
   end
 
@@ -310,6 +361,8 @@ module stq_bank_drain
       walk_map <= '0;
       walk_set <= '0;
       walk_ways <= '0;
+    end else if (abort_walk) begin
+      walk <= WALK_IDLE;
     end else begin
       case (walk)
         WALK_IDLE: begin
@@ -349,6 +402,8 @@ module stq_bank_drain
           end else if (set_done | command_clear) begin
             walk_set <= next_set_q;
             walk <= next_found_q ? WALK_READ : WALK_FINISH;
+          end else if (!draining && clear_stale) begin
+            walk <= WALK_READ;
           end else begin
             walk <= draining ? WALK_LINES : WALK_CLEAR;
           end
@@ -363,6 +418,8 @@ module stq_bank_drain
           end else if (command_clear) begin
             walk_set <= next_set_q;
             walk <= next_found_q ? WALK_READ : WALK_FINISH;
+          end else if (clear_stale) begin
+            walk <= WALK_READ;
           end
         end
         WALK_LINES: begin
@@ -422,14 +479,16 @@ module stq_bank_drain
       flight <= 1'b0;
       flight_way <= '0;
       flight_set <= '0;
+      flight_intv <= '0;
       drn_valid <= 1'b0;
     end else begin
-      flight <= drain_read;
+      flight <= drain_read & ~abort_walk;
       flight_way <= line_way;
       flight_set <= walk_set;
-      if (flight) begin
+      flight_intv <= walk_intv;
+      if (flight && !kill_flight) begin
         drn_valid <= 1'b1;
-      end else if (cmd_drn_ready) begin
+      end else if (cmd_drn_ready || kill_line) begin
         drn_valid <= 1'b0;
       end
     end
@@ -447,25 +506,27 @@ module stq_bank_drain
     drn_mask <= line_rdata[143:128];
     drn_set <= flight_set;
     drn_tag <= walk_tags[TAG_W*flight_way +: TAG_W];
-    drn_intv <= walk_intv;
+    drn_intv <= flight_intv;
   end
 
   // COMMAND DONE
-  // The first line taken after a drain ends is its last one, because no later line enters the output
-  // register before it leaves.
+  // A drain whose last line is still in flight reports in the next cycle, when the line is in the output
+  // register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_owed <= 1'b0;
+      owed_intv <= '0;
       done_valid <= 1'b0;
       done_op <= '0;
       done_intv <= '0;
     end else begin
-      if (finish & line_left) begin
+      if (finish & line_left & ~abort_walk) begin
         drain_owed <= 1'b1;
-      end else if (drn_valid & cmd_drn_ready) begin
+        owed_intv <= walk_intv;
+      end else begin
         drain_owed <= 1'b0;
       end
-      done_valid <= (finish & ~line_left) | (drain_owed & drn_valid & cmd_drn_ready);
+      done_valid <= (finish & ~line_left & ~abort_walk) | (drain_owed & ~kill_owed);
       if (finish) begin
         done_op <= walk_op;
         done_intv <= walk_intv;

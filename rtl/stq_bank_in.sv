@@ -39,12 +39,23 @@ module stq_bank_in
   output logic [INTV_W-1:0]   head_intv,
   input  logic                head_pop,
   output logic                crd_return,
+  output logic                head_ready,       // the head store may start
+  output logic                stores_first,     // many stores wait and the head one may start
+  output logic [INTVS-1:0]    retired,          // intervals whose entries wait for their clear
+  input  logic                clear_done,
+  input  logic [INTV_W-1:0]   clear_done_intv,
+  input  logic                store_done,
+  input  logic [INTV_W-1:0]   store_done_intv,
 
   // COMMAND QUEUE HEAD
   output logic                command_valid,
   output logic [1:0]          command_op,
   output logic [INTV_W-1:0]   command_intv,
-  input  logic                command_pop
+  input  logic                command_pop,
+
+  // CANCEL OF A DRAIN ALREADY STARTED
+  output logic                cancel_valid,
+  output logic [INTV_W-1:0]   cancel_intv
 );
 
   localparam int QUEUE_W = $clog2(BANK_QUEUE);
@@ -137,8 +148,12 @@ module stq_bank_in
       count <= '0;
       crd_return <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + QUEUE_W'(write_store);
-      read_pointer <= read_pointer + QUEUE_W'(head_pop);
+      if (write_store) begin
+        write_pointer <= (write_pointer == QUEUE_W'(BANK_QUEUE - 1)) ? '0 : write_pointer + QUEUE_W'(1);
+      end
+      if (head_pop) begin
+        read_pointer <= (read_pointer == QUEUE_W'(BANK_QUEUE - 1)) ? '0 : read_pointer + QUEUE_W'(1);
+      end
       count <= count + COUNT_W'(write_store) - COUNT_W'(head_pop);
       crd_return <= head_pop;
     end
@@ -146,6 +161,29 @@ module stq_bank_in
 
   assign head_store = count != '0;
   assign {head_id, head_set, head_tag, head_word, head_data, head_strb, head_intv} = slots[read_pointer];
+
+  // RETIRED INTERVALS
+  // The top frees an interval's number as soon as it sends the interval's CLEAR. Its entries are dead
+  // from the CLEAR's arrival to the end of the clear, and a store or drain of the number's next
+  // interval waits for that end, so the clear never meets an entry of the new interval.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retired <= '0;
+    end else begin
+      for (int k = 0; k < INTVS; k++) begin
+        if (port_cmd_valid && port_cmd_op == CMD_CLEAR && port_cmd_intv == INTV_W'(k)) begin
+          retired[k] <= 1'b1;
+        end else if (clear_done && clear_done_intv == INTV_W'(k)) begin
+          retired[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign head_ready = head_store & ~retired[head_intv];
+  // While the head store waits for a clear the stores cannot use the ports, so the drain keeps them and
+  // finishes, and the clear behind it can start.
+  assign stores_first = (count >= COUNT_W'(2 * BANK_QUEUE / 3)) & ~retired[head_intv];
 
   // COMMAND QUEUES
   // Commands wait apart from the stores, so a drain that waits for the write master holds no store up.
@@ -167,12 +205,56 @@ module stq_bank_in
   logic [INTV_W-1:0]      other_intvs [CMD_QUEUE];
   logic                   pop_other;
 
+  // STORES OF EACH INTERVAL
+  // The top sends a drain at its interval's close, behind the interval's last store but before that
+  // store is written. A drain therefore starts only when every store of its interval that reached the
+  // bank has made its last write. Stores leave in the order they came, so the count never waits on a
+  // younger interval.
+  logic [INTVS-1:0][4:0]  pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int k = 0; k < INTVS; k++) begin
+        pending[k] <= pending[k] + 5'(write_store & (port_intv == INTV_W'(k)))
+                                 - 5'(store_done & (store_done_intv == INTV_W'(k)));
+      end
+    end
+  end
+
   // A drain that finds its queue empty can start from the port register.
   logic                   drain_through;
+  logic [INTV_W-1:0]      drain_head;
+  logic                   drain_ready;
 
   assign drain_through = (drain_count == '0) & port_cmd_valid & (port_cmd_op == CMD_DRAIN);
-  assign write_drain = port_cmd_valid & (port_cmd_op == CMD_DRAIN) & ~(drain_through & command_pop);
-  assign write_other = port_cmd_valid & (port_cmd_op != CMD_DRAIN);
+  assign drain_head = (drain_count == '0) ? port_cmd_intv : drain_intvs[drain_read_pointer];
+  assign drain_ready = (pending[drain_head] == 5'd0) & ~retired[drain_head];
+  assign write_drain = port_cmd_valid & (port_cmd_op == CMD_DRAIN) & ~(drain_through & drain_valid & command_pop);
+  assign write_other = port_cmd_valid & (port_cmd_op != CMD_DRAIN) & (port_cmd_op != CMD_CANCEL);
+
+  // CANCEL
+  // A CANCEL names the last drain sent. While that drain still waits in the queue it is the last entry,
+  // and it leaves there. Otherwise the walk or the drain output drops it in the next cycle.
+  logic                   port_cancel;
+  logic [1:0]             drain_last;
+  logic                   drop_last;
+
+  assign port_cancel = port_cmd_valid & (port_cmd_op == CMD_CANCEL);
+  assign drain_last = drain_write_pointer - 2'd1;
+  assign drop_last = port_cancel & (drain_intvs[drain_last] == port_cmd_intv)
+                   & (drain_count > {2'd0, pop_drain});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_valid <= 1'b0;
+      cancel_intv <= '0;
+    end else begin
+      cancel_valid <= port_cancel & ~drop_last;
+      cancel_intv <= port_cmd_intv;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -197,21 +279,25 @@ module stq_bank_in
       other_read_pointer <= '0;
       other_count <= '0;
     end else begin
-      drain_write_pointer <= drain_write_pointer + 2'(write_drain);
+      drain_write_pointer <= drain_write_pointer + 2'(write_drain) - 2'(drop_last);
       drain_read_pointer <= drain_read_pointer + 2'(pop_drain);
-      drain_count <= drain_count + 3'(write_drain) - 3'(pop_drain);
+      drain_count <= drain_count + 3'(write_drain) - 3'(pop_drain) - 3'(drop_last);
       other_write_pointer <= other_write_pointer + COMMAND_W'(write_other);
       other_read_pointer <= other_read_pointer + COMMAND_W'(pop_other);
       other_count <= other_count + (COMMAND_W+1)'(write_other) - (COMMAND_W+1)'(pop_other);
     end
   end
 
-  assign drain_valid = (drain_count != '0) | drain_through;
-  assign pop_drain = command_pop & (drain_count != '0);
+  // A drain that waits for its stores lets a sweep or clear go first, and so does every drain while the
+  // store at the head waits for a clear, because the stores behind it hold the bank's credits.
+  logic                   stores_held;
+
+  assign stores_held = head_store & retired[head_intv];
+  assign drain_valid = ((drain_count != '0) | drain_through) & drain_ready & ~(stores_held & (other_count != '0));
+  assign pop_drain = command_pop & drain_valid & (drain_count != '0);
   assign pop_other = command_pop & ~drain_valid;
   assign command_valid = drain_valid | (other_count != '0);
   assign command_op = drain_valid ? CMD_DRAIN : other_ops[other_read_pointer];
-  assign command_intv = drain_through ? port_cmd_intv
-                      : (drain_valid ? drain_intvs[drain_read_pointer] : other_intvs[other_read_pointer]);
+  assign command_intv = drain_valid ? drain_head : other_intvs[other_read_pointer];
 
 endmodule

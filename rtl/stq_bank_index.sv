@@ -27,8 +27,13 @@ module stq_bank_index
   input  logic [31:0]               store_data,
   input  logic [3:0]                store_strb,
   input  logic [INTV_W-1:0]         store_intv,
+  input  logic [INTVS-1:0]          retired,          // entries of these intervals are dead
   output logic                      store_issue,
   output logic                      store_idle,
+  output logic                      store_done,       // the oldest pending store leaves with its last write
+  output logic [INTV_W-1:0]         store_done_intv,
+  output logic                      store_index_write,
+  output logic [SET_W-1:0]          store_index_set,
 
   // LINE WORK OF THE OLDEST PENDING STORE
   output logic                      head_line,
@@ -196,6 +201,8 @@ module stq_bank_index
   logic [TAG_W-1:0]    load4_tag;
   logic [INTV_W-1:0]   load3_oldest;
   logic [INTV_W-1:0]   load4_oldest;
+  logic [INTVS-1:0]    load3_retired;
+  logic [INTVS-1:0]    load4_retired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,6 +223,8 @@ module stq_bank_index
     load_line_word <= load3_word;
     load3_oldest <= oldest;
     load4_oldest <= load3_oldest;
+    load3_retired <= retired;
+    load4_retired <= load3_retired;
   end
 
   // YOUNGEST OF FOUR WAYS
@@ -237,8 +246,9 @@ module stq_bank_index
   endfunction
 
   // YOUNGEST VERSION FOR LOADS
-  // Ages count from the oldest interval of the index read, because the index may still hold a
-  // retiring interval that the port's oldest has already passed.
+  // Ages count from the oldest interval of the index read, and the dead intervals are those of that
+  // read too. A load taken before an interval's last write response must still find its entries,
+  // and the interval's CLEAR can reach the bank between the load's index read and its compare.
   logic [WAY_W-1:0]    load_way;
   logic [3:0]          load_match;
   logic [4*INTV_W-1:0] load_ages;
@@ -247,7 +257,8 @@ module stq_bank_index
     load_match = '0;
     load_ages = '0;
     for (int w = 0; w < WAYS; w++) begin
-      load_match[w] = index_valid[w] & (index_tag[TAG_W*w +: TAG_W] == load4_tag);
+      load_match[w] = index_valid[w] & ~load4_retired[index_intv[INTV_W*w +: INTV_W]]
+                    & (index_tag[TAG_W*w +: TAG_W] == load4_tag);
       load_ages[INTV_W*w +: INTV_W] = index_intv[INTV_W*w +: INTV_W] - load4_oldest;
     end
   end
@@ -383,19 +394,22 @@ module stq_bank_index
     decide_free_way = '0;
     seed_match = '0;
     seed_ages = '0;
+    // The way of a retired entry is free. The clear of that entry re-reads the set if a store writes
+    // the set's index after the clear's read, so it never removes the new entry.
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (!view_valid[w]) begin
+      if (!view_valid[w] || (!pending_valid[w] && retired[view_intv[w]])) begin
         decide_free = 1'b1;
         decide_free_way = WAY_W'(w);
       end
     end
     for (int w = 0; w < WAYS; w++) begin
       seed_ages[INTV_W*w +: INTV_W] = view_intv[w] - oldest;
+      // A dead entry is no version, but keeps its way until its clear.
       if (view_valid[w] && view_line[w]) begin
         if (view_intv[w] == probe_intv) begin
           decide_hit = 1'b1;
           decide_hit_way = WAY_W'(w);
-        end else begin
+        end else if (!retired[view_intv[w]]) begin
           seed_match[w] = 1'b1;
         end
       end
@@ -416,7 +430,7 @@ module stq_bank_index
   logic [SET_W-1:0]  mark_set;
   logic [INTV_W-1:0] mark_intv;
 
-  assign decide_marked = marker_valid[probe_set];
+  assign decide_marked = marker_valid[probe_set] & ~retired[marker_intv[probe_set]];
   assign decide_alloc = ~decide_hit & decide_free & ~decide_marked;
   assign decide_park = ~decide_hit & ~decide_alloc;
 
@@ -586,6 +600,10 @@ module stq_bank_index
   // A store leaves with its last write, so the next one can start in the following cycle.
   assign pop = head_valid & (~entry_line[head_pointer] | line_done) & (~entry_index[head_pointer] | head_index_write);
   assign store_idle = (table_count == '0) & ~probe_read & ~probe_decide;
+  assign store_done = pop;
+  assign store_done_intv = head_intv;
+  assign store_index_write = head_index_write;
+  assign store_index_set = head_set;
   assign probe_busy = probe_read | probe_decide;
   assign probe_busy_set = probe_set;
 

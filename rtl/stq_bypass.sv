@@ -34,6 +34,7 @@ module stq_bypass
   input  logic                   retire_valid,
   input  logic [INTV_W-1:0]      retire_intv,
   output logic [INTVS-1:0]       intv_settled,
+  output logic [INTVS-1:0]       intv_parked,            // a parked store of the interval is left to write
   output logic                   swept_busy,
 
   // PARKED STORES TO THE WRITE MASTER
@@ -306,23 +307,30 @@ module stq_bypass
   assign in_flight = live & ~parked & ~swept;
 
   logic [INTVS-1:0]              intv_busy;
+  logic [INTVS-1:0]              intv_park_left;
 
   always_comb begin
     for (int k = 0; k < INTVS; k++) begin
       intv_busy[k] = store_take & (port_intv == k[INTV_W-1:0]);
+      intv_park_left[k] = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
         intv_busy[k] = intv_busy[k] | (in_flight[i] & (entry_intv[i] == k[INTV_W-1:0]));
+        intv_park_left[k] = intv_park_left[k] | (live[i] & parked[i] & ~drained[i] & (entry_intv[i] == k[INTV_W-1:0]));
       end
     end
   end
 
+  // Once an interval is settled no store of it parks any more, so the flag of a settled interval is
+  // exact and lets the write master end an interval without parked stores at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       intv_settled <= '1;
+      intv_parked <= '0;
       swept_busy <= 1'b0;
     end else begin
       swept_busy <= |(live & swept);
       intv_settled <= ~intv_busy;
+      intv_parked <= intv_park_left;
     end
   end
 

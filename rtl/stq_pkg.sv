@@ -25,9 +25,10 @@ package stq_pkg;
   localparam logic [1:0] CMD_DRAIN = 2'd0;
   localparam logic [1:0] CMD_SWEEP = 2'd1;
   localparam logic [1:0] CMD_CLEAR = 2'd2;
+  localparam logic [1:0] CMD_CANCEL = 2'd3;
 
   // BANK QUEUES
-  localparam int BANK_QUEUE = 8;        // store slots, one credit each
+  localparam int BANK_QUEUE = 10;       // store slots, one credit each
   localparam int CMD_QUEUE = 4;         // command slots
 
   // BUS WIDTHS

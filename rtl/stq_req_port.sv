@@ -174,9 +174,14 @@ module stq_req_port
     end
   end
 
+  // The bank of the request taken now is its hash's low bits, so only that bank keeps a credit for it.
+  logic [BANK_W-1:0] accept_bank;
+
+  assign accept_bank = core_req_addr[5:4] ^ core_req_addr[13:12] ^ core_req_addr[21:20] ^ core_req_addr[29:28];
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      credit_ready[b] = credit[b] >= 4'd1 + {3'd0, store_pending[b]} + {3'd0, accept_store};
+      credit_ready[b] = credit[b] >= 4'd1 + {3'd0, store_pending[b]} + {3'd0, accept_store & (accept_bank == b[BANK_W-1:0])};
     end
   end
 

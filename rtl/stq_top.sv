@@ -456,6 +456,7 @@ module stq_top
   logic                         park_take;
   logic                         park_found;
   logic                         park_none;
+  logic [INTVS-1:0]             intv_parked;
   logic [27:0]                  park_line;
   logic [WORD_W-1:0]            park_word;
   logic [31:0]                  park_data;
@@ -496,6 +497,7 @@ module stq_top
     .park_take       (park_take),
     .park_found      (park_found),
     .park_none       (park_none),
+    .intv_parked     (intv_parked),
     .park_line       (park_line),
     .park_word       (park_word),
     .park_data       (park_data),
@@ -512,6 +514,8 @@ module stq_top
   logic                         drain_en;
   logic                         drain_banks_done;
   logic [INTV_W-1:0]            drain_intv;
+  logic                         drain_go;
+  logic                         drain_cancel;
   logic                         drain_issued;
   logic                         written_valid;
   logic [INTV_W-1:0]            written_intv;
@@ -550,6 +554,8 @@ module stq_top
     .drain_en           (drain_en),
     .drain_banks_done   (drain_banks_done),
     .drain_intv         (drain_intv),
+    .drain_go           (drain_go),
+    .drain_cancel       (drain_cancel),
     .drain_issued       (drain_issued),
     .written_valid      (written_valid),
     .written_intv       (written_intv),
@@ -583,6 +589,10 @@ module stq_top
     .drn_ready        (drn_ready),
     .drain_banks_done (drain_banks_done),
     .drain_intv       (drain_intv),
+    .drain_go         (drain_go),
+    .drain_cancel     (drain_cancel),
+    .sweep_active     (sweep_active),
+    .sweep_mask       (sweep_mask),
     .drain_issued     (drain_issued),
     .written_valid    (written_valid),
     .written_intv     (written_intv),
@@ -591,6 +601,7 @@ module stq_top
     .park_take        (park_take),
     .park_found       (park_found),
     .park_none        (park_none),
+    .intv_parked      (intv_parked),
     .park_line        (park_line),
     .park_word        (park_word),
     .park_data        (park_data),

@@ -38,6 +38,8 @@ module stq_tracker
   input  logic                   drain_en,
   output logic                   drain_banks_done,   // every bank has sent the interval being written
   output logic [INTV_W-1:0]      drain_intv,         // interval being written
+  output logic                   drain_go,           // that interval has passed and may be written
+  output logic                   drain_cancel,       // that interval was read ahead and has failed
   input  logic                   drain_issued,       // every write of the draining interval is issued
   input  logic                   written_valid,      // last write response of an interval
   input  logic [INTV_W-1:0]      written_intv,
@@ -103,11 +105,13 @@ module stq_tracker
   logic                   early_valid;
   logic                   early_pass;
   logic                   discarding;
+  logic                   ahead;              // the youngest drain sent waits for its verdict
+  logic                   cancel_pending;
+  logic [INTV_W-1:0]      cancel_intv;
   logic [1:0]             drains_open;        // drains sent whose writes are not all issued
   logic [BANKS-1:0][1:0]  drains_done;        // done reports not yet matched to the interval being written
   logic                   drain_reported;
-  logic [3:0]             clears_open;        // clears sent whose interval has not retired
-  logic [BANKS-1:0][3:0]  clears_done;        // clear reports not yet matched to a retirement
+  logic                   clear_sent;         // the head's CLEAR went out at the last edge
   logic [INTVS-1:0]       written;
   logic [INTV_W-1:0]      sweep_next;
   logic [3:0]             sweep_left;
@@ -118,36 +122,28 @@ module stq_tracker
   // Each bank reports its drains in order and its clears in order, so a report counts only when it
   // names the interval that the bank's next report of its kind must carry.
   logic [BANKS-1:0][INTV_W-1:0] drain_expected;
-  logic [BANKS-1:0][INTV_W-1:0] clear_expected;
   logic [BANKS-1:0]       done_other;
   logic [BANKS-1:0]       done_drain;
-  logic [BANKS-1:0]       done_clear;
   logic [BANKS-1:0]       done_sweep;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       done_other[b] = done_valid[b] & (done_op[b] != CMD_DRAIN);
       drain_expected[b] = drain_intv + INTV_W'(drains_done[b]) + INTV_W'(drain_reported);
-      clear_expected[b] = head + clears_done[b][INTV_W-1:0];
-      done_drain[b] = done_valid[b] & (done_op[b] == CMD_DRAIN) & (done_intv[b] == drain_expected[b]);
-      done_clear[b] = done_valid[b] & (done_op[b] == CMD_CLEAR) & (done_intv[b] == clear_expected[b]);
+      // A report of a drain cancelled after the bank sent it finds no open drain to count for.
+      done_drain[b] = done_valid[b] & (done_op[b] == CMD_DRAIN) & (done_intv[b] == drain_expected[b])
+                    & ({1'b0, drains_done[b]} + {2'd0, drain_reported} < {1'b0, drains_open});
       done_sweep[b] = done_valid[b] & (done_op[b] == CMD_SWEEP);
     end
   end
 
   // RETIRE
-  // Each bank reports its clears in command order, so the head retires once every bank has reported
-  // one more clear.
+  // The head retires in the cycle after its CLEAR goes out, so that the CLEAR reaches every bank one edge
+  // ahead of the new cmd_oldest. Each bank treats the interval's entries as dead from then on, and holds
+  // the number's next interval back until its own clear has finished.
   logic                   retire_now;
-  logic [BANKS-1:0]       clear_seen;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      clear_seen[b] = clears_done[b] != 4'd0;
-    end
-  end
-
-  assign retire_now = (clears_open != 4'd0) & (&clear_seen);
+  assign retire_now = clear_sent;
 
   // Parked stores leave at the edge that frees their interval, so STATUS shows both at once.
   assign retire_valid = retire_now;
@@ -165,6 +161,9 @@ module stq_tracker
   logic [INTV_W-1:0]      fail_first;
   logic                   verdict_apply;
   logic                   verdict_early;
+  logic                   waiting;            // an interval waits for its verdict
+  logic                   fail_ahead;
+  logic                   ahead_next;
 
   always_comb begin
     closed_after_close = count_closed;
@@ -193,13 +192,27 @@ module stq_tracker
 
     closed_next = closed_after_close;
     verified_next = verified_after_close;
-    verdict_apply = verdict_valid & ~discarding & ~fail_start & (closed_after_close != 4'd0);
-    verdict_early = verdict_valid & ~discarding & ~fail_start & (closed_after_close == 4'd0) & ~early_valid_next;
+    ahead_next = ahead;
+    fail_ahead = 1'b0;
+    // The interval read ahead is the oldest one without a verdict, so the next verdict is its own.
+    waiting = ahead | (closed_after_close != 4'd0);
+    verdict_apply = verdict_valid & ~discarding & ~fail_start & waiting;
+    verdict_early = verdict_valid & ~discarding & ~fail_start & ~waiting & ~early_valid_next;
     ev_verdict_discard = verdict_valid & (discarding | fail_start);
-    ev_verdict_error = verdict_valid & ~discarding & ~fail_start & (closed_after_close == 4'd0) & early_valid_next;
+    ev_verdict_error = verdict_valid & ~discarding & ~fail_start & ~waiting & early_valid_next;
 
     if (verdict_apply) begin
-      if (verdict_pass) begin
+      if (ahead) begin
+        ahead_next = 1'b0;
+        if (!verdict_pass) begin
+          // It counts as closed until its sweep ends, as every swept interval does.
+          closed_next = closed_after_close + 4'd1;
+          fail_start = 1'b1;
+          fail_ahead = 1'b1;
+          fail_first = head + count_drain[INTV_W-1:0] - 3'd1;
+          ev_failed = 1'b1;
+        end
+      end else if (verdict_pass) begin
         closed_next = closed_after_close - 4'd1;
         verified_next = verified_after_close + 4'd1;
       end else begin
@@ -219,7 +232,7 @@ module stq_tracker
   logic [3:0]             sweep_count;
   logic [INTVS-1:0]       sweep_range;
 
-  assign sweep_count = closed_after_close + {3'd0, open_after_close};
+  assign sweep_count = closed_after_close + {3'd0, open_after_close} + {3'd0, fail_ahead};
 
   logic [INTVS-1:0][INTV_W-1:0] sweep_distance;
 
@@ -243,26 +256,36 @@ module stq_tracker
   logic                   issue_sweep;
   logic                   issue_clear;
   logic                   issue_drain;
+  logic                   want_ahead;
+  logic                   issue_ahead;
+  logic                   issue_cancel;
   logic                   sweep_finish;
 
   assign want_sweep = sweep_active & (sweep_left != 4'd0);
   // The clear may go out at the edge that takes the last write response, because a load taken from that
-  // edge on may find the line in memory instead. Clears of later intervals follow without waiting for the
-  // reports, because each bank works its commands in order.
-  assign clear_pointer = head + clears_open[INTV_W-1:0];
+  // edge on may find the line in memory instead.
+  assign clear_pointer = head;
   assign last_written = written[clear_pointer] | (written_valid & (written_intv == clear_pointer));
-  assign want_clear = (count_drain > clears_open) & last_written;
+  assign want_clear = (count_drain != 4'd0) & last_written & ~clear_sent;
   // The next interval's drain goes to the banks while the write master still writes the one before, so
   // its first lines wait at the top when that one ends. A bank holds a line of the later interval until
   // the write master turns to it, and the commands behind that drain wait with it.
   assign drain_free = drains_open != 2'd2;
-  // The registered count is used, so that a closing store taken at the edge that verifies its interval
-  // is already in the settled flags when the drain is decided.
-  assign want_drain = (count_verified != 4'd0) & drain_free & drain_en & intv_settled[drain_pointer];
-  assign issue_sweep = cmd_credit_ok & want_sweep;
-  assign issue_clear = cmd_credit_ok & ~want_sweep & want_clear;
-  assign issue_drain = ~(cmd_credit_ok & (want_sweep | want_clear)) & want_drain;
-  assign cmd_issue = issue_sweep | issue_clear | issue_drain;
+  // A drain goes out once its interval's close has been taken, because each bank holds it back until
+  // the interval's stores that reached the bank are written. The registered counts come a cycle after
+  // the close, so the closing store reaches its bank ahead of the drain.
+  assign want_drain = (count_verified != 4'd0) & drain_free & drain_en;
+  // The oldest closed interval is read ahead of its verdict once every older one has passed. A verdict
+  // sampled in the same cycle goes first, and the drain follows in the next cycle by the rule above.
+  assign want_ahead = ~ahead & (count_verified == 4'd0) & (count_closed != 4'd0) & drain_free & drain_en
+                    & ~verdict_valid & ~fail_start & ~sweep_active;
+  // CANCEL needs no queue slot and goes ahead of the sweeps, so each bank drops the drain first.
+  assign issue_cancel = cancel_pending;
+  assign issue_sweep = ~cancel_pending & cmd_credit_ok & want_sweep;
+  assign issue_clear = ~cancel_pending & cmd_credit_ok & ~want_sweep & want_clear;
+  assign issue_drain = ~cancel_pending & ~(cmd_credit_ok & (want_sweep | want_clear)) & want_drain;
+  assign issue_ahead = ~cancel_pending & ~(cmd_credit_ok & (want_sweep | want_clear)) & ~want_drain & want_ahead;
+  assign cmd_issue = issue_cancel | issue_sweep | issue_clear | issue_drain | issue_ahead;
 
   always_comb begin
     sweep_finish = sweep_active & (sweep_left == 4'd0) & ~swept_busy & (sweep_settle == 2'd0);
@@ -325,7 +348,18 @@ module stq_tracker
       early_pass <= 1'b0;
       discarding <= 1'b0;
       written <= '0;
+      ahead <= 1'b0;
+      cancel_pending <= 1'b0;
+      cancel_intv <= '0;
     end else begin
+      ahead <= ahead_next | issue_ahead;
+      if (fail_ahead) begin
+        cancel_pending <= 1'b1;
+        cancel_intv <= fail_first;
+      end else if (issue_cancel) begin
+        cancel_pending <= 1'b0;
+      end
+
       early_valid <= early_valid_next;
       early_pass <= early_pass_next;
 
@@ -340,7 +374,7 @@ module stq_tracker
       end
 
       count_verified <= verified_next - {3'd0, issue_drain};
-      count_drain <= count_drain + {3'd0, issue_drain} - {3'd0, retire_now};
+      count_drain <= count_drain + {3'd0, issue_drain | issue_ahead} - {3'd0, retire_now} - {3'd0, fail_ahead};
 
       if (retire_now) begin
         head <= head + 3'd1;
@@ -352,7 +386,7 @@ module stq_tracker
         count_closed <= '0;
         open_valid <= 1'b1;
       end else begin
-        count_closed <= closed_next;
+        count_closed <= closed_next - {3'd0, issue_ahead};
         if (port_close) begin
           open_valid <= open_after_close;
         end else if (retire_now && !sweep_active) begin
@@ -374,8 +408,24 @@ module stq_tracker
     end
   end
 
-  assign drain_report = (drains_open != 2'd0) & ~drain_reported & (&drain_seen);
+  // The parked stores follow the bank lines, so the bypass must have every report of the interval's stores.
+  assign drain_report = (drains_open != 2'd0) & ~drain_reported & (&drain_seen) & intv_settled[drain_intv];
   assign drain_banks_done = drain_report;
+
+  // The interval read ahead is always the youngest drain, so it is the one being written only while it
+  // is the one drain open. Once sent, its drain is in progress, and a pass lets it finish whatever
+  // drain_en does meanwhile.
+  assign drain_go = (drains_open != 2'd0) & ~(ahead & (drains_open == 2'd1));
+
+  // A failed interval read ahead leaves the drains. When an older drain stays open, the reports that
+  // the failed one may have sent are taken off the counts. Otherwise the failed one was the interval
+  // being written, and the write master forgets its reports too.
+  logic                   older_stays;
+  logic [1:0]             older_room;
+
+  assign older_stays = (drains_open == 2'd2) & ~drain_issued;
+  assign older_room = (drain_reported | drain_report) ? 2'd0 : 2'd1;
+  assign drain_cancel = fail_ahead & ~older_stays;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,15 +434,25 @@ module stq_tracker
       drain_intv <= '0;
       drain_reported <= 1'b0;
     end else begin
-      drains_open <= drains_open + {1'b0, issue_drain} - {1'b0, drain_issued};
+      drains_open <= drains_open + {1'b0, issue_drain | issue_ahead} - {1'b0, drain_issued} - {1'b0, fail_ahead};
       for (int b = 0; b < BANKS; b++) begin
-        drains_done[b] <= drains_done[b] + {1'b0, done_drain[b]} - {1'b0, drain_report};
+        if (drain_cancel) begin
+          drains_done[b] <= '0;
+        end else if (fail_ahead) begin
+          drains_done[b] <= (drains_done[b] + {1'b0, done_drain[b]} - {1'b0, drain_report} > older_room)
+                          ? older_room
+                          : drains_done[b] + {1'b0, done_drain[b]} - {1'b0, drain_report};
+        end else begin
+          drains_done[b] <= drains_done[b] + {1'b0, done_drain[b]} - {1'b0, drain_report};
+        end
       end
       if (drain_report) begin
         drain_reported <= 1'b1;
       end
-      if (drain_issued) begin
+      if (drain_issued || drain_cancel) begin
         drain_reported <= 1'b0;
+      end
+      if (drain_issued) begin
         drain_intv <= drain_intv + 3'd1;
       end
     end
@@ -401,15 +461,11 @@ module stq_tracker
   // CLEAR AND RETIRE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clears_open <= '0;
-      clears_done <= '0;
+      clear_sent <= 1'b0;
       ev_passed <= 1'b0;
     end else begin
+      clear_sent <= issue_clear;
       ev_passed <= retire_now;
-      clears_open <= clears_open + {3'd0, issue_clear} - {3'd0, retire_now};
-      for (int b = 0; b < BANKS; b++) begin
-        clears_done[b] <= clears_done[b] + {3'd0, done_clear[b]} - {3'd0, retire_now};
-      end
     end
   end
 
@@ -457,13 +513,16 @@ module stq_tracker
       cmd_intv <= '0;
     end else begin
       cmd_valid <= cmd_issue;
-      if (issue_sweep) begin
+      if (issue_cancel) begin
+        cmd_op <= CMD_CANCEL;
+        cmd_intv <= cancel_intv;
+      end else if (issue_sweep) begin
         cmd_op <= CMD_SWEEP;
         cmd_intv <= sweep_next;
       end else if (issue_clear) begin
         cmd_op <= CMD_CLEAR;
         cmd_intv <= clear_pointer;
-      end else if (issue_drain) begin
+      end else if (issue_drain || issue_ahead) begin
         cmd_op <= CMD_DRAIN;
         cmd_intv <= drain_pointer;
       end
