@@ -27,7 +27,7 @@ module stq_tb_throughput (
   localparam int OLDEST_DRAINING = 2;
   localparam int OLDEST_RESPONSES = 3;
   localparam int OLDEST_TO_CLEAR = 4;    // last response taken, CLEAR not yet sent
-  localparam int OLDEST_CLEARS = 5;      // CLEAR sent, a bank has not reported it done
+  localparam int OLDEST_CLEARS = 5;      // CLEAR sent, the number frees in the next cycle
   localparam int OLDEST_OPEN = 6;
   localparam int OLDEST_STATES = 7;
 
@@ -88,7 +88,7 @@ module stq_tb_throughput (
         oldest_state = OLDEST_DRAINING;
       else if (stq_tb.dut.u_tracker.written[head]
                || (stq_tb.dut.u_tracker.written_valid && stq_tb.dut.u_tracker.written_intv == head))
-        oldest_state = stq_tb.dut.u_tracker.clears_open != 0 ? OLDEST_CLEARS : OLDEST_TO_CLEAR;
+        oldest_state = stq_tb.dut.u_tracker.clear_sent ? OLDEST_CLEARS : OLDEST_TO_CLEAR;
       else
         oldest_state = OLDEST_RESPONSES;
     end
@@ -301,7 +301,7 @@ module stq_tb_throughput (
       if (stq_tb.dut.drn_valid[b])
         entry.offered[stq_tb.dut.drn_intv[b]] = 1;
     end
-    entry.drain_sent = stq_tb.dut.u_tracker.issue_drain;
+    entry.drain_sent = stq_tb.dut.u_tracker.issue_drain | stq_tb.dut.u_tracker.issue_ahead;
     entry.drain_pointer = stq_tb.dut.u_tracker.drain_pointer;
     if (!stq_tb.dut.u_tracker.intv_settled[stq_tb.dut.u_tracker.drain_pointer])
       entry.drain_hold = 4'(PART_SETTLE);
