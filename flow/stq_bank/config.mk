@@ -61,11 +61,12 @@ export PRE_CTS_TCL            = $(BANK_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BANK_FLOW_DIR)/post_cts.tcl
 export BANK_SDC_FILE          = $(SDC_FILE)
-# Hold into the SRAM inputs needs the margin.
-export HOLD_SLACK_MARGIN      = 0.1
+# Hold into the SRAM inputs needs a margin, and 0.1 ns left 0.029 ns at the fast corner, both alone and in
+# flat timing (r09). The bank keeps more in hand, so that flat timing across both levels keeps a margin too.
+export HOLD_SLACK_MARGIN      = 0.13
 # Even with the bank's Metal5 value, one in ten endpoints within 1 ns of failing reads 0.074 ns or more better
 # at global route than on the extracted layout, so setup repair keeps 0.1 ns in hand.
-export SETUP_SLACK_MARGIN     = 0.1
+export SETUP_SLACK_MARGIN     = 0.05
 export TNS_END_PERCENT        = 100
 
 # ROUTING

@@ -11,8 +11,8 @@ set bank_width [ord::dbu_to_microns [$bank getWidth]]
 set bank_height [ord::dbu_to_microns [$bank getHeight]]
 
 # Origins on the Metal4 and Metal3 track grids, so that bank pins meet tracks in both orientations
-proc snap_up {value pitch} {
-  expr {round(ceil($value / $pitch - 1e-6) * $pitch * 1000) / 1000.0}
+proc snap_down {value pitch} {
+  expr {round(floor($value / $pitch + 1e-6) * $pitch * 1000) / 1000.0}
 }
 
 # The near bank of each arm sits a whole number of supply pitches from the far one, so that
@@ -28,7 +28,8 @@ place_inst -name u_bank1 -location [list $near_x $margin] -orientation R0 -statu
 
 # EAST ARM, PORT EDGES SOUTH
 set arm_x [expr {$inner_x + $margin}]
-set near_y [snap_up [expr {$inner_y + $channel}] 0.42]
+# Rounded down, so that the channel to the corner region stays within 30 um.
+set near_y [snap_down [expr {$inner_y + $channel}] 0.42]
 set far_y [expr {$near_y + $bank_step}]
 place_inst -name u_bank2 -location [list $arm_x $near_y] -orientation R270 -status FIRM
 place_inst -name u_bank3 -location [list $arm_x $far_y] -orientation R270 -status FIRM
