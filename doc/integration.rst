@@ -18,42 +18,80 @@ remains.
 Hand-off
 ========
 
-The hand-off is the top's GDS with its four bank instances, the bank's abstract
-and timing views, the netlists and parasitics of both levels, the constraints,
+The hand-off is the top's GDS with its four bank instances, the abstracts and
+timing views of both levels, their netlists, parasitics and constraints by mode,
 and the budgets and bus plan, which stand in the sections Port budgets and Bus
-plan of the humphreys-stq plan.
+plan of the humphreys-stq plan. ``make handoff`` builds both layouts
+(``bank-views``, then ``top-final``) and writes every view into
+``build/handoff/``, with a ``MANIFEST`` of the files and a ``README`` on how they
+were made. ``make handoff-write`` writes the views again from layouts that are
+already built, in under a minute on three threads.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
-     - Built by
-     - Written to
-   * - GDS with the four bank instances merged
-     - top
-     - ``make top-final``
-     - ``build/top/results/ihp-sg13g2/stq_top/base/6_final.gds``
-   * - netlist, DEF, SPEF
-     - top
-     - ``make top-final``
-     - the same folder, ``6_final.v``, ``6_final.def``, ``6_final.spef``
-   * - abstract (LEF) and GDS
-     - bank
-     - ``make bank-views``
-     - ``build/bank/views/stq_bank.lef``, ``stq_bank.gds``
-   * - timing views (Liberty), slow, fast and typical
-     - bank
-     - ``make bank-views``
-     - ``build/bank/views/stq_bank_{slow,fast,typ}.lib``
-   * - netlist and DEF
-     - bank
-     - ``make bank-views``
-     - ``build/bank/stq_bank_final.v``, ``stq_bank_final.def``
-   * - constraints, one file a level with the mode chosen when it is read
-     - both
-     - in the repository
-     - ``constraints/``
+   * - File in ``build/handoff/``
+     - Contents
+     - Use
+   * - ``gds/stq_top.gds``
+     - the top with the four bank layouts merged in
+     - the chip's GDS merge
+   * - ``gds/stq_bank.gds``
+     - the bank partition alone
+     - checks of the bank on its own
+   * - ``lef/stq_top.lef``
+     - abstract of the top: signal pins, ``VDD`` and ``VSS`` pins at the feed
+       points, obstructions on every layer over the L
+     - chip floorplan and routing
+   * - ``lef/stq_bank.lef``
+     - abstract of the bank, as the top was built on it
+     - work on the top itself
+   * - ``lib/stq_top_{slow,typ,fast}.lib``
+     - timing view of the top in the functional mode, one per corner
+     - chip timing with the top as a macro
+   * - ``lib/stq_bank_{slow,typ,fast}.lib``
+     - timing views of the bank, as the top was built on them
+     - timing of the top with the banks as macros
+   * - ``netlist/stq_top_synth.v``, ``netlist/stq_top.v``
+     - synthesized and final netlists of the top, with the banks as
+       ``stq_bank`` instances
+     - chip netlist, equivalence and gate-level simulation, with the bank's
+       netlists
+   * - ``netlist/stq_bank_synth.v``, ``netlist/stq_bank.v``
+     - synthesized and final netlists of the bank
+     - as above
+   * - ``spef/stq_top_{slow,typ,fast}.spef``, ``spef/stq_bank_{slow,typ,fast}.spef``
+     - parasitics of each level at each corner
+     - flat timing, with the bank's file read once for each instance
+   * - ``sdc/stq_top_{func,shift}.sdc``, ``sdc/stq_bank_{func,shift}.sdc``
+     - constraints of each level in each mode
+     - timing of a level on its own
+
+The parasitics are the layout flow's own extraction of the final layout, with
+the kit's extraction rules (``rcx_patterns.rules`` of the flow's
+``ihp-sg13g2`` platform, the same file as the kit's
+``IHP_rcx_patterns.rules``). The rules hold one nominal model, so the typical
+files are that extraction, and the slow and fast files carry it with its
+capacitance scaled by 1.12 and 0.88 through the SPEF's capacitance unit, as
+sign-off corners its own extraction with the same rules. Sign-off extracts the
+layout afresh, and the project's flat timing reads sign-off's files, so their
+figures differ slightly from timing on these.
+
+The project keeps one constraints file for each level, which takes its mode from
+a variable and its port budgets from a procedure of the sign-off installation.
+For the hand-off the timer reads it with the mode set on the final layout and
+writes it back, so each file has the mode's case analysis and the reference pins
+of the budgets resolved and stands alone. Reading a written file back gives the
+same slack as the project's own file (checked on the top in the functional mode
+and on the bank in the shift mode).
+
+Each timing view is written in a session of its own with only that corner's
+libraries loaded. The top's views are written in the functional mode. The
+shift mode at 25 MHz is left to the netlists, parasitics and shift constraints.
+The top's abstract is the router's, with every layer in use blocked, then cut
+back to the L so that no obstruction lies over the notch. Its size is the
+bounding box of 5124.48 x 4494.42 um, so the chip's placer must allow the core
+pair inside that box.
 
 No view is committed. Every one is rebuilt from a clean checkout with the
 installed tools and the IHP SG13G2 kit. The tool behind each step and its
@@ -81,10 +119,18 @@ Building
    * - ``make top-final``
      - builds the top on the bank's views through routing, fill and the GDS
        merge with the bank's GDS
+   * - ``make handoff``
+     - builds both levels and writes the hand-off views into
+       ``build/handoff/``
    * - ``make signoff``
      - rebuilds both levels, runs the sign-off command on each, then the
        project's own checks (scan shift, four-state reset, flat timing, clocks
        and utilization), and fails if any of them fails
+   * - ``make port-budgets``, ``make clock-figures``, ``make check-flat``,
+       ``make integration-figures``
+     - the figures of the documents from the final layouts and their sign-off
+       runs: port budgets, clock trees, bus slack, bus routes, TopMetal2 near
+       the edges and supply metal beyond the outline
    * - ``make model``
      - runs the two protocol models, outside CI, in about four minutes
 
@@ -150,7 +196,29 @@ is installed.
 The pins on the two inner edges stop one track short of the notch, because the
 router takes the notch for an obstruction. The core pair's pins lie within
 160 um of the inner corner. In the shift mode every functional port keeps its
-functional budget.
+functional budget. The slack that sign-off measured against each budget stands
+in the section Port budgets of the humphreys-stq plan.
+
+
+Core pair and checker
+---------------------
+
+``core_close_req`` asks the core pair to close its open interval. It comes from
+a register and rises while more than four bypass entries hold parked stores.
+The core pair must keep this limit (``CLOSE_RESERVE`` = 4): from the first edge
+after an interval opened at which ``core_close_req`` is high, counting a request
+taken at that edge, at most four requests of that interval may be taken, and
+the last of them must carry ``core_req_close``. The limit holds for every
+interval, also for one opened while ``core_close_req`` is high, and also when
+``core_close_req`` falls again before the close. The bypass keeps four entries
+for these requests, so a core pair that keeps the limit can always close its
+interval, and one that breaks it can stall the port for good. The rule is stated
+in the section Full sets and parked stores of the humphreys-stq interface.
+
+The checker sends one verdict for each closed interval, in interval order. A
+verdict may arrive before the request that carries its close is taken. The top
+holds one such verdict, and one more that finds it held is dropped and counted in
+VERDICT_ERRORS (see Intervals and verdicts in the humphreys-stq interface).
 
 
 Clocks and resets
@@ -191,18 +259,140 @@ path between them is bounded at 7.5 ns with no hold check, in every mode. ``scan
        ``hresetn`` rises
 
 Both resets are asserted asynchronously and released through two flip-flops in
-their own domain. ``rst_n`` is also ARESETn of the AXI4 link and the reset of
-the core pair and the checker, so the integration must wire it that way. The
-banks take the top's synchronized core reset and release it through their own
+their own domain. The banks take the top's synchronized core reset and release it through their own
 synchronizer, so bank logic leaves reset four ``clk`` edges after ``rst_n``
 rises. Each bank then clears its 64 index rows before ``core_req_ready`` can
 rise. In ``test_mode`` every synchronizer is bypassed and the resets act
 straight from their ports.
 
+The chip must wire the resets as follows:
+
+- ``rst_n`` is the reset of the core pair and of the checker, and ARESETn of the
+  memory controller's AXI4 write port, so that no write burst, write response or
+  verdict survives it on either side.
+- ``hresetn`` resets the AHB-Lite front end alone and is normally the fabric's
+  HRESETn. A transfer in progress when it falls is abandoned.
+- ``test_mode`` and ``scan_en`` are held low in operation.
+
+
+Clock figures
+-------------
+
+The top's tree drives its own registers and the ``clk`` pin of each bank, and
+each bank has its own tree from that pin. The top's tree builder balanced the
+bank pins against the top's registers with the insertion delay of the bank's
+timing view, 1.656, 1.059 and 0.713 ns at the slow, typical and fast corners for
+a sharp edge. The table gives the figures as built, from ``make clock-figures``
+on the r09 bank and the r10 top with sign-off's parasitics, in the functional
+mode. Arrival is taken midway between early and late, as the port budgets count
+it, and the SRAM clock pins are left out, because they are fed ahead of the
+registers on purpose (see Load probe pipeline in the humphreys-stq plan).
+
+.. list-table:: Clock tree of ``clk`` (ns), r09 bank and r10 top
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Insertion, min to max (mean)
+     - Skew, all registers
+     - Skew, port registers
+   * - bank alone
+     - slow
+     - 1.549 to 1.850 (1.655)
+     - 0.301
+     - 0.102
+   * - bank alone
+     - typical
+     - 0.979 to 1.156 (1.043)
+     - 0.177
+     - 0.072
+   * - bank alone
+     - fast
+     - 0.660 to 0.768 (0.706)
+     - 0.108
+     - 0.056
+   * - top's own registers
+     - slow
+     - 2.416 to 2.597 (2.487)
+     - 0.181 (0.427 with the banks)
+     - 0.228
+   * - top's own registers
+     - typical
+     - 1.572 to 1.676 (1.618)
+     - 0.104 (0.269 with the banks)
+     - 0.164
+   * - top's own registers
+     - fast
+     - 1.101 to 1.171 (1.132)
+     - 0.070 (0.179 with the banks)
+     - 0.127
+
+At the top the port registers are those at both ends of every bus between the
+top and a bank, so their skew includes the banks' registers. The latency that
+each bank adds inside its pin is what the top balances against.
+
+.. list-table:: Bank clock pins in the top (ns), r10
+   :header-rows: 1
+
+   * - Bank
+     - Pin arrival, slow
+     - Inside the bank, slow
+     - Registers mean, slow
+     - Registers mean, fast
+   * - ``u_bank0`` (far, south)
+     - 0.957
+     - 1.592
+     - 2.548
+     - 1.146
+   * - ``u_bank1`` (near, south)
+     - 0.937
+     - 1.606
+     - 2.543
+     - 1.154
+   * - ``u_bank2`` (near, east)
+     - 0.855
+     - 1.598
+     - 2.454
+     - 1.091
+   * - ``u_bank3`` (far, east)
+     - 0.825
+     - 1.597
+     - 2.422
+     - 1.083
+
+Every bank's registers lie within 0.07 ns of the top's mean at the slow corner.
+For the chip the top is one clock sink at ``clk``, with about 2.5 ns of
+insertion at the slow corner and 1.1 ns at the fast one, which the timing views
+carry as the clock tree path of ``clk``. ``hclk`` drives only the 66 flip-flops
+of the AHB-Lite front end, with 0.32 ns of insertion at the slow corner. The port
+budgets count from the mean arrival at the top's port registers, so the chip
+meets them when its own clock edge at those registers is the one that the core
+pair, the checker and the memory controller see.
+
+
+Scan chains
+-----------
+
 Scan chain i of 0 to 3 runs from ``scan_in[i]`` through chain i of ``u_bank2``,
 ``u_bank3``, ``u_bank1`` and ``u_bank0``, then through the top's own ``clk``
 flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds
-the 66 ``hclk`` flip-flops alone. No chain mixes the two clocks.
+the 66 ``hclk`` flip-flops alone. No chain mixes the two clocks. Chains 0 to 4
+hold 4042, 4035, 4104, 3999 and 66 flip-flops on the r10 layout, 16,246 in all,
+and no chain inverts its data. They shift at 25 MHz with ``scan_en`` and
+``test_mode`` high.
+
+
+Outline and notch
+=================
+
+The top is an L in a bounding box of 5124.48 x 4494.42 um with its origin at the
+southwest corner. The notch, from (0, 680.4) to (4443.84, 4494.42), belongs to
+the core pair. No wire, via, pin, cell or row of the top lies in it, which the
+notch check confirms on the final layout. The abstract's size is the bounding
+box, and its obstructions cover the L alone, so the core pair can be placed and
+routed in the notch. The top's pins for the core pair and the checker lie on
+the two inner edges within 160 um of the inner corner (4443.84, 680.4), as the
+table in Ports of the top gives.
 
 
 Power
@@ -212,9 +402,42 @@ The supplies come in along the whole south and east outer edges of the L. The
 feed points are the south ends of the TopMetal1 straps, which run north and
 south at the 75.6 um pitch of the R0 banks' supply pins, and the east ends of
 the TopMetal2 straps, which run east and west on the R270 banks' pins. The chip
-grid must reach every one of them. TopMetal2 carries power only, and any chip
-strap that runs beside the macro's TopMetal2 must keep the kit's 5 um spacing
-for wide lines (TM2.bR).
+grid must reach every one of them. TopMetal2 carries power only.
+
+The supply straps do not stop exactly at the outline. The TopMetal1 straps and
+their stacked vias end up to 0.63 um beyond the south edge and beyond the north
+end of the east arm, and a few Metal1 and Metal3 shapes of the grid up to
+0.22 um. The chip must keep that strip free of its own metal, or take it as part
+of its feed (r10 layout, ``make integration-figures``).
+
+The top's TopMetal2 straps are 2.2 um wide. Near the edges of the L they lie as
+follows (r10 layout, ``make integration-figures``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Nearest TopMetal2 strap
+     - Runs along the edge for
+   * - south edge
+     - 4.9 um inside
+     - 3819 um
+   * - north end of the east arm
+     - 3.32 um inside
+     - 679 um
+   * - south side of the notch (y = 680.4 um)
+     - 2.26 um inside the L
+     - the whole notch, 4444 um
+   * - east side of the notch (x = 4443.84 um)
+     - 2.0 um inside the L, strap ends only
+     - none
+
+The kit's TM2.bR asks 5 um between TopMetal2 lines where one is wider than 5 um
+and they run side by side for over 50 um, in straps and rings too. A chip
+TopMetal2 line wider than 5 um that runs along one of these edges must therefore
+stay 0.1 um outside the south edge, 1.68 um beyond the north end of the east arm
+and 2.74 um into the notch from its south side. The core pair's own grid in the
+notch is bound by the last of these.
 
 The 3% static IR limit of each rail is split between the levels, because the
 bank's drop adds to the top's. The chip's own drop to the feed points comes on
@@ -231,7 +454,7 @@ top of both.
      - 0.24% (r09)
    * - top
      - 1.0%
-     - 0.36% on VDD (r10)
+     - 0.36% on VDD, 0.35% on VSS (r10)
 
 The bank's drop is judged with ideal supplies on its TopMetal1 pins and the
 top's with the feed points along the south and east edges.
@@ -244,9 +467,11 @@ The bank's abstract is written from its routed database. Its signal pins are
 0.62 um boxes on Metal3 and Metal4 at one place, 0.84 um apart on the east and
 west edges, so a pin is reached in its preferred direction in R0 and in R270.
 Its TopMetal1 supply pins run to the outline, so the top's straps and its south
-edge stubs meet them. The abstract carries no antenna areas, which is why the
-top places a diode beside every connected bank input and beside every gate that
-a bank output drives.
+edge stubs meet them. The r09 abstract carries the antenna figures of every
+signal pin, the gate and diffusion areas behind it and the metal inside the bank
+that it reaches. The top still places a diode beside every connected bank input
+and beside every gate that a bank output drives, as it did while the abstract
+carried none.
 
 There is one timing view for each corner (slow, fast and typical), and each is
 written in a session of its own with only that corner's libraries loaded,

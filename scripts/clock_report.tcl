@@ -101,7 +101,7 @@ foreach {name launch capture} $groups {
 }
 
 # INSERTION AND SKEW
-foreach corner {slow fast} {
+foreach corner $corners {
   foreach {name launch capture} $groups {
     set line "corner $corner $name:"
     set all {}
@@ -122,6 +122,65 @@ foreach corner {slow fast} {
       incr failures
     }
   }
+}
+
+# CLOCK FIGURES
+# Arrival midway between early and late, as the port budgets count it. Macros are left out, because the SRAM
+# clock pins are fed ahead of the registers on purpose.
+proc middle {pin corner} {
+  lassign [arrival $pin $corner] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc spread {values} {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $values 0] $mean [lindex $values end]]
+}
+
+array set sinks {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    continue
+  }
+  set part [expr {[regexp {^(u_bank[0-3])/} [get_full_name $pin] -> bank] ? $bank : $level}]
+  lappend sinks($part) $pin
+}
+if {![info exists sinks($level)]} {
+  puts "FAIL no clk register of the $level itself"
+  exit 1
+}
+
+foreach corner $corners {
+  set own [lmap pin $sinks($level) {middle $pin $corner}]
+  set every $own
+  lassign [spread $own] low mean high
+  set ports {}
+  foreach {name launch capture} $groups {
+    lappend ports {*}[lmap pin [concat $launch $capture] {middle [clock_pin $pin] $corner}]
+  }
+  lassign [spread $ports] port_low port_mean port_high
+  set line [format "clock figures: %s %s, %d registers at %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, port registers skew %.3f ns" \
+    $level $corner [llength $own] $low $high $mean [expr {$high - $low}] [expr {$port_high - $port_low}]]
+  foreach bank [lsort [array names sinks u_bank*]] {
+    set inside [lmap pin $sinks($bank) {middle $pin $corner}]
+    lappend every {*}$inside
+    set roots [get_pins -of_objects [get_nets $bank/clk] -filter "direction == input && is_hierarchical == 0"]
+    if {![llength $roots]} {
+      puts "FAIL $bank: no cell on its clock net"
+      exit 1
+    }
+    set pin_arrival [lindex [spread [lmap pin $roots {middle $pin $corner}]] 1]
+    lassign [spread $inside] bank_low bank_mean bank_high
+    puts [format "clock figures: %s %s, clock pin at %.3f ns, registers mean %.3f ns, %.3f ns inside the bank, skew %.3f ns" \
+      $bank $corner $pin_arrival $bank_mean [expr {$bank_mean - $pin_arrival}] [expr {$bank_high - $bank_low}]]
+  }
+  if {[llength $every] > [llength $own]} {
+    lassign [spread $every] flat_low flat_mean flat_high
+    append line [format ", flat skew %.3f ns" [expr {$flat_high - $flat_low}]]
+  }
+  puts $line
 }
 
 if {$failures} {

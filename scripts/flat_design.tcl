@@ -17,13 +17,17 @@ proc existing {path} {
 
 set level [setting FLAT_LEVEL]
 set mode [setting FLAT_MODE]
+set corners {slow fast}
+if {[info exists ::env(FLAT_CORNERS)] && $::env(FLAT_CORNERS) ne ""} {
+  set corners $::env(FLAT_CORNERS)
+}
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set netlists [list [setting FLAT_BANK_NETLIST]]
 set parasitics [dict create]
 if {$level eq "top"} {
   lappend netlists [setting FLAT_TOP_NETLIST]
   set design stq_top
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set upper [string toupper $corner]
     dict lappend parasitics $corner [list "" [setting FLAT_TOP_SPEF_$upper]]
     foreach bank $banks {
@@ -32,7 +36,7 @@ if {$level eq "top"} {
   }
 } elseif {$level eq "bank"} {
   set design stq_bank
-  foreach corner {slow fast} {
+  foreach corner $corners {
     dict lappend parasitics $corner [list "" [setting FLAT_BANK_SPEF_[string toupper $corner]]]
   }
 } else {
@@ -46,8 +50,8 @@ if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
 }
 
 # LIBRARIES
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib [setting [string toupper $corner]_LIBS] {
     read_liberty -corner $corner [existing $lib]
   }

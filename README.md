@@ -75,6 +75,7 @@ netlist against the RTL, and the early constraint checks of both levels.
 | `make ci` | the steps of `.ci/run` |
 | `make bank-views` | the bank from RTL to GDS, its abstract and a timing view per corner |
 | `make top-final` | the top from RTL to GDS, with the four bank instances |
+| `make handoff` | both levels built, then every hand-off view in `build/handoff/` (see the integration notes) |
 | `make signoff` | every level rebuilt to GDS and signed off, then the own checks |
 | `make check-own` | scan shift, four-state reset, flat timing, clocks and utilization, notch, TopMetal2 spacing |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
