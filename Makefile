@@ -4,6 +4,7 @@ include tools/top.mk
 include model/model.mk
 include tools/checks.mk
 include tools/throughput.mk
+include tools/handoff.mk
 
 SIGNOFF_OUT := build/signoff
 

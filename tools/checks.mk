@@ -106,6 +106,7 @@ FLAT_LEVEL ?= top
 FLAT_EDIT  ?=
 CHECK_SLOW_LIBS := $(CELL_LIB_SLOW) $(foreach sram,$(CHECK_SRAMS),$(call sram_lib,$(sram),$(SRAM_SLOW)))
 CHECK_FAST_LIBS := $(CELL_LIB_FAST) $(foreach sram,$(CHECK_SRAMS),$(call sram_lib,$(sram),$(SRAM_FAST)))
+CHECK_TYP_LIBS  := $(CELL_LIB_TYP) $(foreach sram,$(CHECK_SRAMS),$(call sram_lib,$(sram),$(SRAM_TYP)))
 # The parasitics are those that each level's sign-off run extracted at its slow and fast corners, so the checks
 # run after sign-off. Where it has not run yet, the flow's own extraction (6_final.spef, with 6_final.v as the
 # netlist) can be named for both corners.
@@ -115,12 +116,15 @@ CHECK_BANK_SPEF_SLOW ?= $(CHECK_BANK_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 CHECK_BANK_SPEF_FAST ?= $(CHECK_BANK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 CHECK_TOP_SPEF_SLOW  ?= $(CHECK_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 CHECK_TOP_SPEF_FAST  ?= $(CHECK_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+CHECK_BANK_SPEF_TYP  ?= $(CHECK_BANK_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+CHECK_TOP_SPEF_TYP   ?= $(CHECK_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 
 FLAT_SETTINGS = FLAT_LEVEL=$(FLAT_LEVEL) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS)" \
-  SLOW_LIBS="$(CHECK_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" \
+  SLOW_LIBS="$(CHECK_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" TYP_LIBS="$(CHECK_TYP_LIBS)" \
   FLAT_BANK_NETLIST=$(CHECK_BANK_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   FLAT_BANK_SPEF_SLOW=$(CHECK_BANK_SPEF_SLOW) FLAT_BANK_SPEF_FAST=$(CHECK_BANK_SPEF_FAST) \
   FLAT_TOP_SPEF_SLOW=$(CHECK_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(CHECK_TOP_SPEF_FAST) \
+  FLAT_BANK_SPEF_TYP=$(CHECK_BANK_SPEF_TYP) FLAT_TOP_SPEF_TYP=$(CHECK_TOP_SPEF_TYP) \
   FLAT_SDC=constraints/stq_$(FLAT_LEVEL).sdc FLAT_EDIT=$(FLAT_EDIT)
 
 .PHONY: check-flat
@@ -157,3 +161,50 @@ check-clocks:
 	$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_bank.log,utilization)
 	$(if $(filter top,$(FLAT_LEVEL)),$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_top.log,utilization))
 	$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/clocks.log,clock report)
+
+# CLOCK FIGURES
+# Insertion delay, skew over all registers and at the port registers, and the latency at and inside each bank's
+# clock pin, for each level at the three corners of sign-off, on its parasitics.
+.PHONY: clock-figures
+clock-figures:
+	rm -rf $(CHECKS_BUILD)/clock_figures
+	mkdir -p $(CHECKS_BUILD)/clock_figures
+	for level in bank top; do \
+	  $(FLAT_SETTINGS) FLAT_LEVEL=$$level FLAT_SDC=constraints/stq_$$level.sdc FLAT_MODE=func FLAT_CORNERS="slow typ fast" CLOCK_EDIT=$(CLOCK_EDIT) \
+	    $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
+	    > $(CHECKS_BUILD)/clock_figures/$$level.log 2>&1; \
+	done; \
+	grep -h -E "^(FAIL|clock figures)" $(CHECKS_BUILD)/clock_figures/bank.log $(CHECKS_BUILD)/clock_figures/top.log; \
+	grep -q "^clock report: PASS" $(CHECKS_BUILD)/clock_figures/bank.log && \
+	  grep -q "^clock report: PASS" $(CHECKS_BUILD)/clock_figures/top.log
+
+# PORT BUDGETS
+# The budget tables of both levels from their sign-off runs' timing reports, for the plan. The run names go into
+# the tables' captions.
+BUDGET_BANK_RUN ?= r09
+BUDGET_TOP_RUN  ?= r10
+.PHONY: port-budgets
+port-budgets:
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON_EXE) scripts/port_budget_table.py $(CHECK_BANK_SIGNOFF) bank --run $(BUDGET_BANK_RUN) \
+	  > $(CHECKS_BUILD)/port_budgets_bank.rst
+	$(PYTHON_EXE) scripts/port_budget_table.py $(CHECK_TOP_SIGNOFF) top --run $(BUDGET_TOP_RUN) \
+	  > $(CHECKS_BUILD)/port_budgets_top.rst
+	cat $(CHECKS_BUILD)/port_budgets_bank.rst $(CHECKS_BUILD)/port_budgets_top.rst
+
+# INTEGRATION FIGURES
+# Routed layers and repeaters of every bus, the feedthroughs inside the bank, the TopMetal2 straps nearest the
+# edges of the L and the supply metal beyond the outline, for the plan and the integration notes.
+CHECK_BANK_ODB ?= $(BANK_RESULTS)/6_final.odb
+CHECK_TOP_ODB  ?= $(CHECK_TOP_RESULTS)/6_final.odb
+.PHONY: integration-figures
+integration-figures:
+	mkdir -p $(CHECKS_BUILD)/integration
+	for level in bank:$(CHECK_BANK_ODB) top:$(CHECK_TOP_ODB); do \
+	  FIGURES_LEVEL=$${level%%:*} FIGURES_ODB=$${level#*:} DIE_AREA="$(TOP_OUTLINE)" \
+	    $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads $(CHECKS_THREADS) scripts/integration_figures.tcl \
+	    > $(CHECKS_BUILD)/integration/$${level%%:*}.log 2>&1; \
+	done; \
+	grep -h -E "^(FAIL|bus|feedthrough|topmetal2|supply)" $(CHECKS_BUILD)/integration/bank.log $(CHECKS_BUILD)/integration/top.log; \
+	grep -q "^integration figures: PASS" $(CHECKS_BUILD)/integration/bank.log && \
+	  grep -q "^integration figures: PASS" $(CHECKS_BUILD)/integration/top.log

@@ -210,6 +210,17 @@ top-routed-picture:
 	PICTURE_CORNER="3780 0 $(word 3,$(TOP_OUTLINE)) 760" PICTURE_CORNER_PNG=$(TOP_BUILD)/stq_top_routed_corner.png \
 	  $(TOP_RUN) $(VIEW_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/picture.tcl
 
+# The south arm with the far bank's request and response buses highlighted across the near bank. The picture
+# needs the viewer's highlights, so it runs with its window hidden, and a time limit ends it if the script fails.
+.PHONY: top-arm-picture
+top-arm-picture:
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(BANK_LEF)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_NEAR_BANK=u_bank1 \
+	PICTURE_WIDTH=1600 PICTURE_PNG=$(TOP_ROOT)/doc/images/stq_top_arm.png DIE_AREA="$(TOP_OUTLINE)" QT_QPA_PLATFORM=offscreen \
+	  $(TOP_RUN) timeout 300 $(VIEW_EXE) -gui -no_init -no_splash -threads $(TOP_THREADS) $(TOP_ROOT)/flow/stq_top/arm_picture.tcl \
+	  > $(TOP_BUILD)/arm_picture.log 2>&1 || { tail -5 $(TOP_BUILD)/arm_picture.log; exit 1; }
+	grep "^arm picture" $(TOP_BUILD)/arm_picture.log
+	ls -l $(TOP_ROOT)/doc/images/stq_top_arm.png
+
 # SIGN-OFF
 .PHONY: top-early top-design
 top-early:
