@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=axi",
       "+test=random",
-      "+test=traces"
+      "+test=traces",
+      "+test=readahead"
     ],
     "seconds": 10,
     "defines": [],

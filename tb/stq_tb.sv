@@ -642,8 +642,8 @@ module stq_tb;
       @(posedge clk);
       waited++;
       if (waited > limit)
-        bench_fail($sformatf("%s: intervals not retired after %0d cycles (%0d closed without verdict)", what, limit,
-                             model.unverdicted_closed()));
+        bench_fail($sformatf("%s: intervals not retired after %0d cycles (%0d closed without verdict)%s", what, limit,
+                             model.unverdicted_closed(), model.unwritten_story()));
     end
     for (int poll = 0; ; poll++) begin
       csr_read(CSR_STATUS, status);
@@ -1508,12 +1508,162 @@ module stq_tb;
     u_checker.configure(1, 0, 1, 4);
   endtask
 
+  task automatic wait_in_use(int count, string what);
+    bit [31:0] status;
+    for (int poll = 0; ; poll++) begin
+      csr_read(CSR_STATUS, status);
+      if (status[8:5] == 4'(count))
+        break;
+      if (poll > STATUS_POLLS)
+        bench_fail($sformatf("%s: STATUS %h still shows %0d intervals in use, expected %0d", what, status, status[8:5],
+                             count));
+    end
+  endtask
+
+  // An interval that saw core_close_req may be closed after any of its next four requests, so start in a fresh one.
+  task automatic fresh_interval(string what);
+    if (u_core.seen) begin
+      load(make_addr(3, 62, 20'h0_3A00, 0), 1);
+      u_core.wait_idle();
+      cycles(2);
+      u_checker.send(1);
+      wait_quiet(what);
+    end
+    if (u_core.seen || core_close_req !== 1'b0)
+      bench_fail($sformatf("%s: the open interval has already seen core_close_req", what));
+  endtask
+
+  // Parked stores leave the bypass when their interval retires, and when it is swept. A later version of each
+  // line then takes a way, so its two words reach memory as one bank line and PARKED_STORES does not count it.
+  task automatic case_parked_release();
+    bit [31:0] kept;
+    bit [31:0] dropped;
+    u_checker.configure(0, 0, 1, 1);
+    fresh_interval("parked release start");
+    kept = make_addr(2, 50, 20'h0_3B80, 1);
+    dropped = make_addr(2, 51, 20'h0_3B81, 2);
+
+    // parked in a set filled by its own interval, then retired
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(2, 50, 20'h0_3B00 + 20'(t), t % 4), $urandom(), 4'hF);
+    store(kept, 32'h1357_9BDF, 4'hF);
+    store(kept, 32'h2468_ACE0, 4'b0110, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("parked stores retired");
+    check_counters("parked stores retired");
+    store(kept, 32'hC0DE_0001, 4'b0001);
+    store(kept + 4, 32'hC0DE_0002, 4'b1000);
+    load(kept);
+    load(kept + 4, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("line of a retired parked store");
+    check_counters("line of a retired parked store");
+    load(kept, 0, 4);
+    load(kept + 4, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("line of a retired parked store");
+
+    // parked, then swept by its own failed verdict
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(2, 51, 20'h0_3B00 + 20'(t), t % 4), $urandom(), 4'hF);
+    store(dropped, 32'h0BAD_0BAD, 4'hF);
+    store(dropped + 4, 32'h0BAD_1BAD, 4'b1001, 1);
+    u_core.wait_idle();
+    cycles(40);
+    u_checker.send(0);
+    cycles(3);
+    wait_ready(4000);
+    cycles(2);
+    expect_status(status_value(0, 0, 1, 0, 0), 32'h0000_5FE0, "parked stores of a failed interval");
+    load(dropped);
+    load(dropped + 4);
+    store(dropped, 32'h600D_0001, 4'b0010);
+    store(dropped + 4, 32'h600D_0002, 4'b0100);
+    load(dropped);
+    load(dropped + 4, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("line of a swept parked store");
+    check_counters("line of a swept parked store");
+    u_checker.configure(1, 0, 1, 4);
+  endtask
+
+  // A store parks in a full set while a second store of its line is on its way, and the older interval that
+  // filled the set then retires. A new line of the set must still park behind the marker until the parking
+  // interval retires, and then takes a way. The new lines get two words each, which reach memory as one bank
+  // line only when they took a way.
+  task automatic case_marker_set(int bank, int set);
+    bit [31:0] parked_line;
+    bit [31:0] later;
+    bit [31:0] fresh;
+    int filler;
+    string what;
+    what = $sformatf("park marker of bank %0d set %0d", bank, set);
+    parked_line = make_addr(bank, set, 20'h0_3C10, 0);
+    later = make_addr(bank, set, 20'h0_3C11, 1);
+    fresh = make_addr(bank, set, 20'h0_3C12, 2);
+    u_checker.configure(0, 0, 1, 1);
+
+    // filler written with its responses held, so the parking store still finds every way taken
+    filler = model.open_interval().id;
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(bank, set, 20'h0_3C00 + 20'(t), t % 4), $urandom(), 4'hF, t == WAYS - 1);
+    u_core.wait_idle();
+    u_axi.hold_responses = 1;
+    u_axi.responses_released = 0;
+    cycles(2);
+    u_checker.send(1);
+    wait_written(filler, 2000, what);
+    store(parked_line, 32'h5A5A_0000 + 32'(set), 4'hF);
+    store(parked_line, 32'hA5A5_0000 + 32'(set), 4'b0110);
+    u_core.wait_idle();
+    cycles(4);
+    u_axi.hold_responses = 0;
+    wait_in_use(1, what);
+    model.mark_freed(filler);
+
+    // the filler's ways are free, and the marker holds the new line back
+    store(later, $urandom(), 4'hF);
+    store(later + 4, $urandom(), 4'hF);
+    load(parked_line);
+    load(later, 1);
+    u_core.wait_idle();
+    cycles(20);
+    expect_status(status_value(0, 0, 2, 4, 0), 32'h0000_5FE0, {what, ", new line behind the marker"});
+    u_checker.send(1);
+    wait_quiet(what);
+
+    // marker gone with its interval
+    store(fresh, $urandom(), 4'hF);
+    store(fresh + 4, $urandom(), 4'hF);
+    load(fresh, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet(what);
+  endtask
+
   task automatic test_parking();
+    int marker_sets[4];
     start();
     case_set_overflow();
     case_bank_overflow();
     case_close_level();
     case_parked_line();
+    case_parked_release();
+    fresh_interval("park markers");
+    marker_sets = '{0, 63, 21, 42};
+    for (int bank = 0; bank < 4; bank++)
+      foreach (marker_sets[i])
+        case_marker_set(bank, marker_sets[i]);
+    check_counters("park markers");
     for (int pair = 0; pair < SETS / 2; pair++) begin
       case_two_markers(pair % 4, 2 * pair, 2 * pair + 1);
       case_two_markers(pair % 4, 2 * pair + 1, 2 * pair);
@@ -2135,9 +2285,13 @@ module stq_tb;
 
   task automatic test_traces();
     string names[$];
+    string only;
     names = '{"model_drain_before_visible.txt", "model_load_oldest.txt", "model_park_later.txt",
               "model_pending_view.txt", "model_retire_order.txt", "model_stale_verdict.txt",
-              "model_visible_order.txt"};
+              "model_visible_order.txt", "model_swept_line_written.txt", "model_drain_fence.txt",
+              "model_stale_drain_report.txt", "model_clear_yield.txt"};
+    if ($value$plusargs("trace=%s", only))
+      names = '{only};
     start();
     foreach (names[i])
       replay(names[i]);
@@ -2152,6 +2306,349 @@ module stq_tb;
     u_checker.configure(1, 0, 0, 12);
     load(make_addr(0, 0, 20'h0_9000, 0), 1);
     wait_quiet("random with failures", 40000);
+  endtask
+
+  // READ-AHEAD CASES
+  // Requests of the interval generator, with the bookkeeping that store_target_ok reads.
+  task automatic offer(request_t request);
+    while (u_core.pending() >= 2 || rst_n !== 1'b1)
+      @(posedge clk);
+    generated_keys.push_back(request.store ? bank_of(request.addr) * 64 + set_of(request.addr) : -1);
+    generated_close.push_back(request.close);
+    if (request.store) begin
+      recent_lines.push_back(request.addr);
+      if (recent_lines.size() > 48)
+        void'(recent_lines.pop_front());
+    end
+    u_core.push(request);
+  endtask
+
+  function automatic bit [31:0] recent_or_new(int bank);
+    if (recent_lines.size() > 0 && ($urandom() % 100) < 40) begin
+      bit [31:0] addr;
+      addr = recent_lines[$urandom() % recent_lines.size()];
+      if (bank < 0 || bank_of(addr) == bank)
+        return {addr[31:4], 2'($urandom()), 2'b00};
+    end
+    return random_addr(bank);
+  endfunction
+
+  // Short intervals of 1 to 6 lines: spread over the banks, every line in one bank, with no store, or closed by
+  // a load. Some lines get a second word.
+  task automatic short_intervals(int count);
+    for (int n = 0; n < count; n++) begin
+      int kind;
+      int lines;
+      int bank;
+      bit by_load;
+      int gap;
+      kind = $urandom() % 8;
+      lines = 1 + ($urandom() % 6);
+      bank = $urandom() % 4;
+      by_load = ($urandom() % 3) == 0;
+      gap = ($urandom() % 4) == 0 ? $urandom() % 12 : 0;
+      if (kind == 0) begin
+        int loads;
+        loads = 1 + ($urandom() % 3);
+        for (int i = 0; i < loads; i++)
+          offer(load_request(recent_or_new(-1), i == loads - 1, i == 0 ? gap : 0));
+        continue;
+      end
+      for (int i = 0; i < lines; i++) begin
+        bit [31:0] addr;
+        bit found;
+        int words;
+        found = 0;
+        addr = 0;
+        for (int attempt = 0; attempt < 24 && !found; attempt++) begin
+          addr = recent_or_new(kind <= 2 ? bank : -1);
+          found = store_target_ok(addr);
+        end
+        words = 1 + ($urandom() % 2);
+        for (int w = 0; w < words; w++) begin
+          bit last;
+          bit [31:0] word_addr;
+          last = !by_load && i == lines - 1 && w == words - 1;
+          word_addr = {addr[31:4], 2'(addr[3:2] + 2'(w)), 2'b00};
+          if (found && (w == 0 || store_target_ok(word_addr)))
+            offer(store_request(word_addr, $urandom(), random_strobes(), last, i == 0 && w == 0 ? gap : 0));
+          else
+            offer(load_request(word_addr, last, i == 0 && w == 0 ? gap : 0));
+        end
+        if (($urandom() % 4) == 0)
+          offer(load_request(recent_or_new(-1)));
+      end
+      if (by_load)
+        offer(load_request(recent_or_new(-1), 1));
+    end
+  endtask
+
+  // The write channels stay idle for a number of cycles.
+  task automatic expect_no_write(int count, string what);
+    repeat (count) begin
+      @(posedge clk);
+      if (m_axi_awvalid === 1'b1 || m_axi_wvalid === 1'b1)
+        bench_fail($sformatf("cycle %0d: %s: AWVALID %b WVALID %b (address %h)", cycle, what, m_axi_awvalid,
+                             m_axi_wvalid, m_axi_awaddr));
+    end
+  endtask
+
+  task automatic wait_close_taken(int closes);
+    int waited;
+    waited = 0;
+    while (closes_accepted == closes) begin
+      @(posedge clk);
+      if (++waited > 4000)
+        bench_fail("the closing request was not taken");
+    end
+  endtask
+
+  task automatic wait_written(int id, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!model.intervals[id].written) begin
+      @(posedge clk);
+      if (++waited > limit)
+        bench_fail($sformatf("%s: interval %0d not written after %0d cycles%s", what, id, limit,
+                             model.unwritten_story()));
+    end
+  endtask
+
+  // Lines of one interval: two in bank 0, three in bank 1 with two words each, so that bank 1 is still writing
+  // them when the drain arrives, one in bank 2 and none in bank 3.
+  task automatic ahead_lines(bit [19:0] tag, int shift, output bit [31:0] lines[$]);
+    int sets[6];
+    int banks[6];
+    sets = '{3, 9, 4, 10, 17, 5};
+    banks = '{0, 0, 1, 1, 1, 2};
+    lines.delete();
+    foreach (sets[i])
+      lines.push_back(make_addr(banks[i], (sets[i] + shift) % SETS, tag, i % 4));
+  endtask
+
+  task automatic store_lines(bit [31:0] lines[$], bit close);
+    foreach (lines[i]) begin
+      store(lines[i], $urandom(), random_strobes(), close && i == lines.size() - 1 && bank_of(lines[i]) != 1);
+      if (bank_of(lines[i]) == 1)
+        store({lines[i][31:4], 2'(lines[i][3:2] + 2'd1), 2'b00}, $urandom(), 4'hF, close && i == lines.size() - 1);
+    end
+  endtask
+
+  // The verdict of an interval read ahead comes at each delay after its close, two fails in three. Its lines
+  // are then loaded, stored again and passed, so that memory shows any failed byte.
+  task automatic case_verdict_delays();
+    bit [31:0] lines[$];
+    u_checker.configure(0, 0, 1, 1);
+    for (int delay = 0; delay <= 25; delay++) begin
+      int closes;
+      bit pass;
+      pass = delay % 3 == 2;
+      ahead_lines(20'h0_A000 + 20'(delay), 5 * delay, lines);
+      closes = closes_accepted;
+      store_lines(lines, 1);
+      wait_close_taken(closes);
+      cycles(delay);
+      u_checker.send(pass);
+      cycles(3);
+      wait_ready(4000);
+      foreach (lines[i])
+        load(lines[i]);
+      store_lines(lines, 1);
+      u_core.wait_idle();
+      cycles(2);
+      u_checker.send(1);
+      if (delay % 4 == 3)
+        wait_quiet("verdict delays");
+    end
+    wait_quiet("verdict delays");
+  endtask
+
+  // An older interval drains under write backpressure while the next one is read ahead and fails.
+  task automatic case_fail_behind_drain();
+    int delays[6];
+    delays = '{0, 4, 9, 16, 30, 60};
+    u_checker.configure(0, 0, 1, 1);
+    foreach (delays[d]) begin
+      bit [31:0] older[$];
+      bit [31:0] lines[$];
+      int closes;
+      int first;
+      u_axi.configure(25, 25, 2, 10, 0);
+      first = model.open_interval().id;
+      for (int i = 0; i < 12; i++) begin
+        older.push_back(make_addr(i % 4, 20 + i, 20'h0_A100 + 20'(d), i % 4));
+        store(older[i], $urandom(), random_strobes(), i == 11);
+      end
+      u_core.wait_idle();
+      cycles(1);
+      u_checker.send(1);
+      ahead_lines(20'h0_A180 + 20'(d), 7 * d, lines);
+      closes = closes_accepted;
+      store_lines(lines, 1);
+      wait_close_taken(closes);
+      cycles(delays[d]);
+      u_checker.send(0);
+      cycles(3);
+      wait_ready(4000);
+      wait_written(first, 4000, "older interval under a failed read-ahead");
+      u_axi.configure(100, 100, 0, 3, 0);
+      foreach (lines[i])
+        load(lines[i]);
+      store_lines(lines, 1);
+      u_core.wait_idle();
+      cycles(2);
+      u_checker.send(1);
+      wait_quiet("fail behind a drain");
+    end
+  endtask
+
+  // CTRL.drain_en cleared after an interval's drain went out ahead of its verdict, so that its pass still writes
+  // it, while an interval closed with drain_en at 0 waits for drain_en to be set.
+  task automatic case_drain_enable();
+    bit [31:0] lines[$];
+    bit [31:0] held[$];
+    int ahead;
+    int waiting;
+    u_checker.configure(0, 0, 1, 1);
+
+    // alone, then an interval closed while drain_en is 0
+    ahead = model.open_interval().id;
+    ahead_lines(20'h0_A200, 0, lines);
+    store_lines(lines, 1);
+    u_core.wait_idle();
+    cycles(30);
+    set_drain(0);
+    u_checker.send(1);
+    wait_written(ahead, 2000, "drain read ahead, passed after CTRL.drain_en fell");
+    waiting = model.open_interval().id;
+    ahead_lines(20'h0_A240, 30, held);
+    store_lines(held, 1);
+    u_core.wait_idle();
+    cycles(30);
+    u_checker.send(1);
+    foreach (held[i])
+      load(held[i]);
+    expect_no_write(300, "write of an interval closed while CTRL.drain_en is 0");
+    set_drain(1);
+    wait_written(waiting, 2000, "interval held by CTRL.drain_en");
+    wait_quiet("drain_en and a read-ahead pass");
+
+    // behind an older interval that is being written
+    u_axi.configure(15, 15, 0, 4, 0);
+    for (int i = 0; i < 16; i++)
+      store(make_addr(i % 4, 30 + i, 20'h0_A280, i % 4), $urandom(), 4'hF, i == 15);
+    u_core.wait_idle();
+    cycles(1);
+    u_checker.send(1);
+    ahead = model.open_interval().id;
+    ahead_lines(20'h0_A300, 20, lines);
+    store_lines(lines, 1);
+    u_core.wait_idle();
+    cycles(2);
+    set_drain(0);
+    if (model.intervals[ahead - 1].written)
+      bench_fail("drain_en behind a drain: the older interval was written before CTRL.drain_en fell");
+    u_checker.send(1);
+    waiting = model.open_interval().id;
+    ahead_lines(20'h0_A340, 50, held);
+    store_lines(held, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_written(ahead, 4000, "drain read ahead behind a drain, passed after CTRL.drain_en fell");
+    expect_no_write(300, "write of an interval closed while CTRL.drain_en is 0");
+    u_axi.configure(100, 100, 0, 3, 0);
+    set_drain(1);
+    wait_quiet("drain_en behind a drain");
+
+    // a fail while drain_en is 0, then the lines again
+    ahead_lines(20'h0_A380, 40, lines);
+    store_lines(lines, 1);
+    u_core.wait_idle();
+    cycles(30);
+    set_drain(0);
+    u_checker.send(0);
+    cycles(3);
+    wait_ready(4000);
+    expect_no_write(100, "write after a failed read-ahead while CTRL.drain_en is 0");
+    set_drain(1);
+    expect_no_write(100, "write of a failed read-ahead after CTRL.drain_en is set");
+    store_lines(lines, 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("drain_en and a failed read-ahead");
+  endtask
+
+  // rst_n while an interval is read ahead with its verdict pending, at several points, alone and behind an
+  // older interval that is being written. A full interval is then drained over the same lines.
+  task automatic case_reset_ahead();
+    int offsets[6];
+    offsets = '{1, 5, 12, 25, 40, 80};
+    foreach (offsets[p]) begin
+      bit [31:0] lines[$];
+      int closes;
+      u_checker.configure(0, 0, 1, 1);
+      if (p % 2 == 1) begin
+        u_axi.configure(25, 25, 2, 10, 0);
+        for (int i = 0; i < 10; i++)
+          store(make_addr(i % 4, 40 + i, 20'h0_A400 + 20'(p), i % 4), $urandom(), 4'hF, i == 9);
+        u_core.wait_idle();
+        cycles(1);
+        u_checker.send(1);
+      end
+      ahead_lines(20'h0_A480 + 20'(p), 11 * p, lines);
+      closes = closes_accepted;
+      store_lines(lines, 1);
+      wait_close_taken(closes);
+      cycles(offsets[p]);
+      #(($urandom() % 7000) / 1000.0);
+      pulse_core_reset(12);
+      wait_ready();
+      u_axi.configure(100, 100, 0, 3, 0);
+      foreach (lines[i])
+        load(lines[i]);
+      store_lines(lines, 1);
+      u_core.wait_idle();
+      cycles(2);
+      u_checker.send(1);
+      wait_quiet("rst_n in a read-ahead");
+      foreach (lines[i])
+        load(lines[i], i == lines.size() - 1);
+      u_core.wait_idle();
+      cycles(2);
+      u_checker.send(1);
+      wait_quiet("rst_n in a read-ahead");
+    end
+  endtask
+
+  task automatic test_readahead();
+    start();
+    u_checker.configure(1, 33, 0, 25);
+    u_axi.configure(100, 100, 0, 4, 0);
+    short_intervals(120);
+    u_axi.configure(30, 40, 0, 12, 0);
+    short_intervals(80);
+    u_axi.configure(80, 80, 0, 30, 0);
+    fork
+      short_intervals(60);
+      begin
+        cycles(100);
+        u_axi.hold_responses = 1;
+        cycles(150);
+        u_axi.hold_responses = 0;
+      end
+    join
+    u_checker.configure(1, 0, 0, 25);
+    offer(load_request(make_addr(0, 0, 20'h0_9000, 0), 1));
+    u_axi.configure(100, 100, 0, 4, 0);
+    wait_quiet("short intervals", 40000);
+    case_verdict_delays();
+    case_fail_behind_drain();
+    case_drain_enable();
+    case_reset_ahead();
+    u_checker.configure(1, 0, 1, 4);
+    $display("readahead: %0d passes and %0d fails sent", u_checker.sent_pass, u_checker.sent_fail);
   endtask
 
   initial begin
@@ -2171,6 +2668,7 @@ module stq_tb;
       "axi":       test_axi();
       "random":    test_random();
       "traces":    test_traces();
+      "readahead": test_readahead();
       default:     bench_fail($sformatf("unknown test %s", test));
     endcase
     finish_run(test);

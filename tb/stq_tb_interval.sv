@@ -7,6 +7,7 @@ class stq_tb_interval;
   bit has_verdict;
   bit pass;
   bit swept;
+  int swept_cycle;
   bit freed;                            // its number has been seen reused, so its entries are gone
   int close_cycle;
   int verdict_cycle;
@@ -44,6 +45,7 @@ class stq_tb_interval;
     has_verdict = 0;
     pass = 0;
     swept = 0;
+    swept_cycle = -1;
     freed = 0;
     close_cycle = -1;
     verdict_cycle = -1;

@@ -615,8 +615,10 @@ class stq_tb_model;
       counters[stq_tb_pkg::C_DISCARDED]++;
     end
     position = live_position(failed.id);
-    for (int i = position; i < live.size(); i++)
+    for (int i = position; i < live.size(); i++) begin
       intervals[live[i]].swept = 1;
+      intervals[live[i]].swept_cycle = cycle;
+    end
     while (live.size() > position)
       void'(live.pop_back());
     reopened = new(intervals.size(), failed.number);
@@ -668,6 +670,56 @@ class stq_tb_model;
     end
   endfunction
 
+  // A beat that carries bytes of one swept interval's stores to the line, and elsewhere only bytes that memory
+  // already holds, for failure messages.
+  function string swept_note(bit [27:0] line, bit [127:0] data, bit [15:0] strb);
+    if (!history.exists(line))
+      return "";
+    foreach (history[line][k]) begin
+      stq_tb_interval owner;
+      int own;
+      bit other;
+      owner = intervals[history[line][k].interval];
+      if (!owner.swept)
+        continue;
+      own = 0;
+      other = 0;
+      for (int b = 0; b < 16; b++) begin
+        bit found;
+        if (!strb[b])
+          continue;
+        found = 0;
+        foreach (history[line][m])
+          if (history[line][m].interval == owner.id && history[line][m].word == b / 4 && history[line][m].strb[b % 4])
+            found = history[line][m].data[8 * (b % 4) +: 8] == data[8 * b +: 8];
+        if (found)
+          own++;
+        else if (!memory.exists({line, 4'(b)}) || memory[{line, 4'(b)}] != data[8 * b +: 8])
+          other = 1;
+      end
+      if (own > 0 && !other)
+        return $sformatf(" (the beat carries %0d bytes of interval %0d, swept at cycle %0d after %0s)", own, owner.id,
+                         owner.swept_cycle, owner.has_verdict ? "its own failed verdict" : "an older interval failed");
+    end
+    return "";
+  endfunction
+
+  // Passed intervals whose writes have not all been issued and answered, for failure messages.
+  function string unwritten_story();
+    string text;
+    text = "";
+    foreach (live[i]) begin
+      stq_tb_interval interval;
+      interval = intervals[live[i]];
+      if (!interval.closed || !interval.has_verdict || !interval.pass || interval.last_response_cycle >= 0)
+        continue;
+      text = {text, $sformatf("\n  interval %0d (ring number %0d) passed at cycle %0d: %0d of %0d writes issued, %0d answered",
+                              interval.id, interval.number, interval.verdict_cycle, interval.writes_issued,
+                              interval.writes_total(), interval.writes_acked)};
+    end
+    return text;
+  endfunction
+
   // AXI4 WRITES
   // Returns 1 when the write completes its interval, so that the memory image can be compared.
   // A CTRL write takes effect at one clk edge inside its access, so an address issued then may carry either value.
@@ -676,8 +728,10 @@ class stq_tb_model;
     stq_tb_interval interval;
     bit [27:0] line;
     bit found;
+    string note;
 
     counters[stq_tb_pkg::C_LINES]++;
+    note = swept_note(addr[31:4], data, strb);
     advance(cycle);
     found = 0;
     foreach (live[i])
@@ -687,7 +741,7 @@ class stq_tb_model;
         break;
       end
     if (!found || !(interval.closed && interval.has_verdict && interval.pass)) begin
-      fail($sformatf("cycle %0d: AXI4 write to %h while no verified interval has writes left", cycle, addr));
+      fail($sformatf("cycle %0d: AXI4 write to %h while no verified interval has writes left%s", cycle, addr, note));
       return 0;
     end
     if ((cache != ctrl_before[7:4] || prot != ctrl_before[10:8]) && (cache != ctrl_after[7:4] || prot != ctrl_after[10:8]))
@@ -704,7 +758,7 @@ class stq_tb_model;
       message = bank_line_error(interval, line, interval.line_mask[line], interval.line_data[line], addr, data, strb,
                                 cycle);
       if (message != "") begin
-        fail(message);
+        fail({message, note});
         return 0;
       end
       interval.line_done[line] = 1;
@@ -735,12 +789,12 @@ class stq_tb_model;
       end
       else begin
         if (undecided_line)
-          fail(bank_message);
+          fail({bank_message, note});
         else if (interval.lines_left > 0)
-          fail($sformatf("cycle %0d: AXI4 write to %h is not a line of interval %0d left to drain (%0d lines left, %0d undecided)",
-                         cycle, addr, interval.id, interval.lines_left, undecided_left(interval)));
+          fail($sformatf("cycle %0d: AXI4 write to %h is not a line of interval %0d left to drain (%0d lines left, %0d undecided)%s",
+                         cycle, addr, interval.id, interval.lines_left, undecided_left(interval), note));
         else
-          fail(parked_message);
+          fail({parked_message, note});
         return 0;
       end
     end
