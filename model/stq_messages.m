@@ -22,10 +22,13 @@ const
   RULE_PARK_LATER: true;
   RULE_DISCARD_STALE: true;
   RULE_OLDEST_UNTIL_CLEAR: true;
-  RULE_DRAIN_AFTER_VISIBLE: true;
   RULE_CLOSE_PER_INTERVAL: true;
   RULE_DRAIN_FIRST: true;
   RULE_CLEAR_IN_ORDER: true;
+  RULE_BANK_FENCE: true;          -- a bank starts a drain only when no store of its interval is queued
+  RULE_DROP_STALE_DONE: true;     -- a drain report counts only while an open drain expects it
+  RULE_PARK_AFTER_REPORTS: true;  -- parked stores wait until every store of the interval is reported
+  RULE_WRITE_NOT_SWEPT: true;     -- the write master never writes a line of an interval being swept
 
 -- TYPES
 type
@@ -41,7 +44,7 @@ type
   strobe_t: 1..1;
   mask_t: array [byte_t] of boolean;
   data_t: array [byte_t] of value_t;
-  phase_t: enum { FREE, OPEN, CLOSED, VERIFIED, DRAINING, RETIRING, FAILED };
+  phase_t: enum { FREE, OPEN, CLOSED, AHEAD, VERIFIED, DRAINING, RETIRING, FAILED };
   status_t: enum { WAITING, SENT, PARKED };
   close_mode_t: enum { NORMAL, COUNTING, SPENT };
 
@@ -73,6 +76,12 @@ type
     items: array [0..CMD_QUEUE-1] of interval_t;
   end;
 
+  walk_t: record
+    active: boolean;
+    interval: interval_t;
+    drained: array [way_t] of boolean;
+  end;
+
   bypass_entry_t: record
     used: boolean;
     status: status_t;
@@ -90,6 +99,7 @@ type
     interval: interval_t;
     data: data_t;
     mask: mask_t;
+    failed: boolean;        -- reference only, its interval has failed since the read
   end;
 
   request_t: record
@@ -116,8 +126,13 @@ var
   early: verdict_t;
   sweeping: boolean;
   to_sweep: array [interval_t] of boolean;
-  outstanding: array [interval_t] of array [bank_t] of boolean;
+  outstanding: array [interval_t] of array [bank_t] of boolean;   -- sweep or clear not yet reported
   finished: array [interval_t] of boolean;
+  drain_interval: interval_t;                  -- the interval being written
+  drains_done: array [bank_t] of 0..DRAINS_OPEN;
+  drain_reported: boolean;
+  cancel: array [bank_t] of boolean;
+  cancel_interval: interval_t;
 
   -- bypass
   entries: array [entry_t] of bypass_entry_t;
@@ -127,11 +142,12 @@ var
   queue: array [bank_t] of queue_t;
   drains: array [bank_t] of drains_t;
   commands: array [bank_t] of commands_t;
-  drained: array [bank_t] of array [way_t] of boolean;
+  walk: array [bank_t] of walk_t;
   drain_out: array [bank_t] of drain_line_t;
   drain_owed: array [bank_t] of boolean;   -- done report waits for the last line to be taken
 
   -- AXI4 and memory
+  slot: array [bank_t] of drain_line_t;    -- write master input register
   responses: record
     count: 0..AXI_DEPTH;
     intervals: array [0..AXI_DEPTH-1] of interval_t;
@@ -258,6 +274,15 @@ begin
     if drain_out[b].valid & drain_out[b].interval = i then
       return true;
     end;
+    if slot[b].valid & slot[b].interval = i then
+      return true;
+    end;
+    if walk[b].active & walk[b].interval = i then
+      return true;
+    end;
+    if cancel[b] & cancel_interval = i then
+      return true;
+    end;
     for q := 0 to QUEUE-1 do
       if q < queue[b].count & queue[b].items[q].interval = i then
         return true;
@@ -287,6 +312,30 @@ begin
   return false;
 end;
 
+-- drains sent whose writes are not all issued
+function drains_open(): 0..INTERVALS;
+var n: 0..INTERVALS;
+begin
+  n := 0;
+  for j: interval_t do
+    if phase[j] = AHEAD | (phase[j] = DRAINING & !finished[j]) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function ahead(): boolean;
+begin
+  return exists j: interval_t do phase[j] = AHEAD end;
+end;
+
+-- The interval read ahead is always the youngest drain, so it is the one to write only when it is alone.
+function drain_go(): boolean;
+begin
+  return !(ahead() & drains_open() = 1);
+end;
+
 -- BYPASS ENTRIES
 procedure free_entry(e: entry_t);
 begin
@@ -297,6 +346,16 @@ begin
   end;
   undefine entries[e];
   entries[e].used := false;
+end;
+
+function unsent(i: interval_t): boolean;
+begin
+  return exists e: entry_t do entries[e].used & entries[e].interval = i & entries[e].status = WAITING end;
+end;
+
+function unreported(i: interval_t): boolean;
+begin
+  return exists e: entry_t do entries[e].used & entries[e].interval = i & entries[e].status != PARKED end;
 end;
 
 -- TRACKER
@@ -343,14 +402,41 @@ begin
   open_busy := false;
 end;
 
+-- The interval read ahead leaves the drains. If it was the one being written, its reports are
+-- forgotten, and otherwise those beyond the older drain's are.
+procedure cancel_ahead(k: interval_t);
+var room: 0..1;
+begin
+  if drains_open() = 1 then
+    for b: bank_t do
+      drains_done[b] := 0;
+    end;
+    drain_reported := false;
+  else
+    room := drain_reported ? 0 : 1;
+    for b: bank_t do
+      if drains_done[b] > room then
+        drains_done[b] := room;
+      end;
+    end;
+  end;
+  for b: bank_t do
+    cancel[b] := true;
+  end;
+  cancel_interval := k;
+end;
+
 procedure fail(k: interval_t);
 var i: interval_t;
 begin
   sweeping := true;
+  if phase[k] = AHEAD then
+    cancel_ahead(k);
+  end;
   for a := ghost_age(k) to INTERVALS-1 do
     i := (ghost_oldest + a) % INTERVALS;
     if phase[i] != FREE then
-      assert phase[i] = OPEN | phase[i] = CLOSED "failed verdict reaches a verified interval";
+      assert phase[i] = OPEN | phase[i] = CLOSED | phase[i] = AHEAD "failed verdict reaches a verified interval";
       phase[i] := FAILED;
       undefine written[i];
       for l: line_t do
@@ -359,6 +445,16 @@ begin
         end;
       end;
       to_sweep[i] := true;
+    end;
+  end;
+
+  -- lines already read of a failed interval
+  for b: bank_t do
+    if drain_out[b].valid & phase[drain_out[b].interval] = FAILED then
+      drain_out[b].failed := true;
+    end;
+    if slot[b].valid & phase[slot[b].interval] = FAILED then
+      slot[b].failed := true;
     end;
   end;
 
@@ -381,13 +477,17 @@ end;
 procedure apply_verdict(pass: boolean; target: interval_t; i: interval_t);
 begin
   assert target = i "verdict applied to another interval";
-  if pass then
-    phase[i] := VERIFIED;
-  else
+  if !pass then
     fail(i);
+  elsif phase[i] = AHEAD then
+    phase[i] := DRAINING;
+  else
+    phase[i] := VERIFIED;
   end;
 end;
 
+-- A verdict applies to the oldest closed interval without one, read ahead or not, and is held
+-- otherwise, a failure as well as a pass.
 procedure verdict(pass: boolean; target: interval_t);
 var found: boolean;
     k: interval_t;
@@ -397,21 +497,13 @@ begin
   end;
   found := false;
   for a := 0 to INTERVALS-1 do
-    if !found & phase[(ghost_oldest + a) % INTERVALS] = CLOSED then
+    if !found & (phase[(ghost_oldest + a) % INTERVALS] = CLOSED | phase[(ghost_oldest + a) % INTERVALS] = AHEAD) then
       found := true;
       k := (ghost_oldest + a) % INTERVALS;
     end;
   end;
   if found then
     apply_verdict(pass, target, k);
-  elsif !pass then
-    -- the core pair abandons its close, so an early failure applies at once
-    if open_interval_exists() then
-      apply_verdict(pass, target, open_interval());
-    else
-      assert target = next_open "verdict applied to another interval";
-      restart(target);
-    end;
   elsif early.full then
     error "verdict finds the early register full";
   else
@@ -469,6 +561,9 @@ begin
   undefine early;
   early.full := false;
   sweeping := false;
+  drain_interval := 0;
+  drain_reported := false;
+  undefine cancel_interval;
 
   for e: entry_t do
     undefine entries[e];
@@ -486,12 +581,15 @@ begin
     drains[b].count := 0;
     undefine commands[b];
     commands[b].count := 0;
+    undefine walk[b];
+    walk[b].active := false;
     drain_owed[b] := false;
-    for w: way_t do
-      drained[b][w] := false;
-    end;
     undefine drain_out[b];
     drain_out[b].valid := false;
+    undefine slot[b];
+    slot[b].valid := false;
+    drains_done[b] := 0;
+    cancel[b] := false;
   end;
 
   undefine responses;
@@ -691,13 +789,14 @@ end;
 -- CHECKER
 function checker_ready(k: interval_t): boolean;
 begin
-  return phase[k] = CLOSED
+  return phase[k] = CLOSED | phase[k] = AHEAD
        | (request.valid & request.close & core_interval = k & (phase[k] = OPEN | phase[k] = FREE));
 end;
 
+-- After a failure the checker waits for the restart, also while the failure is held.
 ruleset pass: boolean do
   rule "checker sends a verdict"
-    !sweeping & checker_ready(checker_next)
+    !sweeping & !(early.full & !early.pass) & checker_ready(checker_next)
   ==>
   var k: interval_t;
   begin
@@ -734,16 +833,9 @@ begin
   return ghost_age(j) < ghost_age(i);
 end;
 
-function drains_open(): 0..INTERVALS;
-var n: 0..INTERVALS;
+function older_passed(i: interval_t): boolean;
 begin
-  n := 0;
-  for j: interval_t do
-    if phase[j] = DRAINING & !finished[j] then
-      n := n + 1;
-    end;
-  end;
-  return n;
+  return forall j: interval_t do older_than(j, i) -> (phase[j] = RETIRING | phase[j] = DRAINING) end;
 end;
 
 function command_room(): boolean;
@@ -761,24 +853,34 @@ begin
   end;
 end;
 
--- The next drain goes out while the write master still writes the one before.
+procedure send_drain(i: interval_t);
+begin
+  finished[i] := false;
+  for b: bank_t do
+    assert drains[b].count < DRAIN_QUEUE "drain queue overflow";
+    drains[b].items[drains[b].count] := i;
+    drains[b].count := drains[b].count + 1;
+  end;
+end;
+
+-- A store reaches its bank a fixed number of cycles after it is taken, and a drain leaves the tracker
+-- later than its interval's close. Here that is the rule that no store of the interval is still
+-- unsent, and the bank fence does the rest.
 ruleset i: interval_t do
-  rule "start drain"
-    phase[i] = VERIFIED
-    & (forall j: interval_t do older_than(j, i) -> (phase[j] = RETIRING | phase[j] = DRAINING) end)
-    & drains_open() < DRAINS_OPEN
-    & (RULE_DRAIN_AFTER_VISIBLE ->
-         !(exists e: entry_t do entries[e].used & entries[e].interval = i & entries[e].status != PARKED end))
+  rule "send drain ahead of the verdict"
+    phase[i] = CLOSED & older_passed(i) & !ahead() & drains_open() < DRAINS_OPEN & !sweeping & !unsent(i)
+  ==>
+  begin
+    phase[i] := AHEAD;
+    send_drain(i);
+  end;
+
+  rule "send drain"
+    phase[i] = VERIFIED & older_passed(i) & drains_open() < DRAINS_OPEN & !unsent(i)
   ==>
   begin
     phase[i] := DRAINING;
-    finished[i] := false;
-    for b: bank_t do
-      assert drains[b].count < DRAIN_QUEUE "drain queue overflow";
-      drains[b].items[drains[b].count] := i;
-      drains[b].count := drains[b].count + 1;
-      outstanding[i][b] := true;
-    end;
+    send_drain(i);
   end;
 end;
 
@@ -786,6 +888,7 @@ ruleset i: interval_t do
   rule "send sweep"
     to_sweep[i] & command_room()
     & !(exists j: interval_t do to_sweep[j] & older_than(j, i) end)
+    & (forall b: bank_t do !cancel[b] end)
   ==>
   begin
     to_sweep[i] := false;
@@ -793,14 +896,23 @@ ruleset i: interval_t do
   end;
 end;
 
+-- Lines of the swept intervals that reach the write master during the sweep are dropped there. The
+-- sweep lasts longer than the way of a line from a bank, so none is left when it ends.
 rule "sweep done"
   sweeping
   & (forall i: interval_t do
        phase[i] = FAILED -> (!to_sweep[i] & forall b: bank_t do !outstanding[i][b] end)
      end)
   & !(exists e: entry_t do entries[e].used & phase[entries[e].interval] = FAILED end)
+  & (forall b: bank_t do
+       !cancel[b] & !(slot[b].valid & phase[slot[b].interval] = FAILED)
+     end)
 ==>
 begin
+  for b: bank_t do
+    assert !(drain_out[b].valid & phase[drain_out[b].interval] = FAILED)
+         & !(walk[b].active & phase[walk[b].interval] = FAILED) "line of a swept interval left in a bank";
+  end;
   for i: interval_t do
     if phase[i] = FAILED then
       phase[i] := FREE;
@@ -811,6 +923,38 @@ begin
   stale.full := false;
   update_oldest();
   open_next();
+end;
+
+-- Each bank reports its drains in order, so a report counts when it names the interval that the
+-- bank's next report must carry. A report of a drain cancelled after the bank sent it finds no open
+-- drain to count for. The tracker takes every report in the cycle after it is sent, so a report
+-- arrives here at once.
+procedure drain_report(b: bank_t; i: interval_t);
+var counted: 0..DRAINS_OPEN+1;
+    expected: interval_t;
+begin
+  counted := drains_done[b] + (drain_reported ? 1 : 0);
+  expected := (drain_interval + counted) % INTERVALS;
+  if i = expected & (counted < drains_open() | !RULE_DROP_STALE_DONE) then
+    assert counted < DRAINS_OPEN "more drain reports than drains";
+    drains_done[b] := drains_done[b] + 1;
+  else
+    assert phase[i] = FAILED "drain report lost";
+  end;
+end;
+
+-- The parked stores follow the bank lines, so the bypass must hold every report of the interval's
+-- stores first.
+rule "every bank has sent its lines"
+  drains_open() > 0 & !drain_reported
+  & (forall b: bank_t do drains_done[b] > 0 end)
+  & (RULE_PARK_AFTER_REPORTS -> !unreported(drain_interval))
+==>
+begin
+  drain_reported := true;
+  for b: bank_t do
+    drains_done[b] := drains_done[b] - 1;
+  end;
 end;
 
 -- BYPASS TO BANKS
@@ -921,8 +1065,20 @@ begin
   free_entry(e);
 end;
 
--- Stores and commands run side by side. A sweep waits for the store queue to empty, and the
--- stores behind it wait for it.
+-- a bank may still walk a failed interval until the CANCEL reaches it
+function walk_expected(b: bank_t; i: interval_t): boolean;
+begin
+  return phase[i] = AHEAD | phase[i] = DRAINING | (phase[i] = FAILED & cancel[b] & cancel_interval = i);
+end;
+
+function fenced(b: bank_t): boolean;
+begin
+  return RULE_BANK_FENCE
+       & exists q: 0..QUEUE-1 do q < queue[b].count & queue[b].items[q].interval = drains[b].items[0] end;
+end;
+
+-- Stores and commands run side by side. A drain starts when no store of its interval waits in the
+-- bank, and until then a sweep or clear may go first. A sweep waits for the store queue to empty.
 ruleset b: bank_t do
   rule "bank takes a store"
     queue[b].count > 0
@@ -932,53 +1088,19 @@ ruleset b: bank_t do
     pop(b);
   end;
 
-  rule "bank drains a line"
-    drains[b].count > 0 & !drain_out[b].valid
-    & (exists w: way_t do
-         !drained[b][w] & ways[b][w].valid & ways[b][w].interval = drains[b].items[0]
-       end)
-  ==>
-  var i: interval_t;
-      found: boolean;
-  begin
-    i := drains[b].items[0];
-    if phase[i] != DRAINING then
-      error "bank command for an interval that expects none";
-    end;
-    found := false;
-    for w: way_t do
-      if !found & !drained[b][w] & ways[b][w].valid & ways[b][w].interval = i then
-        found := true;
-        drain_out[b].valid := true;
-        drain_out[b].line := ways[b][w].line;
-        drain_out[b].interval := i;
-        drain_out[b].data := ways[b][w].data;
-        drain_out[b].mask := ways[b][w].mask;
-        drained[b][w] := true;
-      end;
-    end;
-  end;
-
-  rule "bank ends a drain"
-    drains[b].count > 0 & !drain_owed[b]
-    & !(exists w: way_t do
-          !drained[b][w] & ways[b][w].valid & ways[b][w].interval = drains[b].items[0]
-        end)
+  rule "bank starts a drain"
+    !walk[b].active & drains[b].count > 0 & !fenced(b)
   ==>
   var i: interval_t;
   begin
     i := drains[b].items[0];
-    if phase[i] != DRAINING then
+    if !walk_expected(b, i) then
       error "bank command for an interval that expects none";
     end;
+    walk[b].active := true;
+    walk[b].interval := i;
     for w: way_t do
-      drained[b][w] := false;
-    end;
-    if drain_out[b].valid then
-      assert drain_out[b].interval = i "drain line of another interval left behind";
-      drain_owed[b] := true;
-    else
-      outstanding[i][b] := false;
+      walk[b].drained[w] := false;
     end;
     for q := 0 to DRAIN_QUEUE-2 do
       if q + 1 < drains[b].count then
@@ -989,9 +1111,89 @@ ruleset b: bank_t do
     undefine drains[b].items[drains[b].count];
   end;
 
+  rule "bank drains a line"
+    walk[b].active & !drain_out[b].valid
+    & (exists w: way_t do
+         !walk[b].drained[w] & ways[b][w].valid & ways[b][w].interval = walk[b].interval
+       end)
+  ==>
+  var i: interval_t;
+      found: boolean;
+  begin
+    i := walk[b].interval;
+    if !walk_expected(b, i) then
+      error "bank command for an interval that expects none";
+    end;
+    found := false;
+    for w: way_t do
+      if !found & !walk[b].drained[w] & ways[b][w].valid & ways[b][w].interval = i then
+        found := true;
+        drain_out[b].valid := true;
+        drain_out[b].line := ways[b][w].line;
+        drain_out[b].interval := i;
+        drain_out[b].data := ways[b][w].data;
+        drain_out[b].mask := ways[b][w].mask;
+        drain_out[b].failed := phase[i] = FAILED;
+        walk[b].drained[w] := true;
+      end;
+    end;
+  end;
+
+  rule "bank ends a drain"
+    walk[b].active & !drain_owed[b]
+    & !(exists w: way_t do
+          !walk[b].drained[w] & ways[b][w].valid & ways[b][w].interval = walk[b].interval
+        end)
+  ==>
+  var i: interval_t;
+  begin
+    i := walk[b].interval;
+    if !walk_expected(b, i) then
+      error "bank command for an interval that expects none";
+    end;
+    if drain_out[b].valid then
+      assert drain_out[b].interval = i "drain line of another interval left behind";
+      drain_owed[b] := true;
+    else
+      drain_report(b, i);
+    end;
+    undefine walk[b];
+    walk[b].active := false;
+  end;
+
+  -- CANCEL names the last drain sent. It leaves the drain queue if it still waits there, and
+  -- otherwise its walk stops and its line is dropped, with no done report.
+  rule "bank takes a CANCEL"
+    cancel[b]
+  ==>
+  var k: interval_t;
+  begin
+    k := cancel_interval;
+    cancel[b] := false;
+    if forall c: bank_t do !cancel[c] end then
+      undefine cancel_interval;
+    end;
+    if drains[b].count > 0 & drains[b].items[drains[b].count - 1] = k then
+      drains[b].count := drains[b].count - 1;
+      undefine drains[b].items[drains[b].count];
+    else
+      if walk[b].active & walk[b].interval = k then
+        undefine walk[b];
+        walk[b].active := false;
+      end;
+      if drain_out[b].valid & drain_out[b].interval = k then
+        drain_owed[b] := false;
+        undefine drain_out[b];
+        drain_out[b].valid := false;
+      end;
+    end;
+    assert !(exists q: 0..DRAIN_QUEUE-1 do q < drains[b].count & drains[b].items[q] = k end)
+      "cancelled drain left in the queue";
+  end;
+
   rule "bank sweeps or clears"
-    commands[b].count > 0
-    & (RULE_DRAIN_FIRST -> drains[b].count = 0)
+    commands[b].count > 0 & !walk[b].active
+    & (RULE_DRAIN_FIRST -> (drains[b].count = 0 | fenced(b)))
     & (phase[commands[b].items[0]] = FAILED -> queue[b].count = 0)
   ==>
   var i: interval_t;
@@ -1019,14 +1221,10 @@ ruleset b: bank_t do
 end;
 
 -- AXI4 WRITE MASTER
-function writing(i: interval_t): boolean;
-begin
-  return phase[i] = DRAINING & !finished[i]
-       & !(exists j: interval_t do older_than(j, i) & phase[j] = DRAINING & !finished[j] end);
-end;
-
 procedure axi_write(line: line_t; i: interval_t; data: data_t; mask: mask_t);
 begin
+  assert phase[i] != FAILED "line of a failed interval written";
+  assert phase[i] != AHEAD "interval written before its pass";
   assert phase[i] = DRAINING & !finished[i] "write of an interval that is not draining";
   assert !(exists j: interval_t do
              ghost_age(j) < ghost_age(i) & phase[j] = DRAINING & !finished[j]
@@ -1040,34 +1238,52 @@ begin
   responses.count := responses.count + 1;
 end;
 
--- A bank holds a line of a later interval until the write master turns to that interval.
+function line_ready(): boolean;
+begin
+  return drain_go() & exists b: bank_t do slot[b].valid & slot[b].interval = drain_interval end;
+end;
+
+-- The write master takes one line from each bank into an input register, where a line of a later
+-- interval waits, with the bank behind it, until that interval is written.
 ruleset b: bank_t do
-  rule "write a bank line"
-    drain_out[b].valid & responses.count < AXI_DEPTH & writing(drain_out[b].interval)
+  rule "write master takes a line"
+    drain_out[b].valid & !slot[b].valid
   ==>
   begin
-    axi_write(drain_out[b].line, drain_out[b].interval, drain_out[b].data, drain_out[b].mask);
+    slot[b] := drain_out[b];
     if drain_owed[b] then
       drain_owed[b] := false;
-      outstanding[drain_out[b].interval][b] := false;
+      drain_report(b, drain_out[b].interval);
     end;
     undefine drain_out[b];
     drain_out[b].valid := false;
   end;
-end;
 
-function bank_lines_written(i: interval_t): boolean;
-begin
-  return forall b: bank_t do
-           !outstanding[i][b] & !(drain_out[b].valid & drain_out[b].interval = i)
-         end;
+  rule "write a bank line"
+    slot[b].valid & slot[b].interval = drain_interval & drain_go()
+    & (RULE_WRITE_NOT_SWEPT -> !(sweeping & phase[slot[b].interval] = FAILED))
+    & responses.count < AXI_DEPTH
+  ==>
+  begin
+    assert !slot[b].failed "line of a failed interval written";
+    axi_write(slot[b].line, slot[b].interval, slot[b].data, slot[b].mask);
+    undefine slot[b];
+    slot[b].valid := false;
+  end;
+
+  rule "drop a swept line"
+    slot[b].valid & sweeping & phase[slot[b].interval] = FAILED
+  ==>
+  begin
+    undefine slot[b];
+    slot[b].valid := false;
+  end;
 end;
 
 ruleset e: entry_t do
   rule "write a parked store"
     entries[e].used & entries[e].status = PARKED & !entries[e].written
-    & writing(entries[e].interval)
-    & bank_lines_written(entries[e].interval)
+    & entries[e].interval = drain_interval & drain_reported & drain_go() & !line_ready()
     & !(exists f: entry_t do
           entries[f].used & entries[f].status = PARKED & !entries[f].written
           & entries[f].interval = entries[e].interval & entries[f].rank < entries[e].rank
@@ -1084,19 +1300,22 @@ ruleset e: entry_t do
   end;
 end;
 
-ruleset i: interval_t do
-  rule "last write of an interval issued"
-    writing(i) & bank_lines_written(i)
-    & !(exists e: entry_t do
-          entries[e].used & entries[e].interval = i & entries[e].status = PARKED & !entries[e].written
-        end)
-  ==>
-  begin
-    finished[i] := true;
-    for l: line_t do
-      for lane: byte_t do
-        assert memory[l][lane] = reference(l, lane, ghost_age(i)) "memory misses the youngest verified value";
-      end;
+rule "last write of an interval issued"
+  drain_reported & drain_go() & !line_ready()
+  & !(exists e: entry_t do
+        entries[e].used & entries[e].interval = drain_interval & entries[e].status = PARKED & !entries[e].written
+      end)
+==>
+var i: interval_t;
+begin
+  i := drain_interval;
+  assert phase[i] = DRAINING & !finished[i] "interval ends its writes before its pass";
+  finished[i] := true;
+  drain_reported := false;
+  drain_interval := next_interval(i);
+  for l: line_t do
+    for lane: byte_t do
+      assert memory[l][lane] = reference(l, lane, ghost_age(i)) "memory misses the youngest verified value";
     end;
   end;
 end;
@@ -1163,6 +1382,13 @@ invariant "one open interval at most"
   forall i: interval_t do
     forall j: interval_t do
       (phase[i] = OPEN & phase[j] = OPEN) -> i = j
+    end
+  end;
+
+invariant "one interval read ahead at most"
+  forall i: interval_t do
+    forall j: interval_t do
+      (phase[i] = AHEAD & phase[j] = AHEAD) -> i = j
     end
   end;
 

@@ -1,8 +1,9 @@
 -- SIZES
 const
   INTERVALS: 3;
-  WAYS: 2;                  -- one set, so the index is one row
-  LINES: 2;                 -- both lines map to that set
+  SETS: 2;
+  WAYS: 2;
+  LINES: 3;                 -- lines 0 and 1 share set 0, line 2 is in set 1
   LANES: 2;                 -- byte lanes of the word
   VALUES: 1;
   PENDING: 2;               -- pending-store table
@@ -20,10 +21,12 @@ const
   RULE_CLEAR_WAITS_DECISION: true; -- clear writes the set only when no store has read it and not decided
   RULE_VISIBLE_IN_ORDER: true;    -- stores leave the table and report visible in arrival order
   RULE_LOAD_KEEPS_OLDEST: true;   -- load compares ages against the oldest interval of its index read
+  RULE_BANK_FENCE: true;          -- a drain starts when no store of its interval is left in the bank
 
 -- TYPES
 type
   interval_t: 0..INTERVALS-1;
+  set_t: 0..SETS-1;
   way_t: 0..WAYS-1;
   line_t: 0..LINES-1;
   lane_t: 0..LANES-1;
@@ -37,7 +40,8 @@ type
   step_t: enum { INDEX_DATA, COMPARED, SEED_DATA, WRITING };
   outcome_t: enum { HIT, ALLOCATE, PARK };
   command_t: enum { DRAIN, CLEAR_INDEX };
-  engine_t: enum { IDLE, INDEX_READ, INDEX_HELD, LINE_READS, INDEX_WRITE };
+  engine_t: enum { IDLE, INDEX_READ, INDEX_HELD, FIRST_LINE, LINE_READS, INDEX_WRITE };
+  sets_t: array [set_t] of boolean;
 
   tag_t: record
     valid: boolean;
@@ -102,6 +106,12 @@ type
     items: array [0..DRAIN_QUEUE-1] of interval_t;
   end;
 
+  added_t: record
+    valid: boolean;
+    set: set_t;
+    interval: interval_t;
+  end;
+
   bypass_entry_t: record
     used: boolean;
     parked: boolean;
@@ -114,8 +124,10 @@ type
 
 -- STATE
 var
-  index: row_t;
-  lines: array [way_t] of cell_t;
+  index: array [set_t] of row_t;
+  lines: array [set_t] of array [way_t] of cell_t;
+  map: array [interval_t] of sets_t;     -- sets that hold lines of each interval
+  added: added_t;                         -- allocation on its way to the map
 
   stage: array [stage_t] of request_t;
   pending: array [slot_t] of pending_t;
@@ -128,8 +140,14 @@ var
   engine: engine_t;
   engine_command: command_t;
   engine_interval: interval_t;
+  engine_set: set_t;
+  engine_map: sets_t;                     -- sets left to walk
   engine_row: row_t;
   engine_read: array [way_t] of boolean;
+  engine_visited: sets_t;                 -- sets whose index a drain has read
+  held: boolean;                          -- a clear has given the walk to a drain
+  held_interval: interval_t;
+  held_map: sets_t;
 
   entries: array [entry_t] of bypass_entry_t;
 
@@ -142,6 +160,11 @@ var
   memory: array [line_t] of word_t;
 
 -- HELPERS
+function set_of(line: line_t): set_t;
+begin
+  return (line = 2) ? 1 : 0;
+end;
+
 function age(i: interval_t): interval_t;
 begin
   return (i + INTERVALS - oldest) % INTERVALS;
@@ -233,6 +256,28 @@ begin
   undefine queue.items[queue.count];
 end;
 
+function any_set(m: sets_t): boolean;
+begin
+  return exists s: set_t do m[s] end;
+end;
+
+function lowest(m: sets_t): set_t;
+begin
+  for s: set_t do
+    if m[s] then
+      return s;
+    end;
+  end;
+  error "no set left";
+end;
+
+-- stores of an interval that have reached the bank and not made their last write
+function unfinished(k: interval_t): boolean;
+begin
+  return (exists q: 0..QUEUE-1 do q < queue.count & queue.items[q].interval = k end)
+       | (exists t: slot_t do pending[t].used & pending[t].interval = k end);
+end;
+
 -- BANK STORE ENGINE
 -- the view of the ways that a store compares against
 function view(s: slot_t): row_t;
@@ -241,7 +286,8 @@ begin
   r := pending[s].row;
   if RULE_PENDING_VIEW then
     for t: slot_t do
-      if t < s & pending[t].used & pending[t].step != INDEX_DATA & pending[t].outcome != PARK then
+      if t < s & pending[t].used & pending[t].step != INDEX_DATA & pending[t].outcome != PARK
+         & set_of(pending[t].line) = set_of(pending[s].line) then
         r[pending[t].way].valid := true;
         r[pending[t].way].line := pending[t].line;
         r[pending[t].way].interval := pending[t].interval;
@@ -255,9 +301,10 @@ end;
 function truth(s: slot_t): row_t;
 var r: row_t;
 begin
-  r := index;
+  r := index[set_of(pending[s].line)];
   for t: slot_t do
-    if t < s & pending[t].used & pending[t].step != INDEX_DATA & pending[t].outcome != PARK then
+    if t < s & pending[t].used & pending[t].step != INDEX_DATA & pending[t].outcome != PARK
+       & set_of(pending[t].line) = set_of(pending[s].line) then
       r[pending[t].way].valid := true;
       r[pending[t].way].line := pending[t].line;
       r[pending[t].way].interval := pending[t].interval;
@@ -301,6 +348,9 @@ begin
   -- youngest older version seeds an allocation
   pending[s].seeded := false;
   if pending[s].outcome = ALLOCATE then
+    added.valid := true;
+    added.set := set_of(pending[s].line);
+    added.interval := pending[s].interval;
     best := INTERVALS;
     for w: way_t do
       if r[w].valid & r[w].line = pending[s].line & age(r[w].interval) < age(pending[s].interval) then
@@ -319,16 +369,24 @@ end;
 -- STATE AT RESET
 startstate "reset"
 begin
-  for w: way_t do
-    index[w].valid := false;
-    undefine index[w].line;
-    undefine index[w].interval;
-    for lane: lane_t do
-      lines[w].data[lane] := 0;
-      lines[w].mask[lane] := false;
+  for s: set_t do
+    for w: way_t do
+      index[s][w].valid := false;
+      undefine index[s][w].line;
+      undefine index[s][w].interval;
+      for lane: lane_t do
+        lines[s][w].data[lane] := 0;
+        lines[s][w].mask[lane] := false;
+      end;
     end;
-    engine_read[w] := false;
   end;
+  for i: interval_t do
+    for s: set_t do
+      map[i][s] := false;
+    end;
+  end;
+  undefine added;
+  added.valid := false;
   for p: stage_t do
     clear_request(p);
   end;
@@ -345,7 +403,14 @@ begin
   engine := IDLE;
   undefine engine_command;
   undefine engine_interval;
+  undefine engine_set;
+  undefine engine_map;
   undefine engine_row;
+  undefine engine_read;
+  undefine engine_visited;
+  held := false;
+  undefine held_interval;
+  undefine held_map;
   for e: entry_t do
     undefine entries[e];
     entries[e].used := false;
@@ -369,32 +434,156 @@ begin
   end;
 end;
 
+-- COMMAND ENGINE
+procedure engine_idle();
+begin
+  engine := IDLE;
+  undefine engine_command;
+  undefine engine_interval;
+  undefine engine_set;
+  undefine engine_map;
+  undefine engine_row;
+  undefine engine_read;
+  undefine engine_visited;
+end;
+
+-- An interval retires when its clear has written the last of its sets.
+procedure retire(k: interval_t);
+begin
+  assert k = oldest "clear retires ahead of an older interval";
+  for t: set_t do
+    for v: way_t do
+      assert !(index[t][v].valid & index[t][v].interval = k) "clear leaves an entry of its interval";
+    end;
+    map[k][t] := false;
+  end;
+  for l: line_t do
+    for b: lane_t do
+      if written[k][l][b] != 0 then
+        memory[l][b] := written[k][l][b];
+      end;
+      written[k][l][b] := 0;
+    end;
+  end;
+  for f: entry_t do
+    if entries[f].used then
+      if entries[f].interval = k then
+        free_entry(f);
+      end;
+    end;
+  end;
+  phase[k] := FREE;
+  oldest := (k + 1) % INTERVALS;
+  engine_idle();
+end;
+
+-- the line reads of a drain have ended, and every line of its interval must have been read
+procedure drain_finished(k: interval_t);
+begin
+  for t: set_t do
+    for v: way_t do
+      assert !(index[t][v].valid & index[t][v].interval = k & !engine_visited[t])
+        "drain misses a set of its interval";
+    end;
+  end;
+  phase[k] := DRAINED;
+  engine_idle();
+end;
+
+procedure drain_finished_empty(k: interval_t);
+begin
+  for t: set_t do
+    for v: way_t do
+      assert !(index[t][v].valid & index[t][v].interval = k) "drain misses a set of its interval";
+    end;
+  end;
+  phase[k] := DRAINED;
+  engine_idle();
+end;
+
+-- a walk starts on the lowest set of its map, and a drain of an interval without lines ends at once
+procedure start_walk(what: command_t; k: interval_t; m: sets_t);
+begin
+  if !any_set(m) then
+    if what = DRAIN then
+      drain_finished_empty(k);
+    else
+      retire(k);
+    end;
+    return;
+  end;
+  engine := INDEX_READ;
+  engine_command := what;
+  engine_interval := k;
+  engine_map := m;
+  engine_set := lowest(m);
+  undefine engine_row;
+  undefine engine_read;
+  for t: set_t do
+    engine_visited[t] := false;
+  end;
+  if what = CLEAR_INDEX then
+    undefine engine_visited;
+  end;
+end;
+
+procedure pop_drain();
+begin
+  for q := 0 to DRAIN_QUEUE-2 do
+    if q + 1 < drains.count then
+      drains.items[q] := drains.items[q + 1];
+    end;
+  end;
+  drains.count := drains.count - 1;
+  undefine drains.items[drains.count];
+end;
+
 -- ONE CLOCK EDGE
 procedure clock(kind: kind_t; line: line_t; lane: lane_t; value: store_value_t; close: boolean;
                 command: boolean; what: command_t; target: interval_t);
 var index_busy: boolean;
     line_busy: boolean;
-    old_index: row_t;
-    old_lines: array [way_t] of cell_t;
+    old_index: array [set_t] of row_t;
+    old_lines: array [set_t] of array [way_t] of cell_t;
+    old_map: array [interval_t] of sets_t;
     next: array [stage_t] of request_t;
     best: 0..INTERVALS;
     e: entry_t;
     s: slot_t;
     done: boolean;
+    more: boolean;
     answer: value_t;
     k: interval_t;
     base: interval_t;
     expected: value_t;
-    deciding: boolean;
+    deciding: array [set_t] of boolean;
+    drain_waiting: boolean;
+    quiet: boolean;
+    started: boolean;
+    w: way_t;
+    found: boolean;
 begin
   old_index := index;
-  deciding := exists t: slot_t do pending[t].used & pending[t].step = INDEX_DATA end;
   old_lines := lines;
+  old_map := map;
+  for t: set_t do
+    deciding[t] := exists u: slot_t do pending[u].used & pending[u].step = INDEX_DATA & set_of(pending[u].line) = t end;
+  end;
+  drain_waiting := drains.count > 0 & !(RULE_BANK_FENCE & unfinished(drains.items[0]));
+  quiet := queue.count = 0 & pending_count() = 0;
+  started := false;
   index_busy := false;
   line_busy := false;
   for p: stage_t do
     undefine next[p];
     next[p].kind := NONE;
+  end;
+
+  -- allocation reaches the set map
+  if added.valid then
+    map[added.interval][added.set] := true;
+    undefine added;
+    added.valid := false;
   end;
 
   -- n+8 output register and its check
@@ -418,7 +607,7 @@ begin
     end;
   end;
   if stage[2].kind = LOAD then
-    next[3].row := old_index;
+    next[3].row := old_index[set_of(stage[2].line)];
     next[3].base := oldest;
     index_busy := true;
   end;
@@ -426,12 +615,12 @@ begin
     base := RULE_LOAD_KEEPS_OLDEST ? stage[4].base : oldest;
     best := INTERVALS;
     next[5].found := false;
-    for w: way_t do
-      if stage[4].row[w].valid & stage[4].row[w].line = stage[4].line then
-        if best = INTERVALS | age_from(stage[4].row[w].interval, base) > best then
-          best := age_from(stage[4].row[w].interval, base);
+    for v: way_t do
+      if stage[4].row[v].valid & stage[4].row[v].line = stage[4].line then
+        if best = INTERVALS | age_from(stage[4].row[v].interval, base) > best then
+          best := age_from(stage[4].row[v].interval, base);
           next[5].found := true;
-          next[5].cell := old_lines[w];
+          next[5].cell := old_lines[set_of(stage[4].line)][v];
         end;
       end;
     end;
@@ -442,6 +631,108 @@ begin
       end;
     end;
     line_busy := true;
+  end;
+
+  -- command engine, which claims both ports ahead of the stores
+  if engine = INDEX_READ & !index_busy then
+    index_busy := true;
+    engine_row := old_index[engine_set];
+    engine_map[engine_set] := false;
+    if engine_command = DRAIN then
+      engine_visited[engine_set] := true;
+    end;
+    for v: way_t do
+      engine_read[v] := false;
+    end;
+    engine := INDEX_HELD;
+  elsif engine = INDEX_HELD then
+    engine := (engine_command = DRAIN) ? FIRST_LINE : INDEX_WRITE;
+  elsif engine = FIRST_LINE | engine = LINE_READS then
+    k := engine_interval;
+    more := any_set(engine_map);
+
+    -- A drain keeps the index port in the cycle of its first line of a set, so that the next set's
+    -- read goes out beside it.
+    if engine = FIRST_LINE & more then
+      index_busy := true;
+    end;
+    found := false;
+    for v: way_t do
+      if !found & !engine_read[v] & engine_row[v].valid & engine_row[v].interval = k then
+        found := true;
+        w := v;
+      end;
+    end;
+    if found & !line_busy then
+      engine_read[w] := true;
+      line_busy := true;
+      for f: entry_t do
+        assert !(entries[f].used & !entries[f].parked & entries[f].interval = k
+                 & entries[f].line = engine_row[w].line)
+               "drain reads a line before its last store is written";
+      end;
+      if !(exists f: entry_t do entries[f].used & entries[f].parked end) then
+        for b: lane_t do
+          expected := reference(engine_row[w].line, b, age(k));
+          assert old_lines[engine_set][w].mask[b] ? old_lines[engine_set][w].data[b] = expected
+                                                  : memory[engine_row[w].line][b] = expected
+                 "drain reads a stale line";
+        end;
+      end;
+    end;
+    done := !(exists v: way_t do !engine_read[v] & engine_row[v].valid & engine_row[v].interval = k end);
+    if !done then
+      engine := LINE_READS;
+    elsif !more then
+      drain_finished(k);
+    elsif (engine = FIRST_LINE & stage[2].kind != LOAD) | (engine = LINE_READS & quiet & !index_busy) then
+      -- next set's index read beside the last line read of this one
+      index_busy := true;
+      engine_set := lowest(engine_map);
+      engine_row := old_index[engine_set];
+      engine_map[engine_set] := false;
+      engine_visited[engine_set] := true;
+      for v: way_t do
+        engine_read[v] := false;
+      end;
+      engine := INDEX_HELD;
+    else
+      engine_set := lowest(engine_map);
+      undefine engine_row;
+      undefine engine_read;
+      engine := INDEX_READ;
+    end;
+  elsif engine = INDEX_WRITE & !index_busy & !(RULE_CLEAR_WAITS_DECISION & deciding[engine_set]) then
+    k := engine_interval;
+    index_busy := true;
+    for v: way_t do
+      if engine_row[v].valid & engine_row[v].interval = k then
+        assert index[engine_set][v].valid & index[engine_set][v].interval = k "clear removes another entry";
+        index[engine_set][v].valid := false;
+        undefine index[engine_set][v].line;
+        undefine index[engine_set][v].interval;
+      end;
+    end;
+
+    if any_set(engine_map) then
+      -- A clear gives the walk to a waiting drain between two sets and keeps the sets it has left.
+      if !held & drain_waiting then
+        held := true;
+        held_interval := k;
+        held_map := engine_map;
+        start_walk(DRAIN, drains.items[0], old_map[drains.items[0]]);
+        pop_drain();
+        drain_waiting := false;
+        started := true;
+      else
+        engine_set := lowest(engine_map);
+        undefine engine_row;
+        undefine engine_read;
+        engine := INDEX_READ;
+      end;
+    else
+      retire(k);
+    end;
   end;
 
   -- pending stores, oldest first
@@ -456,7 +747,7 @@ begin
       elsif pending[t].step = COMPARED & pending[t].outcome = ALLOCATE & pending[t].seeded then
         if !line_busy then
           line_busy := true;
-          pending[t].seed := old_lines[pending[t].seed_way];
+          pending[t].seed := old_lines[set_of(pending[t].line)][pending[t].seed_way];
           pending[t].step := SEED_DATA;
         end;
       elsif pending[t].step = COMPARED | pending[t].step = SEED_DATA then
@@ -471,18 +762,18 @@ begin
         pending[t].row_written := true;
         if pending[t].outcome = ALLOCATE then
           for b: lane_t do
-            lines[pending[t].way].data[b] := pending[t].seeded ? pending[t].seed.data[b] : 0;
-            lines[pending[t].way].mask[b] := pending[t].seeded ? pending[t].seed.mask[b] : false;
+            lines[set_of(pending[t].line)][pending[t].way].data[b] := pending[t].seeded ? pending[t].seed.data[b] : 0;
+            lines[set_of(pending[t].line)][pending[t].way].mask[b] := pending[t].seeded ? pending[t].seed.mask[b] : false;
           end;
         end;
-        lines[pending[t].way].data[pending[t].lane] := pending[t].value;
-        lines[pending[t].way].mask[pending[t].lane] := true;
+        lines[set_of(pending[t].line)][pending[t].way].data[pending[t].lane] := pending[t].value;
+        lines[set_of(pending[t].line)][pending[t].way].mask[pending[t].lane] := true;
       elsif !pending[t].index_written & !index_busy then
         index_busy := true;
         pending[t].index_written := true;
-        index[pending[t].way].valid := true;
-        index[pending[t].way].line := pending[t].line;
-        index[pending[t].way].interval := pending[t].interval;
+        index[set_of(pending[t].line)][pending[t].way].valid := true;
+        index[set_of(pending[t].line)][pending[t].way].line := pending[t].line;
+        index[set_of(pending[t].line)][pending[t].way].interval := pending[t].interval;
       end;
     end;
   end;
@@ -507,83 +798,6 @@ begin
     end;
   end;
 
-  -- command engine
-  if engine = INDEX_READ & !index_busy then
-    index_busy := true;
-    engine_row := old_index;
-    engine := INDEX_HELD;
-  elsif engine = INDEX_HELD then
-    engine := (engine_command = DRAIN) ? LINE_READS : INDEX_WRITE;
-  elsif engine = LINE_READS & !line_busy then
-    k := engine_interval;
-    done := true;
-    for w: way_t do
-      if done & !engine_read[w] & engine_row[w].valid & engine_row[w].interval = k then
-        done := false;
-        engine_read[w] := true;
-        line_busy := true;
-        for f: entry_t do
-          assert !(entries[f].used & !entries[f].parked & entries[f].interval = k
-                   & entries[f].line = engine_row[w].line)
-                 "drain reads a line before its last store is written";
-        end;
-        if !(exists f: entry_t do entries[f].used & entries[f].parked end) then
-          for b: lane_t do
-            expected := reference(engine_row[w].line, b, age(k));
-            assert old_lines[w].mask[b] ? old_lines[w].data[b] = expected
-                                        : memory[engine_row[w].line][b] = expected
-                   "drain reads a stale line";
-          end;
-        end;
-      end;
-    end;
-    if done then
-      for w: way_t do
-        engine_read[w] := false;
-      end;
-      engine := IDLE;
-      phase[k] := DRAINED;
-      undefine engine_command;
-      undefine engine_interval;
-      undefine engine_row;
-    end;
-  elsif engine = INDEX_WRITE & !index_busy & !(RULE_CLEAR_WAITS_DECISION & deciding) then
-    k := engine_interval;
-    assert k = oldest "clear retires ahead of an older interval";
-    index_busy := true;
-    for w: way_t do
-      if engine_row[w].valid & engine_row[w].interval = k then
-        assert index[w].valid & index[w].interval = k "clear removes another entry";
-        index[w].valid := false;
-        undefine index[w].line;
-        undefine index[w].interval;
-      end;
-    end;
-    engine := IDLE;
-
-    -- interval retires
-    for l: line_t do
-      for b: lane_t do
-        if written[k][l][b] != 0 then
-          memory[l][b] := written[k][l][b];
-        end;
-        written[k][l][b] := 0;
-      end;
-    end;
-    for f: entry_t do
-      if entries[f].used then
-        if entries[f].interval = k then
-          free_entry(f);
-        end;
-      end;
-    end;
-    phase[k] := FREE;
-    oldest := (k + 1) % INTERVALS;
-    undefine engine_command;
-    undefine engine_interval;
-    undefine engine_row;
-  end;
-
   -- store queue head
   if queue.count > 0 then
     if !index_busy & pending_count() < PENDING then
@@ -597,7 +811,7 @@ begin
         pending[s].interval := entries[e].interval;
         pending[s].lane := entries[e].lane;
         pending[s].value := entries[e].value;
-        pending[s].row := old_index;
+        pending[s].row := old_index[set_of(entries[e].line)];
         undefine pending[s].outcome;
         pending[s].row_written := false;
         pending[s].index_written := false;
@@ -605,23 +819,19 @@ begin
     end;
   end;
 
-  -- command queue heads, drains first
-  if engine = IDLE then
-    if drains.count > 0 then
-      engine := INDEX_READ;
-      engine_command := DRAIN;
-      engine_interval := drains.items[0];
-      for q := 0 to DRAIN_QUEUE-2 do
-        if q + 1 < drains.count then
-          drains.items[q] := drains.items[q + 1];
-        end;
-      end;
-      drains.count := drains.count - 1;
-      undefine drains.items[drains.count];
+  -- command queue heads: a drain whose stores are written, then a held clear, then the next clear
+  if engine = IDLE & !started then
+    if drain_waiting then
+      k := drains.items[0];
+      pop_drain();
+      start_walk(DRAIN, k, old_map[k]);
+    elsif held then
+      held := false;
+      start_walk(CLEAR_INDEX, held_interval, held_map);
+      undefine held_interval;
+      undefine held_map;
     elsif clears.count > 0 then
-      engine := INDEX_READ;
-      engine_command := CLEAR_INDEX;
-      engine_interval := clears.items[0];
+      k := clears.items[0];
       for q := 0 to CMD_QUEUE-2 do
         if q + 1 < clears.count then
           clears.items[q] := clears.items[q + 1];
@@ -629,6 +839,7 @@ begin
       end;
       clears.count := clears.count - 1;
       undefine clears.items[clears.count];
+      start_walk(CLEAR_INDEX, k, old_map[k]);
     end;
   end;
 
@@ -731,9 +942,10 @@ ruleset close: boolean do
   end;
 end;
 
+-- Loads probe set 0 only, and stores to set 1 write one lane, to stay within five minutes.
 ruleset line: line_t; close: boolean do
   rule "load"
-    requests_left > 0 & (close -> may_close())
+    requests_left > 0 & set_of(line) = 0 & (close -> may_close())
   ==>
   begin
     clock(LOAD, line, 0, 1, close, false, DRAIN, 0);
@@ -742,7 +954,8 @@ end;
 
 ruleset line: line_t; lane: lane_t; value: store_value_t; close: boolean do
   rule "store"
-    requests_left > 0 & free_entries() > 0 & queue_room() & (close -> may_close())
+    requests_left > 0 & free_entries() > 0 & queue_room() & (set_of(line) = 1 -> lane = 0)
+    & (close -> may_close())
   ==>
   begin
     clock(STORE, line, lane, value, close, false, DRAIN, 0);
@@ -768,12 +981,13 @@ begin
   return n;
 end;
 
--- A drain goes out while the one before it is still on its way. Clears go out in order, each
--- without waiting for the one before it to finish.
+-- The drain leaves the tracker after the close, and the closing request reaches the bank's port
+-- register one cycle ahead of it. A drain goes out while the one before it is still on its way.
+-- Clears go out in order, each without waiting for the one before it to finish.
 ruleset k: interval_t do
   rule "drain command"
     phase[k] = CLOSED & older_all(k, DRAINING, DRAINED, CLEARING) & count_phase(DRAINING) < DRAINS_OPEN
-    & !(exists f: entry_t do entries[f].used & !entries[f].parked & entries[f].interval = k end)
+    & !(stage[1].kind = STORE & stage[1].interval = k)
   ==>
   begin
     clock(NONE, 0, 0, 1, false, true, DRAIN, k);

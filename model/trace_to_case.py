@@ -1,6 +1,6 @@
 import re, sys
 kind, log, out, title = sys.argv[1:5]
-addr = {'0': 0x00000000, '1': 0x00001010, 'line_t_0': 0x00000000, 'line_t_1': 0x00001010}
+addr = {'0': 0x00000000, '1': 0x00001010, '2': 0x00000040, 'line_t_0': 0x00000000, 'line_t_1': 0x00001010}
 rules = []
 on = False
 for line in open(log):
