@@ -1247,6 +1247,21 @@ module stq_tb;
     case_set_neighbours();
     case_drain_ways();
     case_visible_reports();
+    case_number_behind_clear();
+  endtask
+
+  // Bank 0 holds many lines of one interval, and seven one-line intervals in bank 1 follow it. Its number is
+  // free again while its CLEAR still walks bank 0, and the new interval has no line there, so the drain of
+  // the new interval in bank 0 must wait for that clear instead of sending the old entries.
+  task automatic case_number_behind_clear();
+    u_checker.configure(1, 0, 1, 2);
+    u_axi.configure(100, 100, 0, 3, 0);
+    for (int i = 0; i < 48; i++)
+      store(make_addr(0, i, 20'h0_7000, i % 4), $urandom(), 4'hF, i == 47);
+    for (int k = 0; k < 8; k++)
+      store(make_addr(1, 3 + k, 20'h0_7100, k % 4), $urandom(), 4'hF, 1);
+    wait_quiet("number reused behind its clear");
+    u_checker.configure(1, 0, 1, 4);
   endtask
 
   // PARKING CASES
@@ -1899,6 +1914,32 @@ module stq_tb;
     u_checker.configure(1, 0, 1, 8);
   endtask
 
+  // Two intervals of bank 0 alone. With the write channel stopped the first one's lines hold its walk, so the
+  // second one's drain waits in the bank's drain queue.
+  task automatic queued_drain(bit [19:0] tag);
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 6; i++)
+        store(make_addr(0, 8 * i + k, tag + 20'(k), i % 4), $urandom(), 4'hF, i == 5);
+  endtask
+
+  // rst_n while a drain waits in a bank's drain queue, then the same traffic again. Every queue must come out
+  // of the reset empty, or the drains after it start the wrong intervals.
+  task automatic case_reset_queued_drain();
+    u_checker.configure(1, 0, 1, 2);
+    for (int round = 0; round < 3; round++) begin
+      u_axi.configure(0, 0, 0, 3, 0);
+      queued_drain(20'h0_6400 + 20'(4 * round));
+      cycles(120);
+      pulse_core_reset(12);
+      wait_ready();
+      queued_drain(20'h0_6480 + 20'(4 * round));
+      cycles(60);
+      u_axi.configure(70, 70, 0, 10, 0);
+      wait_quiet("rst_n with a drain queued");
+    end
+    u_checker.configure(1, 0, 1, 8);
+  endtask
+
   task automatic test_core_reset();
     bit [31:0] lines[$];
     bit [31:0] data;
@@ -1975,6 +2016,7 @@ module stq_tb;
     wait_quiet("rst_n in transfers");
     case_reset_after_store();
     case_reset_in_drains();
+    case_reset_queued_drain();
   endtask
 
   // BUS RESET CASES
