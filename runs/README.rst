@@ -119,3 +119,43 @@ timing. A dash means the run did not reach that figure.
      - 0 (main and back-end rules)
      - 18,392 cells at synthesis, corner region 53.5%
      - `r10_top_final.rst`
+   * - r11
+     - top, RTL at b6abc3d
+     - workload run on nine seeds, cycle accounting
+     - -
+     - -
+     - -
+     - -
+     - -
+     - request rate 98.5% mean, drain 2.50 cycles per line
+     - `r11_throughput_breakdown.rst`
+   * - r12
+     - top, redesigned RTL
+     - workload run on nine seeds after each step
+     - -
+     - -
+     - -
+     - -
+     - -
+     - request rate 99.9% mean (seed 1 100.0), drain 2.21 cycles per line
+     - `r12_drain_and_retirement.rst`
+   * - r13
+     - bank
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.679
+     - 0.00
+     - +0.044
+     - 0 after detailed route
+     - 0 (main and back-end rules)
+     - 11,133 cells at synthesis, 53.8% utilization
+     - `r13_bank_reclosure.rst`
+   * - r14
+     - top
+     - GDS, whole sign-off, SIGNOFF FAIL (mutants), goals open
+     - +0.171 (func), +0.562 (shift)
+     - 0.00
+     - +0.133
+     - 0 after detailed route
+     - 0 (main and back-end rules)
+     - 18,700 cells at synthesis, corner region 53.2%
+     - `r14_top_reclosure.rst`

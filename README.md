@@ -8,60 +8,68 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 
 ![Routed top level: the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
 
-The bank partition is **signed off** (SIGNOFF PASS, run r09). The top is **not signed off**: its two throughput
-goals stay open (SIGNOFF OPEN), and every other check of its whole sign-off run passes (r10). The table gives each target of the specification against the
-measured figure; the runs are recorded in `runs/`.
+The bank partition is **signed off** (SIGNOFF PASS, run r13). The top is **not signed off**: its whole sign-off
+run passes every check of timing, layout, DRC, LVS, IR drop, power, coverage and the levels, but fails the mutant
+check by one mutant in each draw, and its drain goal stays open (r14). The table gives each target of the
+specification against the measured figure; the runs are recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank +0.691 ns; top +0.380 ns in func, +0.349 ns in shift | r09, r10 |
-| Hold at the fast corner | slack at least 0 | bank +0.029 ns; top +0.134 ns | r09, r10 |
-| Flat timing across both levels, sign-off parasitics | slack at least 0 | func setup +0.377 ns, hold +0.029 ns; shift setup +0.346 ns, hold +0.085 ns; every bus of the bus plan positive | own check, r10 |
-| Utilization of each partition | 52% | bank 51.4%; corner region 53.5% | own check, r09, r10 |
-| Channels between partitions | at most 30 um | 20.00 um in each arm, 30.24 um to the corner region | r04 |
-| Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the floorplan check and the routing | r09, r10 |
-| TopMetal2 spacing (TM2.bR), no shape in the notch | 5 um, none | 0 pairs under 5 um, 0 shapes | own checks, r10 |
-| Static IR drop | bank 2.0%, top 1.0% | bank 0.24%, top 0.36% | r09, r10 |
-| Load probe latency, the same from every bank | at most 8 cycles, spread 0 | 8 cycles minimum and maximum from every bank | latency run |
-| Sustained request rate | at least 99.9% | 99.2% | workload run, as sign-off runs it (r09) |
-| Drain rate | at most 2.0 cycles per line | 2.51 cycles per line | workload run, as sign-off runs it (r09) |
-| Cells | bank at most 30,000, top's own at most 26,000 | bank 10,241 at synthesis, 14,316 placed; top's own 18,396 at synthesis | r09, r10 |
-| DRC and LVS | clean, no waiver | clean at both levels (main and back-end rules) | r09, r10 |
+| Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank +0.679 ns; top +0.171 ns in func, +0.562 ns in shift | r13, r14 |
+| Hold at the fast corner | slack at least 0 | bank +0.044 ns; top +0.133 ns | r13, r14 |
+| Flat timing across both levels, sign-off parasitics | slack at least 0 | func setup +0.162 ns, hold +0.037 ns; shift setup +0.387 ns, hold +0.037 ns; every bus of the bus plan positive | own check, r14 |
+| Utilization of each partition | 52% +- 2 | bank 53.8%; corner region 53.2% | own check, r13, r14 |
+| Channels between partitions | at most 30 um | 20.00 um in each arm, 29.82 um to the corner region | r14 |
+| Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the floorplan check and the routing | r13, r14 |
+| TopMetal2 spacing (TM2.bR), no shape in the notch | 5 um, none | 0 pairs under 5 um, 0 shapes | own checks, r14 |
+| Static IR drop | bank 2.0%, top 1.0% | bank 0.27%, top 0.38% | r13, r14 |
+| Load probe latency, the same from every bank | at most 8 cycles, spread 0 | 8 cycles minimum and maximum from every bank | latency run, r14 |
+| Sustained request rate | at least 99.9% | 100.0% in the sign-off run; 99.6 to 100.0% over nine seeds (5 of 9 at 99.9 or more) | r14, r12 |
+| Drain rate | at most 2.0 cycles per line | 2.20 in the sign-off run; 2.12 to 2.31 over nine seeds | r14, r12 |
+| Cells | bank at most 30,000, top's own at most 26,000 | bank 11,133 at synthesis; top's own 18,700 at synthesis | r13, r14 |
+| DRC and LVS | clean, no waiver | clean at both levels (main and back-end rules) | r13, r14 |
 
 ## Status
 
-RTL freeze is declared at commit 20178a0. Later RTL changes need a reason from a report, a review or a failing test.
-The figures above come from the bank layout built at commit 20178a0 (r09), the top layout built at commit c1ffec2
-(r10), and the sign-off runs named in the table; `runs/signoff.csv` holds the recorded figures of both levels. Everything that is not met stands in
-`signoff/pending` with its figure and cause.
+RTL freeze was declared at commit 20178a0. The RTL was changed after it for a reason from the top's sign-off report
+(r10): the drain goes out at an interval's close and the banks read ahead of the verdict, an interval frees its
+number when its CLEAR goes out, and drains give the SRAM ports to waiting stores (r11, r12). The figures above come
+from the layouts and sign-off runs r13 (bank) and r14 (top), built from the RTL at commit 65d799f and the flow
+settings of the commits after it; `runs/signoff.csv` holds the recorded figures of both levels. Everything that is
+not met stands in `signoff/pending` with its figure and cause.
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table with every
-  finding and its covering run, and the integration notes.
-- Both protocol models run clean with `make model`; each counterexample they found is a case in `tests/cases/`.
-- The whole RTL of both levels at full size (`WAYS` = 4), and a self-checking testbench of eleven runs that all pass
-  under the sign-off command, with coverage met at both levels, the mutant bars met at both levels (28 of 30 at the
-  bank), and the synthesized and routed netlists passing every run from three random starts and all ones.
-- The bank partition: SIGNOFF PASS in one whole run of every check on its final GDS (r09).
-- The top placed on the L floorplan with the four banks (R0 on the south arm, R270 on the east arm), routed with a
-  repair on the extracted routed design, and written to GDS with the four bank instances. Its whole sign-off run
-  passes every check but the goals: timing in both modes at both corners, DRC, LVS, power and IR drop, the
-  levels check, with the figures recorded (r10).
+  finding and its covering run (including the reviews of the drain read-ahead and of the early retirement), and the
+  integration notes.
+- Both protocol models follow the drain read-ahead and run clean with `make model`; each counterexample they found
+  is a case in `tests/cases/`, replayed by the traces run.
+- The whole RTL of both levels at full size (`WAYS` = 4), and a self-checking testbench of twelve runs that all pass
+  under the sign-off command, with coverage met at both levels and the routed netlists passing every run.
+- The bank partition: SIGNOFF PASS in one whole run of every check on its final GDS (r13), mutant bars met.
+- The top on the L floorplan with the four banks, routed with a repair on the extracted routed design, and written
+  to GDS with the four bank instances: every check of its whole sign-off run passes but the mutants (r14).
+- The request-rate goal in the sign-off run (100.0%).
 - The own checks, each seen to fail on a bad input: scan shift through all five chains of the top and four of the
   bank, the four-state reset run on RTL and netlists, flat timing across both levels on the sign-off parasitics,
   clocks, skew and utilization, no shape in the notch, and TopMetal2 spacing.
+- The hand-off views are built by `make handoff` (see the integration notes).
 - CI (`.ci/run`) as described below.
 
 Open:
-- Throughput: the sign-off workload reaches 99.2% of the requests offered (target 99.9%, other seeds 96.1 to 100%)
-  and drains at 2.51 cycles per line (target 2.0). The drain figure counts about 13 cycles from a verdict to the
-  first write, on intervals of about 11 lines; sending the drain before the verdict is the next step and was not
-  made.
+- Drain rate: 2.20 cycles per line in the sign-off run (target 2.0). Each bank has one walk and one drain output
+  register, so a bank sends at most a line every two cycles and reads the next interval ahead only once its lines
+  of the interval before have left. A second output register in each bank or a deeper input queue in the write
+  master would close it, and neither fits the partitions' utilization targets (r12, r13).
+- Request rate on other seeds: four of eight more workload seeds stall 3 to 10 cycles on bank store credits (99.6 to
+  99.8%). Twelve store slots stalled on no seed but put the bank at 54.7% of its outline (r12).
+- The top's mutant check fails by one mutant in each draw (83.3% of 30 against 85%, 65% of 20 against 70%, r14).
+  Better tests for the survivors are in progress; a counter bit that needs 2^25 events stays a survivor.
+- Two bank survivors of the r13 draw are not settled by a test or an argument: a park marker wiped by its
+  neighbour set's interval, and a CANCEL that a bank ignores (the write master then drops the lines).
 - The kit's extra DRC rules are left out at both levels, as they are at a release of a block of over 10,000 cells.
-- Mutant survivors: at the bank two of the main draw and three control mutants that we take as not observable at
-  the ports (r09); at the top a counter bit that needs 2^25 events, a parked entry left live after its write, and
-  a park-marker set compare in one bank (r10). The last two need better tests.
-- A clear that yields the walk to a drain between two sets is not reached by either protocol model.
+- Release 1.0 has not been made: `make signoff` was not run from a clean clone this session, and
+  `signoff run --release` was not run.
 
 ## Building and testing
 
