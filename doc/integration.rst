@@ -281,14 +281,14 @@ Clock figures
 The top's tree drives its own registers and the ``clk`` pin of each bank, and
 each bank has its own tree from that pin. The top's tree builder balanced the
 bank pins against the top's registers with the insertion delay of the bank's
-timing view, 1.656, 1.059 and 0.713 ns at the slow, typical and fast corners for
+timing view, 1.726, 1.097 and 0.733 ns at the slow, typical and fast corners for
 a sharp edge. The table gives the figures as built, from ``make clock-figures``
-on the r09 bank and the r10 top with sign-off's parasitics, in the functional
+on the r13 bank and the r14 top with sign-off's parasitics, in the functional
 mode. Arrival is taken midway between early and late, as the port budgets count
 it, and the SRAM clock pins are left out, because they are fed ahead of the
 registers on purpose (see Load probe pipeline in the humphreys-stq plan).
 
-.. list-table:: Clock tree of ``clk`` (ns), r09 bank and r10 top
+.. list-table:: Clock tree of ``clk`` (ns), r13 bank and r14 top
    :header-rows: 1
 
    * - Level
@@ -298,40 +298,40 @@ registers on purpose (see Load probe pipeline in the humphreys-stq plan).
      - Skew, port registers
    * - bank alone
      - slow
-     - 1.549 to 1.850 (1.655)
-     - 0.301
-     - 0.102
+     - 1.726 to 1.903 (1.782)
+     - 0.178
+     - 0.129
    * - bank alone
      - typical
-     - 0.979 to 1.156 (1.043)
-     - 0.177
-     - 0.072
+     - 1.070 to 1.182 (1.115)
+     - 0.112
+     - 0.060
    * - bank alone
      - fast
-     - 0.660 to 0.768 (0.706)
-     - 0.108
-     - 0.056
+     - 0.712 to 0.782 (0.749)
+     - 0.071
+     - 0.044
    * - top's own registers
      - slow
-     - 2.416 to 2.597 (2.487)
-     - 0.181 (0.427 with the banks)
-     - 0.228
+     - 2.221 to 2.383 (2.297)
+     - 0.162 (0.459 with the banks)
+     - 0.381
    * - top's own registers
      - typical
-     - 1.572 to 1.676 (1.618)
-     - 0.104 (0.269 with the banks)
-     - 0.164
+     - 1.450 to 1.555 (1.503)
+     - 0.106 (0.267 with the banks)
+     - 0.213
    * - top's own registers
      - fast
-     - 1.101 to 1.171 (1.132)
-     - 0.070 (0.179 with the banks)
-     - 0.127
+     - 1.028 to 1.104 (1.063)
+     - 0.076 (0.155 with the banks)
+     - 0.132
 
 At the top the port registers are those at both ends of every bus between the
 top and a bank, so their skew includes the banks' registers. The latency that
 each bank adds inside its pin is what the top balances against.
 
-.. list-table:: Bank clock pins in the top (ns), r10
+.. list-table:: Bank clock pins in the top (ns), r14
    :header-rows: 1
 
    * - Bank
@@ -340,25 +340,25 @@ each bank adds inside its pin is what the top balances against.
      - Registers mean, slow
      - Registers mean, fast
    * - ``u_bank0`` (far, south)
-     - 0.957
-     - 1.592
-     - 2.548
+     - 0.842
+     - 1.713
+     - 2.555
      - 1.146
    * - ``u_bank1`` (near, south)
-     - 0.937
-     - 1.606
-     - 2.543
-     - 1.154
+     - 0.841
+     - 1.718
+     - 2.558
+     - 1.149
    * - ``u_bank2`` (near, east)
-     - 0.855
-     - 1.598
-     - 2.454
-     - 1.091
+     - 0.798
+     - 1.720
+     - 2.518
+     - 1.142
    * - ``u_bank3`` (far, east)
-     - 0.825
-     - 1.597
-     - 2.422
-     - 1.083
+     - 0.782
+     - 1.703
+     - 2.485
+     - 1.113
 
 Every bank's registers lie within 0.07 ns of the top's mean at the slow corner.
 For the chip the top is one clock sink at ``clk``, with about 2.5 ns of
@@ -377,7 +377,7 @@ Scan chain i of 0 to 3 runs from ``scan_in[i]`` through chain i of ``u_bank2``,
 ``u_bank3``, ``u_bank1`` and ``u_bank0``, then through the top's own ``clk``
 flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds
 the 66 ``hclk`` flip-flops alone. No chain mixes the two clocks. Chains 0 to 4
-hold 4042, 4035, 4104, 3999 and 66 flip-flops on the r10 layout, 16,246 in all,
+hold 4211, 4237, 4233, 4161 and 66 flip-flops on the r14 layout, 16,908 in all,
 and no chain inverts its data. They shift at 25 MHz with ``scan_en`` and
 ``test_mode`` high.
 
@@ -408,10 +408,10 @@ The supply straps do not stop exactly at the outline. The TopMetal1 straps and
 their stacked vias end up to 0.63 um beyond the south edge and beyond the north
 end of the east arm, and a few Metal1 and Metal3 shapes of the grid up to
 0.22 um. The chip must keep that strip free of its own metal, or take it as part
-of its feed (r10 layout, ``make integration-figures``).
+of its feed (r14 layout, ``make integration-figures``).
 
 The top's TopMetal2 straps are 2.2 um wide. Near the edges of the L they lie as
-follows (r10 layout, ``make integration-figures``):
+follows (r14 layout, ``make integration-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ follows (r10 layout, ``make integration-figures``):
      - 3.32 um inside
      - 679 um
    * - south side of the notch (y = 680.4 um)
-     - 2.26 um inside the L
+     - 2.68 um inside the L
      - the whole notch, 4444 um
    * - east side of the notch (x = 4443.84 um)
      - 2.0 um inside the L, strap ends only
@@ -436,7 +436,7 @@ The kit's TM2.bR asks 5 um between TopMetal2 lines where one is wider than 5 um
 and they run side by side for over 50 um, in straps and rings too. A chip
 TopMetal2 line wider than 5 um that runs along one of these edges must therefore
 stay 0.1 um outside the south edge, 1.68 um beyond the north end of the east arm
-and 2.74 um into the notch from its south side. The core pair's own grid in the
+and 2.32 um into the notch from its south side. The core pair's own grid in the
 notch is bound by the last of these.
 
 The 3% static IR limit of each rail is split between the levels, because the
@@ -451,10 +451,10 @@ top of both.
      - Sign-off static drop at the workload's activity
    * - bank
      - 2.0%
-     - 0.24% (r09)
+     - 0.27% (r13)
    * - top
      - 1.0%
-     - 0.36% on VDD, 0.35% on VSS (r10)
+     - 0.38% (r14)
 
 The bank's drop is judged with ideal supplies on its TopMetal1 pins and the
 top's with the feed points along the south and east edges.
@@ -467,7 +467,7 @@ The bank's abstract is written from its routed database. Its signal pins are
 0.62 um boxes on Metal3 and Metal4 at one place, 0.84 um apart on the east and
 west edges, so a pin is reached in its preferred direction in R0 and in R270.
 Its TopMetal1 supply pins run to the outline, so the top's straps and its south
-edge stubs meet them. The r09 abstract carries the antenna figures of every
+edge stubs meet them. The r13 abstract carries the antenna figures of every
 signal pin, the gate and diffusion areas behind it and the metal inside the bank
 that it reaches. The top still places a diode beside every connected bank input
 and beside every gate that a bank output drives, as it did while the abstract
@@ -491,19 +491,23 @@ Not signed off
 ==============
 
 The bank partition is signed off: its whole sign-off run on the final GDS says
-SIGNOFF PASS (r09), and its GDS, abstract and timing views are the hand-off
-views. The top's whole run (r10) says SIGNOFF OPEN: it passes every check but
-its goals, which stay open:
+SIGNOFF PASS (r13), and its GDS, abstract and timing views are the hand-off
+views. The top's whole run (r14) says SIGNOFF FAIL: it passes every check of
+timing, layout, DRC, LVS, IR drop, power, coverage and the levels, but not its
+mutant check, and its drain goal stays open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - goals, request rate
-     - 99.2% in the sign-off workload run, against at least 99.9%
+   * - mutants
+     - 83.3% of the main draw caught against 85%, 65% of the control draw
+       against 70%
    * - goals, drain rate
-     - 2.51 cycles per line, against at most 2.0
+     - 2.20 cycles per line, against at most 2.0
+   * - goals, request rate
+     - met: 100.0% in the sign-off workload run
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -514,14 +518,15 @@ over 10,000 cells.
 Known limits
 ============
 
-- The sign-off workload run gives a request rate of 99.2% and 2.51 ``clk``
-  cycles per drained line (r09). Other seeds of the workload gave 96.1 to 100%
-  and 2.45 to 2.52. The core pair sees a shortfall as ``core_req_ready`` low.
+- The sign-off workload run gives a request rate of 100.0% and 2.20 ``clk``
+  cycles per drained line (r14). Eight other seeds of the workload gave 99.6 to
+  100% and 2.12 to 2.31 (r12). The core pair sees a shortfall as
+  ``core_req_ready`` low.
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run.
 - Flat timing across both levels on the sign-off parasitics meets setup by
-  0.377 ns and hold by 0.029 ns in the functional mode, and every bus of the bus
-  plan has at least 1.4 ns of setup slack and 0.123 ns of hold.
-- The outline is fixed at RTL freeze: the bank is 1870 x 640 um at 51.4%, and
-  the top's corner region 1314.32 x 680.4 um at 53.5%, in a bounding box of
-  5124.48 x 4494.42 um.
+  0.162 ns and hold by 0.037 ns in the functional mode, and every bus of the bus
+  plan has at least 1.28 ns of setup slack and 0.045 ns of hold (r14).
+- The outline is fixed at RTL freeze: the bank is 1870 x 640 um at 53.8%, and
+  the top's corner region 1314.32 x 680.4 um at 53.2%, in a bounding box of
+  5124.48 x 4494.42 um (r13, r14).
