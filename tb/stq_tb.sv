@@ -1665,6 +1665,28 @@ module stq_tb;
     wait_quiet(what);
   endtask
 
+  // Stores parked behind one full set take the bypass entries one after another and hold them, so that each
+  // entry keeps a parked store until its interval drains.
+  task automatic case_parked_entries();
+    fresh_interval("parked entries");
+    u_checker.configure(0, 0, 1, 1);
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(2, 45, 20'h0_4800 + 20'(t), t % 4), $urandom(), 4'hF, t == WAYS - 1);
+    for (int i = 0; i < 24; i++)
+      store(make_addr(2, 45, 20'h0_4880 + 20'(i), i % 4), $urandom(), random_strobes());
+    wait_stalled(40);
+    while (model.unverdicted_closed() > 0 || u_core.pending() != 0) begin
+      if (model.unverdicted_closed() > 0)
+        u_checker.send(1);
+      cycles(4);
+    end
+    load(make_addr(2, 45, 20'h0_4880, 0), 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("parked entries", 40000);
+  endtask
+
   task automatic test_parking();
     int marker_sets[4];
     start();
@@ -1684,6 +1706,17 @@ module stq_tb;
       case_two_markers(pair % 4, 2 * pair + 1, 2 * pair);
     end
     case_parked_behind();
+    case_parked_entries();
+
+    // Every set of the far east bank, each pair of sets that differ in bit 4 in the order low, high, low. A
+    // marker written to the other set of its pair then carries an interval number that is no longer in use.
+    fresh_interval("park markers of bank 3");
+    for (int set = 0; set < SETS; set++)
+      if (set[4] == 1'b0) begin
+        case_marker_set(3, set);
+        case_marker_set(3, set + 16);
+        case_marker_set(3, set);
+      end
   endtask
 
   // VERDICT CASES
@@ -1849,6 +1882,47 @@ module stq_tb;
     wait_quiet("parked stores swept", 40000);
   endtask
 
+  // A store to a line that an older, unverified interval holds takes a version of its own. The older line
+  // sits in each way in turn. A failed younger interval leaves none of its bytes in memory, and a passed one
+  // drains its own lines.
+  task automatic case_version_per_interval(int bank, bit younger_pass);
+    bit [31:0] lines[WAYS];
+    u_checker.configure(0, 0, 1, 1);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int t = 0; t < w; t++)
+        store(make_addr(bank, 24 + w, 20'h0_4600 + 20'(2 * t + younger_pass), t % 4), $urandom(), 4'hF);
+      lines[w] = make_addr(bank, 24 + w, 20'h0_4680 + 20'(younger_pass), w % 4);
+      store(lines[w], $urandom(), 4'hF, w == WAYS - 1);
+    end
+    foreach (lines[w])
+      store(lines[w], $urandom(), 4'b0110, w == WAYS - 1);
+    u_core.wait_idle();
+    cycles(20);
+    foreach (lines[w])
+      load(lines[w]);
+    u_core.wait_idle();
+
+    // The full set's store parks with the older interval's verdict still held, because stores go on beside a
+    // drain read ahead. Waiting for it also keeps the fail clear of a park that PARKED_STORES may leave out.
+    for (int poll = 0; ; poll++) begin
+      bit [31:0] status;
+      csr_read(CSR_STATUS, status);
+      if (status[12:9] == 1)
+        break;
+      if (poll > STATUS_POLLS)
+        bench_fail($sformatf("version per interval: STATUS %h shows no parked store", status));
+    end
+    u_checker.send(1);
+    u_checker.send(younger_pass);
+    wait_ready(4000);
+    foreach (lines[w])
+      load(lines[w], w == WAYS - 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_quiet("version per interval", 40000);
+  endtask
+
   task automatic test_verdicts();
     start();
     case_fail_while_draining();
@@ -1856,17 +1930,21 @@ module stq_tb;
     case_stalled_close(0);
     case_leftover_verdict();
     case_parked_sweep();
+    for (int bank = 0; bank < 4; bank++) begin
+      case_version_per_interval(bank, 0);
+      case_version_per_interval(bank, 1);
+    end
     u_checker.configure(1, 0, 1, 4);
   endtask
 
   // CORE RESET CASES
   // rst_n a few cycles after a store is taken, while it is on its way into its bank or being decided there.
-  task automatic case_reset_after_store();
+  task automatic case_reset_after_store(int bank = 1);
     for (int offset = 0; offset < 8; offset++) begin
       bit [31:0] lines[3];
       int taken;
       for (int t = 0; t < 3; t++)
-        lines[t] = make_addr(1, 10 + offset, 20'h0_6200 + 20'(t), offset % 4);
+        lines[t] = make_addr(bank, 10 + offset, 20'h0_6200 + 20'(t), offset % 4);
       taken = stores_accepted;
       store(lines[0], $urandom(), 4'hF);
       store(lines[1], $urandom(), 4'hF);
@@ -2017,6 +2095,7 @@ module stq_tb;
     case_reset_after_store();
     case_reset_in_drains();
     case_reset_queued_drain();
+    case_reset_after_store(3);
   endtask
 
   // BUS RESET CASES
@@ -2249,6 +2328,23 @@ module stq_tb;
     wait_quiet("errors and stalls", 40000);
     if (model.counters[C_AXI_ERRORS] == 0)
       bench_fail("no AXI4 error response was given");
+    case_error_slots();
+  endtask
+
+  // One error response on each of 16 successive write numbers, so that every entry of the address history
+  // is read once. Each interval writes 16 lines, and the error falls on a different one each time.
+  task automatic case_error_slots();
+    u_checker.configure(1, 0, 1, 4);
+    u_axi.configure(80, 80, 0, 6, 0);
+    for (int slot = 0; slot < 16; slot++) begin
+      csr_write(CSR_COUNT_CLEAR, 32'h0000_0300);
+      u_axi.error_write = u_axi.writes + ((slot - u_axi.writes) & 15);
+      for (int i = 0; i < 16; i++)
+        store(make_addr(i % 4, 4 * slot + i / 4, 20'h0_4700 + 20'(slot), i % 4), $urandom(), 4'hF, i == 15);
+      wait_quiet("error address slots");
+      check_counters($sformatf("error on write %0d", u_axi.error_write));
+    end
+    u_axi.error_write = -1;
   endtask
 
   // MODEL COUNTEREXAMPLES

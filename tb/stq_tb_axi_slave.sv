@@ -22,6 +22,7 @@ module stq_tb_axi_slave (
   int  response_delay_max;
   int  error_percent;
   int  errors_to_inject;                // next writes answered SLVERR, before the random ones
+  int  error_write;                     // the one write, by its count in writes, answered SLVERR
   bit  hold_w;                          // WREADY held low
   bit  hold_responses;                  // responses held back
   int  responses_released;              // responses let through while held
@@ -49,6 +50,7 @@ module stq_tb_axi_slave (
     response_delay_max = 3;
     error_percent = 0;
     errors_to_inject = 0;
+    error_write = -1;
     hold_w = 0;
     hold_responses = 0;
     responses_released = 0;
@@ -112,6 +114,8 @@ module stq_tb_axi_slave (
           errors_to_inject--;
           code = 2'b10;
         end
+        else if (writes == error_write)
+          code = 2'b10;
         else if (chance(error_percent))
           code = ($urandom() % 2) ? 2'b10 : 2'b11;
         response_due.push_back(cycle + response_delay_min
