@@ -602,7 +602,9 @@ read 0, and writes to them are ignored.
      - PARKED_STORES
      - RO
      - 0
-     - stores parked
+     - stores parked, counted at acceptance for a store parked there and at
+       the bank's park report otherwise; a report that comes after the
+       store's interval was swept is not counted
    * - 0x28
      - VERDICT_ERRORS
      - RO
