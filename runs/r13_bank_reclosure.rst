@@ -72,3 +72,35 @@ which meets the bars. The survivors were:
 
 How each was settled, by a test or an argument, is in the table at the end of
 this record.
+
+.. list-table:: Survivors of the bank's mutant draw and how each was settled
+   :header-rows: 1
+
+   * - Mutant
+     - Settled by
+   * - drain queue count left unreset (main)
+     - test: core_reset run, ``case_reset_queued_drain`` (hangs on the mutant)
+   * - retired term of a drain's start stuck at 0 (control)
+     - test: ordering run, ``case_number_behind_clear`` (the old interval's
+       lines are written again)
+   * - index SRAM enable stuck on (control)
+     - argument: contents and every reader's sample are unchanged, because
+       each user of the index data register samples it two cycles after its
+       own read and an extra read only reloads it a cycle later
+   * - lowest-set search bit, a set map's clock gate open, a sweep's map wipe
+       stuck on (main, main, control)
+     - argument: the walk visits every set it must plus sets with no entry of
+       its interval, where it reads no line and writes an all-zero mask; only
+       the timing of lines and reports changes, which the specification
+       leaves free
+   * - park-marker wipe compare with one constant bit inverted (main)
+     - not settled: a test needs every set of a bank marked by two intervals
+       in turn, which was not written
+   * - CANCEL decode stuck at 0 (control)
+     - not settled: the cancelled drain runs on, the write master drops its
+       lines during the sweep and the tracker ignores its report; no sequence
+       that shows it at the ports was found, and no proof was made
+
+The arguments were worked by reading the RTL; no formal proof was run. The two
+tests were seen to fail on hand-made copies of the mutants; the sign-off draw
+was not replayed with them.

@@ -62,3 +62,40 @@ a store that merges into an older interval's entry of its line in one bank, a
 write address history slot with an inverted enable, a park-marker compare in one
 bank, and drain walk details in single banks. Better tests for them follow in
 the testbench; their effect is recorded in the README and in the pending list.
+
+Four cases were added to the verdicts, axi, parking and core_reset runs (a
+version per interval in every way of every bank, an AXI4 error response in each
+of the sixteen address-history slots, all 24 bypass entries holding parked
+stores, and park markers over every set of bank 3 in the order low, high, low of
+bit 4). The same draw, replayed by ``signoff run --only
+lock,design,bench,mutants``, then passed::
+
+   PASS  mutants      2 of 2 items passed, 736 s
+     all:     93.333 % (at least 85), 28 of 30 caught (1 set aside)
+     control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+.. list-table:: Survivors left in the top's draw
+   :header-rows: 1
+
+   * - Mutant
+     - Why it stays
+   * - CSR counter bit 25 stuck at 0 (main)
+     - needs 2^25 events
+   * - bank 2's clear-done term stuck on (main)
+     - a retired mark clears early only when a second CLEAR of the same
+       number arrives while its first report is the last one sent, which the
+       tracker never does; no test was found
+   * - a pending-store probe flag never reset (control)
+     - likely equivalent: the flag reloads a value that is 0 during reset at
+       every edge; not proved
+   * - the drain's index claim, the head-store index of the retired check and
+       a set-done compare in single banks (control)
+     - change only when a drain or store gets the SRAM ports, which the
+       specification leaves free; no functional case was found
+
+Two control mutants that hold the line port longer (#94, #110) are caught only
+through the bounded number of STATUS reads that the version-per-interval case
+waits for a park, not through data. The testbench's reference model counts
+PARKED_STORES for a store whose park report comes after its interval was swept,
+where the specification and the RTL do not; the cases avoid that sequence, and
+the model is not yet aligned.
