@@ -15,6 +15,11 @@ model-stq_messages model-stq_pipeline: model-%: $(MODEL_BUILD)/%
 $(MODEL_BUILD)/stq_messages $(MODEL_BUILD)/stq_pipeline: %: %.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
+# An idle cycle can follow every state of the pipeline model, so a bank that can no longer move shows only as a
+# state whose every rule leads back to it.
+MODEL_DEADLOCK_stq_messages := stuck
+MODEL_DEADLOCK_stq_pipeline := stuttering
+
 $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --symmetry-reduction heuristic --colour off --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --symmetry-reduction heuristic --colour off --output $@ $<

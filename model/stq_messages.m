@@ -21,7 +21,6 @@ const
 const
   RULE_PARK_LATER: true;
   RULE_DISCARD_STALE: true;
-  RULE_OLDEST_UNTIL_CLEAR: true;
   RULE_CLOSE_PER_INTERVAL: true;
   RULE_DRAIN_FIRST: true;
   RULE_CLEAR_IN_ORDER: true;
@@ -29,6 +28,10 @@ const
   RULE_DROP_STALE_DONE: true;     -- a drain report counts only while an open drain expects it
   RULE_PARK_AFTER_REPORTS: true;  -- parked stores wait until every store of the interval is reported
   RULE_WRITE_NOT_SWEPT: true;     -- the write master never writes a line of an interval being swept
+  RULE_STORE_WAITS_CLEAR: true;   -- a store of a retired number waits at the head of the store queue
+  RULE_DRAIN_WAITS_CLEAR: true;   -- a drain of a retired number waits in the drain queue
+  RULE_DEAD_NO_VERSION: true;     -- loads and seeds skip the entries of a retired number
+  RULE_CLEAR_BEFORE_DRAIN: true;  -- sweeps and clears go before drains while the head store waits
 
 -- TYPES
 type
@@ -44,7 +47,7 @@ type
   strobe_t: 1..1;
   mask_t: array [byte_t] of boolean;
   data_t: array [byte_t] of value_t;
-  phase_t: enum { FREE, OPEN, CLOSED, AHEAD, VERIFIED, DRAINING, RETIRING, FAILED };
+  phase_t: enum { FREE, OPEN, CLOSED, AHEAD, VERIFIED, DRAINING, FAILED };
   status_t: enum { WAITING, SENT, PARKED };
   close_mode_t: enum { NORMAL, COUNTING, SPENT };
 
@@ -54,6 +57,7 @@ type
     interval: interval_t;
     data: data_t;
     mask: mask_t;
+    dead: boolean;          -- reference only, its interval was retired before the bank cleared it
   end;
 
   item_t: record
@@ -71,9 +75,14 @@ type
     items: array [0..DRAIN_QUEUE-1] of interval_t;
   end;
 
+  command_t: record
+    sweep: boolean;         -- SWEEP, or CLEAR
+    interval: interval_t;
+  end;
+
   commands_t: record
     count: 0..CMD_QUEUE;
-    items: array [0..CMD_QUEUE-1] of interval_t;
+    items: array [0..CMD_QUEUE-1] of command_t;
   end;
 
   walk_t: record
@@ -126,7 +135,7 @@ var
   early: verdict_t;
   sweeping: boolean;
   to_sweep: array [interval_t] of boolean;
-  outstanding: array [interval_t] of array [bank_t] of boolean;   -- sweep or clear not yet reported
+  outstanding: array [interval_t] of array [bank_t] of boolean;   -- sweep not yet reported
   finished: array [interval_t] of boolean;
   drain_interval: interval_t;                  -- the interval being written
   drains_done: array [bank_t] of 0..DRAINS_OPEN;
@@ -139,6 +148,7 @@ var
 
   -- banks
   ways: array [bank_t] of array [way_t] of version_t;
+  retired: array [bank_t] of array [interval_t] of boolean;   -- CLEAR taken and not finished
   queue: array [bank_t] of queue_t;
   drains: array [bank_t] of drains_t;
   commands: array [bank_t] of commands_t;
@@ -263,11 +273,12 @@ begin
   return committed[line][b];
 end;
 
+-- A number may open again while a bank still holds the dead entries of its last use and their CLEAR.
 function interval_in_use(i: interval_t): boolean;
 begin
   for b: bank_t do
     for w: way_t do
-      if ways[b][w].valid & ways[b][w].interval = i then
+      if ways[b][w].valid & ways[b][w].interval = i & !ways[b][w].dead then
         return true;
       end;
     end;
@@ -294,7 +305,7 @@ begin
       end;
     end;
     for q := 0 to CMD_QUEUE-1 do
-      if q < commands[b].count & commands[b].items[q] = i then
+      if q < commands[b].count & commands[b].items[q].interval = i & commands[b].items[q].sweep then
         return true;
       end;
     end;
@@ -371,15 +382,6 @@ begin
     ghost_oldest := next_open;
   end;
   oldest := ghost_oldest;
-
-  -- without the rule the oldest pointer leaves an interval at its last response
-  if !RULE_OLDEST_UNTIL_CLEAR then
-    for n := 1 to INTERVALS do
-      if phase[oldest] = RETIRING then
-        oldest := next_interval(oldest);
-      end;
-    end;
-  end;
 end;
 
 procedure open_next();
@@ -575,6 +577,9 @@ begin
       undefine ways[b][w];
       ways[b][w].valid := false;
     end;
+    for i: interval_t do
+      retired[b][i] := false;
+    end;
     undefine queue[b];
     queue[b].count := 0;
     undefine drains[b];
@@ -694,7 +699,8 @@ begin
 
   -- bank answer, youngest version
   for w: way_t do
-    if ways[b][w].valid & ways[b][w].line = line then
+    if ways[b][w].valid & ways[b][w].line = line & !(RULE_DEAD_NO_VERSION & retired[b][ways[b][w].interval]) then
+      assert !ways[b][w].dead "load sees a dead entry";
       if best = INTERVALS | age(ways[b][w].interval) > best then
         best := age(ways[b][w].interval);
         for lane: byte_t do
@@ -835,7 +841,7 @@ end;
 
 function older_passed(i: interval_t): boolean;
 begin
-  return forall j: interval_t do older_than(j, i) -> (phase[j] = RETIRING | phase[j] = DRAINING) end;
+  return forall j: interval_t do older_than(j, i) -> phase[j] = DRAINING end;
 end;
 
 function command_room(): boolean;
@@ -843,13 +849,16 @@ begin
   return forall b: bank_t do commands[b].count < CMD_QUEUE end;
 end;
 
-procedure send_command(i: interval_t);
+procedure send_command(i: interval_t; sweep: boolean);
 begin
   for b: bank_t do
     assert commands[b].count < CMD_QUEUE "command queue overflow";
-    commands[b].items[commands[b].count] := i;
+    commands[b].items[commands[b].count].sweep := sweep;
+    commands[b].items[commands[b].count].interval := i;
     commands[b].count := commands[b].count + 1;
-    outstanding[i][b] := true;
+    if sweep then
+      outstanding[i][b] := true;
+    end;
   end;
 end;
 
@@ -892,7 +901,7 @@ ruleset i: interval_t do
   ==>
   begin
     to_sweep[i] := false;
-    send_command(i);
+    send_command(i, true);
   end;
 end;
 
@@ -1015,6 +1024,7 @@ begin
     end;
   end;
   if found then
+    assert !ways[b][target].dead "store changes a dead entry";
     for lane: byte_t do
       if entries[e].mask[lane] then
         ways[b][target].data[lane] := entries[e].value;
@@ -1025,9 +1035,10 @@ begin
     return;
   end;
 
-  -- allocate, seeded with the youngest older version
+  -- Allocate, seeded with the youngest other version. A dead entry ranks as the youngest, so it is no seed,
+  -- and its way is free.
   for w: way_t do
-    if !found & !ways[b][w].valid then
+    if !found & (!ways[b][w].valid | retired[b][ways[b][w].interval]) then
       found := true;
       target := w;
     end;
@@ -1042,7 +1053,9 @@ begin
     seed.mask[lane] := false;
   end;
   for w: way_t do
-    if ways[b][w].valid & ways[b][w].line = line & age(ways[b][w].interval) < age(i) then
+    if ways[b][w].valid & ways[b][w].line = line & ways[b][w].interval != i
+       & !(RULE_DEAD_NO_VERSION & retired[b][ways[b][w].interval]) then
+      assert !ways[b][w].dead "store seeds from a dead entry";
       if best = INTERVALS | age(ways[b][w].interval) > best then
         best := age(ways[b][w].interval);
         seed.data := ways[b][w].data;
@@ -1051,6 +1064,7 @@ begin
     end;
   end;
   ways[b][target].valid := true;
+  ways[b][target].dead := false;
   ways[b][target].line := line;
   ways[b][target].interval := i;
   for lane: byte_t do
@@ -1077,11 +1091,25 @@ begin
        & exists q: 0..QUEUE-1 do q < queue[b].count & queue[b].items[q].interval = drains[b].items[0] end;
 end;
 
+-- the store at the head belongs to a number whose clear has not finished in this bank
+function store_held(b: bank_t): boolean;
+begin
+  return RULE_STORE_WAITS_CLEAR & queue[b].count > 0 & retired[b][queue[b].items[0].interval];
+end;
+
+function drain_ready(b: bank_t): boolean;
+begin
+  return drains[b].count > 0 & !fenced(b)
+       & !(RULE_DRAIN_WAITS_CLEAR & retired[b][drains[b].items[0]]);
+end;
+
 -- Stores and commands run side by side. A drain starts when no store of its interval waits in the
--- bank, and until then a sweep or clear may go first. A sweep waits for the store queue to empty.
+-- bank and the clear of its number's last use has finished, and until then a sweep or clear may go
+-- first. While the head store waits for a clear, every sweep and clear goes first. A sweep waits for
+-- the store queue to empty.
 ruleset b: bank_t do
   rule "bank takes a store"
-    queue[b].count > 0
+    queue[b].count > 0 & !store_held(b)
   ==>
   begin
     bank_store(b, queue[b].items[0].entry);
@@ -1089,7 +1117,8 @@ ruleset b: bank_t do
   end;
 
   rule "bank starts a drain"
-    !walk[b].active & drains[b].count > 0 & !fenced(b)
+    !walk[b].active & drain_ready(b)
+    & !(RULE_CLEAR_BEFORE_DRAIN & store_held(b) & commands[b].count > 0)
   ==>
   var i: interval_t;
   begin
@@ -1127,6 +1156,7 @@ ruleset b: bank_t do
     found := false;
     for w: way_t do
       if !found & !walk[b].drained[w] & ways[b][w].valid & ways[b][w].interval = i then
+        assert !ways[b][w].dead "drain reads a dead entry";
         found := true;
         drain_out[b].valid := true;
         drain_out[b].line := ways[b][w].line;
@@ -1193,15 +1223,27 @@ ruleset b: bank_t do
 
   rule "bank sweeps or clears"
     commands[b].count > 0 & !walk[b].active
-    & (RULE_DRAIN_FIRST -> (drains[b].count = 0 | fenced(b)))
-    & (phase[commands[b].items[0]] = FAILED -> queue[b].count = 0)
+    & (RULE_DRAIN_FIRST ->
+         (!drain_ready(b) | (RULE_CLEAR_BEFORE_DRAIN & store_held(b))))
+    & (commands[b].items[0].sweep -> queue[b].count = 0)
   ==>
   var i: interval_t;
   begin
-    i := commands[b].items[0];
-    if phase[i] = RETIRING | phase[i] = FAILED then
+    i := commands[b].items[0].interval;
+    if !commands[b].items[0].sweep then
+      assert retired[b][i] "CLEAR of a number that is not retired";
       for w: way_t do
         if ways[b][w].valid & ways[b][w].interval = i then
+          assert ways[b][w].dead "clear removes a live entry";
+          undefine ways[b][w];
+          ways[b][w].valid := false;
+        end;
+      end;
+      retired[b][i] := false;
+    elsif phase[i] = FAILED then
+      for w: way_t do
+        if ways[b][w].valid & ways[b][w].interval = i then
+          assert !ways[b][w].dead "sweep meets a dead entry";
           undefine ways[b][w];
           ways[b][w].valid := false;
         end;
@@ -1333,28 +1375,26 @@ begin
   undefine responses.intervals[responses.count];
 end;
 
--- Clears go out in interval order, each after its interval's last write response and without
--- waiting for the clear before it. Every bank runs them in order, so an interval retires once it
--- is the oldest and every bank has reported its clear.
+-- The oldest interval retires at its last write response. Its CLEAR reaches every bank's port
+-- register at the edge before the new cmd_oldest, and its number is free at once. Each bank marks the
+-- number retired until its own clear has finished.
 ruleset i: interval_t do
   rule "send clear"
     phase[i] = DRAINING & finished[i] & command_room()
-    & (RULE_CLEAR_IN_ORDER ->
-         (forall j: interval_t do older_than(j, i) -> phase[j] = RETIRING end))
+    & (RULE_CLEAR_IN_ORDER -> (forall j: interval_t do older_than(j, i) -> phase[j] = FREE end))
     & !(exists r: 0..AXI_DEPTH-1 do r < responses.count & responses.intervals[r] = i end)
   ==>
   begin
-    phase[i] := RETIRING;
-    undefine finished[i];
-    send_command(i);
-    update_oldest();
-  end;
-
-  rule "clear done"
-    phase[i] = RETIRING & (forall b: bank_t do !outstanding[i][b] end)
-    & (forall j: interval_t do older_than(j, i) -> phase[j] = FREE end)
-  ==>
-  begin
+    send_command(i, false);
+    for b: bank_t do
+      assert !retired[b][i] "CLEAR of a number still retired";
+      retired[b][i] := true;
+      for w: way_t do
+        if ways[b][w].valid & ways[b][w].interval = i then
+          ways[b][w].dead := true;
+        end;
+      end;
+    end;
     for e: entry_t do
       if entries[e].used then
         if entries[e].interval = i then
@@ -1364,6 +1404,7 @@ ruleset i: interval_t do
       end;
     end;
     phase[i] := FREE;
+    undefine finished[i];
     for l: line_t do
       for lane: byte_t do
         if written[i][l][lane] != 0 then
@@ -1382,6 +1423,23 @@ invariant "one open interval at most"
   forall i: interval_t do
     forall j: interval_t do
       (phase[i] = OPEN & phase[j] = OPEN) -> i = j
+    end
+  end;
+
+invariant "dead entries only of a retired number"
+  forall b: bank_t do
+    forall w: way_t do
+      (ways[b][w].valid & ways[b][w].dead) -> retired[b][ways[b][w].interval]
+    end
+  end;
+
+invariant "a retired number has its CLEAR queued"
+  forall b: bank_t do
+    forall i: interval_t do
+      retired[b][i] ->
+        exists q: 0..CMD_QUEUE-1 do
+          q < commands[b].count & !commands[b].items[q].sweep & commands[b].items[q].interval = i
+        end
     end
   end;
 

@@ -13,6 +13,7 @@ const
   DRAINS_OPEN: 2;
   ENTRIES: 2;               -- bypass entries
   REQUESTS: 3;              -- requests the core pair issues in one run
+  STORES_FIRST: 1;          -- stores waiting at which a drain gives the ports to the stores
   LATENCY: 8;
 
 -- RULES UNDER TEST
@@ -22,6 +23,13 @@ const
   RULE_VISIBLE_IN_ORDER: true;    -- stores leave the table and report visible in arrival order
   RULE_LOAD_KEEPS_OLDEST: true;   -- load compares ages against the oldest interval of its index read
   RULE_BANK_FENCE: true;          -- a drain starts when no store of its interval is left in the bank
+  RULE_STORE_WAITS_CLEAR: true;   -- a store of a retired number waits at the head of the store queue
+  RULE_DRAIN_WAITS_CLEAR: true;   -- a drain of a retired number waits in the drain queue
+  RULE_DEAD_NO_VERSION: true;     -- loads and seeds skip the entries of a retired number
+  RULE_LOAD_KEEPS_RETIRED: true;  -- a load skips the numbers retired at its index read
+  RULE_CLEAR_REREAD: true;        -- a clear reads its set again after a store's index write to it
+  RULE_CLEAR_BEFORE_DRAIN: true;  -- clears go before drains while the head store waits
+  RULE_YIELD_UNLESS_HELD: true;   -- a drain yields to the stores only when the head store may start
 
 -- TYPES
 type
@@ -35,7 +43,7 @@ type
   stage_t: 1..LATENCY;
   entry_t: 0..ENTRIES-1;
   slot_t: 0..PENDING-1;
-  phase_t: enum { FREE, OPEN, CLOSED, DRAINING, DRAINED, CLEARING };
+  phase_t: enum { FREE, OPEN, CLOSED, DRAINING, DRAINED };
   kind_t: enum { NONE, LOAD, STORE };
   step_t: enum { INDEX_DATA, COMPARED, SEED_DATA, WRITING };
   outcome_t: enum { HIT, ALLOCATE, PARK };
@@ -47,6 +55,7 @@ type
     valid: boolean;
     line: line_t;
     interval: interval_t;
+    dead: boolean;          -- reference only, its interval was retired before the clear reached it
   end;
 
   row_t: array [way_t] of tag_t;
@@ -69,6 +78,7 @@ type
     bypass: cell_t;         -- load, from n+1
     row: row_t;             -- load, index data at n+3 and n+4
     base: interval_t;       -- load, oldest interval at n+3
+    retired: array [interval_t] of boolean;   -- load, retired numbers at n+3
     found: boolean;         -- load, from n+5
     cell: cell_t;           -- load, line data at n+5 and n+6
   end;
@@ -148,6 +158,8 @@ var
   held: boolean;                          -- a clear has given the walk to a drain
   held_interval: interval_t;
   held_map: sets_t;
+  engine_stale: boolean;                  -- a store wrote the index of the set after the clear read it
+  retired: array [interval_t] of boolean; -- CLEAR taken and not finished
 
   entries: array [entry_t] of bypass_entry_t;
 
@@ -291,6 +303,7 @@ begin
         r[pending[t].way].valid := true;
         r[pending[t].way].line := pending[t].line;
         r[pending[t].way].interval := pending[t].interval;
+        r[pending[t].way].dead := false;
       end;
     end;
   end;
@@ -308,11 +321,14 @@ begin
       r[pending[t].way].valid := true;
       r[pending[t].way].line := pending[t].line;
       r[pending[t].way].interval := pending[t].interval;
+      r[pending[t].way].dead := false;
     end;
   end;
   return r;
 end;
 
+-- The decision takes the retired numbers as they are now. The way of a dead entry is free, and the
+-- dead entry is no version.
 procedure compare(s: slot_t);
 var r: row_t;
     actual: row_t;
@@ -321,9 +337,11 @@ var r: row_t;
 begin
   r := view(s);
   actual := truth(s);
+  undefine pending[s].row;
   found := false;
   for w: way_t do
     if r[w].valid & r[w].line = pending[s].line & r[w].interval = pending[s].interval then
+      assert !(actual[w].valid & actual[w].dead) "store merges into a dead entry";
       found := true;
       pending[s].outcome := HIT;
       pending[s].way := w;
@@ -331,11 +349,11 @@ begin
   end;
   if !found then
     for w: way_t do
-      if !found & !r[w].valid then
+      if !found & (!r[w].valid | retired[r[w].interval]) then
         found := true;
         pending[s].outcome := ALLOCATE;
         pending[s].way := w;
-        assert !actual[w].valid "two stores allocate one way";
+        assert !(actual[w].valid & !actual[w].dead) "two stores allocate one way";
       end;
     end;
   end;
@@ -345,7 +363,7 @@ begin
     return;
   end;
 
-  -- youngest older version seeds an allocation
+  -- The youngest other version seeds an allocation. A dead entry ranks as the youngest, so it is no seed.
   pending[s].seeded := false;
   if pending[s].outcome = ALLOCATE then
     added.valid := true;
@@ -353,7 +371,9 @@ begin
     added.interval := pending[s].interval;
     best := INTERVALS;
     for w: way_t do
-      if r[w].valid & r[w].line = pending[s].line & age(r[w].interval) < age(pending[s].interval) then
+      if r[w].valid & r[w].line = pending[s].line & r[w].interval != pending[s].interval
+         & !(RULE_DEAD_NO_VERSION & retired[r[w].interval]) then
+        assert !(actual[w].valid & actual[w].dead) "store seeds from a dead entry";
         if best = INTERVALS | age(r[w].interval) > best then
           best := age(r[w].interval);
           pending[s].seeded := true;
@@ -374,6 +394,7 @@ begin
       index[s][w].valid := false;
       undefine index[s][w].line;
       undefine index[s][w].interval;
+      undefine index[s][w].dead;
       for lane: lane_t do
         lines[s][w].data[lane] := 0;
         lines[s][w].mask[lane] := false;
@@ -411,12 +432,14 @@ begin
   held := false;
   undefine held_interval;
   undefine held_map;
+  engine_stale := false;
   for e: entry_t do
     undefine entries[e];
     entries[e].used := false;
   end;
   for i: interval_t do
     phase[i] := FREE;
+    retired[i] := false;
     for l: line_t do
       for lane: lane_t do
         written[i][l][lane] := 0;
@@ -445,35 +468,21 @@ begin
   undefine engine_row;
   undefine engine_read;
   undefine engine_visited;
+  engine_stale := false;
 end;
 
--- An interval retires when its clear has written the last of its sets.
-procedure retire(k: interval_t);
+-- A clear has written the last of its sets. Its number's next interval may now use the bank. The
+-- clear before it was sent one interval earlier.
+procedure clear_finished(k: interval_t);
 begin
-  assert k = oldest "clear retires ahead of an older interval";
+  assert !retired[(k + INTERVALS - 1) % INTERVALS] "clears finish out of order";
   for t: set_t do
     for v: way_t do
       assert !(index[t][v].valid & index[t][v].interval = k) "clear leaves an entry of its interval";
     end;
     map[k][t] := false;
   end;
-  for l: line_t do
-    for b: lane_t do
-      if written[k][l][b] != 0 then
-        memory[l][b] := written[k][l][b];
-      end;
-      written[k][l][b] := 0;
-    end;
-  end;
-  for f: entry_t do
-    if entries[f].used then
-      if entries[f].interval = k then
-        free_entry(f);
-      end;
-    end;
-  end;
-  phase[k] := FREE;
-  oldest := (k + 1) % INTERVALS;
+  retired[k] := false;
   engine_idle();
 end;
 
@@ -482,7 +491,7 @@ procedure drain_finished(k: interval_t);
 begin
   for t: set_t do
     for v: way_t do
-      assert !(index[t][v].valid & index[t][v].interval = k & !engine_visited[t])
+      assert !(index[t][v].valid & index[t][v].interval = k & !index[t][v].dead & !engine_visited[t])
         "drain misses a set of its interval";
     end;
   end;
@@ -494,7 +503,7 @@ procedure drain_finished_empty(k: interval_t);
 begin
   for t: set_t do
     for v: way_t do
-      assert !(index[t][v].valid & index[t][v].interval = k) "drain misses a set of its interval";
+      assert !(index[t][v].valid & index[t][v].interval = k & !index[t][v].dead) "drain misses a set of its interval";
     end;
   end;
   phase[k] := DRAINED;
@@ -508,7 +517,7 @@ begin
     if what = DRAIN then
       drain_finished_empty(k);
     else
-      retire(k);
+      clear_finished(k);
     end;
     return;
   end;
@@ -517,6 +526,7 @@ begin
   engine_interval := k;
   engine_map := m;
   engine_set := lowest(m);
+  engine_stale := false;
   undefine engine_row;
   undefine engine_read;
   for t: set_t do
@@ -559,9 +569,14 @@ var index_busy: boolean;
     deciding: array [set_t] of boolean;
     drain_waiting: boolean;
     quiet: boolean;
+    held_store: boolean;
+    stores_first: boolean;
     started: boolean;
     w: way_t;
     found: boolean;
+    dead: array [interval_t] of boolean;
+    head_found: boolean;
+    head: slot_t;
 begin
   old_index := index;
   old_lines := lines;
@@ -569,8 +584,15 @@ begin
   for t: set_t do
     deciding[t] := exists u: slot_t do pending[u].used & pending[u].step = INDEX_DATA & set_of(pending[u].line) = t end;
   end;
-  drain_waiting := drains.count > 0 & !(RULE_BANK_FENCE & unfinished(drains.items[0]));
-  quiet := queue.count = 0 & pending_count() = 0;
+
+  -- The head store of a retired number waits, and then sweeps and clears go before drains. A drain
+  -- gives both ports to the stores while enough of them wait, unless the head one waits for a clear.
+  held_store := RULE_STORE_WAITS_CLEAR & queue.count > 0 & retired[queue.items[0].interval];
+  drain_waiting := drains.count > 0 & !(RULE_BANK_FENCE & unfinished(drains.items[0]))
+                 & !(RULE_DRAIN_WAITS_CLEAR & retired[drains.items[0]])
+                 & !(RULE_CLEAR_BEFORE_DRAIN & held_store & clears.count > 0);
+  quiet := pending_count() = 0 & (queue.count = 0 | held_store);
+  stores_first := queue.count >= STORES_FIRST & !(RULE_YIELD_UNLESS_HELD & held_store);
   started := false;
   index_busy := false;
   line_busy := false;
@@ -609,14 +631,18 @@ begin
   if stage[2].kind = LOAD then
     next[3].row := old_index[set_of(stage[2].line)];
     next[3].base := oldest;
+    next[3].retired := retired;
     index_busy := true;
   end;
   if stage[4].kind = LOAD then
     base := RULE_LOAD_KEEPS_OLDEST ? stage[4].base : oldest;
+    dead := RULE_LOAD_KEEPS_RETIRED ? stage[4].retired : retired;
     best := INTERVALS;
     next[5].found := false;
     for v: way_t do
-      if stage[4].row[v].valid & stage[4].row[v].line = stage[4].line then
+      if stage[4].row[v].valid & stage[4].row[v].line = stage[4].line
+         & !(RULE_DEAD_NO_VERSION & dead[stage[4].row[v].interval]) then
+        assert !stage[4].row[v].dead "load sees a dead entry";
         if best = INTERVALS | age_from(stage[4].row[v].interval, base) > best then
           best := age_from(stage[4].row[v].interval, base);
           next[5].found := true;
@@ -624,6 +650,9 @@ begin
         end;
       end;
     end;
+    undefine next[5].row;
+    undefine next[5].base;
+    undefine next[5].retired;
     if !next[5].found then
       for b: lane_t do
         next[5].cell.data[b] := 0;
@@ -634,8 +663,9 @@ begin
   end;
 
   -- command engine, which claims both ports ahead of the stores
-  if engine = INDEX_READ & !index_busy then
+  if engine = INDEX_READ & !index_busy & !(engine_command = DRAIN & stores_first) then
     index_busy := true;
+    engine_stale := false;
     engine_row := old_index[engine_set];
     engine_map[engine_set] := false;
     if engine_command = DRAIN then
@@ -653,7 +683,7 @@ begin
 
     -- A drain keeps the index port in the cycle of its first line of a set, so that the next set's
     -- read goes out beside it.
-    if engine = FIRST_LINE & more then
+    if engine = FIRST_LINE & more & (!stores_first | quiet) then
       index_busy := true;
     end;
     found := false;
@@ -663,7 +693,8 @@ begin
         w := v;
       end;
     end;
-    if found & !line_busy then
+    if found & !line_busy & (!stores_first | quiet) then
+      assert !engine_row[w].dead "drain reads a dead entry";
       engine_read[w] := true;
       line_busy := true;
       for f: entry_t do
@@ -685,7 +716,8 @@ begin
       engine := LINE_READS;
     elsif !more then
       drain_finished(k);
-    elsif (engine = FIRST_LINE & stage[2].kind != LOAD) | (engine = LINE_READS & quiet & !index_busy) then
+    elsif (engine = FIRST_LINE & stage[2].kind != LOAD & (!stores_first | quiet))
+          | (engine = LINE_READS & quiet & !index_busy) then
       -- next set's index read beside the last line read of this one
       index_busy := true;
       engine_set := lowest(engine_map);
@@ -702,15 +734,23 @@ begin
       undefine engine_read;
       engine := INDEX_READ;
     end;
-  elsif engine = INDEX_WRITE & !index_busy & !(RULE_CLEAR_WAITS_DECISION & deciding[engine_set]) then
+  elsif engine = INDEX_WRITE & RULE_CLEAR_REREAD & engine_stale then
+    -- a store wrote this set's index after the clear read it
+    undefine engine_row;
+    engine := INDEX_READ;
+  elsif engine = INDEX_WRITE & !index_busy & (RULE_CLEAR_WAITS_DECISION & deciding[engine_set]) then
+    index_busy := true;
+  elsif engine = INDEX_WRITE & !index_busy then
     k := engine_interval;
     index_busy := true;
     for v: way_t do
       if engine_row[v].valid & engine_row[v].interval = k then
         assert index[engine_set][v].valid & index[engine_set][v].interval = k "clear removes another entry";
+        assert index[engine_set][v].dead "clear removes a live entry";
         index[engine_set][v].valid := false;
         undefine index[engine_set][v].line;
         undefine index[engine_set][v].interval;
+        undefine index[engine_set][v].dead;
       end;
     end;
 
@@ -731,11 +771,18 @@ begin
         engine := INDEX_READ;
       end;
     else
-      retire(k);
+      clear_finished(k);
     end;
   end;
 
-  -- pending stores, oldest first
+  -- pending stores, oldest first; only the oldest decided store that writes uses the ports
+  head_found := false;
+  for t: slot_t do
+    if !head_found & pending[t].used & pending[t].step != INDEX_DATA & pending[t].outcome != PARK then
+      head_found := true;
+      head := t;
+    end;
+  end;
   for t: slot_t do
     if pending[t].used then
       if pending[t].step = INDEX_DATA then
@@ -745,7 +792,7 @@ begin
           entries[pending[t].entry].parked := true;
         end;
       elsif pending[t].step = COMPARED & pending[t].outcome = ALLOCATE & pending[t].seeded then
-        if !line_busy then
+        if !line_busy & head_found & t = head then
           line_busy := true;
           pending[t].seed := old_lines[set_of(pending[t].line)][pending[t].seed_way];
           pending[t].step := SEED_DATA;
@@ -756,7 +803,7 @@ begin
     end;
   end;
   for t: slot_t do
-    if pending[t].used & pending[t].step = WRITING & pending[t].outcome != PARK then
+    if head_found & t = head & pending[t].step = WRITING then
       if !pending[t].row_written & !line_busy then
         line_busy := true;
         pending[t].row_written := true;
@@ -774,6 +821,11 @@ begin
         index[set_of(pending[t].line)][pending[t].way].valid := true;
         index[set_of(pending[t].line)][pending[t].way].line := pending[t].line;
         index[set_of(pending[t].line)][pending[t].way].interval := pending[t].interval;
+        index[set_of(pending[t].line)][pending[t].way].dead := false;
+        if (engine = INDEX_HELD | engine = INDEX_WRITE) & engine_command = CLEAR_INDEX
+           & engine_set = set_of(pending[t].line) then
+          engine_stale := true;
+        end;
       end;
     end;
   end;
@@ -799,7 +851,7 @@ begin
   end;
 
   -- store queue head
-  if queue.count > 0 then
+  if queue.count > 0 & !held_store then
     if !index_busy & pending_count() < PENDING then
         index_busy := true;
         s := pending_count();
@@ -856,10 +908,37 @@ begin
       drains.count := drains.count + 1;
       phase[target] := DRAINING;
     else
+      -- The last write response has come, so memory holds the interval, and the number is free. The
+      -- bank marks it retired at the edge that moves cmd_oldest.
       assert clears.count < CMD_QUEUE "command queue overflow";
       clears.items[clears.count] := target;
       clears.count := clears.count + 1;
-      phase[target] := CLEARING;
+      assert !retired[target] "CLEAR of a number still retired";
+      retired[target] := true;
+      for t: set_t do
+        for v: way_t do
+          if index[t][v].valid & index[t][v].interval = target then
+            index[t][v].dead := true;
+          end;
+        end;
+      end;
+      for l: line_t do
+        for b: lane_t do
+          if written[target][l][b] != 0 then
+            memory[l][b] := written[target][l][b];
+          end;
+          written[target][l][b] := 0;
+        end;
+      end;
+      for f: entry_t do
+        if entries[f].used then
+          if entries[f].interval = target then
+            free_entry(f);
+          end;
+        end;
+      end;
+      phase[target] := FREE;
+      oldest := (target + 1) % INTERVALS;
     end;
   end;
   if stage[1].kind = STORE then
@@ -981,12 +1060,25 @@ begin
   return n;
 end;
 
+function count_retired(): 0..INTERVALS;
+var n: 0..INTERVALS;
+begin
+  n := 0;
+  for j: interval_t do
+    if retired[j] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- The drain leaves the tracker after the close, and the closing request reaches the bank's port
 -- register one cycle ahead of it. A drain goes out while the one before it is still on its way.
--- Clears go out in order, each without waiting for the one before it to finish.
+-- The oldest interval's CLEAR goes out once it is drained, without waiting for the clear before it
+-- to finish, within the command slots.
 ruleset k: interval_t do
   rule "drain command"
-    phase[k] = CLOSED & older_all(k, DRAINING, DRAINED, CLEARING) & count_phase(DRAINING) < DRAINS_OPEN
+    phase[k] = CLOSED & older_all(k, DRAINING, DRAINED, DRAINED) & count_phase(DRAINING) < DRAINS_OPEN
     & !(stage[1].kind = STORE & stage[1].interval = k)
   ==>
   begin
@@ -994,9 +1086,25 @@ ruleset k: interval_t do
   end;
 
   rule "clear command"
-    phase[k] = DRAINED & older_all(k, CLEARING, CLEARING, CLEARING) & count_phase(CLEARING) < CMD_QUEUE
+    phase[k] = DRAINED & age(k) = 0 & count_retired() < CMD_QUEUE
   ==>
   begin
     clock(NONE, 0, 0, 1, false, true, CLEAR_INDEX, k);
   end;
 end;
+
+-- PROPERTIES
+invariant "dead entries only of a retired number"
+  forall t: set_t do
+    forall v: way_t do
+      (index[t][v].valid & index[t][v].dead) -> retired[index[t][v].interval]
+    end
+  end;
+
+invariant "a retired number has its clear"
+  forall k: interval_t do
+    retired[k] ->
+      ((exists q: 0..CMD_QUEUE-1 do q < clears.count & clears.items[q] = k end)
+       | (engine != IDLE & engine_command = CLEAR_INDEX & engine_interval = k)
+       | (held & held_interval = k))
+  end;
