@@ -1125,7 +1125,9 @@ Bank protocol
   (interval - ``cmd_oldest``) mod 8 with larger younger. The load uses
   ``cmd_oldest`` as it stood when it read the index, even when the value
   changes before its compare. Entries of an interval whose CLEAR the bank's
-  port register had sampled before the load's index read are no version. ``rsp_hit`` is its mask for the word, and bytes
+  port register sampled at an edge before the edge of the load's index read
+  are no version; at that same edge the load still finds them, with the old
+  ``cmd_oldest``. ``rsp_hit`` is its mask for the word, and bytes
   not hit read 0. With no version, both are 0.
 - DRAIN(k) sends every line of k on ``drn_*``, one line at each edge where
   ``drn_valid`` and ``cmd_drn_ready`` are both high, and then reports done. The
