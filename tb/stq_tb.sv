@@ -2427,7 +2427,10 @@ module stq_tb;
     names = '{"model_drain_before_visible.txt", "model_load_oldest.txt", "model_park_later.txt",
               "model_pending_view.txt", "model_retire_order.txt", "model_stale_verdict.txt",
               "model_visible_order.txt", "model_swept_line_written.txt", "model_drain_fence.txt",
-              "model_stale_drain_report.txt", "model_clear_yield.txt"};
+              "model_stale_drain_report.txt", "model_clear_yield.txt", "model_store_waits_clear.txt",
+              "model_drain_waits_clear.txt", "model_dead_parked.txt", "model_dead_no_version.txt",
+              "model_dead_seed.txt", "model_load_retired.txt", "model_clear_reread.txt",
+              "model_yield_held.txt"};
     if ($value$plusargs("trace=%s", only))
       names = '{only};
     start();
