@@ -151,7 +151,7 @@ timing. A dash means the run did not reach that figure.
      - `r13_bank_reclosure.rst`
    * - r14
      - top
-     - GDS, whole sign-off, SIGNOFF FAIL (mutants), goals open
+     - GDS, whole sign-off, SIGNOFF OPEN (goals) after the mutant cases
      - +0.171 (func), +0.562 (shift)
      - 0.00
      - +0.133

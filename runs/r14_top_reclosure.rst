@@ -99,3 +99,16 @@ waits for a park, not through data. The testbench's reference model counts
 PARKED_STORES for a store whose park report comes after its interval was swept,
 where the specification and the RTL do not; the cases avoid that sequence, and
 the model is not yet aligned.
+
+A second whole sign-off run of the top, on the testbench of commit d2b2124 and
+the same layout, then gave::
+
+   PASS  drc          3 of 3 items passed, 1156 s
+   PASS  mutants      2 of 2 items passed, 1251 s
+   PASS  levels       1 of 1 items passed
+           fail bench_drain_cycles_per_line: 2.2 (at most 2) [open: ...]
+   SIGNOFF OPEN stq_top (not signed off): 29 passed; open: goals
+
+with 93.3% of the main draw and 80% of the control draw caught, line coverage
+99.5% and branch coverage 98.9%. Only the drain goal, listed in
+``signoff/pending``, keeps the top from SIGNOFF PASS.

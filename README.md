@@ -9,8 +9,7 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 ![Routed top level: the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
 
 The bank partition is **signed off** (SIGNOFF PASS, run r13). The top is **not signed off**: its whole sign-off
-run passes every check of timing, layout, DRC, LVS, IR drop, power, coverage and the levels, but fails the mutant
-check by one mutant in each draw, and its drain goal stays open (r14). The table gives each target of the
+run passes every check (29) and says SIGNOFF OPEN on its drain goal alone, 2.20 cycles per line against 2.0 (r14). The table gives each target of the
 specification against the measured figure; the runs are recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
@@ -35,7 +34,8 @@ RTL freeze was declared at commit 20178a0. The RTL was changed after it for a re
 (r10): the drain goes out at an interval's close and the banks read ahead of the verdict, an interval frees its
 number when its CLEAR goes out, and drains give the SRAM ports to waiting stores (r11, r12). The figures above come
 from the layouts and sign-off runs r13 (bank) and r14 (top), built from the RTL at commit 65d799f and the flow
-settings of the commits after it; `runs/signoff.csv` holds the recorded figures of both levels. Everything that is
+settings of commit a3a80f0; the top's last whole run used the testbench of commit d2b2124. `runs/signoff.csv`
+holds the recorded figures of both levels. Everything that is
 not met stands in `signoff/pending` with its figure and cause.
 
 Closed:
@@ -48,7 +48,8 @@ Closed:
   under the sign-off command, with coverage met at both levels and the routed netlists passing every run.
 - The bank partition: SIGNOFF PASS in one whole run of every check on its final GDS (r13), mutant bars met.
 - The top on the L floorplan with the four banks, routed with a repair on the extracted routed design, and written
-  to GDS with the four bank instances: every check of its whole sign-off run passes but the mutants (r14).
+  to GDS with the four bank instances: every check of its whole sign-off run passes, mutants included (93.3% and
+  80%), and only the drain goal is open (r14).
 - The request-rate goal in the sign-off run (100.0%).
 - The own checks, each seen to fail on a bad input: scan shift through all five chains of the top and four of the
   bank, the four-state reset run on RTL and netlists, flat timing across both levels on the sign-off parasitics,
@@ -63,8 +64,11 @@ Open:
   master would close it, and neither fits the partitions' utilization targets (r12, r13).
 - Request rate on other seeds: four of eight more workload seeds stall 3 to 10 cycles on bank store credits (99.6 to
   99.8%). Twelve store slots stalled on no seed but put the bank at 54.7% of its outline (r12).
-- The top's mutant check fails by one mutant in each draw (83.3% of 30 against 85%, 65% of 20 against 70%, r14).
-  Better tests for the survivors are in progress; a counter bit that needs 2^25 events stays a survivor.
+- Mutant survivors at the top: a counter bit that needs 2^25 events, a clear-done term in one bank, a probe flag
+  that is likely equivalent, and four control mutants that change only when a drain or store gets the SRAM ports
+  (r14). Two of the caught control mutants are caught only through a bounded wait for a park.
+- The testbench's reference model counts PARKED_STORES for a store whose park report comes after its interval was
+  swept, where the specification and the RTL do not; no run reaches that sequence.
 - Two bank survivors of the r13 draw are not settled by a test or an argument: a park marker wiped by its
   neighbour set's interval, and a CANCEL that a bank ignores (the write master then drops the lines).
 - The kit's extra DRC rules are left out at both levels, as they are at a release of a block of over 10,000 cells.
