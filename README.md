@@ -42,8 +42,9 @@ Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table with every
   finding and its covering run (including the reviews of the drain read-ahead and of the early retirement), and the
   integration notes.
-- Both protocol models follow the drain read-ahead and run clean with `make model`; each counterexample they found
-  is a case in `tests/cases/`, replayed by the traces run.
+- Both protocol models follow the drain read-ahead and the early retirement and run clean with `make model`; each
+  counterexample they found is a case in `tests/cases/`, replayed by the traces run. They leave out the park
+  markers, among what their notes list.
 - The whole RTL of both levels at full size (`WAYS` = 4), and a self-checking testbench of twelve runs that all pass
   under the sign-off command, with coverage met at both levels and the routed netlists passing every run.
 - The bank partition: SIGNOFF PASS in one whole run of every check on its final GDS (r13), mutant bars met.
