@@ -159,3 +159,13 @@ timing. A dash means the run did not reach that figure.
      - 0 (main and back-end rules)
      - 18,700 cells at synthesis, corner region 53.2%
      - `r14_top_reclosure.rst`
+   * - r15
+     - top, RTL copies of commit 65d799f
+     - workload run on nine seeds for three hand-over variants, none kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drain 2.14 to 2.18 cycles per line (mean), against 2.21 for the kept RTL
+     - `r15_drain_handover.rst`
