@@ -1923,6 +1923,95 @@ module stq_tb;
     wait_quiet("version per interval", 40000);
   endtask
 
+  // A store parks in a full set of its own interval, and a fail held early applies at its close, which the store
+  // carries. The bank reports the park after the sweep has begun, so PARKED_STORES leaves it out.
+  task automatic case_swept_park_report();
+    fresh_interval("park reported after its sweep");
+    u_checker.configure(0, 0, 1, 1);
+    u_checker.forget();
+    for (int t = 0; t < WAYS; t++)
+      store(make_addr(2, 33, 20'h0_D800 + 20'(t), t % 4), $urandom(), 4'hF);
+    u_core.wait_idle();
+    cycles(20);
+    u_checker.send(0);
+    store(make_addr(2, 33, 20'h0_D880, 1), $urandom(), 4'hF, 1);
+    u_core.wait_idle();
+    wait_ready(4000);
+    cycles(2);
+    check_counters("park reported after its sweep");
+    load(make_addr(2, 33, 20'h0_D880, 1), 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_checker.configure(1, 0, 1, 4);
+    wait_quiet("park reported after its sweep");
+  endtask
+
+  // One round of the park markers of bank 1. Its interval fills and marks four sets and writes a new line of two
+  // words into each set that the round before marked, which must take a way. The interval passes and retires, and
+  // the next one fails, so that its sweep finishes behind the first one's CLEAR and no clear is still on its way
+  // when the next round stores.
+  task automatic marker_round(int round, bit [5:0] marked[4], bit [5:0] checked[$]);
+    int marking;
+    bit [19:0] tag;
+    tag = 20'h0_D000 + 20'(16 * round);
+    marking = model.open_interval().id;
+    foreach (marked[i]) begin
+      for (int t = 0; t < WAYS; t++)
+        store(make_addr(1, marked[i], tag + 20'(t), t % 4), $urandom(), 4'hF);
+      store(make_addr(1, marked[i], tag + 20'(8), i % 4), $urandom(), random_strobes());
+    end
+    foreach (checked[i]) begin
+      store(make_addr(1, checked[i], tag + 20'(12), 0), $urandom(), 4'hF);
+      store(make_addr(1, checked[i], tag + 20'(12), 1), $urandom(), 4'hF);
+    end
+    load(make_addr(1, marked[0], tag + 20'(8), 0), 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    wait_in_use(1, $sformatf("park marker round %0d", round));
+    model.mark_freed(marking);
+    load(make_addr(1, marked[0], tag, 0), 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(0);
+    wait_ready(4000);
+    cycles(2);
+  endtask
+
+  // Every set of bank 1 is marked by an interval while the other set of its pair (set bit 0 flipped) still carries
+  // the marker number of another interval, so a marker that only its neighbour's interval could remove stays and
+  // makes the next round's new line park. Pairs go four at a time, even sets first, then odd, then even again.
+  task automatic case_marker_neighbours();
+    bit [5:0] previous[$];
+    int round;
+    fresh_interval("park markers of bank 1");
+    u_checker.configure(0, 0, 1, 1);
+    u_checker.forget();
+    round = 0;
+    for (int block = 0; block < SETS / 8; block++)
+      for (int step = 0; step < 3; step++) begin
+        bit [5:0] marked[4];
+        foreach (marked[i])
+          marked[i] = 6'(8 * block + 2 * i + (step == 1));
+        marker_round(round++, marked, previous);
+        previous.delete();
+        foreach (marked[i])
+          previous.push_back(marked[i]);
+      end
+    foreach (previous[i]) begin
+      store(make_addr(1, previous[i], 20'h0_DFF0, 2), $urandom(), 4'hF);
+      store(make_addr(1, previous[i], 20'h0_DFF0, 3), $urandom(), 4'hF);
+    end
+    load(make_addr(1, previous[0], 20'h0_DFF0, 2), 1);
+    u_core.wait_idle();
+    cycles(2);
+    u_checker.send(1);
+    u_checker.configure(1, 0, 1, 4);
+    wait_quiet("park markers of bank 1");
+    check_counters("park markers of bank 1");
+  endtask
+
   task automatic test_verdicts();
     start();
     case_fail_while_draining();
@@ -1934,6 +2023,8 @@ module stq_tb;
       case_version_per_interval(bank, 0);
       case_version_per_interval(bank, 1);
     end
+    case_swept_park_report();
+    case_marker_neighbours();
     u_checker.configure(1, 0, 1, 4);
   endtask
 

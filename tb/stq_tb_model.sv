@@ -618,6 +618,7 @@ class stq_tb_model;
     for (int i = position; i < live.size(); i++) begin
       intervals[live[i]].swept = 1;
       intervals[live[i]].swept_cycle = cycle;
+      uncount_parked(intervals[live[i]]);
     end
     while (live.size() > position)
       void'(live.pop_back());
@@ -634,6 +635,16 @@ class stq_tb_model;
     foreach (loads[i])
       if (loads[i].accept_cycle == cycle)
         loads[i].undefined = 1;
+  endfunction
+
+  // PARKED_STORES leaves out a bank's park report that comes after the store's interval was swept, and the ports
+  // do not show when the report came, so each counted park of a swept interval may be missing from the register.
+  function void uncount_parked(stq_tb_interval interval);
+    foreach (interval.parked[k])
+      if (!interval.parked[k].undecided && interval.parked[k].generation == parked_generation) begin
+        counters[stq_tb_pkg::C_PARKED]--;
+        parked_undecided++;
+      end
   endfunction
 
   // DRAIN ORDER
