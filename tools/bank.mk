@@ -172,25 +172,33 @@ bank-route: bank-grt
 # GDS of the cells and SRAMs into it.
 bank-final: bank-route
 	$(call bank_flow_to,$(BANK_RESULTS)/6_final.gds)
-	cp $(BANK_RESULTS)/6_final.def $(BANK_BUILD)/stq_bank_final.def
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/stq_bank.gds
-	cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/stq_bank_final.v
+	cmp -s $(BANK_RESULTS)/6_final.def $(BANK_BUILD)/stq_bank_final.def || cp $(BANK_RESULTS)/6_final.def $(BANK_BUILD)/stq_bank_final.def
+	cmp -s $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/stq_bank.gds || cp $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/stq_bank.gds
+	cmp -s $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/stq_bank_final.v || cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/stq_bank_final.v
 
 # VIEWS FOR THE TOP
 # A timing view for each corner, written in a session of its own from the routed bank and its extracted
 # parasitics, with the constraints read without the driving cell, and the abstract with the GDS beside it.
+# The views are written aside and replace the old ones only where their content differs, because the top's
+# flow redoes its stages by the dates of the views.
 BANK_VIEW_DIR := $(abspath $(BANK_BUILD)/views)
+BANK_VIEW_NEW := $(BANK_VIEW_DIR)/written
 bank-views: bank-final
-	mkdir -p $(BANK_VIEW_DIR)
+	rm -rf $(BANK_VIEW_NEW)
+	mkdir -p $(BANK_VIEW_NEW)
 	for corner in slow:$(SRAM_SLOW):$(CELL_LIB_SLOW) fast:$(SRAM_FAST):$(CELL_LIB_FAST) typ:$(SRAM_TYP):$(CELL_LIB_TYP); do \
 	  set -- $$(echo $$corner | tr : ' '); name=$$1; sram=$$2; cells=$$3; \
 	  VIEW_CORNER=$$name VIEW_LIBS="$$cells $(foreach sram,$(BANK_SRAMS),$(SRAM_VIEWS)/$(sram)_$$sram.lib)" \
 	    STAGE_ODB=$(BANK_RESULTS)/6_final.odb STAGE_SPEF=$(BANK_RESULTS)/6_final.spef BANK_SDC=$(BANK_SDC) \
-	    TIMING_VIEWS=1 VIEWS_DIR=$(BANK_VIEW_DIR) RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	    TIMING_VIEWS=1 VIEWS_DIR=$(BANK_VIEW_NEW) RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
 	    $(BANK_RUN) $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/stq_bank/write_views.tcl \
 	    > $(BANK_VIEW_DIR)/$$name.log 2>&1 || exit 1; \
 	done
-	cp $(BANK_BUILD)/stq_bank.gds $(BANK_VIEW_DIR)/stq_bank.gds
+	for view in stq_bank.lef stq_bank_slow.lib stq_bank_fast.lib stq_bank_typ.lib; do \
+	  cmp -s $(BANK_VIEW_NEW)/$$view $(BANK_VIEW_DIR)/$$view || cp $(BANK_VIEW_NEW)/$$view $(BANK_VIEW_DIR)/$$view || exit 1; \
+	done
+	rm -rf $(BANK_VIEW_NEW)
+	cmp -s $(BANK_BUILD)/stq_bank.gds $(BANK_VIEW_DIR)/stq_bank.gds || cp $(BANK_BUILD)/stq_bank.gds $(BANK_VIEW_DIR)/stq_bank.gds
 	ls $(BANK_VIEW_DIR)/stq_bank.lef $(BANK_VIEW_DIR)/stq_bank.gds \
 	  $(BANK_VIEW_DIR)/stq_bank_slow.lib $(BANK_VIEW_DIR)/stq_bank_fast.lib $(BANK_VIEW_DIR)/stq_bank_typ.lib
 
