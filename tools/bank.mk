@@ -171,7 +171,8 @@ bank-route: bank-grt
 # The flow's last step extracts the layout, writes the final database, DEF and netlist, and KLayout merges the
 # GDS of the cells and SRAMs into it.
 bank-final: bank-route
-	$(call bank_flow_to,$(BANK_RESULTS)/6_final.gds)
+	$(call bank_flow_to,$(BANK_LOGS)/6_report.log $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.sdc)
+	$(call final_gds,$(BANK_RUN) $(BANK_FLOW),$(BANK_RESULTS),$(foreach sram,$(BANK_SRAMS),$(KIT_DIR)/gds/$(sram).gds))
 	cmp -s $(BANK_RESULTS)/6_final.def $(BANK_BUILD)/stq_bank_final.def || cp $(BANK_RESULTS)/6_final.def $(BANK_BUILD)/stq_bank_final.def
 	cmp -s $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/stq_bank.gds || cp $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/stq_bank.gds
 	cmp -s $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/stq_bank_final.v || cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/stq_bank_final.v

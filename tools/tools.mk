@@ -29,3 +29,18 @@ SRAM_FAST    := fast_1p32V_m55C
 
 # FLOW
 FLOW_MAKE     = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+
+# FINAL GDS
+# The flow merges the GDS again at every call, and the merged file carries its date, so a layout that was judged
+# would leave the hand-off with a GDS that no sign-off run read. The merge runs only when the final DEF or a
+# macro's GDS has changed in content. Arguments: flow command, results folder, macro GDS files.
+define final_gds
+	@sum=$$(cat $(2)/6_final.def $(3) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(2)/6_final.gds ] && [ "$$(cat $(2)/6_final.gds.inputs 2>/dev/null)" = "$$sum" ]; then \
+	  echo "final GDS: DEF and macro GDS unchanged, merge skipped"; \
+	else \
+	  rm -f $(2)/6_final.gds $(2)/6_1_merged.gds $(2)/6_final.gds.inputs; \
+	  $(1) $(2)/6_final.gds || exit 1; \
+	  echo $$sum > $(2)/6_final.gds.inputs; \
+	fi
+endef

@@ -125,8 +125,9 @@ top-route: top-grt
 # The GDS takes the four bank instances from the bank's own GDS.
 .PHONY: top-final
 top-final: top-route $(BANK_GDS)
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) $(TOP_BUILD)/logs/ihp-sg13g2/stq_top/base/6_report.log $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=6_final
+	$(call final_gds,$(TOP_FLOW),$(TOP_RESULTS),$(BANK_GDS))
 
 # DEF OF A STAGE
 # The router's database is read by the router alone, so each stage is also written as DEF.
