@@ -10,9 +10,10 @@ bank partition ``stq_bank`` in its two arms. Its function and ports are
 specified in the humphreys-stq interface, and its floorplan, clocking and
 budgets in the humphreys-stq plan.
 
-The design is not signed off. The status table of the README gives every target
-against its measured result, and the section Not signed off below lists what
-remains.
+This is release 1.0, and the design is not signed off: the bank partition passes
+sign-off and the top misses its drain goal. The status table of the README gives
+every target against the release run's result, and the section Not signed off
+below lists what remains.
 
 
 Hand-off
@@ -490,24 +491,24 @@ Port budgets of the humphreys-stq plan.
 Not signed off
 ==============
 
-The bank partition is signed off: its whole sign-off run on the final GDS says
-SIGNOFF PASS (r13), and its GDS, abstract and timing views are the hand-off
-views. The top's whole run (r14) says SIGNOFF FAIL: it passes every check of
-timing, layout, DRC, LVS, IR drop, power, coverage and the levels, but not its
-mutant check, and its drain goal stays open:
+The bank partition is signed off: the release run's sign-off of its final GDS
+says SIGNOFF PASS, and so does the release check with nothing open (r16). Its
+GDS, abstract and timing views are the hand-off views. The top's sign-off run in
+the release says SIGNOFF OPEN: it passes every check of timing, layout, DRC,
+LVS, IR drop, power, coverage, mutants and the levels, and its drain goal stays
+open, so the release check fails it:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - mutants
-     - 83.3% of the main draw caught against 85%, 65% of the control draw
-       against 70%
    * - goals, drain rate
      - 2.20 cycles per line, against at most 2.0
    * - goals, request rate
      - met: 100.0% in the sign-off workload run
+   * - mutants
+     - met: 93.3% of the main draw and 80% of the control draw caught
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -519,14 +520,20 @@ Known limits
 ============
 
 - The sign-off workload run gives a request rate of 100.0% and 2.20 ``clk``
-  cycles per drained line (r14). Eight other seeds of the workload gave 99.6 to
+  cycles per drained line (r16). Eight other seeds of the workload gave 99.6 to
   100% and 2.12 to 2.31 (r12). The core pair sees a shortfall as
   ``core_req_ready`` low.
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run.
 - Flat timing across both levels on the sign-off parasitics meets setup by
   0.162 ns and hold by 0.037 ns in the functional mode, and every bus of the bus
-  plan has at least 1.28 ns of setup slack and 0.045 ns of hold (r14).
+  plan has at least 1.28 ns of setup slack and 0.045 ns of hold (r14, equal in
+  the release run r16).
 - The outline is fixed at RTL freeze: the bank is 1870 x 640 um at 53.8%, and
   the top's corner region 1314.32 x 680.4 um at 53.2%, in a bounding box of
   5124.48 x 4494.42 um (r13, r14).
+- The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of
+  the top that looks inside the banks and their SRAMs with the kit's offgrid
+  rules reports 17,408 of them, all inside the two SRAM macros (r16). Sign-off checks
+  each SRAM as the kit's black box, so a chip-level check must treat them the
+  same way or waive the kit's labels.

@@ -169,3 +169,13 @@ timing. A dash means the run did not reach that figure.
      - -
      - drain 2.14 to 2.18 cycles per line (mean), against 2.21 for the kept RTL
      - `r15_drain_handover.rst`
+   * - r16
+     - both, release 1.0 (commit af98234)
+     - make signoff from a clean clone, make handoff, release runs
+     - +0.679 (bank), +0.171 (top func)
+     - 0.00
+     - +0.044 (bank), +0.133 (top)
+     - 0 after detailed route
+     - 0 (main and back-end rules)
+     - figures equal to r13 and r14
+     - `r16_release.rst`

@@ -8,35 +8,37 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 
 ![Routed top level: the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
 
-The bank partition is **signed off** (SIGNOFF PASS, run r13). The top is **not signed off**: its whole sign-off
-run passes every check (29) and says SIGNOFF OPEN on its drain goal alone, 2.20 cycles per line against 2.0 (r14). The table gives each target of the
-specification against the measured figure; the runs are recorded in `runs/`.
+**Release 1.0 is commit af98234, and it is not signed off.** Its release run, `make signoff` from a clean clone
+(r16), gives SIGNOFF PASS for the bank partition and SIGNOFF OPEN for the top, whose 30 checks all pass but whose
+drain goal is missed: 2.20 cycles per line against at most 2.0. The own checks all pass. `signoff run --release`,
+which allows nothing open, passes the bank and fails the top on that goal. The table gives each target of the
+specification against the figure of the release run; the runs are recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank +0.679 ns; top +0.171 ns in func, +0.562 ns in shift | r13, r14 |
-| Hold at the fast corner | slack at least 0 | bank +0.044 ns; top +0.133 ns | r13, r14 |
-| Flat timing across both levels, sign-off parasitics | slack at least 0 | func setup +0.162 ns, hold +0.037 ns; shift setup +0.387 ns, hold +0.037 ns; every bus of the bus plan positive | own check, r14 |
-| Utilization of each partition | 52% +- 2 | bank 53.8%; corner region 53.2% | own check, r13, r14 |
-| Channels between partitions | at most 30 um | 20.00 um in each arm, 29.82 um to the corner region | r14 |
-| Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the floorplan check and the routing | r13, r14 |
-| TopMetal2 spacing (TM2.bR), no shape in the notch | 5 um, none | 0 pairs under 5 um, 0 shapes | own checks, r14 |
-| Static IR drop | bank 2.0%, top 1.0% | bank 0.27%, top 0.38% | r13, r14 |
-| Load probe latency, the same from every bank | at most 8 cycles, spread 0 | 8 cycles minimum and maximum from every bank | latency run, r14 |
-| Sustained request rate | at least 99.9% | 100.0% in the sign-off run; 99.6 to 100.0% over nine seeds (5 of 9 at 99.9 or more) | r14, r12 |
-| Drain rate | at most 2.0 cycles per line | 2.20 in the sign-off run; 2.12 to 2.31 over nine seeds | r14, r12 |
-| Cells | bank at most 30,000, top's own at most 26,000 | bank 11,133 at synthesis; top's own 18,700 at synthesis | r13, r14 |
-| DRC and LVS | clean, no waiver | clean at both levels (main and back-end rules) | r13, r14 |
+| Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank +0.679 ns; top +0.171 ns in func, +0.562 ns in shift | r16 |
+| Hold at the fast corner | slack at least 0 | bank +0.044 ns; top +0.133 ns | r16 |
+| Flat timing across both levels, sign-off parasitics | slack at least 0 | func setup +0.162 ns, hold +0.037 ns; shift setup +0.387 ns, hold +0.037 ns; every bus of the bus plan positive | own check, r16 |
+| Utilization of each partition | 52% +- 2 | bank 53.8%; corner region 53.2% | own check, r16 |
+| Channels between partitions | at most 30 um | 20.00 um in each arm, 29.82 um to the corner region | r16 |
+| Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the floorplan check and the routing | r16 |
+| TopMetal2 spacing (TM2.bR), no shape in the notch | 5 um, none | 0 pairs under 5 um, 0 shapes | own checks, r16 |
+| Static IR drop | bank 2.0%, top 1.0% | bank 0.27%, top 0.38% | r16 |
+| Load probe latency, the same from every bank | at most 8 cycles, spread 0 | 8 cycles minimum and maximum from every bank | latency run, r16 |
+| Sustained request rate | at least 99.9% | 100.0% in the sign-off run; 99.6 to 100.0% over nine seeds (5 of 9 at 99.9 or more) | r16, r12 |
+| Drain rate | at most 2.0 cycles per line | 2.20 in the sign-off run; 2.12 to 2.31 over nine seeds | r16, r12 |
+| Cells | bank at most 30,000, top's own at most 26,000 | bank 11,133 at synthesis; top's own 18,700 at synthesis | r16 |
+| DRC and LVS | clean, no waiver | clean at both levels (main and back-end rules) | r16 |
 
 ## Status
 
 RTL freeze was declared at commit 20178a0. The RTL was changed after it for a reason from the top's sign-off report
 (r10): the drain goes out at an interval's close and the banks read ahead of the verdict, an interval frees its
-number when its CLEAR goes out, and drains give the SRAM ports to waiting stores (r11, r12). The figures above come
-from the layouts and sign-off runs r13 (bank) and r14 (top), built from the RTL at commit 65d799f and the flow
-settings of commit a3a80f0; the top's last whole run used the testbench of commit d2b2124. `runs/signoff.csv`
-holds the recorded figures of both levels. Everything that is
-not met stands in `signoff/pending` with its figure and cause.
+number when its CLEAR goes out, and drains give the SRAM ports to waiting stores (r11, r12). That RTL is unchanged
+since commit 65d799f. The figures above come from the release run of commit af98234 (r16), which rebuilt both
+levels from a clean clone in 30 minutes and gave the same figures as runs r13 (bank) and r14 (top).
+`runs/signoff.csv` holds the recorded figures of both levels, and the release runs matched them. Everything that
+is not met stands in `signoff/pending` with its figure and cause. Later commits change only documents.
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table with every
@@ -47,34 +49,35 @@ Closed:
   markers, among what their notes list.
 - The whole RTL of both levels at full size (`WAYS` = 4), and a self-checking testbench of twelve runs that all pass
   under the sign-off command, with coverage met at both levels and the routed netlists passing every run.
-- The bank partition: SIGNOFF PASS in one whole run of every check on its final GDS (r13), mutant bars met.
+- The bank partition: SIGNOFF PASS in the release run and in `signoff run --release` (r16), mutants 90% and 85%.
 - The top on the L floorplan with the four banks, routed with a repair on the extracted routed design, and written
-  to GDS with the four bank instances: every check of its whole sign-off run passes, mutants included (93.3% and
-  80%), and only the drain goal is open (r14).
+  to GDS with the four bank instances: every check of its sign-off run passes, mutants included (93.3% and 80%),
+  and only the drain goal is open (r16).
 - The request-rate goal in the sign-off run (100.0%).
 - The own checks, each seen to fail on a bad input: scan shift through all five chains of the top and four of the
   bank, the four-state reset run on RTL and netlists, flat timing across both levels on the sign-off parasitics,
   clocks, skew and utilization, no shape in the notch, and TopMetal2 spacing.
-- The hand-off views are built by `make handoff` (see the integration notes).
+- The hand-off views: `make handoff` wrote all 24 of them in the release run (list in r16 and the integration
+  notes).
 - CI (`.ci/run`) as described below.
 
 Open:
-- Drain rate: 2.20 cycles per line in the sign-off run (target 2.0). Each bank has one walk and one drain output
-  register, so a bank sends at most a line every two cycles and reads the next interval ahead only once its lines
-  of the interval before have left. A second output register in each bank or a deeper input queue in the write
-  master would close it, and neither fits the partitions' utilization targets (r12, r13).
+- Drain rate: 2.20 cycles per line in the sign-off run (target 2.0), 2.12 to 2.31 over nine seeds. The banks' line
+  supply paces it: each bank's walk sends at most a line every two cycles and is busy a third of the time on drains
+  and a third on clears, so the tail of an interval whose lines sit in one bank runs at half the write rate. A
+  quicker hand-over at the top moved those cycles without reducing them (r15). A faster or second walk, with clears
+  taken off it, would be needed, and the bank's 53.8% of its outline leaves no room for it (r12, r15).
 - Request rate on other seeds: four of eight more workload seeds stall 3 to 10 cycles on bank store credits (99.6 to
-  99.8%). Twelve store slots stalled on no seed but put the bank at 54.7% of its outline (r12).
-- Mutant survivors at the top: a counter bit that needs 2^25 events, a clear-done term in one bank, a probe flag
-  that is likely equivalent, and four control mutants that change only when a drain or store gets the SRAM ports
-  (r14). Two of the caught control mutants are caught only through a bounded wait for a park.
-- The testbench's reference model counts PARKED_STORES for a store whose park report comes after its interval was
-  swept, where the specification and the RTL do not; no run reaches that sequence.
-- Two bank survivors of the r13 draw are not settled by a test or an argument: a park marker wiped by its
-  neighbour set's interval, and a CANCEL that a bank ignores (the write master then drops the lines).
+  99.8%). Twelve store slots stalled on no seed but put the bank at 54.7% of its outline (r12). Both seed results
+  stand in `signoff/pending` under the own key `throughput`.
+- Mutant survivors not settled by a test or a proof (r16): at the top, a counter bit that needs 2^25 events, a
+  clear-done term in one bank (settled by an argument only) and three control mutants that change only when a drain
+  or store gets the SRAM ports; in the bank, a CANCEL that the bank ignores (only the time to the end of the sweep
+  changes), the drain queue count left unreset (an argument shows that every reset of the specified length empties
+  it), and three that change only the timing of a walk (argument). Two proofs settle a probe flag left unreset and
+  the index enable held on. Two of the top's caught control mutants are caught only through a bounded wait for a
+  park.
 - The kit's extra DRC rules are left out at both levels, as they are at a release of a block of over 10,000 cells.
-- Release 1.0 has not been made: `make signoff` was not run from a clean clone this session, and
-  `signoff run --release` was not run.
 
 ## Building and testing
 
