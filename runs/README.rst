@@ -179,3 +179,13 @@ timing. A dash means the run did not reach that figure.
      - 0 (main and back-end rules)
      - figures equal to r13 and r14
      - `r16_release.rst`
+   * - r18
+     - bank, release 1.0 layouts
+     - cell area by unit and kind (final, placed, synthesis)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 325,805 um2 of cells without fill, 53.66% of the core, 3,982 um2 below 54%
+     - `r18_bank_area.rst`

@@ -7,6 +7,7 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 (`stq_top`) around four copies of one hardened bank partition (`stq_bank`), each with five SRAMs.
 
 ![Routed top level: the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
+![Routed bank partition of release 1.0 (commit af98234, run r16): the index SRAMs in the north row, the line SRAMs in the south row, the port edge on the east, the far edge on the west, and the feedthrough nets and repeaters highlighted](doc/images/stq_bank.png)
 
 **Release 1.0 is commit af98234, and it is not signed off.** Its release run, `make signoff` from a clean clone
 (r16), gives SIGNOFF PASS for the bank partition and SIGNOFF OPEN for the top, whose 30 checks all pass but whose
