@@ -251,15 +251,28 @@ bank-equiv: bank-place
 	cd $$(realpath $(BANK_EQUIV)) && $(BANK_RUN) $(EQUIV_EXE) --config job.yaml
 
 # PICTURES
-bank-image: $(BANK_BUILD)/stq_bank_placed.def
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
-	  BANK_DEF=$(BANK_BUILD)/stq_bank_placed.def BANK_IMAGE=$(BANK_BUILD)/stq_bank_placed.png \
-	  $(BANK_RUN) $(VIEW_EXE) -exit -no_splash flow/stq_bank/image.tcl
+# The feedthroughs are drawn as highlights, which need the viewer's window. It stays hidden, and a time limit ends
+# it if the script hangs. With its window the viewer exits with 0 whatever the script does, so a run counts only
+# when its log has the script's line and the picture was written.
+BANK_IMAGE_ENV = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+                 BANK_IMAGE_WIDTH=1400
+BANK_IMAGE_RUN = $(BANK_RUN) timeout 300 $(VIEW_EXE) -gui -no_init -no_splash -threads 1 flow/stq_bank/image.tcl
 
+bank-image: $(BANK_BUILD)/stq_bank_placed.def
+	rm -f $(BANK_BUILD)/stq_bank_placed.png
+	$(BANK_IMAGE_ENV) BANK_DEF=$(BANK_BUILD)/stq_bank_placed.def BANK_IMAGE=$(BANK_BUILD)/stq_bank_placed.png \
+	  $(BANK_IMAGE_RUN) > $(BANK_BUILD)/image_placed.log 2>&1; \
+	  grep "^bank picture" $(BANK_BUILD)/image_placed.log || { tail -5 $(BANK_BUILD)/image_placed.log; exit 1; }
+	ls -l $(BANK_BUILD)/stq_bank_placed.png
+
+# The README's picture
 bank-image-routed: $(BANK_BUILD)/stq_bank_final.def
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
-	  BANK_DEF=$(BANK_BUILD)/stq_bank_final.def BANK_IMAGE=$(BANK_BUILD)/stq_bank_routed.png \
-	  $(BANK_RUN) $(VIEW_EXE) -exit -no_splash flow/stq_bank/image.tcl
+	rm -f $(BANK_BUILD)/stq_bank_routed.png
+	$(BANK_IMAGE_ENV) BANK_DEF=$(BANK_BUILD)/stq_bank_final.def BANK_IMAGE=$(BANK_BUILD)/stq_bank_routed.png \
+	  $(BANK_IMAGE_RUN) > $(BANK_BUILD)/image_routed.log 2>&1; \
+	  grep "^bank picture" $(BANK_BUILD)/image_routed.log || { tail -5 $(BANK_BUILD)/image_routed.log; exit 1; }
+	cp $(BANK_BUILD)/stq_bank_routed.png doc/images/stq_bank.png
+	ls -l doc/images/stq_bank.png
 
 # SIGN-OFF
 bank-early: $(BANK_BUILD)/stq_bank_placed.def

@@ -162,6 +162,23 @@ check-clocks:
 	$(if $(filter top,$(FLAT_LEVEL)),$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/utilization_top.log,utilization))
 	$(call check_result,$(CHECKS_BUILD)/clocks_$(FLAT_LEVEL)/clocks.log,clock report)
 
+# BANK AREA
+# The bank's cell area by unit and by kind, with the room left below 54% utilization. AREA_DEF names another
+# layout, such as build/bank/stq_bank_placed.def. AREA_NETLIST names a synthesized netlist to report instead, with
+# the outline and rows of AREA_DEF.
+AREA_DEF     ?= $(CHECK_BANK_DEF)
+AREA_NETLIST ?=
+AREA_LOG     ?= $(CHECKS_BUILD)/bank_area_$(basename $(notdir $(or $(AREA_NETLIST),$(AREA_DEF)))).log
+
+.PHONY: bank-area
+bank-area:
+	mkdir -p $(CHECKS_BUILD)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS)" AREA_DEF=$(AREA_DEF) \
+	  AREA_NETLIST=$(AREA_NETLIST) $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads $(CHECKS_THREADS) \
+	  scripts/bank_area.tcl > $(AREA_LOG) 2>&1 || true
+	grep -v -E "^(\[(INFO|WARNING)|read |generated-by)" $(AREA_LOG) || true
+	grep -q "^bank area: PASS" $(AREA_LOG)
+
 # CLOCK FIGURES
 # Insertion delay, skew over all registers and at the port registers, and the latency at and inside each bank's
 # clock pin, for each level at the three corners of sign-off, on its parasitics.
