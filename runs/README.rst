@@ -179,6 +179,16 @@ timing. A dash means the run did not reach that figure.
      - 0 (main and back-end rules)
      - figures equal to r13 and r14
      - `r16_release.rst`
+   * - r17
+     - top, commit 70e8ad5 (RTL of 65d799f)
+     - workload run on nine seeds, line supply by bank
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drain 2.21 cycles per line, 3.24 in the 90 of 779 intervals mostly in one bank
+     - `r17_line_supply_baseline.rst`
    * - r18
      - bank, release 1.0 layouts
      - cell area by unit and kind (final, placed, synthesis)
@@ -189,3 +199,13 @@ timing. A dash means the run did not reach that figure.
      - -
      - 325,805 um2 of cells without fill, 53.66% of the core, 3,982 um2 below 54%
      - `r18_bank_area.rst`
+   * - r19
+     - top, RTL variants of the bank's line supply and the write master
+     - workload run on nine seeds for six variants, none kept; bank synthesis of the last
+     - -1.352 (bank synthesis, ideal clocks)
+     - -
+     - -
+     - -
+     - -
+     - best drain 1.93 mean, 2.05 worst; bank 270,462 um2 of cells at synthesis against 232,704
+     - `r19_line_supply_variants.rst`

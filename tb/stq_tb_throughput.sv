@@ -48,13 +48,46 @@ module stq_tb_throughput (
 
   // BANK COMMANDS
   localparam int OPS = 3;               // drain, sweep, clear, as cmd_op
-  localparam logic [2:0] WALK_IDLE = 3'd0;
+
+  // WALK USERS
+  // In the cycles of one interval's drain, a walk on another interval's drain counts as other.
+  localparam int USER_DRAIN = 0;
+  localparam int USER_BUS = 1;          // drain stopped by its line not yet taken
+  localparam int USER_STORES = 2;       // walk active, SRAM ports left to the stores
+  localparam int USER_CLEAR = 3;
+  localparam int USER_SWEEP = 4;
+  localparam int USER_HELD = 5;         // walk idle, a DRAIN waits for its interval's stores
+  localparam int USER_IDLE = 6;
+  localparam int USER_OTHER = 7;
+  localparam int USERS = 8;
+
+  // PACE OF A BANK'S LINES
+  // Each cycle from a bank's first line read of an interval to its last takes one part. A read and the cycle
+  // after it, while the line is on its way to the output register, are the walk's least of two cycles a line.
+  localparam int PACE_READ = 0;
+  localparam int PACE_FLIGHT = 1;
+  localparam int PACE_BUS = 2;          // line not yet taken
+  localparam int PACE_STORES = 3;       // ports left to the stores
+  localparam int PACE_LOAD = 4;         // the port wanted is in a load's slot
+  localparam int PACE_SET = 5;          // the next set's index read and its data
+  localparam int PACE_OTHER = 6;        // walk not on this drain
+  localparam int PACES = 7;
+
+  // SRAM PORT USERS
+  localparam int PORT_LOAD = 0;         // the load's own slot, read or not
+  localparam int PORT_STORE = 1;
+  localparam int PORT_WALK = 2;
+  localparam int PORT_FREE = 3;
+  localparam int PORT_USERS = 4;
 
   string cause_names [CAUSES] = '{"reset", "sweep", "number", "credits", "bypass", "other"};
   string oldest_names [OLDEST_STATES] = '{"verdict", "to_drain", "draining", "responses", "to_clear", "clears",
                                            "open"};
   string part_names [PARTS] = '{"settle", "limit", "clear", "tracker", "bank", "offered", "master", "end", "writes"};
   string op_names [OPS] = '{"drain", "sweep", "clear"};
+  string user_names [USERS] = '{"drain", "bus", "stores", "clear", "sweep", "held", "idle", "other"};
+  string port_names [PORT_USERS] = '{"load", "store", "walk", "free"};
+  string pace_names [PACES] = '{"read", "flight", "bus", "stores", "load", "set", "other"};
 
   // READY TERMS
   logic       reset_term;
@@ -100,9 +133,30 @@ module stq_tb_throughput (
       oldest_state = OLDEST_OPEN;
   end
 
-  // BANK WALKS AND COMMAND QUEUES
-  logic [2:0] walk          [BANKS];
+  // BANK PROBES
+  // Every reference into a bank's internals stands in this section, so that a changed bank is probed by
+  // editing the macro below alone. Port use is read at the SRAM wrappers' enable and write enable, and the
+  // walk's own state tells which user an access belongs to and why a walk holds back.
+  localparam logic [2:0] WALK_READ = 3'd2;
+  localparam logic [2:0] WALK_DECIDE = 3'd4;
+  localparam logic [2:0] WALK_CLEAR = 3'd5;
+  localparam logic [2:0] WALK_LINES = 3'd6;
+
+  logic       walk_active   [BANKS];
   logic [1:0] walk_op       [BANKS];
+  logic [2:0] walk_intv     [BANKS];
+  logic       walk_index    [BANKS];    // the walk reads or clears an index row
+  logic       walk_line     [BANKS];    // the walk reads a line
+  logic       index_wait    [BANKS];    // the walk wants the index port and does not get it
+  logic       line_wait     [BANKS];    // a drain has a line to read and reads none
+  logic       walk_bus      [BANKS];    // that drain's output register holds a line not yet taken
+  logic       walk_stores   [BANKS];    // the walk leaves the SRAM ports to the stores
+  logic       drain_held    [BANKS];    // a DRAIN waits for its interval's stores
+  logic       drain_ready   [BANKS];    // a DRAIN may start
+  logic       index_enable  [BANKS];
+  logic       index_write   [BANKS];
+  logic       line_enable   [BANKS];
+  logic       line_write    [BANKS];
   logic       queue_drain   [BANKS];    // a DRAIN enters its queue
   logic       queue_other   [BANKS];    // a SWEEP or CLEAR enters its queue
   logic [1:0] queue_op      [BANKS];
@@ -110,38 +164,53 @@ module stq_tb_throughput (
   logic       start_through [BANKS];    // a DRAIN starts from the port register
   logic       start_other   [BANKS];
 
-  assign walk[0] = stq_tb.dut.u_bank0.u_drain.walk;
-  assign walk[1] = stq_tb.dut.u_bank1.u_drain.walk;
-  assign walk[2] = stq_tb.dut.u_bank2.u_drain.walk;
-  assign walk[3] = stq_tb.dut.u_bank3.u_drain.walk;
-  assign walk_op[0] = stq_tb.dut.u_bank0.u_drain.walk_op;
-  assign walk_op[1] = stq_tb.dut.u_bank1.u_drain.walk_op;
-  assign walk_op[2] = stq_tb.dut.u_bank2.u_drain.walk_op;
-  assign walk_op[3] = stq_tb.dut.u_bank3.u_drain.walk_op;
-  assign queue_drain[0] = stq_tb.dut.u_bank0.u_in.write_drain;
-  assign queue_drain[1] = stq_tb.dut.u_bank1.u_in.write_drain;
-  assign queue_drain[2] = stq_tb.dut.u_bank2.u_in.write_drain;
-  assign queue_drain[3] = stq_tb.dut.u_bank3.u_in.write_drain;
-  assign queue_other[0] = stq_tb.dut.u_bank0.u_in.write_other;
-  assign queue_other[1] = stq_tb.dut.u_bank1.u_in.write_other;
-  assign queue_other[2] = stq_tb.dut.u_bank2.u_in.write_other;
-  assign queue_other[3] = stq_tb.dut.u_bank3.u_in.write_other;
-  assign queue_op[0] = stq_tb.dut.u_bank0.u_in.port_cmd_op;
-  assign queue_op[1] = stq_tb.dut.u_bank1.u_in.port_cmd_op;
-  assign queue_op[2] = stq_tb.dut.u_bank2.u_in.port_cmd_op;
-  assign queue_op[3] = stq_tb.dut.u_bank3.u_in.port_cmd_op;
-  assign start_queued[0] = stq_tb.dut.u_bank0.u_in.pop_drain;
-  assign start_queued[1] = stq_tb.dut.u_bank1.u_in.pop_drain;
-  assign start_queued[2] = stq_tb.dut.u_bank2.u_in.pop_drain;
-  assign start_queued[3] = stq_tb.dut.u_bank3.u_in.pop_drain;
-  assign start_through[0] = stq_tb.dut.u_bank0.u_in.command_pop & stq_tb.dut.u_bank0.u_in.drain_through;
-  assign start_through[1] = stq_tb.dut.u_bank1.u_in.command_pop & stq_tb.dut.u_bank1.u_in.drain_through;
-  assign start_through[2] = stq_tb.dut.u_bank2.u_in.command_pop & stq_tb.dut.u_bank2.u_in.drain_through;
-  assign start_through[3] = stq_tb.dut.u_bank3.u_in.command_pop & stq_tb.dut.u_bank3.u_in.drain_through;
-  assign start_other[0] = stq_tb.dut.u_bank0.u_in.pop_other;
-  assign start_other[1] = stq_tb.dut.u_bank1.u_in.pop_other;
-  assign start_other[2] = stq_tb.dut.u_bank2.u_in.pop_other;
-  assign start_other[3] = stq_tb.dut.u_bank3.u_in.pop_other;
+  // A walk gives way to the stores when a drain yields to many waiting stores, or when a clear waits for a
+  // store that has read the same set and not yet decided. A drain that cannot read a line because the one
+  // before is still in flight is at its own pace, not held back.
+  `define STQ_WALK(b) stq_tb.dut.u_bank``b.u_drain
+  `define STQ_QUEUE(b) stq_tb.dut.u_bank``b.u_in
+  `define STQ_BANK_PROBE(b) \
+    assign walk_active[b] = `STQ_WALK(b).walk != 3'd0; \
+    assign walk_op[b] = `STQ_WALK(b).walk_op; \
+    assign walk_intv[b] = `STQ_WALK(b).walk_intv; \
+    assign walk_index[b] = `STQ_WALK(b).command_read | `STQ_WALK(b).command_clear; \
+    assign walk_line[b] = `STQ_WALK(b).drain_read; \
+    assign index_wait[b] = ((`STQ_WALK(b).walk == WALK_READ) & ~`STQ_WALK(b).command_read) \
+                         | (~`STQ_WALK(b).draining & ~`STQ_WALK(b).command_clear \
+                            & (`STQ_WALK(b).walk == WALK_CLEAR | `STQ_WALK(b).walk == WALK_DECIDE)); \
+    assign line_wait[b] = `STQ_WALK(b).draining & (`STQ_WALK(b).walk == WALK_DECIDE | `STQ_WALK(b).walk == WALK_LINES) \
+                        & (`STQ_WALK(b).pick_ways != '0) & ~`STQ_WALK(b).drain_read & ~`STQ_WALK(b).flight; \
+    assign walk_bus[b] = line_wait[b] \
+                       & (`STQ_WALK(b).drn_stuck | (`STQ_WALK(b).drn_valid & ~`STQ_WALK(b).cmd_drn_ready)); \
+    assign walk_stores[b] = ((`STQ_WALK(b).walk == WALK_READ) & `STQ_WALK(b).drain_yields) \
+                          | (line_wait[b] & ~walk_bus[b] & `STQ_WALK(b).stores_first & ~`STQ_WALK(b).store_quiet) \
+                          | (~`STQ_WALK(b).draining \
+                             & (`STQ_WALK(b).walk == WALK_CLEAR | `STQ_WALK(b).walk == WALK_DECIDE) \
+                             & ~`STQ_WALK(b).command_clear & ~`STQ_WALK(b).clear_stale & `STQ_WALK(b).probe_busy \
+                             & (`STQ_WALK(b).probe_set == `STQ_WALK(b).walk_set)); \
+    assign drain_held[b] = ((`STQ_QUEUE(b).drain_count != '0) | `STQ_QUEUE(b).drain_through) \
+                         & (`STQ_QUEUE(b).pending[`STQ_QUEUE(b).drain_head] != '0); \
+    assign drain_ready[b] = `STQ_QUEUE(b).drain_valid; \
+    assign index_enable[b] = stq_tb.dut.u_bank``b.u_index.u_index_low.en; \
+    assign index_write[b] = stq_tb.dut.u_bank``b.u_index.u_index_low.we; \
+    assign line_enable[b] = stq_tb.dut.u_bank``b.u_line.g_macro[0].u_line.en; \
+    assign line_write[b] = stq_tb.dut.u_bank``b.u_line.g_macro[0].u_line.we; \
+    assign queue_drain[b] = `STQ_QUEUE(b).write_drain; \
+    assign queue_other[b] = `STQ_QUEUE(b).write_other; \
+    assign queue_op[b] = `STQ_QUEUE(b).port_cmd_op; \
+    assign start_queued[b] = `STQ_QUEUE(b).pop_drain; \
+    assign start_through[b] = `STQ_QUEUE(b).command_pop & `STQ_QUEUE(b).drain_through; \
+    assign start_other[b] = `STQ_QUEUE(b).pop_other;
+
+  `STQ_BANK_PROBE(0)
+  `STQ_BANK_PROBE(1)
+  `STQ_BANK_PROBE(2)
+  `STQ_BANK_PROBE(3)
+  `undef STQ_BANK_PROBE
+  `undef STQ_QUEUE
+  `undef STQ_WALK
+
+  // END OF BANK PROBES
 
   // CYCLE RECORD
   // One entry per cycle of the bench's own count, so that the model's drain cycles index it directly.
@@ -155,6 +224,20 @@ module stq_tb_throughput (
     logic       drain_sent;             // DRAIN issued by the tracker
     logic [2:0] drain_pointer;          // next interval to drain
     logic [3:0] drain_hold;             // part that holds the DRAIN of drain_pointer
+    logic [BANKS-1:0][2:0] walk_user;
+    logic [BANKS-1:0]      drain_walk;  // the walk is on a drain
+    logic [BANKS-1:0][2:0] walk_intv;
+    logic [BANKS-1:0][1:0] index_user;
+    logic [BANKS-1:0][1:0] line_user;
+    logic [BANKS-1:0]      index_wait;
+    logic [BANKS-1:0]      line_wait;
+    logic [BANKS-1:0]      drain_held;
+    logic [BANKS-1:0]      drain_ready;
+    logic [BANKS-1:0]      pin_load;    // a load at the bank's request pins
+    logic [BANKS-1:0]      bus_valid;
+    logic [BANKS-1:0]      bus_ready;
+    logic [BANKS-1:0][2:0] bus_intv;
+    logic [BANKS-1:0]      credit_stall;
   } cycle_t;
 
   cycle_t     history[$];
@@ -174,6 +257,7 @@ module stq_tb_throughput (
 
   // Cause and oldest state of the cycle before, because core_req_ready is a register.
   int         cause_before;
+  bit         credit_short_before [BANKS];
   bit         number_none_before;
   bit         bypass_full_before;
   int         oldest_before;
@@ -195,6 +279,11 @@ module stq_tb_throughput (
   longint     wait_count [BANKS][OPS];
   longint     wait_total [BANKS][OPS];
   int         wait_max [BANKS][OPS];
+
+  // LINE SUPPLY CHECKS
+  int         probe_mismatches;         // load slots and walk accesses against the wrapper pins
+  int         bus_mismatches;           // lines on a drain bus against the walk's line reads
+  int         supply_errors;            // intervals whose bank lines differ from their writes
 
   int         cycle_mismatches;
   bit         reported;
@@ -222,6 +311,11 @@ module stq_tb_throughput (
     w_seen = 0;
     paired = 0;
     cycle_mismatches = 0;
+    probe_mismatches = 0;
+    bus_mismatches = 0;
+    supply_errors = 0;
+    foreach (credit_short_before[b])
+      credit_short_before[b] = 0;
     reported = 0;
     failed = 0;
     foreach (stalls[i])
@@ -313,6 +407,40 @@ module stq_tb_throughput (
     else
       entry.drain_hold = 4'(PART_TRACKER);
 
+    // line supply
+    for (int b = 0; b < BANKS; b++) begin
+      bit index_slot;
+      bit line_slot;
+      bit line_new;
+      entry.pin_load[b] = stq_tb.dut.pin_req_valid[b] & ~stq_tb.dut.pin_req_store[b];
+      entry.bus_valid[b] = stq_tb.dut.drn_valid[b];
+      entry.bus_ready[b] = stq_tb.dut.drn_ready[b];
+      entry.bus_intv[b] = stq_tb.dut.drn_intv[b];
+      entry.walk_user[b] = 3'(walk_user(b));
+      entry.drain_walk[b] = walk_active[b] && walk_op[b] == stq_pkg::CMD_DRAIN;
+      entry.walk_intv[b] = walk_intv[b];
+      entry.index_wait[b] = index_wait[b];
+      entry.line_wait[b] = line_wait[b];
+      entry.drain_held[b] = drain_held[b];
+      entry.drain_ready[b] = drain_ready[b];
+      entry.credit_stall[b] = credit_stalled() && credit_short_before[b];
+
+      // A load reads the index one cycle after it reaches the bank's pins and the line three cycles after.
+      index_slot = cycle >= 1 && history[cycle - 1].pin_load[b];
+      line_slot = cycle >= 3 && history[cycle - 3].pin_load[b];
+      entry.index_user[b] = 2'(port_user(index_slot, walk_index[b], index_enable[b]));
+      entry.line_user[b] = 2'(port_user(line_slot, walk_line[b], line_enable[b]));
+      if ((index_slot && !index_enable[b]) || (walk_index[b] && (index_slot || !index_enable[b]))
+          || (walk_line[b] && (line_slot || !line_enable[b] || line_write[b])) || (line_slot && line_write[b]))
+        probe_mismatches++;
+
+      // Every verdict of the workload passes, so no drain is cancelled and each line read reaches the bus.
+      line_new = cycle >= 1 && entry.bus_valid[b]
+               && (!history[cycle - 1].bus_valid[b] || history[cycle - 1].bus_ready[b]);
+      if (cycle >= 2 && line_new != (history[cycle - 2].line_user[b] == 2'(PORT_WALK)))
+        bus_mismatches++;
+    end
+
     // writes in issue order, each counted when both its AW and its W have been taken
     if (stq_tb.dut.u_axi_wr.issue) begin
       issue_park.push_back(stq_tb.dut.u_axi_wr.issue_park);
@@ -337,9 +465,37 @@ module stq_tb_throughput (
     return entry;
   endfunction
 
+  function automatic bit credit_stalled();
+    return core_req_valid === 1'b1 && core_req_ready !== 1'b1 && !reset_term && cause_before == CAUSE_CREDITS;
+  endfunction
+
+  function automatic int walk_user(int bank);
+    if (!walk_active[bank])
+      return drain_held[bank] ? USER_HELD : USER_IDLE;
+    if (walk_stores[bank])
+      return USER_STORES;
+    if (walk_bus[bank])
+      return USER_BUS;
+    if (walk_op[bank] == stq_pkg::CMD_DRAIN)
+      return USER_DRAIN;
+    if (walk_op[bank] == stq_pkg::CMD_SWEEP)
+      return USER_SWEEP;
+    return USER_CLEAR;
+  endfunction
+
+  function automatic int port_user(bit load_slot, bit walk_access, bit enable);
+    if (load_slot)
+      return PORT_LOAD;
+    if (walk_access)
+      return PORT_WALK;
+    if (enable)
+      return PORT_STORE;
+    return PORT_FREE;
+  endfunction
+
   function automatic void count_banks();
     for (int b = 0; b < BANKS; b++) begin
-      if (walk[b] != WALK_IDLE && int'(walk_op[b]) < OPS)
+      if (walk_active[b] && int'(walk_op[b]) < OPS)
         walk_busy[b][walk_op[b]]++;
 
       // command waits, first in first out per queue
@@ -391,6 +547,8 @@ module stq_tb_throughput (
         walk_at_last = walk_busy;
     end
     cause_before = stall_cause();
+    for (int b = 0; b < BANKS; b++)
+      credit_short_before[b] = stq_tb.dut.u_req_port.credit_ready[b] !== 1'b1;
     number_none_before = none_open;
     bypass_full_before = bypass_full;
     oldest_before = oldest_state;
@@ -426,6 +584,167 @@ module stq_tb_throughput (
     if (previous.offered[number])
       return PART_OFFERED;
     return PART_BANK;
+  endfunction
+
+  // LINE SUPPLY OF ONE INTERVAL
+  // A line is new on a bank's drain bus when the bus was empty or taken in the cycle before.
+  function automatic bit new_line(int at, int bank);
+    return history[at].bus_valid[bank] && (!history[at - 1].bus_valid[bank] || history[at - 1].bus_ready[bank]);
+  endfunction
+
+  function automatic int interval_user(int at, int bank, int number);
+    int user;
+    user = int'(history[at].walk_user[bank]);
+    if ((user == USER_DRAIN || user == USER_BUS) && history[at].walk_intv[bank] != 3'(number))
+      return USER_OTHER;
+    return user;
+  endfunction
+
+  function automatic int pace_part(int at, int bank, int number);
+    if (history[at].line_user[bank] == 2'(PORT_WALK))
+      return PACE_READ;
+    if (history[at - 1].line_user[bank] == 2'(PORT_WALK))
+      return PACE_FLIGHT;
+    if (!history[at].drain_walk[bank] || history[at].walk_intv[bank] != 3'(number))
+      return PACE_OTHER;
+    if (history[at].walk_user[bank] == 3'(USER_BUS))
+      return PACE_BUS;
+    if (history[at].walk_user[bank] == 3'(USER_STORES))
+      return PACE_STORES;
+    if ((history[at].line_wait[bank] && history[at].line_user[bank] == 2'(PORT_LOAD))
+        || (history[at].index_wait[bank] && history[at].index_user[bank] == 2'(PORT_LOAD)))
+      return PACE_LOAD;
+    return PACE_SET;
+  endfunction
+
+  function automatic string relative(int at, int start);
+    return at < 0 ? "none" : $sformatf("%0d", at - start);
+  endfunction
+
+  function automatic string user_list(string prefix, longint counts [USERS], int upto);
+    string text;
+    text = "";
+    for (int u = 0; u <= upto; u++)
+      text = {text, $sformatf(" %s_%s=%0d", prefix, user_names[u], counts[u])};
+    return text;
+  endfunction
+
+  function automatic string pace_list(longint counts [PACES]);
+    string text;
+    text = "";
+    for (int p = 0; p < PACES; p++)
+      text = {text, $sformatf(" pace_%s=%0d", pace_names[p], counts[p])};
+    return text;
+  endfunction
+
+  function automatic string port_list(string prefix, longint counts [PORT_USERS]);
+    string text;
+    text = "";
+    for (int u = 0; u < PORT_USERS; u++)
+      text = {text, $sformatf(" %s_%s=%0d", prefix, port_names[u], counts[u])};
+    return text;
+  endfunction
+
+  // Lines and walk starts are looked for from the close, when the DRAIN goes out. The walk and port counts
+  // cover the drain figure's own cycles, from the drain start to the last write, and the lead counts those of
+  // them before the bank's first line. Of the lead cycles in which the walk is not yet on this drain, two more
+  // counts give those with a DRAIN in the bank that waits for its interval's stores and those with a DRAIN that
+  // may start. The pace covers the line reads from the first to the last, two cycles ahead of their lines.
+  function automatic void report_supply(stq_tb_interval interval, int start, int last, int bank_writes);
+    int lines_total;
+    lines_total = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      longint users [USERS];
+      longint lead [USERS];
+      longint pace [PACES];
+      int lead_stores;
+      int lead_walk;
+      longint index_users [PORT_USERS];
+      longint line_users [PORT_USERS];
+      int lines;
+      int walk_start;
+      int first_line;
+      int last_line;
+      int credits;
+      foreach (users[u]) begin
+        users[u] = 0;
+        lead[u] = 0;
+      end
+      foreach (pace[p])
+        pace[p] = 0;
+      foreach (index_users[u]) begin
+        index_users[u] = 0;
+        line_users[u] = 0;
+      end
+      lines = 0;
+      lead_stores = 0;
+      lead_walk = 0;
+      walk_start = -1;
+      first_line = -1;
+      last_line = -1;
+      credits = 0;
+      for (int at = interval.close_cycle; at <= last; at++) begin
+        if (walk_start < 0 && history[at].drain_walk[b] && history[at].walk_intv[b] == 3'(interval.number))
+          walk_start = at;
+        if (new_line(at, b) && history[at].bus_intv[b] == 3'(interval.number)) begin
+          lines++;
+          if (first_line < 0)
+            first_line = at;
+          last_line = at;
+        end
+        if (at >= start) begin
+          users[interval_user(at, b, interval.number)]++;
+          index_users[history[at].index_user[b]]++;
+          line_users[history[at].line_user[b]]++;
+          credits += int'(history[at].credit_stall[b]);
+        end
+      end
+      if (first_line >= 0) begin
+        for (int at = start; at < first_line; at++) begin
+          lead[interval_user(at, b, interval.number)]++;
+          if (!history[at].drain_walk[b] || history[at].walk_intv[b] != 3'(interval.number)) begin
+            lead_stores += int'(history[at].drain_held[b]);
+            lead_walk += int'(history[at].drain_ready[b]);
+          end
+        end
+        for (int at = first_line - 2; at < last_line - 2; at++)
+          pace[pace_part(at, b, interval.number)]++;
+      end
+      lines_total += lines;
+      $display("THROUGHPUT bank_interval id=%0d bank=%0d lines=%0d begin=%s first=%s last=%s%s%s%s%s%s%s credits=%0d",
+               interval.id, b, lines, relative(walk_start, start), relative(first_line, start),
+               relative(last_line, start), user_list("walk", users, USER_OTHER), user_list("lead", lead, USER_OTHER),
+               $sformatf(" lead_wait_stores=%0d lead_wait_walk=%0d", lead_stores, lead_walk), pace_list(pace),
+               port_list("index", index_users), port_list("line", line_users), credits);
+    end
+    if (lines_total != bank_writes) begin
+      supply_errors++;
+      $display("THROUGHPUT check bank_lines id=%0d lines=%0d writes=%0d FAIL", interval.id, lines_total, bank_writes);
+    end
+  endfunction
+
+  // The request window is the one of the walk lines, from the first request offered to the last.
+  function automatic void report_window(int bank);
+    longint users [USERS];
+    longint index_users [PORT_USERS];
+    longint line_users [PORT_USERS];
+    int credits;
+    foreach (users[u])
+      users[u] = 0;
+    foreach (index_users[u]) begin
+      index_users[u] = 0;
+      line_users[u] = 0;
+    end
+    credits = 0;
+    for (int at = first_offer; at <= last_offer && at >= 1; at++) begin
+      users[history[at].walk_user[bank]]++;
+      index_users[history[at].index_user[bank]]++;
+      line_users[history[at].line_user[bank]]++;
+      credits += int'(history[at].credit_stall[bank]);
+    end
+    $display("THROUGHPUT bank_window bank=%0d window=%0d%s%s%s credits=%0d", bank, last_offer - first_offer + 1,
+             user_list("walk", users, USER_IDLE), port_list("index", index_users), port_list("line", line_users),
+             credits);
   endfunction
 
   // REPORT
@@ -487,6 +806,7 @@ module stq_tb_throughput (
       int drain_sent;
       int last_bank;
       int writes;
+      int parks;
       int start;
       int first;
       int last;
@@ -509,6 +829,7 @@ module stq_tb_throughput (
           drain_sent = at;
 
       writes = 0;
+      parks = 0;
       last_bank = first - 1;
       for (int at = first; at <= last; at++)
         if (history[at].write) begin
@@ -517,6 +838,7 @@ module stq_tb_throughput (
             $display("THROUGHPUT check write_owner id=%0d cycle=%0d FAIL", interval.id, at);
           end
           writes++;
+          parks += int'(history[at].write_park);
           if (!history[at].write_park)
             last_bank = at;
         end
@@ -549,6 +871,7 @@ module stq_tb_throughput (
                interval.writes_issued, start - interval.verdict_cycle, first - start, last - first + 1,
                part_list("older_", older, PART_SETTLE, PART_MASTER), part_list("startup_", startup, PART_SETTLE, PART_MASTER),
                part_list("gap_", gaps, PART_BANK, PART_WRITE));
+      report_supply(interval, start, last, writes - parks);
       foreach (startup[p]) begin
         startup_total[p] += startup[p];
         older_total[p] += older[p];
@@ -590,6 +913,11 @@ module stq_tb_throughput (
       for (int op = 0; op < OPS; op++)
         $display("THROUGHPUT command_wait bank=%0d op=%s count=%0d total=%0d max=%0d", b, op_names[op],
                  wait_count[b][op], wait_total[b][op], wait_max[b][op]);
+    for (int b = 0; b < BANKS; b++)
+      report_window(b);
+    check("supply_lines", $sformatf("intervals_wrong=%0d", supply_errors), supply_errors == 0);
+    check("supply_probe", $sformatf("port_mismatches=%0d bus_mismatches=%0d", probe_mismatches, bus_mismatches),
+          probe_mismatches == 0 && bus_mismatches == 0);
 
     check("requests", $sformatf("offered=%0d bench_offered=%0d accepted=%0d bench_accepted=%0d", offered,
                                 stq_tb.u_core.offered_cycles, accepted, stq_tb.u_core.accepted_requests),
