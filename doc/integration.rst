@@ -529,9 +529,9 @@ Known limits
   0.162 ns and hold by 0.037 ns in the functional mode, and every bus of the bus
   plan has at least 1.28 ns of setup slack and 0.045 ns of hold (r14, equal in
   the release run r16).
-- The outline is fixed at RTL freeze: the bank is 1870 x 640 um at 53.8%, and
-  the top's corner region 1314.32 x 680.4 um at 53.2%, in a bounding box of
-  5124.48 x 4494.42 um (r13, r14).
+- The outline is fixed at RTL freeze: the bank is 1870 x 640 um at 53.8% of
+  its core, and the top's corner region 1314.32 x 680.4 um at 53.2%, in a
+  bounding box of 5124.48 x 4494.42 um (r13, r14).
 - The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of
   the top that looks inside the banks and their SRAMs with the kit's offgrid
   rules reports 17,408 of them, all inside the two SRAM macros (r16). Sign-off checks

@@ -201,11 +201,11 @@ timing. A dash means the run did not reach that figure.
      - `r18_bank_area.rst`
    * - r19
      - top, RTL variants of the bank's line supply and the write master
-     - workload run on nine seeds for six variants, none kept; bank synthesis of the last
+     - workload run on nine seeds for six variants, none kept; synthesis of both levels and bank placement of the last
      - -1.352 (bank synthesis, ideal clocks)
      - -
      - -
      - -
      - -
-     - best drain 1.93 mean, 2.05 worst; bank 270,462 um2 of cells at synthesis against 232,704
+     - best drain 1.93 mean, 2.05 worst; its bank places at 55.98% of the core against 52.01%
      - `r19_line_supply_variants.rst`

@@ -164,15 +164,38 @@ and ``make bank-area`` on its netlist, against the release 1.0 netlist:
 The drain unit grows by 213 flip-flops (the skid register and the tag that
 travels with a line in flight take 193 of them) and by 27,000 um2 of logic, in
 the pipeline's set choice, its put-back into the map and the clear's choice of
-the lowest set of any interval's map. From synthesis to the final layout the
-release 1.0 bank grew by a factor of 1.39 (r18). At that factor E3c needs about
-52,000 um2 more than release 1.0, so its bank would use about 58% of its core,
-against the 54% that the utilization target allows and the 3,982 um2 of room
-that r18 found. The write master's second line for each bank adds 692
-flip-flops at the top, about 44,000 um2 of scan flip-flops alone in a corner
-region that has about 7,100 um2 left below 54%. Neither fits the locked
-outlines, and the worst slack of the bank's netlist before any repair is 1.1 ns
-further from closure than release 1.0's.
+the lowest set of any interval's map. We also took the E3c bank through the
+bank's flow to placement (``make bank-place``) and ran ``make bank-area`` on the
+placed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed bank
+     - Standard cells without fill (um2)
+     - Of the core, diodes counted
+     - Room below 54% (um2)
+   * - release 1.0
+     - 303,952
+     - 52.01%
+     - 23,646
+   * - E3c
+     - 351,076
+     - 55.98%
+     - -23,477
+
+Release 1.0 went from 52.01% at placement to 53.66% after the clock tree, hold
+repair and routing (r18). With the same growth E3c ends near 57.6% of its core,
+so it needs about 43,000 um2 more than the 54% ceiling allows, against the
+3,982 um2 of room that release 1.0 leaves. Its netlist also starts 1.1 ns
+further from closure.
+
+The top was synthesized with the E3c RTL and the release 1.0 bank views (the
+bank's ports are unchanged). Its own logic grows from 18,704 to 23,557 cells and
+from 4,748 to 5,444 flip-flops, and its area at synthesis by 68,970 um2, nearly
+all of it the second line register of each bank in the write master and its
+muxes. The corner region has about 7,100 um2 left below 54% (r16). Neither level
+fits its locked outline.
 
 Not run
 -------
@@ -182,9 +205,8 @@ every run of the top's testbench through the sign-off command (``signoff run
 signoff/stq_top.toml --only design,bench``): 14 of 14 design items and 16 of 16
 bench items passed, with request rate 99.9%, drain 2.00 cycles per line and load
 latency 8 to 8 in the sign-off workload run. No protocol model was
-updated, no design review was held, and no variant was placed or routed, since
-none reached both throughput goals on every seed and none fits the outline. The
-area figures are estimates from synthesis. The top's area for E3a to E3c was
-not synthesized, because the top's netlist needs the bank's views, and is an
-estimate from the flip-flop count. Smaller designs of the same steps, such as
-one skid register at the write master shared by the banks, were not built.
+updated, no design review was held, and no variant went past the bank's
+placement, since none reached both throughput goals on every seed and none fits
+the outline. The final areas are estimates from synthesis and placement.
+Smaller designs of the same steps, such as one skid register at the write
+master shared by the banks, were not built.

@@ -15,12 +15,16 @@ drain goal is missed: 2.20 cycles per line against at most 2.0. The own checks a
 which allows nothing open, passes the bank and fails the top on that goal. The table gives each target of the
 specification against the figure of the release run; the runs are recorded in `runs/`.
 
+A redesign of the bank's line supply, meant for a release 1.1, was measured and not kept (r17 to r19). Its best
+variant reached 1.93 cycles per line on average over nine seeds but 2.05 on the worst, and its bank would need
+about 43,000 um2 more cells than the locked outline leaves room for. Release 1.0 stays the released design.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank +0.679 ns; top +0.171 ns in func, +0.562 ns in shift | r16 |
 | Hold at the fast corner | slack at least 0 | bank +0.044 ns; top +0.133 ns | r16 |
 | Flat timing across both levels, sign-off parasitics | slack at least 0 | func setup +0.162 ns, hold +0.037 ns; shift setup +0.387 ns, hold +0.037 ns; every bus of the bus plan positive | own check, r16 |
-| Utilization of each partition | 52% +- 2 | bank 53.8%; corner region 53.2% | own check, r16 |
+| Utilization of each partition | 52% +- 2 | bank 53.7% of its core (53.8% by the sign-off command, which counts the antenna diodes; 53.2% of the outline); corner region 53.2% | own check, r16, r18 |
 | Channels between partitions | at most 30 um | 20.00 um in each arm, 29.82 um to the corner region | r16 |
 | Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the floorplan check and the routing | r16 |
 | TopMetal2 spacing (TM2.bR), no shape in the notch | 5 um, none | 0 pairs under 5 um, 0 shapes | own checks, r16 |
@@ -39,7 +43,10 @@ number when its CLEAR goes out, and drains give the SRAM ports to waiting stores
 since commit 65d799f. The figures above come from the release run of commit af98234 (r16), which rebuilt both
 levels from a clean clone in 30 minutes and gave the same figures as runs r13 (bank) and r14 (top).
 `runs/signoff.csv` holds the recorded figures of both levels, and the release runs matched them. Everything that
-is not met stands in `signoff/pending` with its figure and cause. Later commits change only documents.
+is not met stands in `signoff/pending` with its figure and cause. Later commits change documents, the throughput
+accounting and the report and picture goals; the RTL, constraints and layout scripts are those of release 1.0.
+The testbench files other than the throughput accounting are locked with the limits, and `signoff run --only lock`
+compares them.
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table with every
@@ -64,12 +71,18 @@ Closed:
 
 Open:
 - Drain rate: 2.20 cycles per line in the sign-off run (target 2.0), 2.12 to 2.31 over nine seeds. The banks' line
-  supply paces it: each bank's walk sends at most a line every two cycles and is busy a third of the time on drains
-  and a third on clears, so the tail of an interval whose lines sit in one bank runs at half the write rate. A
-  quicker hand-over at the top moved those cycles without reducing them (r15). A faster or second walk, with clears
-  taken off it, would be needed, and the bank's 53.8% of its outline leaves no room for it (r12, r15).
+  supply paces it (r17): a bank sends a line about every 3.2 cycles, because it reads a line at most every other
+  cycle and the write master takes a bank's line every other cycle, and a drain in a bank waits for its interval's
+  last stores, whose index port the clears share. Intervals with most of their lines in one bank drain at 3.24
+  cycles a line and the others at 2.11. Three attempts missed the goal: the drain read-ahead and early retirement
+  (r12), a quicker hand-over at the top (r15), and a bank with a clear beside its walk, a line a cycle, a walk of
+  one set a cycle and a write master that takes a bank's line every cycle (r19). The last reached 2.00 in the
+  sign-off run and 1.76 to 2.05 over nine seeds, but its bank synthesizes to 270,462 um2 of cells against
+  232,704 and places at 55.98% of the bank's core, near 57.6% after layout against the 54% ceiling, and its write
+  master adds 68,970 um2 at synthesis in a corner region with about 7,100 um2 left (r18, r19).
 - Request rate on other seeds: four of eight more workload seeds stall 3 to 10 cycles on bank store credits (99.6 to
-  99.8%). Twelve store slots stalled on no seed but put the bank at 54.7% of its outline (r12). Both seed results
+  99.8%). Twelve store slots stalled on no seed but put the bank at 54.7% of its outline (r12). The r19 variant
+  with the clear beside the walk met the rate on every seed, and does not fit (see above). Both seed results
   stand in `signoff/pending` under the own key `throughput`.
 - Mutant survivors not settled by a test or a proof (r16): at the top, a counter bit that needs 2^25 events, a
   clear-done term in one bank (settled by an argument only) and three control mutants that change only when a drain
@@ -97,6 +110,8 @@ netlist against the RTL, and the early constraint checks of both levels.
 | `make check-own` | scan shift, four-state reset, flat timing, clocks and utilization, notch, TopMetal2 spacing |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
 | `make throughput` | the workload run on seeds 1 to 9 with its cycle accounting, summed up in `build/throughput/summary.txt` |
+| `make bank-area` | the bank's cell area by unit and kind, from its final DEF or a synthesized netlist |
+| `make bank-image-routed` | the picture of the routed bank in `doc/images/stq_bank.png` |
 
 The project needs the IHP SG13G2 kit, OpenROAD-flow-scripts, KLayout and the `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS signs a level off. The team's synthesis, place-and-route, simulation and
