@@ -209,3 +209,13 @@ timing. A dash means the run did not reach that figure.
      - -
      - best drain 1.93 mean, 2.05 worst; its bank places at 55.98% of the core against 52.01%
      - `r19_line_supply_variants.rst`
+   * - r20
+     - top, RTL of release 1.0
+     - directed cases and port traces of three port-sharing mutants; mutant run with an extra bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - control mutants 17 of 20 with the extra bench, 16 of 20 by the locked testbench
+     - `r20_port_sharing_mutants.rst`

@@ -99,6 +99,15 @@ sources.VSS = [
 [decks]
 extra_rules = false
 
+# DIRECTED CASE
+# The traces run replays a fixed list of cases, so a case written after the testbench was locked runs as a bench
+# of its own. This one stops the bank when a drain gives the SRAM ports to stores that wait for a clear.
+[[extra_bench]]
+top = "stq_tb"
+files = ["tb/stq_tb_pkg.sv", "tb/stq_tb_interval.sv", "tb/stq_tb_model.sv", "tb/stq_tb_core.sv", "tb/stq_tb_checker.sv",
+         "tb/stq_tb_axi_slave.sv", "tb/stq_tb_ahb_master.sv", "tb/stq_tb.sv"]
+plusargs = ["+test=traces +trace=ports_yield_retired.txt"]
+
 # BANK PARTITIONS
 [[macro]]
 name = "stq_bank"

@@ -44,7 +44,8 @@ since commit 65d799f. The figures above come from the release run of commit af98
 levels from a clean clone in 30 minutes and gave the same figures as runs r13 (bank) and r14 (top).
 `runs/signoff.csv` holds the recorded figures of both levels, and the release runs matched them. Everything that
 is not met stands in `signoff/pending` with its figure and cause. Later commits change documents, the throughput
-accounting and the report and picture goals; the RTL, constraints and layout scripts are those of release 1.0.
+accounting, directed cases with an extra bench in the top's sign-off configuration (r20), and the report and picture
+goals; the RTL, constraints and layout scripts are those of release 1.0.
 The testbench files other than the throughput accounting are locked with the limits, and `signoff run --only lock`
 compares them.
 
@@ -84,9 +85,11 @@ Open:
   99.8%). Twelve store slots stalled on no seed but put the bank at 54.7% of its outline (r12). The r19 variant
   with the clear beside the walk met the rate on every seed, and does not fit (see above). Both seed results
   stand in `signoff/pending` under the own key `throughput`.
-- Mutant survivors not settled by a test or a proof (r16): at the top, a counter bit that needs 2^25 events, a
-  clear-done term in one bank (settled by an argument only) and three control mutants that change only when a drain
-  or store gets the SRAM ports; in the bank, a CANCEL that the bank ignores (only the time to the end of the sweep
+- Mutant survivors not settled by a test or a proof (r16, r20): at the top, a counter bit that needs 2^25 events, a
+  clear-done term in one bank (settled by an argument only), and two control mutants that change only the cycles in
+  which a drain or a store gets the SRAM ports, which the sign-off command's run cannot see and a directed case
+  shows at the ports (`tests/cases/mutant_ports`). A third such mutant stops the bank; an extra bench of the same
+  testbench now catches it, but only the locked testbench counts at a release (80% of control mutants). In the bank, a CANCEL that the bank ignores (only the time to the end of the sweep
   changes), the drain queue count left unreset (an argument shows that every reset of the specified length empties
   it), and three that change only the timing of a walk (argument). Two proofs settle a probe flag left unreset and
   the index enable held on. Two of the top's caught control mutants are caught only through a bounded wait for a
