@@ -94,6 +94,9 @@ Open:
   it), and three that change only the timing of a walk (argument). Two proofs settle a probe flag left unreset and
   the index enable held on. Two of the top's caught control mutants are caught only through a bounded wait for a
   park.
+- The locked testbench's traces run replays a fixed list of cases, so cases written since (`tests/cases/ports_*.txt`)
+  run only one by one, through an extra bench or `tests/cases/mutant_ports/run.sh`; `signoff/pending` lists this as
+  `traces_list`.
 - The kit's extra DRC rules are left out at both levels, as they are at a release of a block of over 10,000 cells.
 
 ## Building and testing
