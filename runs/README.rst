@@ -211,7 +211,7 @@ timing. A dash means the run did not reach that figure.
      - `r19_line_supply_variants.rst`
    * - r20
      - top, RTL of release 1.0
-     - directed cases and port traces of three port-sharing mutants; mutant run with an extra bench
+     - directed cases and port traces of the timing-only mutant survivors of both draws; mutant run with an extra bench
      - -
      - -
      - -

@@ -1,5 +1,5 @@
-Port effects of the three port-sharing mutants
-==============================================
+Port effects of the surviving control and timing mutants
+========================================================
 
 Three control mutants of the top's draw survived every mutant run up to r16.
 Each changes only which of a store and a drain gets a bank's SRAM ports, and
@@ -57,5 +57,47 @@ extra bench, and 16 of 20 (80%) by the locked testbench alone, which is what
 counts at a release. Mutants 92 and 103 change only cycles, so they still
 survive the sign-off command's run, and the cases above are what shows them.
 
-Not run: the port script in the four-state simulator, and the bank's own mutant draw, which has
-none of these three.
+The bank's own draw
+-------------------
+
+The same script now also covers the survivors of the bank's own draw, which
+mutates ``u_bank1`` inside the top's testbench (the sixth, the index SRAM
+enable held on, is settled by the proof in ``tests/cases/proof_index_read_use``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (r16 draw)
+     - Case
+     - First difference at the ports
+   * - 5, a bit of the first-set search stuck
+     - ``ports_start_set.txt``
+     - cycle 122, an AXI4 write on the RTL only (the writes come two cycles late)
+   * - 9, the clock gate of one interval's set map always on
+     - ``ports_map_gate.txt``
+     - cycle 132, an AXI4 write on the RTL only
+   * - 103, the bank ignores CANCEL
+     - ``ports_cancel.txt``
+     - cycle 182, ``core_req_ready`` 1 on the RTL, 0 on the mutant until cycle 216
+   * - 106, a sweep that leaves its interval's map
+     - ``ports_map_wipe.txt``
+     - cycle 162, an AXI4 write on the RTL only
+   * - 14, the drain queue's count never reset
+     - none
+     - no difference on the core reset run, nor from any start value 1 to 7 of
+       the count written just after the first reset falls
+
+The testbench passes on all five, since each changes only cycles. Mutant 14
+cannot change the ports: during a reset the walk is idle and the queue pops its
+head at every edge, so the count, at most 7, is 0 within seven of the at least
+16 edges that the bank sees of every reset. ``run.sh`` checks that the dumps
+are equal for it, and printed ``FAIL`` when that check was given a mutant that
+does change the core reset run (``set_done.patch --same``). The whole script
+passed in 10 minutes on four CPUs.
+
+Not run and open: the port script in the four-state simulator; a search for a
+sequence in which a cancelled line stays in the bank's drain output past the end
+of the sweep and is then written under the reused number (mutant 103); and a
+check that the RTL's port timing does not depend on the power-up state of its
+registers without reset, which a fully random start in the simulator suggested
+but could not separate from the mutant.

@@ -85,15 +85,15 @@ Open:
   99.8%). Twelve store slots stalled on no seed but put the bank at 54.7% of its outline (r12). The r19 variant
   with the clear beside the walk met the rate on every seed, and does not fit (see above). Both seed results
   stand in `signoff/pending` under the own key `throughput`.
-- Mutant survivors not settled by a test or a proof (r16, r20): at the top, a counter bit that needs 2^25 events, a
-  clear-done term in one bank (settled by an argument only), and two control mutants that change only the cycles in
-  which a drain or a store gets the SRAM ports, which the sign-off command's run cannot see and a directed case
-  shows at the ports (`tests/cases/mutant_ports`). A third such mutant stops the bank; an extra bench of the same
-  testbench now catches it, but only the locked testbench counts at a release (80% of control mutants). In the bank, a CANCEL that the bank ignores (only the time to the end of the sweep
-  changes), the drain queue count left unreset (an argument shows that every reset of the specified length empties
-  it), and three that change only the timing of a walk (argument). Two proofs settle a probe flag left unreset and
-  the index enable held on. Two of the top's caught control mutants are caught only through a bounded wait for a
-  park.
+- Mutant survivors of the sign-off command's runs (r16, r20): at the top, a counter bit that needs 2^25 events and
+  a clear-done term in one bank (settled by an argument only). Seven more change only cycles, which the testbench
+  does not judge: two of the top's draw that change when a drain or a store gets the SRAM ports, and four of the
+  bank's draw (a first-set search bit, a map's clock gate, the CANCEL decode and a sweep's map wipe). A directed
+  case shows each at the ports (`tests/cases/mutant_ports`). A third port-sharing mutant stops the bank, and an
+  extra bench of the same testbench now catches it, but only the locked testbench counts at a release (80% of the
+  top's control mutants). The bank's drain queue count left unreset cannot change the ports (every reset of the
+  specified length empties it, which the script checks), and two proofs settle a probe flag left unreset and the
+  index enable held on. Two of the top's caught control mutants are caught only through a bounded wait for a park.
 - The locked testbench's traces run replays a fixed list of cases, so cases written since (`tests/cases/ports_*.txt`)
   run only one by one, through an extra bench or `tests/cases/mutant_ports/run.sh`; `signoff/pending` lists this as
   `traces_list`.
