@@ -28,4 +28,5 @@ min = 313500                   # two 64x64 and three 256x48 SRAMs
 
 [[goal]]
 figure = "die_area_um2"
-max = 1197000                  # the 1870 x 640 um outline that 52% utilization gives (1,196,800 um2)
+max = 1346400                  # 1870 x 720 um: the outline that 52% utilization gives for a bank that
+                               # sends a line a cycle (est. from its placement in r19), rounded up

@@ -96,4 +96,5 @@ max = 0                        # the same latency from every bank
 
 [[goal]]
 figure = "die_area_um2"
-max = 23032000                 # bounding box of the L, 5124.48 x 4494.42 um (23,031,565 um2)
+max = 24300000                 # bounding box of the L for 720 um banks and a corner region grown for
+                               # the write master's line queues (est. 23.9 mm2 at 52%), rounded up
