@@ -5,6 +5,7 @@
     "rtl/stq_clock_gate.sv",
     "rtl/stq_sync.sv",
     "rtl/stq_reset_sync.sv",
+    "rtl/stq_reset_stage.sv",
     "rtl/stq_repeater.sv",
     "rtl/stq_sram_64x64.sv",
     "rtl/stq_sram_256x48.sv",

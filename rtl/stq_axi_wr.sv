@@ -1,9 +1,13 @@
 // AXI4 write master that writes each verified interval to memory.
 module stq_axi_wr
   import stq_pkg::*;
+#(
+  parameter int OVERFLOW = 2                               // line entries shared by the banks
+)
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         link_rst_n,         // core reset one stage ahead of rst_n
   input  logic                         scan_en,
 
   // BANK DRAIN
@@ -23,6 +27,7 @@ module stq_axi_wr
   input  logic                         sweep_active,
   input  logic [INTVS-1:0]             sweep_mask,
   output logic                         drain_issued,
+  output logic                         swept_lines,        // a swept line is left here or on a bank's bus
   output logic                         written_valid,
   output logic [INTV_W-1:0]            written_intv,
 
@@ -94,13 +99,11 @@ module stq_axi_wr
   assign outstanding_ok = outstanding < 5'(OUTSTANDING);
 
   // LINE INPUT REGISTERS
-  // The far banks' drain buses arrive late through the near bank's feedthrough, so every bank's bus
-  // goes straight into a register of its own. A bank is taken every other cycle, which is the rate at
-  // which it can send lines, and only while its register is empty or being emptied. A line of a later
-  // interval waits in the register, and the bank behind it, until that interval is written.
+  // Each bank's bus goes straight into a slot of its own, which always holds that bank's oldest line here.
+  // A line that arrives while its bank's slot stays full waits in a shared overflow entry and moves into
+  // the slot when the slot empties, so every bank's lines keep their order.
   logic [BANKS-1:0]              taken;                // cmd_drn_ready of the last cycle
   logic [BANKS-1:0]              arrived;              // the bank's drn_valid at the last edge
-  logic [BANKS-1:0]              held;
   logic [INTV_W-1:0]             arrived_intv [BANKS];
   logic [BANKS-1:0]              waiting;              // a line of the interval being written is on the bus
   logic [BANKS-1:0]              slot_full;
@@ -109,81 +112,249 @@ module stq_axi_wr
   logic [BANKS-1:0]              slot_drop;
   logic [INTV_W-1:0]             slot_intv  [BANKS];
   logic [TAG_W-1:0]              slot_tag   [BANKS];
+  logic [SET_W-1:0]              slot_set   [BANKS];
   logic [7:0]                    slot_index [BANKS];   // {set, bank}
   logic [127:0]                  slot_data  [BANKS];
   logic [15:0]                   slot_mask  [BANKS];
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_slot
-    logic               slot_clk;
-    logic [INTV_W-1:0]  intv;
-    logic [SET_W-1:0]   set;
-    logic [TAG_W-1:0]   tag;
-    logic [127:0]       data;
-    logic [15:0]        mask;
+  logic [OVERFLOW-1:0]           over_full;
+  logic [BANK_W-1:0]             over_bank  [OVERFLOW];
+  logic [INTV_W-1:0]             over_intv  [OVERFLOW];
+  logic [TAG_W-1:0]              over_tag   [OVERFLOW];
+  logic [SET_W-1:0]              over_set   [OVERFLOW];
+  logic [127:0]                  over_data  [OVERFLOW];
+  logic [15:0]                   over_mask  [OVERFLOW];
+  logic [OVERFLOW-1:0]           over_older [OVERFLOW]; // [i][j]: entry j arrived before entry i
+  logic [OVERFLOW-1:0]           over_drop;
+  logic [OVERFLOW-1:0]           over_leave;           // moves into its bank's slot
+  logic [OVERFLOW-1:0]           over_load;
+  logic [OVERFLOW-1:0]           over_reserved;        // kept for the line of over_source
+  logic [BANK_W-1:0]             over_source [OVERFLOW];
 
-    stq_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (drn_ready[b]),
-      .scan_en (scan_en),
-      .gclk    (slot_clk)
-    );
+  logic [BANKS-1:0]              push;
+  logic [BANKS-1:0]              pop;
+  logic [BANKS-1:0]              has_over;             // the bank has a line in the overflow
+  logic [BANKS-1:0]              refill;
+  logic [OVERFLOW-1:0]           over_kept   [BANKS];  // the bank's overflow lines that stay
+  logic [OVERFLOW-1:0]           refill_pick [BANKS];  // the oldest of them
+  logic [BANKS-1:0]              to_slot;
+  logic [BANKS-1:0]              to_over;
 
-    always_ff @(posedge slot_clk) begin
-      intv <= bank_drn_intv[b];
-      set <= bank_drn_set[b];
-      tag <= bank_drn_tag[b];
-      data <= bank_drn_data[b];
-      mask <= bank_drn_mask[b];
-    end
+  assign push = drn_ready & bank_drn_valid;
+  assign pop = slot_move | slot_drop;
 
-    assign slot_intv[b] = intv;
-    assign slot_tag[b] = tag;
-    assign slot_index[b] = {set, BANK_W'(b)};
-    assign slot_data[b] = data;
-    assign slot_mask[b] = mask;
-  end
-
-  assign slot_full = (taken & arrived) | held;
-
-  // Lines read ahead of a failed verdict may still arrive while the sweep runs, and are dropped.
+  // Lines read ahead of a failed verdict may still arrive while the sweep runs. Every register drops them.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       slot_drop[b] = slot_full[b] & sweep_active & sweep_mask[slot_intv[b]];
       slot_match[b] = slot_full[b] & (slot_intv[b] == drain_intv) & drain_go & ~slot_drop[b];
+    end
+    for (int e = 0; e < OVERFLOW; e++) begin
+      over_drop[e] = over_full[e] & sweep_active & sweep_mask[over_intv[e]];
+    end
+  end
+
+  // SLOT REFILL
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < OVERFLOW; e++) begin
+        over_kept[b][e] = over_full[e] & ~over_drop[e] & (over_bank[e] == BANK_W'(b));
+      end
+      for (int e = 0; e < OVERFLOW; e++) begin
+        refill_pick[b][e] = over_kept[b][e] & ((over_kept[b] & over_older[e]) == '0);
+      end
+      has_over[b] = over_kept[b] != '0;
+      refill[b] = (pop[b] | ~slot_full[b]) & has_over[b];
+      to_slot[b] = push[b] & (~slot_full[b] | pop[b]) & ~has_over[b];
+      to_over[b] = push[b] & ~to_slot[b];
+    end
+    over_leave = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (refill[b]) begin
+        over_leave = over_leave | refill_pick[b];
+      end
+    end
+    for (int e = 0; e < OVERFLOW; e++) begin
+      over_load[e] = over_reserved[e] & to_over[over_source[e]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (to_slot[b]) begin
+        slot_intv[b] <= bank_drn_intv[b];
+        slot_tag[b] <= bank_drn_tag[b];
+        slot_set[b] <= bank_drn_set[b];
+        slot_data[b] <= bank_drn_data[b];
+        slot_mask[b] <= bank_drn_mask[b];
+      end
+      for (int e = 0; e < OVERFLOW; e++) begin
+        if (refill[b] && refill_pick[b][e]) begin
+          slot_intv[b] <= over_intv[e];
+          slot_tag[b] <= over_tag[e];
+          slot_set[b] <= over_set[e];
+          slot_data[b] <= over_data[e];
+          slot_mask[b] <= over_mask[e];
+        end
+      end
+    end
+    for (int e = 0; e < OVERFLOW; e++) begin
+      if (over_load[e]) begin
+        over_bank[e] <= over_source[e];
+        over_intv[e] <= bank_drn_intv[over_source[e]];
+        over_tag[e] <= bank_drn_tag[over_source[e]];
+        over_set[e] <= bank_drn_set[over_source[e]];
+        over_data[e] <= bank_drn_data[over_source[e]];
+        over_mask[e] <= bank_drn_mask[over_source[e]];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_slot
+    assign slot_index[b] = {slot_set[b], BANK_W'(b)};
+  end
+
+  // READY
+  // Ready is a register, so it is granted for the state after this edge. A bank whose slot will be empty
+  // may send, and so may as many of the others as overflow entries will be free, each with an entry kept
+  // for its line. The banks of the interval being written take the entries in turn. A bank whose slot
+  // holds a line of a later interval comes last, because its next lines must wait for that interval too.
+  logic [BANKS-1:0]              slot_full_next;
+  logic [OVERFLOW-1:0]           over_full_next;
+  logic [BANKS-1:0]              later;                // the slot keeps a line of another interval
+  logic [BANKS-1:0]              grant;
+  logic [OVERFLOW-1:0]           reserve;
+  logic [BANK_W-1:0]             reserve_source [OVERFLOW];
+  int                            free_left;
+  logic [BANK_W-1:0]             grant_first;          // first bank in the turn of the next grant
+  logic [BANK_W-1:0]             grant_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      slot_full_next[b] = to_slot[b] | refill[b] | (slot_full[b] & ~pop[b]);
+      later[b] = slot_full[b] & (slot_intv[b] != drain_intv);
+    end
+    for (int e = 0; e < OVERFLOW; e++) begin
+      over_full_next[e] = over_load[e] | (over_full[e] & ~over_drop[e] & ~over_leave[e]);
+    end
+    grant = '0;
+    reserve = '0;
+    for (int e = 0; e < OVERFLOW; e++) begin
+      reserve_source[e] = '0;
+    end
+    grant_next = grant_first;
+    for (int i = 0; i < BANKS; i++) begin
+      logic [BANK_W-1:0] b;
+      b = grant_first + BANK_W'(i);
+      if (slot_full_next[b] && !later[b]) begin
+        for (int e = 0; e < OVERFLOW; e++) begin
+          if (!over_full_next[e] && !reserve[e] && !grant[b]) begin
+            reserve[e] = 1'b1;
+            reserve_source[e] = b;
+            grant[b] = 1'b1;
+            grant_next = b + BANK_W'(1);
+          end
+        end
+      end
+    end
+    // A bank of a later interval takes an entry only while another stays free for the interval being written.
+    free_left = 0;
+    for (int e = 0; e < OVERFLOW; e++) begin
+      free_left = free_left + int'(!over_full_next[e] && !reserve[e]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (slot_full_next[b] && later[b] && free_left > 1) begin
+        for (int e = 0; e < OVERFLOW; e++) begin
+          if (!over_full_next[e] && !reserve[e] && !grant[b]) begin
+            reserve[e] = 1'b1;
+            reserve_source[e] = BANK_W'(b);
+            grant[b] = 1'b1;
+          end
+        end
+        free_left = free_left - 1;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drn_ready <= '0;
+      slot_full <= '0;
+      over_full <= '0;
+      over_reserved <= '0;
+      grant_first <= '0;
       taken <= '0;
       arrived <= '0;
-      held <= '0;
+      for (int e = 0; e < OVERFLOW; e++) begin
+        over_source[e] <= '0;
+        over_older[e] <= '0;
+      end
       for (int b = 0; b < BANKS; b++) begin
         arrived_intv[b] <= '0;
       end
     end else begin
-      drn_ready <= ~drn_ready & (~slot_full | slot_move | slot_drop);
+      slot_full <= slot_full_next;
+      over_full <= over_full_next;
+      drn_ready <= ~slot_full_next | grant;
+      over_reserved <= reserve;
+      grant_first <= grant_next;
+      for (int e = 0; e < OVERFLOW; e++) begin
+        over_source[e] <= reserve_source[e];
+        if (over_load[e]) begin
+          over_older[e] <= over_full & ~over_leave & ~over_drop;
+        end else begin
+          over_older[e] <= over_older[e] & ~over_load;
+        end
+      end
       taken <= drn_ready;
       arrived <= bank_drn_valid;
-      held <= slot_full & ~slot_move & ~slot_drop;
       for (int b = 0; b < BANKS; b++) begin
         arrived_intv[b] <= bank_drn_intv[b];
       end
     end
   end
 
+  // SWEPT LINES
+  // The tracker ends a sweep, and reuses its numbers, only once no swept line is left here or on a bus.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swept_lines <= 1'b0;
+    end else begin
+      swept_lines <= 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (sweep_active && ((slot_full[b] && sweep_mask[slot_intv[b]])
+                             || (bank_drn_valid[b] && sweep_mask[bank_drn_intv[b]]))) begin
+          swept_lines <= 1'b1;
+        end
+      end
+      for (int e = 0; e < OVERFLOW; e++) begin
+        if (sweep_active && over_full[e] && sweep_mask[over_intv[e]]) begin
+          swept_lines <= 1'b1;
+        end
+      end
+    end
+  end
+
   // LINE CHOICE
-  // Lines of the interval being written go out one a cycle, the lowest bank first.
+  // Lines of the interval being written go out one a cycle, the banks in turn.
   logic [BANK_W-1:0]  pick;
+  logic [BANK_W-1:0]  pick_first;          // first bank in the turn of the next write
   logic               line_ready;
 
   always_comb begin
-    pick = '0;
-    for (int b = BANKS - 1; b >= 0; b--) begin
-      if (slot_match[b]) begin
-        pick = b[BANK_W-1:0];
+    pick = pick_first;
+    for (int i = BANKS - 1; i >= 0; i--) begin
+      if (slot_match[pick_first + BANK_W'(i)]) begin
+        pick = pick_first + BANK_W'(i);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_first <= '0;
+    end else if (issue_line) begin
+      pick_first <= pick + BANK_W'(1);
     end
   end
 
@@ -304,6 +475,16 @@ module stq_axi_wr
   end
 
   // RESPONSES
+  // BREADY takes the reset ahead of this unit's stage, so that it is high from the third edge after rst_n
+  // rises, as the AXI4 link expects once the clk domain is out of reset. No response can be due then.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      m_axi_bready <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+    end
+  end
+
   logic               response_valid;
   logic [1:0]         response_code;
 
@@ -317,7 +498,6 @@ module stq_axi_wr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axi_bready <= 1'b0;
       response_valid <= 1'b0;
       response_code <= '0;
       write_count <= '0;
@@ -327,7 +507,6 @@ module stq_axi_wr
       ev_axi_error <= 1'b0;
       axi_error_addr <= '0;
     end else begin
-      m_axi_bready <= 1'b1;
       response_valid <= m_axi_bvalid & m_axi_bready;
       response_code <= m_axi_bresp;
       ev_line <= m_axi_awvalid & m_axi_awready;

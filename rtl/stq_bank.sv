@@ -96,10 +96,18 @@ module stq_bank
   logic [1:0]             command_op;
   logic [INTV_W-1:0]      command_intv;
   logic                   command_pop;
+  logic                   clear_valid;
+  logic [INTV_W-1:0]      clear_intv;
+  logic                   clear_urgent;
+  logic                   clear_pop;
   logic                   cancel_valid;
   logic [INTV_W-1:0]      cancel_intv;
   logic                   store_done;
   logic [INTV_W-1:0]      store_done_intv;
+  logic [3:0]             held_valid;
+  logic [3:0][INTV_W-1:0] held_intv;
+  logic [3:0][SET_W-1:0]  held_set;
+  logic [INTVS-1:0]       stores_left;
 
   stq_bank_in u_in (
     .clk          (clk),
@@ -140,10 +148,17 @@ module stq_bank
     .crd_return   (crd_return),
     .store_done   (store_done),
     .store_done_intv (store_done_intv),
+    .held_valid   (held_valid),
+    .held_intv    (held_intv),
+    .stores_left  (stores_left),
     .command_valid (command_valid),
     .command_op   (command_op),
     .command_intv (command_intv),
     .command_pop  (command_pop),
+    .clear_valid  (clear_valid),
+    .clear_intv   (clear_intv),
+    .clear_urgent (clear_urgent),
+    .clear_pop    (clear_pop),
     .cancel_valid (cancel_valid),
     .cancel_intv  (cancel_intv)
   );
@@ -212,6 +227,9 @@ module stq_bank
     .store_done_intv (store_done_intv),
     .store_index_write (store_index_write),
     .store_index_set (store_index_set),
+    .held_valid     (held_valid),
+    .held_intv      (held_intv),
+    .held_set       (held_set),
     .head_line      (line_head),
     .head_full      (line_full),
     .head_seed      (line_seed),
@@ -294,8 +312,16 @@ module stq_bank
     .cancel_valid   (cancel_valid),
     .cancel_intv    (cancel_intv),
     .stores_first   (stores_first),
+    .clear_valid    (clear_valid),
+    .clear_intv     (clear_intv),
+    .clear_urgent   (clear_urgent),
+    .stores_left    (stores_left),
+    .clear_pop      (clear_pop),
     .store_index_write (store_index_write),
     .store_index_set (store_index_set),
+    .held_valid     (held_valid),
+    .held_intv      (held_intv),
+    .held_set       (held_set),
     .alloc_valid    (alloc_valid),
     .alloc_set      (alloc_set),
     .alloc_intv     (alloc_intv),

@@ -46,12 +46,19 @@ module stq_bank_in
   input  logic [INTV_W-1:0]   clear_done_intv,
   input  logic                store_done,
   input  logic [INTV_W-1:0]   store_done_intv,
+  input  logic [3:0]          held_valid,       // stores in the pending-store table
+  input  logic [3:0][INTV_W-1:0] held_intv,
+  output logic [INTVS-1:0]    stores_left,      // intervals with stores in the bank not yet written
 
   // COMMAND QUEUE HEAD
   output logic                command_valid,
   output logic [1:0]          command_op,
   output logic [INTV_W-1:0]   command_intv,
   input  logic                command_pop,
+  output logic                clear_valid,
+  output logic [INTV_W-1:0]   clear_intv,
+  output logic                clear_urgent,
+  input  logic                clear_pop,
 
   // CANCEL OF A DRAIN ALREADY STARTED
   output logic                cancel_valid,
@@ -182,8 +189,15 @@ module stq_bank_in
 
   assign head_ready = head_store & ~retired[head_intv];
   // While the head store waits for a clear the stores cannot use the ports, so the drain keeps them and
-  // finishes, and the clear behind it can start.
-  assign stores_first = (count >= COUNT_W'(2 * BANK_QUEUE / 3)) & ~retired[head_intv];
+  // finishes, and the clear behind it can start. The flag is registered to keep the queue's read pointer
+  // off the port decisions.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stores_first <= 1'b0;
+    end else begin
+      stores_first <= (count >= COUNT_W'(BANK_QUEUE / 2)) & ~retired[head_intv];
+    end
+  end
 
   // COMMAND QUEUES
   // Commands wait apart from the stores, so a drain that waits for the write master holds no store up.
@@ -223,6 +237,10 @@ module stq_bank_in
     end
   end
 
+  for (genvar k = 0; k < INTVS; k++) begin : g_left
+    assign stores_left[k] = pending[k] != 5'd0;
+  end
+
   // A drain that finds its queue empty can start from the port register.
   logic                   drain_through;
   logic [INTV_W-1:0]      drain_head;
@@ -230,7 +248,35 @@ module stq_bank_in
 
   assign drain_through = (drain_count == '0) & port_cmd_valid & (port_cmd_op == CMD_DRAIN);
   assign drain_head = (drain_count == '0) ? port_cmd_intv : drain_intvs[drain_read_pointer];
-  assign drain_ready = (pending[drain_head] == 5'd0) & ~retired[drain_head];
+  // A drain may also start once every store of its interval that reached the bank has decided and waits
+  // in the pending-store table, because its set map then holds all of the interval's sets. The walk keeps
+  // off the sets of those stores until they leave the table. The map takes an allocation a cycle after
+  // the decision, so the condition must hold in the cycle before as well, for the same drain.
+  logic [2:0]             held_count;
+  logic                   all_decided;
+  logic                   decided;
+  logic [INTV_W-1:0]      decided_intv;
+
+  always_comb begin
+    held_count = '0;
+    for (int e = 0; e < 4; e++) begin
+      held_count = held_count + 3'(held_valid[e] & (held_intv[e] == drain_head));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided <= 1'b0;
+      decided_intv <= '0;
+    end else begin
+      decided <= all_decided;
+      decided_intv <= drain_head;
+    end
+  end
+
+  assign all_decided = pending[drain_head] == 5'(held_count);
+  assign drain_ready = ((pending[drain_head] == 5'd0) | (all_decided & decided & (decided_intv == drain_head)))
+                     & ~retired[drain_head];
   assign write_drain = port_cmd_valid & (port_cmd_op == CMD_DRAIN) & ~(drain_through & drain_valid & command_pop);
   assign write_other = port_cmd_valid & (port_cmd_op != CMD_DRAIN) & (port_cmd_op != CMD_CANCEL);
 
@@ -288,16 +334,28 @@ module stq_bank_in
     end
   end
 
-  // A drain that waits for its stores lets a sweep or clear go first, and so does every drain while the
-  // store at the head waits for a clear, because the stores behind it hold the bank's credits.
-  logic                   stores_held;
+  // A drain that waits for its stores lets a sweep go first. Clears run beside the walk, and the clear is
+  // urgent while the store at the head or the next drain belongs to the number's next interval.
+  logic                   other_sweep;
 
-  assign stores_held = head_store & retired[head_intv];
-  assign drain_valid = ((drain_count != '0) | drain_through) & drain_ready & ~(stores_held & (other_count != '0));
+  assign other_sweep = (other_count != '0) & (other_ops[other_read_pointer] == CMD_SWEEP);
+  assign drain_valid = ((drain_count != '0) | drain_through) & drain_ready;
   assign pop_drain = command_pop & drain_valid & (drain_count != '0);
-  assign pop_other = command_pop & ~drain_valid;
-  assign command_valid = drain_valid | (other_count != '0);
-  assign command_op = drain_valid ? CMD_DRAIN : other_ops[other_read_pointer];
+  assign pop_other = (command_pop & ~drain_valid) | clear_pop;
+  assign command_valid = drain_valid | other_sweep;
+  assign command_op = drain_valid ? CMD_DRAIN : CMD_SWEEP;
   assign command_intv = drain_valid ? drain_head : other_intvs[other_read_pointer];
+  assign clear_valid = (other_count != '0) & (other_ops[other_read_pointer] == CMD_CLEAR);
+  assign clear_intv = other_intvs[other_read_pointer];
+
+  // Registered to keep the queue's read pointer off the index port decisions. A clear that turns urgent a
+  // cycle late loses that cycle only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_urgent <= 1'b0;
+    end else begin
+      clear_urgent <= (head_store & retired[head_intv]) | (((drain_count != '0) | drain_through) & retired[drain_head]);
+    end
+  end
 
 endmodule

@@ -34,6 +34,9 @@ module stq_bank_index
   output logic [INTV_W-1:0]         store_done_intv,
   output logic                      store_index_write,
   output logic [SET_W-1:0]          store_index_set,
+  output logic [3:0]                held_valid,       // stores in the pending-store table
+  output logic [3:0][INTV_W-1:0]    held_intv,
+  output logic [3:0][SET_W-1:0]     held_set,
 
   // LINE WORK OF THE OLDEST PENDING STORE
   output logic                      head_line,
@@ -566,6 +569,12 @@ module stq_bank_index
   end
 
   assign head_pointer = pop_pointer;
+
+  for (genvar e = 0; e < PENDING; e++) begin : g_held
+    assign held_valid[e] = entry_valid[e];
+    assign held_intv[e] = entry_intv[e];
+    assign held_set[e] = entry_set[e];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

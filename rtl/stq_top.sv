@@ -79,6 +79,27 @@ module stq_top
     .rst_n_out (core_rst_n)
   );
 
+  // Each region takes the core reset through a stage of its own, so the release leaves one flop per region
+  // and no repair buffer chain spans the die. The banks release it again through their own synchronizer.
+  logic             corner_rst_n;
+  logic [BANKS-1:0] bank_rst_n;
+
+  stq_reset_stage u_reset_corner (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (corner_rst_n)
+  );
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
+    stq_reset_stage u_stage (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (bank_rst_n[b])
+    );
+  end
+
   stq_reset_sync u_reset_bus (
     .clk       (hclk),
     .rst_n_in  (hresetn),
@@ -212,7 +233,7 @@ module stq_top
   // BANK PARTITIONS
   stq_bank u_bank0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
@@ -256,7 +277,7 @@ module stq_top
 
   stq_bank u_bank1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
@@ -300,7 +321,7 @@ module stq_top
 
   stq_bank u_bank2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
@@ -344,7 +365,7 @@ module stq_top
 
   stq_bank u_bank3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
@@ -407,7 +428,7 @@ module stq_top
 
   stq_req_port u_req_port (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (corner_rst_n),
     .core_req_valid  (core_req_valid),
     .core_req_ready  (core_req_ready),
     .core_req_store  (core_req_store),
@@ -466,7 +487,7 @@ module stq_top
 
   stq_bypass u_bypass (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (corner_rst_n),
     .scan_en         (scan_en),
     .port_valid      (port_valid),
     .port_store      (port_store),
@@ -517,6 +538,7 @@ module stq_top
   logic                         drain_go;
   logic                         drain_cancel;
   logic                         drain_issued;
+  logic                         swept_lines;
   logic                         written_valid;
   logic [INTV_W-1:0]            written_intv;
   logic                         no_open;
@@ -529,7 +551,7 @@ module stq_top
 
   stq_tracker u_tracker (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (corner_rst_n),
     .chk_verdict_valid  (chk_verdict_valid),
     .chk_verdict_pass   (chk_verdict_pass),
     .port_ready         (core_req_ready),
@@ -557,6 +579,7 @@ module stq_top
     .drain_go           (drain_go),
     .drain_cancel       (drain_cancel),
     .drain_issued       (drain_issued),
+    .swept_lines        (swept_lines),
     .written_valid      (written_valid),
     .written_intv       (written_intv),
     .init_done          (all_init_done),
@@ -578,7 +601,8 @@ module stq_top
 
   stq_axi_wr u_axi_wr (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (corner_rst_n),
+    .link_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .bank_drn_valid   (drn_valid),
     .bank_drn_intv    (drn_intv),
@@ -594,6 +618,7 @@ module stq_top
     .sweep_active     (sweep_active),
     .sweep_mask       (sweep_mask),
     .drain_issued     (drain_issued),
+    .swept_lines      (swept_lines),
     .written_valid    (written_valid),
     .written_intv     (written_intv),
     .park_req         (park_req),
@@ -672,7 +697,7 @@ module stq_top
 
   stq_csr u_csr (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (corner_rst_n),
     .csr_req            (csr_req),
     .csr_write          (csr_write),
     .csr_addr           (csr_addr),

@@ -41,6 +41,7 @@ module stq_tracker
   output logic                   drain_go,           // that interval has passed and may be written
   output logic                   drain_cancel,       // that interval was read ahead and has failed
   input  logic                   drain_issued,       // every write of the draining interval is issued
+  input  logic                   swept_lines,        // a swept line is left in the write master or on a bus
   input  logic                   written_valid,      // last write response of an interval
   input  logic [INTV_W-1:0]      written_intv,
 
@@ -288,7 +289,7 @@ module stq_tracker
   assign cmd_issue = issue_cancel | issue_sweep | issue_clear | issue_drain | issue_ahead;
 
   always_comb begin
-    sweep_finish = sweep_active & (sweep_left == 4'd0) & ~swept_busy & (sweep_settle == 2'd0);
+    sweep_finish = sweep_active & (sweep_left == 4'd0) & ~swept_busy & ~swept_lines & (sweep_settle == 2'd0);
     for (int b = 0; b < BANKS; b++) begin
       if (sweep_pending[b] != 4'd0) begin
         sweep_finish = 1'b0;
