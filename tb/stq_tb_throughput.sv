@@ -137,6 +137,7 @@ module stq_tb_throughput (
   // Every reference into a bank's internals stands in this section, so that a changed bank is probed by
   // editing the macro below alone. Port use is read at the SRAM wrappers' enable and write enable, and the
   // walk's own state tells which user an access belongs to and why a walk holds back.
+  localparam logic [2:0] WALK_DRAIN = 3'd1;
   localparam logic [2:0] WALK_READ = 3'd2;
   localparam logic [2:0] WALK_DECIDE = 3'd4;
   localparam logic [2:0] WALK_CLEAR = 3'd5;
@@ -178,11 +179,11 @@ module stq_tb_throughput (
     assign index_wait[b] = ((`STQ_WALK(b).walk == WALK_READ) & ~`STQ_WALK(b).command_read) \
                          | (~`STQ_WALK(b).draining & ~`STQ_WALK(b).command_clear \
                             & (`STQ_WALK(b).walk == WALK_CLEAR | `STQ_WALK(b).walk == WALK_DECIDE)); \
-    assign line_wait[b] = `STQ_WALK(b).draining & (`STQ_WALK(b).walk == WALK_DECIDE | `STQ_WALK(b).walk == WALK_LINES) \
+    assign line_wait[b] = `STQ_WALK(b).draining & (`STQ_WALK(b).walk == WALK_DRAIN | `STQ_WALK(b).walk == WALK_DECIDE | `STQ_WALK(b).walk == WALK_LINES) \
                         & (`STQ_WALK(b).pick_ways != '0) & ~`STQ_WALK(b).drain_read & ~`STQ_WALK(b).flight; \
     assign walk_bus[b] = line_wait[b] \
                        & (`STQ_WALK(b).drn_stuck | (`STQ_WALK(b).drn_valid & ~`STQ_WALK(b).cmd_drn_ready)); \
-    assign walk_stores[b] = ((`STQ_WALK(b).walk == WALK_READ) & `STQ_WALK(b).drain_yields) \
+    assign walk_stores[b] = ((`STQ_WALK(b).walk == WALK_DRAIN) & `STQ_WALK(b).draining & `STQ_WALK(b).drain_yields) \
                           | (line_wait[b] & ~walk_bus[b] & `STQ_WALK(b).stores_first & ~`STQ_WALK(b).store_quiet) \
                           | (~`STQ_WALK(b).draining \
                              & (`STQ_WALK(b).walk == WALK_CLEAR | `STQ_WALK(b).walk == WALK_DECIDE) \
@@ -283,6 +284,7 @@ module stq_tb_throughput (
   // LINE SUPPLY CHECKS
   int         probe_mismatches;         // load slots and walk accesses against the wrapper pins
   int         bus_mismatches;           // lines on a drain bus against the walk's line reads
+  int         skid_lines [BANKS];
   int         supply_errors;            // intervals whose bank lines differ from their writes
 
   int         cycle_mismatches;
@@ -313,6 +315,8 @@ module stq_tb_throughput (
     cycle_mismatches = 0;
     probe_mismatches = 0;
     bus_mismatches = 0;
+    foreach (skid_lines[b])
+      skid_lines[b] = 0;
     supply_errors = 0;
     foreach (credit_short_before[b])
       credit_short_before[b] = 0;
@@ -437,7 +441,11 @@ module stq_tb_throughput (
       // Every verdict of the workload passes, so no drain is cancelled and each line read reaches the bus.
       line_new = cycle >= 1 && entry.bus_valid[b]
                && (!history[cycle - 1].bus_valid[b] || history[cycle - 1].bus_ready[b]);
-      if (cycle >= 2 && line_new != (history[cycle - 2].line_user[b] == 2'(PORT_WALK)))
+      // A line may wait in the skid register, so the lines read two or more cycles ago and not yet on the bus
+      // must number 0 or 1.
+      if (cycle >= 2)
+        skid_lines[b] += int'(history[cycle - 2].line_user[b] == 2'(PORT_WALK)) - int'(line_new);
+      if (skid_lines[b] < 0 || skid_lines[b] > 1)
         bus_mismatches++;
     end
 
