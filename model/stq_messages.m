@@ -1,5 +1,8 @@
 -- SIZES
+-- The line run replaces the stores by lines of other sets, enough to fill a bank's output and skid
+-- registers and its entries at the write master.
 const
+  LINE_RUN: false;
   INTERVALS: 3;
   BANKS: 2;
   LINES: 2;                 -- both lines share one set of bank 0
@@ -14,8 +17,11 @@ const
   CMD_QUEUE: 2;             -- sweeps and clears
   DRAINS_OPEN: 2;           -- drains whose writes are not all issued
   AXI_DEPTH: 1;             -- writes awaiting their response
-  STORES: 2;                -- stores the core pair issues in one run
-  REQUESTS: 4;              -- requests of any kind in one run, closing loads aside
+  OVERFLOW: 1;              -- write master entries shared by the banks behind their own slots
+  STORES: LINE_RUN ? 0 : 2; -- stores the core pair issues in one run
+  REQUESTS: LINE_RUN ? 2 : 3;         -- requests of any kind in one run, closing loads aside
+  OTHER_LINES: LINE_RUN ? 4 : 0;      -- lines of other sets that each drain of bank 0 reads
+  OTHER_LINES_1: LINE_RUN ? 2 : 0;    -- the same in bank 1
 
 -- RULES UNDER TEST
 const
@@ -32,6 +38,10 @@ const
   RULE_DRAIN_WAITS_CLEAR: true;   -- a drain of a retired number waits in the drain queue
   RULE_DEAD_NO_VERSION: true;     -- loads and seeds skip the entries of a retired number
   RULE_CLEAR_BEFORE_DRAIN: true;  -- sweeps and clears go before drains while the head store waits
+  RULE_REPORT_OWN_LINES: true;    -- an owed done report waits only for lines of its own interval
+  RULE_CANCEL_OWED: true;         -- CANCEL of an ended drain drops its owed report
+  RULE_RESERVE: true;             -- ready on a full slot reserves a free overflow entry
+  RULE_DROP_EVERY_ENTRY: true;    -- swept lines are dropped from every write master entry
 
 -- TYPES
 type
@@ -89,6 +99,7 @@ type
     active: boolean;
     interval: interval_t;
     drained: array [way_t] of boolean;
+    left: 0..OTHER_LINES;   -- lines of other sets still to read
   end;
 
   bypass_entry_t: record
@@ -109,6 +120,13 @@ type
     data: data_t;
     mask: mask_t;
     failed: boolean;        -- reference only, its interval has failed since the read
+    other: boolean;         -- line of another set, with no byte of the run
+  end;
+
+  overflow_t: record
+    valid: boolean;
+    bank: bank_t;
+    line: drain_line_t;
   end;
 
   request_t: record
@@ -153,11 +171,16 @@ var
   drains: array [bank_t] of drains_t;
   commands: array [bank_t] of commands_t;
   walk: array [bank_t] of walk_t;
+  flight: array [bank_t] of drain_line_t;  -- line read, on its way to the output or skid register
   drain_out: array [bank_t] of drain_line_t;
-  drain_owed: array [bank_t] of boolean;   -- done report waits for the last line to be taken
+  skid: array [bank_t] of drain_line_t;
+  drain_owed: array [bank_t] of boolean;   -- drain ended with a line still in flight or in the skid register
+  owed_intv: array [bank_t] of interval_t;
 
   -- AXI4 and memory
-  slot: array [bank_t] of drain_line_t;    -- write master input register
+  slot: array [bank_t] of drain_line_t;    -- write master line slot of each bank
+  overflow: array [0..OVERFLOW-1] of overflow_t;
+  reserved: array [bank_t] of boolean;     -- ready with a full slot, holding an overflow entry
   responses: record
     count: 0..AXI_DEPTH;
     intervals: array [0..AXI_DEPTH-1] of interval_t;
@@ -273,6 +296,13 @@ begin
   return committed[line][b];
 end;
 
+-- a line of the interval in the bank's flight, output or skid register
+function line_of(b: bank_t; i: interval_t): boolean;
+begin
+  return (flight[b].valid & flight[b].interval = i) | (drain_out[b].valid & drain_out[b].interval = i)
+       | (skid[b].valid & skid[b].interval = i);
+end;
+
 -- A number may open again while a bank still holds the dead entries of its last use and their CLEAR.
 function interval_in_use(i: interval_t): boolean;
 begin
@@ -282,7 +312,7 @@ begin
         return true;
       end;
     end;
-    if drain_out[b].valid & drain_out[b].interval = i then
+    if line_of(b, i) then
       return true;
     end;
     if slot[b].valid & slot[b].interval = i then
@@ -310,6 +340,11 @@ begin
       end;
     end;
   end;
+  for o := 0 to OVERFLOW-1 do
+    if overflow[o].valid & overflow[o].line.interval = i then
+      return true;
+    end;
+  end;
   for e: entry_t do
     if entries[e].used & entries[e].interval = i then
       return true;
@@ -321,6 +356,13 @@ begin
     end;
   end;
   return false;
+end;
+
+-- a drain of the interval waits in the bank's queue or walks
+function line_of_walk(b: bank_t; i: interval_t): boolean;
+begin
+  return (walk[b].active & walk[b].interval = i)
+       | exists q: 0..DRAIN_QUEUE-1 do q < drains[b].count & drains[b].items[q] = i end;
 end;
 
 -- drains sent whose writes are not all issued
@@ -452,11 +494,22 @@ begin
 
   -- lines already read of a failed interval
   for b: bank_t do
+    if flight[b].valid & phase[flight[b].interval] = FAILED then
+      flight[b].failed := true;
+    end;
     if drain_out[b].valid & phase[drain_out[b].interval] = FAILED then
       drain_out[b].failed := true;
     end;
+    if skid[b].valid & phase[skid[b].interval] = FAILED then
+      skid[b].failed := true;
+    end;
     if slot[b].valid & phase[slot[b].interval] = FAILED then
       slot[b].failed := true;
+    end;
+  end;
+  for o := 0 to OVERFLOW-1 do
+    if overflow[o].valid & phase[overflow[o].line.interval] = FAILED then
+      overflow[o].line.failed := true;
     end;
   end;
 
@@ -589,12 +642,22 @@ begin
     undefine walk[b];
     walk[b].active := false;
     drain_owed[b] := false;
+    undefine owed_intv[b];
+    undefine flight[b];
+    flight[b].valid := false;
     undefine drain_out[b];
     drain_out[b].valid := false;
+    undefine skid[b];
+    skid[b].valid := false;
     undefine slot[b];
     slot[b].valid := false;
+    reserved[b] := false;
     drains_done[b] := 0;
     cancel[b] := false;
+  end;
+  for o := 0 to OVERFLOW-1 do
+    undefine overflow[o];
+    overflow[o].valid := false;
   end;
 
   undefine responses;
@@ -916,10 +979,14 @@ rule "sweep done"
   & (forall b: bank_t do
        !cancel[b] & !(slot[b].valid & phase[slot[b].interval] = FAILED)
      end)
+  & (RULE_DROP_EVERY_ENTRY ->
+       forall o: 0..OVERFLOW-1 do !(overflow[o].valid & phase[overflow[o].line.interval] = FAILED) end)
 ==>
 begin
   for b: bank_t do
-    assert !(drain_out[b].valid & phase[drain_out[b].interval] = FAILED)
+    assert !(flight[b].valid & phase[flight[b].interval] = FAILED)
+         & !(drain_out[b].valid & phase[drain_out[b].interval] = FAILED)
+         & !(skid[b].valid & phase[skid[b].interval] = FAILED)
          & !(walk[b].active & phase[walk[b].interval] = FAILED) "line of a swept interval left in a bank";
   end;
   for i: interval_t do
@@ -946,6 +1013,7 @@ begin
   expected := (drain_interval + counted) % INTERVALS;
   if i = expected & (counted < drains_open() | !RULE_DROP_STALE_DONE) then
     assert counted < DRAINS_OPEN "more drain reports than drains";
+    assert !line_of_walk(b, i) "drain reported before its walk has ended";
     drains_done[b] := drains_done[b] + 1;
   else
     assert phase[i] = FAILED "drain report lost";
@@ -1091,6 +1159,12 @@ begin
        & exists q: 0..QUEUE-1 do q < queue[b].count & queue[b].items[q].interval = drains[b].items[0] end;
 end;
 
+-- A line in flight lands before the next is read.
+function room(b: bank_t): boolean;
+begin
+  return !flight[b].valid & (drain_out[b].valid ? 1 : 0) + (skid[b].valid ? 1 : 0) <= 1;
+end;
+
 -- the store at the head belongs to a number whose clear has not finished in this bank
 function store_held(b: bank_t): boolean;
 begin
@@ -1131,6 +1205,7 @@ ruleset b: bank_t do
     for w: way_t do
       walk[b].drained[w] := false;
     end;
+    walk[b].left := (b = 0) ? OTHER_LINES : OTHER_LINES_1;
     for q := 0 to DRAIN_QUEUE-2 do
       if q + 1 < drains[b].count then
         drains[b].items[q] := drains[b].items[q + 1];
@@ -1140,8 +1215,9 @@ ruleset b: bank_t do
     undefine drains[b].items[drains[b].count];
   end;
 
+  -- A line is read only when the output and skid registers will have room for it.
   rule "bank drains a line"
-    walk[b].active & !drain_out[b].valid
+    walk[b].active & room(b)
     & (exists w: way_t do
          !walk[b].drained[w] & ways[b][w].valid & ways[b][w].interval = walk[b].interval
        end)
@@ -1158,19 +1234,51 @@ ruleset b: bank_t do
       if !found & !walk[b].drained[w] & ways[b][w].valid & ways[b][w].interval = i then
         assert !ways[b][w].dead "drain reads a dead entry";
         found := true;
-        drain_out[b].valid := true;
-        drain_out[b].line := ways[b][w].line;
-        drain_out[b].interval := i;
-        drain_out[b].data := ways[b][w].data;
-        drain_out[b].mask := ways[b][w].mask;
-        drain_out[b].failed := phase[i] = FAILED;
+        flight[b].valid := true;
+        flight[b].line := ways[b][w].line;
+        flight[b].interval := i;
+        flight[b].data := ways[b][w].data;
+        flight[b].mask := ways[b][w].mask;
+        flight[b].failed := phase[i] = FAILED;
+        flight[b].other := false;
         walk[b].drained[w] := true;
       end;
     end;
   end;
 
+  rule "bank drains a line of another set"
+    walk[b].active & room(b) & walk[b].left > 0
+  ==>
+  var i: interval_t;
+  begin
+    i := walk[b].interval;
+    if !walk_expected(b, i) then
+      error "bank command for an interval that expects none";
+    end;
+    walk[b].left := walk[b].left - 1;
+    flight[b].valid := true;
+    flight[b].interval := i;
+    flight[b].failed := phase[i] = FAILED;
+    flight[b].other := true;
+  end;
+
+  -- The line goes into the output register, or into the skid register behind it.
+  rule "line lands"
+    flight[b].valid
+  ==>
+  begin
+    if !drain_out[b].valid then
+      drain_out[b] := flight[b];
+    else
+      assert !skid[b].valid "skid register overflow";
+      skid[b] := flight[b];
+    end;
+    undefine flight[b];
+    flight[b].valid := false;
+  end;
+
   rule "bank ends a drain"
-    walk[b].active & !drain_owed[b]
+    walk[b].active & !drain_owed[b] & walk[b].left = 0
     & !(exists w: way_t do
           !walk[b].drained[w] & ways[b][w].valid & ways[b][w].interval = walk[b].interval
         end)
@@ -1181,18 +1289,33 @@ ruleset b: bank_t do
     if !walk_expected(b, i) then
       error "bank command for an interval that expects none";
     end;
-    if drain_out[b].valid then
-      assert drain_out[b].interval = i "drain line of another interval left behind";
+    undefine walk[b];
+    walk[b].active := false;
+    if flight[b].valid | skid[b].valid then
       drain_owed[b] := true;
+      owed_intv[b] := i;
     else
       drain_report(b, i);
     end;
-    undefine walk[b];
-    walk[b].active := false;
+  end;
+
+  -- The owed report goes out once the drain's last line is in the output register. The write
+  -- master sees a line of the interval there and waits for it.
+  rule "bank reports an owed drain"
+    drain_owed[b]
+    & (RULE_REPORT_OWN_LINES -> !(flight[b].valid & flight[b].interval = owed_intv[b])
+                              & !(skid[b].valid & skid[b].interval = owed_intv[b]))
+    & (!RULE_REPORT_OWN_LINES -> !flight[b].valid & !skid[b].valid)
+  ==>
+  begin
+    drain_owed[b] := false;
+    drain_report(b, owed_intv[b]);
+    undefine owed_intv[b];
   end;
 
   -- CANCEL names the last drain sent. It leaves the drain queue if it still waits there, and
-  -- otherwise its walk stops and its line is dropped, with no done report.
+  -- otherwise its walk stops and its lines in the flight, output and skid registers are dropped. An
+  -- ended drain whose report is owed gives no report.
   rule "bank takes a CANCEL"
     cancel[b]
   ==>
@@ -1211,16 +1334,27 @@ ruleset b: bank_t do
         undefine walk[b];
         walk[b].active := false;
       end;
+      if flight[b].valid & flight[b].interval = k then
+        undefine flight[b];
+        flight[b].valid := false;
+      end;
+      if skid[b].valid & skid[b].interval = k then
+        undefine skid[b];
+        skid[b].valid := false;
+      end;
       if drain_out[b].valid & drain_out[b].interval = k then
+        drain_out[b] := skid[b];
+        undefine skid[b];
+        skid[b].valid := false;
+      end;
+      if RULE_CANCEL_OWED & drain_owed[b] & owed_intv[b] = k then
         drain_owed[b] := false;
-        undefine drain_out[b];
-        drain_out[b].valid := false;
+        undefine owed_intv[b];
       end;
     end;
     assert !(exists q: 0..DRAIN_QUEUE-1 do q < drains[b].count & drains[b].items[q] = k end)
       "cancelled drain left in the queue";
   end;
-
   rule "bank sweeps or clears"
     commands[b].count > 0 & !walk[b].active
     & (RULE_DRAIN_FIRST ->
@@ -1263,7 +1397,7 @@ ruleset b: bank_t do
 end;
 
 -- AXI4 WRITE MASTER
-procedure axi_write(line: line_t; i: interval_t; data: data_t; mask: mask_t);
+procedure write_checks(i: interval_t);
 begin
   assert phase[i] != FAILED "line of a failed interval written";
   assert phase[i] != AHEAD "interval written before its pass";
@@ -1271,13 +1405,27 @@ begin
   assert !(exists j: interval_t do
              ghost_age(j) < ghost_age(i) & phase[j] = DRAINING & !finished[j]
            end) "write ahead of an older interval";
+  responses.intervals[responses.count] := i;
+  responses.count := responses.count + 1;
+end;
+
+procedure write_memory(line: line_t; i: interval_t; data: data_t; mask: mask_t);
+begin
+  write_checks(i);
   for lane: byte_t do
     if mask[lane] then
       memory[line][lane] := data[lane];
     end;
   end;
-  responses.intervals[responses.count] := i;
-  responses.count := responses.count + 1;
+end;
+
+procedure axi_write(l: drain_line_t);
+begin
+  if !l.other then
+    write_memory(l.line, l.interval, l.data, l.mask);
+  else
+    write_checks(l.interval);
+  end;
 end;
 
 function line_ready(): boolean;
@@ -1285,20 +1433,88 @@ begin
   return drain_go() & exists b: bank_t do slot[b].valid & slot[b].interval = drain_interval end;
 end;
 
--- The write master takes one line from each bank into an input register, where a line of a later
--- interval waits, with the bank behind it, until that interval is written.
+-- a bank reports its drain with the last line still in its output register
+function line_waiting(): boolean;
+begin
+  return exists b: bank_t do drain_out[b].valid & drain_out[b].interval = drain_interval end;
+end;
+
+function free_overflow(): 0..OVERFLOW;
+var n: 0..OVERFLOW;
+begin
+  n := 0;
+  for o := 0 to OVERFLOW-1 do
+    if !overflow[o].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function reservations(): 0..BANKS;
+var n: 0..BANKS;
+begin
+  n := 0;
+  for c: bank_t do
+    if reserved[c] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- The bank's line leaves its slot, and its line in an overflow entry moves up behind it.
+procedure slot_pop(b: bank_t);
+begin
+  undefine slot[b];
+  slot[b].valid := false;
+  reserved[b] := false;
+  for o := 0 to OVERFLOW-1 do
+    if !slot[b].valid & overflow[o].valid & overflow[o].bank = b then
+      slot[b] := overflow[o].line;
+      undefine overflow[o];
+      overflow[o].valid := false;
+    end;
+  end;
+end;
+
+-- Each bank has a line slot of its own at the write master, and the banks share the overflow entries
+-- behind the slots. Ready is a register, so it is given a cycle ahead of the line. A bank whose slot
+-- is empty always gets it. A bank whose slot will be full gets ready only while a free overflow entry
+-- is left for it, and keeps that entry until its next line has come.
 ruleset b: bank_t do
-  rule "write master takes a line"
-    drain_out[b].valid & !slot[b].valid
+  rule "write master reserves an overflow entry"
+    slot[b].valid & !reserved[b]
+    & (RULE_RESERVE -> free_overflow() > reservations())
+    & (!RULE_RESERVE -> free_overflow() > 0)
   ==>
   begin
-    slot[b] := drain_out[b];
-    if drain_owed[b] then
-      drain_owed[b] := false;
-      drain_report(b, drain_out[b].interval);
+    reserved[b] := true;
+  end;
+
+  rule "write master takes a line"
+    drain_out[b].valid & (!slot[b].valid | reserved[b])
+  ==>
+  var placed: boolean;
+  begin
+    if !slot[b].valid then
+      slot[b] := drain_out[b];
+    else
+      placed := false;
+      for o := 0 to OVERFLOW-1 do
+        if !placed & !overflow[o].valid then
+          placed := true;
+          overflow[o].valid := true;
+          overflow[o].bank := b;
+          overflow[o].line := drain_out[b];
+        end;
+      end;
+      assert placed "write master queue overflow";
     end;
-    undefine drain_out[b];
-    drain_out[b].valid := false;
+    reserved[b] := false;
+    drain_out[b] := skid[b];
+    undefine skid[b];
+    skid[b].valid := false;
   end;
 
   rule "write a bank line"
@@ -1308,24 +1524,33 @@ ruleset b: bank_t do
   ==>
   begin
     assert !slot[b].failed "line of a failed interval written";
-    axi_write(slot[b].line, slot[b].interval, slot[b].data, slot[b].mask);
-    undefine slot[b];
-    slot[b].valid := false;
+    axi_write(slot[b]);
+    slot_pop(b);
   end;
 
   rule "drop a swept line"
     slot[b].valid & sweeping & phase[slot[b].interval] = FAILED
   ==>
   begin
-    undefine slot[b];
-    slot[b].valid := false;
+    slot_pop(b);
+  end;
+end;
+
+-- A line behind another bank line waits in an overflow entry, so a swept line there is dropped too.
+ruleset o: 0..OVERFLOW-1 do
+  rule "drop a swept overflow line"
+    RULE_DROP_EVERY_ENTRY & overflow[o].valid & sweeping & phase[overflow[o].line.interval] = FAILED
+  ==>
+  begin
+    undefine overflow[o];
+    overflow[o].valid := false;
   end;
 end;
 
 ruleset e: entry_t do
   rule "write a parked store"
     entries[e].used & entries[e].status = PARKED & !entries[e].written
-    & entries[e].interval = drain_interval & drain_reported & drain_go() & !line_ready()
+    & entries[e].interval = drain_interval & drain_reported & drain_go() & !line_ready() & !line_waiting()
     & !(exists f: entry_t do
           entries[f].used & entries[f].status = PARKED & !entries[f].written
           & entries[f].interval = entries[e].interval & entries[f].rank < entries[e].rank
@@ -1337,13 +1562,13 @@ ruleset e: entry_t do
     for lane: byte_t do
       data[lane] := entries[e].mask[lane] ? entries[e].value : 0;
     end;
-    axi_write(entries[e].line, entries[e].interval, data, entries[e].mask);
+    write_memory(entries[e].line, entries[e].interval, data, entries[e].mask);
     entries[e].written := true;
   end;
 end;
 
 rule "last write of an interval issued"
-  drain_reported & drain_go() & !line_ready()
+  drain_reported & drain_go() & !line_ready() & !line_waiting()
   & !(exists e: entry_t do
         entries[e].used & entries[e].interval = drain_interval & entries[e].status = PARKED & !entries[e].written
       end)

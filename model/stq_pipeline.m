@@ -30,6 +30,7 @@ const
   RULE_CLEAR_REREAD: true;        -- a clear reads its set again after a store's index write to it
   RULE_CLEAR_BEFORE_DRAIN: true;  -- clears go before drains while the head store waits
   RULE_YIELD_UNLESS_HELD: true;   -- a drain yields to the stores only when the head store may start
+  RULE_CLEAR_URGENT: true;        -- the walk gives the index port to a clear that something waits for
 
 -- TYPES
 type
@@ -48,7 +49,7 @@ type
   step_t: enum { INDEX_DATA, COMPARED, SEED_DATA, WRITING };
   outcome_t: enum { HIT, ALLOCATE, PARK };
   command_t: enum { DRAIN, CLEAR_INDEX };
-  engine_t: enum { IDLE, INDEX_READ, INDEX_HELD, FIRST_LINE, LINE_READS, INDEX_WRITE };
+  clear_step_t: enum { CLEAR_IDLE, CLEAR_READ, CLEAR_HELD, CLEAR_WRITE };
   sets_t: array [set_t] of boolean;
 
   tag_t: record
@@ -147,18 +148,26 @@ var
   end;
   drains: drains_t;
   clears: commands_t;
-  engine: engine_t;
-  engine_command: command_t;
-  engine_interval: interval_t;
-  engine_set: set_t;
-  engine_map: sets_t;                     -- sets left to walk
-  engine_row: row_t;
-  engine_read: array [way_t] of boolean;
-  engine_visited: sets_t;                 -- sets whose index a drain has read
-  held: boolean;                          -- a clear has given the walk to a drain
-  held_interval: interval_t;
-  held_map: sets_t;
-  engine_stale: boolean;                  -- a store wrote the index of the set after the clear read it
+  -- drain walk
+  walk_on: boolean;
+  walk_interval: interval_t;
+  walk_map: sets_t;                       -- sets left to read
+  walk_set: set_t;
+  walk_row: row_t;                        -- index data of the set whose lines are read
+  walk_ways: array [way_t] of boolean;    -- ways of that set still to read
+  ahead_read: boolean;                    -- index read of ahead_set went out at the last edge
+  ahead_set: set_t;
+  ahead_data: boolean;                    -- index data of data_set is in the index register
+  ahead_row: row_t;
+  data_set: set_t;
+  data_row: row_t;
+  walk_taken: sets_t;                     -- sets whose ways the walk has taken
+  -- clear engine
+  clear_step: clear_step_t;
+  clear_interval: interval_t;
+  clear_set: set_t;
+  clear_row: row_t;
+  clear_stale: boolean;                   -- a store wrote the set's index after the clear read it
   retired: array [interval_t] of boolean; -- CLEAR taken and not finished
 
   entries: array [entry_t] of bypass_entry_t;
@@ -386,6 +395,90 @@ begin
   pending[s].index_written := pending[s].outcome = HIT;
 end;
 
+-- DRAIN WALK AND CLEAR ENGINE
+procedure walk_idle();
+begin
+  walk_on := false;
+  undefine walk_interval;
+  undefine walk_map;
+  undefine walk_set;
+  undefine walk_row;
+  undefine walk_ways;
+  ahead_read := false;
+  undefine ahead_set;
+  undefine ahead_row;
+  ahead_data := false;
+  undefine data_set;
+  undefine data_row;
+  undefine walk_taken;
+end;
+
+procedure clear_idle();
+begin
+  clear_step := CLEAR_IDLE;
+  undefine clear_interval;
+  undefine clear_set;
+  undefine clear_row;
+  clear_stale := false;
+end;
+
+-- A clear has written the last of its sets. Its number's next interval may now use the bank. The
+-- clear before it was sent one interval earlier.
+procedure clear_finished(k: interval_t);
+begin
+  assert !retired[(k + INTERVALS - 1) % INTERVALS] "clears finish out of order";
+  for t: set_t do
+    for v: way_t do
+      assert !(index[t][v].valid & index[t][v].interval = k) "clear leaves an entry of its interval";
+    end;
+    map[k][t] := false;
+  end;
+  retired[k] := false;
+  clear_idle();
+end;
+
+-- the walk has read its last line, and every line of its interval must have been read
+procedure drain_finished(k: interval_t);
+begin
+  for t: set_t do
+    for v: way_t do
+      assert !(index[t][v].valid & index[t][v].interval = k & !index[t][v].dead & !walk_taken[t])
+        "drain misses a set of its interval";
+    end;
+  end;
+  phase[k] := DRAINED;
+  walk_idle();
+end;
+
+procedure start_drain(k: interval_t; m: sets_t);
+begin
+  walk_on := true;
+  walk_interval := k;
+  walk_map := m;
+  undefine walk_set;
+  undefine walk_row;
+  for v: way_t do
+    walk_ways[v] := false;
+  end;
+  for t: set_t do
+    walk_taken[t] := false;
+  end;
+  if !any_set(m) then
+    drain_finished(k);
+  end;
+end;
+
+procedure pop_drain();
+begin
+  for q := 0 to DRAIN_QUEUE-2 do
+    if q + 1 < drains.count then
+      drains.items[q] := drains.items[q + 1];
+    end;
+  end;
+  drains.count := drains.count - 1;
+  undefine drains.items[drains.count];
+end;
+
 -- STATE AT RESET
 startstate "reset"
 begin
@@ -421,18 +514,8 @@ begin
   drains.count := 0;
   undefine clears;
   clears.count := 0;
-  engine := IDLE;
-  undefine engine_command;
-  undefine engine_interval;
-  undefine engine_set;
-  undefine engine_map;
-  undefine engine_row;
-  undefine engine_read;
-  undefine engine_visited;
-  held := false;
-  undefine held_interval;
-  undefine held_map;
-  engine_stale := false;
+  walk_idle();
+  clear_idle();
   for e: entry_t do
     undefine entries[e];
     entries[e].used := false;
@@ -455,97 +538,6 @@ begin
       memory[l][lane] := 0;
     end;
   end;
-end;
-
--- COMMAND ENGINE
-procedure engine_idle();
-begin
-  engine := IDLE;
-  undefine engine_command;
-  undefine engine_interval;
-  undefine engine_set;
-  undefine engine_map;
-  undefine engine_row;
-  undefine engine_read;
-  undefine engine_visited;
-  engine_stale := false;
-end;
-
--- A clear has written the last of its sets. Its number's next interval may now use the bank. The
--- clear before it was sent one interval earlier.
-procedure clear_finished(k: interval_t);
-begin
-  assert !retired[(k + INTERVALS - 1) % INTERVALS] "clears finish out of order";
-  for t: set_t do
-    for v: way_t do
-      assert !(index[t][v].valid & index[t][v].interval = k) "clear leaves an entry of its interval";
-    end;
-    map[k][t] := false;
-  end;
-  retired[k] := false;
-  engine_idle();
-end;
-
--- the line reads of a drain have ended, and every line of its interval must have been read
-procedure drain_finished(k: interval_t);
-begin
-  for t: set_t do
-    for v: way_t do
-      assert !(index[t][v].valid & index[t][v].interval = k & !index[t][v].dead & !engine_visited[t])
-        "drain misses a set of its interval";
-    end;
-  end;
-  phase[k] := DRAINED;
-  engine_idle();
-end;
-
-procedure drain_finished_empty(k: interval_t);
-begin
-  for t: set_t do
-    for v: way_t do
-      assert !(index[t][v].valid & index[t][v].interval = k & !index[t][v].dead) "drain misses a set of its interval";
-    end;
-  end;
-  phase[k] := DRAINED;
-  engine_idle();
-end;
-
--- a walk starts on the lowest set of its map, and a drain of an interval without lines ends at once
-procedure start_walk(what: command_t; k: interval_t; m: sets_t);
-begin
-  if !any_set(m) then
-    if what = DRAIN then
-      drain_finished_empty(k);
-    else
-      clear_finished(k);
-    end;
-    return;
-  end;
-  engine := INDEX_READ;
-  engine_command := what;
-  engine_interval := k;
-  engine_map := m;
-  engine_set := lowest(m);
-  engine_stale := false;
-  undefine engine_row;
-  undefine engine_read;
-  for t: set_t do
-    engine_visited[t] := false;
-  end;
-  if what = CLEAR_INDEX then
-    undefine engine_visited;
-  end;
-end;
-
-procedure pop_drain();
-begin
-  for q := 0 to DRAIN_QUEUE-2 do
-    if q + 1 < drains.count then
-      drains.items[q] := drains.items[q + 1];
-    end;
-  end;
-  drains.count := drains.count - 1;
-  undefine drains.items[drains.count];
 end;
 
 -- ONE CLOCK EDGE
@@ -571,7 +563,19 @@ var index_busy: boolean;
     quiet: boolean;
     held_store: boolean;
     stores_first: boolean;
-    started: boolean;
+    clear_urgent: boolean;
+    walk_claim: boolean;
+    clear_claim: boolean;
+    data_ways: array [way_t] of boolean;
+    direct: boolean;
+    read: boolean;
+    row: row_t;
+    t0: set_t;
+    set_empty: boolean;
+    ahead: 0..WAYS+2;
+    issue: boolean;
+    last: boolean;
+    set_done: boolean;
     w: way_t;
     found: boolean;
     dead: array [interval_t] of boolean;
@@ -593,7 +597,7 @@ begin
                  & !(RULE_CLEAR_BEFORE_DRAIN & held_store & clears.count > 0);
   quiet := pending_count() = 0 & (queue.count = 0 | held_store);
   stores_first := queue.count >= STORES_FIRST & !(RULE_YIELD_UNLESS_HELD & held_store);
-  started := false;
+  clear_urgent := held_store | (drains.count > 0 & retired[drains.items[0]]);
   index_busy := false;
   line_busy := false;
   for p: stage_t do
@@ -662,116 +666,142 @@ begin
     line_busy := true;
   end;
 
-  -- command engine, which claims both ports ahead of the stores
-  if engine = INDEX_READ & !index_busy & !(engine_command = DRAIN & stores_first) then
-    index_busy := true;
-    engine_stale := false;
-    engine_row := old_index[engine_set];
-    engine_map[engine_set] := false;
-    if engine_command = DRAIN then
-      engine_visited[engine_set] := true;
-    end;
+  -- DRAIN WALK
+  -- The walk reads the index of a set every cycle and the lines of one set after the other. A set's
+  -- ways are kept when its index data arrives if the set before has read its last line, and otherwise
+  -- the set goes back into the map to be read again. With no set left, the first line is read
+  -- straight from the index data. The walk claims the index port ahead of the clear and the stores,
+  -- and gives it to a clear that a store or drain waits for.
+  walk_claim := false;
+  if walk_on then
+    k := walk_interval;
     for v: way_t do
-      engine_read[v] := false;
+      data_ways[v] := ahead_data & data_row[v].valid & data_row[v].interval = k;
     end;
-    engine := INDEX_HELD;
-  elsif engine = INDEX_HELD then
-    engine := (engine_command = DRAIN) ? FIRST_LINE : INDEX_WRITE;
-  elsif engine = FIRST_LINE | engine = LINE_READS then
-    k := engine_interval;
-    more := any_set(engine_map);
-
-    -- A drain keeps the index port in the cycle of its first line of a set, so that the next set's
-    -- read goes out beside it.
-    if engine = FIRST_LINE & more & (!stores_first | quiet) then
-      index_busy := true;
-    end;
+    direct := ahead_data & !(exists v: way_t do walk_ways[v] end);
     found := false;
     for v: way_t do
-      if !found & !engine_read[v] & engine_row[v].valid & engine_row[v].interval = k then
+      if !found & (direct ? data_ways[v] : walk_ways[v]) then
         found := true;
         w := v;
       end;
     end;
-    if found & !line_busy & (!stores_first | quiet) then
-      assert !engine_row[w].dead "drain reads a dead entry";
-      engine_read[w] := true;
+    read := found & !line_busy & (!stores_first | quiet);
+    if read then
       line_busy := true;
+      row := direct ? data_row : walk_row;
+      t0 := direct ? data_set : walk_set;
+      assert !row[w].dead "drain reads a dead entry";
       for f: entry_t do
-        assert !(entries[f].used & !entries[f].parked & entries[f].interval = k
-                 & entries[f].line = engine_row[w].line)
+        assert !(entries[f].used & !entries[f].parked & entries[f].interval = k & entries[f].line = row[w].line)
                "drain reads a line before its last store is written";
       end;
       if !(exists f: entry_t do entries[f].used & entries[f].parked end) then
         for b: lane_t do
-          expected := reference(engine_row[w].line, b, age(k));
-          assert old_lines[engine_set][w].mask[b] ? old_lines[engine_set][w].data[b] = expected
-                                                  : memory[engine_row[w].line][b] = expected
+          expected := reference(row[w].line, b, age(k));
+          assert old_lines[t0][w].mask[b] ? old_lines[t0][w].data[b] = expected
+                                          : memory[row[w].line][b] = expected
                  "drain reads a stale line";
         end;
       end;
-    end;
-    done := !(exists v: way_t do !engine_read[v] & engine_row[v].valid & engine_row[v].interval = k end);
-    if !done then
-      engine := LINE_READS;
-    elsif !more then
-      drain_finished(k);
-    elsif (engine = FIRST_LINE & stage[2].kind != LOAD & (!stores_first | quiet))
-          | (engine = LINE_READS & quiet & !index_busy) then
-      -- next set's index read beside the last line read of this one
-      index_busy := true;
-      engine_set := lowest(engine_map);
-      engine_row := old_index[engine_set];
-      engine_map[engine_set] := false;
-      engine_visited[engine_set] := true;
-      for v: way_t do
-        engine_read[v] := false;
-      end;
-      engine := INDEX_HELD;
-    else
-      engine_set := lowest(engine_map);
-      undefine engine_row;
-      undefine engine_read;
-      engine := INDEX_READ;
-    end;
-  elsif engine = INDEX_WRITE & RULE_CLEAR_REREAD & engine_stale then
-    -- a store wrote this set's index after the clear read it
-    undefine engine_row;
-    engine := INDEX_READ;
-  elsif engine = INDEX_WRITE & !index_busy & (RULE_CLEAR_WAITS_DECISION & deciding[engine_set]) then
-    index_busy := true;
-  elsif engine = INDEX_WRITE & !index_busy then
-    k := engine_interval;
-    index_busy := true;
-    for v: way_t do
-      if engine_row[v].valid & engine_row[v].interval = k then
-        assert index[engine_set][v].valid & index[engine_set][v].interval = k "clear removes another entry";
-        assert index[engine_set][v].dead "clear removes a live entry";
-        index[engine_set][v].valid := false;
-        undefine index[engine_set][v].line;
-        undefine index[engine_set][v].interval;
-        undefine index[engine_set][v].dead;
-      end;
-    end;
-
-    if any_set(engine_map) then
-      -- A clear gives the walk to a waiting drain between two sets and keeps the sets it has left.
-      if !held & drain_waiting then
-        held := true;
-        held_interval := k;
-        held_map := engine_map;
-        start_walk(DRAIN, drains.items[0], old_map[drains.items[0]]);
-        pop_drain();
-        drain_waiting := false;
-        started := true;
+      if direct then
+        data_ways[w] := false;
       else
-        engine_set := lowest(engine_map);
-        undefine engine_row;
-        undefine engine_read;
-        engine := INDEX_READ;
+        walk_ways[w] := false;
       end;
+    end;
+    set_empty := !(exists v: way_t do walk_ways[v] end);
+    more := any_set(walk_map);
+    ahead := (ahead_read ? 1 : 0) + (ahead_data ? 1 : 0);
+    for v: way_t do
+      if walk_ways[v] | (read & !direct & v = w) then
+        ahead := ahead + 1;
+      end;
+    end;
+    walk_claim := more & ahead <= 3 & (!stores_first | quiet)
+                & !(RULE_CLEAR_URGENT & clear_urgent & clear_step != CLEAR_IDLE);
+    issue := walk_claim & !index_busy;
+    last := !more & !ahead_read & !ahead_data & set_empty;
+
+    if ahead_data & set_empty then
+      walk_set := data_set;
+      walk_row := data_row;
+      walk_ways := data_ways;
+      walk_taken[data_set] := true;
+    elsif ahead_data then
+      walk_map[data_set] := true;
+    end;
+    ahead_data := ahead_read;
+    if ahead_read then
+      data_set := ahead_set;
+      data_row := ahead_row;
     else
-      clear_finished(k);
+      undefine data_set;
+      undefine data_row;
+    end;
+    ahead_read := false;
+    undefine ahead_set;
+    undefine ahead_row;
+    if issue then
+      index_busy := true;
+      ahead_read := true;
+      ahead_set := lowest(walk_map);
+      ahead_row := old_index[ahead_set];
+      walk_map[ahead_set] := false;
+    end;
+    if last then
+      drain_finished(k);
+    end;
+  end;
+
+  -- CLEAR ENGINE
+  -- The clear runs beside the walk in index cycles that the walk has not claimed, and takes each set
+  -- out of its map once the set is written. It gives way to the stores while they wait, unless a
+  -- store or drain of its number's next interval waits for it.
+  clear_claim := !walk_claim & (clear_urgent | !stores_first);
+  if clear_step = CLEAR_READ then
+    if clear_claim & !index_busy then
+      index_busy := true;
+      clear_set := lowest(map[clear_interval]);
+      clear_row := old_index[clear_set];
+      clear_stale := false;
+      clear_step := CLEAR_HELD;
+    end;
+  elsif clear_step = CLEAR_HELD then
+    clear_step := CLEAR_WRITE;
+  elsif clear_step = CLEAR_WRITE then
+    k := clear_interval;
+    found := exists v: way_t do clear_row[v].valid & clear_row[v].interval = k end;
+    set_done := false;
+    if RULE_CLEAR_REREAD & clear_stale then
+      -- a store wrote this set's index after the clear read it
+      undefine clear_row;
+      clear_step := CLEAR_READ;
+    elsif !found then
+      set_done := true;
+    elsif clear_claim & !index_busy & !(RULE_CLEAR_WAITS_DECISION & deciding[clear_set]) then
+      index_busy := true;
+      set_done := true;
+      for v: way_t do
+        if clear_row[v].valid & clear_row[v].interval = k then
+          assert index[clear_set][v].valid & index[clear_set][v].interval = k "clear removes another entry";
+          assert index[clear_set][v].dead "clear removes a live entry";
+          index[clear_set][v].valid := false;
+          undefine index[clear_set][v].line;
+          undefine index[clear_set][v].interval;
+          undefine index[clear_set][v].dead;
+        end;
+      end;
+    end;
+    if set_done then
+      map[k][clear_set] := false;
+      if any_set(map[k]) then
+        undefine clear_set;
+        undefine clear_row;
+        clear_step := CLEAR_READ;
+      else
+        clear_finished(k);
+      end;
     end;
   end;
 
@@ -822,9 +852,8 @@ begin
         index[set_of(pending[t].line)][pending[t].way].line := pending[t].line;
         index[set_of(pending[t].line)][pending[t].way].interval := pending[t].interval;
         index[set_of(pending[t].line)][pending[t].way].dead := false;
-        if (engine = INDEX_HELD | engine = INDEX_WRITE) & engine_command = CLEAR_INDEX
-           & engine_set = set_of(pending[t].line) then
-          engine_stale := true;
+        if (clear_step = CLEAR_HELD | clear_step = CLEAR_WRITE) & clear_set = set_of(pending[t].line) then
+          clear_stale := true;
         end;
       end;
     end;
@@ -871,27 +900,26 @@ begin
     end;
   end;
 
-  -- command queue heads: a drain whose stores are written, then a held clear, then the next clear
-  if engine = IDLE & !started then
-    if drain_waiting then
-      k := drains.items[0];
-      pop_drain();
-      start_walk(DRAIN, k, old_map[k]);
-    elsif held then
-      held := false;
-      start_walk(CLEAR_INDEX, held_interval, held_map);
-      undefine held_interval;
-      undefine held_map;
-    elsif clears.count > 0 then
-      k := clears.items[0];
-      for q := 0 to CMD_QUEUE-2 do
-        if q + 1 < clears.count then
-          clears.items[q] := clears.items[q + 1];
-        end;
+  -- command queue heads: a drain whose stores are written, and a clear beside it
+  if !walk_on & drain_waiting then
+    k := drains.items[0];
+    pop_drain();
+    start_drain(k, old_map[k]);
+  end;
+  if clear_step = CLEAR_IDLE & clears.count > 0 then
+    k := clears.items[0];
+    for q := 0 to CMD_QUEUE-2 do
+      if q + 1 < clears.count then
+        clears.items[q] := clears.items[q + 1];
       end;
-      clears.count := clears.count - 1;
-      undefine clears.items[clears.count];
-      start_walk(CLEAR_INDEX, k, old_map[k]);
+    end;
+    clears.count := clears.count - 1;
+    undefine clears.items[clears.count];
+    clear_interval := k;
+    if any_set(map[k]) then
+      clear_step := CLEAR_READ;
+    else
+      clear_finished(k);
     end;
   end;
 
@@ -1105,6 +1133,5 @@ invariant "a retired number has its clear"
   forall k: interval_t do
     retired[k] ->
       ((exists q: 0..CMD_QUEUE-1 do q < clears.count & clears.items[q] = k end)
-       | (engine != IDLE & engine_command = CLEAR_INDEX & engine_interval = k)
-       | (held & held_interval = k))
+       | (clear_step != CLEAR_IDLE & clear_interval = k))
   end;

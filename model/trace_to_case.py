@@ -10,10 +10,20 @@ for line in open(log):
     if on and m:
         params = dict(re.findall(r'(\w+): (\w+)', m.group(2)))
         rules.append((m.group(1), params))
+# In the line run each drain reads lines of other sets, which stand for stores of the interval to
+# other sets of bank 0 (sets 2 to 5) and bank 1 (sets 1 and 2).
+other = [0x00000080, 0x000000c0, 0x00000100, 0x00000140, 0x00000050, 0x00000090]
 rows = []
 pending = None
+filled = False
 for n, (name, p) in enumerate(rules):
-    if kind == 'messages':
+    if kind in ('messages', 'lines'):
+        if kind == 'lines' and name == 'accept request' and not filled:
+            for a in other:
+                rows.append(('store', a, 0x01010101, 15, False))
+            filled = True
+        if kind == 'lines' and name == 'accept request' and pending[4]:
+            filled = False
         if name == 'core presents a store':
             pending = ('store', addr[p['line']], int(p['value']), 1, p['close'] == 'true')
         elif name == 'core presents a load':
@@ -22,6 +32,8 @@ for n, (name, p) in enumerate(rules):
             rows.append(pending)
         elif name == 'checker sends a verdict':
             rows.append(('verdict', 'pass' if p['pass'] == 'true' else 'fail'))
+            if kind == 'lines' and p['pass'] == 'false':
+                filled = False
         elif name == 'stale verdict arrives':
             rows.append(('verdict', 'pass'))
         elif name == 'write response':
@@ -41,9 +53,9 @@ for n, (name, p) in enumerate(rules):
             rows.append((cycle, 'bresp'))
 with open(out, 'w') as f:
     f.write('# %s\n' % title)
-    f.write('# converted from the counterexample trace of the %s model\n' % ('message' if kind == 'messages' else 'pipeline'))
+    f.write('# converted from the counterexample trace of the %s\n' % {'messages': 'message model', 'lines': 'message model, line run', 'pipeline': 'pipeline model'}[kind])
     for i, r in enumerate(rows):
-        if kind == 'messages':
+        if kind != 'pipeline':
             at, r = i, r
         else:
             at, r = r[0], r[1:]
