@@ -115,6 +115,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
   set_multicycle_path -setup 2 -from [get_ports rst_n]
   set_multicycle_path -hold 1 -from [get_ports rst_n]
+  # A reset stage's test bypass passes the synchronized core reset only in test_mode, when the synchronizer
+  # itself passes rst_n, so no path runs through both muxes in either mode. With test_mode free the flow would
+  # see one and buffer it.
+  set_false_path -through [get_pins u_reset_core.u_bypass/A0] -through [get_pins *u_bypass/A1]
   set_max_delay -ignore_clock_latency 7.5 -from [get_ports hresetn]
   set_input_delay {*}$outside_ahb -min 0.0 [get_ports hresetn]
 }

@@ -24,11 +24,17 @@ export LOAD_ADDITIONAL_FILES = 0
 export LAYER_PARASITICS_FILE = $(BANK_FLOW_DIR)/wire_rc.tcl
 
 # FLOORPLAN
-# Three 256x48 macros and four 20 um gaps give the width, 3 x 596.48 + 4 x 20 = 1869.44 um.
-# The core starts one track above the die edge, so that the edge rails and the supply pins over them stay inside
-# the die.
-export DIE_AREA        = 0 0 1870 640
-export CORE_AREA       = 0 0.42 1870 639.58
+# Three 256x48 macros and four 20 um gaps give the length, 3 x 596.48 + 4 x 20 = 1869.44 um.
+# The depth comes from the placed bank (make bank-outline, flow/stq_bank/outline.tcl). Release 1.0's cells grew
+# by 1.0647 from placement to the final layout (303,952 to 323,616 um2, or 52.01% to 53.66% of its core with the
+# SRAMs). With that growth the placed cells and the 313,528 um2 of SRAMs must fill 52% of the 1869.60 um core.
+# The bank placed 340,645 um2 of cells, which gives 362,682 um2 at the end and a core of 1,300,404 um2, or
+# 695.55 um, so 185 rows of 3.78 um (51.7% at the end, est.). The rows start at y = 3.78 um, the first point of
+# the row grid inside the core. The vias from the last rail up to the TopMetal1 supply pins reach 0.63 um above
+# it, so the die ends two tracks above the last row, 3.78 + 185 x 3.78 + 0.84 = 703.92 um, and the core one
+# track below that, so that the edge rails and the supply pins over them stay inside the die.
+export DIE_AREA        = 0 0 1870 703.92
+export CORE_AREA       = 0 0.42 1870 703.50
 export MAKE_TRACKS     = $(BANK_FLOW_DIR)/tracks.tcl
 export PRE_FLOORPLAN_TCL  = $(BANK_FLOW_DIR)/keep_repeaters.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl

@@ -13,10 +13,16 @@ export ADDITIONAL_TYP_LIBS = $(BANK_LIB_TYP)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# South arm 680.4 um high, east arm 680.64 um wide, inner corner at (4443.84, 680.4). The
-# corner region of 1314.32 x 680.4 um holds the top's cells, 0.447 mm2 after scan and
-# placement repair, at about 50% density.
-export DIE_AREA = 0 0 5124.48 0 5124.48 4494.42 4443.84 4494.42 4443.84 680.4 0 680.4
+# The L follows the bank's abstract and the placed top (make top-outline, flow/stq_top/derive_outline.tcl). Each
+# arm holds two banks 25 supply pitches (1890 um) apart between 20.16 um margins. The bank is 711.48 um deep, so
+# the south arm is 752.22 um high (rounded up to the row grid) and the east arm 752.16 um wide (rounded up to the
+# site grid). The corner region lies east of the south arm's near bank and its 30 um channel. With the notch of
+# release 1.0 (4443.84 x 3814.02 um) it is 1385.84 x 752.22 um, and the E3c top placed 539,417 um2 of cells in
+# it (51.7%), which grow to about 568,500 um2 after routing, 54.5% of it. At 52% the region needs 1453.51 um, so
+# the notch widens by 67.68 um to 4511.52 um, the inner corner moves to (4511.52, 752.22), and the bounding box
+# is 5263.68 x 4566.24 um (24.04 mm2). A top that places 514,000 um2 or less in the region keeps the notch of
+# release 1.0.
+export DIE_AREA = 0 0 5263.68 0 5263.68 4566.24 4511.52 4566.24 4511.52 752.22 0 752.22
 export CORE_AREA = $(DIE_AREA)
 export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(DESIGN_DIR)/layers.tcl
@@ -26,9 +32,10 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/post_pdn.tcl
 
 # SCAN
-# Flip-flops are swapped after the floorplan, before the grid, and stitched after global placement.
+# Flip-flops are swapped after the floorplan, before the grid, and stitched after global placement, once
+# the reset stages have moved to their sinks.
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../stq_bank/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 
 # PLACEMENT
 # The corner region is filled to about half, so the target density stays above that, or the

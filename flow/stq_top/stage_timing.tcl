@@ -39,9 +39,10 @@ if {$stage_number >= 4} {
   report_clock_skew
 }
 
-# CORNER REGION
-# Cells of the top east of the channel beside the south arm's near bank and below the inner
-# corner, against the region's area
+# REGIONS
+# Cells of the top by region: the corner region east of the channel beside the south arm's near bank and
+# below the inner corner, the rest of the south arm, and the east arm. Fill and diodes are counted apart, and
+# the corner region's utilization leaves them out, as the utilization check does.
 source [file join [file dirname [info script]] outline.tcl]
 set block [ord::get_db_block]
 set near_east 0
@@ -51,21 +52,40 @@ foreach inst [$block getInsts] {
   }
 }
 set corner_west [expr {$near_east + 30.0}]
-set cell_area 0.0
-set cells 0
+set areas [dict create]
+foreach region {"corner region" "south arm" "east arm"} {
+  foreach kind {cells "fill and diodes"} {
+    dict set areas $region $kind 0.0
+    dict set areas $region count_$kind 0
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} {
+  if {[$master isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$x > $corner_west && $y < $inner_y} {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    incr cells
+  if {$y >= $inner_y} {
+    set region "east arm"
+  } elseif {$x > $corner_west} {
+    set region "corner region"
+  } else {
+    set region "south arm"
   }
+  set kind [expr {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL} ? "fill and diodes" : "cells"}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  dict set areas $region $kind [expr {[dict get $areas $region $kind] + $area}]
+  dict set areas $region count_$kind [expr {[dict get $areas $region count_$kind] + 1}]
+}
+foreach region {"corner region" "south arm" "east arm"} {
+  puts [format "region %s: %d cells, %.0f um2; fill and diodes %d, %.0f um2" $region \
+    [dict get $areas $region count_cells] [dict get $areas $region cells] \
+    [dict get $areas $region "count_fill and diodes"] [dict get $areas $region "fill and diodes"]]
 }
 set region_area [expr {($die_east - $corner_west) * $inner_y}]
+set cell_area [dict get $areas "corner region" cells]
 puts [format "corner region %.2f x %.2f um: %d cells, %.0f um2 of cells, utilization %.1f%%" \
-  [expr {$die_east - $corner_west}] $inner_y $cells $cell_area [expr {100.0 * $cell_area / $region_area}]]
+  [expr {$die_east - $corner_west}] $inner_y [dict get $areas "corner region" count_cells] $cell_area \
+  [expr {100.0 * $cell_area / $region_area}]]
