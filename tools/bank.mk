@@ -34,7 +34,7 @@ MACRO_LIBS_FAST := $(foreach sram,$(BANK_SRAMS),$(SRAM_VIEWS)/$(sram)_$(SRAM_FAS
 export MACRO_LEFS      := $(foreach sram,$(BANK_SRAMS),$(call sram_lef,$(sram)))
 export TECH_LEF CELL_LEF
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-final bank-signoff bank-views bank-image-routed bank-ci bank-check bank-early bank-design \
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-outline bank-cts bank-grt bank-route bank-final bank-signoff bank-views bank-image-routed bank-ci bank-check bank-early bank-design \
         bank-equiv bank-image bank-clean
 
 # SYNTHESIS
@@ -144,6 +144,14 @@ bank-place: bank-gpl
 	  $(BANK_RUN) $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/stq_bank/report_placed.tcl \
 	  > $(BANK_BUILD)/placed_timing.rpt 2>&1
 	grep -E "^(wns|tns|worst)" $(BANK_BUILD)/placed_timing.rpt
+
+# OUTLINE
+# The outline that the placed bank asks for, against the one in the settings. OUTLINE_DEF names another placement.
+OUTLINE_DEF ?= $(BANK_BUILD)/stq_bank_placed.def
+bank-outline:
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" OUTLINE_DEF=$(OUTLINE_DEF) \
+	  FLOW_CONFIG=flow/stq_bank/config.mk $(BANK_RUN) $(PNR_EXE) -exit -no_splash flow/stq_bank/outline.tcl \
+	  > $(BANK_BUILD)/outline.log 2>&1; status=$$?; grep -E "^(outline|FAIL)" $(BANK_BUILD)/outline.log; exit $$status
 
 # CLOCK TREE, SRAM CLOCK BRANCHES, REPAIR
 bank-cts: bank-place

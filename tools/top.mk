@@ -45,7 +45,8 @@ TOP_STAGE_HOOKS = \
   2_2_floorplan_macro:$(TOP_HOOKS)/place_banks.tcl 2_2_floorplan_macro:$(TOP_HOOKS)/bank_supply.tcl \
   2_4_floorplan_pdn:$(TOP_HOOKS)/pdn.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/post_pdn.tcl \
   2_4_floorplan_pdn:$(TOP_HOOKS)/south_feed.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/outer_margins.tcl \
-  3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
+  3_3_place_gp:$(TOP_HOOKS)/post_global_place.tcl 3_3_place_gp:$(TOP_HOOKS)/reset_stages.tcl \
+  3_3_place_gp:$(TOP_HOOKS)/reset_find.tcl 3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
   5_1_grt:$(TOP_HOOKS)/bank_antennas.tcl 2_1_floorplan:$(TOP_HOOKS)/layers.tcl \
   5_2_route:$(TOP_ROOT)/tools/top_route_repair.tcl 2_3_floorplan_tapcell:$(TOP_HOOKS)/rows.tcl
 
@@ -136,6 +137,17 @@ top-def:
 	cd $(TOP_RESULTS) && STAGE=$(TOP_STAGE) $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) \
 	  -exit $(TOP_ROOT)/flow/stq_top/write_def.tcl > $(TOP_STAGE)_def.log 2>&1
 
+# OUTLINE
+# The L that the bank's abstract and the placed top ask for, against the one in the settings. TOP_OUTLINE_DEF
+# names another placement.
+TOP_OUTLINE_DEF ?= $(wildcard $(TOP_RESULTS)/3_6_place_repair_timing.def)
+.PHONY: top-outline
+top-outline:
+	mkdir -p $(TOP_BUILD)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) BANK_LEF=$(BANK_LEF) TOP_DEF=$(TOP_OUTLINE_DEF) FLOW_CONFIG=$(TOP_CONFIG) \
+	  $(TOP_RUN) $(PNR_EXE) -exit -no_splash $(TOP_ROOT)/flow/stq_top/derive_outline.tcl > $(TOP_BUILD)/outline.log 2>&1; \
+	  status=$$?; grep -E "^(outline|FAIL)" $(TOP_BUILD)/outline.log; exit $$status
+
 # NOTCH CHECK OF A STAGE
 # The flow checks the grid when it is built, and this target checks any later stage.
 TOP_STAGE    ?= 3_6_place_repair_timing
@@ -156,8 +168,8 @@ top-tm2:
 	grep "^TopMetal2" $(TOP_BUILD)/tm2_$(TOP_STAGE).log
 
 # TIMING OF A STAGE
-# Slack at the slow corner for setup and the fast one for hold, with the utilization of the
-# corner region, in timing_STAGE.rpt.
+# Slack at the slow corner for setup and the fast one for hold, with the cells of each region and
+# the utilization of the corner region, in timing_STAGE.rpt.
 TOP_STAGE_SDC = $(TOP_RESULTS)/$(if $(filter 2_% 3_%,$(TOP_STAGE)),3_place,$(if $(filter 4_%,$(TOP_STAGE)),4_cts,5_1_grt)).sdc
 .PHONY: top-timing top-placed-timing
 top-timing:
@@ -166,10 +178,22 @@ top-timing:
 	  DIE_AREA="$(TOP_OUTLINE)" LAYERS_TCL=$(TOP_ROOT)/flow/stq_top/layers.tcl PLATFORM_DIR=$(KIT_DIR) \
 	  $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/stage_timing.tcl \
 	  > $(TOP_BUILD)/timing_$(TOP_STAGE).rpt 2>&1
-	grep -E "^(worst|tns|corner region)" $(TOP_BUILD)/timing_$(TOP_STAGE).rpt
+	grep -E "^(worst|tns|corner region|region)" $(TOP_BUILD)/timing_$(TOP_STAGE).rpt
 
 top-placed-timing:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-timing TOP_STAGE=3_6_place_repair_timing
+
+# CORE RESET OF A STAGE
+# The core reset's trees, where their sinks and stages sit, and the worst recovery slack into each region and
+# bank at the slow corner, in reset_STAGE.rpt.
+.PHONY: top-reset
+top-reset:
+	cd $(TOP_RESULTS) && STAGE=$(TOP_STAGE) STAGE_SDC=$(TOP_STAGE_SDC) SLOW_LIBS="$(CELL_LIB_SLOW) $(BANK_LIB_SLOW)" \
+	  DIE_AREA="$(TOP_OUTLINE)" PLATFORM_DIR=$(KIT_DIR) \
+	  $(TOP_RUN) $(PNR_EXE) -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/stq_top/reset_tree.tcl \
+	  > $(TOP_BUILD)/reset_$(TOP_STAGE).rpt 2>&1
+	grep -E "^(reset|recovery|  (buffers|bank pin|corner|south arm|east arm))" $(TOP_BUILD)/reset_$(TOP_STAGE).rpt
+	grep -q "^recovery" $(TOP_BUILD)/reset_$(TOP_STAGE).rpt
 
 # PIN ACCESS TRIAL
 # Routes the interface nets of one R270 bank on the placed top. A violation left by the
