@@ -81,6 +81,7 @@ module stq_bank
   logic                   head_store;
   logic                   head_ready;
   logic                   stores_first;
+  logic                   stores_full;
   logic                   store_index_write;
   logic [SET_W-1:0]       store_index_set;
   logic [INTVS-1:0]       retired;
@@ -134,6 +135,7 @@ module stq_bank
     .head_store   (head_store),
     .head_ready   (head_ready),
     .stores_first (stores_first),
+    .stores_full  (stores_full),
     .retired      (retired),
     .clear_done   (done_valid & (done_op == CMD_CLEAR)),
     .clear_done_intv (done_intv),
@@ -312,6 +314,7 @@ module stq_bank
     .cancel_valid   (cancel_valid),
     .cancel_intv    (cancel_intv),
     .stores_first   (stores_first),
+    .stores_full    (stores_full),
     .clear_valid    (clear_valid),
     .clear_intv     (clear_intv),
     .clear_urgent   (clear_urgent),

@@ -16,6 +16,7 @@ module stq_bank_drain
   input  logic                    cancel_valid,
   input  logic [INTV_W-1:0]       cancel_intv,
   input  logic                    stores_first,
+  input  logic                    stores_full,
   input  logic                    clear_valid,
   input  logic [INTV_W-1:0]       clear_intv,
   input  logic                    clear_urgent,     // a store or drain waits for the clear
@@ -272,7 +273,28 @@ module stq_bank_drain
     end
   end
 
-  assign drain_yields = stores_first & ~store_quiet;
+  // A drain that has given way for YIELD_LIMIT cycles in a row takes the ports until it reads a line, so
+  // a long run of stores to one bank holds the oldest interval back by a bounded time only. It still gives
+  // way while the queue is close to full, to keep the core port off its credit stall.
+  localparam int YIELD_LIMIT = 8;
+  localparam int YIELD_W = $clog2(YIELD_LIMIT + 1);
+
+  logic [YIELD_W-1:0] yield_count;
+  logic               yield_spent;
+
+  assign yield_spent = yield_count == YIELD_W'(YIELD_LIMIT);
+  assign drain_yields = stores_first & ~store_quiet & (~yield_spent | stores_full);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      yield_count <= '0;
+    end else if (drain_read || walk != WALK_DRAIN) begin
+      yield_count <= '0;
+    end else if (drain_yields && !yield_spent) begin
+      yield_count <= yield_count + YIELD_W'(1);
+    end
+  end
+
   assign line_blocked = (walk_ways != '0) & drn_stuck;
   assign drain_claim = (walk == WALK_DRAIN) & next_found & (lines_ahead <= 3'd3) & ~drain_yields & ~line_blocked
                      & ~set_held & ~(clear_hurry & (clear_step != CLEAR_IDLE));

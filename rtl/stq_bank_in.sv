@@ -41,6 +41,7 @@ module stq_bank_in
   output logic                crd_return,
   output logic                head_ready,       // the head store may start
   output logic                stores_first,     // many stores wait and the head one may start
+  output logic                stores_full,      // the queue is close to taking the last credit
   output logic [INTVS-1:0]    retired,          // intervals whose entries wait for their clear
   input  logic                clear_done,
   input  logic [INTV_W-1:0]   clear_done_intv,
@@ -194,8 +195,10 @@ module stq_bank_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stores_first <= 1'b0;
+      stores_full <= 1'b0;
     end else begin
       stores_first <= (count >= COUNT_W'(BANK_QUEUE / 2)) & ~retired[head_intv];
+      stores_full <= (count >= COUNT_W'(BANK_QUEUE - 3)) & ~retired[head_intv];
     end
   end
 
