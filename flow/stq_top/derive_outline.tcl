@@ -164,15 +164,16 @@ if {![regexp -line {^export DIE_AREA\s*=\s*(.*)$} $text -> setting]} {
   puts "FAIL $::env(FLOW_CONFIG) sets no DIE_AREA"
   exit 1
 }
-# A placement in the outline of the settings can ask for a notch one site wider or narrower than the one it
-# was placed in, by the rounding of its own area. The settings stand within that step.
+# Each placement in the outline of the settings moves the corner region's cells by a few tenths of a percent,
+# and the derived notch with them. The settings stand while their notch is within 1% of the corner region's
+# width of the derived one, which keeps the region within half a point of the target.
 set setting [lmap value $setting {format %.2f $value}]
 set set_x [lindex $setting 6]
 if {$setting eq $derived} {
   puts "outline: the settings agree"
-} elseif {[string is double -strict $set_x] && abs($set_x - $inner_x) <= $x_pitch + 1e-6
+} elseif {[string is double -strict $set_x] && abs($set_x - $inner_x) <= 0.01 * $corner_width
           && $set_x >= $notch_width && $setting eq [polygon $set_x]} {
-  puts "outline: the settings agree within one site of the notch width"
+  puts [format "outline: the settings agree within %.2f um of the notch width" [expr {0.01 * $corner_width}]]
 } else {
   puts "outline: the settings have DIE_AREA = $setting"
   exit 1
