@@ -225,3 +225,94 @@ integration-figures:
 	grep -h -E "^(FAIL|bus|feedthrough|topmetal2|supply)" $(CHECKS_BUILD)/integration/bank.log $(CHECKS_BUILD)/integration/top.log; \
 	grep -q "^integration figures: PASS" $(CHECKS_BUILD)/integration/bank.log && \
 	  grep -q "^integration figures: PASS" $(CHECKS_BUILD)/integration/top.log
+
+# POWER-UP STATE
+# The testbench's workload from several start states of the design, on a copy of the RTL, with every port of
+# stq_top traced at each clk edge, in two simulators. In the four-state simulator, start x is its usual run, 0
+# and 1 start every register and memory of stq_top at that value, and random:N at values drawn from N, while the
+# testbench keeps its seed. Verilator starts every variable at zero, at one, or at values drawn from the
+# testbench's seed. Within each simulator and bench seed every trace must equal the first from the end of reset
+# on. POWERUP_PATCH names a patch from tests/cases/powerup that the copy takes first.
+POWERUP_PATCH      ?=
+POWERUP_SEEDS      ?= 1 2 3
+POWERUP_STARTS     ?= x 0 1 random:1 random:2 random:3 random:4 random:5 random:6
+POWERUP_VL_STARTS  := zeros ones random
+POWERUP_MIN_CYCLES := 2400
+POWERUP_BUILD      := $(CHECKS_BUILD)/powerup
+POWERUP_CASE       := $(CURDIR)/tests/cases/powerup
+POWERUP_BENCH       = $(foreach file,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/stq_top.json"))["bench"]["files"]))'),$(CURDIR)/$(file))
+POWERUP_OPTIONS    := --threads 1 -nospecify --timescale 1ns/1ps -DFUNCTIONAL --top stq_tb
+POWERUP_PERIOD     := 7.518
+POWERUP_PLUSARGS   := +test=workload +period_ns=$(POWERUP_PERIOD)
+VL_MODELS          := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                      $(foreach sram,$(CHECK_SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(KIT_MODELS)/sg13g2_sram/verilog/$(sram).v)
+
+.PHONY: check-powerup
+check-powerup:
+	rm -rf $(POWERUP_BUILD)
+	mkdir -p $(POWERUP_BUILD)/sim $(POWERUP_BUILD)/verilator
+	cp -r rtl $(POWERUP_BUILD)/rtl
+	$(if $(POWERUP_PATCH),patch -d $(POWERUP_BUILD) -p1 < $(POWERUP_PATCH))
+	cd $(POWERUP_BUILD) && for seed in $(POWERUP_SEEDS); do \
+	  for start in $(POWERUP_STARTS); do echo "$$seed $$start"; done; \
+	done | $(CHECKS_RUN) xargs -P $(CHECKS_THREADS) -L 1 sh -c \
+	  'name=sim/seed$$0.$$(echo $$1 | tr -d :); \
+	   if [ $$1 = x ]; then part=""; else part="--two-state=$$1 --two-state-module stq_top"; fi; \
+	   $(SIM_EXE) sim $(POWERUP_OPTIONS) --seed $$0 $$part $(TOP_RTL_FILES) $(SIM_MODELS) $(POWERUP_BENCH) \
+	     $(POWERUP_CASE)/ports.sv $(POWERUP_CASE)/reset_edge.sv $(POWERUP_PLUSARGS) +powerup_trace=$$name.trace \
+	     > $$name.log 2>&1 || true'
+	cd $(POWERUP_BUILD) && $(CHECKS_RUN) verilator --binary --timing -Wno-fatal --top-module stq_tb --timescale 1ns/1ps \
+	  -DFUNCTIONAL --x-initial unique -j $(CHECKS_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  --Mdir verilator/obj -o stq_tb $(TOP_RTL_FILES) $(VL_MODELS) $(POWERUP_BENCH) $(POWERUP_CASE)/ports.sv \
+	  $(POWERUP_CASE)/reset_edge.sv > verilator/build.log 2>&1 || (tail -20 verilator/build.log; exit 1)
+	cd $(POWERUP_BUILD) && for seed in $(POWERUP_SEEDS); do \
+	  for start in $(POWERUP_VL_STARTS); do echo "$$seed $$start"; done; \
+	done | $(CHECKS_RUN) xargs -P $(CHECKS_THREADS) -L 1 sh -c \
+	  'name=verilator/seed$$0.$$1; \
+	   case $$1 in zeros) mode=0;; ones) mode=1;; *) mode=2;; esac; \
+	   verilator/obj/stq_tb +verilator+seed+$$0 +verilator+rand+reset+$$mode $(POWERUP_PLUSARGS) \
+	     +powerup_trace=$$name.trace > $$name.log 2>&1 || true'
+	$(PYTHON_EXE) tests/cases/powerup/check.py $(POWERUP_BUILD)/sim --seeds "$(POWERUP_SEEDS)" \
+	  --starts "$(POWERUP_STARTS)" --min-cycles $(POWERUP_MIN_CYCLES) > $(POWERUP_BUILD)/check_sim.log; \
+	  $(PYTHON_EXE) tests/cases/powerup/check.py $(POWERUP_BUILD)/verilator --seeds "$(POWERUP_SEEDS)" \
+	  --starts "$(POWERUP_VL_STARTS)" --min-cycles $(POWERUP_MIN_CYCLES) > $(POWERUP_BUILD)/check_verilator.log; \
+	  cat $(POWERUP_BUILD)/check_sim.log $(POWERUP_BUILD)/check_verilator.log
+	grep -q "^power-up check: PASS" $(POWERUP_BUILD)/check_sim.log
+	grep -q "^power-up check: PASS" $(POWERUP_BUILD)/check_verilator.log
+
+# LOAD LATENCY DURING A WALK
+# Directed traces send load probes to a bank while its drain walk, its sweep walk or its clear engine runs,
+# one trace for each kind and bank, on the testbench built with a monitor that times every load at the ports of
+# stq_top and sorts it by the walks in its bank. The testbench is built by Verilator, as the sign-off bench is,
+# from a copy of the RTL. A sweep trace runs with a fail sent after PROBE_FAIL_AFTER requests that follow its
+# close. Every load must take exactly 8 cycles, and each trace must give loads that meet its walk in their bank
+# while the walk or the clear reaches an SRAM. PROBE_PATCH names a patch that the copy takes first, and
+# PROBE_CASES a folder of tests/cases with other traces.
+PROBE_PATCH      ?=
+PROBE_CASES      ?= probe_walks
+PROBE_KINDS      ?= drain sweep clear
+PROBE_BANKS      ?= 0 1 2 3
+PROBE_FAIL_AFTER ?= 60
+PROBE_BUILD      := $(CHECKS_BUILD)/probe_walks
+PROBE_BENCH       = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/stq_top.json"))["bench"]["files"]))')
+PROBE_PERIOD     := 7.518
+
+.PHONY: check-probe
+check-probe:
+	rm -rf $(PROBE_BUILD)
+	mkdir -p $(PROBE_BUILD)
+	cp -r rtl $(PROBE_BUILD)/rtl
+	$(if $(PROBE_PATCH),patch -d $(PROBE_BUILD) -p1 < $(PROBE_PATCH))
+	$(CHECKS_RUN) verilator --binary --timing -Wno-fatal --top-module stq_tb --timescale 1ns/1ps -DFUNCTIONAL \
+	  -j $(CHECKS_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(PROBE_BUILD)/obj -o stq_tb \
+	  $(addprefix $(PROBE_BUILD)/,$(TOP_RTL_FILES)) $(VL_MODELS) $(PROBE_BENCH) tests/cases/probe_walks/monitor.sv \
+	  tests/cases/probe_walks/director.sv \
+	  > $(PROBE_BUILD)/build.log 2>&1 || (tail -20 $(PROBE_BUILD)/build.log; exit 1)
+	for kind in $(PROBE_KINDS); do for bank in $(PROBE_BANKS); do echo $${kind}_bank$$bank; done; done \
+	  | $(CHECKS_RUN) xargs -P $(CHECKS_THREADS) -I CASE sh -c \
+	  'case CASE in sweep*) fail=+probe_fail_after=$(PROBE_FAIL_AFTER);; esac; \
+	   $(PROBE_BUILD)/obj/stq_tb +test=traces +trace=$(PROBE_CASES)/CASE.txt $$fail +period_ns=$(PROBE_PERIOD) \
+	     > $(PROBE_BUILD)/CASE.log 2>&1 || true'
+	$(PYTHON_EXE) tests/cases/probe_walks/check.py $(PROBE_BUILD) --kinds "$(PROBE_KINDS)" --banks "$(PROBE_BANKS)" \
+	  | tee $(PROBE_BUILD)/check.log
+	grep -q "^probe latency check: PASS" $(PROBE_BUILD)/check.log
