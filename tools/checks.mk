@@ -38,7 +38,7 @@ endef
 # Every check runs, one after the other, and any failure fails the whole.
 check-own:
 	status=0; \
-	for target in check-scan check-reset check-flat check-clocks; do \
+	for target in check-scan check-reset check-flat check-clocks check-powerup check-probe; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	for target in top-notch top-tm2; do \
