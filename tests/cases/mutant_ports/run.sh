@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: run.sh [OUT_DIR] [PATCH TRACE | PATCH --same], TRACE being a file of tests/cases. Exits 0 only when
+# Usage: run.sh [OUT_DIR] [PATCH TRACE [PLUSARG] | PATCH --same], TRACE being a file of tests/cases. Exits 0 only when
 # every mutant changes the ports of stq_top on its case, and drain_count.patch leaves them as they are.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
@@ -9,10 +9,11 @@ python=${PYTHON_EXE:-python3}
 jobs=${JOBS:-2}
 timeout=${TIMEOUT:-600}
 
-# Each mutant patch with the case that shows it
-cases="walk_claim.patch:ports_walk_claim.txt yield_retired.patch:ports_yield_retired.txt set_done.patch:ports_set_pace.txt
-       start_set.patch:ports_start_set.txt map_gate.patch:ports_map_gate.txt cancel_decode.patch:ports_cancel.txt
-       map_wipe.patch:ports_map_wipe.txt"
+# Each mutant patch with the case that shows it, and a plusarg of the bound modules where the case needs one
+cases="cancel_owed_other.patch:ports_cancel_owed_other.txt clear_urgent_through.patch:ports_clear_beside_stores.txt
+       marker_retired.patch:ports_marker_retired.txt reset_stage_bypass.patch:ports_walk_claim.txt:test_mode
+       line_left_flight.patch:ports_last_line_flight.txt map_gate.patch:ports_map_gate.txt
+       cancel_decode.patch:ports_cancel.txt"
 # A mutant that cannot change the ports
 unseen="drain_count.patch"
 if [ -n "$2" ]; then
@@ -21,7 +22,7 @@ if [ -n "$2" ]; then
     cases=""
     unseen=$patch_path
   else
-    cases="$patch_path:$3"
+    cases="$patch_path:$3${4:+:$4}"
     unseen=""
   fi
 fi
@@ -46,7 +47,7 @@ build() {
   sources=$(echo "$design" | sed -E "s#(^| )rtl/#\\1$out/$1/rtl/#g")
   if ! verilator --binary --timing --trace -Wno-fatal --top-module stq_tb --timescale 1ns/1ps -DFUNCTIONAL \
       -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$out/$1/obj" -o stq_tb \
-      "$here/ports.vlt" $sources $models $bench "$here/ports.sv" "$here/start.sv" > "$out/$1/build.log" 2>&1; then
+      "$here/ports.vlt" $sources $models $bench "$here/ports.sv" "$here/start.sv" "$here/test_mode.sv" > "$out/$1/build.log" 2>&1; then
     tail -20 "$out/$1/build.log"
     echo "FAIL: the testbench of $1 does not build"
     exit 1
@@ -110,7 +111,7 @@ compare() {
 
 for pair in $cases; do
   patch=${pair%%:*}
-  trace=${pair#*:}
+  trace=$(echo "$pair" | cut -d: -f2)
   if [ ! -f "$patch" ] && [ ! -f "$here/$patch" ] || [ ! -f "tests/cases/$trace" ]; then
     echo "FAIL: $patch or tests/cases/$trace is missing"
     exit 1
@@ -134,12 +135,13 @@ changed=0
 unchanged=0
 for pair in $cases; do
   patch=${pair%%:*}
-  trace=${pair#*:}
-  run=${trace%.txt}
+  trace=$(echo "$pair" | cut -d: -f2)
+  option=$(echo "$pair" | cut -s -d: -f3)
+  run=${trace%.txt}${option:+_$option}
   mutant "$patch"
-  replay_rtl "$run" +test=traces +trace="$trace"
-  replay "$name" "$run" +test=traces +trace="$trace"
-  echo "$name on $trace (testbench on the mutant: $verdict)"
+  replay_rtl "$run" +test=traces +trace="$trace" ${option:++$option}
+  replay "$name" "$run" +test=traces +trace="$trace" ${option:++$option}
+  echo "$name on $trace${option:+ with +$option} (testbench on the mutant: $verdict)"
   compare "$out/rtl/$run.vcd" "$out/$name/$run.vcd"
   if [ $status -eq 1 ]; then
     echo "FAIL: $name leaves the ports of stq_top as they are on $trace"
