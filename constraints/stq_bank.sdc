@@ -77,9 +77,14 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 } else {
   # The reset is asserted asynchronously and released through the two-flop synchronizer, so only a bound
-  # of one core period is kept on its way to the first stages, and no hold check.
+  # of one core period is kept on its way to the first stages, and no hold check in functional mode. The flow
+  # keeps the removal check that shift mode makes at those stages, so that its hold repair covers it.
   set_max_delay 7.518 -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
+  if {$mode eq "func"} {
+    set_false_path -hold -from [get_ports rst_n]
+  } else {
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+  }
 }
 
 # SRAM OUTPUTS

@@ -28,13 +28,13 @@ export LAYER_PARASITICS_FILE = $(BANK_FLOW_DIR)/wire_rc.tcl
 # The depth comes from the placed bank (make bank-outline, flow/stq_bank/outline.tcl). Release 1.0's cells grew
 # by 1.0647 from placement to the final layout (303,952 to 323,616 um2, or 52.01% to 53.66% of its core with the
 # SRAMs). With that growth the placed cells and the 313,528 um2 of SRAMs must fill 52% of the 1869.60 um core.
-# The bank placed 340,645 um2 of cells, which gives 362,682 um2 at the end and a core of 1,300,404 um2, or
-# 695.55 um, so 185 rows of 3.78 um (51.7% at the end, est.). The rows start at y = 3.78 um, the first point of
+# The bank placed 335,758 um2 of cells, which gives 357,480 um2 at the end and a core of 1,290,400 um2, or
+# 690.20 um, so 183 rows of 3.78 um (51.9% at the end, est.). The rows start at y = 3.78 um, the first point of
 # the row grid inside the core. The vias from the last rail up to the TopMetal1 supply pins reach 0.63 um above
-# it, so the die ends two tracks above the last row, 3.78 + 185 x 3.78 + 0.84 = 703.92 um, and the core one
+# it, so the die ends two tracks above the last row, 3.78 + 183 x 3.78 + 0.84 = 696.36 um, and the core one
 # track below that, so that the edge rails and the supply pins over them stay inside the die.
-export DIE_AREA        = 0 0 1870 703.92
-export CORE_AREA       = 0 0.42 1870 703.50
+export DIE_AREA        = 0 0 1870 696.36
+export CORE_AREA       = 0 0.42 1870 695.94
 export MAKE_TRACKS     = $(BANK_FLOW_DIR)/tracks.tcl
 export PRE_FLOORPLAN_TCL  = $(BANK_FLOW_DIR)/keep_repeaters.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
@@ -70,9 +70,10 @@ export BANK_SDC_FILE          = $(SDC_FILE)
 # Hold into the SRAM inputs needs a margin, and 0.1 ns left 0.029 ns at the fast corner, both alone and in
 # flat timing (r09). The bank keeps more in hand, so that flat timing across both levels keeps a margin too.
 export HOLD_SLACK_MARGIN      = 0.13
-# Even with the bank's Metal5 value, one in ten endpoints within 1 ns of failing reads 0.074 ns or more better
-# at global route than on the extracted layout, so setup repair keeps 0.1 ns in hand.
-export SETUP_SLACK_MARGIN     = 0.05
+# The line SRAMs' read path into the drain's output register passes a two-way select, and with 0.05 ns in hand
+# it ended at +0.50 ns at sign-off, short of the +0.68 ns that release 1.0 keeps. Sign-off reads about 0.15 ns
+# better than the flow's estimate there, so setup repair keeps 0.55 ns in hand.
+export SETUP_SLACK_MARGIN     = 0.55
 export TNS_END_PERCENT        = 100
 
 # ROUTING

@@ -1,10 +1,13 @@
 # SRAM CLOCK BRANCHES
 # Each SRAM clock pin joins a net of the tree whose clock reaches it about 0.5 ns before the registers' mean.
-# The early clock covers part of the SRAM input hold and gives the read path the same time.
+# The early clock covers part of the SRAM input hold and gives the read path the same time. The line SRAMs'
+# read path into the drain's output register passes a select, and their inputs keep about 1 ns in hand, so
+# they lead by 0.65 ns.
 global sram_clocks
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set sram_lead 0.5
+set index_lead 0.5
+set line_lead 0.65
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -18,7 +21,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set target [expr {$register_mean - $sram_lead}]
 
 # Nets of the tree, found from the clock port down through its buffers and inverters. Only nets that carry the
 # clock in its own polarity take an SRAM.
@@ -59,6 +61,8 @@ if {![llength $branches]} {
 foreach entry $sram_clocks {
   set name [lindex $entry 0]
   set inst [$block findInst $name]
+  set sram_lead [expr {[string match *256x48* [[$inst getMaster] getName]] ? $line_lead : $index_lead}]
+  set target [expr {$register_mean - $sram_lead}]
   set pin [$inst findITerm A_CLK]
   lassign [$pin getAvgXY] found pin_x pin_y
   set ranked {}
