@@ -1,21 +1,21 @@
 name,figure,value
-stq_bank,bench_drain_cycles_per_line,2.2
+stq_bank,bench_drain_cycles_per_line,1.84
 stq_bank,bench_load_latency_max_cycles,8
 stq_bank,bench_load_latency_min_cycles,8
 stq_bank,bench_request_rate_pct,100
-stq_bank,cell_area_um2,325805
-stq_bank,core_area_um2,1.18727e+06
-stq_bank,die_area_um2,1.1968e+06
+stq_bank,cell_area_um2,371725
+stq_bank,core_area_um2,1.29328e+06
+stq_bank,die_area_um2,1.30219e+06
 stq_bank,excepted_endpoints,628
 stq_bank,exceptions,8
-stq_bank,hold_slack_ns,0.043659
+stq_bank,hold_slack_ns,0.097066
 stq_bank,max_delays_ns,9.318
 stq_bank,period_ns,7.518
-stq_bank,power_mw,23.6469
-stq_bank,setup_slack_ns,0.678511
-stq_bank,synth_cells,11133
-stq_bank,timed_endpoints,15601
-stq_bank,wire_length_um,1.82033e+06
+stq_bank,power_mw,22.3722
+stq_bank,setup_slack_ns,0.617822
+stq_bank,synth_cells,13192
+stq_bank,timed_endpoints,16571
+stq_bank,wire_length_um,1.9337e+06
 stq_top,bench_drain_cycles_per_line,2.2
 stq_top,bench_load_latency_max_cycles,8
 stq_top,bench_load_latency_min_cycles,8
