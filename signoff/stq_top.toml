@@ -21,6 +21,7 @@ sdc = ["constraints/stq_top.sdc"]
 # SUPPLY FEED
 # The supplies come in along the whole south and east outer edges, so the static drop is
 # judged from the south ends of the TopMetal1 straps and the east ends of the TopMetal2 straps.
+# The points are printed from the routed top by flow/stq_top/supply_points.tcl.
 [power]
 sources.VDD = [
   ["TopMetal1", 38.16, 0.50], ["TopMetal1", 113.76, 0.50], ["TopMetal1", 189.36, 0.50], ["TopMetal1", 264.96, 0.50],
@@ -40,22 +41,22 @@ sources.VDD = [
   ["TopMetal1", 4271.76, 0.50], ["TopMetal1", 4347.36, 0.50], ["TopMetal1", 4422.96, 0.50], ["TopMetal1", 4498.56, 0.50],
   ["TopMetal1", 4574.16, 0.50], ["TopMetal1", 4649.76, 0.50], ["TopMetal1", 4725.36, 0.50], ["TopMetal1", 4800.96, 0.50],
   ["TopMetal1", 4876.56, 0.50], ["TopMetal1", 4952.16, 0.50], ["TopMetal1", 5027.76, 0.50], ["TopMetal1", 5103.36, 0.50],
-  ["TopMetal2", 5123.98, 67.84], ["TopMetal2", 5123.98, 143.44], ["TopMetal2", 5123.98, 219.04], ["TopMetal2", 5123.98, 294.64],
-  ["TopMetal2", 5123.98, 370.24], ["TopMetal2", 5123.98, 445.84], ["TopMetal2", 5123.98, 521.44], ["TopMetal2", 5123.98, 597.04],
-  ["TopMetal2", 5123.98, 672.64], ["TopMetal2", 5123.98, 748.24], ["TopMetal2", 5123.98, 823.84], ["TopMetal2", 5123.98, 899.44],
-  ["TopMetal2", 5123.98, 975.04], ["TopMetal2", 5123.98, 1050.64], ["TopMetal2", 5123.98, 1126.24], ["TopMetal2", 5123.98, 1201.84],
-  ["TopMetal2", 5123.98, 1277.44], ["TopMetal2", 5123.98, 1353.04], ["TopMetal2", 5123.98, 1428.64], ["TopMetal2", 5123.98, 1504.24],
-  ["TopMetal2", 5123.98, 1579.84], ["TopMetal2", 5123.98, 1655.44], ["TopMetal2", 5123.98, 1731.04], ["TopMetal2", 5123.98, 1806.64],
-  ["TopMetal2", 5123.98, 1882.24], ["TopMetal2", 5123.98, 1957.84], ["TopMetal2", 5123.98, 2033.44], ["TopMetal2", 5123.98, 2109.04],
-  ["TopMetal2", 5123.98, 2184.64], ["TopMetal2", 5123.98, 2260.24], ["TopMetal2", 5123.98, 2335.84], ["TopMetal2", 5123.98, 2411.44],
-  ["TopMetal2", 5123.98, 2487.04], ["TopMetal2", 5123.98, 2562.64], ["TopMetal2", 5123.98, 2586.00], ["TopMetal2", 5123.98, 2638.24],
-  ["TopMetal2", 5123.98, 2713.84], ["TopMetal2", 5123.98, 2789.44], ["TopMetal2", 5123.98, 2865.04], ["TopMetal2", 5123.98, 2940.64],
-  ["TopMetal2", 5123.98, 3016.24], ["TopMetal2", 5123.98, 3091.84], ["TopMetal2", 5123.98, 3167.44], ["TopMetal2", 5123.98, 3243.04],
-  ["TopMetal2", 5123.98, 3318.64], ["TopMetal2", 5123.98, 3394.24], ["TopMetal2", 5123.98, 3469.84], ["TopMetal2", 5123.98, 3545.44],
-  ["TopMetal2", 5123.98, 3621.04], ["TopMetal2", 5123.98, 3696.64], ["TopMetal2", 5123.98, 3772.24], ["TopMetal2", 5123.98, 3847.84],
-  ["TopMetal2", 5123.98, 3923.44], ["TopMetal2", 5123.98, 3999.04], ["TopMetal2", 5123.98, 4074.64], ["TopMetal2", 5123.98, 4150.24],
-  ["TopMetal2", 5123.98, 4225.84], ["TopMetal2", 5123.98, 4301.44], ["TopMetal2", 5123.98, 4377.04], ["TopMetal2", 5123.98, 4452.64],
-  ["TopMetal2", 5123.98, 4482.00]
+  ["TopMetal1", 5178.96, 0.50], ["TopMetal1", 5254.56, 0.50], ["TopMetal2", 5317.42, 48.52], ["TopMetal2", 5317.42, 124.12],
+  ["TopMetal2", 5317.42, 199.72], ["TopMetal2", 5317.42, 275.32], ["TopMetal2", 5317.42, 350.92], ["TopMetal2", 5317.42, 426.52],
+  ["TopMetal2", 5317.42, 502.12], ["TopMetal2", 5317.42, 577.72], ["TopMetal2", 5317.42, 653.32], ["TopMetal2", 5317.42, 728.92],
+  ["TopMetal2", 5317.42, 804.52], ["TopMetal2", 5317.42, 880.12], ["TopMetal2", 5317.42, 955.72], ["TopMetal2", 5317.42, 1031.32],
+  ["TopMetal2", 5317.42, 1106.92], ["TopMetal2", 5317.42, 1182.52], ["TopMetal2", 5317.42, 1258.12], ["TopMetal2", 5317.42, 1333.72],
+  ["TopMetal2", 5317.42, 1409.32], ["TopMetal2", 5317.42, 1484.92], ["TopMetal2", 5317.42, 1560.52], ["TopMetal2", 5317.42, 1636.12],
+  ["TopMetal2", 5317.42, 1711.72], ["TopMetal2", 5317.42, 1787.32], ["TopMetal2", 5317.42, 1862.92], ["TopMetal2", 5317.42, 1938.52],
+  ["TopMetal2", 5317.42, 2014.12], ["TopMetal2", 5317.42, 2089.72], ["TopMetal2", 5317.42, 2165.32], ["TopMetal2", 5317.42, 2240.92],
+  ["TopMetal2", 5317.42, 2316.52], ["TopMetal2", 5317.42, 2392.12], ["TopMetal2", 5317.42, 2467.72], ["TopMetal2", 5317.42, 2543.32],
+  ["TopMetal2", 5317.42, 2618.92], ["TopMetal2", 5317.42, 2646.00], ["TopMetal2", 5317.42, 2694.52], ["TopMetal2", 5317.42, 2770.12],
+  ["TopMetal2", 5317.42, 2845.72], ["TopMetal2", 5317.42, 2921.32], ["TopMetal2", 5317.42, 2996.92], ["TopMetal2", 5317.42, 3072.52],
+  ["TopMetal2", 5317.42, 3148.12], ["TopMetal2", 5317.42, 3223.72], ["TopMetal2", 5317.42, 3299.32], ["TopMetal2", 5317.42, 3374.92],
+  ["TopMetal2", 5317.42, 3450.52], ["TopMetal2", 5317.42, 3526.12], ["TopMetal2", 5317.42, 3601.72], ["TopMetal2", 5317.42, 3677.32],
+  ["TopMetal2", 5317.42, 3752.92], ["TopMetal2", 5317.42, 3828.52], ["TopMetal2", 5317.42, 3904.12], ["TopMetal2", 5317.42, 3979.72],
+  ["TopMetal2", 5317.42, 4055.32], ["TopMetal2", 5317.42, 4130.92], ["TopMetal2", 5317.42, 4206.52], ["TopMetal2", 5317.42, 4282.12],
+  ["TopMetal2", 5317.42, 4357.72], ["TopMetal2", 5317.42, 4433.32], ["TopMetal2", 5317.42, 4508.92], ["TopMetal2", 5317.42, 4538.00]
 ]
 sources.VSS = [
   ["TopMetal1", 10.58, 0.50], ["TopMetal1", 33.76, 0.50], ["TopMetal1", 109.36, 0.50], ["TopMetal1", 184.96, 0.50],
@@ -75,23 +76,24 @@ sources.VSS = [
   ["TopMetal1", 4191.76, 0.50], ["TopMetal1", 4267.36, 0.50], ["TopMetal1", 4342.96, 0.50], ["TopMetal1", 4418.56, 0.50],
   ["TopMetal1", 4494.16, 0.50], ["TopMetal1", 4569.76, 0.50], ["TopMetal1", 4645.36, 0.50], ["TopMetal1", 4720.96, 0.50],
   ["TopMetal1", 4796.56, 0.50], ["TopMetal1", 4872.16, 0.50], ["TopMetal1", 4947.76, 0.50], ["TopMetal1", 5023.36, 0.50],
-  ["TopMetal1", 5098.96, 0.50], ["TopMetal2", 5123.98, 72.24], ["TopMetal2", 5123.98, 147.84], ["TopMetal2", 5123.98, 223.44],
-  ["TopMetal2", 5123.98, 299.04], ["TopMetal2", 5123.98, 374.64], ["TopMetal2", 5123.98, 450.24], ["TopMetal2", 5123.98, 525.84],
-  ["TopMetal2", 5123.98, 601.44], ["TopMetal2", 5123.98, 677.04], ["TopMetal2", 5123.98, 752.64], ["TopMetal2", 5123.98, 828.24],
-  ["TopMetal2", 5123.98, 903.84], ["TopMetal2", 5123.98, 979.44], ["TopMetal2", 5123.98, 1055.04], ["TopMetal2", 5123.98, 1130.64],
-  ["TopMetal2", 5123.98, 1206.24], ["TopMetal2", 5123.98, 1281.84], ["TopMetal2", 5123.98, 1357.44], ["TopMetal2", 5123.98, 1433.04],
-  ["TopMetal2", 5123.98, 1508.64], ["TopMetal2", 5123.98, 1584.24], ["TopMetal2", 5123.98, 1659.84], ["TopMetal2", 5123.98, 1735.44],
-  ["TopMetal2", 5123.98, 1811.04], ["TopMetal2", 5123.98, 1886.64], ["TopMetal2", 5123.98, 1962.24], ["TopMetal2", 5123.98, 2037.84],
-  ["TopMetal2", 5123.98, 2113.44], ["TopMetal2", 5123.98, 2189.04], ["TopMetal2", 5123.98, 2264.64], ["TopMetal2", 5123.98, 2340.24],
-  ["TopMetal2", 5123.98, 2415.84], ["TopMetal2", 5123.98, 2491.44], ["TopMetal2", 5123.98, 2567.04], ["TopMetal2", 5123.98, 2594.00],
-  ["TopMetal2", 5123.98, 2642.64], ["TopMetal2", 5123.98, 2718.24], ["TopMetal2", 5123.98, 2793.84], ["TopMetal2", 5123.98, 2869.44],
-  ["TopMetal2", 5123.98, 2945.04], ["TopMetal2", 5123.98, 3020.64], ["TopMetal2", 5123.98, 3096.24], ["TopMetal2", 5123.98, 3171.84],
-  ["TopMetal2", 5123.98, 3247.44], ["TopMetal2", 5123.98, 3323.04], ["TopMetal2", 5123.98, 3398.64], ["TopMetal2", 5123.98, 3474.24],
-  ["TopMetal2", 5123.98, 3549.84], ["TopMetal2", 5123.98, 3625.44], ["TopMetal2", 5123.98, 3701.04], ["TopMetal2", 5123.98, 3776.64],
-  ["TopMetal2", 5123.98, 3852.24], ["TopMetal2", 5123.98, 3927.84], ["TopMetal2", 5123.98, 4003.44], ["TopMetal2", 5123.98, 4079.04],
-  ["TopMetal2", 5123.98, 4154.64], ["TopMetal2", 5123.98, 4230.24], ["TopMetal2", 5123.98, 4305.84], ["TopMetal2", 5123.98, 4381.44],
-  ["TopMetal2", 5123.98, 4457.04], ["TopMetal2", 5123.98, 4490.00]
+  ["TopMetal1", 5098.96, 0.50], ["TopMetal1", 5174.56, 0.50], ["TopMetal1", 5250.16, 0.50], ["TopMetal2", 5317.42, 52.92],
+  ["TopMetal2", 5317.42, 128.52], ["TopMetal2", 5317.42, 204.12], ["TopMetal2", 5317.42, 279.72], ["TopMetal2", 5317.42, 355.32],
+  ["TopMetal2", 5317.42, 430.92], ["TopMetal2", 5317.42, 506.52], ["TopMetal2", 5317.42, 582.12], ["TopMetal2", 5317.42, 657.72],
+  ["TopMetal2", 5317.42, 733.32], ["TopMetal2", 5317.42, 808.92], ["TopMetal2", 5317.42, 884.52], ["TopMetal2", 5317.42, 960.12],
+  ["TopMetal2", 5317.42, 1035.72], ["TopMetal2", 5317.42, 1111.32], ["TopMetal2", 5317.42, 1186.92], ["TopMetal2", 5317.42, 1262.52],
+  ["TopMetal2", 5317.42, 1338.12], ["TopMetal2", 5317.42, 1413.72], ["TopMetal2", 5317.42, 1489.32], ["TopMetal2", 5317.42, 1564.92],
+  ["TopMetal2", 5317.42, 1640.52], ["TopMetal2", 5317.42, 1716.12], ["TopMetal2", 5317.42, 1791.72], ["TopMetal2", 5317.42, 1867.32],
+  ["TopMetal2", 5317.42, 1942.92], ["TopMetal2", 5317.42, 2018.52], ["TopMetal2", 5317.42, 2094.12], ["TopMetal2", 5317.42, 2169.72],
+  ["TopMetal2", 5317.42, 2245.32], ["TopMetal2", 5317.42, 2320.92], ["TopMetal2", 5317.42, 2396.52], ["TopMetal2", 5317.42, 2472.12],
+  ["TopMetal2", 5317.42, 2547.72], ["TopMetal2", 5317.42, 2623.32], ["TopMetal2", 5317.42, 2698.92], ["TopMetal2", 5317.42, 2774.52],
+  ["TopMetal2", 5317.42, 2850.12], ["TopMetal2", 5317.42, 2925.72], ["TopMetal2", 5317.42, 3001.32], ["TopMetal2", 5317.42, 3076.92],
+  ["TopMetal2", 5317.42, 3152.52], ["TopMetal2", 5317.42, 3228.12], ["TopMetal2", 5317.42, 3303.72], ["TopMetal2", 5317.42, 3379.32],
+  ["TopMetal2", 5317.42, 3454.92], ["TopMetal2", 5317.42, 3530.52], ["TopMetal2", 5317.42, 3606.12], ["TopMetal2", 5317.42, 3681.72],
+  ["TopMetal2", 5317.42, 3757.32], ["TopMetal2", 5317.42, 3832.92], ["TopMetal2", 5317.42, 3908.52], ["TopMetal2", 5317.42, 3984.12],
+  ["TopMetal2", 5317.42, 4059.72], ["TopMetal2", 5317.42, 4135.32], ["TopMetal2", 5317.42, 4210.92], ["TopMetal2", 5317.42, 4286.52],
+  ["TopMetal2", 5317.42, 4362.12], ["TopMetal2", 5317.42, 4437.72], ["TopMetal2", 5317.42, 4513.32], ["TopMetal2", 5317.42, 4546.00]
 ]
+
 
 # DECKS
 # The die has far more than 10,000 cells, so the kit's extra rules are left out, as they are at a
@@ -107,6 +109,13 @@ top = "stq_tb"
 files = ["tb/stq_tb_pkg.sv", "tb/stq_tb_interval.sv", "tb/stq_tb_model.sv", "tb/stq_tb_core.sv", "tb/stq_tb_checker.sv",
          "tb/stq_tb_axi_slave.sv", "tb/stq_tb_ahb_master.sv", "tb/stq_tb.sv"]
 plusargs = ["+test=traces +trace=ports_yield_retired.txt"]
+
+# This one stops the bank when a CANCEL clears the owed done report of another interval.
+[[extra_bench]]
+top = "stq_tb"
+files = ["tb/stq_tb_pkg.sv", "tb/stq_tb_interval.sv", "tb/stq_tb_model.sv", "tb/stq_tb_core.sv", "tb/stq_tb_checker.sv",
+         "tb/stq_tb_axi_slave.sv", "tb/stq_tb_ahb_master.sv", "tb/stq_tb.sv"]
+plusargs = ["+test=traces +trace=ports_cancel_owed_other.txt"]
 
 # BANK PARTITIONS
 [[macro]]
