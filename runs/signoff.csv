@@ -16,21 +16,21 @@ stq_bank,setup_slack_ns,0.617822
 stq_bank,synth_cells,13192
 stq_bank,timed_endpoints,16571
 stq_bank,wire_length_um,1.9337e+06
-stq_top,bench_drain_cycles_per_line,2.2
+stq_top,bench_drain_cycles_per_line,1.84
 stq_top,bench_load_latency_max_cycles,8
 stq_top,bench_load_latency_min_cycles,8
 stq_top,bench_request_rate_pct,100
-stq_top,cell_area_um2,499757
-stq_top,core_area_um2,2.30316e+07
-stq_top,die_area_um2,2.30316e+07
+stq_top,cell_area_um2,618739
+stq_top,core_area_um2,2.42025e+07
+stq_top,die_area_um2,2.42025e+07
 stq_top,excepted_endpoints,1624
 stq_top,exceptions,10
-stq_top,hold_slack_ns,0.133139
+stq_top,hold_slack_ns,0.139944
 stq_top,load_latency_spread_cycles,0
 stq_top,max_delays_ns,7.5
 stq_top,period_ns,7.518
-stq_top,power_mw,119.274
-stq_top,setup_slack_ns,0.171323
-stq_top,synth_cells,18700
-stq_top,timed_endpoints,23876
-stq_top,wire_length_um,2.31621e+06
+stq_top,power_mw,121.362
+stq_top,setup_slack_ns,0.372102
+stq_top,synth_cells,25086
+stq_top,timed_endpoints,25390
+stq_top,wire_length_um,2.95338e+06
