@@ -198,8 +198,8 @@ clock-figures:
 # PORT BUDGETS
 # The budget tables of both levels from their sign-off runs' timing reports, for the plan. The run names go into
 # the tables' captions.
-BUDGET_BANK_RUN ?= r13
-BUDGET_TOP_RUN  ?= r14
+BUDGET_BANK_RUN ?= r22
+BUDGET_TOP_RUN  ?= r22
 .PHONY: port-budgets
 port-budgets:
 	mkdir -p $(CHECKS_BUILD)
