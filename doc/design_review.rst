@@ -11,9 +11,14 @@ the bank's command queues, each shown in a testbench run. Findings A1 to A10
 came from a review of the drain read ahead of the verdict, and B1 to B9 from a
 review of the early retirement and the bank's scheduling, both by reading the
 changed plan, with nothing run. Findings V6 to V9 came from the protocol models
-and the testbench on that RTL. A run named in the last column is a run of the
-testbench, a case replayed by its traces run, or a layout run of the run
-records.
+and the testbench on that RTL. Findings C1 to C8 came from a fresh review of the
+release 1.1 plan, the bank line supply, given only the requirements and that
+plan, with nothing run, and V10 from the testbench and the message model on the
+last variant of run r19, on which release 1.1 is built. A run named in the last
+column is a run of the testbench, a case replayed by its traces run, or a layout
+run of the run records. The directed cases of the review's faults
+(``review_faults/...``) are replayed on the RTL and on a copy patched with the
+fault, which must show in the testbench's verdict or in the bank's state.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +450,142 @@ records.
        longer makes stores park, and a clear re-reads a set that a store wrote
        after the clear's read.
      - parking and core_reset runs
+   * - C1
+     - Interval 4 is being written and the AXI4 slave stalls for a cycle. Bank 1
+       has read its last line of 4, which is still in its skid register, so its
+       DRAIN(4) report is owed, and its walk starts DRAIN(5) and reads 5's
+       first lines behind it. The write master takes 4's line and holds 5's
+       lines back until every bank has reported 4. The report waits until no
+       line of any drain is in flight or in the skid register, and 5's lines
+       keep both full, so neither interval ever finishes. Deeper queues at the
+       write master only move the point at which it stops.
+     - blocks a requirement
+     - The report of DRAIN(k) waits only for lines of k. It goes out once no
+       line of k is in flight or in the skid register, whatever lines of a
+       later drain are there.
+     - traces run case ``review_faults/c1_owed_report``, in which the RTL
+       finishes with the report of DRAIN(0) owed while DRAIN(1) runs, and a
+       fault patch whose report also waits for the output register hangs.
+       Traces run (``model_owed_report_deadlock``) and the message model for
+       deadlock (r21). The rule of the last variant of run r19 itself did not
+       hang on that variant's RTL in 487 variants of the trace, because a
+       stalled output line stops the line reads after two cycles and the next
+       walk reads its first line four cycles after the last
+   * - C2
+     - With one queue of lines shared by the banks at the write master, banks 0,
+       2 and 3 read interval 5 ahead and fill it while bank 1's last line of 4
+       waits in its output register. Line 4 can never enter, 4 never finishes,
+       and 5 is never written.
+     - blocks a requirement
+     - Each bank keeps one line slot of its own at the write master, and the
+       banks share two overflow entries behind the slots.
+       Ready is a register. At most as many banks whose slot will be full get
+       ready as there are free overflow entries, each with an entry reserved.
+       A bank's lines come in interval order, so its own slot always lets its
+       lines of the interval being written through.
+     - traces run (``model_overflow_reserve``, the reservation), and the
+       message model for deadlock with one overflow entry (r21). In the RTL the
+       write master's ready is a register and reserves an overflow entry for
+       each bank whose slot will be full. The queue is not shared in full, so
+       no RTL case of the lock-out exists. Whether the model's trace reaches
+       two full slots with one free overflow entry on the RTL was not checked
+   * - C3
+     - Interval 5 fails after bank 2 has read its last line of 5, which is
+       still in flight or in its skid register, so its DRAIN(5) report is
+       owed. The plan said what CANCEL(5) does to a drain in the queue or the
+       walk and to a line in the output register, but not to an ended drain.
+       A bank that keeps the line in its skid register, behind a line of 4
+       that waits, can send it after the sweep, when the reopened 5 takes it
+       for its own, and a report sent after the CANCEL finds no drain to
+       count for.
+     - likely miss
+     - CANCEL(k) drops the owed report, and none is sent. In the same cycle it
+       drops the lines of k in flight, in the skid register and in the output
+       register. A line of the interval before k in the output register stays
+       and is sent. The interface states it with its edges.
+     - traces run cases ``review_faults/c3_cancel_skid`` (the last line of k
+       in the skid register at the CANCEL) and
+       ``review_faults/c3_cancel_flight`` (the last line of k in flight at the
+       CANCEL), and ``model_cancel_owed_flight``. The fault patches send the
+       report two cycles after the CANCEL, which shows at the bank's report
+       only. The tracker ignores a late report, so the ports of ``stq_top`` do
+       not change
+   * - C4
+     - The release 1.1 registers (skid register, the line's tag in flight, the
+       walk's put-back, the clear engine) put the bank of run r19's last
+       variant at 55.98% of release 1.0's core at placement, about 57.6% on
+       the final layout, against 52 +- 2%. The corner region had about 7,100
+       um2 left below 54%, and that variant's write master added 68,970 um2
+       at synthesis.
+     - likely miss
+     - The store queue keeps its ten slots, the write master keeps one slot
+       for each bank and two shared overflow entries instead of two lines for
+       each bank, and the outlines are derived again from the measured areas
+       within the caps of 1870 x 720 um and 24,300,000 um2: a bank of 1870 x
+       696.36 um, a corner region of 1507.76 x 737.10 um and a bounding box of
+       5317.92 x 4551.12 um (24.20 mm2).
+     - bank placed at 50.71% of its rows, corner region at 49.3% in the
+       placement that the L was derived from (r22), and the final layouts
+       with the utilization check (r22,
+       r22)
+   * - C5
+     - ``cmd_drn_ready`` arrives 3.0 ns into the cycle across the far path and
+       drives, with no port register in the bank, the line read and the room
+       that gates the walk's index claim, so both SRAM ports' enables wait for
+       it while the line SRAMs' clocks run about 0.65 ns early.
+     - risk
+     - Accepted as a port budget. The path is held to the bank's 3.0 ns input
+       budget, and a port register, which would cost a second skid register in
+       every bank, is added only if sign-off shows the path short. As built,
+       the ready reaches the line SRAMs' enables and the drain registers, and
+       the index port's claims are formed without it.
+     - bank sign-off timing of the port group (r22)
+   * - C6
+     - A drain read ahead holds a way of a set whose line has no room, because
+       the output and skid registers wait for the write master. The walk still
+       issues an index read every cycle, drops the data and puts the set back,
+       so the stores get the index port only once six of their ten slots
+       are taken and a clear that is not urgent never runs until the verdict.
+     - risk
+     - The drain makes no index claim while it holds a way and its output
+       line has waited two cycles for the write master.
+     - workload run on nine seeds with the port accounting of ``make
+       throughput``, request rate 100.0% on each (r21). No directed case
+       holds a read-ahead drain blocked while stores and a clear wait in its
+       bank
+   * - C7
+     - The plan gave no drain figure for release 1.1. Its last variant in run
+       r19 measured 1.93 cycles a line on average and 2.05 and 2.01 on seeds 4
+       and 8, against at most 2.0 on every seed.
+     - likely miss
+     - The plan shows the release 1.1 figure of every seed, measured on the
+       RTL with C1, C2 and C6 fixed: 1.68 to 1.91 cycles a line, 1.86 on
+       average.
+     - ``make throughput`` on seeds 1 to 9 (r21)
+   * - C8
+     - Neither protocol model covered the clear engine, the walk of one set a
+       cycle with its put-back, the skid register, the owed done report and
+       its CANCEL, or the write master's slots and overflow. C1 is a deadlock
+       of the kind the message model checks.
+     - blocks a requirement
+     - Both models follow the bank line supply, and each counterexample is
+       kept as a case.
+     - ``make model``, three runs clean (r21), and the traces run
+       (``model_owed_report_deadlock``, ``model_cancel_owed_flight``,
+       ``model_cancel_owed_skid``, ``model_swept_overflow_line``,
+       ``model_overflow_reserve``)
+   * - V10
+     - The testbench and the message model: on a sweep the write master
+       dropped only the line at the head of a bank's queue, so a swept line
+       read ahead behind an older line that waited stayed and could reach
+       memory once its number opened again. The readahead run on seed 9 wrote
+       wrong data (line 0a184a40 of interval 388).
+     - blocks a requirement
+     - Swept lines are dropped in every slot and overflow entry, and the sweep
+       does not end while one is left at the write master or on a bank's drain
+       bus.
+     - traces run (``model_swept_overflow_line``), the directed
+       case ``review_faults/swept_line``, in which a swept line behind an older
+       one is written on the RTL of the last variant of run r19, and the
+       readahead run on the simulator's seed 9 (``+verilator+seed+9``) and on
+       100 seeds, which pass on the release 1.1 RTL (r21)

@@ -2,18 +2,20 @@
 humphreys-stq integration notes
 ===============================
 
-humphreys-stq is delivered as one hard macro, ``stq_top``, an L of 5124.48 x
-4494.42 um that wraps the core pair in its northwest notch. The top holds the
+humphreys-stq is delivered as one hard macro, ``stq_top``, an L of 5317.92 x
+4551.12 um that wraps the core pair in its northwest notch. The top holds the
 request port, the store bypass, the interval tracker, the AXI4 write master and
 the AHB-Lite registers in its corner region, and four instances of the hardened
 bank partition ``stq_bank`` in its two arms. Its function and ports are
 specified in the humphreys-stq interface, and its floorplan, clocking and
 budgets in the humphreys-stq plan.
 
-This is release 1.0, and the design is not signed off: the bank partition passes
-sign-off and the top misses its drain goal. The status table of the README gives
-every target against the release run's result, and the section Not signed off
-below lists what remains.
+This is release 1.1, in which every bank can send a drained line each cycle.
+The bank is deeper, the L is taller and its notch wider, and the top's regions
+take the core reset through reset stages of their own. The section Changes from
+release 1.0 lists what the chip sees of this. The status table of the README
+gives every target against the release run's result, and the section Sign-off
+below gives the state of both levels.
 
 
 Hand-off
@@ -91,7 +93,7 @@ libraries loaded. The top's views are written in the functional mode. The
 shift mode at 25 MHz is left to the netlists, parasitics and shift constraints.
 The top's abstract is the router's, with every layer in use blocked, then cut
 back to the L so that no obstruction lies over the notch. Its size is the
-bounding box of 5124.48 x 4494.42 um, so the chip's placer must allow the core
+bounding box of 5317.92 x 4551.12 um, so the chip's placer must allow the core
 pair inside that box.
 
 No view is committed. Every one is rebuilt from a clean checkout with the
@@ -132,8 +134,15 @@ Building
      - the figures of the documents from the final layouts and their sign-off
        runs: port budgets, clock trees, bus slack, bus routes, TopMetal2 near
        the edges and supply metal beyond the outline
+   * - ``make bank-outline``, ``make top-outline``, ``make top-reset``
+     - the bank's outline and the L derived from the placed levels, checked
+       against the flow's settings, and the top's reset stages with their
+       buffer trees and recovery slack
+   * - ``make throughput``
+     - the sustained workload on seeds 1 to 9 with a cycle accounting
    * - ``make model``
-     - runs the two protocol models, outside CI, in about four minutes
+     - runs the protocol models, outside CI, in about seven minutes with their
+       compilation
 
 ``make`` alone builds ``bank-views`` and ``top-final``. The bank runs on CPUs 0
 to 7 with eight threads and the top on CPUs 8 to 11 with four, so both levels
@@ -162,8 +171,8 @@ is installed.
      - Layer, pitch
      - External delay (ns)
      - Left inside the top (ns)
-   * - north edge of the south arm, west from the inner corner (4443.84,
-       680.4)
+   * - north edge of the south arm, west from the inner corner (4581.12,
+       737.10)
      - ``core_req_valid``, ``core_req_store``, ``core_req_addr``,
        ``core_req_data``, ``core_req_strb``, ``core_req_close``,
        ``core_rsp_data``
@@ -181,7 +190,7 @@ is installed.
      - Metal2, 2.4 um
      - 3.75
      - 3.538
-   * - east edge of the corner region, upper part
+   * - east edge of the corner region, down from y = 727.02 um
      - ``ahb_*`` (20 ns period)
      - Metal3, 2.52 um
      - 9.0
@@ -195,10 +204,13 @@ is installed.
      - 29.77 for the scan ports in shift
 
 The pins on the two inner edges stop one track short of the notch, because the
-router takes the notch for an obstruction. The core pair's pins lie within
-160 um of the inner corner. In the shift mode every functional port keeps its
-functional budget. The slack that sign-off measured against each budget stands
-in the section Port budgets of the humphreys-stq plan.
+router takes the notch for an obstruction. The core pair's pins lie within 160
+um of the inner corner. The pins keep their order, layers and pitches of release
+1.0. The core, verdict, AXI4 and AHB-Lite pins are placed from the inner corner
+and the east edge, so they moved with them, and the clock, reset and test pins
+stay at y = 340.2 um and below. In the shift mode every functional port keeps
+its functional budget. The slack that sign-off measured against each budget
+stands in the section Port budgets of the humphreys-stq plan.
 
 
 Core pair and checker
@@ -253,18 +265,23 @@ path between them is bounded at 7.5 ns with no hold check, in every mode. ``scan
      - 12 ``clk`` cycles and at least 90 ns, and with ``hclk`` slower than
        50 MHz also four ``hclk`` cycles and 7.5 ns
      - ``core_req_ready`` rises at most 80 ``clk`` cycles after ``rst_n``
-       rises, about 72 by the RTL's count (est.)
+       rises, 71 in the four-state reset check on the RTL (r21)
    * - ``hresetn``
      - four ``hclk`` cycles (80 ns)
      - the first AHB-Lite transfer is sampled at the third ``hclk`` edge after
        ``hresetn`` rises
 
 Both resets are asserted asynchronously and released through two flip-flops in
-their own domain. The banks take the top's synchronized core reset and release it through their own
-synchronizer, so bank logic leaves reset four ``clk`` edges after ``rst_n``
-rises. Each bank then clears its 64 index rows before ``core_req_ready`` can
-rise. In ``test_mode`` every synchronizer is bypassed and the resets act
-straight from their ports.
+their own domain. The synchronized core reset then passes one more flip-flop,
+a reset stage, on its way to each region: ``u_reset_corner`` for the corner
+region's logic, and one stage for the ``rst_n`` pin of each bank. The corner
+region leaves reset at the third ``clk`` edge after ``rst_n`` rises, and
+``m_axi_bready``, which takes the reset ahead of the stage, is high from that
+edge. The banks release their stage's reset through their own synchronizer,
+so bank logic leaves reset at the fifth edge. Each bank then clears its 64
+index rows before ``core_req_ready`` can rise. In ``test_mode`` every
+synchronizer and stage is bypassed and the resets act straight from their
+ports.
 
 The chip must wire the resets as follows:
 
@@ -283,11 +300,13 @@ The top's tree drives its own registers and the ``clk`` pin of each bank, and
 each bank has its own tree from that pin. The top's tree builder balanced the
 bank pins against the top's registers with the insertion delay of the bank's
 timing view, 1.726, 1.097 and 0.733 ns at the slow, typical and fast corners for
-a sharp edge. The table gives the figures as built, from ``make clock-figures``
-on the r13 bank and the r14 top with sign-off's parasitics, in the functional
-mode. Arrival is taken midway between early and late, as the port budgets count
-it, and the SRAM clock pins are left out, because they are fed ahead of the
-registers on purpose (see Load probe pipeline in the humphreys-stq plan).
+a sharp edge. The table gives the figures of release 1.0 as built, from ``make
+clock-figures`` on the r13 bank and the r14 top with sign-off's parasitics, in
+the functional mode. Release 1.1's figures come from its final layouts
+(r22, r22). Arrival is taken midway between
+early and late, as the port budgets count it, and the SRAM clock pins are left
+out, because they are fed ahead of the registers on purpose (see Load probe
+pipeline in the humphreys-stq plan).
 
 .. list-table:: Clock tree of ``clk`` (ns), r13 bank and r14 top
    :header-rows: 1
@@ -376,24 +395,61 @@ Scan chains
 
 Scan chain i of 0 to 3 runs from ``scan_in[i]`` through chain i of ``u_bank2``,
 ``u_bank3``, ``u_bank1`` and ``u_bank0``, then through the top's own ``clk``
-flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds
-the 66 ``hclk`` flip-flops alone. No chain mixes the two clocks. Chains 0 to 4
-hold 4211, 4237, 4233, 4161 and 66 flip-flops on the r14 layout, 16,908 in all,
-and no chain inverts its data. They shift at 25 MHz with ``scan_en`` and
+flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds the
+66 ``hclk`` flip-flops alone. No chain mixes the two clocks. Chains 0 to 4 held
+4211, 4237, 4233, 4161 and 66 flip-flops on the release 1.0 layout (r14), 16,908
+in all, and 4555, 4519, 4527, 4513 and 66, 18,180 in all, on the release 1.1 layout (r22).
+No chain inverts its data. They shift at 25 MHz with ``scan_en`` and
 ``test_mode`` high.
 
 
 Outline and notch
 =================
 
-The top is an L in a bounding box of 5124.48 x 4494.42 um with its origin at the
-southwest corner. The notch, from (0, 680.4) to (4443.84, 4494.42), belongs to
-the core pair. No wire, via, pin, cell or row of the top lies in it, which the
-notch check confirms on the final layout. The abstract's size is the bounding
-box, and its obstructions cover the L alone, so the core pair can be placed and
-routed in the notch. The top's pins for the core pair and the checker lie on
-the two inner edges within 160 um of the inner corner (4443.84, 680.4), as the
-table in Ports of the top gives.
+The top is an L in a bounding box of 5317.92 x 4551.12 um (24.20 mm2) with its
+origin at the southwest corner. Its outline is the polygon 0 0, 5317.92 0,
+5317.92 4551.12, 4581.12 4551.12, 4581.12 737.10, 0 737.10 (um). The south arm
+is 737.10 um high and the east arm 736.80 um wide. The notch, from (0, 737.10)
+to (4581.12, 4551.12), 4581.12 x 3814.02 um, belongs to the core pair. No wire,
+via, pin, cell or row of the top lies in it, which the notch check confirms on
+the final layout. The abstract's size is the bounding box, and its
+obstructions cover the L alone, so the core pair can be placed and routed in
+the notch. The top's pins for the core pair and the checker lie on the two
+inner edges within 160 um of the inner corner (4581.12, 737.10), as the table
+in Ports of the top gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Lower left (um)
+     - Size (um)
+     - Orientation
+   * - ``u_bank0`` (far, south arm)
+     - (20.16, 20.16)
+     - 1870 x 696.36
+     - R0
+   * - ``u_bank1`` (near, south arm)
+     - (1910.16, 20.16)
+     - 1870 x 696.36
+     - R0
+   * - corner region
+     - (3810.16, 0)
+     - 1507.76 x 737.10
+     -
+   * - ``u_bank2`` (near, east arm)
+     - (4601.28, 766.92)
+     - 696.36 x 1870
+     - R270
+   * - ``u_bank3`` (far, east arm)
+     - (4601.28, 2656.92)
+     - 696.36 x 1870
+     - R270
+
+The banks of each arm stand 1890 um apart, 25 supply-pin pitches, with 20 um
+between them. The south arm's near bank is 30 um from the corner region and
+the east arm's 29.82 um, rounded down to the track grid. The top keeps at least
+20 um between a bank and the outer edges.
 
 
 Power
@@ -408,36 +464,41 @@ grid must reach every one of them. TopMetal2 carries power only.
 The supply straps do not stop exactly at the outline. The TopMetal1 straps and
 their stacked vias end up to 0.63 um beyond the south edge and beyond the north
 end of the east arm, and a few Metal1 and Metal3 shapes of the grid up to
-0.22 um. The chip must keep that strip free of its own metal, or take it as part
-of its feed (r14 layout, ``make integration-figures``).
+0.22 um, on the release 1.0 layout (r14, ``make integration-figures``). The
+chip must keep that strip free of its own metal, or take it as part of its
+feed. The release 1.1 figures come from its final layout
+(r22).
 
 The top's TopMetal2 straps are 2.2 um wide. Near the edges of the L they lie as
-follows (r14 layout, ``make integration-figures``):
+follows (``make integration-figures``):
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Nearest TopMetal2 strap
-     - Runs along the edge for
+     - Nearest TopMetal2 strap, release 1.0 (r14)
+     - Release 1.1
    * - south edge
-     - 4.9 um inside
-     - 3819 um
+     - 4.9 um inside, along 3819 um
+     - 4.90 um inside, along 3819 um
    * - north end of the east arm
-     - 3.32 um inside
-     - 679 um
-   * - south side of the notch (y = 680.4 um)
-     - 2.68 um inside the L
-     - the whole notch, 4444 um
-   * - east side of the notch (x = 4443.84 um)
+     - 3.32 um inside, along 679 um
+     - 4.02 um inside, along 735 um
+   * - south side of the notch (y = 680.4 um in release 1.0, 737.10 um in
+       release 1.1)
+     - 2.68 um inside the L, along the whole notch
+     - 2.68 um inside the L, along the whole notch
+   * - east side of the notch (x = 4443.84 um in release 1.0, 4581.12 um in
+       release 1.1)
      - 2.0 um inside the L, strap ends only
-     - none
+     - 2.00 um inside the L, strap ends only
 
 The kit's TM2.bR asks 5 um between TopMetal2 lines where one is wider than 5 um
 and they run side by side for over 50 um, in straps and rings too. A chip
-TopMetal2 line wider than 5 um that runs along one of these edges must therefore
-stay 0.1 um outside the south edge, 1.68 um beyond the north end of the east arm
-and 2.32 um into the notch from its south side. The core pair's own grid in the
+TopMetal2 line wider than 5 um that runs along one of these edges must keep
+5 um from the nearest strap. On the release 1.0 layout that meant 0.1 um
+outside the south edge, 1.68 um beyond the north end of the east arm and
+2.32 um into the notch from its south side, and the core pair's own grid in the
 notch is bound by the last of these.
 
 The 3% static IR limit of each rail is split between the levels, because the
@@ -452,10 +513,10 @@ top of both.
      - Sign-off static drop at the workload's activity
    * - bank
      - 2.0%
-     - 0.27% (r13)
+     - 0.14% (r22), 0.27% in release 1.0 (r13)
    * - top
      - 1.0%
-     - 0.38% (r14)
+     - 0.44% (r22), 0.38% in release 1.0 (r14)
 
 The bank's drop is judged with ideal supplies on its TopMetal1 pins and the
 top's with the feed points along the south and east edges.
@@ -464,11 +525,14 @@ top's with the feed points along the south and east edges.
 Partition abstract and timing views
 ===================================
 
-The bank's abstract is written from its routed database. Its signal pins are
+The bank's abstract is written from its routed database. It is 1870 x
+696.36 um in release 1.1 (1870 x 640 um in release 1.0). Its signal pins are
 0.62 um boxes on Metal3 and Metal4 at one place, 0.84 um apart on the east and
 west edges, so a pin is reached in its preferred direction in R0 and in R270.
-Its TopMetal1 supply pins run to the outline, so the top's straps and its south
-edge stubs meet them. The r13 abstract carries the antenna figures of every
+They stack down from the highest track below the north edge in the same order
+as before, so they moved up with that edge. Its TopMetal1 supply pins run to
+the outline, so the top's straps and its south edge stubs meet them. Since
+release 1.0 (r13) the abstract carries the antenna figures of every
 signal pin, the gate and diffusion areas behind it and the metal inside the bank
 that it reaches. The top still places a diode beside every connected bank input
 and beside every gate that a bank output drives, as it did while the abstract
@@ -488,27 +552,43 @@ The bank's port budgets, which the views were built to, stand in the section
 Port budgets of the humphreys-stq plan.
 
 
-Not signed off
-==============
+Changes from release 1.0
+========================
 
-The bank partition is signed off: the release run's sign-off of its final GDS
-says SIGNOFF PASS, and so does the release check with nothing open (r16). Its
-GDS, abstract and timing views are the hand-off views. The top's sign-off run in
-the release says SIGNOFF OPEN: it passes every check of timing, layout, DRC,
-LVS, IR drop, power, coverage, mutants and the levels, and its drain goal stays
-open, so the release check fails it:
+- The bank sends a line each cycle and the write master can take one from every
+  bank each cycle, so the drain rate at the AXI4 port rises to one write every
+  1.86 ``clk`` cycles of a draining interval on average (r21). The AXI4
+  protocol, its fixed fields and the write order rules are unchanged.
+- The bank partition is 1870 x 696.36 um instead of 1870 x 640 um.
+- The L's bounding box is 5317.92 x 4551.12 um instead of 5124.48 x 4494.42 um.
+  The arms are 737.10 and 736.80 um across instead of 680.4 um, and the notch
+  is 4581.12 x 3814.02 um instead of 4443.84 x 3814.02 um, so its inner corner
+  moves from (4443.84, 680.4) to (4581.12, 737.10). The core pair gets 137.28
+  um more width and keeps its height.
+- The corner region is 1507.76 x 737.10 um instead of 1314.32 x 680.4 um.
+- The pins keep their order, layers and pitches, and those placed from the
+  inner corner or the east edge moved with them.
+- The core reset reaches each region through a reset stage of its own. The
+  corner region leaves reset one ``clk`` edge later than in release 1.0 and the
+  banks at the fifth edge instead of the fourth. ``m_axi_bready`` is high from
+  the third edge after ``rst_n`` rises, as before, and ``core_req_ready`` rises
+  71 cycles after ``rst_n`` within the same 80-cycle bound (r21).
+
+
+Sign-off
+========
+
+The sign-off runs of release 1.1 are r22 for the bank and
+r22 for the top, and their results are SIGNOFF PASS at both levels.
+The items still open stand in the table below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - goals, drain rate
-     - 2.20 cycles per line, against at most 2.0
-   * - goals, request rate
-     - met: 100.0% in the sign-off workload run
-   * - mutants
-     - met: 93.3% of the main draw and 80% of the control draw caught
+   * - setup margin of the bank
+     - +0.618 ns against the +0.679 ns of release 1.0 (``signoff/pending``, under ``margins``)
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -519,21 +599,22 @@ over 10,000 cells.
 Known limits
 ============
 
-- The sign-off workload run gives a request rate of 100.0% and 2.20 ``clk``
-  cycles per drained line (r16). Eight other seeds of the workload gave 99.6 to
-  100% and 2.12 to 2.31 (r12). The core pair sees a shortfall as
-  ``core_req_ready`` low.
+- The sign-off workload run gives a request rate of 100.0% and 1.84 ``clk``
+  cycles per drained line on the RTL (r21). The nine seeds of the workload gave
+  100.0% on each and 1.68 to 1.91 cycles a line. The core pair sees a shortfall
+  as ``core_req_ready`` low.
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
-  latency run.
+  latency run (r21).
 - Flat timing across both levels on the sign-off parasitics meets setup by
-  0.162 ns and hold by 0.037 ns in the functional mode, and every bus of the bus
-  plan has at least 1.28 ns of setup slack and 0.045 ns of hold (r14, equal in
-  the release run r16).
-- The outline is fixed at RTL freeze: the bank is 1870 x 640 um at 53.8% of
-  its core, and the top's corner region 1314.32 x 680.4 um at 53.2%, in a
-  bounding box of 5124.48 x 4494.42 um (r13, r14).
+  0.476 ns and hold by 0.097 ns in the functional mode
+  (r22). In release 1.0 it met them by 0.162 and 0.037 ns
+  (r14).
+- The outline is fixed: the bank is 1870 x 696.36 um at 52.8% of its
+  core, and the top's corner region 1507.76 x 737.10 um at 53.0%, in a
+  bounding box of 5317.92 x 4551.12 um (r22,
+  r22).
 - The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of
-  the top that looks inside the banks and their SRAMs with the kit's offgrid
-  rules reports 17,408 of them, all inside the two SRAM macros (r16). Sign-off checks
-  each SRAM as the kit's black box, so a chip-level check must treat them the
-  same way or waive the kit's labels.
+  the release 1.0 top that looks inside the banks and their SRAMs with the kit's
+  offgrid rules reports 17,408 of them, all inside the two SRAM macros (r16).
+  Sign-off checks each SRAM as the kit's black box, so a chip-level check must
+  treat them the same way or waive the kit's labels.

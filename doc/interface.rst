@@ -415,8 +415,9 @@ edge at which the fail applies, which is the edge that samples it or, for a
 held verdict, the edge that takes the close. Requests taken in those cycles
 belong to the swept intervals, and a close among them opens no interval that
 survives.
-``core_req_ready`` stays low until every bank has swept and the bypass holds no
-store of a swept interval. Interval k is then open again, with no stores, and
+``core_req_ready`` stays low until every bank has swept, the bypass holds no
+store of a swept interval and the write master holds no line of one. Interval k
+is then open again, with no stores, and
 k+1 onward are free. Every verdict sampled after the edge at which the fail
 applies and before the first edge at which ``core_req_ready`` is high again is
 discarded and counted in VERDICTS_DISCARDED, and so is a verdict held in the
@@ -502,8 +503,9 @@ once it passes, even when CTRL.drain_en has been cleared meanwhile.
 
 The address and data of one write may be issued in either order or together,
 and W is never ahead of its AW by more than one write. ``m_axi_bready`` is high
-whenever the ``clk`` domain is out of reset. The number of writes outstanding
-is not fixed, and the responses are taken in write order.
+from the third ``clk`` edge after ``rst_n`` rises until ``rst_n`` falls. The
+number of writes outstanding is not fixed, and the responses are taken in write
+order.
 
 An interval retires after the response to its last write, whatever that
 response is, and never before an older interval. A response other than OKAY
@@ -752,6 +754,18 @@ A load and the drain of its line
    Core requests and load answers, after the write response for that line.
    Drain reads never delay a load.
 
+Two drains and a stalled AXI4 slave
+   The writes of interval k finish however long the slave stalls and however
+   many lines of the next interval the banks have read ahead meanwhile. Every
+   bank line of k is written before any write of the next interval, and the
+   order among the banks and sets of one interval is free.
+
+A failed verdict against lines read ahead
+   No line of the failed interval is written, wherever it is when the fail
+   applies: read from a bank's SRAMs, waiting in a bank, or taken by the write
+   master. ``core_req_ready`` rises again only when the write master holds none
+   of them. A line of an older interval that passed is still written.
+
 A failed verdict against queued and parked stores
    No store of a swept interval reaches memory or the answer to any load taken
    after ``core_req_ready`` rises again. This holds for stores queued in a bank,
@@ -793,9 +807,10 @@ Ports of stq_bank
 =================
 
 The bank partition is driven only by ``stq_top``. Its own inputs go straight into
-port registers, and its own outputs come straight from registers, all on
-``clk``. The feedthroughs carry a far bank's buses across a near bank with no
-register. A far bank's own ``ft_*`` inputs are tied low.
+port registers, except ``cmd_drn_ready``, which the bank uses in the cycle it
+arrives. Its own outputs come straight from registers, all on ``clk``. The
+feedthroughs carry a far bank's buses across a near bank with no register. A
+far bank's own ``ft_*`` inputs are tied low.
 
 .. list-table::
    :header-rows: 1
@@ -815,8 +830,9 @@ register. A far bank's own ``ft_*`` inputs are tied low.
      - 1
      - asynchronous
      - reset, released through the bank's own synchronizer. The top drives it
-       from its own synchronized core reset, so the bank leaves reset four
-       ``clk`` edges after ``rst_n`` of the top rises.
+       from its synchronized core reset through a reset stage of its own, so
+       the bank leaves reset at the fifth ``clk`` edge after ``rst_n`` of the
+       top rises.
    * - ``test_mode``
      - in
      - 1
@@ -901,7 +917,8 @@ register. A far bank's own ``ft_*`` inputs are tied low.
      - in
      - 1
      - ``clk``
-     - the top takes a drained line, a level
+     - the top takes the line in ``drn_*`` at this edge, a level from a top
+       register, used with no port register
    * - ``rsp_valid``
      - out
      - 1
@@ -936,7 +953,8 @@ register. A far bank's own ``ft_*`` inputs are tied low.
      - out
      - 1
      - ``clk``
-     - a drained line, held until taken
+     - a drained line, held until taken. The next line can follow at the edge
+       that takes it.
    * - ``drn_intv``
      - out
      - 3
@@ -1099,19 +1117,21 @@ Bank protocol
   interval arrives after the SWEEP. The top sends every store to its bank at
   the edge after it takes it from the core pair, unless the store parks at
   acceptance, and sends DRAIN(k) only after k's close, so every store of k
-  reaches the bank before DRAIN(k). The bank starts DRAIN(k) only when every
-  store of k that has reached it has made its last write or parked, and a
-  DRAIN that waits for its stores lets a SWEEP or CLEAR go first. The top
+  reaches the bank before DRAIN(k). The bank starts DRAIN(k) once every store
+  of k that has reached it has made its last write or parked, or has decided
+  and waits to write, and it reads no line of k before the last store of k to
+  that line has made its last write. A DRAIN that waits for its stores lets a
+  SWEEP go first. The top
   sends CLEAR(k) only after k's last write response, so younger stores never
   change k's entries. A CLEAR's index write
   to a set waits while a store has read that set and not yet decided, and a
   decided store writes only the way it takes, so no cleared entry comes back.
   A done report can therefore come before the visible reports of stores of
   other intervals.
-- A waiting DRAIN starts before any SWEEP or CLEAR, because the write master
-  takes lines in interval order. A CLEAR that is walking its sets gives the
-  walk to a waiting DRAIN between two sets and takes it back, ahead of every
-  later SWEEP and CLEAR, once no DRAIN waits.
+- A waiting DRAIN starts before any SWEEP, because the write master takes lines
+  in interval order. SWEEPs and CLEARs leave their queue in the order they
+  came. A CLEAR runs beside the DRAINs and SWEEPs, so it can start and finish
+  while one of them runs.
 - A store that finds its line's entry for its own interval writes the bytes
   under its strobes and ORs the strobes into the mask. Otherwise it takes an
   invalid way and writes the whole row, with the youngest older version of the
@@ -1130,17 +1150,34 @@ Bank protocol
   ``cmd_oldest``. ``rsp_hit`` is its mask for the word, and bytes
   not hit read 0. With no version, both are 0.
 - DRAIN(k) sends every line of k on ``drn_*``, one line at each edge where
-  ``drn_valid`` and ``cmd_drn_ready`` are both high, and then reports done. The
-  entries of k stay valid. The top may send DRAIN(k) before k's verdict, and
-  may take one line of each bank before it.
+  ``drn_valid`` and ``cmd_drn_ready`` are both high, so a line can go at every
+  edge while ``cmd_drn_ready`` stays high. It then reports done. The entries of
+  k stay valid. The top may send DRAIN(k) before k's verdict and take lines of
+  k before it. Lines of the next DRAIN can follow those of k on ``drn_*`` at
+  once.
+- The done report of DRAIN(k) is loaded into ``done_*`` at an edge after the one
+  that loads the last line of k into ``drn_*``, or with no line of k in the
+  bank, without a line. It can come before the top has taken the last line. It
+  waits for no line of another DRAIN. Lines of the next
+  DRAIN that wait in ``drn_*`` and in the bank, because the top does not take
+  them, never hold it back.
+- While the top does not take its lines, a DRAIN soon stops claiming the SRAM
+  ports, so the stores of the bank go on being written and reported, and its
+  CLEARs finish.
 - CANCEL(k) names the last DRAIN sent and may come at any time after it. It
-  acts only on work of interval k. The bank drops DRAIN(k) from its drain
-  queue, or stops its walk if the walk is DRAIN(k), drops the line in
-  ``drn_*`` if ``drn_intv`` is k and forgets a line of k in flight. A line of
-  an older interval stays valid and is still sent. In a bank that has finished
-  DRAIN(k) and reported it, CANCEL(k) still drops a line of k in ``drn_*``. CANCEL takes no queue slot and gets no
-  done report, and a DRAIN that it cancels gets none either, unless the bank
-  sent that report before it sampled the CANCEL.
+  acts only on work of interval k. Let m be the edge at which the bank's port
+  register samples it. The bank drops DRAIN(k) from its drain queue, or stops
+  its walk if the walk is on DRAIN(k), and drops every line of k it holds, in
+  flight from the line SRAMs, in its skid register and in ``drn_*``. The top can
+  still take a line of k at edge m+1 or m+2, and none after m+2. A line of an
+  older interval stays valid and is still sent.
+- CANCEL(k) acts the same way on a DRAIN(k) that has read its last line and
+  whose done report is still owed, because a line of k is in flight or in the
+  skid register. The owed report is dropped and none is sent, and the line of
+  k is dropped wherever it is. In a bank that has already reported DRAIN(k),
+  CANCEL(k) still drops a line of k in ``drn_*``.
+- CANCEL takes no queue slot and gets no done report. A report of the DRAIN that
+  it cancels can still be loaded at edge m+1, and none is loaded after it.
 - SWEEP(k) and CLEAR(k) invalidate every entry of k and then report done.
 - The top sends CLEAR(k) at k's last write response and reuses the number k
   without waiting for its report. From the edge after the bank's port register
@@ -1148,15 +1185,14 @@ Bank protocol
   seed, and they keep their ways until the clear has passed them. A store of
   interval k waits at the head of the store queue, and a DRAIN(k) in its
   queue, until CLEAR(k) has finished in that bank. Such a DRAIN does not count
-  as waiting. While that store waits, a waiting SWEEP or CLEAR goes before any
-  DRAIN. A store may take the way of a retired entry as a free way, and a park
-  marker of a retired interval no longer makes a store park. The top counts the CLEAR
-  reports only for its command slots.
-- Each command but CANCEL, and a DRAIN that a CANCEL stops, gets exactly one
-  ``done_valid`` report. DRAIN reports come in
-  the order of the drains, and SWEEP and CLEAR reports in the order of those
-  commands. A DRAIN reports done once its last line is in ``drn_*``, before
-  the top has taken it.
+  as waiting. A store may take the way of a retired entry as a free way, and a
+  park marker of a retired interval no longer makes a store park. The top
+  counts the CLEAR reports only for its command slots.
+- Each command but CANCEL gets exactly one ``done_valid`` report, except that a
+  DRAIN that a CANCEL stops gets at most one. DRAIN reports come in the order
+  of the drains, SWEEP reports in the order of the sweeps and CLEAR reports in
+  the order of the clears. Reports of different kinds come in any order, so a
+  SWEEP can report before a CLEAR sent ahead of it.
 - While ``rst_n`` is low every output of the bank but the feedthroughs is 0.
   After its release the bank writes valid = 0 to all 64 index rows and then
   raises ``init_done``. The top sends nothing until ``init_done`` is high.

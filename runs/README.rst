@@ -219,3 +219,25 @@ timing. A dash means the run did not reach that figure.
      - -
      - control mutants 17 of 20 with the extra bench, 16 of 20 by the locked testbench
      - `r20_port_sharing_mutants.rst`
+   * - r21
+     - both levels, RTL of release 1.1
+     - workload run on nine seeds for each design step, synthesis of both levels, protocol models, power-up and
+       walk-latency checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bank 13,197 cells and 259,942 um2 at synthesis; drain 1.68 to 1.91 cycles per line, request rate 100.0% on
+       every seed
+     - `r21_line_supply_design.rst`
+   * - r22
+     - both levels, release 1.1
+     - sign-off of both levels, then the release run from a clean clone
+     - bank +0.618, top +0.372 (sign-off)
+     - 0.00
+     - bank +0.097, top +0.140
+     - bank 28, top 9 at global route; 0 after detailed route
+     - 0
+     - bank 1870 x 696.36 um at 52.8%, corner region 1507.76 x 737.10 um at 53.0%
+     - `r22_release_1_1_closure.rst`
