@@ -28,9 +28,11 @@ export LAYER_PARASITICS_FILE = $(BANK_FLOW_DIR)/wire_rc.tcl
 # The depth comes from the placed bank (make bank-outline, flow/stq_bank/outline.tcl). Release 1.0's cells grew
 # by 1.0647 from placement to the final layout (303,952 to 323,616 um2, or 52.01% to 53.66% of its core with the
 # SRAMs). With that growth the placed cells and the 313,528 um2 of SRAMs must fill 52% of the 1869.60 um core.
-# The bank placed 335,758 um2 of cells, which gives 357,480 um2 at the end and a core of 1,290,400 um2, or
-# 690.20 um, so 183 rows of 3.78 um (51.9% at the end, est.). The rows start at y = 3.78 um, the first point of
-# the row grid inside the core. The vias from the last rail up to the TopMetal1 supply pins reach 0.63 um above
+# In a trial in a 703.92 um outline the bank placed 335,758 um2 of cells, which gives 357,480 um2 at the end
+# and a core of 1,290,400 um2, or 690.20 um, so 183 rows of 3.78 um (51.9% at the end, est.). In these 183 rows
+# it places 342,292 um2, which asks for 185 rows, within the two rows that the settings may stand off, and the
+# final layout fills 52.8% of the core (r22). The rows start at y = 3.78 um, the first point of the row grid
+# inside the core. The vias from the last rail up to the TopMetal1 supply pins reach 0.63 um above
 # it, so the die ends two tracks above the last row, 3.78 + 183 x 3.78 + 0.84 = 696.36 um, and the core one
 # track below that, so that the edge rails and the supply pins over them stay inside the die.
 export DIE_AREA        = 0 0 1870 696.36
