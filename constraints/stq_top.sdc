@@ -98,6 +98,10 @@ if {$mode eq "shift"} {
   # would overrun that bound.
   set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+  # Shift holds scan_en high, so that synchronizer's first stage takes its scan input and never the data pin that
+  # rst_n reaches. The crossing keeps its bound in the functional mode. The tree grew to 3.9 ns in release 1.1, and
+  # this shift-mode check missed by 0.21 ns (r22).
+  set_false_path -setup -from [get_ports rst_n] -to [get_pins u_ahb_slave.u_core_reset_sync.first*/D]
   set_input_delay {*}$outside_ahb -max 10.0 [get_ports hresetn]
   set_input_delay {*}$outside_ahb -min 0.0 [get_ports hresetn]
 } elseif {$mode eq "func"} {
