@@ -52,17 +52,19 @@ bank-synth: $(BANK_BUILD)/synth/synth.v
 # stamp written when the stage's database was last made. Settings count by their section of the flow's config.mk
 # (FILE#SECTION, with _ for a space in the section's heading). Dates play no part, so a checkout or a copy that
 # touches a file redoes nothing. Removing a stage's database makes the flow redo it and every later stage.
+# The flow's floorplan and global-route stages repair timing with the margins of the clock tree's section, so
+# those stages count that section too.
 BANK_HOOKS := flow/stq_bank
 BANK_SETTINGS := $(BANK_HOOKS)/config.mk
 BANK_STAGE_INPUTS := \
-  2_1_floorplan:$(BANK_SETTINGS)\#DESIGN,$(BANK_SETTINGS)\#VIEWS,$(BANK_HOOKS)/wire_rc.tcl,$(BANK_SETTINGS)\#FLOORPLAN,$(BANK_SETTINGS)\#PINS,$(BANK_HOOKS)/tracks.tcl,$(BANK_HOOKS)/keep_repeaters.tcl,$(BANK_HOOKS)/pins.tcl,$(BANK_HOOKS)/scan_swap.tcl \
+  2_1_floorplan:$(BANK_SETTINGS)\#DESIGN,$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_SETTINGS)\#VIEWS,$(BANK_HOOKS)/wire_rc.tcl,$(BANK_SETTINGS)\#FLOORPLAN,$(BANK_SETTINGS)\#PINS,$(BANK_HOOKS)/tracks.tcl,$(BANK_HOOKS)/keep_repeaters.tcl,$(BANK_HOOKS)/pins.tcl,$(BANK_HOOKS)/scan_swap.tcl \
   2_2_floorplan_macro:$(BANK_SETTINGS)\#MACROS_AND_ROWS,$(BANK_HOOKS)/macros.tcl,$(BANK_HOOKS)/regions.tcl \
   2_3_floorplan_tapcell:$(BANK_HOOKS)/rows.tcl \
   2_4_floorplan_pdn:$(BANK_SETTINGS)\#POWER_GRID,$(BANK_HOOKS)/pdn.tcl \
   3_3_place_gp:$(BANK_SETTINGS)\#PLACEMENT,$(BANK_HOOKS)/scan_stitch.tcl,$(BANK_HOOKS)/route_layers.tcl \
   3_4_place_resized:$(BANK_HOOKS)/place_repair.tcl \
   4_1_cts:$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/pre_cts.tcl,$(BANK_HOOKS)/post_cts.tcl,$(BANK_SDC) \
-  5_1_grt:$(BANK_SETTINGS)\#ROUTING,$(BANK_HOOKS)/route_layers.tcl,$(BANK_HOOKS)/antenna_guard.tcl \
+  5_1_grt:$(BANK_SETTINGS)\#ROUTING,$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/route_layers.tcl,$(BANK_HOOKS)/antenna_guard.tcl \
   5_2_route:$(BANK_HOOKS)/pin_vias.tcl \
   5_3_fillcell:$(BANK_SETTINGS)\#FILL
 
