@@ -93,15 +93,11 @@ set_output_delay {*}$outside_ahb -min 0.0 [get_ports {scan_out[4]}]
 if {$mode eq "shift"} {
   # With test_mode high the resets bypass their synchronizers and come straight from the tester.
   # rst_n also feeds the AHB-Lite front end's core-reset synchronizer, a crossing whose 7.5 ns
-  # bound counts from the mean clock arrival, about 3.6 ns into the tree at the slow corner.
-  # The tester therefore drives rst_n within the core port's 3 ns, where the scan ports' 10 ns
-  # would overrun that bound.
-  set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
+  # bound counts from the mean clock arrival, about 3.9 ns into the tree at the slow corner in
+  # release 1.1 (3.6 ns in 1.0). The tester therefore drives rst_n within 2.5 ns, where 3 ns
+  # missed that bound by 0.21 ns (r22) and the scan ports' 10 ns would overrun it.
+  set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-  # Shift holds scan_en high, so that synchronizer's first stage takes its scan input and never the data pin that
-  # rst_n reaches. The crossing keeps its bound in the functional mode. The tree grew to 3.9 ns in release 1.1, and
-  # this shift-mode check missed by 0.21 ns (r22).
-  set_false_path -setup -from [get_ports rst_n] -to [get_pins u_ahb_slave.u_core_reset_sync.first*/D]
   set_input_delay {*}$outside_ahb -max 10.0 [get_ports hresetn]
   set_input_delay {*}$outside_ahb -min 0.0 [get_ports hresetn]
 } elseif {$mode eq "func"} {

@@ -253,7 +253,7 @@ load_ff = 10
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.0, 3.0]          # the tester drives the reset while test_mode bypasses its synchronizer; it also feeds the AHB-Lite front end's crossing
+input_ns = [0.0, 2.5]          # the tester drives the reset while test_mode bypasses its synchronizer; it also feeds the AHB-Lite front end's crossing
 driver = "sg13g2_buf_4"
 load_ff = 10
 
