@@ -516,7 +516,7 @@ top of both.
      - 0.14% (r22), 0.27% in release 1.0 (r13)
    * - top
      - 1.0%
-     - 0.44% (r22), 0.38% in release 1.0 (r14)
+     - 0.41% (r22), 0.38% in release 1.0 (r14)
 
 The bank's drop is judged with ideal supplies on its TopMetal1 pins and the
 top's with the feed points along the south and east edges.
@@ -587,8 +587,8 @@ The items still open stand in the table below.
 
    * - Item
      - Figure
-   * - setup margin of the bank
-     - +0.618 ns against the +0.679 ns of release 1.0 (``signoff/pending``, under ``margins``)
+   * - setup margins
+     - bank +0.574 ns, top +0.020 ns and flat +0.072 ns of setup, against +0.679, +0.171 and +0.162 ns in release 1.0 (``signoff/pending``, under ``margins``)
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -606,11 +606,11 @@ Known limits
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run (r21).
 - Flat timing across both levels on the sign-off parasitics meets setup by
-  0.476 ns and hold by 0.097 ns in the functional mode
+  0.072 ns and hold by 0.095 ns in the functional mode
   (r22). In release 1.0 it met them by 0.162 and 0.037 ns
   (r14).
-- The outline is fixed: the bank is 1870 x 696.36 um at 52.8% of its
-  core, and the top's corner region 1507.76 x 737.10 um at 53.0%, in a
+- The outline is fixed: the bank is 1870 x 696.36 um at 53.0% of its
+  core, and the top's corner region 1507.76 x 737.10 um at 52.3%, in a
   bounding box of 5317.92 x 4551.12 um (r22,
   r22).
 - The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of

@@ -234,10 +234,10 @@ timing. A dash means the run did not reach that figure.
    * - r22
      - both levels, release 1.1
      - sign-off of both levels, then the release run from a clean clone
-     - bank +0.618, top +0.372 (sign-off)
+     - bank +0.574, top +0.020 (sign-off, release run)
      - 0.00
-     - bank +0.097, top +0.140
+     - bank +0.095, top +0.139
      - bank 28, top 9 at global route; 0 after detailed route
      - 0
-     - bank 1870 x 696.36 um at 52.8%, corner region 1507.76 x 737.10 um at 53.0%
+     - bank 1870 x 696.36 um at 53.0%, corner region 1507.76 x 737.10 um at 52.3%
      - `r22_release_1_1_closure.rst`

@@ -1,5 +1,5 @@
 Release 1.1 layouts: outlines, closure and sign-off
-==================================================
+===================================================
 
 The RTL of r21 (commit 74680f3) was taken through both flows in outlines
 derived from its own placed area. Each level was then judged with ``signoff
@@ -137,40 +137,96 @@ from the routed top by ``flow/stq_top/supply_points.tcl``. That configuration al
 runs the case in which a CANCEL clears another interval's owed drain report as
 an extra bench, so the top's mutant run catches mutant 103.
 
-Own checks and figures
-----------------------
+Release run
+-----------
 
-.. list-table::
+We cloned main into an empty folder beside the project, linked ``build/`` to an
+empty folder and ran ``make signoff`` with an empty HOME. The first clone
+(commit 27045ce) did not reproduce the working build. The working bank had kept
+a floorplan and global route repaired with older setup margins, because those
+stages did not count the clock tree's settings section, where the margins
+stand; ``tools/bank.mk`` now counts it there. From scratch the bank gave +0.574
+ns of setup, and the top, built on that bank, failed two checks::
+
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst hclk 9 (at most 8)
+   FAIL  slack        47 of 48 items passed
+           fail setup/shift/slow_1p08V_125C: -0.20861 ns (at least 0), rst_n to
+           u_ahb_slave.u_core_reset_sync.first$_DFF_PN0_/D
+
+The tree builder had hung nine leaf buffers of ``hclk`` on its port, and the
+top's tree had grown to 3.9 ns, so the shift mode's crossing from ``rst_n`` into
+the AHB-Lite front end's core-reset synchronizer, whose 7.5 ns bound counts from
+the mean clock arrival, ran 0.21 ns over. The top's tree hook now splits a clock
+port with more than eight loads over two buffers, and in shift mode the tester
+drives ``rst_n`` within 2.5 ns instead of 3 ns. A false path on that data pin,
+tried first, left the crossing without a bound and failed ``constrained``.
+
+The third clone (commit b607c2f) passed every check of both levels but the
+top's ``record``, whose figures came from the working build::
+
+   SIGNOFF PASS stq_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  record       18 of 20 items passed
+           fail setup_slack_ns: 0.020465, recorded as 0.3721 (within 0.15)
+           fail wire_length_um: 3.0166e+06, recorded as 2.9534e+06 (within 5.91e+04)
+   SIGNOFF FAIL stq_top (not signed off): 30 passed; failed: record
+
+The record of both levels was then renewed from that build with ``--record`` on
+the checks that give the recorded figures, and ``signoff run --release`` was run
+on each level of the same build::
+
+   SIGNOFF PASS stq_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS stq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` on that build wrote the 24 views and the MANIFEST, with both GDS
+merges skipped, so the hand-off GDS files are the ones sign-off read. The own
+checks of ``make signoff`` all passed, among them scan shift through the five
+chains of the top and four of the bank, the four-state reset runs, flat timing,
+clocks, utilization, the notch, TopMetal2 spacing, the power-up traces and the
+load latency during a walk.
+
+.. list-table:: Figures of the release run
    :header-rows: 1
 
-   * - Check
+   * - Figure
      - Release 1.0 (r16)
-     - Release 1.1
+     - Release 1.1 (r22)
+   * - setup, bank and top (sign-off)
+     - +0.679, +0.171 ns
+     - +0.574, +0.020 ns
+   * - hold, bank and top
+     - +0.044, +0.133 ns
+     - +0.095, +0.139 ns
    * - flat timing, functional mode (setup, fast hold)
      - +0.162, +0.037 ns
-     - +0.476, +0.097 ns
+     - +0.072, +0.095 ns
    * - flat timing, shift mode
      - +0.387, +0.037 ns
-     - +0.556, +0.101 ns
-   * - utilization, bank core and corner region
+     - +0.364, +0.109 ns
+   * - utilization, bank core and corner region (own check)
      - 53.7%, 53.2%
-     - 52.8%, 53.0%
-   * - static IR drop, bank and top (sign-off)
+     - 53.0%, 52.3%
+   * - static IR drop, bank and top
      - 0.27%, 0.38%
-     - 0.14%, 0.44%
-   * - clock skew at the registers, slow corner (bank, top, flat)
-     - -
-     - 0.331, 0.205, 0.429 ns
-   * - scan chains (top; bank)
-     - 16,908 flip-flops in five chains
-     - 18,180 in five chains; 3,265 in four chains of each bank
+     - 0.14%, 0.41%
+   * - cells at synthesis, bank and top's own
+     - 11,133, 18,700
+     - 13,192, 24,903
+   * - power in the workload, bank and top
+     - 23.6, 119.3 mW
+     - 22.5, 121.6 mW
+   * - scan chains
+     - 16,908 flip-flops in five chains at the top
+     - 18,180 in five chains at the top (4520, 4544, 4536, 4514, 66); 3,265 in four chains of each bank
    * - TopMetal2 pairs under 5 um, shapes in the notch
      - 0, 0
      - 0, 0
 
-Every bus of the bus plan is positive in flat timing; the tightest is the
-request bus to the far bank of the east arm, +1.356 ns of setup.
-
+The top's setup margin fell from the working build's +0.372 ns to +0.020 ns. Its
+worst path now runs from ``m_axi_awready`` through about twenty logic levels of
+the write master's issue, slot refill and overflow reservation into its grant
+turn, logic that is new in 1.1. With the bank's +0.574 ns and flat timing's
++0.072 ns it stands in ``signoff/pending`` under ``margins``.
 
 Not run
 -------
