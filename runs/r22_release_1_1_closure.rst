@@ -30,7 +30,7 @@ region's width.
      - Cap
    * - bank
      - 1870 x 640 um, 53.7% of the core
-     - 1870 x 696.36 um (1,302,190 um2), 52.8% of the core
+     - 1870 x 696.36 um (1,302,190 um2), 53.0% of the core
      - 1,346,400 um2
    * - top bounding box
      - 5124.48 x 4494.42 um (23.03 mm2)
@@ -38,7 +38,7 @@ region's width.
      - 24.30 mm2
    * - corner region
      - 1314.32 x 680.4 um, 53.2%
-     - 1507.76 x 737.10 um, 53.0%
+     - 1507.76 x 737.10 um, 52.3%
      - -
    * - core pair's notch
      - 4443.84 x 3814.02 um
@@ -51,6 +51,10 @@ of placed cells at 52% after layout, so the notch widens by 137.28 um.
 
 Bank closure
 ------------
+
+The tables of this section and the next come from the working build, whose
+stages were redone one at a time. The release run below rebuilt both levels from
+a clean clone and gives other figures, which the README and the record hold.
 
 .. list-table:: Bank at sign-off (functional mode, slow setup, fast hold)
    :header-rows: 1

@@ -22,7 +22,7 @@ decided, and the write master keeps a line slot for each bank and two shared ove
 follows the design at 52%: the bank is 1870 x 696.36 um (1870 x 640 in 1.0) and the top's L is 5317.92 x
 4551.12 um (5124.48 x 4494.42 in 1.0), with the core pair's notch 137.28 um wider, 4581.12 x 3814.02 um. The
 bank has 13,192 cells at synthesis and 374,470 um2 of cells in its final layout (11,133 and 325,805 um2 in 1.0),
-and the top's own logic 25,086 cells at synthesis (18,700 in 1.0).
+and the top's own logic 24,903 cells at synthesis (18,700 in 1.0).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ and the top's own logic 25,086 cells at synthesis (18,700 in 1.0).
 | Load probe latency, the same from every bank | at most 8 cycles, spread 0 | 8 cycles minimum and maximum from every bank, also while the probed bank's walk or clear runs | latency run, r22; `make check-probe`, r21 |
 | Sustained request rate | at least 99.9% | 100.0% in the sign-off run and on each of nine seeds | r22, r21 |
 | Drain rate | at most 2.0 cycles per line | 1.84 in the sign-off run; 1.68 to 1.91 over nine seeds (release 1.0: 2.20, 2.12 to 2.31) | r22, r21 |
-| Cells | bank at most 30,000, top's own at most 26,000 | bank 13,192 at synthesis; top's own 25,086 at synthesis | r22 |
+| Cells | bank at most 30,000, top's own at most 26,000 | bank 13,192 at synthesis; top's own 24,903 at synthesis | r22 |
 | DRC and LVS | clean, no waiver | clean at both levels (main and back-end rules) | r22 |
 
 ## Status
