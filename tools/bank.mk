@@ -65,7 +65,7 @@ BANK_STAGE_INPUTS := \
   3_4_place_resized:$(BANK_HOOKS)/place_repair.tcl \
   4_1_cts:$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/pre_cts.tcl,$(BANK_HOOKS)/post_cts.tcl,$(BANK_SDC) \
   5_1_grt:$(BANK_SETTINGS)\#ROUTING,$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/route_layers.tcl,$(BANK_HOOKS)/antenna_guard.tcl \
-  5_2_route:$(BANK_HOOKS)/pin_vias.tcl \
+  5_2_route:$(BANK_SETTINGS)\#ROUTING,$(BANK_HOOKS)/pin_vias.tcl,tools/bank_route_repair.tcl \
   5_3_fillcell:$(BANK_SETTINGS)\#FILL
 
 # Prints the SHA-256 of one stage's inputs.
