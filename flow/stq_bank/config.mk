@@ -83,7 +83,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(BANK_FLOW_DIR)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/antenna_guard.tcl
-export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW_DIR)/pin_vias.tcl
+# Timing is repaired once more on the extracted, routed bank. With 0.85 ns in hand there, sign-off read +0.674 ns,
+# with 1.0 ns +0.734 ns, and with 1.2 ns and area spent more freely +0.742 ns. The pin vias are laid around it.
+export ROUTED_SETUP_MARGIN   = 1.2
+export BANK_PIN_VIAS         = $(BANK_FLOW_DIR)/pin_vias.tcl
+export POST_DETAIL_ROUTE_TCL = $(REPO_DIR)/tools/bank_route_repair.tcl
 
 # FILL
 # Decap cells break the kit's Metal1 spacing, so the rows take plain fill cells only.

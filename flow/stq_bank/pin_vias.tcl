@@ -5,6 +5,15 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set via [$tech findVia Via3_XX]
+set ::pin_via_box [$via getBBox]
+
+# A via at the point fits if its shapes stay clear of the box's edges.
+proc via_fits {box x y} {
+  set via_box $::pin_via_box
+  expr {$x + [$via_box xMin] > [$box xMin] && $x + [$via_box xMax] < [$box xMax]
+        && $y + [$via_box yMin] > [$box yMin] && $y + [$via_box yMax] < [$box yMax]}
+}
+
 set joined 0
 set missed {}
 foreach bterm [$block getBTerms] {
@@ -55,6 +64,14 @@ foreach bterm [$block getBTerms] {
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
   $encoder newPath $junction ROUTED
+  if {[via_fits $box $junction_x $junction_y]} {
+    # A wire that already runs through the box takes the via where it enters, since a stub laid back over
+    # that wire to the centre overlaps it.
+    $encoder addTechVia $via
+    $encoder end
+    incr joined
+    continue
+  }
   if {$junction_y != $centre_y} {
     $encoder addPoint $junction_x $centre_y
   }
