@@ -108,7 +108,6 @@ module stq_axi_wr
   logic [BANKS-1:0]              waiting;              // a line of the interval being written is on the bus
   logic [BANKS-1:0]              slot_full;
   logic [BANKS-1:0]              slot_match;
-  logic [BANKS-1:0]              slot_move;
   logic [BANKS-1:0]              slot_drop;
   logic [INTV_W-1:0]             slot_intv  [BANKS];
   logic [TAG_W-1:0]              slot_tag   [BANKS];
@@ -126,22 +125,17 @@ module stq_axi_wr
   logic [15:0]                   over_mask  [OVERFLOW];
   logic [OVERFLOW-1:0]           over_older [OVERFLOW]; // [i][j]: entry j arrived before entry i
   logic [OVERFLOW-1:0]           over_drop;
-  logic [OVERFLOW-1:0]           over_leave;           // moves into its bank's slot
-  logic [OVERFLOW-1:0]           over_load;
   logic [OVERFLOW-1:0]           over_reserved;        // kept for the line of over_source
   logic [BANK_W-1:0]             over_source [OVERFLOW];
 
   logic [BANKS-1:0]              push;
-  logic [BANKS-1:0]              pop;
   logic [BANKS-1:0]              has_over;             // the bank has a line in the overflow
-  logic [BANKS-1:0]              refill;
   logic [OVERFLOW-1:0]           over_kept   [BANKS];  // the bank's overflow lines that stay
   logic [OVERFLOW-1:0]           refill_pick [BANKS];  // the oldest of them
-  logic [BANKS-1:0]              to_slot;
-  logic [BANKS-1:0]              to_over;
+  logic [BANKS-1:0]              slot_load;
+  logic [OVERFLOW-1:0]           over_load;
 
   assign push = drn_ready & bank_drn_valid;
-  assign pop = slot_move | slot_drop;
 
   // Lines read ahead of a failed verdict may still arrive while the sweep runs. Every register drops them.
   always_comb begin
@@ -164,37 +158,27 @@ module stq_axi_wr
         refill_pick[b][e] = over_kept[b][e] & ((over_kept[b] & over_older[e]) == '0);
       end
       has_over[b] = over_kept[b] != '0;
-      refill[b] = (pop[b] | ~slot_full[b]) & has_over[b];
-      to_slot[b] = push[b] & (~slot_full[b] | pop[b]) & ~has_over[b];
-      to_over[b] = push[b] & ~to_slot[b];
-    end
-    over_leave = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (refill[b]) begin
-        over_leave = over_leave | refill_pick[b];
-      end
-    end
-    for (int e = 0; e < OVERFLOW; e++) begin
-      over_load[e] = over_reserved[e] & to_over[over_source[e]];
     end
   end
 
+  // A slot takes its bank's bus unless an overflow line of the bank is picked, so only the enable waits for
+  // the AXI ready.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (to_slot[b]) begin
+      if (slot_load[b]) begin
         slot_intv[b] <= bank_drn_intv[b];
         slot_tag[b] <= bank_drn_tag[b];
         slot_set[b] <= bank_drn_set[b];
         slot_data[b] <= bank_drn_data[b];
         slot_mask[b] <= bank_drn_mask[b];
-      end
-      for (int e = 0; e < OVERFLOW; e++) begin
-        if (refill[b] && refill_pick[b][e]) begin
-          slot_intv[b] <= over_intv[e];
-          slot_tag[b] <= over_tag[e];
-          slot_set[b] <= over_set[e];
-          slot_data[b] <= over_data[e];
-          slot_mask[b] <= over_mask[e];
+        for (int e = 0; e < OVERFLOW; e++) begin
+          if (refill_pick[b][e]) begin
+            slot_intv[b] <= over_intv[e];
+            slot_tag[b] <= over_tag[e];
+            slot_set[b] <= over_set[e];
+            slot_data[b] <= over_data[e];
+            slot_mask[b] <= over_mask[e];
+          end
         end
       end
     end
@@ -219,62 +203,103 @@ module stq_axi_wr
   // may send, and so may as many of the others as overflow entries will be free, each with an entry kept
   // for its line. The banks of the interval being written take the entries in turn. A bank whose slot
   // holds a line of a later interval comes last, because its next lines must wait for that interval too.
-  logic [BANKS-1:0]              slot_full_next;
-  logic [OVERFLOW-1:0]           over_full_next;
+  //
+  // The AXI ready decides issue_line late in the cycle, so the state after this edge is formed twice, as if
+  // no line leaves its slot (index 0) and as if the chosen one does (index 1). issue_line then only
+  // selects between the two at the registers.
+  logic [BANKS-1:0]              pop            [2];
+  logic [BANKS-1:0]              refill         [2];
+  logic [BANKS-1:0]              to_slot        [2];
+  logic [BANKS-1:0]              to_over        [2];
+  logic [BANKS-1:0]              slot_fill      [2];
+  logic [OVERFLOW-1:0]           over_leave     [2];   // moves into its bank's slot
+  logic [OVERFLOW-1:0]           over_fill      [2];
+  logic [OVERFLOW-1:0]           older_next     [2][OVERFLOW];
+  logic [BANKS-1:0]              slot_full_next [2];
+  logic [OVERFLOW-1:0]           over_full_next [2];
   logic [BANKS-1:0]              later;                // the slot keeps a line of another interval
-  logic [BANKS-1:0]              grant;
-  logic [OVERFLOW-1:0]           reserve;
-  logic [BANK_W-1:0]             reserve_source [OVERFLOW];
+  logic [BANKS-1:0]              grant          [2];
+  logic [BANKS-1:0]              ready_next     [2];
+  logic [OVERFLOW-1:0]           reserve        [2];
+  logic [BANK_W-1:0]             reserve_source [2][OVERFLOW];
   int                            free_left;
   logic [BANK_W-1:0]             grant_first;          // first bank in the turn of the next grant
-  logic [BANK_W-1:0]             grant_next;
+  logic [BANK_W-1:0]             grant_next     [2];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      slot_full_next[b] = to_slot[b] | refill[b] | (slot_full[b] & ~pop[b]);
       later[b] = slot_full[b] & (slot_intv[b] != drain_intv);
     end
-    for (int e = 0; e < OVERFLOW; e++) begin
-      over_full_next[e] = over_load[e] | (over_full[e] & ~over_drop[e] & ~over_leave[e]);
-    end
-    grant = '0;
-    reserve = '0;
-    for (int e = 0; e < OVERFLOW; e++) begin
-      reserve_source[e] = '0;
-    end
-    grant_next = grant_first;
-    for (int i = 0; i < BANKS; i++) begin
-      logic [BANK_W-1:0] b;
-      b = grant_first + BANK_W'(i);
-      if (slot_full_next[b] && !later[b]) begin
-        for (int e = 0; e < OVERFLOW; e++) begin
-          if (!over_full_next[e] && !reserve[e] && !grant[b]) begin
-            reserve[e] = 1'b1;
-            reserve_source[e] = b;
-            grant[b] = 1'b1;
-            grant_next = b + BANK_W'(1);
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        refill[c][b] = (pop[c][b] | ~slot_full[b]) & has_over[b];
+        to_slot[c][b] = push[b] & (~slot_full[b] | pop[c][b]) & ~has_over[b];
+        to_over[c][b] = push[b] & ~to_slot[c][b];
+        slot_fill[c][b] = to_slot[c][b] | (refill[c][b] & (refill_pick[b] != '0));
+        slot_full_next[c][b] = to_slot[c][b] | refill[c][b] | (slot_full[b] & ~pop[c][b]);
+      end
+      over_leave[c] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (refill[c][b]) begin
+          over_leave[c] = over_leave[c] | refill_pick[b];
+        end
+      end
+      for (int e = 0; e < OVERFLOW; e++) begin
+        over_fill[c][e] = over_reserved[e] & to_over[c][over_source[e]];
+      end
+      for (int e = 0; e < OVERFLOW; e++) begin
+        over_full_next[c][e] = over_fill[c][e] | (over_full[e] & ~over_drop[e] & ~over_leave[c][e]);
+        if (over_fill[c][e]) begin
+          older_next[c][e] = over_full & ~over_leave[c] & ~over_drop;
+        end else begin
+          older_next[c][e] = over_older[e] & ~over_fill[c];
+        end
+      end
+
+      // GRANTS
+      grant[c] = '0;
+      reserve[c] = '0;
+      for (int e = 0; e < OVERFLOW; e++) begin
+        reserve_source[c][e] = '0;
+      end
+      grant_next[c] = grant_first;
+      for (int i = 0; i < BANKS; i++) begin
+        logic [BANK_W-1:0] b;
+        b = grant_first + BANK_W'(i);
+        if (slot_full_next[c][b] && !later[b]) begin
+          for (int e = 0; e < OVERFLOW; e++) begin
+            if (!over_full_next[c][e] && !reserve[c][e] && !grant[c][b]) begin
+              reserve[c][e] = 1'b1;
+              reserve_source[c][e] = b;
+              grant[c][b] = 1'b1;
+              grant_next[c] = b + BANK_W'(1);
+            end
           end
         end
       end
-    end
-    // A bank of a later interval takes an entry only while another stays free for the interval being written.
-    free_left = 0;
-    for (int e = 0; e < OVERFLOW; e++) begin
-      free_left = free_left + int'(!over_full_next[e] && !reserve[e]);
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      if (slot_full_next[b] && later[b] && free_left > 1) begin
-        for (int e = 0; e < OVERFLOW; e++) begin
-          if (!over_full_next[e] && !reserve[e] && !grant[b]) begin
-            reserve[e] = 1'b1;
-            reserve_source[e] = BANK_W'(b);
-            grant[b] = 1'b1;
-          end
-        end
-        free_left = free_left - 1;
+      // A bank of a later interval takes an entry only while another stays free for the interval being written.
+      free_left = 0;
+      for (int e = 0; e < OVERFLOW; e++) begin
+        free_left = free_left + int'(!over_full_next[c][e] && !reserve[c][e]);
       end
+      for (int b = 0; b < BANKS; b++) begin
+        if (slot_full_next[c][b] && later[b] && free_left > 1) begin
+          for (int e = 0; e < OVERFLOW; e++) begin
+            if (!over_full_next[c][e] && !reserve[c][e] && !grant[c][b]) begin
+              reserve[c][e] = 1'b1;
+              reserve_source[c][e] = BANK_W'(b);
+              grant[c][b] = 1'b1;
+            end
+          end
+          free_left = free_left - 1;
+        end
+      end
+      ready_next[c] = ~slot_full_next[c] | grant[c];
     end
   end
+
+  assign slot_load = slot_fill[issue_line];
+  assign over_load = over_fill[issue_line];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,18 +318,14 @@ module stq_axi_wr
         arrived_intv[b] <= '0;
       end
     end else begin
-      slot_full <= slot_full_next;
-      over_full <= over_full_next;
-      drn_ready <= ~slot_full_next | grant;
-      over_reserved <= reserve;
-      grant_first <= grant_next;
+      slot_full <= slot_full_next[issue_line];
+      over_full <= over_full_next[issue_line];
+      drn_ready <= ready_next[issue_line];
+      over_reserved <= reserve[issue_line];
+      grant_first <= grant_next[issue_line];
       for (int e = 0; e < OVERFLOW; e++) begin
-        over_source[e] <= reserve_source[e];
-        if (over_load[e]) begin
-          over_older[e] <= over_full & ~over_leave & ~over_drop;
-        end else begin
-          over_older[e] <= over_older[e] & ~over_load;
-        end
+        over_source[e] <= reserve_source[issue_line][e];
+        over_older[e] <= older_next[issue_line][e];
       end
       taken <= drn_ready;
       arrived <= bank_drn_valid;
@@ -360,7 +381,10 @@ module stq_axi_wr
 
   assign line_ready = |slot_match;
   assign issue_line = out_free & outstanding_ok & line_ready;
-  assign slot_move = issue_line ? (BANKS'(1) << pick) : '0;
+
+  // Index 1 of the next state is selected only when a line issues, and that line is always the one at pick.
+  assign pop[0] = slot_drop;
+  assign pop[1] = slot_drop | (BANKS'(1) << pick);
 
   // INTERVAL PHASES
   // A bank reports its drain done once its last line is in its output register, so the parked stores
@@ -379,7 +403,7 @@ module stq_axi_wr
   assign issue_park = park_req & park_found & out_free & outstanding_ok;
   assign park_take = issue_park;
   assign park_finish = park_req & (park_none | ~intv_parked[park_intv]);
-  assign issue = issue_line | issue_park;
+  assign issue = out_free & outstanding_ok & (line_ready | (park_req & park_found));
   assign drain_issued = park_finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -404,6 +428,9 @@ module stq_axi_wr
   logic [31:0]        line_addr;
   logic [127:0]       park_beat;
   logic [15:0]        park_lanes;
+  logic [31:0]        beat_addr;
+  logic [127:0]       beat_data;
+  logic [15:0]        beat_strb;
 
   assign head_tag = slot_tag[pick];
   assign head_fold = head_tag[7:0] ^ head_tag[15:8] ^ {4'b0000, head_tag[19:16]};
@@ -413,6 +440,12 @@ module stq_axi_wr
   // run writes such a select back with a negative base, which its simulator then reads as zero.
   assign park_beat = {96'd0, park_data} << (32 * park_word);
   assign park_lanes = {12'd0, park_strb} << (4 * park_word);
+
+  // A line and a parked store never issue in the same cycle, so line_ready chooses the beat ahead of the
+  // AXI ready, and issue only enables the registers.
+  assign beat_addr = line_ready ? line_addr : {park_line, 4'b0000};
+  assign beat_data = line_ready ? slot_data[pick] : park_beat;
+  assign beat_strb = line_ready ? slot_mask[pick] : park_lanes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,6 +462,9 @@ module stq_axi_wr
         m_axi_wvalid <= 1'b1;
         m_axi_awcache <= ctrl_awcache;
         m_axi_awprot <= ctrl_awprot;
+        m_axi_awaddr <= beat_addr;
+        m_axi_wdata <= beat_data;
+        m_axi_wstrb <= beat_strb;
       end else begin
         if (m_axi_awready) begin
           m_axi_awvalid <= 1'b0;
@@ -436,15 +472,6 @@ module stq_axi_wr
         if (m_axi_wready) begin
           m_axi_wvalid <= 1'b0;
         end
-      end
-      if (issue_line) begin
-        m_axi_awaddr <= line_addr;
-        m_axi_wdata <= slot_data[pick];
-        m_axi_wstrb <= slot_mask[pick];
-      end else if (issue_park) begin
-        m_axi_awaddr <= {park_line, 4'b0000};
-        m_axi_wdata <= park_beat;
-        m_axi_wstrb <= park_lanes;
       end
     end
   end
