@@ -41,11 +41,12 @@ foreach {check corner delay} {setup slow max hold slow min hold fast min} {
     incr failures
   }
 }
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 3 -sort_by_slack -slack_max 0.0] {
+# The three worst paths of each check, met or not.
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 3 -sort_by_slack] {
   puts "  setup [ns [$path slack]] ns: [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
 }
 foreach corner {slow fast} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 3 -sort_by_slack -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 3 -sort_by_slack] {
     puts "  hold $corner [ns [$path slack]] ns: [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
   }
 }

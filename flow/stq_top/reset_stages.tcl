@@ -6,7 +6,7 @@
 # leaves alone.
 
 # The flow sources hooks inside a procedure, so the values that the procedures below read are global.
-global block fanout_limit tree_count held
+global block fanout_limit tree_count held blocks chain_gap
 set block [ord::get_db_block]
 set fanout_limit 8
 set tree_count 0
@@ -226,4 +226,108 @@ foreach stage $stages {
   puts [format "reset stages: %s at (%.1f %.1f), %d sinks (%d inverted), %d buffers and inverters of synthesis removed, %d tree levels" \
     [$flop getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $sinks] [llength $odd] [llength $cells] $levels]
 }
+# CORE RESET TO FAR STAGES
+# Repair buffered the core reset to the far bank's stage as two interleaved chains of small buffers with turns
+# (5.3 ns for 3.4 mm, the top's worst recovery path). A stage that far from its source is cleared through a chain
+# of its own: strong buffers at an even pitch along the shortest path that stays clear of the banks, passing a
+# bank in its way along one of its edges. Repair leaves the chain as built.
+set chain_reach 2000.0
+set chain_pitch 400.0
+set chain_gap 8.0
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  }
+}
+
+proc segment_clear {x1 y1 x2 y2} {
+  foreach box $::blocks {
+    lassign $box xl yl xh yh
+    if {max($x1, $x2) > $xl - 1.0 && min($x1, $x2) < $xh + 1.0 && max($y1, $y2) > $yl - 1.0 && min($y1, $y2) < $yh + 1.0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Shortest clear path of straight pieces, as a list of points {x y} in microns
+proc clear_path {sx sy dx dy} {
+  set candidates [list [list $sx $sy $dx $sy $dx $dy] [list $sx $sy $sx $dy $dx $dy]]
+  foreach box $::blocks {
+    lassign $box xl yl xh yh
+    foreach y [list [expr {$yl - $::chain_gap}] [expr {$yh + $::chain_gap}]] {
+      lappend candidates [list $sx $sy $sx $y $dx $y $dx $dy]
+    }
+    foreach x [list [expr {$xl - $::chain_gap}] [expr {$xh + $::chain_gap}]] {
+      lappend candidates [list $sx $sy $x $sy $x $dy $dx $dy]
+    }
+  }
+  set best ""
+  set best_length 1e12
+  foreach points $candidates {
+    set clear 1
+    set length 0.0
+    foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
+      set clear [expr {$clear && [segment_clear $x1 $y1 $x2 $y2]}]
+      set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+    if {$clear && $length < $best_length} {
+      set best $points
+      set best_length $length
+    }
+  }
+  return [list $best $best_length]
+}
+
+# Point at a distance along a path
+proc along {points distance} {
+  foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
+    set piece [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$distance <= $piece && $piece > 0} {
+      set share [expr {$distance / $piece}]
+      return [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
+    }
+    set distance [expr {$distance - $piece}]
+  }
+  return [lrange $points end-1 end]
+}
+
+foreach stage $stages {
+  lassign $stage flop mux
+  set reset [$flop findITerm RESET_B]
+  set source [logic_driver [$reset getNet]]
+  if {$source eq ""} {
+    continue
+  }
+  lassign [centre $source] sx sy
+  lassign [centre $reset] dx dy
+  lassign [clear_path [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy] [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] points length
+  if {$points eq "" || $length < $chain_reach} {
+    continue
+  }
+  set name [string map {. _ [ _ ] _ \\ {} $ _} [$flop getName]]_chain
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set count [expr {int(ceil($length / $chain_pitch))}]
+  set input [$source getNet]
+  $reset disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [along $points [expr {$index * $length / $count}]] x y
+    set buffer [odb::dbInst_create $block $master ${name}_buffer_$index]
+    move_to $buffer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block ${name}_net_$index]
+    [$buffer findITerm X] connect $input
+    lappend held $buffer $input
+  }
+  $reset connect $input
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  set held {}
+  puts [format "reset stages: %s cleared through %d buffers over %.0f um, by (%s)" [$flop getName] $count $length \
+    [join [lmap {x y} [lrange $points 2 end-2] {format "%.1f %.1f" $x $y}] ", "]]
+}
+
 global_connect
