@@ -229,17 +229,20 @@ foreach stage $stages {
 # CORE RESET TO FAR STAGES
 # Repair buffered the core reset to the far bank's stage as two interleaved chains of small buffers with turns
 # (5.3 ns for 3.4 mm, the top's worst recovery path). A stage that far from its source is cleared through a chain
-# of its own: strong buffers at an even pitch along the shortest path that stays clear of the banks, passing a
-# bank in its way along one of its edges. Repair leaves the chain as built.
+# of its own: strong buffers at an even pitch along the shortest path that stays clear of the banks and of the
+# closed inner margins, passing a bank in its way along one of its edges. Repair leaves the chain as built.
 set chain_reach 2000.0
 set chain_pitch 400.0
 set chain_gap 8.0
 set blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+set boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend boxes [$blockage getBBox]
   }
+}
+foreach box $boxes {
+  lappend blocks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
 
 proc segment_clear {x1 y1 x2 y2} {
