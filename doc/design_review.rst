@@ -539,7 +539,7 @@ fault, which must show in the testbench's verdict or in the bank's state.
        every bank, is added only if sign-off shows the path short. As built,
        the ready reaches the line SRAMs' enables and the drain registers, and
        the index port's claims are formed without it.
-     - bank sign-off timing of the port group (r22)
+     - bank sign-off timing of the port group (r22, r23)
    * - C6
      - A drain read ahead holds a way of a set whose line has no room, because
        the output and skid registers wait for the write master. The walk still

@@ -302,8 +302,7 @@ bank pins against the top's registers with the insertion delay of the bank's
 timing view, 1.726, 1.097 and 0.733 ns at the slow, typical and fast corners for
 a sharp edge. The table gives the figures of release 1.0 as built, from ``make
 clock-figures`` on the r13 bank and the r14 top with sign-off's parasitics, in
-the functional mode. Release 1.1's figures come from its final layouts
-(r22, r22). Arrival is taken midway between
+the functional mode. Release 1.1's figures follow the tables. Arrival is taken midway between
 early and late, as the port budgets count it, and the SRAM clock pins are left
 out, because they are fed ahead of the registers on purpose (see Load probe
 pipeline in the humphreys-stq plan).
@@ -381,8 +380,12 @@ each bank adds inside its pin is what the top balances against.
      - 1.113
 
 Every bank's registers lie within 0.07 ns of the top's mean at the slow corner.
-For the chip the top is one clock sink at ``clk``, with about 2.5 ns of
-insertion at the slow corner and 1.1 ns at the fast one, which the timing views
+In release 1.1 (r23, own clock report) the top's own registers are clocked at
+2.556 to 2.902 ns (mean 2.827 ns) at the slow corner and 1.125 to 1.230 ns at the
+fast one, the port registers skew by 0.415 ns, and the banks' clock pins see
+0.908 to 1.090 ns, with 1.67 ns inside each bank.
+For the chip the top is one clock sink at ``clk``, with about 2.8 ns of
+insertion at the slow corner and 1.2 ns at the fast one, which the timing views
 carry as the clock tree path of ``clk``. ``hclk`` drives only the 66 flip-flops
 of the AHB-Lite front end, with 0.32 ns of insertion at the slow corner. The port
 budgets count from the mean arrival at the top's port registers, so the chip
@@ -398,7 +401,7 @@ Scan chain i of 0 to 3 runs from ``scan_in[i]`` through chain i of ``u_bank2``,
 flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds the
 66 ``hclk`` flip-flops alone. No chain mixes the two clocks. Chains 0 to 4 held
 4211, 4237, 4233, 4161 and 66 flip-flops on the release 1.0 layout (r14), 16,908
-in all, and 4555, 4519, 4527, 4513 and 66, 18,180 in all, on the release 1.1 layout (r22).
+in all, and 4520, 4550, 4535, 4509 and 66, 18,180 in all, on the release 1.1 layout (r23).
 No chain inverts its data. They shift at 25 MHz with ``scan_en`` and
 ``test_mode`` high.
 
@@ -466,8 +469,7 @@ their stacked vias end up to 0.63 um beyond the south edge and beyond the north
 end of the east arm, and a few Metal1 and Metal3 shapes of the grid up to
 0.22 um, on the release 1.0 layout (r14, ``make integration-figures``). The
 chip must keep that strip free of its own metal, or take it as part of its
-feed. The release 1.1 figures come from its final layout
-(r22).
+feed. The release 1.1 layout gives the same figures (r23).
 
 The top's TopMetal2 straps are 2.2 um wide. Near the edges of the L they lie as
 follows (``make integration-figures``):
@@ -513,10 +515,10 @@ top of both.
      - Sign-off static drop at the workload's activity
    * - bank
      - 2.0%
-     - 0.14% (r22), 0.27% in release 1.0 (r13)
+     - 0.14% (r23), 0.27% in release 1.0 (r13)
    * - top
      - 1.0%
-     - 0.41% (r22), 0.38% in release 1.0 (r14)
+     - 0.40% (r23), 0.38% in release 1.0 (r14)
 
 The bank's drop is judged with ideal supplies on its TopMetal1 pins and the
 top's with the feed points along the south and east edges.
@@ -578,17 +580,10 @@ Changes from release 1.0
 Sign-off
 ========
 
-The sign-off runs of release 1.1 are r22 for the bank and
-r22 for the top, and their results are SIGNOFF PASS at both levels.
-The items still open stand in the table below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - setup margins
-     - bank +0.574 ns, top +0.020 ns and flat +0.072 ns of setup, against +0.679, +0.171 and +0.162 ns in release 1.0 (``signoff/pending``, under ``margins``)
+The sign-off runs of release 1.1 are those of r23, and their results are
+SIGNOFF PASS at both levels. Setup slack is +0.742 ns in the bank and +0.452 ns
+at the top, and hold slack +0.134 and +0.140 ns, at or above release 1.0's
++0.679, +0.171, +0.044 and +0.133 ns. No target of the specification is open.
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -606,13 +601,12 @@ Known limits
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run (r21).
 - Flat timing across both levels on the sign-off parasitics meets setup by
-  0.072 ns and hold by 0.095 ns in the functional mode
-  (r22). In release 1.0 it met them by 0.162 and 0.037 ns
+  0.482 ns and hold by 0.076 ns in the functional mode
+  (r23). In release 1.0 it met them by 0.162 and 0.037 ns
   (r14).
-- The outline is fixed: the bank is 1870 x 696.36 um at 53.0% of its
-  core, and the top's corner region 1507.76 x 737.10 um at 52.3%, in a
-  bounding box of 5317.92 x 4551.12 um (r22,
-  r22).
+- The outline is fixed: the bank is 1870 x 696.36 um at 53.2% of its
+  core, and the top's corner region 1507.76 x 737.10 um at 53.6%, in a
+  bounding box of 5317.92 x 4551.12 um (r23).
 - The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of
   the release 1.0 top that looks inside the banks and their SRAMs with the kit's
   offgrid rules reports 17,408 of them, all inside the two SRAM macros (r16).

@@ -241,3 +241,14 @@ timing. A dash means the run did not reach that figure.
      - 0
      - bank 1870 x 696.36 um at 53.0%, corner region 1507.76 x 737.10 um at 52.3%
      - `r22_release_1_1_closure.rst`
+   * - r23
+     - both levels, release 1.1
+     - routed repair of the bank, write master next state for both AXI ready outcomes, reset chains to the far
+       stages, sign-off of both levels, then the release run from a clean clone
+     - bank +0.742, top +0.452 (sign-off, release run)
+     - 0.00
+     - bank +0.134, top +0.140
+     - 0 after detailed route
+     - 0
+     - bank 1870 x 696.36 um at 53.2%, corner region 1507.76 x 737.10 um at 53.6%
+     - `r23_release_1_1_margins.rst`

@@ -6,45 +6,48 @@ intervals to memory in order over a 128-bit AXI4 write master, and sweeps failed
 youngest queued version of its word in 8 cycles. The design is built in IHP SG13G2 at 133 MHz as a top level
 (`stq_top`) around four copies of one hardened bank partition (`stq_bank`), each with five SRAMs.
 
-![Routed top level of release 1.1 (run r22): the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
-![Routed bank partition of release 1.1 (run r22): the index SRAMs in the north row, the line SRAMs in the south row, the port edge on the east, the far edge on the west, and the feedthrough nets and repeaters highlighted](doc/images/stq_bank.png)
+![Routed top level of release 1.1 (run r23): the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
+![Routed bank partition of release 1.1 (run r23): the index SRAMs in the north row, the line SRAMs in the south row, the port edge on the east, the far edge on the west, and the feedthrough nets and repeaters highlighted](doc/images/stq_bank.png)
 
-**Release 1.1 is commit b607c2f.** Its release run, `make signoff` from a clean clone (r22), passes every check of
-the sign-off command at both levels and every own check; the top's record check then failed, since its figures
-had been recorded from a working build, and the record was renewed from the release build (`--record`), after which
-`signoff run --release` gives SIGNOFF PASS at both levels (bank 30 checks, top 31). The table gives each target of the specification against the
-figure of the release run; the runs are recorded in `runs/`. Release 1.0 (commit af98234) stays buildable from its
-commit.
+**Release 1.1 is commit 1f3516c.** Its release run, `make signoff` from a clean clone (r23), passes every check of
+the sign-off command at both levels and every own check, except the record of figures, which held those of the first
+1.1 build (r22). The record was renewed from the release build (`--record`), and `signoff run --release` then gives
+SIGNOFF PASS at both levels (bank 30 checks, top 31), with setup and hold margins at or above release 1.0's at every
+level. The table gives each target of the specification against the figure of the release run; the runs are recorded
+in `runs/`. Release 1.0 (commit af98234) stays buildable from its commit, and so does the first 1.1 build (commit
+b607c2f, r22), which signed off with less setup margin.
 
 Release 1.1 meets the drain goal. Each bank now sends a line every cycle through an output and a skid register,
 its drain walks one set a cycle beside a clear engine of its own and starts once its interval's stores have
 decided, and the write master keeps a line slot for each bank and two shared overflow entries (r21). The outline
 follows the design at 52%: the bank is 1870 x 696.36 um (1870 x 640 in 1.0) and the top's L is 5317.92 x
 4551.12 um (5124.48 x 4494.42 in 1.0), with the core pair's notch 137.28 um wider, 4581.12 x 3814.02 um. The
-bank has 13,192 cells at synthesis and 374,470 um2 of cells in its final layout (11,133 and 325,805 um2 in 1.0),
-and the top's own logic 24,903 cells at synthesis (18,700 in 1.0).
+bank has 13,192 cells at synthesis and 377,220 um2 of cells in its final layout (11,133 and 325,805 um2 in 1.0),
+and the top's own logic 24,973 cells at synthesis (18,700 in 1.0). The margins come from a timing repair on the
+routed bank, a write master that forms its next state for both outcomes of the AXI ready (proved the same machine),
+and chains of strong buffers that carry the core reset to the far banks' reset stages (r23).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank +0.574 ns; top +0.020 ns in func | r22 |
-| Hold at the fast corner | slack at least 0 | bank +0.095 ns; top +0.139 ns | r22 |
-| Flat timing across both levels, sign-off parasitics | slack at least 0 | func setup +0.072 ns, hold +0.095 ns; shift setup +0.364 ns, hold +0.109 ns; every bus of the bus plan positive | own check, r22 |
-| Utilization of each partition | 52% +- 2 | bank 53.0% of its core; corner region 52.3% | own check, r22 |
-| Outline (release 1.1 caps) | bank at most 1,346,400 um2, top box at most 24,300,000 um2 | bank 1870 x 696.36 um (1,302,190 um2); top 5317.92 x 4551.12 um (24,202,492 um2) | r22 |
-| Channels between partitions | at most 30 um | 20.00 um in each arm, 30.00 um and 29.82 um to the corner region | r22 |
-| Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the floorplan check and the routing | r22 |
-| TopMetal2 spacing (TM2.bR), no shape in the notch | 5 um, none | 0 pairs under 5 um, 0 shapes | own checks, r22 |
-| Static IR drop | bank 2.0%, top 1.0% | bank 0.14%, top 0.44% | r22 |
-| Load probe latency, the same from every bank | at most 8 cycles, spread 0 | 8 cycles minimum and maximum from every bank, also while the probed bank's walk or clear runs | latency run, r22; `make check-probe`, r21 |
-| Sustained request rate | at least 99.9% | 100.0% in the sign-off run and on each of nine seeds | r22, r21 |
-| Drain rate | at most 2.0 cycles per line | 1.84 in the sign-off run; 1.68 to 1.91 over nine seeds (release 1.0: 2.20, 2.12 to 2.31) | r22, r21 |
-| Cells | bank at most 30,000, top's own at most 26,000 | bank 13,192 at synthesis; top's own 24,903 at synthesis | r22 |
-| DRC and LVS | clean, no waiver | clean at both levels (main and back-end rules) | r22 |
+| Core clock, setup at the slow corner with 5% OCV | 7.518 ns, slack at least 0 | bank +0.742 ns; top +0.452 ns in func (release 1.0: +0.679, +0.171) | r23 |
+| Hold at the fast corner | slack at least 0 | bank +0.134 ns; top +0.140 ns (release 1.0: +0.044, +0.133) | r23 |
+| Flat timing across both levels, sign-off parasitics | slack at least 0 | func setup +0.482 ns, hold +0.076 ns (release 1.0: +0.162, +0.037); shift setup +0.937 ns, hold +0.076 ns; every bus of the bus plan positive | own check, r23 |
+| Utilization of each partition | 52% +- 2 | bank 53.2% of its core; corner region 53.6% | own check, r23 |
+| Outline (release 1.1 caps) | bank at most 1,346,400 um2, top box at most 24,300,000 um2 | bank 1870 x 696.36 um (1,302,190 um2); top 5317.92 x 4551.12 um (24,202,492 um2) | r23 |
+| Channels between partitions | at most 30 um | 20.00 um in each arm, 30.00 um and 29.82 um to the corner region | r23 |
+| Signal layers | bank Metal1 to Metal5, top up to TopMetal1, TopMetal2 power only | held by the floorplan check and the routing | r23 |
+| TopMetal2 spacing (TM2.bR), no shape in the notch | 5 um, none | 0 pairs under 5 um, 0 shapes | own checks, r23 |
+| Static IR drop | bank 2.0%, top 1.0% | bank 0.14%, top 0.40% | r23 |
+| Load probe latency, the same from every bank | at most 8 cycles, spread 0 | 8 cycles minimum and maximum from every bank, also while the probed bank's walk or clear runs | latency run, r23; `make check-probe`, r23 |
+| Sustained request rate | at least 99.9% | 100.0% in the sign-off run and on each of nine seeds | r23 |
+| Drain rate | at most 2.0 cycles per line | 1.84 in the sign-off run; 1.68 to 1.91 over nine seeds (release 1.0: 2.20, 2.12 to 2.31) | r23 |
+| Cells | bank at most 30,000, top's own at most 26,000 | bank 13,192 at synthesis; top's own 24,973 at synthesis | r23 |
+| DRC and LVS | clean, no waiver | clean at both levels (main and back-end rules) | r23 |
 
 ## Status
 
-The RTL of release 1.1 is that of commit 74680f3; later commits change the layout scripts, cases and documents.
-The figures above come from the release run of commit b607c2f (r22). `runs/signoff.csv` holds the recorded figures of
+The RTL of release 1.1 is that of commit 0d8175f (the bank's is unchanged since 74680f3); later commits change the
+layout scripts, cases and documents. The figures above come from the release run of commit 1f3516c (r23). `runs/signoff.csv` holds the recorded figures of
 both levels. Everything that is not met stands in `signoff/pending` with its figure and cause. The testbench files
 other than the throughput accounting are locked with the limits, and `signoff run --only lock` compares them.
 
@@ -56,7 +59,8 @@ Closed:
   notes list.
 - The whole RTL of both levels at full size (`WAYS` = 4), and a self-checking testbench of twelve runs that all pass
   under the sign-off command, with coverage met at both levels and the routed netlists passing every run.
-- Both levels: SIGNOFF PASS in `signoff run --release` on the release build (r22); the margins below stay open.
+- Both levels: SIGNOFF PASS in `signoff run --release` on the release build, with setup and hold margins at or above
+  release 1.0's in the bank, at the top and in flat timing (r23).
 - The drain goal and the request-rate goal in the sign-off run and on each of the nine seeds of `make throughput`
   (drain 1.68 to 1.91 cycles per line, request rate 100.0%, r21).
 - Load latency 8 from every bank, also while the probed bank's drain walk, sweep walk or clear engine runs
@@ -72,13 +76,8 @@ Closed:
 - CI (`.ci/run`) as described below.
 
 Open:
-- Setup margins: +0.574 ns in the bank and +0.020 ns at the top at sign-off, against the +0.679 ns and +0.171 ns
-  that release 1.0 kept, and +0.072 ns in flat timing against +0.162 ns; hold is at or above 1.0's at every level
-  (r22). The bank's worst path is the line SRAM read into the drain's output register through the select between
-  the SRAM and the skid register; the top's is `m_axi_awready` through about twenty logic levels of the write
-  master's issue, slot refill and overflow reservation into its grant turn. Both are new in 1.1. They stand in
-  `signoff/pending` under the own key `margins`.
-- Mutant survivors of the 1.1 draws (r21, r22): top 27 of 30 (control 16 of 20 by the locked testbench alone, 80%),
+- Mutant survivors of the 1.1 draws (r21, r22, r23; the top's draw of r23 has the same survivors under two new
+  numbers): top 27 of 30 (control 16 of 20 by the locked testbench alone, 80%),
   bank 27 of 30 (control 19 of 20). Each is settled at least as far as release 1.0's were: directed cases in
   `tests/cases/mutant_ports` show seven of them at the ports of `stq_top`, among them a reset stage's test bypass
   and a clear that turns urgent late, two proofs settle a probe flag left unreset and the index enable held on (the
