@@ -62,7 +62,10 @@ Closed:
 - Both levels: SIGNOFF PASS in `signoff run --release` on the release build, with setup and hold margins at or above
   release 1.0's in the bank, at the top and in flat timing (r23).
 - The drain goal and the request-rate goal in the sign-off run and on each of the nine seeds of `make throughput`
-  (drain 1.68 to 1.91 cycles per line, request rate 100.0%, r21).
+  (drain 1.68 to 1.91 cycles per line, request rate 100.0%, r21, and the same on every seed with the restructured
+  write master, r23).
+- The restructured write master is the same machine as the first 1.1 build's, proved with matched registers
+  (`tests/cases/proof_axi_next_state`, whose bad patch fails it, r23).
 - Load latency 8 from every bank, also while the probed bank's drain walk, sweep walk or clear engine runs
   (`make check-probe`, r21).
 - The power-up state: the workload from many random start states gives the same port traces cycle by cycle
