@@ -487,8 +487,13 @@ fault, which must show in the testbench's verdict or in the bank's state.
        message model for deadlock with one overflow entry (r21). In the RTL the
        write master's ready is a register and reserves an overflow entry for
        each bank whose slot will be full. The queue is not shared in full, so
-       no RTL case of the lock-out exists. Whether the model's trace reaches
-       two full slots with one free overflow entry on the RTL was not checked
+       no RTL case of the lock-out exists. ``c2_later_overflow`` in the
+       review cases puts a later interval's line in an overflow entry while a
+       bank still holds 14 lines of the interval being written, which go
+       through its slot and the free entry, and a patch that lets the later
+       bank take the last entry too shows 13 crowded cycles and a later end of
+       the interval (r23). On the RTL ``model_overflow_reserve`` never fills
+       an overflow entry, so it does not reach the model's state
    * - C3
      - Interval 5 fails after bank 2 has read its last line of 5, which is
        still in flight or in its skid register, so its DRAIN(5) report is
@@ -550,9 +555,12 @@ fault, which must show in the testbench's verdict or in the bank's state.
      - The drain makes no index claim while it holds a way and its output
        line has waited two cycles for the write master.
      - workload run on nine seeds with the port accounting of ``make
-       throughput``, request rate 100.0% on each (r21). No directed case
-       holds a read-ahead drain blocked while stores and a clear wait in its
-       bank
+       throughput``, request rate 100.0% on each (r21). ``c6_blocked_walk``
+       in the review cases blocks a read-ahead drain for 81 cycles with no
+       index read while a clear and three stores go on in its bank; with the
+       claim rule taken out the walk reads the index in 80 of them and neither
+       the stores nor the clear reach the index port (r23). Neither shows at
+       the ports of ``stq_top``
    * - C7
      - The plan gave no drain figure for release 1.1. Its last variant in run
        r19 measured 1.93 cycles a line on average and 2.05 and 2.01 on seeds 4

@@ -15,7 +15,8 @@ timeout=${TIMEOUT:-600}
 # CASES
 # Name, other input, the verdict expected on it (fail, or pass where the fault does not reach the ports), the bank
 # state that the RTL run must print, the one that the other input must print, and the testbench arguments. States
-# are patterns with dots for spaces, - for none. Commas in the arguments stand for spaces.
+# are patterns with dots for spaces, - for none, and & between patterns that must all be printed. Commas in the
+# arguments stand for spaces.
 table="
 c1_owed_report    owed_any_register.patch   fail  report.owed.while.the.walk.runs    -                               +test=traces,+trace=review_faults/c1_owed_report.txt
 c1_owed_report    owed_any_line.patch       pass  report.owed.while.the.walk.runs    report.owed.while.the.walk.runs +test=traces,+trace=review_faults/c1_owed_report.txt
@@ -24,6 +25,8 @@ c3_cancel_skid    cancel_keeps_owed.patch   pass  report.owed.1,.walk.*skid.1   
 c3_cancel_flight  cancel_at_end_owes.patch  pass  walk.at.its.end,.its.lines:.flight.1 reported.done.*after.its.CANCEL +test=traces,+trace=review_faults/c3_cancel_flight.txt
 swept_line        e3c.patch                 fail  -                                  -                               +test=traces,+trace=review_faults/swept_line.txt
 readahead_seed9   e3c.patch                 fail  -                                  -                               +test=readahead,+verilator+seed+9
+c2_later_overflow later_takes_last_entry.patch pass hold.lines.of.interval.1.while.bank.0.has.a.line.of.interval.0&that.line.of.interval.0.is.written&interval.0.written.with.0.cycles interval.0.written.with.[1-9][0-9]*.cycles +test=traces,+trace=review_faults/c2_later_overflow.txt
+c6_blocked_walk   blocked_walk_claims.patch pass  waiting:.0.index.reads.by.the.walk,.3.stores.taken.and.3.written,.[1-9][0-9]*.clear [1-9][0-9]*.index.reads.by.the.walk,.3.stores.taken.and.0.written,.0.clear +test=traces,+trace=review_faults/c6_blocked_walk.txt
 "
 if [ $# -gt 0 ]; then
   selected=""
@@ -66,13 +69,24 @@ build() {
     exit 1
   fi
   sources=$(echo "$design" | sed -E "s#(^| )rtl/#\\1$out/$copy/rtl/#g")
-  if ! verilator --binary --timing -Wno-fatal --top-module stq_tb --timescale 1ns/1ps -DFUNCTIONAL \
+  defines=-DFUNCTIONAL
+  if [ "$copy" = e3c ]; then
+    defines="$defines -DREVIEW_E3C"
+  fi
+  if ! verilator --binary --timing -Wno-fatal --top-module stq_tb --timescale 1ns/1ps $defines \
       -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$out/$copy/obj" -o stq_tb \
       $sources $models $bench "$here/monitor.sv" > "$out/$copy/build.log" 2>&1; then
     tail -20 "$out/$copy/build.log"
     echo "FAIL: the testbench of $copy does not build"
     exit 1
   fi
+}
+
+# Every pattern of a state must match a review line of the log.
+shows() {
+  printf '%s\n' "$2" | tr '&' '\n' | while read -r pattern; do
+    grep -E -q "^review .*$pattern" "$1" || exit 1
+  done
 }
 
 # A run's verdict is its last BENCH line, or none when it crashed or ran out of time.
@@ -108,7 +122,7 @@ echo "$table" | while read -r case patch expected state bad_state arguments; do
     echo 1 > "$out/failed"
   fi
   grep "^review " "$log" | head -8 | sed 's/^/  /'
-  if [ "$state" != - ] && ! grep -E -q "^review .*$state" "$log"; then
+  if [ "$state" != - ] && ! shows "$log" "$state"; then
     echo "FAIL: $case does not reach its bank state on the RTL"
     echo 1 > "$out/failed"
   fi
@@ -129,7 +143,7 @@ echo "$table" | while read -r case patch expected state bad_state arguments; do
     echo "  $reason"
   fi
   grep "^review " "$log" | head -8 | sed 's/^/  /'
-  if [ "$bad_state" != - ] && ! grep -E -q "^review .*$bad_state" "$log"; then
+  if [ "$bad_state" != - ] && ! shows "$log" "$bad_state"; then
     echo "FAIL: $case does not show its fault on $name"
     echo 1 > "$out/failed"
   fi

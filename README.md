@@ -93,7 +93,8 @@ Open:
   as `traces_list`.
 - The C1 deadlock of the review was shown by the message model and by a fault patch, not on the RTL of r19, whose
   next walk starts four cycles after the last line read (r21). C3 shows only at the bank's report, since the tracker
-  ignores a late report, and C2 and C6 have no directed case of their own.
+  ignores a late report. The directed cases of C2 and C6 show their faults only in the review monitor's counts (lost
+  write rate, index reads of a blocked walk), not at the ports of `stq_top` (r23).
 - The kit's extra DRC rules are left out at both levels, as they are at a release of a block of over 10,000 cells.
 
 ## Building and testing
