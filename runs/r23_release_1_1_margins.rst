@@ -207,6 +207,25 @@ bus plan keeps positive slack, the drain from the far south bank least (+0.781
 ns). The top's tree came out about 0.9 ns shorter than in r22 from the same
 settings, since the tree builder works on a different placement.
 
+Review cases
+------------
+
+The review cases' E3c patch (``tests/cases/review_faults``) turned out not to
+apply to the release RTL. It had been made from an RTL before release 1.1's last
+changes (2077cd0), so its three rows had not been replayed on the RTL that was
+released in r22. It was made again from the RTL of commit 0d8175f and gives the
+same E3c files. Two directed cases were added for the findings C2 and C6, each
+with a one-line fault patch, and the whole script then passes::
+
+   c2_later_overflow  RTL: interval 0 written at cycle 178, 0 crowded cycles
+                      later bank takes the last entry: cycle 189, 13 crowded cycles
+   c6_blocked_walk    RTL: walk blocked 81 cycles, 0 index reads, 3 of 3 stores written
+                      claim rule taken out: 80 index reads, 0 of 3 stores written
+   PASS: every case passes on the RTL, and each other input gives its expected verdict
+
+Neither fault patch changes a testbench verdict, so both faults show only in
+the monitor's counts, not at the ports of ``stq_top``.
+
 Not run
 -------
 
