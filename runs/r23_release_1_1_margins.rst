@@ -226,6 +226,14 @@ with a one-line fault patch, and the whole script then passes::
 Neither fault patch changes a testbench verdict, so both faults show only in
 the monitor's counts, not at the ports of ``stq_top``.
 
+The index-read proof (``tests/cases/proof_index_read_use``) had refused its bad
+input only as undecided on the 1.1 RTL. A bad input now first meets a BMC search
+of 80 steps from reset, which refutes each of three bad inputs with a
+counterexample: the load's write enable during the initial clear (step 6, 8 s),
+a store decision a cycle early (step 68, 68 s) and the walk's and clear's reads
+left out of the index enable (step 69, 34 s). The RTL still passes k-induction
+and pdr in about 7 s.
+
 Not run
 -------
 

@@ -15,7 +15,16 @@ cp "$here/cells.v" "$out/"
 sed "s#@LIB@#$PDK_ROOT/ihp-sg13g2/libs.ref#" "$here/use.sby" > "$out/use.sby"
 
 cd "$out"
-if sby -f use.sby > use.log 2>&1; then
+
+# A bad input is searched by BMC from reset first, because k-induction and pdr can leave a fault that
+# needs the whole initial clear undecided.
+if [ -n "$2" ] && ! sby -f use.sby bmc > bmc.log 2>&1; then
+  grep -E "summary: (engine_0|counterexample|  failed)|DONE" bmc.log
+  echo "PROOF FAIL"
+  exit 1
+fi
+
+if sby -f use.sby kind pdr > use.log 2>&1; then
   grep -E "summary: (successful|engine_0)" use.log
   echo "PROOF PASS"
 else

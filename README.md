@@ -84,7 +84,7 @@ Open:
   bank 27 of 30 (control 19 of 20). Each is settled at least as far as release 1.0's were: directed cases in
   `tests/cases/mutant_ports` show seven of them at the ports of `stq_top`, among them a reset stage's test bypass
   and a clear that turns urgent late, two proofs settle a probe flag left unreset and the index enable held on (the
-  index proof's bad input ends undecided rather than with a counterexample), and arguments settle a counter bit that
+  index proof refutes each of its three bad inputs by a counterexample from reset, r23), and arguments settle a counter bit that
   needs 2^25 events, a clear-done term in one bank and the drain queue count left unreset. Mutant 103, a CANCEL
   that clears another interval's owed drain report, stops the bank; the locked runs miss it and an extra bench of the
   same testbench catches it.
