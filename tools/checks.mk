@@ -17,6 +17,9 @@ CHECK_TOP_RESULTS  ?= build/top/results/ihp-sg13g2/stq_top/base
 CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
 CHECK_TOP_DEF      ?= $(CHECK_TOP_RESULTS)/6_final.def
 CHECK_SRAMS        := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+# The RTL and testbench that the simulations copy: the frozen ones, or the ECO's patched copies
+CHECK_RTL          ?= rtl
+CHECK_BENCH_DESIGN ?= designs/stq_top.json
 CHECK_MACRO_LEFS   := $(foreach sram,$(CHECK_SRAMS),$(call sram_lef,$(sram)))
 
 # SIMULATION MODELS
@@ -45,6 +48,17 @@ check-own:
 	  $(MAKE) $$target TOP_STAGE=6_final || status=1; \
 	done; \
 	exit $$status
+
+# The same checks on the release 1.2 ECO: its layout, its sign-off run's parasitics and the patched RTL and
+# testbench. The bank is 1.1's.
+ECO_CHECK_RESULTS := build/top/results/ihp-sg13g2/stq_top/eco
+
+# The ECO's goals in flat timing are release 1.1's functional-mode margins less 50 ps (+0.482 and +0.076 ns).
+.PHONY: check-own-eco
+check-own-eco:
+	FLAT_GOAL_func="0.432 0.026" $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-own CHECKS_BUILD=build/checks_eco \
+	  CHECK_TOP_RESULTS=$(ECO_CHECK_RESULTS) TOP_RESULTS=$(CURDIR)/$(ECO_CHECK_RESULTS) \
+	  CHECK_TOP_SIGNOFF=build/signoff/stq_top_eco CHECK_RTL=build/eco/src/rtl CHECK_BENCH_DESIGN=designs/stq_top_eco.json
 
 # SCAN SHIFT
 # The chains are traced on the netlist for their lengths, then the simulator shifts a pattern through all of
@@ -84,7 +98,7 @@ check-reset: check-reset-rtl check-reset-netlist
 check-reset-rtl:
 	rm -rf $(CHECKS_BUILD)/reset_rtl
 	mkdir -p $(CHECKS_BUILD)/reset_rtl
-	cp -r rtl $(CHECKS_BUILD)/reset_rtl/rtl
+	cp -r $(CHECK_RTL) $(CHECKS_BUILD)/reset_rtl/rtl
 	$(if $(RESET_PATCH),patch -d $(CHECKS_BUILD)/reset_rtl -p1 < $(RESET_PATCH))
 	cd $(CHECKS_BUILD)/reset_rtl && $(CHECKS_RUN) $(SIM_EXE) sim $(SIM_OPTIONS) $(CURDIR)/scripts/reset_xcheck_tb.sv \
 	  $(TOP_RTL_FILES) $(SIM_MODELS) --top reset_xcheck_tb > sim.log 2>&1 || true
@@ -240,7 +254,7 @@ POWERUP_VL_STARTS  := zeros ones random
 POWERUP_MIN_CYCLES := 2400
 POWERUP_BUILD      := $(CHECKS_BUILD)/powerup
 POWERUP_CASE       := $(CURDIR)/tests/cases/powerup
-POWERUP_BENCH       = $(foreach file,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/stq_top.json"))["bench"]["files"]))'),$(CURDIR)/$(file))
+POWERUP_BENCH       = $(foreach file,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(CHECK_BENCH_DESIGN)"))["bench"]["files"]))'),$(CURDIR)/$(file))
 POWERUP_OPTIONS    := --threads 1 -nospecify --timescale 1ns/1ps -DFUNCTIONAL --top stq_tb
 POWERUP_PERIOD     := 7.518
 POWERUP_PLUSARGS   := +test=workload +period_ns=$(POWERUP_PERIOD)
@@ -251,7 +265,7 @@ VL_MODELS          := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MO
 check-powerup:
 	rm -rf $(POWERUP_BUILD)
 	mkdir -p $(POWERUP_BUILD)/sim $(POWERUP_BUILD)/verilator
-	cp -r rtl $(POWERUP_BUILD)/rtl
+	cp -r $(CHECK_RTL) $(POWERUP_BUILD)/rtl
 	$(if $(POWERUP_PATCH),patch -d $(POWERUP_BUILD) -p1 < $(POWERUP_PATCH))
 	cd $(POWERUP_BUILD) && for seed in $(POWERUP_SEEDS); do \
 	  for start in $(POWERUP_STARTS); do echo "$$seed $$start"; done; \
@@ -294,14 +308,14 @@ PROBE_KINDS      ?= drain sweep clear
 PROBE_BANKS      ?= 0 1 2 3
 PROBE_FAIL_AFTER ?= 60
 PROBE_BUILD      := $(CHECKS_BUILD)/probe_walks
-PROBE_BENCH       = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/stq_top.json"))["bench"]["files"]))')
+PROBE_BENCH       = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(CHECK_BENCH_DESIGN)"))["bench"]["files"]))')
 PROBE_PERIOD     := 7.518
 
 .PHONY: check-probe
 check-probe:
 	rm -rf $(PROBE_BUILD)
 	mkdir -p $(PROBE_BUILD)
-	cp -r rtl $(PROBE_BUILD)/rtl
+	cp -r $(CHECK_RTL) $(PROBE_BUILD)/rtl
 	$(if $(PROBE_PATCH),patch -d $(PROBE_BUILD) -p1 < $(PROBE_PATCH))
 	$(CHECKS_RUN) verilator --binary --timing -Wno-fatal --top-module stq_tb --timescale 1ns/1ps -DFUNCTIONAL \
 	  -j $(CHECKS_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(PROBE_BUILD)/obj -o stq_tb \
