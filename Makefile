@@ -5,12 +5,14 @@ include model/model.mk
 include tools/checks.mk
 include tools/throughput.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench early top-early-synth signoff signoff-bank signoff-top
+.PHONY: all ci bench early top-early-synth signoff signoff-bank signoff-top signoff-eco
 
-all: bank-views top-final
+# Release 1.2 is the frozen 1.1 top with the write QoS ECO on its routed database.
+all: bank-views top-final eco-final
 
 # FUNCTION
 # Coverage is judged from RTL freeze on.
@@ -37,9 +39,12 @@ signoff-bank: bank-views
 signoff-top: top-final
 	$(SIGNOFF_EXE) run signoff/stq_top.toml -j $(NUM_CORES)
 
+signoff-eco: eco-final
+	$(SIGNOFF_EXE) run signoff/stq_top_eco.toml -j $(NUM_CORES)
+
 signoff:
 	status=0; \
-	for goal in signoff-bank signoff-top check-own; do \
+	for goal in signoff-bank signoff-top check-own signoff-eco check-own-eco; do \
 	  $(MAKE) $$goal || status=1; \
 	done; \
 	exit $$status

@@ -205,7 +205,7 @@ Ports of stq_top
      - out
      - 4
      - ``clk``
-     - always 0
+     - from QOS, by the queue's urgency
    * - ``m_axi_wvalid``
      - out
      - 1
@@ -465,7 +465,7 @@ AXI4 write master
 =================
 
 Every write is a single 16-byte beat with AWID 0 and WLAST 1. AWCACHE and AWPROT
-are taken from CTRL when the write address is issued.
+are taken from CTRL, and AWQOS from QOS, when the write address is issued.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +517,39 @@ After every write has an OKAY response, memory holds for each line the bytes of
 the stores of passed intervals, applied in the order they were taken. No byte of
 a store of a failed interval is ever written.
 
+Write QoS
+---------
+
+The memory controller ranks its masters by AWQOS, and the core pair stalls once
+every interval is in use, so the write master raises AWQOS as the queue fills.
+The queue is urgent at edge t when STATUS.in_use at edge t-1 is at least
+QOS.level. Urgency is a register, STATUS.urgent, and is 0 while ``rst_n`` is low
+and at the first edge after it rises.
+
+A write whose AWVALID is first high at edge a carries QOS.urgent_qos on AWQOS if
+the queue is urgent at edge a-1, and QOS.normal_qos otherwise, each as QOS holds
+it at edge a-1. AWQOS is held with the rest of AW while AWVALID waits for
+AWREADY, whatever urgency or QOS do meanwhile.
+
+STATUS.in_use changes at these edges:
+
+- A request with ``core_req_close`` taken at edge n opens the next interval, if
+  one is free, and that interval is counted from edge n+2 on. So a write first
+  presented at edge n+4 or later sees it.
+- An interval leaves the count at a later edge than the one that takes the
+  response to its last write. The number of cycles in between is not fixed, and
+  no interval leaves while one of its writes has no response.
+- After a sweep the swept intervals leave the count when the sweep ends, and the
+  failed one is counted again as the open interval.
+
+A write to QOS takes effect at one ``clk`` edge w during its access, as for CTRL,
+and the new values are held from edge w+1 on. A write first presented at edge
+w+1 or earlier carries the old QoS values, and urgency from a new level begins at
+edge w+2, so a write first presented at edge w+3 or later follows the new level.
+A write to QOS in the cycle in which the write master issues an address therefore
+changes the next address, never that one. The reset values keep every write at
+AWQOS 0, and the level's reset value 15 keeps the queue from ever being urgent.
+
 
 AHB-Lite slave
 ==============
@@ -544,7 +577,7 @@ Registers
 =========
 
 Offsets are taken from ``ahb_haddr[7:0]``. Counters are 32 bits wide and
-saturate. CTRL and the counters are reset by ``rst_n`` only. Bits not listed
+saturate. CTRL, QOS and the counters are reset by ``rst_n`` only. Bits not listed
 read 0, and writes to them are ignored.
 
 .. list-table::
@@ -627,6 +660,11 @@ read 0, and writes to them are ignored.
      - RO
      - 0
      - write address of the first error response while AXI_ERRORS was 0
+   * - 0x48
+     - QOS
+     - RW
+     - 0x0000_0F00
+     - write QoS, below
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -647,6 +685,27 @@ read 0, and writes to them are ignored.
      - awprot
      - 3'b000
      - AWPROT of every write
+
+.. list-table:: QOS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 3 to 0
+     - normal_qos
+     - 0
+     - AWQOS of a write issued while the queue is not urgent
+   * - 7 to 4
+     - urgent_qos
+     - 0
+     - AWQOS of a write issued while the queue is urgent
+   * - 11 to 8
+     - level
+     - 15
+     - the queue is urgent while STATUS.in_use is at least this value; 9 to 15
+       never make it urgent, and 0 always does
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -675,6 +734,9 @@ read 0, and writes to them are ignored.
    * - 14
      - close_req
      - the value of ``core_close_req``
+   * - 15
+     - urgent
+     - the queue is urgent, see Write QoS
 
 A counter whose event and clear fall on the same ``clk`` edge is cleared and
 then counts that event, so it reads 1. Clearing AXI_ERRORS also lets

@@ -28,16 +28,28 @@ proc negative {args} {
 
 set failures 0
 
+# A release may hold a mode to slack goals above zero: FLAT_GOAL_<mode> gives setup and hold in ns.
+set goal_setup 0.0
+set goal_hold 0.0
+if {[info exists ::env(FLAT_GOAL_$mode)]} {
+  lassign $::env(FLAT_GOAL_$mode) goal_setup goal_hold
+  puts "mode $mode goals: setup $goal_setup ns, hold $goal_hold ns"
+}
+
 # WHOLE LEVEL
 # Setup at the slow corner, hold at both.
 foreach {check corner delay} {setup slow max hold slow min hold fast min} {
   set wns [worst -path_delay $delay -corner $corner]
   lassign [negative -path_delay $delay -corner $corner] tns failing
   puts "mode $mode corner $corner $check: wns $wns ns, tns $tns ns, $failing failing endpoints"
+  set goal [expr {$check eq "setup" ? $goal_setup : $goal_hold}]
   if {$wns eq "none"} {
     puts "FAIL mode $mode corner $corner $check: no path is timed"
     incr failures
   } elseif {$wns < 0.0} {
+    incr failures
+  } elseif {$wns < $goal} {
+    puts "FAIL mode $mode corner $corner $check: wns $wns ns under the goal of $goal ns"
     incr failures
   }
 }

@@ -21,7 +21,7 @@ if {$::env(STAGE) eq "5_1_grt"} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } elseif {$stage_number >= 5} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
