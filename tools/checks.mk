@@ -53,10 +53,11 @@ check-own:
 # testbench. The bank is 1.1's.
 ECO_CHECK_RESULTS := build/top/results/ihp-sg13g2/stq_top/eco
 
-# The ECO's goals in flat timing are release 1.1's functional-mode margins less 50 ps (+0.482 and +0.076 ns).
+# The ECO's goals in flat timing are release 1.1's functional-mode margins less 50 ps (+0.482 and +0.076 ns). Its
+# chains must keep to one clock each, which the 1.1 layout did not (reported there, not failed).
 .PHONY: check-own-eco
 check-own-eco:
-	FLAT_GOAL_func="0.432 0.026" $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-own CHECKS_BUILD=build/checks_eco \
+	FLAT_GOAL_func="0.432 0.026" $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-own CHECKS_BUILD=build/checks_eco SCAN_CLOCK_MIX=fail \
 	  CHECK_TOP_RESULTS=$(ECO_CHECK_RESULTS) TOP_RESULTS=$(CURDIR)/$(ECO_CHECK_RESULTS) \
 	  CHECK_TOP_SIGNOFF=build/signoff/stq_top_eco CHECK_RTL=build/eco/src/rtl CHECK_BENCH_DESIGN=designs/stq_top_eco.json
 
@@ -64,12 +65,13 @@ check-own-eco:
 # The chains are traced on the netlist for their lengths, then the simulator shifts a pattern through all of
 # them. SCAN_EDIT names an edit script from tests/cases that breaks the netlist before the trace.
 SCAN_EDIT ?=
+SCAN_CLOCK_MIX ?=
 
 define scan_check
 	rm -rf $(CHECKS_BUILD)/scan_$(1)
 	mkdir -p $(CHECKS_BUILD)/scan_$(1)
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS)" SCAN_NETLISTS="$(2)" SCAN_TOP=$(3) \
-	  SCAN_CHAINS=$(4) SCAN_DIR=$(CHECKS_BUILD)/scan_$(1) SCAN_EDIT=$(SCAN_EDIT) \
+	  SCAN_CHAINS=$(4) SCAN_DIR=$(CHECKS_BUILD)/scan_$(1) SCAN_EDIT=$(SCAN_EDIT) SCAN_CLOCK_MIX=$(SCAN_CLOCK_MIX) \
 	  $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads $(CHECKS_THREADS) scripts/scan_shift.tcl \
 	  > $(CHECKS_BUILD)/scan_$(1)/trace.log 2>&1 || true
 	$(call check_result,$(CHECKS_BUILD)/scan_$(1)/trace.log,scan trace)
