@@ -526,26 +526,38 @@ The queue is urgent at edge t when STATUS.in_use at edge t-1 is at least
 QOS.level. Urgency is a register, STATUS.urgent, and is 0 while ``rst_n`` is low
 and at the first edge after it rises.
 
-A write whose AWVALID is first high at edge a carries QOS.urgent_qos on AWQOS if
-the queue is urgent at edge a-1, and QOS.normal_qos otherwise, each as QOS holds
-it at edge a-1. AWQOS is held with the rest of AW while AWVALID waits for
-AWREADY, whatever urgency or QOS do meanwhile.
+A write address is presented at edge a when a is the first edge at which AWVALID
+is high with that address, also where AWVALID stays high from the write before.
+Such a write carries QOS.urgent_qos on AWQOS if the queue is urgent at edge a-1,
+and QOS.normal_qos otherwise, each as QOS holds it at edge a-1. AWQOS is held
+with the rest of AW while AWVALID waits for AWREADY, whatever urgency or QOS do
+meanwhile.
 
 STATUS.in_use changes at these edges:
 
 - A request with ``core_req_close`` taken at edge n opens the next interval, if
-  one is free, and that interval is counted from edge n+2 on. So a write first
+  one is free, and that interval is counted from edge n+2 on. So a write
   presented at edge n+4 or later sees it.
-- An interval leaves the count at a later edge than the one that takes the
-  response to its last write. The number of cycles in between is not fixed, and
-  no interval leaves while one of its writes has no response.
+- An interval leaves the count at the edge at which the tracker sends the banks
+  the command that clears its lines. That edge comes after the one that takes
+  the response to its last write, and waits behind sweeps and for room in the
+  banks' command queues, so the number of cycles in between is not bounded at
+  the ports. No interval leaves while one of its writes has no response.
 - After a sweep the swept intervals leave the count when the sweep ends, and the
-  failed one is counted again as the open interval.
+  failed one is counted again as the open interval. The sweep's end is not
+  bounded at the ports either.
+
+STATUS gives the count at the edge at which a read samples it, during the
+read's access. Where the count can't be known from the ports, it can be read
+there: once a read of STATUS returns in_use below the level, and since the edge that
+it sampled no interval has opened and QOS has not been written, every write
+presented two or more edges after the read's access ends carries
+QOS.normal_qos.
 
 A write to QOS takes effect at one ``clk`` edge w during its access, as for CTRL,
-and the new values are held from edge w+1 on. A write first presented at edge
-w+1 or earlier carries the old QoS values, and urgency from a new level begins at
-edge w+2, so a write first presented at edge w+3 or later follows the new level.
+and the new values are held from edge w+1 on. A write presented at edge w+1 or
+earlier carries the old QoS values, and urgency from a new level begins at edge
+w+2, so a write presented at edge w+3 or later follows the new level.
 A write to QOS in the cycle in which the write master issues an address therefore
 changes the next address, never that one. The reset values keep every write at
 AWQOS 0, and the level's reset value 15 keeps the queue from ever being urgent.

@@ -194,25 +194,30 @@ class Design:
         return result
 
     def support(self, net):
-        """Sources that a net's function reads."""
-        found = set()
-        seen = set()
+        """Sources that a net's function reads, with every net behind it remembered on the way."""
+        if not hasattr(self, 'supports'):
+            self.supports = {}
         stack = [net]
         while stack:
-            net = stack.pop()
-            if net in seen:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
                 continue
-            seen.add(net)
-            key = self.source_key(net)
+            key = self.source_key(current)
             if key is not None:
-                found.add(key)
+                self.supports[current] = frozenset([key])
+                stack.pop()
                 continue
-            instance, _ = self.driver[net]
+            instance, _ = self.driver[current]
             cell, connections = self.instances[instance]
-            for pin, input_net in connections.items():
-                if self.cells[cell]['pins'][pin] == 'input':
-                    stack.append(input_net)
-        return frozenset(found)
+            inputs = [n for p, n in connections.items() if self.cells[cell]['pins'][p] == 'input']
+            missing = [n for n in inputs if n not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[n] for n in inputs))
+            stack.pop()
+        return self.supports[net]
 
     def buffered(self, net):
         """A net and its copies through buffers."""
@@ -271,10 +276,13 @@ def random_vector(key):
 
 
 class Evaluator:
-    def __init__(self, design, compiled):
+    """Values of nets on vectors: random ones for every source, or given ones for some (a truth table)."""
+    def __init__(self, design, compiled, given=None, mask=MASK):
         self.design = design
         self.compiled = compiled
         self.values = {}
+        self.given = given
+        self.mask = mask
 
     def value(self, net):
         if net in self.values:
@@ -290,7 +298,9 @@ class Evaluator:
                 if key == "1'b0":
                     self.values[current] = 0
                 elif key == "1'b1":
-                    self.values[current] = MASK
+                    self.values[current] = self.mask
+                elif self.given is not None:
+                    self.values[current] = self.given[key]
                 else:
                     self.values[current] = random_vector(key)
                 stack.pop()
@@ -304,10 +314,28 @@ class Evaluator:
                 continue
             function = self.compiled[(cell, pin)]
             scope = {p: self.values[n] for p, n in inputs.items()}
-            scope['MASK'] = MASK
-            self.values[current] = eval(function, {}, scope) & MASK
+            scope['MASK'] = self.mask
+            self.values[current] = eval(function, {}, scope) & self.mask
             stack.pop()
         return self.values[net]
+
+
+EXACT_SOURCES = 16                        # functions of this many sources or fewer are compared exactly
+
+
+def truth_table(design, compiled, net, support):
+    """The whole truth table of a net over its sources, as one integer."""
+    order = sorted(support)
+    width = 1 << len(order)
+    mask = (1 << width) - 1
+    given = {}
+    for index, key in enumerate(order):
+        pattern = 0
+        for row in range(width):
+            if (row >> index) & 1:
+                pattern |= 1 << row
+        given[key] = pattern
+    return Evaluator(design, compiled, given, mask).value(net)
 
 
 def main():
@@ -368,20 +396,25 @@ def main():
             routed_support[routed_net] = old.support(routed_net)
         return routed_support[routed_net] == new.support(new_net)
 
+    # Two nets compute the same function when they read the same sources and agree on every input vector where
+    # there are few sources, or on the random vectors, away from near-constant functions, where there are many.
+    def same_function(new_net, routed_net):
+        if not new.support(new_net):
+            return False
+        if len(new.support(new_net)) > EXACT_SOURCES and not matchable(new_values.value(new_net)):
+            return False
+        if not same_support(new_net, routed_net):
+            return False
+        support = routed_support[routed_net]
+        if len(support) <= EXACT_SOURCES:
+            return truth_table(new, compiled, new_net, support) == truth_table(old, compiled, routed_net, support)
+        return matchable(new_values.value(new_net))
+
     floor = VECTOR_BITS // 64
 
     def matchable(value):
         ones = bin(value).count('1')
         return floor < ones < VECTOR_BITS - floor
-
-    matched = {}
-    for net, (instance, pin) in new.driver.items():
-        if instance == 'port' or new.source_key(net) is not None:
-            continue
-        value = new_values.value(net)
-        if value in routed_nets and matchable(value) and any(same_support(net, candidate[2])
-                                                                for candidate in routed_nets[value]):
-            matched[net] = True
 
     # The whole resynthesized cones, with nothing taken from the routed top, bound what the ECO may add.
     full_cones = set()
@@ -392,6 +425,18 @@ def main():
         for pin, net in connections.items():
             if cells[cell]['pins'][pin] == 'input':
                 full_cones = new.cone(net, full_cones, {})
+
+    cone_nets = set()
+    for instance in full_cones:
+        cell, connections = new.instances[instance]
+        cone_nets.update(connections.values())
+    matched = {}
+    for net in sorted(cone_nets):
+        if net not in new.driver or new.driver[net][0] == 'port' or new.source_key(net) is not None:
+            continue
+        value = new_values.value(net)
+        if value in routed_nets and any(same_function(net, candidate[2]) for candidate in routed_nets[value]):
+            matched[net] = True
 
     deferred_pins = {'CLK', 'RESET_B'}
     while True:
@@ -439,7 +484,7 @@ def main():
                 copies = set(old.buffered(own))
                 candidates = [c for c in routed_nets.get(new_values.value(net), []) if c[2] in copies]
             else:
-                candidates = [c for c in routed_nets.get(new_values.value(net), []) if same_support(net, c[2])]
+                candidates = [c for c in routed_nets.get(new_values.value(net), []) if same_function(net, c[2])]
             best = None
             for candidate in candidates:
                 loads = candidate[1] + room.get(candidate[0], 0)

@@ -66,6 +66,39 @@ proc next_stage {net} {
   return $found
 }
 
+# Clock port behind a flip-flop's clock pin, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    set net "NULL"
+    foreach pin {A CLK} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return "none"
+}
+
+# A chain that passes from one clock to another with no lockup latch can lose a bit in shift, where both
+# clocks pulse together and their trees differ in delay. SCAN_CLOCK_MIX=fail fails on such a hop, and
+# otherwise it is reported.
+set mix_fails [expr {[info exists ::env(SCAN_CLOCK_MIX)] && $::env(SCAN_CLOCK_MIX) eq "fail"}]
+
 set failures 0
 set chain_count $::env(SCAN_CHAINS)
 set lengths {}
@@ -84,6 +117,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set inverted 0
   set last "scan_in\[$chain\]"
+  set last_clock ""
   while {1} {
     set found [next_stage $net]
     if {[llength $found] == 0} {
@@ -113,6 +147,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     dict set on_chain [$item getName] $chain
     incr length
+    set clock [clock_root $item]
+    if {$last_clock ne "" && $clock ne $last_clock} {
+      if {$mix_fails} {
+        puts "FAIL chain $chain: passes from $last_clock to $clock at $last -> [$item getName]"
+        incr failures
+      } else {
+        puts "note: chain $chain passes from $last_clock to $clock at $last -> [$item getName]"
+      }
+    }
+    set last_clock $clock
     set last [$item getName]
     set q [$item findITerm Q]
     if {$q eq "NULL" || [$q getNet] eq "NULL"} {

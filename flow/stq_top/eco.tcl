@@ -59,6 +59,13 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc spot_of {inst} {
+  if {[dict exists $::place $inst]} {
+    return [dict get $::place $inst]
+  }
+  return [location $inst]
+}
+
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -338,47 +345,6 @@ foreach line $removed {
 
 set place [dict create]
 
-# SHARED NETS
-# A net that the copy takes from the routed top keeps its driver. Where that driver is of the two weakest sizes, a
-# new buffer beside it takes the new loads, so that the frozen paths through it see one more pin and no new
-# long wire.
-set shared 0
-foreach entry $::eco_sources {
-  lassign $entry net key
-  if {![string match match:* $key] || ![dict exists $net_of $net]} {
-    continue
-  }
-  set target [dict get $net_of $net]
-  set driver [driver_of $target]
-  if {$driver eq "NULL" || ![regexp {_[12]$} [[$driver getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$target getITerms] {
-    if {[$iterm isInputSignal] && [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
-      lappend loads $iterm
-    }
-  }
-  if {![llength $loads]} {
-    continue
-  }
-  incr shared
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_shared_$shared]
-  set branch [odb::dbNet_create $block eco_shared_$shared\_net]
-  [$buffer findITerm A] connect $target
-  [$buffer findITerm X] connect $branch
-  touch $target
-  touch $branch
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  lappend new_insts $buffer
-  dict set kind_of $buffer shared
-  dict set place $buffer [location $driver]
-}
-note "buffers on shared nets: $shared"
-
 # PLACEMENT
 # Each new cell starts at the mean place of the cells that it connects to, new ones by their own starts, and
 # the legalizer then moves only the new cells, since every other one is locked.
@@ -430,6 +396,54 @@ foreach round {1 2 3 4 5 6} {
   }
 }
 
+# SHARED NETS
+# A net that the copy takes from the routed top keeps its driver. Where that driver is of the two weakest sizes and
+# a new load would sit over 50 um away, a new buffer beside the driver takes the new loads, so that the frozen
+# paths through it see one more pin and no new long wire.
+set shared 0
+foreach entry $::eco_sources {
+  lassign $entry net key
+  if {![string match match:* $key] || ![dict exists $net_of $net]} {
+    continue
+  }
+  set target [dict get $net_of $net]
+  set driver [driver_of $target]
+  if {$driver eq "NULL" || ![regexp {_[12]$} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$target getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set reach 0
+  foreach iterm $loads {
+    set reach [expr {max($reach, [distance [location $driver] [spot_of [$iterm getInst]]])}]
+  }
+  if {$reach <= 50000} {
+    continue
+  }
+  incr shared
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_shared_$shared]
+  set branch [odb::dbNet_create $block eco_shared_$shared\_net]
+  [$buffer findITerm A] connect $target
+  [$buffer findITerm X] connect $branch
+  touch $target
+  touch $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend new_insts $buffer
+  dict set kind_of $buffer shared
+  dict set place $buffer [location $driver]
+}
+note "buffers on shared nets: $shared"
+
 # TREE PINS
 # A new flip-flop joins the nearest leaf net of its clock, reset or scan enable tree that has room under the
 # kit's fanout limit of 8. Clock leaves behind a clock gate are left out, since the new registers are free-running.
@@ -447,7 +461,8 @@ proc tree_nets {root pin} {
       }
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq $pin} {
+      # A clock gate's CLK pin is no register: the tree builder clocks such leaves early to make up for the gate.
+      if {[[$iterm getMTerm] getName] eq $pin && [$inst findITerm Q] ne "NULL"} {
         set leaf 1
       } else {
         set branch 1
@@ -474,12 +489,6 @@ proc tree_nets {root pin} {
   return $result
 }
 
-proc spot_of {inst} {
-  if {[dict exists $::place $inst]} {
-    return [dict get $::place $inst]
-  }
-  return [location $inst]
-}
 
 # Where no leaf within 250 um has room, the nearest leaf's driver gets a twin on the same parent net, placed at
 # the new flip-flop, and its net becomes a leaf with room. A twin with few loads clocks its flip-flops early, so
@@ -574,7 +583,7 @@ foreach inst $new_insts {
 # of a synchronizer's first stage, so that no chain leaves such a stage to another cell.
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -584,12 +593,96 @@ proc clock_root {inst} {
     }
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
-      return "gated"
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
     }
     set net [$input getNet]
   }
   return ""
 }
+# A run of flip-flops of one clock inside a chain of the other, which the 1.1 stitch made behind the
+# synchronizer's leader, leaves that chain and goes in front of the nearest flip-flop of its own clock. Only
+# scan connections change.
+proc scan_source {inst} {
+  set net [[$inst findITerm SCD] getNet]
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL" && [$driver findITerm Q] ne "NULL"} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set follower_of [dict create]
+set start_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [lsearch -exact $new_insts $inst] >= 0} {
+    continue
+  }
+  lappend start_flops $inst
+  set source [scan_source $inst]
+  if {$source ne ""} {
+    dict set follower_of $source $inst
+  }
+}
+foreach first $start_flops {
+  set leader [scan_source $first]
+  if {$leader eq "" || [clock_root $leader] eq [clock_root $first]} {
+    continue
+  }
+  set clock [clock_root $first]
+  set run [list $first]
+  set last $first
+  while {[dict exists $follower_of $last] && [clock_root [dict get $follower_of $last]] eq $clock} {
+    set last [dict get $follower_of $last]
+    lappend run $last
+  }
+  # A run that never returns to the leader's clock is the rest of a chain of its own clock, entered at the end
+  # of a run that is moved.
+  if {![dict exists $follower_of $last] || [clock_root [dict get $follower_of $last]] ne [clock_root $leader]} {
+    continue
+  }
+  set rejoin [dict get $follower_of $last]
+  set target ""
+  foreach other $start_flops {
+    if {[lsearch -exact $run $other] >= 0 || [clock_root $other] ne $clock} {
+      continue
+    }
+    if {[[$other findITerm SCD] getNet] eq [[$other findITerm D] getNet]} {
+      continue
+    }
+    set gap [distance [location $first] [location $other]]
+    if {$target eq "" || $gap < $target_gap} {
+      set target $other
+      set target_gap $gap
+    }
+  }
+  set leader_net [[$first findITerm SCD] getNet]
+  set target_net [[$target findITerm SCD] getNet]
+  set last_net [[$last findITerm Q] getNet]
+  foreach {iterm net} [list [$rejoin findITerm SCD] $leader_net [$first findITerm SCD] $target_net \
+                          [$target findITerm SCD] $last_net] {
+    $iterm disconnect
+    $iterm connect $net
+    touch $net
+  }
+  note "scan: [llength $run] $clock flip-flops from [$first getName] leave the [clock_root $leader] chain at\
+        [$leader getName] and go in front of [$target getName] ([expr {$target_gap / 1000.0}] um)"
+}
+
 set chain_flops [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [lsearch -exact $new_insts $inst] >= 0} {
