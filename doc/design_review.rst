@@ -14,7 +14,11 @@ changed plan, with nothing run. Findings V6 to V9 came from the protocol models
 and the testbench on that RTL. Findings C1 to C8 came from a fresh review of the
 release 1.1 plan, the bank line supply, given only the requirements and that
 plan, with nothing run, and V10 from the testbench and the message model on the
-last variant of run r19, on which release 1.1 is built. A run named in the last
+last variant of run r19, on which release 1.1 is built. Q1 was found while the
+release 1.2 change was planned, and Q2 to Q8 came from a fresh review of that
+change, given only the requirements, the plan and the change (its interface,
+the RTL patch and the ECO's scripts and layouts), with simulations of a patched
+copy and the reviewer's own timing of the ECO's layouts. A run named in the last
 column is a run of the testbench, a case replayed by its traces run, or a layout
 run of the run records. The directed cases of the review's faults
 (``review_faults/...``) are replayed on the RTL and on a copy patched with the
@@ -597,3 +601,84 @@ fault, which must show in the testbench's verdict or in the bank's state.
        one is written on the RTL of the last variant of run r19, and the
        readahead run on the simulator's seed 9 (``+verilator+seed+9``) and on
        100 seeds, which pass on the release 1.1 RTL (r21)
+   * - Q1
+     - The QoS fields were asked for in CTRL. The locked register run writes
+       0xFFFF_FFFF to CTRL and expects 0x0000_07F1 back, so any new writable
+       CTRL field reads back set and fails a locked run.
+     - blocks a requirement
+     - The fields sit in a register of their own, QOS at 0x48. The locked run
+       expects ERROR only at 0x38 to 0x44 and 0xF4 to 0xFC, so it never probes
+       that offset.
+     - every locked run on the patched RTL, and the patched testbench's QOS
+       register run (r24)
+   * - Q2
+     - The ECO took a clock leaf whose loads were all named CLK as a register
+       leaf, and clock gates have such a pin. The four AWQOS flip-flops and
+       ``urgent`` hung on leaves of the write master's clock gates, which the
+       tree clocks 0.41 to 0.47 ns before the flip-flops beside them, so hold
+       was -0.228 ns after routing and the repair added 15 delay cells on their
+       outputs.
+     - likely miss
+     - A leaf serves only if every load is a register's clock pin. A new
+       register takes a leaf with room or a twin of a register leaf's buffer.
+     - ECO run of r24: hold +0.087 ns after routing by the router's
+       extraction, and no delay cell on AWQOS
+   * - Q3
+     - Near-constant functions were never matched to the routed top, because
+       random vectors can't tell them apart, so 76 copied gates (53 of them
+       buffers) computed what a routed net already did, the address decodes of
+       ``csr_addr`` among them (about 600 um2).
+     - risk
+     - A function of 16 sources or fewer is compared by its whole truth table
+       and then taken from the routed top. Many-source near-constant functions
+       are still copied.
+     - cone report of r24 (209 gates copied, 113 nets taken) and ``equiv`` on
+       the ECO; no own check counts duplicates left over
+   * - Q4
+     - The ECO grows the corner region's cells by about 3,770 um2, from 52.3%
+       to about 52.6% against 52%.
+     - risk
+     - Q2 and Q3 take about 840 um2 off. What is left is the change itself.
+     - utilization check on the ECO layout (r24)
+   * - Q5
+     - The interface gave no bound on when an interval leaves STATUS.in_use
+       after its last write response, so with the level at the count every
+       AWQOS could be either value, and a design that never lowered the urgency
+       would pass.
+     - likely miss
+     - The interface says why the ports can't bound that edge, and gives a rule
+       that can be checked: once STATUS reads the count below the level, with no
+       interval opened and no QOS write since, every write presented two edges
+       after the read carries the normal value.
+     - the patched testbench's urgency run, which lowers the count below the
+       level under that rule (r24)
+   * - Q6
+     - "AWVALID first high at edge a" had no meaning for a write that follows
+       another with AWVALID high throughout.
+     - risk
+     - The interface defines the edge at which a write address is presented.
+     - the patched testbench's AWQOS check of every write (r24)
+   * - Q7
+     - The 1.1 stitch put the two ``clk`` flip-flops of the register request's
+       synchronizer into the ``hclk`` chain, behind their leader ``csr_req``,
+       with no lockup latch. Shift mode times no hold between the two clocks,
+       and with both pulsed together the ``clk`` tree arrives about 2.5 ns
+       after the ``hclk`` tree, so the synchronizer's first stage would take
+       ``csr_req``'s new value in the same shift and the chain would lose a bit.
+     - blocks a requirement
+     - The ECO moves the pair out of the ``hclk`` chain to a ``clk`` chain,
+       changing scan connections only. The scan trace reports a chain that
+       passes between clocks, and fails on it for release 1.2.
+     - the scan trace with chains held to one clock, which fails on the 1.1
+       layout (two hops) and passes on the ECO with chains of 4522, 4565,
+       4537, 4509 and 65 flip-flops, and the scan shift simulation (r24)
+   * - Q8
+     - The ECO hung new loads on weak gates of the routed top (an inv_1 of the
+       write master's issue term went from one load to five), so the AWQOS
+       inputs had +0.043 ns of setup by the router's extraction and -0.009 ns
+       at sign-off.
+     - likely miss
+     - A weak driver whose new loads sit over 50 um away gets a buffer beside
+       it for them. A repair runs only on endpoints that the ECO left below the
+       1.1 repair's margins, with every start cell and untouched net held.
+     - sign-off of the ECO (r24)
