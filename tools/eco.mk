@@ -9,7 +9,9 @@ ECO_CPUS     ?= 0-3
 ECO_RUN       = taskset -c $(ECO_CPUS)
 
 .PHONY: eco-sources
-eco-sources:
+eco-sources: $(ECO_BUILD)/src.done
+
+$(ECO_BUILD)/src.done: $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv) $(ECO_PATCHES)
 	rm -rf $(ECO_BUILD)/src.new
 	mkdir -p $(ECO_BUILD)/src.new $(ECO_SRC)
 	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(ECO_BUILD)/src.new/
@@ -18,6 +20,7 @@ eco-sources:
 	done
 	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_BUILD)/src.new
+	touch $@
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and settings as the frozen top, so that unchanged registers keep their names.
@@ -25,8 +28,11 @@ ECO_NETLIST  := $(ECO_BUILD)/synth/synth.v
 ECO_RTL       = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 
 .PHONY: eco-synth
-eco-synth: eco-sources
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO_NETLIST)
+eco-synth: $(ECO_NETLIST)
+
+# The copies keep their dates where their content is unchanged, so the patched sources' stamp only orders them.
+$(ECO_RTL): $(ECO_BUILD)/src.done
+	@test -f $@
 
 $(ECO_NETLIST): $(ECO_RTL) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB_SLOW) $(ECO_ROOT)/tools/synth.tcl
 	mkdir -p $(dir $@)
@@ -54,29 +60,49 @@ $(ECO_CONES)/cones.tcl: $(ECO_NETLIST) $(TOP_BASE)/6_final.v $(ECO_ROOT)/scripts
 ECO_TCL ?= $(ECO_ROOT)/flow/stq_top/eco.tcl
 ECO_FLOW = $(ECO_RUN) $(FLOW_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=eco
 
+# The ECO is redone when the content of its inputs changes, not their dates: their SHA-256 is stamped beside its
+# database.
+ECO_ROUTE_INPUTS = $(ECO_CONES)/cones.tcl $(ECO_ROOT)/flow/stq_top/eco.tcl $(ECO_ROOT)/tools/eco_route_repair.tcl \
+  $(ECO_ROOT)/flow/stq_top/layers.tcl $(TOP_BASE)/6_final.def
+
 .PHONY: eco-route
 eco-route: $(ECO_CONES)/cones.tcl
-	mkdir -p $(ECO_RESULTS)
-	cp $(TOP_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	@sum=$$(cat $(ECO_ROUTE_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_1_fill.odb ] && [ "$$(cat $(ECO_RESULTS)/6_1_fill.inputs 2>/dev/null)" = "$$sum" ]; then \
+	  echo "ECO: inputs unchanged, database kept"; exit 0; \
+	fi; \
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.inputs $(ECO_RESULTS)/6_final.*; \
+	mkdir -p $(ECO_RESULTS) && cp $(TOP_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	cd $(ECO_RESULTS) && ECO_START=$(TOP_BASE)/6_final.odb ECO_SDC=$(TOP_BASE)/6_final.sdc ECO_CONES=$< \
 	  ECO_REPORT=$(ECO_RESULTS)/eco_changes.txt ECO_DRC=$(ECO_RESULTS)/eco_drc.rpt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  SLOW_LIBS="$(CELL_LIB_SLOW) $(BANK_LIB_SLOW)" FAST_LIBS="$(CELL_LIB_FAST) $(BANK_LIB_FAST)" PLATFORM_DIR=$(KIT_DIR) \
 	  LAYERS_TCL=$(ECO_ROOT)/flow/stq_top/layers.tcl ECO_REPAIR_TCL=$(ECO_ROOT)/tools/eco_route_repair.tcl \
 	  $(ECO_RUN) $(PNR_EXE) -threads $(TOP_THREADS) -exit $(ECO_TCL) > $(ECO_RESULTS)/eco.log 2>&1 \
-	  || (tail -20 $(ECO_RESULTS)/eco.log; exit 1)
-	grep -E "^eco: (instances|nets|antenna|timing|no miss)" $(ECO_RESULTS)/eco.log
+	  || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }; \
+	echo $$sum > $(ECO_RESULTS)/6_1_fill.inputs; \
+	grep -E "^eco: (instances|nets|antenna|timing|no miss|buffers|scan: [0-9])" $(ECO_RESULTS)/eco.log
 
 # FINAL REPORT AND GDS OF THE ECO
 # Only the steps themselves run (do-), since the variant has no earlier stages for the flow to remake.
 .PHONY: eco-final
 eco-final: eco-route $(BANK_GDS)
-	cp $(TOP_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(TOP_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_FLOW) do-6_report > $(ECO_RESULTS)/6_report_make.log 2>&1 || (tail -20 $(ECO_RESULTS)/6_report_make.log; exit 1)
-	cd $(ECO_RESULTS) && STAGE=6_final $(ECO_RUN) $(PNR_EXE) -threads $(TOP_THREADS) \
-	  -exit $(ECO_ROOT)/flow/stq_top/write_def.tcl > 6_final_def.log 2>&1
-	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
-	$(ECO_FLOW) do-gds > $(ECO_RESULTS)/gds_make.log 2>&1 || (tail -20 $(ECO_RESULTS)/gds_make.log; exit 1)
+	@if [ -f $(ECO_RESULTS)/6_final.odb ] && cmp -s $(ECO_RESULTS)/6_1_fill.inputs $(ECO_RESULTS)/6_final.inputs; then \
+	  echo "ECO final report: database unchanged, kept"; \
+	else \
+	  cp $(TOP_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && cp $(TOP_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ECO_FLOW) do-6_report > $(ECO_RESULTS)/6_report_make.log 2>&1 || { tail -20 $(ECO_RESULTS)/6_report_make.log; exit 1; }; \
+	  cd $(ECO_RESULTS) && STAGE=6_final $(ECO_RUN) $(PNR_EXE) -threads $(TOP_THREADS) \
+	    -exit $(ECO_ROOT)/flow/stq_top/write_def.tcl > 6_final_def.log 2>&1 || exit 1; \
+	  cp $(ECO_RESULTS)/6_1_fill.inputs $(ECO_RESULTS)/6_final.inputs; \
+	fi
+	@sum=$$(cat $(ECO_RESULTS)/6_final.def $(BANK_GDS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/6_final.gds.inputs 2>/dev/null)" = "$$sum" ]; then \
+	  echo "ECO GDS: DEF and bank GDS unchanged, merge skipped"; \
+	else \
+	  rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds.inputs; \
+	  $(ECO_FLOW) do-gds > $(ECO_RESULTS)/gds_make.log 2>&1 || { tail -20 $(ECO_RESULTS)/gds_make.log; exit 1; }; \
+	  echo $$sum > $(ECO_RESULTS)/6_final.gds.inputs; \
+	fi
 
 # TIMING OF THE ECO
 # The routed ECO extracted by the router's rules, slow corner for setup and fast for hold, as for the top's stages.
