@@ -10,12 +10,14 @@ bank partition ``stq_bank`` in its two arms. Its function and ports are
 specified in the humphreys-stq interface, and its floorplan, clocking and
 budgets in the humphreys-stq plan.
 
-This is release 1.1, in which every bank can send a drained line each cycle.
-The bank is deeper, the L is taller and its notch wider, and the top's regions
-take the core reset through reset stages of their own. The section Changes from
-release 1.0 lists what the chip sees of this. The status table of the README
-gives every target against the release run's result, and the section Sign-off
-below gives the state of both levels.
+This is release 1.2. It is release 1.1, in which every bank can send a drained
+line each cycle, with a programmable AXI4 write QoS added as a functional ECO on
+the routed 1.1 top. The banks, their views and their GDS are those of release
+1.1, and the outline, pins, placement and clock tree of the top are kept. The
+sections Changes from release 1.1 and Changes from release 1.0 list what the chip
+sees of this. The status table of the README gives every target against the
+release run's result, and the section Sign-off below gives the state of both
+levels and of the ECO.
 
 
 Hand-off
@@ -24,10 +26,11 @@ Hand-off
 The hand-off is the top's GDS with its four bank instances, the abstracts and
 timing views of both levels, their netlists, parasitics and constraints by mode,
 and the budgets and bus plan, which stand in the sections Port budgets and Bus
-plan of the humphreys-stq plan. ``make handoff`` builds both layouts
-(``bank-views``, then ``top-final``) and writes every view into
-``build/handoff/``, with a ``MANIFEST`` of the files and a ``README`` on how they
-were made. ``make handoff-write`` writes the views again from layouts that are
+plan of the humphreys-stq plan. ``make handoff`` builds both layouts and the
+ECO (``bank-views``, ``top-final``, then ``eco-final``) and writes every view into
+``build/handoff/``, the top's from the ECO's database, with a ``MANIFEST`` of the
+files and a ``README`` on how they were made. ``make handoff-1.1`` writes those of
+the frozen 1.1 top into ``build/handoff_1_1/``. ``make handoff-write`` writes the views again from layouts that are
 already built, in under a minute on three threads.
 
 .. list-table::
@@ -399,9 +402,14 @@ Scan chains
 Scan chain i of 0 to 3 runs from ``scan_in[i]`` through chain i of ``u_bank2``,
 ``u_bank3``, ``u_bank1`` and ``u_bank0``, then through the top's own ``clk``
 flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds the
-66 ``hclk`` flip-flops alone. No chain mixes the two clocks. Chains 0 to 4 held
-4211, 4237, 4233, 4161 and 66 flip-flops on the release 1.0 layout (r14), 16,908
-in all, and 4520, 4550, 4535, 4509 and 66, 18,180 in all, on the release 1.1 layout (r23).
+``hclk`` flip-flops alone, and no chain mixes the two clocks in release 1.2.
+Chains 0 to 4 held 4211, 4237, 4233, 4161 and 66 flip-flops on the release 1.0
+layout (r14), 16,908 in all, 4520, 4550, 4535, 4509 and 66, 18,180 in all, on the
+release 1.1 layout (r23), and 4522, 4565, 4537, 4509 and 65, 18,198 in all, on
+the release 1.2 layout (r24). In releases 1.0 and 1.1 chain 4 also held the two
+``clk`` flip-flops of the register request's synchronizer, with no lockup latch,
+so a tester that pulses both clocks together can lose a bit there in shift. The
+ECO moved them to a ``clk`` chain.
 No chain inverts its data. They shift at 25 MHz with ``scan_en`` and
 ``test_mode`` high.
 
@@ -552,6 +560,26 @@ check across both levels reads the bank's netlist and parasitics instead.
 
 The bank's port budgets, which the views were built to, stand in the section
 Port budgets of the humphreys-stq plan.
+
+
+Changes from release 1.1
+========================
+
+- A register QOS at offset 0x48 holds a normal and an urgent AWQOS value and an
+  urgent level against STATUS.in_use. STATUS bit 15 reads the urgency.
+  ``m_axi_awqos`` carries the urgent or the normal value, as the interface's
+  section Write QoS specifies, instead of 0. The reset values keep AWQOS at 0 and
+  the queue never urgent, so a chip that never writes QOS sees release 1.1.
+- ``ahb_hwdata[11]`` is read, by the QOS write. Offset 0x48 answers OKAY instead
+  of ERROR.
+- The top's outline, pins, bank placement and clock tree are those of release
+  1.1. The ECO added 18 flip-flops and the cells listed in the run record r24,
+  and moved no cell of the 1.1 layout. The clock tree gained leaf buffers for
+  the new flip-flops, each a twin of a leaf buffer on the same parent net.
+- The scan chains keep their ports. Their lengths changed as given under Scan
+  chains.
+- The timing views, abstract, netlist and parasitics of the top are written
+  from the ECO's database. The bank's views are unchanged.
 
 
 Changes from release 1.0
