@@ -543,9 +543,13 @@ STATUS.in_use changes at these edges:
   the response to its last write, and waits behind sweeps and for room in the
   banks' command queues, so the number of cycles in between is not bounded at
   the ports. No interval leaves while one of its writes has no response.
-- After a sweep the swept intervals leave the count when the sweep ends, and the
-  failed one is counted again as the open interval. The sweep's end is not
-  bounded at the ports either.
+- When no interval is free as a close is taken, the next interval opens at the
+  edge at which an interval retires, and the count does not change at that
+  edge.
+- From a failed verdict until its sweep ends, the swept intervals stay in the
+  count. At the sweep's end they leave it, and the failed interval is counted
+  again as the open one. The sweep's end is not bounded at the ports either,
+  and ``core_req_ready`` rises after it.
 
 STATUS gives the count at the edge at which a read samples it, during the
 read's access. Where the count can't be known from the ports, it can be read
@@ -774,7 +778,8 @@ Resets of the humphreys-stq plan.
      - ignored
      - unaffected
    * - ``m_axi_*`` outputs
-     - 0, so AWVALID, WVALID and BREADY are low
+     - 0 except the fixed AWSIZE, AWBURST and WLAST, so AWVALID, WVALID and
+       BREADY are low
      - unaffected
    * - ``ahb_*`` outputs
      - ERROR for every transfer, as below
