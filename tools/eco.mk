@@ -122,3 +122,14 @@ eco-timing:
 eco-frozen:
 	$(PYTHON_EXE) $(ECO_ROOT)/scripts/eco_frozen.py $(ECO_RESULTS)/eco_changes.txt \
 	  --start build/top/results/ihp-sg13g2/stq_top/base/6_final.def > $(ECO_ROOT)/signoff/stq_top_eco_frozen.toml
+
+# SIGN-OFF CONFIGURATION OF THE ECO
+# The lock and the design description on the patched sources, for CI, and the testbench, coverage and mutants
+# on them.
+.PHONY: eco-design eco-bench
+eco-design: $(ECO_BUILD)/src.done
+	cd $(ECO_ROOT) && $(SIGNOFF_EXE) run signoff/stq_top_eco.toml --only lock,design --out build/signoff/stq_top_eco.design
+
+eco-bench: $(ECO_BUILD)/src.done
+	cd $(ECO_ROOT) && $(SIGNOFF_EXE) run signoff/stq_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out build/signoff/stq_top_eco.bench
