@@ -28,7 +28,7 @@ top-early-synth: bank-views $(TOP_NETLIST)
 	$(SIGNOFF_EXE) run signoff/stq_top.toml --early $(TOP_NETLIST) -j 4 --out $(SIGNOFF_OUT)/stq_top.early
 
 # CONTINUOUS INTEGRATION
-ci: bench bank-ci bank-equiv bank-early top-early-synth
+ci: bench bank-ci bank-equiv bank-early top-early-synth eco-design
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off in its default folder (which the top's levels check and the own
