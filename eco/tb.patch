@@ -1,6 +1,40 @@
 --- a/tb/stq_tb.sv
 +++ b/tb/stq_tb.sv
-@@ -277,12 +277,21 @@
+@@ -101,6 +101,7 @@
+   logic [3:0]   model_hprot;
+   logic         model_hmastlock;
+   logic [31:0]  model_hwdata;
++  bit           aw_held;                // AWREADY held low by a write QoS run
+ 
+   // Random inputs stand in for the models before the first reset, to give a random start state.
+   bit           scramble;
+@@ -109,6 +110,7 @@
+   initial begin
+     scramble = 0;
+     noise = 0;
++    aw_held = 0;
+   end
+ 
+   assign core_req_valid = scramble ? noise[0] : model_req_valid;
+@@ -119,7 +121,7 @@
+   assign core_req_close = scramble ? noise[6] : model_req_close;
+   assign chk_verdict_valid = scramble ? noise[7] : model_verdict_valid;
+   assign chk_verdict_pass = scramble ? noise[8] : model_verdict_pass;
+-  assign m_axi_awready = scramble ? noise[9] : model_awready;
++  assign m_axi_awready = scramble ? noise[9] : model_awready && !aw_held;
+   assign m_axi_wready = scramble ? noise[10] : model_wready;
+   assign m_axi_bvalid = scramble ? noise[11] : model_bvalid;
+   assign m_axi_bid = scramble ? noise[15:12] : model_bid;
+@@ -218,7 +220,7 @@
+   stq_tb_axi_slave u_axi (
+     .clk     (clk),
+     .rst_n   (rst_n),
+-    .awvalid (m_axi_awvalid),
++    .awvalid (m_axi_awvalid && !aw_held),
+     .awready (model_awready),
+     .awid    (m_axi_awid),
+     .awaddr  (m_axi_awaddr),
+@@ -277,12 +279,21 @@
    bit          prev_awvalid;
    bit          prev_awready;
    bit [31:0]   prev_awaddr;
@@ -22,7 +56,7 @@
    // LATENCY FIGURES
    int          latency_min[4];
    int          latency_max[4];
-@@ -310,6 +319,13 @@
+@@ -310,6 +321,13 @@
      prev_awvalid = 0;
      prev_awready = 0;
      prev_awaddr = 0;
@@ -36,7 +70,7 @@
      prev_wvalid = 0;
      prev_wready = 0;
      prev_wdata = 0;
-@@ -358,9 +374,9 @@
+@@ -358,9 +376,9 @@
          if (core_req_ready !== 1'b0 || core_rsp_valid !== 1'b0 || core_close_req !== 1'b0)
            bench_fail($sformatf("core_req_ready %b, core_rsp_valid %b, core_close_req %b while rst_n is low",
                                 core_req_ready, core_rsp_valid, core_close_req));
@@ -49,7 +83,7 @@
        end
        model.reset();
        released_for = 0;
-@@ -375,6 +391,7 @@
+@@ -375,6 +393,7 @@
        reset_cycles = 0;
        cycle++;
        released_for++;
@@ -57,7 +91,7 @@
        if (unknown_control())
          bench_fail($sformatf("cycle %0d: unknown value on a control output (ready %b rsp %b close_req %b awvalid %b wvalid %b bready %b)",
                               cycle, core_req_ready, core_rsp_valid, core_close_req, m_axi_awvalid, m_axi_wvalid,
-@@ -415,20 +432,40 @@
+@@ -415,20 +434,40 @@
        // the synchronized reset lets go within three edges
        if (released_for > 3 && m_axi_bready !== 1'b1)
          bench_fail($sformatf("cycle %0d: BREADY low out of reset", cycle));
@@ -103,7 +137,7 @@
          aw_addr_q.push_back(m_axi_awaddr);
          aw_cache_q.push_back(m_axi_awcache);
          aw_prot_q.push_back(m_axi_awprot);
-@@ -448,6 +485,9 @@
+@@ -448,6 +487,9 @@
        prev_awvalid = m_axi_awvalid;
        prev_awready = m_axi_awready;
        prev_awaddr = m_axi_awaddr;
@@ -113,7 +147,7 @@
        prev_wvalid = m_axi_wvalid;
        prev_wready = m_axi_wready;
        prev_wdata = m_axi_wdata;
-@@ -508,6 +548,29 @@
+@@ -508,6 +550,29 @@
      end
    end
  
@@ -143,7 +177,7 @@
    // MEMORY IMAGE
    function automatic void compare_image();
      foreach (model.memory[addr])
-@@ -589,9 +652,15 @@
+@@ -589,9 +654,15 @@
    task automatic csr_read(bit [7:0] offset, output bit [31:0] data);
      int resp;
      int waits;
@@ -159,7 +193,7 @@
    endtask
  
    task automatic csr_write(bit [7:0] offset, bit [31:0] data);
-@@ -600,11 +669,15 @@
+@@ -600,11 +671,15 @@
      int waits;
      if (offset == CSR_CTRL)
        model.ctrl_next = data & CTRL_FIELDS;
@@ -175,11 +209,41 @@
      if (offset == CSR_COUNT_CLEAR)
        model.clear_counters(data);
    endtask
-@@ -2883,6 +2956,454 @@
+@@ -807,13 +882,17 @@
+   endtask
+ 
+   // RESULT
+-  task automatic finish_run(string what);
++  task automatic summarize(string what);
+     wait_quiet(what);
+     check_counters(what);
+     if (model.error != "")
+       bench_fail(model.error);
+     $display("%s: %0d stores, %0d loads, %0d intervals closed, %0d AXI4 writes, %0d cycles", what,
+              stores_accepted, loads_accepted, closes_accepted, u_axi.writes, cycle);
++  endtask
++
++  task automatic finish_run(string what);
++    summarize(what);
+     $display("BENCH PASS");
+     $finish;
+   endtask
+@@ -2883,11 +2962,484 @@
      $display("readahead: %0d passes and %0d fails sent", u_checker.sent_pass, u_checker.sent_fail);
    endtask
  
 +  // WRITE QOS
++  // Choices of the write QoS runs come from a generator of their own, to keep them the same whatever the models
++  // and the runs before them have drawn.
++  int unsigned qos_draws;
++
++  function automatic int unsigned qos_random();
++    qos_draws ^= qos_draws << 13;
++    qos_draws ^= qos_draws >> 17;
++    qos_draws ^= qos_draws << 5;
++    return qos_draws;
++  endfunction
++
 +  function automatic bit [31:0] qos_value(int normal, int urgent, int level);
 +    return {20'h0, 4'(level), 4'(urgent), 4'(normal)};
 +  endfunction
@@ -202,6 +266,14 @@
 +    if (status[8:5] != 4'(in_use) || status[15] != urgent)
 +      bench_fail($sformatf("%s: STATUS %h shows %0d intervals in use and urgent %b, expected %0d and %b", what, status,
 +                           status[8:5], status[15], in_use, urgent));
++  endtask
++
++  // AWREADY is held at the ports rather than in the AXI4 model, because an edit of the model's clocked block can
++  // reorder the simulator's random draws. The model sees AWVALID masked alike, and the hold changes at a falling
++  // edge, to keep both sides agreeing on each handshake.
++  task automatic hold_address(bit hold);
++    @(negedge clk);
++    aw_held = hold;
 +  endtask
 +
 +  task automatic wait_aw_presented(string what, int limit = 4000);
@@ -247,6 +319,7 @@
 +    levels = '{15, 0, 9, 1, 4, 2, 6, 8, 3, 5, 7};
 +    start();
 +    clear_qos_counts();
++    qos_draws = 32'h6A09_E667;
 +    foreach (levels[i]) begin
 +      int normal;
 +      int urgent;
@@ -271,7 +344,7 @@
 +        while (!done) begin
 +          bit [31:0] status;
 +          status_read(status);
-+          cycles(10 + $urandom() % 30);
++          cycles(10 + qos_random() % 30);
 +        end
 +      join
 +      u_checker.configure(1, 0, 1, 8);
@@ -302,16 +375,16 @@
 +    u_axi.hold_responses = 1;
 +    u_axi.responses_released = 0;
 +    for (int i = 0; i < 4; i++)
-+      store(make_addr(i, 50, 20'h0_E000, i), $urandom(), 4'hF, i == 3);
++      store(make_addr(i, 50, 20'h0_E000, i), qos_random(), 4'hF, i == 3);
 +    u_core.wait_idle();
 +    cycles(2);
 +    u_checker.send(1);
 +    wait_written(older, 2000, "held crossing");
 +
 +    // an interval of lines in every bank, its first address held
-+    u_axi.hold_aw = 1;
++    hold_address(1);
 +    for (int i = 0; i < 24; i++)
-+      store(make_addr(i % 4, 2 * i, 20'h0_E010, i % 4), $urandom(), 4'hF, i == 23);
++      store(make_addr(i % 4, 2 * i, 20'h0_E010, i % 4), qos_random(), 4'hF, i == 23);
 +    u_core.wait_idle();
 +    cycles(2);
 +    u_checker.send(1);
@@ -332,10 +405,10 @@
 +    // released, the next addresses urgent with the new values, and one of them held again
 +    urgent_before = qos_urgent_only;
 +    handshakes = aw_count;
-+    u_axi.hold_aw = 0;
++    hold_address(0);
 +    while (aw_count < handshakes + 3)
 +      @(posedge clk);
-+    u_axi.hold_aw = 1;
++    hold_address(1);
 +    wait_aw_presented("held crossing, second hold");
 +    cycles(3);
 +    expect_held_awqos(4'h9, "urgent address held");
@@ -358,7 +431,7 @@
 +    set_qos(4'h5, 4'hA, 8);
 +    expect_urgency(3, 0, "three intervals in use, level 8");
 +    expect_held_awqos(4'h9, "level rewritten while AWVALID waited");
-+    u_axi.hold_aw = 0;
++    hold_address(0);
 +    pass_closed();
 +    wait_quiet("held crossing");
 +  endtask
@@ -383,7 +456,7 @@
 +    urgent_before = qos_urgent_only;
 +    normal_before = qos_normal_only;
 +    for (int i = 0; i < 48; i++)
-+      store(make_addr(i % 4, (5 * i + round) % SETS, 20'h0_E100 + 20'(round), i % 4), $urandom(), 4'hF, i == 47);
++      store(make_addr(i % 4, (5 * i + round) % SETS, 20'h0_E100 + 20'(round), i % 4), qos_random(), 4'hF, i == 47);
 +    u_core.wait_idle();
 +    cycles(2);
 +    handshakes = aw_count;
@@ -391,7 +464,7 @@
 +    while (aw_count < handshakes + 4)
 +      @(posedge clk);
 +    for (int k = 0; k < (level < 6 ? level : 6); k++)
-+      load(make_addr(k % 4, k, 20'h0_E180, 0), 1, $urandom() % 12);
++      load(make_addr(k % 4, k, 20'h0_E180, 0), 1, qos_random() % 12);
 +    u_core.wait_idle();
 +    waited = 0;
 +    while (qos_urgent_only == urgent_before) begin
@@ -399,15 +472,15 @@
 +      if (++waited > 2000)
 +        bench_fail($sformatf("urgency round %0d at level %0d: no write surely urgent after the closes", round, level));
 +    end
-+    cycles($urandom() % 20);
++    cycles(qos_random() % 20);
 +    set_qos(normal, urgent, 3 + (level < 6 ? level : 6));
-+    cycles($urandom() % 20);
++    cycles(qos_random() % 20);
 +    set_qos(normal, urgent, level);
 +    u_checker.send(0);
 +    cycles(3);
 +    wait_ready(4000);
 +    for (int k = 0; k < (level < 7 ? level - 1 : 6); k++)
-+      load(make_addr(k % 4, k, 20'h0_E1C0, 0), 1, $urandom() % 12);
++      load(make_addr(k % 4, k, 20'h0_E1C0, 0), 1, qos_random() % 12);
 +    u_core.wait_idle();
 +    cycles(2);
 +    pass_closed();
@@ -421,6 +494,7 @@
 +  task automatic test_qos_urgency();
 +    start();
 +    clear_qos_counts();
++    qos_draws = 32'hBB67_AE85;
 +    case_held_crossing();
 +    for (int round = 0; round < 12; round++)
 +      urgency_round(round);
@@ -437,6 +511,7 @@
 +    int waits;
 +    start();
 +    clear_qos_counts();
++    qos_draws = 32'h3C6E_F372;
 +
 +    // reset values and read-back
 +    csr_expect(CSR_QOS, QOS_RESET, 32'hFFFF_FFFF, "QOS reset");
@@ -489,7 +564,7 @@
 +    u_checker.configure(0, 0, 1, 1);
 +    for (int in_use = 1; in_use <= 8; in_use++) begin
 +      if (in_use > 1) begin
-+        store(make_addr(in_use % 4, in_use, 20'h0_E200, 0), $urandom(), 4'hF, 1);
++        store(make_addr(in_use % 4, in_use, 20'h0_E200, 0), qos_random(), 4'hF, 1);
 +        u_core.wait_idle();
 +        cycles(4);
 +      end
@@ -522,6 +597,7 @@
 +    u_axi.writes = 0;
 +    model.memory.delete();
 +    clear_qos_counts();
++    qos_draws = 32'hA54F_F53A;
 +    wait_ready();
 +    csr_expect(CSR_QOS, QOS_RESET, 32'hFFFF_FFFF, "QOS after both resets");
 +    expect_urgency(1, 0, "STATUS after both resets");
@@ -543,7 +619,7 @@
 +        begin
 +          while (stores_accepted + loads_accepted - taken < 100 + 30 * round)
 +            @(posedge clk);
-+          #(($urandom() % 7000) / 1000.0);
++          #((qos_random() % 7000) / 1000.0);
 +          pulse_core_reset(12);
 +          fork
 +            begin
@@ -630,7 +706,14 @@
    initial begin
      string test;
      test = "workload";
-@@ -2895,12 +3416,28 @@
+     void'($value$plusargs("test=%s", test));
+     #0.001;
++
++    // a write QoS run that shares a run name starts once the release 1.1 part has printed its summary
+     case (test)
+       "workload":  test_workload();
+       "latency":   test_latency();
+@@ -2895,12 +3447,32 @@
        "parking":   test_parking();
        "verdicts":  test_verdicts();
        "core_reset": test_core_reset();
@@ -640,18 +723,22 @@
 -      "random":    test_random();
 +      "bus_reset": begin
 +        test_bus_reset();
++        summarize(test);
 +        test_qos_resets();
 +      end
 +      "registers": begin
 +        test_registers();
++        summarize(test);
 +        test_qos_registers();
 +      end
 +      "axi": begin
 +        test_axi();
++        summarize(test);
 +        test_qos_urgency();
 +      end
 +      "random": begin
 +        test_random();
++        summarize(test);
 +        test_qos_values();
 +      end
        "traces":    test_traces();
@@ -663,33 +750,6 @@
        default:     bench_fail($sformatf("unknown test %s", test));
      endcase
      finish_run(test);
---- a/tb/stq_tb_axi_slave.sv
-+++ b/tb/stq_tb_axi_slave.sv
-@@ -24,6 +24,7 @@
-   int  errors_to_inject;                // next writes answered SLVERR, before the random ones
-   int  error_write;                     // the one write, by its count in writes, answered SLVERR
-   bit  hold_w;                          // WREADY held low
-+  bit  hold_aw;                         // AWREADY held low
-   bit  hold_responses;                  // responses held back
-   int  responses_released;              // responses let through while held
- 
-@@ -52,6 +53,7 @@
-     errors_to_inject = 0;
-     error_write = -1;
-     hold_w = 0;
-+    hold_aw = 0;
-     hold_responses = 0;
-     responses_released = 0;
-     cycle = 0;
-@@ -146,7 +148,7 @@
-         end
-       end
- 
--      awready <= chance(aw_ready_percent);
-+      awready <= !hold_aw && chance(aw_ready_percent);
-       wready <= !hold_w && chance(w_ready_percent);
-     end
-   end
 --- a/tb/stq_tb_interval.sv
 +++ b/tb/stq_tb_interval.sv
 @@ -12,6 +12,10 @@
