@@ -20,6 +20,89 @@ sdc = ["constraints/stq_bank.sdc"]
 name = "shift"
 sdc = ["constraints/stq_bank.sdc"]
 
+# DIRECTED CASES
+# The traces run replays a fixed list of cases, so every case written after the testbench was locked runs here.
+[[extra_bench]]
+top = "stq_tb"
+files = ["rtl/stq_sync.sv", "rtl/stq_req_port.sv", "rtl/stq_bypass.sv", "rtl/stq_tracker.sv", "rtl/stq_axi_wr.sv",
+         "rtl/stq_ahb_slave.sv", "rtl/stq_csr.sv", "rtl/stq_top.sv",
+         "tb/stq_tb_pkg.sv", "tb/stq_tb_interval.sv", "tb/stq_tb_model.sv", "tb/stq_tb_core.sv", "tb/stq_tb_checker.sv",
+         "tb/stq_tb_axi_slave.sv", "tb/stq_tb_ahb_master.sv", "tb/stq_tb.sv",
+         "tests/cases/probe_walks/director.sv"]
+plusargs = [
+  # A drain gives the SRAM ports to stores that wait for a clear, which stops a faulty bank.
+  "+test=traces +trace=ports_yield_retired.txt",
+  # A CANCEL arrives while the done report of another interval is owed, which stops a faulty bank.
+  "+test=traces +trace=ports_cancel_owed_other.txt",
+  # A drain gives the index port to the head store while six stores wait, so core_req_ready rises a cycle sooner.
+  "+test=traces +trace=ports_walk_claim.txt",
+  # A drain of eight lines, each alone in its set, writes a line every other cycle.
+  "+test=traces +trace=ports_set_pace.txt",
+  # A drain starts its walk at set 28, the lowest set in its interval's map.
+  "+test=traces +trace=ports_start_set.txt",
+  # A drain walks only the sets that its interval wrote, so its first write comes six cycles after the walk starts.
+  "+test=traces +trace=ports_map_gate.txt",
+  # A sweep wipes its interval's set map, so the reused number drains from its own lowest set.
+  "+test=traces +trace=ports_map_wipe.txt",
+  # A fail drops the drain that still waits in the bank for its stores, so the sweep follows them at once.
+  "+test=traces +trace=ports_cancel.txt",
+  # A clear gives the index port to thirty waiting stores, since none of them is of its number's next interval.
+  "+test=traces +trace=ports_clear_beside_stores.txt",
+  # A drain that ends with its last line in flight reports done only once that line is out of the bank.
+  "+test=traces +trace=ports_last_line_flight.txt",
+  # The park marker of a retired interval holds back no later store to its set.
+  "+test=traces +trace=ports_marker_retired.txt",
+  # LINE SUPPLY MODEL COUNTEREXAMPLES
+  # A bank owes the report of DRAIN(0) while lines of DRAIN(1) keep its skid register full.
+  "+test=traces +trace=model_owed_report_deadlock.txt",
+  # A CANCEL meets a drain that has ended with its last line in flight.
+  "+test=traces +trace=model_cancel_owed_flight.txt",
+  # A CANCEL meets a drain that has ended with its last line in the skid register.
+  "+test=traces +trace=model_cancel_owed_skid.txt",
+  # A swept line read ahead waits in an overflow entry behind an older line of its bank.
+  "+test=traces +trace=model_swept_overflow_line.txt",
+  # Two banks with full slots want the one free overflow entry.
+  "+test=traces +trace=model_overflow_reserve.txt",
+  # LINE SUPPLY REVIEW CASES
+  # Bank 0 owes the report of DRAIN(0) while DRAIN(1) waits behind its last lines.
+  "+test=traces +trace=review_faults/c1_owed_report.txt",
+  # A later interval's line takes an overflow entry while bank 0 still holds lines of the interval being written.
+  "+test=traces +trace=review_faults/c2_later_overflow.txt",
+  # A CANCEL reaches bank 0 in the cycle that its walk ends, with the last line in flight.
+  "+test=traces +trace=review_faults/c3_cancel_flight.txt",
+  # A CANCEL reaches bank 0 with its report owed and the last line in the skid register.
+  "+test=traces +trace=review_faults/c3_cancel_skid.txt",
+  # A drain read ahead waits for room while a clear and three stores go on in its bank.
+  "+test=traces +trace=review_faults/c6_blocked_walk.txt",
+  # A swept line read ahead waits behind an older line at the write master and never reaches memory.
+  "+test=traces +trace=review_faults/swept_line.txt",
+  # LOAD LATENCY DURING A WALK
+  # Loads to bank 0 take eight cycles while its drain walk runs.
+  "+test=traces +trace=probe_walks/drain_bank0.txt",
+  # Loads to bank 1 take eight cycles while its drain walk runs.
+  "+test=traces +trace=probe_walks/drain_bank1.txt",
+  # Loads to bank 2 take eight cycles while its drain walk runs.
+  "+test=traces +trace=probe_walks/drain_bank2.txt",
+  # Loads to bank 3 take eight cycles while its drain walk runs.
+  "+test=traces +trace=probe_walks/drain_bank3.txt",
+  # Loads to bank 0 take eight cycles while its clear engine runs.
+  "+test=traces +trace=probe_walks/clear_bank0.txt",
+  # Loads to bank 1 take eight cycles while its clear engine runs.
+  "+test=traces +trace=probe_walks/clear_bank1.txt",
+  # Loads to bank 2 take eight cycles while its clear engine runs.
+  "+test=traces +trace=probe_walks/clear_bank2.txt",
+  # Loads to bank 3 take eight cycles while its clear engine runs.
+  "+test=traces +trace=probe_walks/clear_bank3.txt",
+  # Loads to bank 0 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
+  "+test=traces +trace=probe_walks/sweep_bank0.txt +probe_fail_after=60",
+  # Loads to bank 1 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
+  "+test=traces +trace=probe_walks/sweep_bank1.txt +probe_fail_after=60",
+  # Loads to bank 2 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
+  "+test=traces +trace=probe_walks/sweep_bank2.txt +probe_fail_after=60",
+  # Loads to bank 3 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
+  "+test=traces +trace=probe_walks/sweep_bank3.txt +probe_fail_after=60"
+]
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

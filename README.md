@@ -88,9 +88,12 @@ Open:
   needs 2^25 events, a clear-done term in one bank and the drain queue count left unreset. Mutant 103, a CANCEL
   that clears another interval's owed drain report, stops the bank; the locked runs miss it and an extra bench of the
   same testbench catches it.
-- The locked testbench's traces run replays a fixed list of cases, so cases written since (`tests/cases/ports_*.txt`,
-  `tests/cases/review_faults`) run one by one, through an extra bench or their scripts; `signoff/pending` lists this
-  as `traces_list`.
+- The locked testbench's traces run replays a fixed list of cases, so every trace written since
+  (`tests/cases/ports_*.txt`, the five model traces of the line supply, `tests/cases/review_faults` and
+  `tests/cases/probe_walks`) runs as an extra bench of the sign-off configuration at both levels. Extra benches count
+  for coverage and mutants but not at a release, and they judge only the testbench's verdict. The states that the
+  review monitor prints, the port differences of the mutant patches and the latency table of the probe cases are
+  still shown by their own scripts.
 - The C1 deadlock of the review was shown by the message model and by a fault patch, not on the RTL of r19, whose
   next walk starts four cycles after the last line read (r21). C3 shows only at the bank's report, since the tracker
   ignores a late report. The directed cases of C2 and C6 show their faults only in the review monitor's counts (lost
