@@ -608,10 +608,12 @@ Changes from release 1.0
 Sign-off
 ========
 
-The sign-off runs of release 1.1 are those of r23, and their results are
-SIGNOFF PASS at both levels. Setup slack is +0.742 ns in the bank and +0.452 ns
-at the top, and hold slack +0.134 and +0.140 ns, at or above release 1.0's
-+0.679, +0.171, +0.044 and +0.133 ns. No target of the specification is open.
+The sign-off runs of release 1.2 are those of r24. The bank and the frozen 1.1
+top give SIGNOFF PASS as in release 1.1, and the ECO's own configuration
+(``signoff/stq_top_eco.toml``, with the top's locked limits, a frozen table and
+its own goals) gives SIGNOFF PASS with setup slack +0.450 ns and hold slack
++0.140 ns, against +0.452 and +0.140 ns for release 1.1. The bank keeps +0.742 and
++0.134 ns. No target of the specification is open.
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -629,12 +631,12 @@ Known limits
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run (r21).
 - Flat timing across both levels on the sign-off parasitics meets setup by
-  0.482 ns and hold by 0.076 ns in the functional mode
-  (r23). In release 1.0 it met them by 0.162 and 0.037 ns
-  (r14).
+  0.473 ns and hold by 0.090 ns in the functional mode in release 1.2 (r24),
+  0.482 and 0.076 ns in release 1.1 (r23) and 0.162 and 0.037 ns in release
+  1.0 (r14).
 - The outline is fixed: the bank is 1870 x 696.36 um at 53.2% of its
-  core, and the top's corner region 1507.76 x 737.10 um at 53.6%, in a
-  bounding box of 5317.92 x 4551.12 um (r23).
+  core, and the top's corner region 1507.76 x 737.10 um at 53.9% in release
+  1.2 (53.6% in 1.1), in a bounding box of 5317.92 x 4551.12 um (r24).
 - The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of
   the release 1.0 top that looks inside the banks and their SRAMs with the kit's
   offgrid rules reports 17,408 of them, all inside the two SRAM macros (r16).

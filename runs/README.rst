@@ -252,3 +252,14 @@ timing. A dash means the run did not reach that figure.
      - 0
      - bank 1870 x 696.36 um at 53.2%, corner region 1507.76 x 737.10 um at 53.6%
      - `r23_release_1_1_margins.rst`
+   * - r24
+     - top, release 1.2 (write QoS ECO on the routed 1.1 top)
+     - cone report, ECO on the routed and filled 1.1 top, incremental and detailed route, repair of the ECO's own
+       misses, sign-off of all three configurations, then the release run from a clean clone
+     - top +0.450 (sign-off, release run; 1.1 +0.452)
+     - 0.00
+     - top +0.140
+     - 0 after detailed route
+     - 0
+     - 314 cells added, 118 removed, none moved; corner region at 53.9%
+     - `r24_release_1_2_qos_eco.rst`

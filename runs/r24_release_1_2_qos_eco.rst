@@ -117,6 +117,24 @@ the pair to a ``clk`` chain, changing scan connections only. On the ECO the
 chains hold 4522, 4565, 4537, 4509 and 65 flip-flops, every one on its own
 clock, and the scan shift simulation passes 64 bits through each.
 
+Release run
+-----------
+
+We cloned main at a929e32 into an empty folder beside the project, linked
+``build/`` to an empty folder and ran ``make signoff`` with an empty HOME. It
+rebuilt the bank, the 1.1 top and the ECO, signed off all three and ran the own
+checks on both tops. Every check passed except the ECO's ``record``, which had
+no figures yet::
+
+   SIGNOFF PASS stq_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS stq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL stq_top_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+The ECO's figures were recorded from that build (``--record`` on the checks
+that give them), and ``signoff run --release`` on the same build gave SIGNOFF
+PASS on all three configurations. An earlier clean-clone run of 3eed866, with the
+locked testbench on the ECO, gave the same layout to the cell and the same slack.
+
 Results
 -------
 

@@ -34,3 +34,21 @@ stq_top,setup_slack_ns,0.452461
 stq_top,synth_cells,24973
 stq_top,timed_endpoints,25390
 stq_top,wire_length_um,2.97505e+06
+stq_top_eco,bench_drain_cycles_per_line,1.84
+stq_top_eco,bench_load_latency_max_cycles,8
+stq_top_eco,bench_load_latency_min_cycles,8
+stq_top_eco,bench_request_rate_pct,100
+stq_top_eco,cell_area_um2,625870
+stq_top_eco,core_area_um2,2.42025e+07
+stq_top_eco,die_area_um2,2.42025e+07
+stq_top_eco,excepted_endpoints,1664
+stq_top_eco,exceptions,10
+stq_top_eco,hold_slack_ns,0.13959
+stq_top_eco,load_latency_spread_cycles,0
+stq_top_eco,max_delays_ns,7.5
+stq_top_eco,period_ns,7.518
+stq_top_eco,power_mw,121.782
+stq_top_eco,setup_slack_ns,0.450147
+stq_top_eco,synth_cells,25109
+stq_top_eco,timed_endpoints,25504
+stq_top_eco,wire_length_um,3.00065e+06
