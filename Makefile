@@ -5,14 +5,12 @@ include model/model.mk
 include tools/checks.mk
 include tools/throughput.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench early top-early-synth signoff signoff-bank signoff-top signoff-eco
+.PHONY: all ci bench early top-early-synth signoff signoff-bank signoff-top
 
-# Release 1.2 is the frozen 1.1 top with the write QoS ECO on its routed database.
-all: bank-views top-final eco-final
+all: bank-views top-final
 
 # FUNCTION
 # Coverage is judged from RTL freeze on.
@@ -28,7 +26,7 @@ top-early-synth: bank-views $(TOP_NETLIST)
 	$(SIGNOFF_EXE) run signoff/stq_top.toml --early $(TOP_NETLIST) -j 4 --out $(SIGNOFF_OUT)/stq_top.early
 
 # CONTINUOUS INTEGRATION
-ci: bench bank-ci bank-equiv bank-early top-early-synth eco-design
+ci: bench bank-ci bank-equiv bank-early top-early-synth
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off in its default folder (which the top's levels check and the own
@@ -39,12 +37,9 @@ signoff-bank: bank-views
 signoff-top: top-final
 	$(SIGNOFF_EXE) run signoff/stq_top.toml -j $(NUM_CORES)
 
-signoff-eco: eco-final
-	$(SIGNOFF_EXE) run signoff/stq_top_eco.toml -j $(NUM_CORES)
-
 signoff:
 	status=0; \
-	for goal in signoff-bank signoff-top check-own signoff-eco check-own-eco; do \
+	for goal in signoff-bank signoff-top check-own; do \
 	  $(MAKE) $$goal || status=1; \
 	done; \
 	exit $$status

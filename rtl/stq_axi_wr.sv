@@ -46,6 +46,7 @@ module stq_axi_wr
   // CONTROL AND EVENTS
   input  logic [3:0]                   ctrl_awcache,
   input  logic [2:0]                   ctrl_awprot,
+  input  logic [3:0]                   ctrl_awqos,
   output logic                         ev_line,
   output logic                         ev_axi_error,
   output logic [31:0]                  axi_error_addr,
@@ -82,7 +83,6 @@ module stq_axi_wr
   assign m_axi_awsize = 3'b100;
   assign m_axi_awburst = 2'b01;
   assign m_axi_awlock = 1'b0;
-  assign m_axi_awqos = 4'd0;
   assign m_axi_wlast = 1'b1;
 
   // OUTPUT STAGE
@@ -454,6 +454,7 @@ module stq_axi_wr
       m_axi_awaddr <= '0;
       m_axi_awcache <= '0;
       m_axi_awprot <= '0;
+      m_axi_awqos <= '0;
       m_axi_wdata <= '0;
       m_axi_wstrb <= '0;
     end else begin
@@ -462,6 +463,7 @@ module stq_axi_wr
         m_axi_wvalid <= 1'b1;
         m_axi_awcache <= ctrl_awcache;
         m_axi_awprot <= ctrl_awprot;
+        m_axi_awqos <= ctrl_awqos;
         m_axi_awaddr <= beat_addr;
         m_axi_wdata <= beat_data;
         m_axi_wstrb <= beat_strb;

@@ -595,6 +595,7 @@ module stq_top
   // AXI4 WRITE MASTER
   logic [3:0]                   awcache;
   logic [2:0]                   awprot;
+  logic [3:0]                   awqos;
   logic                         ev_line;
   logic                         ev_axi_error;
   logic [31:0]                  axi_error_addr;
@@ -633,6 +634,7 @@ module stq_top
     .park_strb        (park_strb),
     .ctrl_awcache     (awcache),
     .ctrl_awprot      (awprot),
+    .ctrl_awqos       (awqos),
     .ev_line          (ev_line),
     .ev_axi_error     (ev_axi_error),
     .axi_error_addr   (axi_error_addr),
@@ -718,7 +720,8 @@ module stq_top
     .status             (status),
     .ctrl_drain_en      (drain_en),
     .ctrl_awcache       (awcache),
-    .ctrl_awprot        (awprot)
+    .ctrl_awprot        (awprot),
+    .ctrl_awqos         (awqos)
   );
 
 endmodule

@@ -205,8 +205,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 # FIXED AND UNREAD PORTS
 [[allow]]
 what = "constant_output"
-names = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awqos", "m_axi_wlast"]
-reason = "every write is a single 128-bit beat with one ID, unlocked and of one priority, so that the memory controller keeps the order"
+names = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_wlast"]
+reason = "every write is a single 128-bit beat with one ID and unlocked, so that the memory controller keeps the order"
 
 [[allow]]
 what = "unread_input"
@@ -215,8 +215,8 @@ reason = "the register map decodes haddr[7:0] and ignores the rest of the addres
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the widest writable fields are CTRL[10:0] and the ten COUNT_CLEAR bits, so no register takes write data above bit 10"
+names = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable fields are CTRL[10:0], QOS[11:0] and the ten COUNT_CLEAR bits, so no register takes write data above bit 11"
 
 [[allow]]
 what = "unread_input"

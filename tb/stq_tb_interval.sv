@@ -12,6 +12,10 @@ class stq_tb_interval;
   int close_cycle;
   int verdict_cycle;
 
+  // STATUS.IN_USE
+  int counted_earliest;                 // first edge at which it may be counted
+  int counted_from;                     // first edge at which it is surely counted
+
   // BANK LINES, OWN BYTES ONLY
   bit [127:0] line_data [bit [27:0]];
   bit [15:0]  line_mask [bit [27:0]];
@@ -49,6 +53,8 @@ class stq_tb_interval;
     freed = 0;
     close_cycle = -1;
     verdict_cycle = -1;
+    counted_earliest = -1;
+    counted_from = -1;
     lines_left = 0;
     parked_next = 0;
     parking_started = 0;

@@ -33,6 +33,16 @@ class stq_tb_model;
   int parked_generation;
   bit [31:0] ctrl;
   bit [31:0] ctrl_next;                 // value of a CTRL write in progress, else ctrl
+  bit [31:0] qos;
+  bit [31:0] qos_next;                  // value of a QOS write in progress, else qos
+
+  // STATUS.IN_USE AND URGENCY
+  localparam int NEVER = 32'h7FFF_0000;
+  localparam int USAGE_KEPT = 512;
+  stq_tb_pkg::usage_t usage[$];         // one record for each edge since rst_n, the latest last
+  int sweeping[$];                      // swept intervals that may still be counted
+  int sweep_closes;                     // closes taken by a sweep before core_req_ready fell
+  int sweep_end_cycle;                  // first cycle with core_req_ready high again, -1 during a sweep
 
   // DRAIN FIGURE
   longint unsigned drain_cycles;
@@ -97,6 +107,12 @@ class stq_tb_model;
     parked_generation = 0;
     ctrl = stq_tb_pkg::CTRL_RESET;
     ctrl_next = stq_tb_pkg::CTRL_RESET;
+    qos = stq_tb_pkg::QOS_RESET;
+    qos_next = stq_tb_pkg::QOS_RESET;
+    usage.delete();
+    sweeping.delete();
+    sweep_closes = 0;
+    sweep_end_cycle = -1;
     store_seq = 0;
     early_valid = 0;
     early_pass = 0;
@@ -178,6 +194,9 @@ class stq_tb_model;
   // A request in an interval proves that the number eight places back is free again.
   function void note_open(stq_tb_interval interval, int cycle);
     int position;
+    // STATUS counts an interval from the second edge after it can take a request
+    if (interval.counted_from > cycle + 2)
+      interval.counted_from = cycle + 2;
     position = live_position(interval.id);
     for (int i = 0; i <= position - 8; i++) begin
       stq_tb_interval old;
@@ -329,6 +348,8 @@ class stq_tb_model;
     stq_tb_interval interval;
     if (swept_taking) begin
       stq_tb_pkg::load_t load;
+      if (request.close)
+        sweep_closes++;
       if (request.store)
         counters[stq_tb_pkg::C_STORES]++;
       else begin
@@ -473,6 +494,10 @@ class stq_tb_model;
     intervals.push_back(next);
     live.push_back(next.id);
     open_id = next.id;
+
+    // A number that may still be in use opens once it is free, which the ports show only by the first request.
+    next.counted_earliest = cycle + 2;
+    next.counted_from = live.size() <= 8 || intervals[live[live.size() - 9]].freed ? cycle + 2 : NEVER;
     if (early_valid) begin
       early_valid = 0;
       apply_verdict(closing, early_pass, cycle);
@@ -571,8 +596,14 @@ class stq_tb_model;
         fail($sformatf("cycle %0d: core_req_ready still high three cycles after the failure at cycle %0d",
                        cycle, sweep_cycle));
     end
-    else
+    else begin
+      // the sweep has ended by now, and STATUS follows within two edges as it does for a close
       sweep_window = 0;
+      sweep_end_cycle = cycle;
+      intervals[open_id].counted_earliest = cycle;
+      if (intervals[open_id].counted_from > cycle + 2)
+        intervals[open_id].counted_from = cycle + 2;
+    end
   endfunction
 
   function void verdict(bit pass, int cycle);
@@ -619,15 +650,19 @@ class stq_tb_model;
       intervals[live[i]].swept = 1;
       intervals[live[i]].swept_cycle = cycle;
       uncount_parked(intervals[live[i]]);
+      sweeping.push_back(live[i]);
     end
     while (live.size() > position)
       void'(live.pop_back());
     reopened = new(intervals.size(), failed.number);
+    reopened.counted_earliest = NEVER;
+    reopened.counted_from = NEVER;
     intervals.push_back(reopened);
     live.push_back(reopened.id);
     open_id = reopened.id;
     sweep_window = 1;
     sweep_cycle = cycle;
+    sweep_end_cycle = -1;
 
     swept_taking = 1;
 
@@ -921,6 +956,150 @@ class stq_tb_model;
       counters[stq_tb_pkg::C_AXI_ERRORS]++;
     end
     retire(cycle);
+  endfunction
+
+  // STATUS.IN_USE
+  // An interval leaves the count at some edge after its last write response, and a swept one once the sweep has
+  // ended, which the ports bound only by core_req_ready rising again. Those edges give a range, not a value.
+  function void in_use_range(int cycle, output int low, output int high);
+    low = 0;
+    high = 0;
+    if (sweep_end_cycle >= 0 && cycle >= sweep_end_cycle + 2) begin
+      sweeping.delete();
+      sweep_closes = 0;
+    end
+    foreach (live[i]) begin
+      stq_tb_interval interval;
+      interval = intervals[live[i]];
+      if (interval.freed || interval.counted_earliest > cycle)
+        continue;
+      high++;
+      if (interval.counted_from <= cycle && (interval.last_response_cycle < 0 || interval.last_response_cycle >= cycle))
+        low++;
+    end
+    high += sweeping.size() + sweep_closes;
+    if (high > 8)
+      high = 8;
+  endfunction
+
+  function void sample_usage(int cycle, bit first);
+    stq_tb_pkg::usage_t record;
+    record.cycle = cycle;
+    in_use_range(cycle, record.low, record.high);
+    record.qos_old = qos;
+    record.qos_new = qos_next;
+    record.first = first;
+    usage.push_back(record);
+    if (usage.size() > USAGE_KEPT)
+      void'(usage.pop_front());
+  endfunction
+
+  function bit usage_at(int cycle, output stq_tb_pkg::usage_t record);
+    int index;
+    if (usage.size() == 0)
+      return 0;
+    index = usage.size() - 1 - (usage[$].cycle - cycle);
+    if (index < 0 || index >= usage.size() || usage[index].cycle != cycle)
+      return 0;
+    record = usage[index];
+    return 1;
+  endfunction
+
+  // URGENCY
+  // Urgency at edge t comes from STATUS.in_use and QOS.level at edge t-1, and is 0 at the first edge after rst_n.
+  function void urgency_at(int cycle, output bit may_low, output bit may_high);
+    stq_tb_pkg::usage_t now;
+    stq_tb_pkg::usage_t previous;
+    may_low = 1;
+    may_high = 0;
+    if (!usage_at(cycle, now) || now.first || !usage_at(cycle - 1, previous))
+      return;
+    may_low = previous.low < int'(previous.qos_old[11:8]) || previous.low < int'(previous.qos_new[11:8]);
+    may_high = previous.high >= int'(previous.qos_old[11:8]) || previous.high >= int'(previous.qos_new[11:8]);
+  endfunction
+
+  // A write first presented at edge a takes urgency and QOS at edge a-1, and that urgency took in_use and the
+  // level at edge a-2. A QOS write in progress lets either value stand at each edge, but once its level is seen,
+  // its other fields are too.
+  function void awqos_allowed(int cycle, output bit [15:0] urgent_values, output bit [15:0] normal_values);
+    stq_tb_pkg::usage_t previous;
+    stq_tb_pkg::usage_t earlier;
+    bit calm;
+    urgent_values = 0;
+    normal_values = 0;
+    if (!usage_at(cycle - 1, previous)) begin
+      normal_values[stq_tb_pkg::QOS_RESET[3:0]] = 1;
+      return;
+    end
+    calm = previous.first || !usage_at(cycle - 2, earlier);
+    for (int level_new = 0; level_new < 2; level_new++)
+      for (int values_new = 0; values_new < 2; values_new++) begin
+        bit [31:0] values;
+        int level;
+        values = values_new ? previous.qos_new : previous.qos_old;
+        if (calm) begin
+          normal_values[values[3:0]] = 1;
+          continue;
+        end
+        if (level_new && earlier.qos_new != earlier.qos_old && !values_new && previous.qos_new != previous.qos_old)
+          continue;
+        level = int'(level_new ? earlier.qos_new[11:8] : earlier.qos_old[11:8]);
+        if (earlier.high >= level)
+          urgent_values[values[7:4]] = 1;
+        if (earlier.low < level)
+          normal_values[values[3:0]] = 1;
+      end
+  endfunction
+
+  // A STATUS read returns the register at one edge of its access, from first to last. A read that rst_n cut may
+  // still answer with the value from before it, whose records the reset has cleared, so that read is not judged.
+  function string status_error(bit [31:0] status, int first, int last);
+    int low;
+    int high;
+    bit may_low;
+    bit may_high;
+    low = 9;
+    high = -1;
+    may_low = 0;
+    may_high = 0;
+    for (int cycle = first; cycle <= last; cycle++) begin
+      stq_tb_pkg::usage_t record;
+      bit edge_low;
+      bit edge_high;
+      if (!usage_at(cycle, record))
+        return "";
+      if (record.low < low)
+        low = record.low;
+      if (record.high > high)
+        high = record.high;
+      urgency_at(cycle, edge_low, edge_high);
+      may_low |= edge_low;
+      may_high |= edge_high;
+    end
+    if (int'(status[8:5]) < low || int'(status[8:5]) > high)
+      return $sformatf("STATUS %h read over cycles %0d to %0d shows %0d intervals in use, the model %0d to %0d",
+                       status, first, last, status[8:5], low, high);
+    if (status[15] ? !may_high : !may_low)
+      return $sformatf("STATUS %h read over cycles %0d to %0d shows urgent %b, the model allows %0s", status, first,
+                       last, status[15], may_high ? "1" : "0");
+    return "";
+  endfunction
+
+  // A count as low as the fewest surely counted over the access shows that every interval that had retired before
+  // it began has left the count.
+  function void learn_in_use(int count, int first, int last);
+    for (int cycle = first; cycle <= last; cycle++) begin
+      stq_tb_pkg::usage_t record;
+      if (!usage_at(cycle, record) || record.low < count)
+        return;
+    end
+    foreach (live[i]) begin
+      stq_tb_interval interval;
+      interval = intervals[live[i]];
+      if (interval.last_response_cycle >= 0 && interval.last_response_cycle < first)
+        interval.freed = 1;
+    end
+    prune();
   endfunction
 
   // REGISTERS

@@ -29,6 +29,15 @@ package stq_tb_pkg;
   } entry_t;
 
   typedef struct {
+    int        cycle;
+    int        low;                     // STATUS.in_use at this edge lies in low to high
+    int        high;
+    bit [31:0] qos_old;                 // QOS at this edge is one of the two
+    bit [31:0] qos_new;
+    bit        first;                   // first edge after rst_n rises
+  } usage_t;
+
+  typedef struct {
     int        accept_cycle;
     bit [27:0] line;
     bit [1:0]  word;
@@ -53,11 +62,15 @@ package stq_tb_pkg;
   localparam bit [7:0] CSR_VERDICTS_DISCARDED = 8'h2C;
   localparam bit [7:0] CSR_AXI_ERRORS         = 8'h30;
   localparam bit [7:0] CSR_AXI_ERROR_ADDR     = 8'h34;
+  localparam bit [7:0] CSR_QOS                = 8'h48;
 
   localparam int COUNTERS = 10;
   localparam bit [31:0] ID_VALUE = 32'h5354_5101;
   localparam bit [31:0] CTRL_RESET = 32'h0000_0031;
   localparam bit [31:0] CTRL_FIELDS = 32'h0000_07F1;
+  localparam bit [31:0] QOS_RESET = 32'h0000_0F00;
+  localparam bit [31:0] QOS_FIELDS = 32'h0000_0FFF;
+  localparam bit [31:0] STATUS_URGENT = 32'h0000_8000;
 
   // COUNTER INDICES
   localparam int C_STORES = 0;

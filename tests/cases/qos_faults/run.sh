@@ -1,7 +1,7 @@
 #!/bin/sh
-# Usage: run.sh [OUT_DIR] [FAULT...]. Runs the write QoS runs of the testbench on the release 1.2 sources (rtl/ and
-# tb/ with the patches of eco/) and on each fault patch of this folder applied on top of them. Exits 0 only when
-# every run passes on the 1.2 sources and each fault fails the runs that its row names. KEEP=1 reuses the
+# Usage: run.sh [OUT_DIR] [FAULT...]. Runs the write QoS runs of the testbench on the sources (rtl/ and tb/) and
+# on each fault patch of this folder applied to them. Exits 0 only when every run passes on the sources and each
+# fault fails the runs that its row names. KEEP=1 reuses the
 # testbenches already built in OUT_DIR.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
@@ -43,11 +43,11 @@ for sram in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IH
   models="$models $kit/sg13g2_sram/verilog/$sram.v"
 done
 cd "$root"
-design=$($python -c 'import json; print(" ".join(json.load(open("designs/stq_top_eco.json"))["files"]))')
-bench=$($python -c 'import json; print(" ".join(json.load(open("designs/stq_top_eco.json"))["bench"]["files"]))')
+design=$($python -c 'import json; print(" ".join(json.load(open("designs/stq_top.json"))["files"]))')
+bench=$($python -c 'import json; print(" ".join(json.load(open("designs/stq_top.json"))["bench"]["files"]))')
 
 # BUILD
-# The 1.2 sources as make eco-sources writes them, then the fault patch when one is named, and the testbench.
+# The sources, then the fault patch when one is named, and the testbench.
 build() {
   copy=$1
   if [ -x "$out/$copy/obj/stq_tb" ]; then
@@ -56,18 +56,11 @@ build() {
   rm -rf "$out/$copy"
   mkdir -p "$out/$copy/src"
   cp -r "$root/rtl" "$root/tb" "$out/$copy/src/"
-  for patch in "$root"/eco/*.patch; do
-    [ -s "$patch" ] || continue
-    if ! patch -s -p1 -d "$out/$copy/src" < "$patch"; then
-      echo "FAIL: $(basename "$patch") does not apply"
-      exit 1
-    fi
-  done
   if [ "$copy" != release ] && ! patch -s -p1 -d "$out/$copy/src" < "$here/$copy.patch"; then
     echo "FAIL: $copy.patch does not apply"
     exit 1
   fi
-  sources=$(echo "$design $bench" | sed -E "s#(^| )build/eco/src/#\\1$out/$copy/src/#g")
+  sources=$(echo "$design $bench" | sed -E "s#(^| )(rtl|tb)/#\\1$out/$copy/src/\\2/#g")
   if ! verilator --binary --timing -Wno-fatal --top-module stq_tb --timescale 1ns/1ps -DFUNCTIONAL \
       -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$out/$copy/obj" -o stq_tb \
       $models $sources > "$out/$copy/build.log" 2>&1; then
@@ -98,11 +91,11 @@ rm -f "$out/failed"
 build release
 for name in $runs; do
   run release "$name"
-  echo "$name on the 1.2 sources: $verdict"
+  echo "$name on the sources: $verdict"
   grep -E -m 1 'write addresses checked for AWQOS' "$log" | sed 's/^/  /'
   if [ "$verdict" != "BENCH PASS" ]; then
     echo "  $reason"
-    echo "FAIL: the 1.2 sources fail $name"
+    echo "FAIL: the sources fail $name"
     echo 1 > "$out/failed"
   fi
 done
@@ -130,4 +123,4 @@ if [ -f "$out/failed" ]; then
   rm -f "$out/failed"
   exit 1
 fi
-echo "PASS: every write QoS run passes on the 1.2 sources, and each fault fails the runs of its row"
+echo "PASS: every write QoS run passes on the sources, and each fault fails the runs of its row"

@@ -1,355 +1,0 @@
-include = ["signoff/stq_top.limits.toml", "signoff/stq_top_eco_frozen.toml"]
-design = "designs/stq_top_eco.json"
-patience = 4
-
-[vars]
-bank_views = "build/bank/views"
-
-[files]
-synth = "build/eco/synth/synth.v"
-def = "build/top/results/ihp-sg13g2/stq_top/eco/6_final.def"
-gds = "build/top/results/ihp-sg13g2/stq_top/eco/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/stq_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/stq_top.sdc"]
-
-# ECO GOALS
-# Cells added are bounded by the whole resynthesized cones of the changed registers and ports, 647 gates and
-# 18 registers, as the plan derives them under Release 1.2. Margins at sign-off may lose at most 50 ps against
-# release 1.1's (+0.452 ns setup, +0.140 ns hold).
-[[goal]]
-figure = "cells_added"
-max = 665
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.402
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.090
-
-# SUPPLY FEED
-# The supplies come in along the whole south and east outer edges, so the static drop is
-# judged from the south ends of the TopMetal1 straps and the east ends of the TopMetal2 straps.
-# The points are printed from the routed top by flow/stq_top/supply_points.tcl.
-[power]
-sources.VDD = [
-  ["TopMetal1", 38.16, 0.50], ["TopMetal1", 113.76, 0.50], ["TopMetal1", 189.36, 0.50], ["TopMetal1", 264.96, 0.50],
-  ["TopMetal1", 340.56, 0.50], ["TopMetal1", 416.16, 0.50], ["TopMetal1", 491.76, 0.50], ["TopMetal1", 567.36, 0.50],
-  ["TopMetal1", 642.96, 0.50], ["TopMetal1", 718.56, 0.50], ["TopMetal1", 794.16, 0.50], ["TopMetal1", 869.76, 0.50],
-  ["TopMetal1", 945.36, 0.50], ["TopMetal1", 1020.96, 0.50], ["TopMetal1", 1096.56, 0.50], ["TopMetal1", 1172.16, 0.50],
-  ["TopMetal1", 1247.76, 0.50], ["TopMetal1", 1323.36, 0.50], ["TopMetal1", 1398.96, 0.50], ["TopMetal1", 1474.56, 0.50],
-  ["TopMetal1", 1550.16, 0.50], ["TopMetal1", 1625.76, 0.50], ["TopMetal1", 1701.36, 0.50], ["TopMetal1", 1776.96, 0.50],
-  ["TopMetal1", 1852.56, 0.50], ["TopMetal1", 1928.16, 0.50], ["TopMetal1", 2003.76, 0.50], ["TopMetal1", 2079.36, 0.50],
-  ["TopMetal1", 2154.96, 0.50], ["TopMetal1", 2230.56, 0.50], ["TopMetal1", 2306.16, 0.50], ["TopMetal1", 2381.76, 0.50],
-  ["TopMetal1", 2457.36, 0.50], ["TopMetal1", 2532.96, 0.50], ["TopMetal1", 2608.56, 0.50], ["TopMetal1", 2684.16, 0.50],
-  ["TopMetal1", 2759.76, 0.50], ["TopMetal1", 2835.36, 0.50], ["TopMetal1", 2910.96, 0.50], ["TopMetal1", 2986.56, 0.50],
-  ["TopMetal1", 3062.16, 0.50], ["TopMetal1", 3137.76, 0.50], ["TopMetal1", 3213.36, 0.50], ["TopMetal1", 3288.96, 0.50],
-  ["TopMetal1", 3364.56, 0.50], ["TopMetal1", 3440.16, 0.50], ["TopMetal1", 3515.76, 0.50], ["TopMetal1", 3591.36, 0.50],
-  ["TopMetal1", 3666.96, 0.50], ["TopMetal1", 3742.56, 0.50], ["TopMetal1", 3818.16, 0.50], ["TopMetal1", 3893.76, 0.50],
-  ["TopMetal1", 3969.36, 0.50], ["TopMetal1", 4044.96, 0.50], ["TopMetal1", 4120.56, 0.50], ["TopMetal1", 4196.16, 0.50],
-  ["TopMetal1", 4271.76, 0.50], ["TopMetal1", 4347.36, 0.50], ["TopMetal1", 4422.96, 0.50], ["TopMetal1", 4498.56, 0.50],
-  ["TopMetal1", 4574.16, 0.50], ["TopMetal1", 4649.76, 0.50], ["TopMetal1", 4725.36, 0.50], ["TopMetal1", 4800.96, 0.50],
-  ["TopMetal1", 4876.56, 0.50], ["TopMetal1", 4952.16, 0.50], ["TopMetal1", 5027.76, 0.50], ["TopMetal1", 5103.36, 0.50],
-  ["TopMetal1", 5178.96, 0.50], ["TopMetal1", 5254.56, 0.50], ["TopMetal2", 5317.42, 48.52], ["TopMetal2", 5317.42, 124.12],
-  ["TopMetal2", 5317.42, 199.72], ["TopMetal2", 5317.42, 275.32], ["TopMetal2", 5317.42, 350.92], ["TopMetal2", 5317.42, 426.52],
-  ["TopMetal2", 5317.42, 502.12], ["TopMetal2", 5317.42, 577.72], ["TopMetal2", 5317.42, 653.32], ["TopMetal2", 5317.42, 728.92],
-  ["TopMetal2", 5317.42, 804.52], ["TopMetal2", 5317.42, 880.12], ["TopMetal2", 5317.42, 955.72], ["TopMetal2", 5317.42, 1031.32],
-  ["TopMetal2", 5317.42, 1106.92], ["TopMetal2", 5317.42, 1182.52], ["TopMetal2", 5317.42, 1258.12], ["TopMetal2", 5317.42, 1333.72],
-  ["TopMetal2", 5317.42, 1409.32], ["TopMetal2", 5317.42, 1484.92], ["TopMetal2", 5317.42, 1560.52], ["TopMetal2", 5317.42, 1636.12],
-  ["TopMetal2", 5317.42, 1711.72], ["TopMetal2", 5317.42, 1787.32], ["TopMetal2", 5317.42, 1862.92], ["TopMetal2", 5317.42, 1938.52],
-  ["TopMetal2", 5317.42, 2014.12], ["TopMetal2", 5317.42, 2089.72], ["TopMetal2", 5317.42, 2165.32], ["TopMetal2", 5317.42, 2240.92],
-  ["TopMetal2", 5317.42, 2316.52], ["TopMetal2", 5317.42, 2392.12], ["TopMetal2", 5317.42, 2467.72], ["TopMetal2", 5317.42, 2543.32],
-  ["TopMetal2", 5317.42, 2618.92], ["TopMetal2", 5317.42, 2646.00], ["TopMetal2", 5317.42, 2694.52], ["TopMetal2", 5317.42, 2770.12],
-  ["TopMetal2", 5317.42, 2845.72], ["TopMetal2", 5317.42, 2921.32], ["TopMetal2", 5317.42, 2996.92], ["TopMetal2", 5317.42, 3072.52],
-  ["TopMetal2", 5317.42, 3148.12], ["TopMetal2", 5317.42, 3223.72], ["TopMetal2", 5317.42, 3299.32], ["TopMetal2", 5317.42, 3374.92],
-  ["TopMetal2", 5317.42, 3450.52], ["TopMetal2", 5317.42, 3526.12], ["TopMetal2", 5317.42, 3601.72], ["TopMetal2", 5317.42, 3677.32],
-  ["TopMetal2", 5317.42, 3752.92], ["TopMetal2", 5317.42, 3828.52], ["TopMetal2", 5317.42, 3904.12], ["TopMetal2", 5317.42, 3979.72],
-  ["TopMetal2", 5317.42, 4055.32], ["TopMetal2", 5317.42, 4130.92], ["TopMetal2", 5317.42, 4206.52], ["TopMetal2", 5317.42, 4282.12],
-  ["TopMetal2", 5317.42, 4357.72], ["TopMetal2", 5317.42, 4433.32], ["TopMetal2", 5317.42, 4508.92], ["TopMetal2", 5317.42, 4538.00]
-]
-sources.VSS = [
-  ["TopMetal1", 10.58, 0.50], ["TopMetal1", 33.76, 0.50], ["TopMetal1", 109.36, 0.50], ["TopMetal1", 184.96, 0.50],
-  ["TopMetal1", 260.56, 0.50], ["TopMetal1", 336.16, 0.50], ["TopMetal1", 411.76, 0.50], ["TopMetal1", 487.36, 0.50],
-  ["TopMetal1", 562.96, 0.50], ["TopMetal1", 638.56, 0.50], ["TopMetal1", 714.16, 0.50], ["TopMetal1", 789.76, 0.50],
-  ["TopMetal1", 865.36, 0.50], ["TopMetal1", 940.96, 0.50], ["TopMetal1", 1016.56, 0.50], ["TopMetal1", 1092.16, 0.50],
-  ["TopMetal1", 1167.76, 0.50], ["TopMetal1", 1243.36, 0.50], ["TopMetal1", 1318.96, 0.50], ["TopMetal1", 1394.56, 0.50],
-  ["TopMetal1", 1470.16, 0.50], ["TopMetal1", 1545.76, 0.50], ["TopMetal1", 1621.36, 0.50], ["TopMetal1", 1696.96, 0.50],
-  ["TopMetal1", 1772.56, 0.50], ["TopMetal1", 1848.16, 0.50], ["TopMetal1", 1923.76, 0.50], ["TopMetal1", 1999.36, 0.50],
-  ["TopMetal1", 2074.96, 0.50], ["TopMetal1", 2150.56, 0.50], ["TopMetal1", 2226.16, 0.50], ["TopMetal1", 2301.76, 0.50],
-  ["TopMetal1", 2377.36, 0.50], ["TopMetal1", 2452.96, 0.50], ["TopMetal1", 2528.56, 0.50], ["TopMetal1", 2604.16, 0.50],
-  ["TopMetal1", 2679.76, 0.50], ["TopMetal1", 2755.36, 0.50], ["TopMetal1", 2830.96, 0.50], ["TopMetal1", 2906.56, 0.50],
-  ["TopMetal1", 2982.16, 0.50], ["TopMetal1", 3057.76, 0.50], ["TopMetal1", 3133.36, 0.50], ["TopMetal1", 3208.96, 0.50],
-  ["TopMetal1", 3284.56, 0.50], ["TopMetal1", 3360.16, 0.50], ["TopMetal1", 3435.76, 0.50], ["TopMetal1", 3511.36, 0.50],
-  ["TopMetal1", 3586.96, 0.50], ["TopMetal1", 3662.56, 0.50], ["TopMetal1", 3738.16, 0.50], ["TopMetal1", 3813.76, 0.50],
-  ["TopMetal1", 3889.36, 0.50], ["TopMetal1", 3964.96, 0.50], ["TopMetal1", 4040.56, 0.50], ["TopMetal1", 4116.16, 0.50],
-  ["TopMetal1", 4191.76, 0.50], ["TopMetal1", 4267.36, 0.50], ["TopMetal1", 4342.96, 0.50], ["TopMetal1", 4418.56, 0.50],
-  ["TopMetal1", 4494.16, 0.50], ["TopMetal1", 4569.76, 0.50], ["TopMetal1", 4645.36, 0.50], ["TopMetal1", 4720.96, 0.50],
-  ["TopMetal1", 4796.56, 0.50], ["TopMetal1", 4872.16, 0.50], ["TopMetal1", 4947.76, 0.50], ["TopMetal1", 5023.36, 0.50],
-  ["TopMetal1", 5098.96, 0.50], ["TopMetal1", 5174.56, 0.50], ["TopMetal1", 5250.16, 0.50], ["TopMetal2", 5317.42, 52.92],
-  ["TopMetal2", 5317.42, 128.52], ["TopMetal2", 5317.42, 204.12], ["TopMetal2", 5317.42, 279.72], ["TopMetal2", 5317.42, 355.32],
-  ["TopMetal2", 5317.42, 430.92], ["TopMetal2", 5317.42, 506.52], ["TopMetal2", 5317.42, 582.12], ["TopMetal2", 5317.42, 657.72],
-  ["TopMetal2", 5317.42, 733.32], ["TopMetal2", 5317.42, 808.92], ["TopMetal2", 5317.42, 884.52], ["TopMetal2", 5317.42, 960.12],
-  ["TopMetal2", 5317.42, 1035.72], ["TopMetal2", 5317.42, 1111.32], ["TopMetal2", 5317.42, 1186.92], ["TopMetal2", 5317.42, 1262.52],
-  ["TopMetal2", 5317.42, 1338.12], ["TopMetal2", 5317.42, 1413.72], ["TopMetal2", 5317.42, 1489.32], ["TopMetal2", 5317.42, 1564.92],
-  ["TopMetal2", 5317.42, 1640.52], ["TopMetal2", 5317.42, 1716.12], ["TopMetal2", 5317.42, 1791.72], ["TopMetal2", 5317.42, 1867.32],
-  ["TopMetal2", 5317.42, 1942.92], ["TopMetal2", 5317.42, 2018.52], ["TopMetal2", 5317.42, 2094.12], ["TopMetal2", 5317.42, 2169.72],
-  ["TopMetal2", 5317.42, 2245.32], ["TopMetal2", 5317.42, 2320.92], ["TopMetal2", 5317.42, 2396.52], ["TopMetal2", 5317.42, 2472.12],
-  ["TopMetal2", 5317.42, 2547.72], ["TopMetal2", 5317.42, 2623.32], ["TopMetal2", 5317.42, 2698.92], ["TopMetal2", 5317.42, 2774.52],
-  ["TopMetal2", 5317.42, 2850.12], ["TopMetal2", 5317.42, 2925.72], ["TopMetal2", 5317.42, 3001.32], ["TopMetal2", 5317.42, 3076.92],
-  ["TopMetal2", 5317.42, 3152.52], ["TopMetal2", 5317.42, 3228.12], ["TopMetal2", 5317.42, 3303.72], ["TopMetal2", 5317.42, 3379.32],
-  ["TopMetal2", 5317.42, 3454.92], ["TopMetal2", 5317.42, 3530.52], ["TopMetal2", 5317.42, 3606.12], ["TopMetal2", 5317.42, 3681.72],
-  ["TopMetal2", 5317.42, 3757.32], ["TopMetal2", 5317.42, 3832.92], ["TopMetal2", 5317.42, 3908.52], ["TopMetal2", 5317.42, 3984.12],
-  ["TopMetal2", 5317.42, 4059.72], ["TopMetal2", 5317.42, 4135.32], ["TopMetal2", 5317.42, 4210.92], ["TopMetal2", 5317.42, 4286.52],
-  ["TopMetal2", 5317.42, 4362.12], ["TopMetal2", 5317.42, 4437.72], ["TopMetal2", 5317.42, 4513.32], ["TopMetal2", 5317.42, 4546.00]
-]
-
-
-# DECKS
-# The die has far more than 10,000 cells, so the kit's extra rules are left out, as they are at a
-# release of such a die. The main and back-end rules run in full.
-[decks]
-extra_rules = false
-
-# DIRECTED CASES
-# The traces run replays a fixed list of cases, so every case written after the testbench was locked runs here.
-[[extra_bench]]
-top = "stq_tb"
-files = ["build/eco/src/tb/stq_tb_pkg.sv", "build/eco/src/tb/stq_tb_interval.sv", "build/eco/src/tb/stq_tb_model.sv", "build/eco/src/tb/stq_tb_core.sv", "build/eco/src/tb/stq_tb_checker.sv",
-         "build/eco/src/tb/stq_tb_axi_slave.sv", "build/eco/src/tb/stq_tb_ahb_master.sv", "build/eco/src/tb/stq_tb.sv",
-         "tests/cases/probe_walks/director.sv"]
-plusargs = [
-  # A drain gives the SRAM ports to stores that wait for a clear, which stops a faulty bank.
-  "+test=traces +trace=ports_yield_retired.txt",
-  # A CANCEL arrives while the done report of another interval is owed, which stops a faulty bank.
-  "+test=traces +trace=ports_cancel_owed_other.txt",
-  # A drain gives the index port to the head store while six stores wait, so core_req_ready rises a cycle sooner.
-  "+test=traces +trace=ports_walk_claim.txt",
-  # A drain of eight lines, each alone in its set, writes a line every other cycle.
-  "+test=traces +trace=ports_set_pace.txt",
-  # A drain starts its walk at set 28, the lowest set in its interval's map.
-  "+test=traces +trace=ports_start_set.txt",
-  # A drain walks only the sets that its interval wrote, so its first write comes six cycles after the walk starts.
-  "+test=traces +trace=ports_map_gate.txt",
-  # A sweep wipes its interval's set map, so the reused number drains from its own lowest set.
-  "+test=traces +trace=ports_map_wipe.txt",
-  # A fail drops the drain that still waits in the bank for its stores, so the sweep follows them at once.
-  "+test=traces +trace=ports_cancel.txt",
-  # A clear gives the index port to thirty waiting stores, since none of them is of its number's next interval.
-  "+test=traces +trace=ports_clear_beside_stores.txt",
-  # A drain that ends with its last line in flight reports done only once that line is out of the bank.
-  "+test=traces +trace=ports_last_line_flight.txt",
-  # The park marker of a retired interval holds back no later store to its set.
-  "+test=traces +trace=ports_marker_retired.txt",
-  # LINE SUPPLY MODEL COUNTEREXAMPLES
-  # A bank owes the report of DRAIN(0) while lines of DRAIN(1) keep its skid register full.
-  "+test=traces +trace=model_owed_report_deadlock.txt",
-  # A CANCEL meets a drain that has ended with its last line in flight.
-  "+test=traces +trace=model_cancel_owed_flight.txt",
-  # A CANCEL meets a drain that has ended with its last line in the skid register.
-  "+test=traces +trace=model_cancel_owed_skid.txt",
-  # A swept line read ahead waits in an overflow entry behind an older line of its bank.
-  "+test=traces +trace=model_swept_overflow_line.txt",
-  # Two banks with full slots want the one free overflow entry.
-  "+test=traces +trace=model_overflow_reserve.txt",
-  # LINE SUPPLY REVIEW CASES
-  # Bank 0 owes the report of DRAIN(0) while DRAIN(1) waits behind its last lines.
-  "+test=traces +trace=review_faults/c1_owed_report.txt",
-  # A later interval's line takes an overflow entry while bank 0 still holds lines of the interval being written.
-  "+test=traces +trace=review_faults/c2_later_overflow.txt",
-  # A CANCEL reaches bank 0 in the cycle that its walk ends, with the last line in flight.
-  "+test=traces +trace=review_faults/c3_cancel_flight.txt",
-  # A CANCEL reaches bank 0 with its report owed and the last line in the skid register.
-  "+test=traces +trace=review_faults/c3_cancel_skid.txt",
-  # A drain read ahead waits for room while a clear and three stores go on in its bank.
-  "+test=traces +trace=review_faults/c6_blocked_walk.txt",
-  # A swept line read ahead waits behind an older line at the write master and never reaches memory.
-  "+test=traces +trace=review_faults/swept_line.txt",
-  # LOAD LATENCY DURING A WALK
-  # Loads to bank 0 take eight cycles while its drain walk runs.
-  "+test=traces +trace=probe_walks/drain_bank0.txt",
-  # Loads to bank 1 take eight cycles while its drain walk runs.
-  "+test=traces +trace=probe_walks/drain_bank1.txt",
-  # Loads to bank 2 take eight cycles while its drain walk runs.
-  "+test=traces +trace=probe_walks/drain_bank2.txt",
-  # Loads to bank 3 take eight cycles while its drain walk runs.
-  "+test=traces +trace=probe_walks/drain_bank3.txt",
-  # Loads to bank 0 take eight cycles while its clear engine runs.
-  "+test=traces +trace=probe_walks/clear_bank0.txt",
-  # Loads to bank 1 take eight cycles while its clear engine runs.
-  "+test=traces +trace=probe_walks/clear_bank1.txt",
-  # Loads to bank 2 take eight cycles while its clear engine runs.
-  "+test=traces +trace=probe_walks/clear_bank2.txt",
-  # Loads to bank 3 take eight cycles while its clear engine runs.
-  "+test=traces +trace=probe_walks/clear_bank3.txt",
-  # Loads to bank 0 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
-  "+test=traces +trace=probe_walks/sweep_bank0.txt +probe_fail_after=60",
-  # Loads to bank 1 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
-  "+test=traces +trace=probe_walks/sweep_bank1.txt +probe_fail_after=60",
-  # Loads to bank 2 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
-  "+test=traces +trace=probe_walks/sweep_bank2.txt +probe_fail_after=60",
-  # Loads to bank 3 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
-  "+test=traces +trace=probe_walks/sweep_bank3.txt +probe_fail_after=60"
-]
-
-# BANK PARTITIONS
-[[macro]]
-name = "stq_bank"
-lef = "$bank_views/stq_bank.lef"
-gds = "$bank_views/stq_bank.gds"
-lib = { slow = "$bank_views/stq_bank_slow.lib", typical = "$bank_views/stq_bank_typ.lib", fast = "$bank_views/stq_bank_fast.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, which also joins each bank's scan inputs to the chains; with scan_en low a bank's scan inputs select nothing, so they are held at 0 for the comparison"
-
-# FIXED AND UNREAD PORTS
-[[allow]]
-what = "constant_output"
-names = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_wlast"]
-reason = "every write is a single 128-bit beat with one ID and unlocked, so that the memory controller keeps the order"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
-reason = "the register map decodes haddr[7:0] and ignores the rest of the address"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the widest writable fields are CTRL[10:0], QOS[11:0] and the ten COUNT_CLEAR bits, so no register takes write data above bit 11"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "NONSEQ and SEQ transfers are handled alike, IDLE and BUSY alike, and every access is a single word whatever its burst, protection or lock"
-
-[[allow]]
-what = "unread_input"
-names = ["core_req_addr[0]", "core_req_addr[1]"]
-reason = "requests address whole words and select their bytes with core_req_strb"
-
-[[allow]]
-what = "unread_input"
-names = ["m_axi_bid"]
-reason = "every write uses AWID 0, so the response ID carries nothing"
-
-# RESETS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "in test mode the synchronizers are bypassed and the tester drives the reset of every register"
-
-# REGISTER HANDSHAKE BETWEEN HCLK AND CLK
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave.csr_req", "u_csr.csr_ack"]
-reason = "request and acknowledge of the four-phase register handshake, each through a two-flop stq_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_core.stage[1]"]
-reason = "the core reset, as released by its synchronizer, tells the AHB-Lite front end through a two-flop stq_sync that the clk domain is in reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave.csr_addr", "u_ahb_slave.csr_write", "u_ahb_slave.csr_wdata"]
-reason = "held by the front end from csr_req rising until the synchronized csr_ack, and taken by the register block only while its synchronized csr_req is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.csr_rdata", "u_csr.csr_err"]
-reason = "held by the register block while csr_ack is high, and read by the front end only once its synchronized csr_ack is high"
-
-# PORT BUDGETS BEYOND THE SPECIFICATION'S
-# Outside shift the scan ports keep the core port's budget. In shift every functional port
-# keeps its functional budget.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "core_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "chk_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "m_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "ahb_*"
-modes = ["shift"]
-input_ns = [0.0, 9.0]
-output_ns = [0.0, 9.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.0, 2.5]          # the tester drives the reset while test_mode bypasses its synchronizer; it also feeds the AHB-Lite front end's crossing
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "hresetn"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"        # clocks, resets in functional mode, test_mode and scan_en
-load_ff = 10

@@ -11,14 +11,12 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 
 **Release 1.2 is commit a929e32.** It is release 1.1 with a programmable AXI4 write QoS: a register QOS
 (0x48) holds a normal and an urgent AWQOS value and an urgent level against the number of intervals in use, STATUS
-bit 15 reads the urgency, and every write carries the value of its urgency (`doc/interface.rst`, Write QoS). The
-change is a functional ECO on the routed 1.1 top: the RTL and testbench changes are patches in `eco/`, the frozen
-1.1 sources still rebuild the 1.1 database, and `flow/stq_top/eco.tcl` copies the changed cones into that database,
-places only the new cells and routes the touched nets again (plan, Release 1.2: write QoS). The banks, their views
-and GDS are release 1.1's. The release run, `make signoff` from a clean clone (r24), gives SIGNOFF PASS for the
-bank and the 1.1 top and passes every own check on both tops; the ECO's first record of figures was written from
-that run, and `signoff run --release` then gives SIGNOFF PASS on all three configurations. Release 1.1 (commit
-1f3516c) and 1.0 (af98234) stay buildable from their commits.
+bit 15 reads the urgency, and every write carries the value of its urgency (`doc/interface.rst`, Write QoS). In
+1.2 the change was a functional ECO on the routed 1.1 top. Main now works toward release 1.3, a full-layer spin of
+both levels with the write QoS in the RTL and spare cells for metal-only ECOs; the table below still gives the
+release 1.2 figures (run r24). To build an earlier release, check out its commit into a clean clone and run
+`make signoff` there: 1.2 is a929e32 (`make handoff` gives its views, the top's from the ECO database), 1.1 is
+1f3516c and 1.0 is af98234.
 
 What changed from 1.1: the QOS register and AWQOS; 314 cells added to the top (209 copied gates, 18 registers, 73
 buffers beside weak drivers of shared nets, 4 clock leaf twins, an input buffer and 9 hold buffers) and 118
@@ -46,8 +44,8 @@ scan trace now fails on a chain that changes clock.
 
 ## Status
 
-The RTL of release 1.2 is that of commit 0d8175f with `eco/rtl.patch` applied (the bank's is unchanged since
-74680f3), and its testbench the locked one with `eco/tb.patch`. The figures above come from the release run of
+The RTL of release 1.2 is that of commit 0d8175f with the write QoS patch applied (the bank's is unchanged since
+74680f3), and main now holds exactly that RTL and the locked testbench, which includes the QoS runs. The figures above come from the release run of
 commit a929e32 (r24); later commits change only documents, records and pictures. `runs/signoff.csv` holds the
 recorded figures of the three configurations. `signoff/pending` is empty. The testbench files other than the
 throughput accounting are locked with the limits, and `signoff run --only lock` compares them.
@@ -108,8 +106,7 @@ Open:
 
 The test command is `bash .ci/run`. It runs the testbench, coverage and mutants through the sign-off command on both
 levels, the bank partition's flow through placement with its floorplan and scan check, the equivalence proof of that
-netlist against the RTL, the early constraint checks of both levels, and the lock and design description of the
-ECO's configuration on the patched sources.
+netlist against the RTL, and the early constraint checks of both levels.
 
 | Goal | What it does |
 |---|---|
@@ -117,10 +114,8 @@ ECO's configuration on the patched sources.
 | `make ci` | the steps of `.ci/run` |
 | `make bank-views` | the bank from RTL to GDS, its abstract and a timing view per corner |
 | `make top-final` | the top from RTL to GDS, with the four bank instances |
-| `make eco-final` | the release 1.2 ECO on the routed 1.1 top, with its final report and GDS |
-| `make handoff` | both levels and the ECO built, then every hand-off view of release 1.2 in `build/handoff/` (see the integration notes); `make handoff-1.1` for the frozen top |
-| `make signoff` | every level and the ECO rebuilt to GDS and signed off, then the own checks on both tops |
-| `make check-own-eco` | the own checks on the release 1.2 layout and its patched RTL and testbench |
+| `make handoff` | both levels built, then every hand-off view in `build/handoff/` (see the integration notes) |
+| `make signoff` | both levels rebuilt to GDS and signed off, then the own checks |
 | `make check-own` | scan shift, four-state reset, flat timing, clocks and utilization, notch, TopMetal2 spacing, power-up traces, load latency during a walk |
 | `make bank-outline`, `make top-outline` | the outlines that the placed bank and top ask for at 52%, against the settings |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
@@ -142,8 +137,7 @@ equivalence tools, their versions and the step each runs are listed in `tools/RE
 | `model/` | the protocol models |
 | `constraints/` | the constraints of both levels, by mode |
 | `flow/` | floorplan, grid, scan, clock, repair and routing scripts of each level |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations (`stq_top_eco` for release 1.2); `signoff/pending` lists what is open |
-| `eco/` | the release 1.2 patches of the RTL and the testbench |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists what is open |
 | `scripts/` | the own checks |
 | `tests/cases/` | model counterexamples, directed cases and the bad inputs that each own check fails on |
 | `doc/` | the plan (specification), the interface, the design review and the integration notes |
