@@ -17,7 +17,7 @@ CHECK_TOP_RESULTS  ?= build/top/results/ihp-sg13g2/stq_top/base
 CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
 CHECK_TOP_DEF      ?= $(CHECK_TOP_RESULTS)/6_final.def
 CHECK_SRAMS        := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-# The RTL and testbench that the simulations copy: the frozen ones, or the ECO's patched copies
+# The RTL and testbench that the simulations copy
 CHECK_RTL          ?= rtl
 CHECK_BENCH_DESIGN ?= designs/stq_top.json
 CHECK_MACRO_LEFS   := $(foreach sram,$(CHECK_SRAMS),$(call sram_lef,$(sram)))
@@ -49,23 +49,11 @@ check-own:
 	done; \
 	exit $$status
 
-# The same checks on the release 1.2 ECO: its layout, its sign-off run's parasitics and the patched RTL and
-# testbench. The bank is 1.1's.
-ECO_CHECK_RESULTS := build/top/results/ihp-sg13g2/stq_top/eco
-
-# The ECO's goals in flat timing are release 1.1's functional-mode margins less 50 ps (+0.482 and +0.076 ns). Its
-# chains must keep to one clock each, which the 1.1 layout did not (reported there, not failed).
-.PHONY: check-own-eco
-check-own-eco:
-	FLAT_GOAL_func="0.432 0.026" $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-own CHECKS_BUILD=build/checks_eco SCAN_CLOCK_MIX=fail \
-	  CHECK_TOP_RESULTS=$(ECO_CHECK_RESULTS) TOP_RESULTS=$(CURDIR)/$(ECO_CHECK_RESULTS) \
-	  CHECK_TOP_SIGNOFF=build/signoff/stq_top_eco CHECK_RTL=build/eco/src/rtl CHECK_BENCH_DESIGN=designs/stq_top_eco.json
-
 # SCAN SHIFT
 # The chains are traced on the netlist for their lengths, then the simulator shifts a pattern through all of
 # them. SCAN_EDIT names an edit script from tests/cases that breaks the netlist before the trace.
 SCAN_EDIT ?=
-SCAN_CLOCK_MIX ?=
+SCAN_CLOCK_MIX ?= fail
 
 define scan_check
 	rm -rf $(CHECKS_BUILD)/scan_$(1)
@@ -142,6 +130,9 @@ FLAT_SETTINGS = FLAT_LEVEL=$(FLAT_LEVEL) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LE
   FLAT_TOP_SPEF_SLOW=$(CHECK_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(CHECK_TOP_SPEF_FAST) \
   FLAT_BANK_SPEF_TYP=$(CHECK_BANK_SPEF_TYP) FLAT_TOP_SPEF_TYP=$(CHECK_TOP_SPEF_TYP) \
   FLAT_SDC=constraints/stq_$(FLAT_LEVEL).sdc FLAT_EDIT=$(FLAT_EDIT)
+
+# Release 1.3 holds the functional mode to release 1.2's flat margins less 50 ps (+0.473 and +0.090 ns).
+export FLAT_GOAL_func ?= 0.423 0.040
 
 .PHONY: check-flat
 check-flat:

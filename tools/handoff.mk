@@ -8,14 +8,10 @@ HANDOFF_RUN      = taskset -c $(HANDOFF_CPUS)
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow:$(CELL_LIB_SLOW) typ:$(CELL_LIB_TYP) fast:$(CELL_LIB_FAST)
 
-.PHONY: handoff handoff-1.1 handoff-write
+.PHONY: handoff handoff-write
 
-# The views of release 1.2 come from the ECO's database, with the 1.1 banks.
-handoff: bank-views eco-final
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-write TOP_RESULTS=$(ECO_RESULTS) TOP_NETLIST=$(ECO_NETLIST)
-
-handoff-1.1: bank-views top-final
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-write HANDOFF_DIR=build/handoff_1_1
+handoff: bank-views top-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-write
 
 # One session on a final database: log name, database, parasitics, libraries, mode, constraints, then what to write.
 define handoff_session
