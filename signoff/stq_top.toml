@@ -41,22 +41,22 @@ sources.VDD = [
   ["TopMetal1", 4271.76, 0.50], ["TopMetal1", 4347.36, 0.50], ["TopMetal1", 4422.96, 0.50], ["TopMetal1", 4498.56, 0.50],
   ["TopMetal1", 4574.16, 0.50], ["TopMetal1", 4649.76, 0.50], ["TopMetal1", 4725.36, 0.50], ["TopMetal1", 4800.96, 0.50],
   ["TopMetal1", 4876.56, 0.50], ["TopMetal1", 4952.16, 0.50], ["TopMetal1", 5027.76, 0.50], ["TopMetal1", 5103.36, 0.50],
-  ["TopMetal1", 5178.96, 0.50], ["TopMetal1", 5254.56, 0.50], ["TopMetal2", 5317.42, 48.52], ["TopMetal2", 5317.42, 124.12],
-  ["TopMetal2", 5317.42, 199.72], ["TopMetal2", 5317.42, 275.32], ["TopMetal2", 5317.42, 350.92], ["TopMetal2", 5317.42, 426.52],
-  ["TopMetal2", 5317.42, 502.12], ["TopMetal2", 5317.42, 577.72], ["TopMetal2", 5317.42, 653.32], ["TopMetal2", 5317.42, 728.92],
-  ["TopMetal2", 5317.42, 804.52], ["TopMetal2", 5317.42, 880.12], ["TopMetal2", 5317.42, 955.72], ["TopMetal2", 5317.42, 1031.32],
-  ["TopMetal2", 5317.42, 1106.92], ["TopMetal2", 5317.42, 1182.52], ["TopMetal2", 5317.42, 1258.12], ["TopMetal2", 5317.42, 1333.72],
-  ["TopMetal2", 5317.42, 1409.32], ["TopMetal2", 5317.42, 1484.92], ["TopMetal2", 5317.42, 1560.52], ["TopMetal2", 5317.42, 1636.12],
-  ["TopMetal2", 5317.42, 1711.72], ["TopMetal2", 5317.42, 1787.32], ["TopMetal2", 5317.42, 1862.92], ["TopMetal2", 5317.42, 1938.52],
-  ["TopMetal2", 5317.42, 2014.12], ["TopMetal2", 5317.42, 2089.72], ["TopMetal2", 5317.42, 2165.32], ["TopMetal2", 5317.42, 2240.92],
-  ["TopMetal2", 5317.42, 2316.52], ["TopMetal2", 5317.42, 2392.12], ["TopMetal2", 5317.42, 2467.72], ["TopMetal2", 5317.42, 2543.32],
-  ["TopMetal2", 5317.42, 2618.92], ["TopMetal2", 5317.42, 2646.00], ["TopMetal2", 5317.42, 2694.52], ["TopMetal2", 5317.42, 2770.12],
-  ["TopMetal2", 5317.42, 2845.72], ["TopMetal2", 5317.42, 2921.32], ["TopMetal2", 5317.42, 2996.92], ["TopMetal2", 5317.42, 3072.52],
-  ["TopMetal2", 5317.42, 3148.12], ["TopMetal2", 5317.42, 3223.72], ["TopMetal2", 5317.42, 3299.32], ["TopMetal2", 5317.42, 3374.92],
-  ["TopMetal2", 5317.42, 3450.52], ["TopMetal2", 5317.42, 3526.12], ["TopMetal2", 5317.42, 3601.72], ["TopMetal2", 5317.42, 3677.32],
-  ["TopMetal2", 5317.42, 3752.92], ["TopMetal2", 5317.42, 3828.52], ["TopMetal2", 5317.42, 3904.12], ["TopMetal2", 5317.42, 3979.72],
-  ["TopMetal2", 5317.42, 4055.32], ["TopMetal2", 5317.42, 4130.92], ["TopMetal2", 5317.42, 4206.52], ["TopMetal2", 5317.42, 4282.12],
-  ["TopMetal2", 5317.42, 4357.72], ["TopMetal2", 5317.42, 4433.32], ["TopMetal2", 5317.42, 4508.92], ["TopMetal2", 5317.42, 4538.00]
+  ["TopMetal1", 5178.96, 0.50], ["TopMetal1", 5254.56, 0.50], ["TopMetal2", 5325.10, 56.08], ["TopMetal2", 5325.10, 131.68],
+  ["TopMetal2", 5325.10, 207.28], ["TopMetal2", 5325.10, 282.88], ["TopMetal2", 5325.10, 358.48], ["TopMetal2", 5325.10, 434.08],
+  ["TopMetal2", 5325.10, 509.68], ["TopMetal2", 5325.10, 585.28], ["TopMetal2", 5325.10, 660.88], ["TopMetal2", 5325.10, 736.48],
+  ["TopMetal2", 5325.10, 812.08], ["TopMetal2", 5325.10, 887.68], ["TopMetal2", 5325.10, 963.28], ["TopMetal2", 5325.10, 1038.88],
+  ["TopMetal2", 5325.10, 1114.48], ["TopMetal2", 5325.10, 1190.08], ["TopMetal2", 5325.10, 1265.68], ["TopMetal2", 5325.10, 1341.28],
+  ["TopMetal2", 5325.10, 1416.88], ["TopMetal2", 5325.10, 1492.48], ["TopMetal2", 5325.10, 1568.08], ["TopMetal2", 5325.10, 1643.68],
+  ["TopMetal2", 5325.10, 1719.28], ["TopMetal2", 5325.10, 1794.88], ["TopMetal2", 5325.10, 1870.48], ["TopMetal2", 5325.10, 1946.08],
+  ["TopMetal2", 5325.10, 2021.68], ["TopMetal2", 5325.10, 2097.28], ["TopMetal2", 5325.10, 2172.88], ["TopMetal2", 5325.10, 2248.48],
+  ["TopMetal2", 5325.10, 2324.08], ["TopMetal2", 5325.10, 2399.68], ["TopMetal2", 5325.10, 2475.28], ["TopMetal2", 5325.10, 2550.88],
+  ["TopMetal2", 5325.10, 2626.48], ["TopMetal2", 5325.10, 2654.00], ["TopMetal2", 5325.10, 2702.08], ["TopMetal2", 5325.10, 2777.68],
+  ["TopMetal2", 5325.10, 2853.28], ["TopMetal2", 5325.10, 2928.88], ["TopMetal2", 5325.10, 3004.48], ["TopMetal2", 5325.10, 3080.08],
+  ["TopMetal2", 5325.10, 3155.68], ["TopMetal2", 5325.10, 3231.28], ["TopMetal2", 5325.10, 3306.88], ["TopMetal2", 5325.10, 3382.48],
+  ["TopMetal2", 5325.10, 3458.08], ["TopMetal2", 5325.10, 3533.68], ["TopMetal2", 5325.10, 3609.28], ["TopMetal2", 5325.10, 3684.88],
+  ["TopMetal2", 5325.10, 3760.48], ["TopMetal2", 5325.10, 3836.08], ["TopMetal2", 5325.10, 3911.68], ["TopMetal2", 5325.10, 3987.28],
+  ["TopMetal2", 5325.10, 4062.88], ["TopMetal2", 5325.10, 4138.48], ["TopMetal2", 5325.10, 4214.08], ["TopMetal2", 5325.10, 4289.68],
+  ["TopMetal2", 5325.10, 4365.28], ["TopMetal2", 5325.10, 4440.88], ["TopMetal2", 5325.10, 4516.48], ["TopMetal2", 5325.10, 4546.00]
 ]
 sources.VSS = [
   ["TopMetal1", 10.58, 0.50], ["TopMetal1", 33.76, 0.50], ["TopMetal1", 109.36, 0.50], ["TopMetal1", 184.96, 0.50],
@@ -76,22 +76,22 @@ sources.VSS = [
   ["TopMetal1", 4191.76, 0.50], ["TopMetal1", 4267.36, 0.50], ["TopMetal1", 4342.96, 0.50], ["TopMetal1", 4418.56, 0.50],
   ["TopMetal1", 4494.16, 0.50], ["TopMetal1", 4569.76, 0.50], ["TopMetal1", 4645.36, 0.50], ["TopMetal1", 4720.96, 0.50],
   ["TopMetal1", 4796.56, 0.50], ["TopMetal1", 4872.16, 0.50], ["TopMetal1", 4947.76, 0.50], ["TopMetal1", 5023.36, 0.50],
-  ["TopMetal1", 5098.96, 0.50], ["TopMetal1", 5174.56, 0.50], ["TopMetal1", 5250.16, 0.50], ["TopMetal2", 5317.42, 52.92],
-  ["TopMetal2", 5317.42, 128.52], ["TopMetal2", 5317.42, 204.12], ["TopMetal2", 5317.42, 279.72], ["TopMetal2", 5317.42, 355.32],
-  ["TopMetal2", 5317.42, 430.92], ["TopMetal2", 5317.42, 506.52], ["TopMetal2", 5317.42, 582.12], ["TopMetal2", 5317.42, 657.72],
-  ["TopMetal2", 5317.42, 733.32], ["TopMetal2", 5317.42, 808.92], ["TopMetal2", 5317.42, 884.52], ["TopMetal2", 5317.42, 960.12],
-  ["TopMetal2", 5317.42, 1035.72], ["TopMetal2", 5317.42, 1111.32], ["TopMetal2", 5317.42, 1186.92], ["TopMetal2", 5317.42, 1262.52],
-  ["TopMetal2", 5317.42, 1338.12], ["TopMetal2", 5317.42, 1413.72], ["TopMetal2", 5317.42, 1489.32], ["TopMetal2", 5317.42, 1564.92],
-  ["TopMetal2", 5317.42, 1640.52], ["TopMetal2", 5317.42, 1716.12], ["TopMetal2", 5317.42, 1791.72], ["TopMetal2", 5317.42, 1867.32],
-  ["TopMetal2", 5317.42, 1942.92], ["TopMetal2", 5317.42, 2018.52], ["TopMetal2", 5317.42, 2094.12], ["TopMetal2", 5317.42, 2169.72],
-  ["TopMetal2", 5317.42, 2245.32], ["TopMetal2", 5317.42, 2320.92], ["TopMetal2", 5317.42, 2396.52], ["TopMetal2", 5317.42, 2472.12],
-  ["TopMetal2", 5317.42, 2547.72], ["TopMetal2", 5317.42, 2623.32], ["TopMetal2", 5317.42, 2698.92], ["TopMetal2", 5317.42, 2774.52],
-  ["TopMetal2", 5317.42, 2850.12], ["TopMetal2", 5317.42, 2925.72], ["TopMetal2", 5317.42, 3001.32], ["TopMetal2", 5317.42, 3076.92],
-  ["TopMetal2", 5317.42, 3152.52], ["TopMetal2", 5317.42, 3228.12], ["TopMetal2", 5317.42, 3303.72], ["TopMetal2", 5317.42, 3379.32],
-  ["TopMetal2", 5317.42, 3454.92], ["TopMetal2", 5317.42, 3530.52], ["TopMetal2", 5317.42, 3606.12], ["TopMetal2", 5317.42, 3681.72],
-  ["TopMetal2", 5317.42, 3757.32], ["TopMetal2", 5317.42, 3832.92], ["TopMetal2", 5317.42, 3908.52], ["TopMetal2", 5317.42, 3984.12],
-  ["TopMetal2", 5317.42, 4059.72], ["TopMetal2", 5317.42, 4135.32], ["TopMetal2", 5317.42, 4210.92], ["TopMetal2", 5317.42, 4286.52],
-  ["TopMetal2", 5317.42, 4362.12], ["TopMetal2", 5317.42, 4437.72], ["TopMetal2", 5317.42, 4513.32], ["TopMetal2", 5317.42, 4546.00]
+  ["TopMetal1", 5098.96, 0.50], ["TopMetal1", 5174.56, 0.50], ["TopMetal1", 5250.16, 0.50], ["TopMetal2", 5325.10, 60.48],
+  ["TopMetal2", 5325.10, 136.08], ["TopMetal2", 5325.10, 211.68], ["TopMetal2", 5325.10, 287.28], ["TopMetal2", 5325.10, 362.88],
+  ["TopMetal2", 5325.10, 438.48], ["TopMetal2", 5325.10, 514.08], ["TopMetal2", 5325.10, 589.68], ["TopMetal2", 5325.10, 665.28],
+  ["TopMetal2", 5325.10, 740.88], ["TopMetal2", 5325.10, 816.48], ["TopMetal2", 5325.10, 892.08], ["TopMetal2", 5325.10, 967.68],
+  ["TopMetal2", 5325.10, 1043.28], ["TopMetal2", 5325.10, 1118.88], ["TopMetal2", 5325.10, 1194.48], ["TopMetal2", 5325.10, 1270.08],
+  ["TopMetal2", 5325.10, 1345.68], ["TopMetal2", 5325.10, 1421.28], ["TopMetal2", 5325.10, 1496.88], ["TopMetal2", 5325.10, 1572.48],
+  ["TopMetal2", 5325.10, 1648.08], ["TopMetal2", 5325.10, 1723.68], ["TopMetal2", 5325.10, 1799.28], ["TopMetal2", 5325.10, 1874.88],
+  ["TopMetal2", 5325.10, 1950.48], ["TopMetal2", 5325.10, 2026.08], ["TopMetal2", 5325.10, 2101.68], ["TopMetal2", 5325.10, 2177.28],
+  ["TopMetal2", 5325.10, 2252.88], ["TopMetal2", 5325.10, 2328.48], ["TopMetal2", 5325.10, 2404.08], ["TopMetal2", 5325.10, 2479.68],
+  ["TopMetal2", 5325.10, 2555.28], ["TopMetal2", 5325.10, 2630.88], ["TopMetal2", 5325.10, 2706.48], ["TopMetal2", 5325.10, 2782.08],
+  ["TopMetal2", 5325.10, 2857.68], ["TopMetal2", 5325.10, 2933.28], ["TopMetal2", 5325.10, 3008.88], ["TopMetal2", 5325.10, 3084.48],
+  ["TopMetal2", 5325.10, 3160.08], ["TopMetal2", 5325.10, 3235.68], ["TopMetal2", 5325.10, 3311.28], ["TopMetal2", 5325.10, 3386.88],
+  ["TopMetal2", 5325.10, 3462.48], ["TopMetal2", 5325.10, 3538.08], ["TopMetal2", 5325.10, 3613.68], ["TopMetal2", 5325.10, 3689.28],
+  ["TopMetal2", 5325.10, 3764.88], ["TopMetal2", 5325.10, 3840.48], ["TopMetal2", 5325.10, 3916.08], ["TopMetal2", 5325.10, 3991.68],
+  ["TopMetal2", 5325.10, 4067.28], ["TopMetal2", 5325.10, 4142.88], ["TopMetal2", 5325.10, 4218.48], ["TopMetal2", 5325.10, 4294.08],
+  ["TopMetal2", 5325.10, 4369.68], ["TopMetal2", 5325.10, 4445.28], ["TopMetal2", 5325.10, 4520.88], ["TopMetal2", 5325.10, 4554.00]
 ]
 
 

@@ -31,12 +31,14 @@ export LAYER_PARASITICS_FILE = $(BANK_FLOW_DIR)/wire_rc.tcl
 # In a trial in a 703.92 um outline the bank placed 335,758 um2 of cells, which gives 357,480 um2 at the end
 # and a core of 1,290,400 um2, or 690.20 um, so 183 rows of 3.78 um (51.9% at the end, est.). In these 183 rows
 # it places 342,292 um2, which asks for 185 rows, within the two rows that the settings may stand off, and the
-# final layout fills 52.8% of the core (r22). The rows start at y = 3.78 um, the first point of the row grid
-# inside the core. The vias from the last rail up to the TopMetal1 supply pins reach 0.63 um above
-# it, so the die ends two tracks above the last row, 3.78 + 183 x 3.78 + 0.84 = 696.36 um, and the core one
+# final layout fills 52.8% of the core (r22). Release 1.3's spares and their share of repair took the final
+# layout in 183 rows to 54.0%, and its placement asks for 186 rows. Three more rows would put the top's bounding
+# box over its cap, so the bank takes two, 185 rows. The rows start at y = 3.78 um, the first point of the row
+# grid inside the core. The vias from the last rail up to the TopMetal1 supply pins reach 0.63 um above
+# it, so the die ends two tracks above the last row, 3.78 + 185 x 3.78 + 0.84 = 703.92 um, and the core one
 # track below that, so that the edge rails and the supply pins over them stay inside the die.
-export DIE_AREA        = 0 0 1870 696.36
-export CORE_AREA       = 0 0.42 1870 695.94
+export DIE_AREA        = 0 0 1870 703.92
+export CORE_AREA       = 0 0.42 1870 703.50
 export MAKE_TRACKS     = $(BANK_FLOW_DIR)/tracks.tcl
 export PRE_FLOORPLAN_TCL  = $(BANK_FLOW_DIR)/keep_repeaters.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
@@ -58,7 +60,7 @@ export PDN_TCL         = $(BANK_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(BANK_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BANK_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(BANK_FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE AND REPAIR
@@ -70,8 +72,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BANK_FLOW_DIR)/post_cts.tcl
 export BANK_SDC_FILE          = $(SDC_FILE)
 # Hold into the SRAM inputs needs a margin, and 0.1 ns left 0.029 ns at the fast corner, both alone and in
-# flat timing (r09). The bank keeps more in hand, so that flat timing across both levels keeps a margin too.
-export HOLD_SLACK_MARGIN      = 0.13
+# flat timing (r09). Release 1.3 must keep 1.2's hold less 50 ps (+0.084 ns), and with spares sign-off read
+# 0.008 ns under the flow's margin of 0.13 ns, so 0.11 ns leaves about +0.10 ns.
+export HOLD_SLACK_MARGIN      = 0.11
 # The line SRAMs' read path into the drain's output register passes a two-way select, and with 0.05 ns in hand
 # it ended at +0.50 ns at sign-off, short of the +0.68 ns that release 1.0 keeps. Sign-off reads about 0.15 ns
 # better than the flow's estimate there, so setup repair keeps 0.55 ns in hand.
@@ -84,8 +87,9 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(BANK_FLOW_DIR)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/antenna_guard.tcl
 # Timing is repaired once more on the extracted, routed bank. With 0.85 ns in hand there, sign-off read +0.674 ns,
-# with 1.0 ns +0.734 ns, and with 1.2 ns and area spent more freely +0.742 ns. The pin vias are laid around it.
-export ROUTED_SETUP_MARGIN   = 1.2
+# with 1.0 ns +0.734 ns, and with 1.2 ns and area spent more freely +0.742 ns. Release 1.3 must keep 1.2's setup
+# less 50 ps (+0.692 ns), and its spares take area, so 1.0 ns serves. The pin vias are laid around it.
+export ROUTED_SETUP_MARGIN   = 1.0
 export BANK_PIN_VIAS         = $(BANK_FLOW_DIR)/pin_vias.tcl
 export POST_DETAIL_ROUTE_TCL = $(REPO_DIR)/tools/bank_route_repair.tcl
 

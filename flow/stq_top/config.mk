@@ -14,14 +14,14 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # The L follows the bank's abstract and the placed top (make top-outline, flow/stq_top/derive_outline.tcl). Each
-# arm holds two banks 25 supply pitches (1890 um) apart between 20.16 um margins. The bank is 696.36 um deep, so
-# the south arm is 737.10 um high (rounded up to the row grid) and the east arm 736.80 um wide (rounded up to the
-# site grid). The corner region lies east of the south arm's near bank and its 30 um channel. The top placed
-# 548,266 um2 of cells there, which grow to about 577,900 um2 after routing (x1.054, measured on the line-supply
-# top). At 52% the region needs 1507.66 um, so it is 1507.76 x 737.10 um, the notch of release 1.0 (4443.84 x
-# 3814.02 um) widens by 137.28 um to 4581.12 um, the inner corner moves to (4581.12, 737.10), and the bounding box
-# is 5317.92 x 4551.12 um (24.20 mm2).
-export DIE_AREA = 0 0 5317.92 0 5317.92 4551.12 4581.12 4551.12 4581.12 737.10 0 737.10
+# arm holds two banks 25 supply pitches (1890 um) apart between 20.16 um margins. The bank of release 1.3 is
+# 703.92 um deep, so the south arm is 744.66 um high (rounded up to the row grid) and the east arm 744.48 um wide
+# (rounded up to the site grid). The corner region lies east of the south arm's near bank and its 30 um channel.
+# Release 1.1 sized it at 52% to 1507.76 um, which widened the notch of release 1.0 (4443.84 x 3814.02 um) by
+# 137.28 um to 4581.12 um. The 1.3 top with its spares placed 557,845 um2 there, which asks for 1518.42 um, within
+# the 1% of the region's width that the notch may stand off, so the notch stays at 4581.12 um. The inner corner
+# is at (4581.12, 744.66) and the bounding box is 5325.60 x 4558.68 um (24.28 mm2, cap 24.30 mm2).
+export DIE_AREA = 0 0 5325.60 0 5325.60 4558.68 4581.12 4558.68 4581.12 744.66 0 744.66
 export CORE_AREA = $(DIE_AREA)
 export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(DESIGN_DIR)/layers.tcl

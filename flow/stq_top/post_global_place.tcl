@@ -1,3 +1,6 @@
-# Reset stages move to their sinks before the chains are stitched by location.
+# Reset stages move to their sinks before the chains are stitched by location. Spare modules join the chains,
+# so they come in before the stitch too.
 source [file join [file dirname [info script]] reset_stages.tcl]
+source [file join [file dirname [info script]] spare_plan.tcl]
+source [file join [file dirname [info script]] .. spares insert.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -35,7 +35,7 @@ proc clock_source {net} {
   return ""
 }
 
-# The flip-flop that alone reads this one's output on its data pin, if any
+# The flip-flop of the same clock that alone reads this one's output on its data pin, if any
 proc follower {inst} {
   set sinks {}
   foreach pin {Q Q_N} {
@@ -56,10 +56,15 @@ proc follower {inst} {
     return ""
   }
   set reader [[lindex $sinks 0] getInst]
-  if {[[[lindex $sinks 0] getMTerm] getName] eq "D" && [$reader findITerm SCD] ne "NULL" && $reader ne $inst} {
-    return $reader
+  if {[[[lindex $sinks 0] getMTerm] getName] ne "D" || [$reader findITerm SCD] eq "NULL" || $reader eq $inst} {
+    return ""
   }
-  return ""
+  # A reader of the other clock is a synchronizer's first stage. It stays in its own clock's chain, since a
+  # chain that changes clock needs a lockup latch.
+  if {[clock_source [[$reader findITerm CLK] getNet]] ne [clock_source [[$inst findITerm CLK] getNet]]} {
+    return ""
+  }
+  return $reader
 }
 
 # Net at the inner end of a run of port buffers
