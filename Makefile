@@ -5,6 +5,7 @@ include model/model.mk
 include tools/checks.mk
 include tools/throughput.mk
 include tools/handoff.mk
+include tools/metal_eco.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -26,7 +27,7 @@ top-early-synth: bank-views $(TOP_NETLIST)
 	$(SIGNOFF_EXE) run signoff/stq_top.toml --early $(TOP_NETLIST) -j 4 --out $(SIGNOFF_OUT)/stq_top.early
 
 # CONTINUOUS INTEGRATION
-ci: bench bank-ci bank-equiv bank-early top-early-synth
+ci: bench bank-ci bank-equiv bank-early top-early-synth top-ci
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off in its default folder (which the top's levels check and the own

@@ -61,7 +61,7 @@ BANK_STAGE_INPUTS := \
   2_2_floorplan_macro:$(BANK_SETTINGS)\#MACROS_AND_ROWS,$(BANK_HOOKS)/macros.tcl,$(BANK_HOOKS)/regions.tcl \
   2_3_floorplan_tapcell:$(BANK_HOOKS)/rows.tcl \
   2_4_floorplan_pdn:$(BANK_SETTINGS)\#POWER_GRID,$(BANK_HOOKS)/pdn.tcl \
-  3_3_place_gp:$(BANK_SETTINGS)\#PLACEMENT,$(BANK_HOOKS)/scan_stitch.tcl,$(BANK_HOOKS)/route_layers.tcl \
+  3_3_place_gp:$(BANK_SETTINGS)\#PLACEMENT,$(BANK_HOOKS)/post_global_place.tcl,$(BANK_HOOKS)/spare_plan.tcl,flow/spares/insert.tcl,$(BANK_HOOKS)/scan_stitch.tcl,$(BANK_HOOKS)/route_layers.tcl \
   3_4_place_resized:$(BANK_HOOKS)/place_repair.tcl \
   4_1_cts:$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/pre_cts.tcl,$(BANK_HOOKS)/post_cts.tcl,$(BANK_SDC) \
   5_1_grt:$(BANK_SETTINGS)\#ROUTING,$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/route_layers.tcl,$(BANK_HOOKS)/antenna_guard.tcl \
@@ -214,9 +214,11 @@ bank-views: bank-final
 	  $(BANK_VIEW_DIR)/stq_bank_slow.lib $(BANK_VIEW_DIR)/stq_bank_fast.lib $(BANK_VIEW_DIR)/stq_bank_typ.lib
 
 # The CI target: the flow through global placement and the detailed placement that makes it legal, then the
-# floorplan and constraint checks on it.
+# floorplan and constraint checks and the spare modules' check on it.
 bank-ci: bank-place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) bank-check
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-spares-bank CHECK_BANK_DEF=$(BANK_BUILD)/stq_bank_placed.def \
+	  CHECKS_BUILD=$(BANK_BUILD)/checks_placed
 
 BANK_CHECK_DEF ?= $(BANK_BUILD)/stq_bank_placed.def
 bank-check:

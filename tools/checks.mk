@@ -41,7 +41,7 @@ endef
 # Every check runs, one after the other, and any failure fails the whole.
 check-own:
 	status=0; \
-	for target in check-scan check-reset check-flat check-clocks check-powerup check-probe; do \
+	for target in check-scan check-spares check-reset check-flat check-clocks check-powerup check-probe; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	for target in top-notch top-tm2; do \
@@ -76,6 +76,29 @@ check-scan-bank:
 
 check-scan-top:
 	$(call scan_check,top,$(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST),stq_top,5,-DSCAN_TOP)
+
+# SPARE CELLS
+# Spare modules of a layout by kind, their tie-offs and open outputs, and the distance from each control register
+# to its nearest module, against the level's spare plan. SPARE_EDIT names an edit script from tests/cases that
+# breaks the layout before the check.
+SPARE_EDIT ?=
+CHECK_TOP_LEFS = $(CHECK_MACRO_LEFS) $(CHECK_BANK_LEF)
+
+define spare_check
+	mkdir -p $(CHECKS_BUILD)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(4)" SPARE_DEF=$(2) SPARE_PLAN=$(3) SPARE_EDIT=$(SPARE_EDIT) \
+	  $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads 1 scripts/spare_check.tcl > $(CHECKS_BUILD)/spares_$(1).log 2>&1 || true
+	$(call check_result,$(CHECKS_BUILD)/spares_$(1).log,spare check)
+endef
+
+.PHONY: check-spares check-spares-bank check-spares-top
+check-spares: check-spares-bank check-spares-top
+
+check-spares-bank:
+	$(call spare_check,bank,$(CHECK_BANK_DEF),flow/stq_bank/spare_plan.tcl,$(CHECK_MACRO_LEFS))
+
+check-spares-top:
+	$(call spare_check,top,$(CHECK_TOP_DEF),flow/stq_top/spare_plan.tcl,$(CHECK_TOP_LEFS))
 
 # FOUR-STATE RESET
 # The top from unknown state with both resets at their minimum lengths, on a copy of the RTL and on the routed

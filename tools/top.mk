@@ -46,7 +46,8 @@ TOP_STAGE_HOOKS = \
   2_4_floorplan_pdn:$(TOP_HOOKS)/pdn.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/post_pdn.tcl \
   2_4_floorplan_pdn:$(TOP_HOOKS)/south_feed.tcl 2_4_floorplan_pdn:$(TOP_HOOKS)/outer_margins.tcl \
   3_3_place_gp:$(TOP_HOOKS)/post_global_place.tcl 3_3_place_gp:$(TOP_HOOKS)/reset_stages.tcl \
-  3_3_place_gp:$(TOP_HOOKS)/reset_find.tcl 3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
+  3_3_place_gp:$(TOP_HOOKS)/reset_find.tcl 3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl \
+  3_3_place_gp:$(TOP_HOOKS)/spare_plan.tcl 3_3_place_gp:$(TOP_ROOT)/flow/spares/insert.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
   5_1_grt:$(TOP_HOOKS)/bank_antennas.tcl 2_1_floorplan:$(TOP_HOOKS)/layers.tcl \
   5_2_route:$(TOP_ROOT)/tools/top_route_repair.tcl 2_3_floorplan_tapcell:$(TOP_HOOKS)/rows.tcl
 
@@ -100,6 +101,12 @@ top-place: top-floorplan
 	$(top_stage_stamps)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-def TOP_STAGE=3_6_place_repair_timing
+
+# The CI target: the top through detailed placement, and the spare modules' check on it.
+.PHONY: top-ci
+top-ci: top-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-spares-top CHECK_TOP_DEF=$(TOP_RESULTS)/3_place.def \
+	  CHECKS_BUILD=$(TOP_BUILD)/checks_placed
 
 # CLOCK TREE AND ROUTING
 # Each stage keeps its database and DEF. The GDS waits for the bank's own GDS.
