@@ -18,7 +18,12 @@ last variant of run r19, on which release 1.1 is built. Q1 was found while the
 release 1.2 change was planned, and Q2 to Q8 came from a fresh review of that
 change, given only the requirements, the plan and the change (its interface,
 the RTL patch and the ECO's scripts and layouts), with simulations of a patched
-copy and the reviewer's own timing of the ECO's layouts. A run named in the last
+copy and the reviewer's own timing of the ECO's layouts. Findings S1 to S6 came
+from a fresh review of the spare cells of release 1.3, given only the
+requirements, the plan and the change (the insertion, the spare plans, the own
+check, the outline change, the stitch change and the metal-only ECO with its
+trial), with the built layouts and the bank's sign-off reports to read and the
+reviewer's own scripts on them. A run named in the last
 column is a run of the testbench, a case replayed by its traces run, or a layout
 run of the run records. The directed cases of the review's faults
 (``review_faults/...``) are replayed on the RTL and on a copy patched with the
@@ -682,3 +687,75 @@ fault, which must show in the testbench's verdict or in the bank's state.
        it for them. A repair runs only on endpoints that the ECO left below the
        1.1 repair's margins, with every start cell and untouched net held.
      - sign-off of the ECO (r24)
+   * - S1
+     - The bank deepened to 703.92 um and the L to 5325.60 x 4558.68 um, but
+       the plan's Cost and Floorplan sections, the integration notes and this
+       table still gave 696.36 um, 24.20 mm2 and the notch from (0, 737.10).
+       A core pair placed on the documented notch would overlap the south arm
+       by 7.56 um. The top's box is then 22,294 um2 under its cap, so the top's
+       cap, not the bank's, binds the bank at 185 rows.
+     - blocks a requirement
+     - The plan's Floorplan and Spare cells sections and the integration notes
+       give the 1.3 outline from the built layout, and say that the top's cap
+       binds the bank's depth.
+     - ``make top-outline`` and the bank's floorplan check on the 1.3 layouts,
+       and the integration figures of the release run (r25)
+   * - S2
+     - The trial rewired gates only: a spare flip-flop's D was driven, but its
+       Q still reached only the scan chain, and the scratch configuration ran
+       frozen, routing, antenna, drc and lvs alone. LVS compares the layout
+       with the netlist written from the same edited database, so a trial that
+       inverted AWQOS[0] would have passed. The own spare check failed on the
+       trial's layout, since the used spares are no longer tied.
+     - likely miss
+     - The trial makes the module's second flip-flop a copy of a plain CSR
+       register (the same data, reset and clock, half of its loads), and the
+       scratch configuration, written from the top's, also runs equiv, rtl,
+       slack, electrical, clocks and crossings. The spare check takes the
+       change list and frees the spares that it names. The plan gives what a
+       register made from a spare needs in each mode and the bank's path.
+     - the trial's scratch sign-off and the spare check on its layout (r25)
+   * - S3
+     - Spare flip-flops have RESET_B tied high, and most leaves of the bank's
+       reset tree are full: from five modules the nearest reset net with room
+       was 172 to 431 um away, so a flag made from such a spare would need a
+       long reset wire or stay unreset against the rule that ``rst_n`` alone
+       clears every ``clk`` register.
+     - risk
+     - The spread modules sit among flip-flops, and a used spare takes its
+       reset through the module's ``buf_8`` where the net is far. The own check
+       measures the nearest reset net of each module's domain with room and
+       holds it to 250 um.
+     - the spare check on both final layouts: bank 98.2 um, top 63.8 um (r25)
+   * - S4
+     - The bank's input unit, whose port registers sit at the port edge, was no
+       control unit of the plan, and 22 of its registers lay over 300 um from a
+       module (358 um at most).
+     - risk
+     - ``u_in`` gets two modules of its own, and its registers count in the
+       check's reach.
+     - the spare check on the final bank (r25)
+   * - S5
+     - The tree builder made an 11-buffer branch for six spare flip-flops in the
+       bank's empty corners, 70 uW for nothing, and the plan gave the spares'
+       clock power as 0.6 mW without a source.
+     - risk
+     - Spread modules go to flip-flops, not to empty rows, so their flip-flops
+       share leaves with real sinks. The check counts leaves that clock spares
+       alone against the plan (none at the top, at most one a module in the
+       bank, whose root has few ungated sinks), and the plan gives the clock
+       power from the sign-off power of the bank.
+     - the spare check on both final layouts and the sign-off power (r25)
+   * - S6
+     - The spare check passed a resized spare flip-flop, a spare clocked from
+       behind a clock gate and a scan enable tied low, because it took kinds
+       from instance names and accepted any clock net. The release build then
+       showed repair upsizing a spare flip-flop at the top.
+     - likely miss
+     - Kinds come from the masters. CLK must reach the module's clock port
+       through buffers and inverters only, SCE the ``scan_en`` port, and a tie
+       may serve only its own module. The spare flip-flops are held by
+       dont_touch as the gates are, except while the tree builder joins their
+       clock pins.
+     - ``tests/cases/spares_resized.tcl``, ``spares_gated_clock.tcl`` and
+       ``spares_scan_enable_tied.tcl``, each failing the check alone (r25)

@@ -2,8 +2,8 @@
 humphreys-stq integration notes
 ===============================
 
-humphreys-stq is delivered as one hard macro, ``stq_top``, an L of 5317.92 x
-4551.12 um that wraps the core pair in its northwest notch. The top holds the
+humphreys-stq is delivered as one hard macro, ``stq_top``, an L of 5325.60 x
+4558.68 um that wraps the core pair in its northwest notch. The top holds the
 request port, the store bypass, the interval tracker, the AXI4 write master and
 the AHB-Lite registers in its corner region, and four instances of the hardened
 bank partition ``stq_bank`` in its two arms. Its function and ports are
@@ -96,7 +96,7 @@ libraries loaded. The top's views are written in the functional mode. The
 shift mode at 25 MHz is left to the netlists, parasitics and shift constraints.
 The top's abstract is the router's, with every layer in use blocked, then cut
 back to the L so that no obstruction lies over the notch. Its size is the
-bounding box of 5317.92 x 4551.12 um, so the chip's placer must allow the core
+bounding box of 5325.60 x 4558.68 um, so the chip's placer must allow the core
 pair inside that box.
 
 No view is committed. Every one is rebuilt from a clean checkout with the
@@ -175,7 +175,7 @@ is installed.
      - External delay (ns)
      - Left inside the top (ns)
    * - north edge of the south arm, west from the inner corner (4581.12,
-       737.10)
+       744.66)
      - ``core_req_valid``, ``core_req_store``, ``core_req_addr``,
        ``core_req_data``, ``core_req_strb``, ``core_req_close``,
        ``core_rsp_data``
@@ -417,16 +417,16 @@ No chain inverts its data. They shift at 25 MHz with ``scan_en`` and
 Outline and notch
 =================
 
-The top is an L in a bounding box of 5317.92 x 4551.12 um (24.20 mm2) with its
-origin at the southwest corner. Its outline is the polygon 0 0, 5317.92 0,
-5317.92 4551.12, 4581.12 4551.12, 4581.12 737.10, 0 737.10 (um). The south arm
-is 737.10 um high and the east arm 736.80 um wide. The notch, from (0, 737.10)
-to (4581.12, 4551.12), 4581.12 x 3814.02 um, belongs to the core pair. No wire,
+The top is an L in a bounding box of 5325.60 x 4558.68 um (24.28 mm2) with its
+origin at the southwest corner. Its outline is the polygon 0 0, 5325.60 0,
+5325.60 4558.68, 4581.12 4558.68, 4581.12 744.66, 0 744.66 (um). The south arm
+is 744.66 um high and the east arm 744.48 um wide. The notch, from (0, 744.66)
+to (4581.12, 4558.68), 4581.12 x 3814.02 um, belongs to the core pair. No wire,
 via, pin, cell or row of the top lies in it, which the notch check confirms on
 the final layout. The abstract's size is the bounding box, and its
 obstructions cover the L alone, so the core pair can be placed and routed in
 the notch. The top's pins for the core pair and the checker lie on the two
-inner edges within 160 um of the inner corner (4581.12, 737.10), as the table
+inner edges within 160 um of the inner corner (4581.12, 744.66), as the table
 in Ports of the top gives.
 
 .. list-table::
@@ -438,23 +438,23 @@ in Ports of the top gives.
      - Orientation
    * - ``u_bank0`` (far, south arm)
      - (20.16, 20.16)
-     - 1870 x 696.36
+     - 1870 x 703.92
      - R0
    * - ``u_bank1`` (near, south arm)
      - (1910.16, 20.16)
-     - 1870 x 696.36
+     - 1870 x 703.92
      - R0
    * - corner region
      - (3810.16, 0)
-     - 1507.76 x 737.10
+     - 1515.44 x 744.66
      -
    * - ``u_bank2`` (near, east arm)
-     - (4601.28, 766.92)
-     - 696.36 x 1870
+     - (4601.28, 774.48)
+     - 703.92 x 1870
      - R270
    * - ``u_bank3`` (far, east arm)
-     - (4601.28, 2656.92)
-     - 696.36 x 1870
+     - (4601.28, 2664.48)
+     - 703.92 x 1870
      - R270
 
 The banks of each arm stand 1890 um apart, 25 supply-pin pitches, with 20 um
@@ -536,7 +536,8 @@ Partition abstract and timing views
 ===================================
 
 The bank's abstract is written from its routed database. It is 1870 x
-696.36 um in release 1.1 (1870 x 640 um in release 1.0). Its signal pins are
+703.92 um in release 1.3 (1870 x 696.36 um in releases 1.1 and 1.2, 1870 x 640
+um in release 1.0). Its signal pins are
 0.62 um boxes on Metal3 and Metal4 at one place, 0.84 um apart on the east and
 west edges, so a pin is reached in its preferred direction in R0 and in R270.
 They stack down from the highest track below the north edge in the same order

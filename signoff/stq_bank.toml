@@ -28,7 +28,9 @@ files = ["rtl/stq_sync.sv", "rtl/stq_req_port.sv", "rtl/stq_bypass.sv", "rtl/stq
          "rtl/stq_ahb_slave.sv", "rtl/stq_csr.sv", "rtl/stq_top.sv",
          "tb/stq_tb_pkg.sv", "tb/stq_tb_interval.sv", "tb/stq_tb_model.sv", "tb/stq_tb_core.sv", "tb/stq_tb_checker.sv",
          "tb/stq_tb_axi_slave.sv", "tb/stq_tb_ahb_master.sv", "tb/stq_tb.sv",
-         "tests/cases/probe_walks/director.sv"]
+         "tests/cases/probe_walks/director.sv",
+         # Every bank's drain lines ahead of its done reports, and the core port waits of a case
+         "tests/cases/bank_survivors/report_order.sv", "tests/cases/bank_survivors/stall_free.sv"]
 plusargs = [
   # A drain gives the SRAM ports to stores that wait for a clear, which stops a faulty bank.
   "+test=traces +trace=ports_yield_retired.txt",
@@ -100,7 +102,14 @@ plusargs = [
   # Loads to bank 2 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
   "+test=traces +trace=probe_walks/sweep_bank2.txt +probe_fail_after=60",
   # Loads to bank 3 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
-  "+test=traces +trace=probe_walks/sweep_bank3.txt +probe_fail_after=60"
+  "+test=traces +trace=probe_walks/sweep_bank3.txt +probe_fail_after=60",
+  # BANK SURVIVOR CASES
+  # A drain ends with its last line in flight behind a held output register, and reports once that line is in drn_*.
+  "+test=traces +trace=bank_survivors/report_last_line.txt",
+  # Two bursts of stores reach a draining bank, which gives way to them, so the core port never waits.
+  "+test=traces +trace=bank_survivors/yield_burst.txt +stall_free_requests=77",
+  # Stores keep seven or more waiting in a draining bank, which goes on giving way, so the core port never waits.
+  "+test=traces +trace=bank_survivors/yield_full_queue.txt +stall_free_requests=90"
 ]
 
 [[macro]]

@@ -28,6 +28,34 @@ proc find_net {name} {
   return $net
 }
 
+# The kit's fanout limit of 8 holds for every net that an edit gives a new load.
+proc room_for_one {net} {
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
+  if {$loads >= 8} {
+    error "eco: [$net getName] already drives $loads pins, the fanout limit"
+  }
+}
+
+# Port that drives a net through buffers and inverters only
+proc free_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc touch {net} {
   dict set ::touched [$net getName] $net
   $net setDoNotTouch 0
@@ -52,6 +80,7 @@ proc eco_untie {inst_name pin net_name} {
     error "eco: $inst_name/$pin is not on a tie net"
   }
   set net [find_net $net_name]
+  room_for_one $net
   $inst setDoNotTouch 0
   touch $old
   touch $net
@@ -103,6 +132,7 @@ proc eco_move {inst_name pin net_name} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   set net [find_net $net_name]
+  room_for_one $net
   touch $old
   touch $net
   $iterm disconnect

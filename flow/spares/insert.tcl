@@ -54,8 +54,16 @@ proc spare_inside {x y boxes} {
 proc spare_snap {x y strips} {
   set best ""
   set best_gap 0
+  lassign [lindex $::spare_inner 0] inner_xl inner_yl inner_xh inner_yh
   foreach row $::spare_rows {
     lassign $row xl yl xh yh
+    if {!$strips} {
+      set xl [expr {max($xl, $inner_xl)}]
+      set xh [expr {min($xh, $inner_xh)}]
+      if {$xl >= $xh} {
+        continue
+      }
+    }
     set px [expr {min(max($x, $xl), $xh - 1)}]
     set py [expr {($yl + $yh) / 2}]
     if {[spare_inside $px $py $::spare_keepouts]} {
@@ -138,8 +146,8 @@ proc spare_nearest {x y places} {
 
 # PLACES
 # Each control unit's modules go to the centres of its registers' clusters. Then, one by one, modules go to the
-# control register farthest from every module so far, and the spread modules to the grid point farthest from
-# them all.
+# control register farthest from every module so far, and the spread modules to the flip-flop of any unit
+# farthest from them all.
 set ::spare_places {}
 foreach unit $::spare_units {
   lassign $unit pattern count clock
@@ -156,36 +164,42 @@ foreach unit $::spare_units {
   }
 }
 
-# Grid points 20 um apart along every fifth row.
-set pitch [spare_dbu 20.0]
+# Spread modules go only where flip-flops are, so that their flip-flops share the tree's leaves with real
+# sinks instead of taking a branch of their own.
 set candidates {}
-set row_index 0
-foreach row $::spare_rows {
-  lassign $row xl yl xh yh
-  if {[incr row_index] % 5} {
-    continue
-  }
-  set y [expr {($yl + $yh) / 2}]
-  for {set x [expr {$xl + $pitch / 2}]} {$x < $xh} {incr x $pitch} {
-    if {![spare_inside $x $y $::spare_blockages] && ![spare_inside $x $y $::spare_keepouts] &&
-        [spare_inside $x $y $::spare_inner]} {
-      lappend candidates [list $x $y]
-    }
+foreach register [spare_registers *] {
+  lassign $register x y
+  if {![spare_inside $x $y $::spare_blockages] && ![spare_inside $x $y $::spare_keepouts] &&
+      [spare_inside $x $y $::spare_inner]} {
+    lappend candidates $register
   }
 }
+
 # Farthest-point picks: first among the control registers, then over the grid.
+# A point whose nearest usable row brings no module closer to it is passed over.
 proc spare_farthest_pick {points count clock kind} {
-  for {set i 0} {$i < $count} {incr i} {
-    set best ""
+  set placed 0
+  while {$placed < $count && [llength $points]} {
+    set best -1
     set best_gap -1
-    foreach point $points {
-      set gap [spare_nearest {*}$point $::spare_places]
+    for {set i 0} {$i < [llength $points]} {incr i} {
+      set gap [spare_nearest {*}[lindex $points $i] $::spare_places]
       if {$gap > $best_gap} {
-        set best $point
+        set best $i
         set best_gap $gap
       }
     }
-    lappend ::spare_places [list {*}[lrange [spare_snap {*}$best 0] 0 1] $clock $kind]
+    set point [lindex $points $best]
+    set points [lreplace $points $best $best]
+    set place [lrange [spare_snap {*}$point 0] 0 1]
+    if {[spare_nearest {*}$point [list $place]] >= $best_gap} {
+      continue
+    }
+    lappend ::spare_places [list {*}$place $clock $kind]
+    incr placed
+  }
+  if {$placed < $count} {
+    error "spares: only $placed of $count $kind modules found a place"
   }
 }
 set registers {}

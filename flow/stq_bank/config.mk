@@ -77,8 +77,10 @@ export BANK_SDC_FILE          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.11
 # The line SRAMs' read path into the drain's output register passes a two-way select, and with 0.05 ns in hand
 # it ended at +0.50 ns at sign-off, short of the +0.68 ns that release 1.0 keeps. Sign-off reads about 0.15 ns
-# better than the flow's estimate there, so setup repair keeps 0.55 ns in hand.
-export SETUP_SLACK_MARGIN     = 0.55
+# better than the flow's estimate there, so setup repair kept 0.55 ns in hand. In the 1.3 bank with its spares
+# the drain's walk from u_in.drain_read_pointer, some 40 gates across 500 um of the band, ended at +0.63 ns at
+# sign-off after the routed repair had no more to give, so the repair before routing keeps 0.75 ns.
+export SETUP_SLACK_MARGIN     = 0.75
 export TNS_END_PERCENT        = 100
 
 # ROUTING
@@ -88,8 +90,10 @@ export FASTROUTE_TCL     = $(BANK_FLOW_DIR)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/antenna_guard.tcl
 # Timing is repaired once more on the extracted, routed bank. With 0.85 ns in hand there, sign-off read +0.674 ns,
 # with 1.0 ns +0.734 ns, and with 1.2 ns and area spent more freely +0.742 ns. Release 1.3 must keep 1.2's setup
-# less 50 ps (+0.692 ns), and its spares take area, so 1.0 ns serves. The pin vias are laid around it.
-export ROUTED_SETUP_MARGIN   = 1.0
+# less 50 ps (+0.692 ns). With its spares and 1.0 ns sign-off read +0.622 ns on the line SRAM's read into the
+# drain's output register, so the bank keeps 1.2 ns, which its two added rows make room for. The pin vias are
+# laid around it.
+export ROUTED_SETUP_MARGIN   = 1.2
 export BANK_PIN_VIAS         = $(BANK_FLOW_DIR)/pin_vias.tcl
 export POST_DETAIL_ROUTE_TCL = $(REPO_DIR)/tools/bank_route_repair.tcl
 

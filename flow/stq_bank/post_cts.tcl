@@ -1,3 +1,26 @@
+# The spare flip-flops are held again before any repair.
+set ::spare_flops_held 1
+source [file join [file dirname [info script]] .. spares flops.tcl]
+
+# FEEDTHROUGH WIRES
+# Each feedthrough bit crosses the bank as one wire between its two repeaters. Repair here once split such a
+# wire with an inv_1 and inv_2 pair, which sign-off read 0.16 ns slower than the plain wire (ft_req[32], +0.628 ns
+# against the +0.79 ns that the plain feedthroughs keep), so the crossing wires are held by dont_touch.
+set crossings 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_ft.* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match u_ft.* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      $net setDoNotTouch 1
+      incr crossings
+    }
+  }
+}
+puts "feedthroughs: $crossings crossing wires held"
+
 # SRAM CLOCK BRANCHES
 # Each SRAM clock pin joins a net of the tree whose clock reaches it about 0.5 ns before the registers' mean.
 # The early clock covers part of the SRAM input hold and gives the read path the same time. The line SRAMs'

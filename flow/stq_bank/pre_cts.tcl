@@ -26,3 +26,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "sram clocks: [llength $sram_clocks] clock pins detached"
+
+# The tree builder joins the spare flip-flops' clock pins.
+set ::spare_flops_held 0
+source [file join [file dirname [info script]] .. spares flops.tcl]

@@ -52,6 +52,7 @@ export SKIP_REPORT_METRICS = 1
 # from scan_in into the first bank of each chain.
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 

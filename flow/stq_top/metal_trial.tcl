@@ -3,6 +3,7 @@
 # u_csr.qos_normal[0] through the gates of the module beside the CSR, ties each gate's other inputs so that it
 # passes the value on or inverts it, then through a buffer of the strip module in the corner channel, and gives
 # the result to every functional load of the register. A spare flip-flop samples the result.
+set block [ord::get_db_block]
 set source_net [find_net {u_csr.qos_normal\[0\]}]
 set loads {}
 foreach iterm [$source_net getITerms] {
@@ -55,3 +56,47 @@ foreach load $loads {
 }
 eco_untie ${module}_sdfrbp_1_0 D $net
 note "trial: [llength $loads] loads moved to $net through [expr {[llength $stages] / 4 + 1}] spares"
+
+# REGISTER
+# The module's other flip-flop becomes a copy of a plain CSR register beside it: the same data, reset and
+# free-running clock, and half of the register's functional loads.
+set module_box [[find_inst ${module}_sdfrbp_1_1] getBBox]
+set best ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {u_csr.*$_DFF_PN0_} $name] || [$inst findITerm RESET_B] eq "NULL"} {
+    continue
+  }
+  set reset [[$inst findITerm RESET_B] getNet]
+  set clock [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$reset eq "NULL" || [llength [$reset getITerms]] > 7 || [free_port $clock] ne "clk"} {
+    continue
+  }
+  set functional [lmap iterm [$output getITerms] {
+    expr {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD" ? $iterm : [continue]}
+  }]
+  if {[llength $functional] < 2} {
+    continue
+  }
+  set box [$inst getBBox]
+  set gap [expr {abs([$box xMin] - [$module_box xMin]) + abs([$box yMin] - [$module_box yMin])}]
+  if {$best eq "" || $gap < $best_gap} {
+    set best $inst
+    set best_gap $gap
+  }
+}
+if {$best eq ""} {
+  error "eco: no plain CSR register with a reset net that has room"
+}
+note "trial: copy of [$best getName], [expr {$best_gap / 1000.0}] um from the module"
+set copy ${module}_sdfrbp_1_1
+eco_untie $copy D [[[$best findITerm D] getNet] getName]
+eco_untie $copy RESET_B [[[$best findITerm RESET_B] getNet] getName]
+set copy_output [[[find_inst $copy] findITerm Q] getNet]
+set functional [lmap iterm [[[$best findITerm Q] getNet] getITerms] {
+  expr {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD" ? $iterm : [continue]}
+}]
+foreach iterm [lrange $functional 0 [expr {[llength $functional] / 2 - 1}]] {
+  eco_move [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$copy_output getName]
+}

@@ -1,3 +1,7 @@
+# The spare flip-flops are held again before any repair.
+set ::spare_flops_held 1
+source [file join [file dirname [info script]] .. spares flops.tcl]
+
 # CLOCK PORT FANOUT
 # The tree builder can hang the leaf buffers of a small clock straight on its port, more than the kit's fanout
 # limit of 8 (hclk drove nine in one build). Such a port then drives two buffers, each taking the half of the

@@ -4,3 +4,5 @@ source [file join [file dirname [info script]] reset_stages.tcl]
 source [file join [file dirname [info script]] spare_plan.tcl]
 source [file join [file dirname [info script]] .. spares insert.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+set ::spare_flops_held 1
+source [file join [file dirname [info script]] .. spares flops.tcl]

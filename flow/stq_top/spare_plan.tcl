@@ -22,7 +22,7 @@ set ::spare_module {
 
 # PLACES
 # Modules among the registers of each control unit (name pattern, modules, clock of their flip-flops), then
-# modules at the control registers farthest from them, then modules spread over the corner region.
+# modules at the control registers farthest from them, then modules spread over the flip-flops of every unit.
 set ::spare_units {
   {u_tracker.*   3 clk}
   {u_csr.*       3 clk}
@@ -34,11 +34,19 @@ set ::spare_reach_modules 3
 set ::spare_spread 5
 set ::spare_spread_clock clk
 
+# The top's free-running root clocks thousands of flip-flops, so spares mostly share leaves with real sinks,
+# but the tree builder may still give a module's flip-flop a leaf of its own.
+set ::spare_own_leaves 23
+
 # Main modules keep this far from the die's edges, in um, clear of the port registers and edge repeaters.
 set ::spare_edge 30.0
 
 # No register of a control unit may lie farther from its nearest module than this, in um (Manhattan).
 set ::spare_reach 300.0
+
+# A spare flip-flop that needs a reset finds a reset net of its domain with room within this, in um. The
+# module's buf_8 repeats the reset at the module where the net is far.
+set ::spare_reset_reach 250.0
 
 # STRIP MODULES
 # The rows in the margins and channels hold the far banks' clock, reset, test and scan buffers, ties and
