@@ -82,11 +82,12 @@ check-scan-top:
 # to its nearest module, against the level's spare plan. SPARE_EDIT names an edit script from tests/cases that
 # breaks the layout before the check.
 SPARE_EDIT ?=
+SPARE_USED ?=
 CHECK_TOP_LEFS = $(CHECK_MACRO_LEFS) $(CHECK_BANK_LEF)
 
 define spare_check
 	mkdir -p $(CHECKS_BUILD)
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(4)" SPARE_DEF=$(2) SPARE_PLAN=$(3) SPARE_EDIT=$(SPARE_EDIT) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(4)" SPARE_DEF=$(2) SPARE_PLAN=$(3) SPARE_EDIT=$(SPARE_EDIT) SPARE_USED=$(SPARE_USED) \
 	  $(CHECKS_RUN) $(PNR_EXE) -exit -no_splash -threads 1 scripts/spare_check.tcl > $(CHECKS_BUILD)/spares_$(1).log 2>&1 || true
 	$(call check_result,$(CHECKS_BUILD)/spares_$(1).log,spare check)
 endef
@@ -99,6 +100,24 @@ check-spares-bank:
 
 check-spares-top:
 	$(call spare_check,top,$(CHECK_TOP_DEF),flow/stq_top/spare_plan.tcl,$(CHECK_TOP_LEFS))
+
+# SPARE PICTURES
+# Each level's final layout with its spare modules highlighted, for the plan: the bank whole, the top whole and
+# its corner region. The highlights need the viewer's window, which stays hidden, so a run counts only when its
+# log has the script's line.
+SPARE_PICTURE = QT_QPA_PLATFORM=offscreen SPARE_IMAGE_WIDTH=1400 $(CHECKS_RUN) $(VIEW_EXE) -gui -no_init -no_splash \
+                -threads 1 flow/spares/picture.tcl
+
+.PHONY: spare-pictures
+spare-pictures:
+	mkdir -p $(CHECKS_BUILD)
+	for picture in bank:$(CHECK_BANK_DEF): top:$(CHECK_TOP_DEF): top_corner:$(CHECK_TOP_DEF):main; do \
+	  set -- $$(echo $$picture | tr : ' '); \
+	  lefs="$(TECH_LEF) $(CELL_LEF) $(CHECK_MACRO_LEFS)"; [ $$1 = bank ] || lefs="$$lefs $(CHECK_BANK_LEF)"; \
+	  SPARE_LEFS="$$lefs" SPARE_DEF=$$2 SPARE_AREA=$$3 SPARE_IMAGE=doc/images/stq_$${1}_spares.png $(SPARE_PICTURE) \
+	    > $(CHECKS_BUILD)/spare_picture_$$1.log 2>&1; \
+	  grep "^spare picture" $(CHECKS_BUILD)/spare_picture_$$1.log || { tail -5 $(CHECKS_BUILD)/spare_picture_$$1.log; exit 1; }; \
+	done
 
 # FOUR-STATE RESET
 # The top from unknown state with both resets at their minimum lengths, on a copy of the RTL and on the routed

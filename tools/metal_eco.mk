@@ -5,7 +5,8 @@
 METAL_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 METAL_EDITS   ?= $(METAL_ROOT)/flow/stq_top/metal_trial.tcl
 METAL_VARIANT ?= trial
-METAL_CONFIG  ?= tests/cases/metal_trial/stq_top_metal_trial.toml
+METAL_CONFIG   = build/metal/stq_top_metal_$(METAL_VARIANT).toml
+METAL_CHECKS  ?= frozen,routing,antenna,drc,lvs,equiv,rtl,slack,electrical,clocks,crossings
 METAL_CPUS    ?= $(TOP_CPUS)
 METAL_RUN      = taskset -c $(METAL_CPUS)
 METAL_BASE     = $(TOP_BUILD)/results/ihp-sg13g2/stq_top/base
@@ -16,7 +17,7 @@ METAL_FLOW     = $(METAL_RUN) $(FLOW_MAKE) NUM_CORES=$(TOP_THREADS) DESIGN_CONFI
 # The change is redone when the content of its inputs changes, not their dates.
 METAL_INPUTS = $(METAL_EDITS) $(METAL_ROOT)/flow/eco/metal_eco.tcl $(METAL_ROOT)/flow/stq_top/layers.tcl $(METAL_BASE)/6_final.def
 
-.PHONY: metal-route metal-final metal-signoff
+.PHONY: metal-route metal-final metal-signoff metal-spares
 metal-route:
 	@sum=$$(cat $(METAL_INPUTS) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(METAL_RESULTS)/6_1_fill.odb ] && [ "$$(cat $(METAL_RESULTS)/6_1_fill.inputs 2>/dev/null)" = "$$sum" ]; then \
@@ -42,7 +43,16 @@ metal-final: metal-route $(BANK_GDS)
 	$(METAL_FLOW) do-gds > $(METAL_RESULTS)/gds_make.log 2>&1 || { tail -20 $(METAL_RESULTS)/gds_make.log; exit 1; }
 	ls -l $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.gds
 
-# The checks that a metal-only change can break, with the base layers, ports, pins and outline frozen.
+# The top's configuration with the variant's layout and the base layers, ports, pins and outline frozen
+# against the routed top, on the checks that a metal-only change can break.
 metal-signoff: metal-final
-	$(METAL_RUN) $(SIGNOFF_EXE) run $(METAL_CONFIG) --only frozen,routing,antenna,drc,lvs -j $(TOP_THREADS) \
+	mkdir -p build/metal
+	$(PYTHON_EXE) scripts/metal_config.py signoff/stq_top.toml --variant $(METAL_VARIANT) \
+	  --start build/top/results/ihp-sg13g2/stq_top/base/6_final.def --output $(METAL_CONFIG)
+	$(METAL_RUN) $(SIGNOFF_EXE) run $(METAL_CONFIG) --only $(METAL_CHECKS) -j $(TOP_THREADS) \
 	  --out build/signoff/stq_top_metal_$(METAL_VARIANT)
+
+# The spare check on the variant's layout, with the spares that the change used set free.
+metal-spares: metal-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-spares-top CHECK_TOP_DEF=$(METAL_RESULTS)/6_final.def \
+	  SPARE_USED=$(METAL_RESULTS)/eco_changes.txt CHECKS_BUILD=build/metal
