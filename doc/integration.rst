@@ -10,14 +10,13 @@ bank partition ``stq_bank`` in its two arms. Its function and ports are
 specified in the humphreys-stq interface, and its floorplan, clocking and
 budgets in the humphreys-stq plan.
 
-This is release 1.2. It is release 1.1, in which every bank can send a drained
-line each cycle, with a programmable AXI4 write QoS added as a functional ECO on
-the routed 1.1 top. The banks, their views and their GDS are those of release
-1.1, and the outline, pins, placement and clock tree of the top are kept. The
-sections Changes from release 1.1 and Changes from release 1.0 list what the chip
-sees of this. The status table of the README gives every target against the
-release run's result, and the section Sign-off below gives the state of both
-levels and of the ECO.
+This is release 1.3, a full-layer spin of both levels. Its function is that of
+release 1.2, release 1.1 with the programmable AXI4 write QoS, which now stands in
+the RTL, and both levels carry spare cells for a later fix in metal only. The
+sections Changes from release 1.2, Changes from release 1.1 and Changes from
+release 1.0 list what the chip sees of this. The status table of the README gives
+every target against the release run's result, and the section Sign-off below
+gives the state of both levels.
 
 
 Hand-off
@@ -26,12 +25,12 @@ Hand-off
 The hand-off is the top's GDS with its four bank instances, the abstracts and
 timing views of both levels, their netlists, parasitics and constraints by mode,
 and the budgets and bus plan, which stand in the sections Port budgets and Bus
-plan of the humphreys-stq plan. ``make handoff`` builds both layouts and the
-ECO (``bank-views``, ``top-final``, then ``eco-final``) and writes every view into
-``build/handoff/``, the top's from the ECO's database, with a ``MANIFEST`` of the
-files and a ``README`` on how they were made. ``make handoff-1.1`` writes those of
-the frozen 1.1 top into ``build/handoff_1_1/``. ``make handoff-write`` writes the views again from layouts that are
-already built, in under a minute on three threads.
+plan of the humphreys-stq plan. ``make handoff`` builds both layouts
+(``bank-views``, then ``top-final``) and writes every view into
+``build/handoff/``, with a ``MANIFEST`` of the files and a ``README`` on how they
+were made. ``make handoff-write`` writes the views again from layouts that are
+already built, in under a minute on three threads. The views of releases 1.2 and
+1.1 are made by ``make handoff`` in a checkout of their commits.
 
 .. list-table::
    :header-rows: 1
@@ -402,14 +401,18 @@ Scan chains
 Scan chain i of 0 to 3 runs from ``scan_in[i]`` through chain i of ``u_bank2``,
 ``u_bank3``, ``u_bank1`` and ``u_bank0``, then through the top's own ``clk``
 flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds the
-``hclk`` flip-flops alone, and no chain mixes the two clocks in release 1.2.
+``hclk`` flip-flops alone, and no chain mixes the two clocks from release 1.2 on.
 Chains 0 to 4 held 4211, 4237, 4233, 4161 and 66 flip-flops on the release 1.0
 layout (r14), 16,908 in all, 4520, 4550, 4535, 4509 and 66, 18,180 in all, on the
 release 1.1 layout (r23), and 4522, 4565, 4537, 4509 and 65, 18,198 in all, on
-the release 1.2 layout (r24). In releases 1.0 and 1.1 chain 4 also held the two
-``clk`` flip-flops of the register request's synchronizer, with no lockup latch,
-so a tester that pulses both clocks together can lose a bit there in shift. The
-ECO moved them to a ``clk`` chain.
+the release 1.2 layout (r24). On the release 1.3 layout they hold 4584, 4572,
+4588, 4561 and 67, 18,372 in all (r25), with the spare flip-flops: 32 in each
+bank, whose chains hold 826, 823, 826 and 822, and 46 of the top's own, two of
+them in chain 4. In releases 1.0 and 1.1 chain 4 also held the two ``clk``
+flip-flops of the register request's synchronizer, with no lockup latch, so a
+tester that pulses both clocks together can lose a bit there in shift. The 1.2
+ECO moved them to a ``clk`` chain, and from release 1.3 the stitch keeps them
+there.
 No chain inverts its data. They shift at 25 MHz with ``scan_en`` and
 ``test_mode`` high.
 
@@ -495,7 +498,7 @@ follows (``make integration-figures``):
      - 3.32 um inside, along 679 um
      - 4.02 um inside, along 735 um
    * - south side of the notch (y = 680.4 um in release 1.0, 737.10 um in
-       release 1.1)
+       release 1.1, 744.66 um in release 1.3)
      - 2.68 um inside the L, along the whole notch
      - 2.68 um inside the L, along the whole notch
    * - east side of the notch (x = 4443.84 um in release 1.0, 4581.12 um in
@@ -523,10 +526,10 @@ top of both.
      - Sign-off static drop at the workload's activity
    * - bank
      - 2.0%
-     - 0.14% (r23), 0.27% in release 1.0 (r13)
+     - 0.25% (r25), 0.14% in release 1.1 (r23), 0.27% in release 1.0 (r13)
    * - top
      - 1.0%
-     - 0.40% (r23), 0.38% in release 1.0 (r14)
+     - 0.40% (r25), 0.40% in release 1.1 (r23), 0.38% in release 1.0 (r14)
 
 The bank's drop is judged with ideal supplies on its TopMetal1 pins and the
 top's with the feed points along the south and east edges.
@@ -561,6 +564,40 @@ check across both levels reads the bank's netlist and parasitics instead.
 
 The bank's port budgets, which the views were built to, stand in the section
 Port budgets of the humphreys-stq plan.
+
+
+Changes from release 1.2
+========================
+
+- The layout is a new full-layer spin of both levels from the RTL. The function,
+  ports and registers are those of release 1.2.
+- The bank partition is 1870 x 703.92 um instead of 1870 x 696.36 um, two rows
+  deeper, so both arms are 7.56 um wider, 744.66 and 744.48 um. The notch keeps
+  its size, 4581.12 x 3814.02 um, and moves 7.56 um north with the south arm: its
+  inner corner is at (4581.12, 744.66) instead of (4581.12, 737.10). The bounding
+  box is 5325.60 x 4558.68 um instead of 5317.92 x 4551.12 um, and the corner
+  region 1515.44 x 744.66 um. Pins placed from the inner corner or the east edge
+  moved with them.
+- Both levels hold spare cells: 16 modules of 23 cells in each bank, and 23
+  modules of 23 cells and 9 strip modules of 7 cells in the top's corner region,
+  margins and channels. Their inputs are tied, their outputs open, their
+  flip-flops clocked by the tree and in the scan chains. See Spare cells.
+- The scan chains keep their ports and their one clock each. Their lengths
+  changed as given under Scan chains.
+
+
+Spare cells
+===========
+
+A fix after tape-out can rewire the spare cells in metal only (plan, Spare
+cells). Such a change keeps every cell, the fill and the power grid, and changes
+Metal2 to TopMetal1 and their vias, with Via1 to reach the pins. The abstracts'
+pins, the outline and the views' arcs stay unless the change touches a path that
+crosses a level's edge, which a fix of the banks' or the top's control logic does
+not. The chip then takes a new GDS of the top and, for a fix inside the bank, a
+new bank GDS in the same place. A trial change of this kind was run on the
+release 1.3 top, with one spare of every kind wired into real nets, and passed
+its checks (r25).
 
 
 Changes from release 1.1
@@ -609,12 +646,10 @@ Changes from release 1.0
 Sign-off
 ========
 
-The sign-off runs of release 1.2 are those of r24. The bank and the frozen 1.1
-top give SIGNOFF PASS as in release 1.1, and the ECO's own configuration
-(``signoff/stq_top_eco.toml``, with the top's locked limits, a frozen table and
-its own goals) gives SIGNOFF PASS with setup slack +0.450 ns and hold slack
-+0.140 ns, against +0.452 and +0.140 ns for release 1.1. The bank keeps +0.742 and
-+0.134 ns. No target of the specification is open.
+The sign-off runs of release 1.3 are those of r25. Both levels give SIGNOFF PASS in
+``make signoff`` and in ``signoff run --release``. The bank keeps +0.761 ns of setup and
++0.105 ns of hold (release 1.2: +0.742 and +0.134 ns), and the top +0.479 and +0.138 ns
+(release 1.2: +0.450 and +0.140 ns). No target of the specification is open.
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -632,12 +667,13 @@ Known limits
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run (r21).
 - Flat timing across both levels on the sign-off parasitics meets setup by
-  0.473 ns and hold by 0.090 ns in the functional mode in release 1.2 (r24),
-  0.482 and 0.076 ns in release 1.1 (r23) and 0.162 and 0.037 ns in release
-  1.0 (r14).
-- The outline is fixed: the bank is 1870 x 696.36 um at 53.2% of its
-  core, and the top's corner region 1507.76 x 737.10 um at 53.9% in release
-  1.2 (53.6% in 1.1), in a bounding box of 5317.92 x 4551.12 um (r24).
+  0.449 ns and hold by 0.048 ns in the functional mode in release 1.3 (r25),
+  0.473 and 0.090 ns in release 1.2 (r24), 0.482 and 0.076 ns in release 1.1
+  (r23) and 0.162 and 0.037 ns in release 1.0 (r14).
+- The outline is fixed: the bank is 1870 x 703.92 um at 52.4% of its core,
+  and the top's corner region 1515.44 x 744.66 um at 52.6%, with the spares
+  counted, in a bounding box of 5325.60 x 4558.68 um (r25). The box is
+  22,294 um2 under its cap of 24.3 mm2, so the bank can grow by no more row.
 - The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of
   the release 1.0 top that looks inside the banks and their SRAMs with the kit's
   offgrid rules reports 17,408 of them, all inside the two SRAM macros (r16).

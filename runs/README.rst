@@ -263,3 +263,13 @@ timing. A dash means the run did not reach that figure.
      - 0
      - 314 cells added, 118 removed, none moved; corner region at 53.9%
      - `r24_release_1_2_qos_eco.rst`
+   * - r25
+     - bank and top
+     - sign-off, release
+     - +0.761 (bank), +0.479 (top)
+     - 0.00
+     - +0.105 (bank), +0.138 (top)
+     - 0 after detailed route
+     - 0
+     - bank 52.4% in 185 rows, corner region 52.6%, with spares
+     - `r25_release_1_3_spares.rst`
