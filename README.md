@@ -108,9 +108,10 @@ Open:
   ignores a late report. The directed cases of C2 and C6 show their faults only in the review monitor's counts (lost
   write rate, index reads of a blocked walk), not at the ports of `stq_top` (r23).
 - While seven or more stores wait in a draining bank, the drain gives way to them for as long as they come
-  (`yield_full_queue` reads no line of interval 0 in 90 requests), and with the simulator's random start states a
-  set map behind a clock gate can keep random sets through the first reset, since the model's asynchronous reset
-  sees no edge when the reset starts low (r25). Neither is mended.
+  (`yield_full_queue` reads no line of interval 0 in 90 requests); only the interval supply bounds it, as the plan
+  now says. With the simulator's random start states a set map behind a clock gate can keep random sets through
+  the first reset, since the model's asynchronous reset sees no edge when the reset starts low; the sign-off runs
+  start from all ones (r25). Neither is mended.
 - The urgency register's reset can't be seen at the ports.
 - Only the top's trial of a metal-only change was run; a change in the bank follows the plan's path untried.
 - Utilization moves by up to 2 points between builds of the same settings, most of it in repair buffers (r25):
