@@ -491,19 +491,24 @@ follows (``make integration-figures``):
    * - Edge
      - Nearest TopMetal2 strap, release 1.0 (r14)
      - Release 1.1
+     - Release 1.3
    * - south edge
      - 4.9 um inside, along 3819 um
+     - 4.90 um inside, along 3819 um
      - 4.90 um inside, along 3819 um
    * - north end of the east arm
      - 3.32 um inside, along 679 um
      - 4.02 um inside, along 735 um
+     - 3.58 um inside, along 742 um
    * - south side of the notch (y = 680.4 um in release 1.0, 737.10 um in
        release 1.1, 744.66 um in release 1.3)
      - 2.68 um inside the L, along the whole notch
      - 2.68 um inside the L, along the whole notch
+     - 2.68 um inside the L, along the whole notch
    * - east side of the notch (x = 4443.84 um in release 1.0, 4581.12 um in
-       release 1.1)
+       releases 1.1 and 1.3)
      - 2.0 um inside the L, strap ends only
+     - 2.00 um inside the L, strap ends only
      - 2.00 um inside the L, strap ends only
 
 The kit's TM2.bR asks 5 um between TopMetal2 lines where one is wider than 5 um

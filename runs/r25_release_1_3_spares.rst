@@ -233,3 +233,74 @@ Unchecked on the way
   sign-off runs start from all ones, where the maps are reset.
 - Only the top's trial was run. A bank ECO runs the same stage on the bank's
   routed database and then only the top's GDS merge (plan, Metal-only ECO).
+
+Release run
+-----------
+
+The first clone of the release run stopped when the machine's disk filled up:
+synthesis of the top could not write its netlist and the bank's mutant, gate
+simulation and drop runs failed with it. Old build folders were removed and
+both the release run and CI were started again from fresh clones.
+
+We cloned commit 18af89e into an empty folder beside the project, linked
+``build/`` to an empty folder and ran ``make signoff`` with an empty HOME. Both
+levels were rebuilt from the RTL, and their final DEFs equal those of the
+working build, so the figures above stand::
+
+   SIGNOFF PASS stq_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS stq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   figures (bank): synth_cells=13192 die_area_um2=1.3163e+06 cell_area_um2=3.7409e+05
+                   power_mw=22.666 setup_slack_ns=0.76095 hold_slack_ns=0.10483
+   figures (top):  synth_cells=25156 die_area_um2=2.4278e+07 cell_area_um2=6.2522e+05
+                   power_mw=122.59 setup_slack_ns=0.47894 hold_slack_ns=0.13786
+
+CI (``.ci/run`` on a fresh clone of 18af89e with an empty HOME) passed its six
+steps in 20.5 minutes on five CPUs shared with the release run.
+
+Every own check of ``make signoff`` passed on that build: scan trace and shift
+through the top's five chains (4584, 4572, 4588, 4561 and 67 flip-flops) and the
+bank's four (826, 823, 826 and 822), each on one clock, the spare check of both
+levels, the four-state reset runs, flat timing (func +0.449 / +0.048 ns, shift
++0.949 / +0.048 ns), clocks and utilization (bank 52.4%, corner region 52.6%),
+the notch (0 shapes), TopMetal2 spacing (0 pairs under 5 um), the power-up traces
+and the load latency during a walk. The run took 38.5 minutes.
+
+``signoff run --release`` on each level of the same build, each with its own
+``--out``::
+
+   SIGNOFF PASS stq_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS stq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` on that build wrote the 24 views and the MANIFEST, and the top's
+hand-off GDS equals the GDS that sign-off read.
+
+.. list-table:: Release 1.3 against release 1.2 (release runs r24 and r25)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup, bank and top (sign-off)
+     - +0.742, +0.450 ns
+     - +0.761, +0.479 ns
+   * - hold, bank and top
+     - +0.134, +0.140 ns
+     - +0.105, +0.138 ns
+   * - flat timing, func setup and hold
+     - +0.473, +0.090 ns
+     - +0.449, +0.048 ns
+   * - utilization, bank and corner region
+     - 53.2%, 53.9%
+     - 52.4%, 52.6% with spares
+   * - bank outline, top bounding box
+     - 1870 x 696.36 um, 24,202,492 um2
+     - 1870 x 703.92 um, 24,277,706 um2
+   * - spare cells, bank and top
+     - none
+     - 368 (16 modules), 592 (23 and 9 strip modules)
+   * - power, bank and top (sign-off)
+     - 22.5, 121.8 mW
+     - 22.7, 122.6 mW
+   * - cells at synthesis, bank and top's own
+     - 13,192, 25,109
+     - 13,192, 25,156

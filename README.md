@@ -9,7 +9,7 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 ![Routed top level of release 1.3 (run r25): the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
 ![Routed bank partition of release 1.3 (run r25): the index SRAMs in the north row, the line SRAMs in the south row, the port edge on the east, the far edge on the west, and the feedthrough nets and repeaters highlighted](doc/images/stq_bank.png)
 
-**Release 1.3.** It is a new full-layer spin of both levels. The RTL is release 1.2's,
+**Release 1.3 is commit 18af89e.** It is a new full-layer spin of both levels. The RTL is release 1.2's,
 with the write QoS (a register QOS at 0x48, STATUS bit 15 and AWQOS, `doc/interface.rst`, Write QoS) now in the
 RTL instead of an ECO, and both levels carry spare cells for a later fix in metal only (plan, Spare cells): 16
 modules in each bank and 23 modules and 9 strip modules at the top, each of two scan flip-flops with reset,
@@ -50,7 +50,7 @@ database; 1.1 is 1f3516c and 1.0 is af98234.
 
 The RTL of release 1.3 is that of commit 0d8175f with the write QoS of release 1.2 applied (the bank's is unchanged
 since 74680f3), and the testbench is the locked one, which holds the QoS runs. The figures above come from the
-release run (r25).
+release run of commit 18af89e (r25); later commits change only documents, records and pictures.
 `runs/signoff.csv` holds the recorded figures of both levels. `signoff/pending` is empty. The testbench files other
 than the throughput accounting are locked with the limits, and `signoff run --only lock` compares them.
 
