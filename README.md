@@ -12,8 +12,9 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 **Release 1.3 is commit 18af89e.** It is a new full-layer spin of both levels. The RTL is release 1.2's,
 with the write QoS (a register QOS at 0x48, STATUS bit 15 and AWQOS, `doc/interface.rst`, Write QoS) now in the
 RTL instead of an ECO, and both levels carry spare cells for a later fix in metal only (plan, Spare cells): 16
-modules in each bank and 23 modules and 9 strip modules at the top, each of two scan flip-flops with reset,
-two-input gates, AOI and OAI gates, a MUX2, XOR2 and XNOR2, inverters and a buf_8 with their own ties. A trial
+modules in each bank and 23 modules and 9 strip modules at the top. A module holds two scan flip-flops with
+reset, two-input gates, AOI and OAI gates, a MUX2, XOR2 and XNOR2, inverters and a buf_8 with their own ties, and a
+strip module in the top's margins and channels two buffers, two inverters and two gates. A trial
 change on the routed top wired one spare of every kind into real nets with metal only and passed the frozen
 base layers, routing, antenna, DRC, LVS, equivalence and timing checks (r25). The release run, `make signoff` from
 a clean clone, gives SIGNOFF PASS at both levels and passes every own check, and `signoff run --release` gives
