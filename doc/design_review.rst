@@ -726,7 +726,7 @@ fault, which must show in the testbench's verdict or in the bank's state.
        reset through the module's ``buf_8`` where the net is far. The own check
        measures the nearest reset net of each module's domain with room and
        holds it to 250 um.
-     - the spare check on both final layouts: bank 98.2 um, top 63.8 um (r25)
+     - the spare check on both final layouts: bank 140.0 um, top 73.0 um (r25)
    * - S4
      - The bank's input unit, whose port registers sit at the port edge, was no
        control unit of the plan, and 22 of its registers lay over 300 um from a
