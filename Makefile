@@ -5,7 +5,6 @@ include model/model.mk
 include tools/checks.mk
 include tools/throughput.mk
 include tools/handoff.mk
-include tools/metal_eco.mk
 
 SIGNOFF_OUT := build/signoff
 

@@ -23,7 +23,11 @@ from a fresh review of the spare cells of release 1.3, given only the
 requirements, the plan and the change (the insertion, the spare plans, the own
 check, the outline change, the stitch change and the metal-only ECO with its
 trial), with the built layouts and the bank's sign-off reports to read and the
-reviewer's own scripts on them. A run named in the last
+reviewer's own scripts on them. Findings L1 to L5 came from a fresh review of
+the release 1.4 change (the core port's load runs, the store pressure on the
+banks and the earlier free of bypass entries), given only the requirements, the
+plan and the change with its RTL, with the reviewer's own simulations and an
+unsized synthesis of the bypass. A run named in the last
 column is a run of the testbench, a case replayed by its traces run, or a layout
 run of the run records. The directed cases of the review's faults
 (``review_faults/...``) are replayed on the RTL and on a copy patched with the
@@ -759,3 +763,46 @@ fault, which must show in the testbench's verdict or in the bank's state.
        clock pins.
      - ``tests/cases/spares_resized.tcl``, ``spares_gated_clock.tcl`` and
        ``spares_scan_enable_tied.tcl``, each failing the check alone (r25)
+   * - L1
+     - With the store pressure at ten live entries, seed 6 of ``make
+       throughput`` drained at 2.04 cycles a line, over the 2.0 of each seed,
+       and the summary still printed PASS, since it judged only the logs.
+     - blocks a requirement
+     - The pressure starts at eleven live entries, which keeps every seed at
+       1.90 or less and the store mixes at 99.9% or more. The summary fails a
+       seed that misses either throughput target, seen on the logs of that RTL.
+     - ``make throughput`` and ``make -f tools/checks.mk check-mix`` (r26)
+   * - L2
+     - A load to bank 0 in 16 of every 17 requests and a store of the next
+       interval to bank 0 in the 17th keep its store queue at seven, so the
+       drain gave way to the stores for good (``stores_full``) and wrote 2 of
+       its 40 lines in 10,000 cycles.
+     - likely miss
+     - The drain gives way while the queue is full for 128 cycles at most
+       (``FULL_LIMIT``) before it takes the ports for a line.
+     - ``load_stream/bank0_store_every17.txt`` in the top's extra bench (r26)
+   * - L3
+     - The bypass now takes the visible report straight from the bank pins,
+       and an unsized synthesis put the far bank's report into the park count
+       at about 8.8 ns against 7.3 ns.
+     - risk
+     - None in the RTL. Sign-off times these paths on the routed top, where
+       they are not among the worst.
+     - the top's sign-off slack (r26)
+   * - L4
+     - The plan said that each free SRAM cycle pair moves waiting work on,
+       which L2 disproves without the second limit, and that a full queue's
+       yield ends when no interval is left open, which holds only while the
+       core pair keeps closing intervals.
+     - likely miss
+     - The plan gives the second limit and the bound that it sets.
+     - the plan, Load probe pipeline and Bank line supply
+   * - L5
+     - The pressure counts parked and swept entries, so ten or more parked
+       stores keep it on with no store in flight, and the drains then give way
+       to every store.
+     - risk
+     - None. Parked stores make ``core_close_req`` ask for the close long
+       before that, and the drain still reads a line every eight cycles of
+       yield.
+     - not run

@@ -201,9 +201,11 @@ is installed.
      - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - Metal3, 2.52 um
-     - 10.0 for the scan ports in shift (40 ns period) and 3.0 otherwise. The
-       resets are bounded at 7.5 ns in the functional mode.
-     - 29.77 for the scan ports in shift
+     - 10.0 for the scan ports and ``hresetn`` and 2.5 for ``rst_n`` in shift
+       (40 ns period), and 3.0 for the scan ports otherwise. The resets are
+       bounded at 7.5 ns in the functional mode.
+     - 29.77 for the scan ports and ``hresetn`` and 37.27 for ``rst_n`` in
+       shift
 
 The pins on the two inner edges stop one track short of the notch, because the
 router takes the notch for an obstruction. The core pair's pins lie within 160
@@ -249,7 +251,7 @@ Clocks and resets
      - 133 MHz (7.518 ns)
      - 25 MHz (40 ns)
    * - ``hclk``
-     - 50 MHz (20 ns), asynchronous to ``clk``
+     - up to 50 MHz (20 ns), with no lower limit, asynchronous to ``clk``
      - 25 MHz (40 ns)
 
 Setup uncertainty is 0.23 ns and hold uncertainty 50 ps. The two clocks meet
@@ -278,7 +280,7 @@ their own domain. The synchronized core reset then passes one more flip-flop,
 a reset stage, on its way to each region: ``u_reset_corner`` for the corner
 region's logic, and one stage for the ``rst_n`` pin of each bank. The corner
 region leaves reset at the third ``clk`` edge after ``rst_n`` rises, and
-``m_axi_bready``, which takes the reset ahead of the stage, is high from that
+``m_axi_bready``, which takes the reset ahead of the stage, rises at that
 edge. The banks release their stage's reset through their own synchronizer,
 so bank logic leaves reset at the fifth edge. Each bank then clears its 64
 index rows before ``core_req_ready`` can rise. In ``test_mode`` every
@@ -405,10 +407,11 @@ flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds the
 Chains 0 to 4 held 4211, 4237, 4233, 4161 and 66 flip-flops on the release 1.0
 layout (r14), 16,908 in all, 4520, 4550, 4535, 4509 and 66, 18,180 in all, on the
 release 1.1 layout (r23), and 4522, 4565, 4537, 4509 and 65, 18,198 in all, on
-the release 1.2 layout (r24). On the release 1.3 layout they hold 4584, 4572,
-4588, 4561 and 67, 18,372 in all (r25), with the spare flip-flops: 32 in each
-bank, whose chains hold 826, 823, 826 and 822, and 46 of the top's own, two of
-them in chain 4. In releases 1.0 and 1.1 chain 4 also held the two ``clk``
+the release 1.2 layout (r24), and 4584, 4572, 4588, 4561 and 67, 18,372 in
+all, on the release 1.3 layout (r25). On the release 1.4 layout they hold 4570,
+4596, 4604, 4550 and 67, 18,387 in all (r26), with the spare flip-flops: 32 in
+each bank, whose chains hold 824, 830, 828 and 824, and 46 of the top's own, two
+of them in chain 4. In releases 1.0 and 1.1 chain 4 also held the two ``clk``
 flip-flops of the register request's synchronizer, with no lockup latch, so a
 tester that pulses both clocks together can lose a bit there in shift. The 1.2
 ECO moved them to a ``clk`` chain, and from release 1.3 the stitch keeps them
@@ -571,6 +574,24 @@ The bank's port budgets, which the views were built to, stand in the section
 Port budgets of the humphreys-stq plan.
 
 
+Changes from release 1.3
+========================
+
+- After 16 loads to one and the same bank taken at consecutive edges,
+  ``core_req_ready`` is low for one cycle, so that a core pair that polls a word
+  no longer holds that bank's stores and drain back (interface, Core requests
+  and load answers). Polls spread over two banks or more see no change.
+- Store-heavy traffic spread over the banks is taken at the full rate: the
+  bypass asks the banks to let their stores go first while eleven or more of
+  its entries are live, and it frees an entry a cycle sooner. The bank's
+  request bus gains ``cmd_store_pressure``, so ``REQ_BUS_W`` is 85 and each bank
+  has one more pin on its port edge and one more request feedthrough pair.
+- The drain of a bank gives way to a full store queue for 128 cycles at most.
+- The layout is a new full-layer spin of both levels in the outline of release
+  1.3, with the spare cells placed by the same rules. The trial metal-only
+  change of release 1.3 runs at commit 18af89e on that release's layout.
+
+
 Changes from release 1.2
 ========================
 
@@ -643,7 +664,7 @@ Changes from release 1.0
   inner corner or the east edge moved with them.
 - The core reset reaches each region through a reset stage of its own. The
   corner region leaves reset one ``clk`` edge later than in release 1.0 and the
-  banks at the fifth edge instead of the fourth. ``m_axi_bready`` is high from
+  banks at the fifth edge instead of the fourth. ``m_axi_bready`` rises at
   the third edge after ``rst_n`` rises, as before, and ``core_req_ready`` rises
   71 cycles after ``rst_n`` within the same 80-cycle bound (r21).
 
@@ -651,10 +672,10 @@ Changes from release 1.0
 Sign-off
 ========
 
-The sign-off runs of release 1.3 are those of r25. Both levels give SIGNOFF PASS in
-``make signoff`` and in ``signoff run --release``. The bank keeps +0.761 ns of setup and
-+0.105 ns of hold (release 1.2: +0.742 and +0.134 ns), and the top +0.479 and +0.138 ns
-(release 1.2: +0.450 and +0.140 ns). No target of the specification is open.
+The sign-off runs of release 1.4 are those of r26. Both levels give SIGNOFF PASS in
+``make signoff`` and in ``signoff run --release``. The bank keeps +0.648 ns of setup and
++0.093 ns of hold (release 1.3: +0.761 and +0.105 ns), and the top +0.580 and +0.143 ns
+(release 1.3: +0.479 and +0.138 ns). No target of the specification is open.
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -665,19 +686,25 @@ over 10,000 cells.
 Known limits
 ============
 
-- The sign-off workload run gives a request rate of 100.0% and 1.84 ``clk``
-  cycles per drained line on the RTL (r21). The nine seeds of the workload gave
-  100.0% on each and 1.68 to 1.91 cycles a line. The core pair sees a shortfall
-  as ``core_req_ready`` low.
+- The sign-off workload run, with 45% stores, gives a request rate of 100.0%
+  and 1.71 ``clk`` cycles per drained line on the release 1.4 RTL (r26). The
+  nine seeds of the workload gave 100.0% on each and 1.71 to 1.90 cycles a line.
+  With 40, 60, 80 and 100% stores spread over the banks the rate is 100.00,
+  100.00, 100.00 and 99.92 to 99.96% on four seeds each, at 1.04 to 1.44 cycles
+  a line. The core pair sees a shortfall as ``core_req_ready`` low.
+- A core pair that sends loads to one bank at 16 consecutive edges sees
+  ``core_req_ready`` low for the next cycle, so a poll of one bank runs at 16 of
+  17 cycles.
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run (r21).
 - Flat timing across both levels on the sign-off parasitics meets setup by
-  0.449 ns and hold by 0.048 ns in the functional mode in release 1.3 (r25),
+  0.541 ns and hold by 0.035 ns in the functional mode in release 1.4 (r26),
+  0.449 and 0.048 ns in release 1.3 (r25),
   0.473 and 0.090 ns in release 1.2 (r24), 0.482 and 0.076 ns in release 1.1
   (r23) and 0.162 and 0.037 ns in release 1.0 (r14).
-- The outline is fixed: the bank is 1870 x 703.92 um at 52.4% of its core,
-  and the top's corner region 1515.44 x 744.66 um at 52.6%, with the spares
-  counted, in a bounding box of 5325.60 x 4558.68 um (r25). The box is
+- The outline is fixed: the bank is 1870 x 703.92 um at 52.8% of its core,
+  and the top's corner region 1515.44 x 744.66 um at 53.0%, with the spares
+  counted, in a bounding box of 5325.60 x 4558.68 um (r26). The box is
   22,294 um2 under its cap of 24.3 mm2, so the bank can grow by no more row.
 - The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of
   the release 1.0 top that looks inside the banks and their SRAMs with the kit's

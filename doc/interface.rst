@@ -361,6 +361,10 @@ cycles while a bank queue or the stores in flight are at their limits:
 - after a failed verdict, until the sweep is done (see Intervals and verdicts)
 - while the bypass has no entry that the next store could use (see Full sets
   and parked stores)
+- for one cycle after loads to one and the same bank were taken at 16
+  consecutive edges, so that the bank's stores, drain, sweep and clear get an
+  SRAM cycle. The run counts from an edge that took no load to that bank, and
+  the edge after it, at which no request is taken, starts the count again.
 
 A load taken at edge n is answered eight cycles later. Its answer is loaded into
 the output register at edge n+8, and ``core_rsp_valid`` is high for the one
@@ -410,11 +414,11 @@ A pass lets the interval drain in its turn (see AXI4 write master).
 
 A fail for interval k sweeps k and every younger interval up to the open one,
 because the core pair restarts from the checkpoint that opened k. Older intervals
-that passed keep draining. ``core_req_ready`` falls within two cycles of the
-edge at which the fail applies, which is the edge that samples it or, for a
-held verdict, the edge that takes the close. Requests taken in those cycles
-belong to the swept intervals, and a close among them opens no interval that
-survives.
+that passed keep draining. Requests may be taken at the two edges after the
+one at which the fail applies, which is the edge that samples it or, for a
+held verdict, the edge that takes the close, and none after them. Requests
+taken at those edges belong to the swept intervals, and a close among them
+opens no interval that survives.
 ``core_req_ready`` stays low until every bank has swept, the bypass holds no
 store of a swept interval and the write master holds no line of one. Interval k
 is then open again, with no stores, and
@@ -441,8 +445,8 @@ The marker keeps the rule above for stores that were already on their way to
 the bank when the first store parked. A parked store is held in the top, found by later loads
 as any queued store is, and written after its interval's bank lines. Parking
 changes no load answer and no memory contents. It shows only in
-``core_close_req``, STATUS and PARKED_STORES. Which stores park depends on when
-ways free up, so only the data outcome is fixed.
+``core_close_req``, STATUS and PARKED_STORES. While ways free up, which stores
+park depends on when they do, so only the data outcome is fixed.
 
 ``core_close_req`` comes from a register and is high while more than four
 bypass entries hold parked stores. The core pair must follow this rule, with
@@ -464,8 +468,12 @@ the port for good.
 AXI4 write master
 =================
 
-Every write is a single 16-byte beat with AWID 0 and WLAST 1. AWCACHE and AWPROT
-are taken from CTRL, and AWQOS from QOS, when the write address is issued.
+Every write is a single 16-byte beat with AWID 0 and WLAST 1. A write is
+presented at edge a when a is the first edge at which AWVALID is high with its
+address, also where AWVALID stays high from the write before. It is issued once
+both its AW and W handshakes have completed. A write presented at edge a
+carries AWCACHE and AWPROT from CTRL as it holds at edge a-1, and AWQOS from QOS
+as stated in Write QoS.
 
 .. list-table::
    :header-rows: 1
@@ -488,24 +496,23 @@ its own interval's stores and the bytes that it took over from the older live
 version of the line when it was made. Older intervals have already written
 those bytes, so writing them again changes nothing.
 
-Intervals drain strictly in order. Interval k starts to drain once every older
-interval has issued its last write, k has passed, its close has been taken and
-CTRL.drain_en is 1. Its writes are every bank line of k, in any order among the
-banks and sets, and then k's parked stores in the order they were taken. Each
-line has at most one bank-line write per interval. The writes of the next
-interval begin only after every write of k has been issued on AW and W.
-Clearing CTRL.drain_en stops further drains from starting, and a drain in
-progress finishes. The drain of k is in progress from two cycles after its
-close is taken, if at that time every older interval has passed, at most one
-older interval has writes left to issue and CTRL.drain_en is 1, because the
-banks then read k's lines ahead of its verdict. Such an interval is written
-once it passes, even when CTRL.drain_en has been cleared meanwhile.
+Intervals drain strictly in order. The drain of k goes to the banks at the
+first edge, two or more cycles after its close is taken, at which every older
+interval has passed, at most one older interval has a write not yet presented,
+and CTRL.drain_en is 1. A verdict sampled at that edge, another command to the
+banks or the end of an older interval's writes may delay it by a few cycles.
+Its writes begin once k has passed and every older interval has issued its last
+write. They are every bank line of k, in any order among the banks and sets,
+and then k's parked stores in the order they were taken. Each line has at most
+one bank-line write per interval. Clearing CTRL.drain_en holds back every drain
+that has not gone to the banks, and one that has is written once k passes.
 
-The address and data of one write may be issued in either order or together,
-and W is never ahead of its AW by more than one write. ``m_axi_bready`` is high
-from the third ``clk`` edge after ``rst_n`` rises until ``rst_n`` falls. The
-number of writes outstanding is not fixed, and the responses are taken in write
-order.
+AWVALID and WVALID of a write are raised together, only after both handshakes
+of the write before it, and its two handshakes may complete in either order or
+together. ``m_axi_bready`` rises at the third ``clk`` edge after ``rst_n``
+rises, so it is high at the fourth and every later edge until ``rst_n`` falls.
+The number of writes outstanding is not fixed, and the responses are taken in
+write order.
 
 An interval retires after the response to its last write, whatever that
 response is, and never before an older interval. A response other than OKAY
@@ -526,12 +533,10 @@ The queue is urgent at edge t when STATUS.in_use at edge t-1 is at least
 QOS.level. Urgency is a register, STATUS.urgent, and is 0 while ``rst_n`` is low
 and at the first edge after it rises.
 
-A write address is presented at edge a when a is the first edge at which AWVALID
-is high with that address, also where AWVALID stays high from the write before.
-Such a write carries QOS.urgent_qos on AWQOS if the queue is urgent at edge a-1,
-and QOS.normal_qos otherwise, each as QOS holds it at edge a-1. AWQOS is held
-with the rest of AW while AWVALID waits for AWREADY, whatever urgency or QOS do
-meanwhile.
+A write presented at edge a carries QOS.urgent_qos on AWQOS if the queue is
+urgent at edge a-1, and QOS.normal_qos otherwise, each as QOS holds it at edge
+a-1. AWQOS is held with the rest of AW while AWVALID waits for AWREADY, whatever
+urgency or QOS do meanwhile.
 
 STATUS.in_use changes at these edges:
 
@@ -562,9 +567,10 @@ A write to QOS takes effect at one ``clk`` edge w during its access, as for CTRL
 and the new values are held from edge w+1 on. A write presented at edge w+1 or
 earlier carries the old QoS values, and urgency from a new level begins at edge
 w+2, so a write presented at edge w+3 or later follows the new level.
-A write to QOS in the cycle in which the write master issues an address therefore
-changes the next address, never that one. The reset values keep every write at
-AWQOS 0, and the level's reset value 15 keeps the queue from ever being urgent.
+A write to QOS in the cycle in which the write master presents an address
+therefore changes the next address, never that one. The reset values keep every
+write at AWQOS 0, and the level's reset value 15 keeps the queue from ever being
+urgent.
 
 
 AHB-Lite slave
@@ -579,7 +585,9 @@ is 0, the offset is in the register map and the access is allowed there. A read
 of COUNT_CLEAR is allowed and returns 0. Every other transfer gets ERROR, with a
 write to a read-only register doing nothing. ERROR takes two cycles, the first
 with ``ahb_hreadyout`` low and the second with it high, ``ahb_hresp`` being 1 in
-both.
+both. A transfer that is not a word or not word-aligned gets ERROR at once, and
+one to an unmapped offset or a write to a read-only register gets it after the
+wait states of the register crossing.
 
 Each register access crosses to the ``clk`` domain and back, so the slave
 inserts wait states (``ahb_hreadyout`` low, ``ahb_hresp`` 0) until it completes.
@@ -648,7 +656,7 @@ read 0, and writes to them are ignored.
      - LINES
      - RO
      - 0
-     - AXI4 write addresses issued
+     - AXI4 write addresses accepted
    * - 0x24
      - PARKED_STORES
      - RO
@@ -712,11 +720,11 @@ read 0, and writes to them are ignored.
    * - 3 to 0
      - normal_qos
      - 0
-     - AWQOS of a write issued while the queue is not urgent
+     - AWQOS of a write presented while the queue is not urgent
    * - 7 to 4
      - urgent_qos
      - 0
-     - AWQOS of a write issued while the queue is urgent
+     - AWQOS of a write presented while the queue is urgent
    * - 11 to 8
      - level
      - 15
@@ -796,7 +804,8 @@ An AHB-Lite transfer meets ``rst_n`` as follows:
 - A transfer sampled while ``rst_n`` is low, or at the first ``hclk`` edge after
   it rises, gets ERROR. It may first wait a few cycles when ``rst_n`` fell less
   than three ``hclk`` cycles before.
-- A transfer sampled 80 ns or more after ``rst_n`` rises is served.
+- A transfer sampled three ``hclk`` cycles and 20 ns or more after ``rst_n``
+  rises (80 ns at 50 MHz) is served.
 - A transfer sampled between these gets either.
 - A transfer waiting when ``rst_n`` falls completes with ERROR, or with OKAY if
   its access had already been carried out. The registers are reset either way.
@@ -992,6 +1001,11 @@ far bank's own ``ft_*`` inputs are tied low.
      - 3
      - ``clk``
      - oldest interval that is not free, a level
+   * - ``cmd_store_pressure``
+     - in
+     - 1
+     - ``clk``
+     - the top is short of bypass entries, so queued stores go first, a level
    * - ``cmd_drn_ready``
      - in
      - 1
@@ -1086,7 +1100,7 @@ far bank's own ``ft_*`` inputs are tied low.
      - the index is cleared after ``rst_n``, a level
    * - ``ft_req_i``, ``ft_req_o``
      - in, out
-     - 84 each
+     - 85 each
      - ``clk``, no register
      - far bank's request bus, in at the port edge and out at the far edge
    * - ``ft_rsp_i``, ``ft_rsp_o``
@@ -1105,64 +1119,64 @@ so does the response bus.
      - Port
      - Response bus bits
      - Port
-   * - 83
+   * - 84
      - ``req_valid``
      - 225
      - ``rsp_valid``
-   * - 82
+   * - 83
      - ``req_store``
      - 224 to 193
      - ``rsp_data``
-   * - 81 to 77
+   * - 82 to 78
      - ``req_id``
      - 192 to 189
      - ``rsp_hit``
-   * - 76 to 71
+   * - 77 to 72
      - ``req_set``
      - 188
      - ``vis_valid``
-   * - 70 to 51
+   * - 71 to 52
      - ``req_tag``
      - 187 to 183
      - ``vis_id``
-   * - 50 to 49
+   * - 51 to 50
      - ``req_word``
      - 182
      - ``vis_parked``
-   * - 48 to 17
+   * - 49 to 18
      - ``req_data``
      - 181
      - ``drn_valid``
-   * - 16 to 13
+   * - 17 to 14
      - ``req_strb``
      - 180 to 178
      - ``drn_intv``
-   * - 12 to 10
+   * - 13 to 11
      - ``req_intv``
      - 177 to 172
      - ``drn_set``
-   * - 9
+   * - 10
      - ``cmd_valid``
      - 171 to 152
      - ``drn_tag``
-   * - 8 to 7
+   * - 9 to 8
      - ``cmd_op``
      - 151 to 24
      - ``drn_data``
-   * - 6 to 4
+   * - 7 to 5
      - ``cmd_intv``
      - 23 to 8
      - ``drn_mask``
-   * - 3 to 1
+   * - 4 to 2
      - ``cmd_oldest``
      - 7
      - ``done_valid``
-   * - 0
-     - ``cmd_drn_ready``
+   * - 1
+     - ``cmd_store_pressure``
      - 6 to 5
      - ``done_op``
-   * -
-     -
+   * - 0
+     - ``cmd_drn_ready``
      - 4 to 2
      - ``done_intv``
    * -
@@ -1188,7 +1202,7 @@ Bank protocol
   bank after ``rst_n``, and each ``crd_return`` pulse gives one back. Commands
   take no credit. They wait in a queue of their own, and the top keeps at most
   ``CMD_QUEUE`` = 4 sweeps and clears on their way to a bank, counted from its
-  done reports, and at most two drains whose writes are not all issued.
+  done reports, and at most two drains whose writes are not all presented.
 - Stores start in the order they arrive, and commands run beside them. A SWEEP
   waits until every store that reached the bank before it has decided and
   written, and holds the store side while it runs. The top accepts no request

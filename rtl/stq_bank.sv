@@ -25,6 +25,7 @@ module stq_bank
   input  logic [1:0]           cmd_op,
   input  logic [INTV_W-1:0]    cmd_intv,
   input  logic [INTV_W-1:0]    cmd_oldest,
+  input  logic                 cmd_store_pressure,
   input  logic                 cmd_drn_ready,
 
   // LOAD RESPONSE (packed onto the response bus in this order, rsp_valid in the top bit)
@@ -81,6 +82,7 @@ module stq_bank
   logic                   head_store;
   logic                   head_ready;
   logic                   stores_first;
+  logic                   store_pressure;
   logic                   stores_full;
   logic                   store_index_write;
   logic [SET_W-1:0]       store_index_set;
@@ -127,6 +129,7 @@ module stq_bank
     .cmd_op       (cmd_op),
     .cmd_intv     (cmd_intv),
     .cmd_oldest   (cmd_oldest),
+    .cmd_store_pressure (cmd_store_pressure),
     .load_valid   (load_valid),
     .load_set     (load_set),
     .load_tag     (load_tag),
@@ -135,6 +138,7 @@ module stq_bank
     .head_store   (head_store),
     .head_ready   (head_ready),
     .stores_first (stores_first),
+    .store_pressure (store_pressure),
     .stores_full  (stores_full),
     .retired      (retired),
     .clear_done   (done_valid & (done_op == CMD_CLEAR)),
@@ -314,6 +318,7 @@ module stq_bank
     .cancel_valid   (cancel_valid),
     .cancel_intv    (cancel_intv),
     .stores_first   (stores_first),
+    .store_pressure (store_pressure),
     .stores_full    (stores_full),
     .clear_valid    (clear_valid),
     .clear_intv     (clear_intv),

@@ -17,6 +17,7 @@ module stq_bank_drain
   input  logic [INTV_W-1:0]       cancel_intv,
   input  logic                    stores_first,
   input  logic                    stores_full,
+  input  logic                    store_pressure,   // the top is short of entries for stores in flight
   input  logic                    clear_valid,
   input  logic [INTV_W-1:0]       clear_intv,
   input  logic                    clear_urgent,     // a store or drain waits for the clear
@@ -275,23 +276,38 @@ module stq_bank_drain
 
   // A drain that has given way for YIELD_LIMIT cycles in a row takes the ports until it reads a line, so
   // a long run of stores to one bank holds the oldest interval back by a bounded time only. It still gives
-  // way while the queue is close to full, to keep the core port off its credit stall.
+  // way while the queue is close to full, to keep the core port off its credit stall, but for FULL_LIMIT
+  // cycles at most: loads to the bank in nearly every cycle leave the stores so few SRAM cycles that the
+  // queue can stay full for as long as they come. Under store pressure it gives way to any store in the
+  // bank, queued or between its index read and its last write.
   localparam int YIELD_LIMIT = 8;
   localparam int YIELD_W = $clog2(YIELD_LIMIT + 1);
+  localparam int FULL_LIMIT = 128;
+  localparam int FULL_W = $clog2(FULL_LIMIT + 1);
 
   logic [YIELD_W-1:0] yield_count;
   logic               yield_spent;
+  logic [FULL_W-1:0]  full_count;
+  logic               full_spent;
 
   assign yield_spent = yield_count == YIELD_W'(YIELD_LIMIT);
-  assign drain_yields = stores_first & ~store_quiet & (~yield_spent | stores_full);
+  assign full_spent = full_count == FULL_W'(FULL_LIMIT);
+  assign drain_yields = (stores_first | store_pressure) & ~store_quiet & (~yield_spent | (stores_full & ~full_spent));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       yield_count <= '0;
+      full_count <= '0;
     end else if (drain_read || walk != WALK_DRAIN) begin
       yield_count <= '0;
-    end else if (drain_yields && !yield_spent) begin
-      yield_count <= yield_count + YIELD_W'(1);
+      full_count <= '0;
+    end else begin
+      if (drain_yields && !yield_spent) begin
+        yield_count <= yield_count + YIELD_W'(1);
+      end
+      if (drain_yields && !full_spent) begin
+        full_count <= full_count + FULL_W'(1);
+      end
     end
   end
 

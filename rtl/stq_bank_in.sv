@@ -20,6 +20,7 @@ module stq_bank_in
   input  logic [1:0]          cmd_op,
   input  logic [INTV_W-1:0]   cmd_intv,
   input  logic [INTV_W-1:0]   cmd_oldest,
+  input  logic                cmd_store_pressure,
 
   // LOAD
   output logic                load_valid,
@@ -42,6 +43,7 @@ module stq_bank_in
   output logic                head_ready,       // the head store may start
   output logic                stores_first,     // many stores wait and the head one may start
   output logic                stores_full,      // the queue is close to taking the last credit
+  output logic                store_pressure,   // the top is short of entries for stores in flight
   output logic [INTVS-1:0]    retired,          // intervals whose entries wait for their clear
   input  logic                clear_done,
   input  logic [INTV_W-1:0]   clear_done_intv,
@@ -91,10 +93,12 @@ module stq_bank_in
       port_req_valid <= 1'b0;
       port_cmd_valid <= 1'b0;
       port_oldest <= '0;
+      store_pressure <= 1'b0;
     end else begin
       port_req_valid <= req_valid;
       port_cmd_valid <= cmd_valid;
       port_oldest <= cmd_oldest;
+      store_pressure <= cmd_store_pressure;
     end
   end
 
@@ -190,14 +194,14 @@ module stq_bank_in
 
   assign head_ready = head_store & ~retired[head_intv];
   // While the head store waits for a clear the stores cannot use the ports, so the drain keeps them and
-  // finishes, and the clear behind it can start. The flag is registered to keep the queue's read pointer
-  // off the port decisions.
+  // finishes, and the clear behind it can start. Under store pressure from the top one waiting store is
+  // enough. The flag is registered to keep the queue's read pointer off the port decisions.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stores_first <= 1'b0;
       stores_full <= 1'b0;
     end else begin
-      stores_first <= (count >= COUNT_W'(BANK_QUEUE / 2)) & ~retired[head_intv];
+      stores_first <= ((count >= COUNT_W'(BANK_QUEUE / 2)) | (store_pressure & (count != '0))) & ~retired[head_intv];
       stores_full <= (count >= COUNT_W'(BANK_QUEUE - 3)) & ~retired[head_intv];
     end
   end

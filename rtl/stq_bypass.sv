@@ -17,6 +17,7 @@ module stq_bypass
   input  logic [INTV_W-1:0]      port_intv,
   input  logic                   accept_store,        // a store is accepted at this edge
   output logic                   entries_ok,          // entry rule for the next ready
+  output logic                   store_pressure,      // the banks serve stores first
   output logic [ID_W-1:0]        port_entry,
   output logic                   port_park,              // store parked at acceptance, not sent to its bank
 
@@ -145,21 +146,16 @@ module stq_bypass
   end
 
   // BANK REPORTS
+  // The reports come from the banks' output registers and free their entries at the next edge, one
+  // cycle sooner than through a register of their own, because a store holds its entry for its
+  // whole round trip.
   logic [BANKS-1:0]              vis_valid;
   logic [BANKS-1:0][ID_W-1:0]    vis_id;
   logic [BANKS-1:0]              vis_parked;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vis_valid <= '0;
-      vis_id <= '0;
-      vis_parked <= '0;
-    end else begin
-      vis_valid <= bank_vis_valid;
-      vis_id <= bank_vis_id;
-      vis_parked <= bank_vis_parked;
-    end
-  end
+  assign vis_valid = bank_vis_valid;
+  assign vis_id = bank_vis_id;
+  assign vis_parked = bank_vis_parked;
 
   logic [ENTRIES-1:0]            vis_hit;
   logic [ENTRIES-1:0]            vis_park_hit;
@@ -355,7 +351,9 @@ module stq_bypass
   // STATUS takes the count straight from the entries, so it changes at the edge that frees them.
   assign parked_count = (parked_total > 5'd15) ? 4'd15 : parked_total[3:0];
 
-  // Four entries stay for the requests that the core pair may send after it sees core_close_req.
+  // Four entries stay for the requests that the core pair may send after it sees core_close_req. Once
+  // STORE_PRESSURE entries are live, the banks let their queued stores ahead of drains and clears, which
+  // shortens the round trip of the stores in flight before the entries run out.
   assign entries_needed = 5'd1 + (reserve_open ? 5'd0 : CLOSE_RESERVE[4:0]) + {4'd0, store_take} + {4'd0, accept_store};
   assign entries_ok = free_total >= entries_needed;
 
@@ -363,8 +361,10 @@ module stq_bypass
     if (!rst_n) begin
       reserve_open <= 1'b0;
       core_close_req <= 1'b0;
+      store_pressure <= 1'b0;
     end else begin
       core_close_req <= parked_total > 5'd4;
+      store_pressure <= free_total <= 5'(ENTRIES - STORE_PRESSURE);
       if (core_close_req) begin
         reserve_open <= 1'b1;
       end else if (port_valid && port_close) begin

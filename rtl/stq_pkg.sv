@@ -20,6 +20,11 @@ package stq_pkg;
   localparam int ENTRIES = INFLIGHT + PARKED;
   localparam int ID_W = 5;
   localparam int CLOSE_RESERVE = 4;     // requests allowed after core_close_req
+  localparam int STORE_PRESSURE = 11;   // live entries from which the banks serve stores first
+
+  // CORE PORT
+  localparam int LOAD_RUN = 16;         // loads to one bank in a row before ready drops for a cycle
+  localparam int LOAD_RUN_W = 4;
 
   // BANK COMMANDS
   localparam logic [1:0] CMD_DRAIN = 2'd0;
@@ -32,7 +37,7 @@ package stq_pkg;
   localparam int CMD_QUEUE = 4;         // command slots
 
   // BUS WIDTHS
-  localparam int REQ_BUS_W = 84;        // req_* and cmd_* packed, see stq_bank port order
+  localparam int REQ_BUS_W = 85;        // req_* and cmd_* packed, see stq_bank port order
   localparam int RSP_BUS_W = 226;       // rsp_*, vis_*, drn_*, done_*, crd_*, init_done packed
 
 endpackage

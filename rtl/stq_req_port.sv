@@ -185,12 +185,38 @@ module stq_req_port
     end
   end
 
+  // LOAD RUNS
+  // A load owns its bank's SRAM slots, so loads to one bank in every cycle would keep that bank's
+  // stores, drain, sweep and clear off its ports for good. After LOAD_RUN of them in a row, ready is
+  // low for one cycle, which leaves the bank one free slot on each port.
+  logic                    accept_load;
+  logic                    run_same;
+  logic                    run_end;
+  logic [BANK_W-1:0]       run_bank;
+  logic [LOAD_RUN_W-1:0]   run_count;
+
+  assign accept_load = core_req_valid & core_req_ready & ~core_req_store;
+  assign run_same = (run_count != '0) & (accept_bank == run_bank);
+  assign run_end = accept_load & run_same & (run_count == LOAD_RUN_W'(LOAD_RUN - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_bank <= '0;
+      run_count <= '0;
+    end else if (accept_load) begin
+      run_bank <= accept_bank;
+      run_count <= run_same ? run_count + LOAD_RUN_W'(1) : LOAD_RUN_W'(1);
+    end else begin
+      run_count <= '0;
+    end
+  end
+
   // READY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_req_ready <= 1'b0;
     end else begin
-      core_req_ready <= init_done & accept_ok & entries_ok & (&credit_ready);
+      core_req_ready <= init_done & accept_ok & entries_ok & (&credit_ready) & ~run_end;
     end
   end
 

@@ -124,6 +124,7 @@ module stq_top
   logic [1:0]                   cmd_op;
   logic [INTV_W-1:0]            cmd_intv;
   logic [INTV_W-1:0]            cmd_oldest;
+  logic                         store_pressure;
   logic [BANKS-1:0]             drn_ready;
 
   logic [BANKS-1:0]             rsp_valid;
@@ -159,7 +160,7 @@ module stq_top
   for (genvar b = 0; b < BANKS; b++) begin : g_pack
     assign request_bus[b] = {req_valid[b], req_store[b], req_id[b], req_set[b], req_tag[b], req_word[b],
                              req_data[b], req_strb[b], req_intv[b],
-                             cmd_valid, cmd_op, cmd_intv, cmd_oldest, drn_ready[b]};
+                             cmd_valid, cmd_op, cmd_intv, cmd_oldest, store_pressure, drn_ready[b]};
     assign {rsp_valid[b], rsp_data[b], rsp_hit[b],
             vis_valid[b], vis_id[b], vis_parked[b],
             drn_valid[b], drn_intv[b], drn_set[b], drn_tag[b], drn_data[b], drn_mask[b],
@@ -200,6 +201,7 @@ module stq_top
   logic [BANKS-1:0][1:0]        pin_cmd_op;
   logic [BANKS-1:0][INTV_W-1:0] pin_cmd_intv;
   logic [BANKS-1:0][INTV_W-1:0] pin_cmd_oldest;
+  logic [BANKS-1:0]             pin_cmd_store_pressure;
   logic [BANKS-1:0]             pin_cmd_drn_ready;
   logic [BANKS-1:0]             pin_rsp_valid;
   logic [BANKS-1:0][31:0]       pin_rsp_data;
@@ -223,7 +225,8 @@ module stq_top
   for (genvar b = 0; b < BANKS; b++) begin : g_pins
     assign {pin_req_valid[b], pin_req_store[b], pin_req_id[b], pin_req_set[b], pin_req_tag[b], pin_req_word[b],
             pin_req_data[b], pin_req_strb[b], pin_req_intv[b],
-            pin_cmd_valid[b], pin_cmd_op[b], pin_cmd_intv[b], pin_cmd_oldest[b], pin_cmd_drn_ready[b]} = bank_in[b];
+            pin_cmd_valid[b], pin_cmd_op[b], pin_cmd_intv[b], pin_cmd_oldest[b], pin_cmd_store_pressure[b],
+            pin_cmd_drn_ready[b]} = bank_in[b];
     assign bank_out[b] = {pin_rsp_valid[b], pin_rsp_data[b], pin_rsp_hit[b],
                           pin_vis_valid[b], pin_vis_id[b], pin_vis_parked[b],
                           pin_drn_valid[b], pin_drn_intv[b], pin_drn_set[b], pin_drn_tag[b], pin_drn_data[b], pin_drn_mask[b],
@@ -251,6 +254,7 @@ module stq_top
     .cmd_op        (pin_cmd_op[0]),
     .cmd_intv      (pin_cmd_intv[0]),
     .cmd_oldest    (pin_cmd_oldest[0]),
+    .cmd_store_pressure (pin_cmd_store_pressure[0]),
     .cmd_drn_ready (pin_cmd_drn_ready[0]),
     .rsp_valid     (pin_rsp_valid[0]),
     .rsp_data      (pin_rsp_data[0]),
@@ -295,6 +299,7 @@ module stq_top
     .cmd_op        (pin_cmd_op[1]),
     .cmd_intv      (pin_cmd_intv[1]),
     .cmd_oldest    (pin_cmd_oldest[1]),
+    .cmd_store_pressure (pin_cmd_store_pressure[1]),
     .cmd_drn_ready (pin_cmd_drn_ready[1]),
     .rsp_valid     (pin_rsp_valid[1]),
     .rsp_data      (pin_rsp_data[1]),
@@ -339,6 +344,7 @@ module stq_top
     .cmd_op        (pin_cmd_op[2]),
     .cmd_intv      (pin_cmd_intv[2]),
     .cmd_oldest    (pin_cmd_oldest[2]),
+    .cmd_store_pressure (pin_cmd_store_pressure[2]),
     .cmd_drn_ready (pin_cmd_drn_ready[2]),
     .rsp_valid     (pin_rsp_valid[2]),
     .rsp_data      (pin_rsp_data[2]),
@@ -383,6 +389,7 @@ module stq_top
     .cmd_op        (pin_cmd_op[3]),
     .cmd_intv      (pin_cmd_intv[3]),
     .cmd_oldest    (pin_cmd_oldest[3]),
+    .cmd_store_pressure (pin_cmd_store_pressure[3]),
     .cmd_drn_ready (pin_cmd_drn_ready[3]),
     .rsp_valid     (pin_rsp_valid[3]),
     .rsp_data      (pin_rsp_data[3]),
@@ -499,6 +506,7 @@ module stq_top
     .port_intv       (open_intv),
     .accept_store    (accept_store),
     .entries_ok      (entries_ok),
+    .store_pressure  (store_pressure),
     .port_entry      (port_entry),
     .port_park       (port_park),
     .bank_vis_valid  (vis_valid),

@@ -273,3 +273,23 @@ timing. A dash means the run did not reach that figure.
      - 0
      - bank 52.4% in 185 rows, corner region 52.6%, with spares
      - `r25_release_1_3_spares.rst`
+   * - r26
+     - top
+     - sign-off (first mended RTL)
+     - +0.065
+     - 0.00
+     - +0.136
+     - 0 after detailed route
+     - -
+     - corner region 52.4%
+     - `r26_release_1_4_load_runs.rst`
+   * - r26
+     - bank and top
+     - sign-off, release
+     - +0.648 (bank), +0.580 (top)
+     - 0.00
+     - +0.093 (bank), +0.143 (top)
+     - 0 after detailed route
+     - 0
+     - bank 52.8%, corner region 53.0%, with spares
+     - `r26_release_1_4_load_runs.rst`

@@ -46,7 +46,7 @@ GROUPS = {
         ("scan_out", "out", r"scan_out", {"func": "the core port's, so that no end is unconstrained", "shift": QUARTER}),
         ("rst_n, hresetn", "in", r"(rst_n|hresetn)$",
          {"func": "one core period to the synchronizers",
-          "shift": "rst_n within the core port's 3.0 ns, hresetn a quarter of the period"}),
+          "shift": "rst_n within the 7.5 ns bound of its crossing into the AHB-Lite front end, hresetn a quarter of the period"}),
     ],
 }
 

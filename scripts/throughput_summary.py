@@ -505,6 +505,10 @@ def cell(form, value):
     return form.format(value)
 
 
+RATE_TARGET = 99.9                      # request rate, % of cycles offered
+DRAIN_TARGET = 2.0                      # drain, cycles per line
+
+
 def main(paths):
     if not paths:
         print("usage: throughput_summary.py LOG...", file=sys.stderr)
@@ -554,6 +558,18 @@ def main(paths):
     print("those of the drain figure, in every bank. The busiest bank holds most of the interval's bank lines (the")
     print("lowest such bank on a tie). Its pace rows add up to its cycles per line after the first, and its walk")
     print("rows to the drain cycles per interval. The bank table pools every seed.")
+
+    # targets of the plan's Verification section, on each seed
+    misses = []
+    for seed, row, _ in runs:
+        if row["rate"] < RATE_TARGET:
+            misses.append(f"seed {seed}: request rate {row['rate']:.1f}% below {RATE_TARGET}%")
+        if row["drain"] > DRAIN_TARGET:
+            misses.append(f"seed {seed}: drain {row['drain']:.2f} cycles per line above {DRAIN_TARGET}")
+    if misses:
+        for miss in misses:
+            print(f"throughput summary: FAIL {miss}")
+        return 1
     print(f"throughput summary: {len(runs)} runs PASS")
     return 0
 

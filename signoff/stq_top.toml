@@ -107,7 +107,9 @@ extra_rules = false
 top = "stq_tb"
 files = ["tb/stq_tb_pkg.sv", "tb/stq_tb_interval.sv", "tb/stq_tb_model.sv", "tb/stq_tb_core.sv", "tb/stq_tb_checker.sv",
          "tb/stq_tb_axi_slave.sv", "tb/stq_tb_ahb_master.sv", "tb/stq_tb.sv",
-         "tests/cases/probe_walks/director.sv"]
+         "tests/cases/probe_walks/director.sv",
+         # The checker and memory of the load stream and store mix cases, and their checks
+         "tests/cases/store_mix/director.sv", "tests/cases/store_mix/monitor.sv", "tests/cases/load_stream/monitor.sv"]
 plusargs = [
   # A drain gives the SRAM ports to stores that wait for a clear, which stops a faulty bank.
   "+test=traces +trace=ports_yield_retired.txt",
@@ -179,7 +181,23 @@ plusargs = [
   # Loads to bank 2 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
   "+test=traces +trace=probe_walks/sweep_bank2.txt +probe_fail_after=60",
   # Loads to bank 3 take eight cycles as its sweep walk starts, after a fail sent 60 requests past each close.
-  "+test=traces +trace=probe_walks/sweep_bank3.txt +probe_fail_after=60"
+  "+test=traces +trace=probe_walks/sweep_bank3.txt +probe_fail_after=60",
+  # LOAD STREAM
+  # A load to bank 0 in every cycle still lets its passed interval write its 40 lines within 10,000 cycles.
+  "+test=traces +trace=load_stream/bank0.txt +steady_partners +load_stream_bound=10000",
+  # A load to bank 3 in every cycle still lets its passed interval write its 40 lines within 10,000 cycles.
+  "+test=traces +trace=load_stream/bank3.txt +steady_partners +load_stream_bound=10000",
+  # With a store of the next interval to bank 0 in every 17th request of the stream, the lines still drain in time.
+  "+test=traces +trace=load_stream/bank0_store_every17.txt +steady_partners +load_stream_bound=10000",
+  # STORE MIX
+  # With 40% stores over all banks, the port is ready in 99.9% of offered cycles and lines drain in 2.0 cycles.
+  "+test=traces +trace=store_mix/mix40_seed1.txt +steady_partners +store_mix=40",
+  # With 60% stores over all banks, the port is ready in 99.9% of offered cycles and lines drain in 2.0 cycles.
+  "+test=traces +trace=store_mix/mix60_seed1.txt +steady_partners +store_mix=60",
+  # With 80% stores over all banks, the port is ready in 99.9% of offered cycles and lines drain in 2.0 cycles.
+  "+test=traces +trace=store_mix/mix80_seed1.txt +steady_partners +store_mix=80",
+  # With stores alone over all banks, the port is ready in 99.9% of offered cycles and lines drain in 2.0 cycles.
+  "+test=traces +trace=store_mix/mix100_seed1.txt +steady_partners +store_mix=100"
 ]
 
 # BANK PARTITIONS

@@ -70,7 +70,7 @@ proc bus_bits {bases} {
 # BUS LAYOUT
 # The request and response buses are packed in the port order of the bank, first port in the top bit.
 set request_ports {req_valid req_store req_id req_set req_tag req_word req_data req_strb req_intv
-                   cmd_valid cmd_op cmd_intv cmd_oldest cmd_drn_ready}
+                   cmd_valid cmd_op cmd_intv cmd_oldest cmd_store_pressure cmd_drn_ready}
 set response_ports {rsp_valid rsp_data rsp_hit vis_valid vis_id vis_parked drn_valid drn_intv drn_set drn_tag
                     drn_data drn_mask done_valid done_op done_intv crd_return init_done}
 set control_ports {clk rst_n test_mode scan_en scan_in scan_out}

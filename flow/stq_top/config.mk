@@ -55,6 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# Setup keeps 0.3 ns in hand from the tree on, because the repairs after it start from what this one leaves:
+# with none the top left the tree at +0.15 ns, the bypass's load merge and the write master's AWREADY paths
+# lost the rest to the wires, and sign-off read +0.065 ns (r26).
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

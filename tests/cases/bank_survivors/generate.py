@@ -47,8 +47,9 @@ def fill_bank1(trace, sets):
         trace.store(make_addr(1, s, 0x00000), 0x30000000 + s, close=s == sets - 1)
 
 
-# A load that keeps the core port busy in bank 2, whose sets the cases never write.
-OTHER_BANK = make_addr(2, 0, 0x00000)
+# Loads that keep the core port busy in banks 2 and 3, whose sets the cases never write. They take turns, since
+# sixteen loads in a row to one bank hold core_req_ready low for a cycle.
+OTHER_BANKS = (make_addr(2, 0, 0x00000), make_addr(3, 0, 0x00000))
 
 
 def report_last_line():
@@ -59,15 +60,15 @@ def report_last_line():
         "(rule: the report of DRAIN(k) is loaded at an edge after the one that loads k's last line).")
     trace.comment(
         "Interval 0 writes one line in each of sets 60 to 62 of bank 1 and two in set 63, the last set that a walk "
-        "visits, so the walk ends in the cycle that reads the second line of set 63. Forty loads to bank 2 hold the "
+        "visits, so the walk ends in the cycle that reads the second line of set 63. Forty loads to banks 2 and 3 hold the "
         "verdict back, so the write master takes three lines ahead of it and the fourth waits in the output "
         "register.")
     for s in range(60, 63):
         trace.store(make_addr(1, s, 0x00000), 0x20000000 + s)
     trace.store(make_addr(1, 63, 0x00000), 0x2000003f)
     trace.store(make_addr(1, 63, 0x00101), 0x2000013f, close=True)
-    for _ in range(40):
-        trace.load(OTHER_BANK)
+    for i in range(40):
+        trace.load(OTHER_BANKS[i % 2])
     trace.verdict()
     return trace
 
@@ -79,20 +80,20 @@ def yield_burst():
         "stores once five of them wait, so the core port takes every request after the pass at once (run with "
         "+stall_free_requests=77).")
     trace.comment(
-        "Interval 0 writes 60 lines of bank 1, one in each of sets 0 to 59. Thirty loads to bank 2 follow the pass "
+        "Interval 0 writes 60 lines of bank 1, one in each of sets 0 to 59. Thirty loads to banks 2 and 3 follow the pass "
         "while the bank writes its last stores of interval 0 and starts the walk. Then come six stores of interval "
         "1 to new lines of bank 1, six loads, five more stores and thirty loads.")
     fill_bank1(trace, 60)
     trace.verdict()
-    for _ in range(30):
-        trace.load(OTHER_BANK)
+    for i in range(30):
+        trace.load(OTHER_BANKS[i % 2])
     line = 0
     for burst, loads in ((6, 6), (5, 30)):
         for _ in range(burst):
             trace.store(make_addr(1, line, 0x00202), 0x40000000 + line)
             line += 1
         for i in range(loads):
-            trace.load(OTHER_BANK, close=burst == 5 and i == loads - 1)
+            trace.load(OTHER_BANKS[i % 2], close=burst == 5 and i == loads - 1)
     return trace
 
 
@@ -105,14 +106,14 @@ def yield_full_queue():
         "+stall_free_requests=90).")
     trace.comment(
         "Interval 0 writes 40 lines of bank 1, one in each of sets 0 to 39, which leaves eight of its stores in "
-        "the bank at the pass. Then thirty times a store of interval 1 to a new line of bank 1 and two loads to "
-        "bank 2.")
+        "the bank at the pass. Then thirty times a store of interval 1 to a new line of bank 1 and a load to each of "
+        "banks 2 and 3.")
     fill_bank1(trace, 40)
     trace.verdict()
     for line in range(30):
         trace.store(make_addr(1, line, 0x00202), 0x40000000 + line)
-        trace.load(OTHER_BANK)
-        trace.load(OTHER_BANK, close=line == 29)
+        trace.load(OTHER_BANKS[0])
+        trace.load(OTHER_BANKS[1], close=line == 29)
     return trace
 
 
