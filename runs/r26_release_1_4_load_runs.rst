@@ -1,5 +1,5 @@
 Release 1.4: loads that hold a bank, store-heavy traffic, and both levels laid out again
-=====================================================================================
+========================================================================================
 
 Release 1.4 mends two faults of the release 1.3 RTL and lays both levels out anew in
 release 1.3's outline. RTL figures come from Verilator runs of the testbench: the
@@ -23,8 +23,9 @@ The faults
   ``entries_ok`` of the bypass was low: a store holds its entry from acceptance to its
   visible report, and while a bank's drain walk or clear held its SRAM ports the stores
   queued in the bank until five of its ten slots were taken, so the 24 entries ran out.
-  During the stalls the drain walk ran in all four banks, each with about one store
-  queued and 1.6 in its pending-store table.
+  With the stores first from one queued store, a scratch harness still saw the drain
+  walk running in all four banks in every stall, with about one store queued in each and
+  1.6 in its pending-store table, which the drain then held off the line port.
 
 Load runs
 ---------
@@ -55,7 +56,7 @@ loses whenever a drain waits, so a rule that always favours stores breaks it.
      - 90.76 to 91.05
      - 1.84 1.88 1.91 (seeds 1 to 3)
    * - stores first from 1, 2 or 3 queued stores
-     - own harness 99.5, 97.7, 95.7
+     - 99.50 (a scratch harness with all stores shuffled, seed 1), 95.62 to 95.81, 94.03 to 94.14
      - 2.10 1.86 2.18, 1.86 1.83 1.83, 1.88 1.84 1.85
    * - drain gives way to any store in the bank
      - 99.91 to 99.95
@@ -132,7 +133,52 @@ Layout
 Release run
 -----------
 
-RELEASE_RUN
+``make signoff`` from a clean clone of 8f384ea, with an empty HOME and an empty build
+folder, ran the bank's and the top's flows and sign-off and the own checks, and
+``signoff run --release`` ran on each level with its own folder. Both final DEFs equal
+those of the working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r25)
+     - Release 1.4
+   * - bank setup, hold (ns)
+     - +0.761, +0.105
+     - +0.648, +0.093
+   * - top setup, hold (ns)
+     - +0.479, +0.138
+     - +0.580, +0.143
+   * - flat func setup, hold (ns)
+     - +0.449, +0.048
+     - +0.541, +0.035
+   * - bank utilization, corner region
+     - 52.4%, 52.6%
+     - 52.8%, 53.0%
+   * - static IR drop, bank and top
+     - 0.25%, 0.40%
+     - 0.27%, 0.40%
+   * - power, bank and top (mW)
+     - 22.67, 122.59
+     - 23.40, 125.72
+   * - synthesized cells, bank and top's own
+     - 13,192, 25,156
+     - 13,229, 25,118
+   * - mutants, bank with its extra bench and top
+     - 28 of 30, 27 of 30
+     - 28 of 30, 27 of 30, the same survivors
+
+Verdicts: bank SIGNOFF PASS (30 checks) and top SIGNOFF PASS (31) in ``make signoff``,
+SIGNOFF PASS at both levels under ``--release``, every own check passing
+(scan shift through 4570, 4596, 4604, 4550 and 67 flip-flops of the top and 824, 830,
+828 and 824 of the bank, the spare check, the four-state reset, flat timing, clocks and
+utilization, no shape in the notch, no TopMetal2 pair under 5 um, the power-up traces and
+the probe latency), and ``make handoff`` wrote its 24 views and the MANIFEST. The flat hold of +0.035 ns is at ``m_axi_bready``'s output
+at the fast corner, and the flat setup of +0.541 ns runs from a far bank's visible
+report into the bypass's park count, the path of review finding L3. ``make signoff`` took
+36.5 minutes. CI on a fresh clone of 8f384ea: 6 passed, 0 failed in 20.0 minutes, beside
+the release run.
 
 Not run: a mend of the two review risks L3 and L5, which stay as they are; the protocol
 models, which leave out the load runs and the store pressure.

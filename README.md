@@ -9,7 +9,7 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 ![Routed top level of release 1.4 (run r26): the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
 ![Routed bank partition of release 1.4 (run r26): the index SRAMs in the north row, the line SRAMs in the south row, the port edge on the east, the far edge on the west, and the feedthrough nets and repeaters highlighted](doc/images/stq_bank.png)
 
-**Release 1.4 is commit RELEASE_COMMIT.** It mends two faults of release 1.3 in the RTL and lays both levels out anew
+**Release 1.4 is commit 8f384ea.** It mends two faults of release 1.3 in the RTL and lays both levels out anew
 in release 1.3's outline. A load to one bank in every cycle kept that bank's queued stores, its drain and every
 later interval back for as long as the loads came: the core port now holds `core_req_ready` low for one cycle after
 16 loads to one bank at consecutive edges (`doc/interface.rst`, Core requests and load answers), and a drain gives
@@ -22,7 +22,8 @@ SIGNOFF PASS at both levels (r26).
 What changed from 1.3: the two mends, with a new bank input `cmd_store_pressure` on the request bus
 (`REQ_BUS_W` = 85); the top's repair keeps 0.3 ns of setup in hand from the clock tree on; the store-mix and
 load-stream cases in the top's extra bench and `make -f tools/checks.mk check-mix`; `make throughput` fails a seed
-that misses a throughput target. The outline, pins, spare cells and scan ports are those of release 1.3.
+that misses a throughput target. The outline, the top's pins, the spare cells and the scan ports are those of release 1.3; each bank gains the
+request pin and a request feedthrough pair.
 
 Earlier releases stay buildable: check out the commit into a clean clone and run `make signoff` there (and `make
 handoff` for its views). Release 1.3 is 18af89e, where the trial metal-only change on its routed top also runs
@@ -51,8 +52,8 @@ handoff` for its views). Release 1.3 is 18af89e, where the trial metal-only chan
 
 ## Status
 
-The RTL of release 1.4 is that of commit RELEASE_COMMIT, and the testbench is the locked one; the store-mix and
-load-stream cases run in the top's extra bench. The figures above come from the release run of that commit (r26).
+The RTL of release 1.4 is that of commit 8f384ea, and the testbench is the locked one; the store-mix and
+load-stream cases run in the top's extra bench. The figures above come from the release run of that commit (r26); later commits change only documents and run records.
 `runs/signoff.csv` holds the recorded figures of both levels. `signoff/pending` is empty. The testbench files other
 than the throughput accounting are locked with the limits, and `signoff run --only lock` compares them.
 
