@@ -63,7 +63,7 @@ BANK_STAGE_INPUTS := \
   2_4_floorplan_pdn:$(BANK_SETTINGS)\#POWER_GRID,$(BANK_HOOKS)/pdn.tcl \
   3_3_place_gp:$(BANK_SETTINGS)\#PLACEMENT,$(BANK_HOOKS)/post_global_place.tcl,$(BANK_HOOKS)/spare_plan.tcl,flow/spares/insert.tcl,flow/spares/flops.tcl,$(BANK_HOOKS)/scan_stitch.tcl,$(BANK_HOOKS)/route_layers.tcl \
   3_4_place_resized:$(BANK_HOOKS)/place_repair.tcl \
-  4_1_cts:$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/pre_cts.tcl,$(BANK_HOOKS)/post_cts.tcl,flow/spares/flops.tcl,$(BANK_SDC) \
+  4_1_cts:$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/pre_cts.tcl,$(BANK_HOOKS)/post_cts.tcl,flow/spares/flops.tcl,flow/spares/clock_join.tcl,$(BANK_SDC) \
   5_1_grt:$(BANK_SETTINGS)\#ROUTING,$(BANK_SETTINGS)\#CLOCK_TREE_AND_REPAIR,$(BANK_HOOKS)/route_layers.tcl,$(BANK_HOOKS)/antenna_guard.tcl \
   5_2_route:$(BANK_SETTINGS)\#ROUTING,$(BANK_HOOKS)/pin_vias.tcl,tools/bank_route_repair.tcl \
   5_3_fillcell:$(BANK_SETTINGS)\#FILL

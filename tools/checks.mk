@@ -402,3 +402,47 @@ check-mix:
 	$(PYTHON_EXE) tests/cases/store_mix/check.py $(MIX_BUILD) --mixes "$(MIX_MIXES)" --seeds "$(MIX_SEEDS)" \
 	  | tee $(MIX_BUILD)/check.log
 	grep -q "^store mix check: PASS" $(MIX_BUILD)/check.log
+
+# REQUEST RATE
+# The testbench of tests/cases/request_rate offers a request in every cycle at each store mix and measures the
+# request rate, the drain and the load latency on RATE_SEEDS seeds in one run per mix. It is built by Verilator
+# from a copy of the RTL, which RATE_PATCH patches first. RATE_ARGS adds plusargs to every run, such as
+# +same_lines for the workload that rewrites the same lines in every interval. A run fails unless its last line is
+# BENCH PASS. The runs raise the simulator's error limit, so that a run prints every miss of every seed before it
+# fails. Only the copy, the build and the logs are removed before a check, so RATE_BUILD may hold other runs.
+RATE_PATCH   ?=
+RATE_ARGS    ?=
+RATE_MIXES   ?= 40 60 80 100
+RATE_SEEDS   ?= 16
+RATE_CPUS    ?= 0-3
+RATE_JOBS    ?= 4
+RATE_TIMEOUT ?= 900
+RATE_BUILD   ?= $(CHECKS_BUILD)/request_rate
+RATE_RUN      = taskset -c $(RATE_CPUS) timeout $(RATE_TIMEOUT)
+RATE_BENCH   := $(addprefix tests/cases/request_rate/,stq_rate_pkg.sv stq_rate_core.sv stq_rate_checker.sv \
+                  stq_rate_axi_slave.sv stq_rate_ahb_reader.sv stq_rate_tb.sv)
+RATE_PERIOD  := 7.518
+
+.PHONY: check-rate
+check-rate:
+	rm -rf $(RATE_BUILD)/rtl $(RATE_BUILD)/obj $(RATE_BUILD)/build.log $(RATE_BUILD)/mix*.log
+	mkdir -p $(RATE_BUILD)
+	cp -r $(CHECK_RTL) $(RATE_BUILD)/rtl
+	$(if $(RATE_PATCH),patch -d $(RATE_BUILD) -p1 < $(RATE_PATCH))
+	$(RATE_RUN) verilator --binary --timing -Wno-fatal --top-module stq_rate_tb --timescale 1ns/1ps -DFUNCTIONAL \
+	  -j $(RATE_JOBS) --Mdir $(RATE_BUILD)/obj -o stq_rate_tb \
+	  $(addprefix $(RATE_BUILD)/,$(TOP_RTL_FILES)) $(VL_MODELS) $(RATE_BENCH) \
+	  > $(RATE_BUILD)/build.log 2>&1 || (tail -20 $(RATE_BUILD)/build.log; exit 1)
+	for mix in $(RATE_MIXES); do echo $$mix; done | $(RATE_RUN) xargs -P $(RATE_JOBS) -I MIX sh -c \
+	  '$(RATE_BUILD)/obj/stq_rate_tb +mix=MIX +seeds=$(RATE_SEEDS) $(RATE_ARGS) +verilator+error+limit+1000 \
+	     +period_ns=$(RATE_PERIOD) > $(RATE_BUILD)/mixMIX.log 2>&1 || true'
+	status=0; \
+	for mix in $(RATE_MIXES); do \
+	  log=$(RATE_BUILD)/mix$$mix.log; \
+	  grep -h -E "^request rate|%Error" $$log; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] || grep -q "%Error" $$log; then \
+	    echo "request rate, $$mix% stores: FAIL"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "request rate check: PASS"; else echo "request rate check: FAIL"; fi; \
+	exit $$status

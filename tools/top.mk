@@ -49,6 +49,7 @@ TOP_STAGE_HOOKS = \
   3_3_place_gp:$(TOP_HOOKS)/reset_find.tcl 3_3_place_gp:$(TOP_HOOKS)/scan_stitch.tcl \
   3_3_place_gp:$(TOP_HOOKS)/spare_plan.tcl 3_3_place_gp:$(TOP_ROOT)/flow/spares/insert.tcl \
   3_3_place_gp:$(TOP_ROOT)/flow/spares/flops.tcl 4_1_cts:$(TOP_HOOKS)/pre_cts.tcl 4_1_cts:$(TOP_HOOKS)/post_cts.tcl \
+  4_1_cts:$(TOP_ROOT)/flow/spares/clock_join.tcl \
   5_1_grt:$(TOP_HOOKS)/bank_antennas.tcl 2_1_floorplan:$(TOP_HOOKS)/layers.tcl \
   5_2_route:$(TOP_ROOT)/tools/top_route_repair.tcl 2_3_floorplan_tapcell:$(TOP_HOOKS)/rows.tcl
 
