@@ -27,7 +27,12 @@ reviewer's own scripts on them. Findings L1 to L5 came from a fresh review of
 the release 1.4 change (the core port's load runs, the store pressure on the
 banks and the earlier free of bypass entries), given only the requirements, the
 plan and the change with its RTL, with the reviewer's own simulations and an
-unsized synthesis of the bypass. A run named in the last
+unsized synthesis of the bypass. Findings P1 to P4 came from a fresh review
+of the release 1.5 change (a store read in every cycle, the seeded row write,
+the index entry written with the row and the read ahead of the next store's
+older version), given only the requirements, the plan and the change with its
+RTL, with the reviewer's own simulations, directed-random traces through the
+reference model, and a synthesis and timing of the old and new bank. A run named in the last
 column is a run of the testbench, a case replayed by its traces run, or a layout
 run of the run records. The directed cases of the review's faults
 (``review_faults/...``) are replayed on the RTL and on a copy patched with the
@@ -806,3 +811,41 @@ fault, which must show in the testbench's verdict or in the bank's state.
        before that, and the drain still reads a line every eight cycles of
        yield.
      - not run
+   * - P1
+     - Stores alone, two to each line, every interval rewriting the lines of
+       the one before, offered in every cycle: 7 of 16 seeds under 99.9%, the
+       worst at 99.854%. The drains that start with each interval held the
+       seeded stores back until the store pressure at eleven live entries, and
+       the bypass entries ran out.
+     - likely miss
+     - The store pressure starts at ten live entries. At nine the workload's
+       worst drain rose to 1.93 cycles a line.
+     - ``check-rate`` with ``+per_line=2 +same_lines`` on 16 seeds, and the
+       top's extra bench run of it on nine (r27)
+   * - P2
+     - A function in the drain read the two probe flags and sets without taking
+       them as arguments. A simulator that follows the standard strictly does
+       not evaluate it again when only those change, so a clear or sweep write
+       could pass a store that has read its set, and the netlist would differ.
+     - risk
+     - The compares are written out where they are used.
+     - synthesis log (no warning), the bank's bench and equivalence (r27)
+   * - P3
+     - The plan's units list, its model section and the line supply still said
+       that only the table gives a store its view of the ways, that only the
+       oldest pending store uses the SRAM ports and that no claim reaches the
+       store side, and the new text claimed two line cycles for every seeded
+       store.
+     - likely miss
+     - The plan and the drain's comment state the passed-on outcome, the read
+       ahead, the path of the line claim into the index write and the three
+       cycles of a seeded store that reads the row before it.
+     - the plan, Units, Bank line supply, Load probe pipeline and Protocol
+       models
+   * - P4
+     - The line claim now reaches the index SRAM's enable through the row
+       write and the index write, 21 cells from the index data register, and
+       the read ahead adds a row compare before the line SRAM's address.
+     - risk
+     - None in the RTL. Sign-off times these paths on the routed bank.
+     - the bank's sign-off slack (r27)

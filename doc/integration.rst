@@ -407,11 +407,12 @@ flip-flops of band i of the corner region, to ``scan_out[i]``. Chain 4 holds the
 Chains 0 to 4 held 4211, 4237, 4233, 4161 and 66 flip-flops on the release 1.0
 layout (r14), 16,908 in all, 4520, 4550, 4535, 4509 and 66, 18,180 in all, on the
 release 1.1 layout (r23), and 4522, 4565, 4537, 4509 and 65, 18,198 in all, on
-the release 1.2 layout (r24), and 4584, 4572, 4588, 4561 and 67, 18,372 in
-all, on the release 1.3 layout (r25). On the release 1.4 layout they hold 4570,
-4596, 4604, 4550 and 67, 18,387 in all (r26), with the spare flip-flops: 32 in
-each bank, whose chains hold 824, 830, 828 and 824, and 46 of the top's own, two
-of them in chain 4. In releases 1.0 and 1.1 chain 4 also held the two ``clk``
+the release 1.2 layout (r24), 4584, 4572, 4588, 4561 and 67, 18,372 in
+all, on the release 1.3 layout (r25), and 4570, 4596, 4604, 4550 and 67, 18,387
+in all, on the release 1.4 layout (r26). On the release 1.5 layout they hold
+4650, 4659, 4697, 4642 and 67, 18,715 in all (r27), with the spare flip-flops: 32
+in each bank, whose chains hold 844, 846, 852 and 846, and 46 of the top's own,
+two of them in chain 4. In releases 1.0 and 1.1 chain 4 also held the two ``clk``
 flip-flops of the register request's synchronizer, with no lockup latch, so a
 tester that pulses both clocks together can lose a bit there in shift. The 1.2
 ECO moved them to a ``clk`` chain, and from release 1.3 the stitch keeps them
@@ -574,6 +575,22 @@ The bank's port budgets, which the views were built to, stand in the section
 Port budgets of the humphreys-stq plan.
 
 
+Changes from release 1.4
+========================
+
+- A bank takes a store from its queue in every free index cycle instead of every
+  other cycle. An allocation with no older version is one row write, a seeded
+  one writes its merged row as its older version arrives, the index entry goes
+  with the row write, and the next store's older version is read while the
+  oldest store waits for its own (plan, Load probe pipeline). Stores alone,
+  spread over the banks and offered in every cycle, are taken at 99.9% or more
+  on every seed, also when each interval rewrites the lines of the one before.
+- The bypass asks the banks to let their stores go first while ten or more of
+  its entries are live (eleven in release 1.4).
+- The ports, registers, bus widths and outline are those of release 1.4. The
+  layout is a new full-layer spin of both levels, as the bank's netlist changed.
+
+
 Changes from release 1.3
 ========================
 
@@ -672,10 +689,10 @@ Changes from release 1.0
 Sign-off
 ========
 
-The sign-off runs of release 1.4 are those of r26. Both levels give SIGNOFF PASS in
-``make signoff`` and in ``signoff run --release``. The bank keeps +0.648 ns of setup and
-+0.093 ns of hold (release 1.3: +0.761 and +0.105 ns), and the top +0.580 and +0.143 ns
-(release 1.3: +0.479 and +0.138 ns). No target of the specification is open.
+The sign-off runs of release 1.5 are those of r27. Both levels give SIGNOFF PASS in
+``make signoff``. The bank keeps +0.821 ns of setup and +0.093 ns of hold (release 1.4:
++0.648 and +0.093 ns), and the top +0.498 and +0.135 ns (release 1.4: +0.580 and
++0.143 ns). No target of the specification is open.
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra
@@ -687,24 +704,30 @@ Known limits
 ============
 
 - The sign-off workload run, with 45% stores, gives a request rate of 100.0%
-  and 1.71 ``clk`` cycles per drained line on the release 1.4 RTL (r26). The
-  nine seeds of the workload gave 100.0% on each and 1.71 to 1.90 cycles a line.
-  With 40, 60, 80 and 100% stores spread over the banks the rate is 100.00,
-  100.00, 100.00 and 99.92 to 99.96% on four seeds each, at 1.04 to 1.44 cycles
-  a line. The core pair sees a shortfall as ``core_req_ready`` low.
+  and 1.59 ``clk`` cycles per drained line on the release 1.5 RTL (r27). The
+  nine seeds of the workload gave 100.0% on each and 1.51 to 1.75 cycles a line. With a
+  request offered in every cycle and 40, 60, 80 and 100% stores spread over the
+  banks the rate is 99.951% or more on each of 16 seeds, also when every
+  interval rewrites the lines of the one before and with two stores a line
+  (the plan, Reference model and testbench). The rate holds while intervals
+  bring at most one new line every two requests, the pairing of one request
+  per cycle with a drain of a line every two cycles. With a new line in nearly
+  every request the drain cannot keep up, stores park and ``core_close_req``
+  rises. The core pair sees a shortfall as ``core_req_ready`` low.
 - A core pair that sends loads to one bank at 16 consecutive edges sees
   ``core_req_ready`` low for the next cycle, so a poll of one bank runs at 16 of
   17 cycles.
 - The load latency is 8 cycles from every bank, minimum and maximum, in the
   latency run (r21).
 - Flat timing across both levels on the sign-off parasitics meets setup by
-  0.541 ns and hold by 0.035 ns in the functional mode in release 1.4 (r26),
-  0.449 and 0.048 ns in release 1.3 (r25),
+  0.496 ns and hold by 0.101 ns in the functional mode in release 1.5 (r27),
+  0.541 and 0.035 ns in release 1.4 (r26), 0.449 and 0.048 ns in release 1.3 (r25),
   0.473 and 0.090 ns in release 1.2 (r24), 0.482 and 0.076 ns in release 1.1
   (r23) and 0.162 and 0.037 ns in release 1.0 (r14).
-- The outline is fixed: the bank is 1870 x 703.92 um at 52.8% of its core,
-  and the top's corner region 1515.44 x 744.66 um at 53.0%, with the spares
-  counted, in a bounding box of 5325.60 x 4558.68 um (r26). The box is
+- The outline is fixed: the bank is 1870 x 703.92 um at 53.9% of its core,
+  0.1 point under the 54% that the utilization target allows, and the top's
+  corner region 1515.44 x 744.66 um at 52.7%, with the spares counted, in a
+  bounding box of 5325.60 x 4558.68 um (r27). The box is
   22,294 um2 under its cap of 24.3 mm2, so the bank can grow by no more row.
 - The kit's SRAM layouts hold Metal1 pin labels off the 5 nm grid. A check of
   the release 1.0 top that looks inside the banks and their SRAMs with the kit's

@@ -2,7 +2,7 @@
 MODEL_BUILD := build/model
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
-MODEL_RUNS := stq_messages stq_messages_lines stq_pipeline
+MODEL_RUNS := stq_messages stq_messages_lines stq_pipeline stq_pipeline_seeds
 
 .PHONY: model $(addprefix model-,$(MODEL_RUNS))
 
@@ -21,6 +21,7 @@ $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS)): %: %.c
 MODEL_DEADLOCK_stq_messages := stuck
 MODEL_DEADLOCK_stq_messages_lines := stuck
 MODEL_DEADLOCK_stq_pipeline := stuttering
+MODEL_DEADLOCK_stq_pipeline_seeds := stuttering
 
 # The line run is the message model with LINE_RUN set.
 $(MODEL_BUILD)/stq_messages_lines.m: model/stq_messages.m
@@ -30,6 +31,12 @@ $(MODEL_BUILD)/stq_messages_lines.m: model/stq_messages.m
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --symmetry-reduction heuristic --colour off --output $@ $<
+
+# The seed run is the pipeline model with SEED_RUN set.
+$(MODEL_BUILD)/stq_pipeline_seeds.m: model/stq_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  SEED_RUN: false;/  SEED_RUN: true;/' $< > $@
+	grep -q '^  SEED_RUN: true;' $@
 
 $(MODEL_BUILD)/stq_messages.m $(MODEL_BUILD)/stq_pipeline.m: $(MODEL_BUILD)/%.m: model/%.m
 	mkdir -p $(MODEL_BUILD)

@@ -1,5 +1,8 @@
 -- SIZES
+-- The seed run issues four stores and no loads, to lines 0 and 2, so that two seeded allocations can
+-- follow each other through the pending-store table.
 const
+  SEED_RUN: false;
   INTERVALS: 3;
   SETS: 2;
   WAYS: 2;
@@ -12,7 +15,7 @@ const
   CMD_QUEUE: 2;             -- clears
   DRAINS_OPEN: 2;
   ENTRIES: 2;               -- bypass entries
-  REQUESTS: 3;              -- requests the core pair issues in one run
+  REQUESTS: SEED_RUN ? 4 : 3;  -- requests the core pair issues in one run
   STORES_FIRST: 1;          -- stores waiting at which a drain gives the ports to the stores
   LATENCY: 8;
 
@@ -31,6 +34,11 @@ const
   RULE_CLEAR_BEFORE_DRAIN: true;  -- clears go before drains while the head store waits
   RULE_YIELD_UNLESS_HELD: true;   -- a drain yields to the stores only when the head store may start
   RULE_CLEAR_URGENT: true;        -- the walk gives the index port to a clear that something waits for
+  RULE_ROW_WITH_INDEX: true;      -- a store writes its index entry in the edge of its row write
+  RULE_INDEX_NOT_FIRST: true;     -- no index entry is written before its row
+  RULE_SEED_AHEAD: true;          -- the next store's older version is read while the head waits for its own
+  RULE_AHEAD_OTHER_ROW: true;     -- that read skips the row that the head writes
+  RULE_AHEAD_HEAD_LEAVES: true;   -- that read is used only if the head writes and leaves at the next edge
 
 -- TYPES
 type
@@ -46,7 +54,7 @@ type
   slot_t: 0..PENDING-1;
   phase_t: enum { FREE, OPEN, CLOSED, DRAINING, DRAINED };
   kind_t: enum { NONE, LOAD, STORE };
-  step_t: enum { INDEX_DATA, COMPARED, SEED_DATA, WRITING };
+  step_t: enum { INDEX_DATA, COMPARED, SEED_DATA, FILL, WRITING };
   outcome_t: enum { HIT, ALLOCATE, PARK };
   command_t: enum { DRAIN, CLEAR_INDEX };
   clear_step_t: enum { CLEAR_IDLE, CLEAR_READ, CLEAR_HELD, CLEAR_WRITE };
@@ -97,7 +105,8 @@ type
     way: way_t;
     seed_way: way_t;
     seeded: boolean;        -- older version exists
-    seed: cell_t;
+    seed: cell_t;           -- row buffer
+    ahead: boolean;         -- older version read ahead, now in the line data register
     row_written: boolean;
     index_written: boolean;
   end;
@@ -137,6 +146,10 @@ type
 var
   index: array [set_t] of row_t;
   lines: array [set_t] of array [way_t] of cell_t;
+  line_data: cell_t;                      -- line data register, loaded in the cycle after a read
+  line_read: boolean;                     -- line SRAM read at the last edge
+  line_read_set: set_t;
+  line_read_way: way_t;
   map: array [interval_t] of sets_t;     -- sets that hold lines of each interval
   added: added_t;                         -- allocation on its way to the map
 
@@ -494,6 +507,10 @@ begin
       end;
     end;
   end;
+  undefine line_data;
+  line_read := false;
+  undefine line_read_set;
+  undefine line_read_way;
   for i: interval_t do
     for s: set_t do
       map[i][s] := false;
@@ -581,10 +598,25 @@ var index_busy: boolean;
     dead: array [interval_t] of boolean;
     head_found: boolean;
     head: slot_t;
+    register: cell_t;
+    row_set: set_t;
+    filled: boolean;
+    writing: boolean;
+    wrote: boolean;
 begin
   old_index := index;
   old_lines := lines;
   old_map := map;
+
+  -- line data register
+  -- The read of the last edge arrives. That edge wrote no line, so the row still holds what it read.
+  register := line_data;
+  if line_read then
+    line_data := old_lines[line_read_set][line_read_way];
+  end;
+  line_read := false;
+  undefine line_read_set;
+  undefine line_read_way;
   for t: set_t do
     deciding[t] := exists u: slot_t do pending[u].used & pending[u].step = INDEX_DATA & set_of(pending[u].line) = t end;
   end;
@@ -651,6 +683,9 @@ begin
           best := age_from(stage[4].row[v].interval, base);
           next[5].found := true;
           next[5].cell := old_lines[set_of(stage[4].line)][v];
+          line_read := true;
+          line_read_set := set_of(stage[4].line);
+          line_read_way := v;
         end;
       end;
     end;
@@ -691,6 +726,9 @@ begin
       line_busy := true;
       row := direct ? data_row : walk_row;
       t0 := direct ? data_set : walk_set;
+      line_read := true;
+      line_read_set := t0;
+      line_read_way := w;
       assert !row[w].dead "drain reads a dead entry";
       for f: entry_t do
         assert !(entries[f].used & !entries[f].parked & entries[f].interval = k & entries[f].line = row[w].line)
@@ -805,7 +843,11 @@ begin
     end;
   end;
 
-  -- pending stores, oldest first; only the oldest decided store that writes uses the ports
+  -- STORE ENGINE
+  -- Only the oldest decided store that writes uses the ports, by its step before the edge. A seeded
+  -- allocation reads its older version, which is in the line data register one cycle later, and writes
+  -- the merged row at the edge after that, or keeps it in the row buffer while a load or drain holds
+  -- the line port.
   head_found := false;
   for t: slot_t do
     if !head_found & pending[t].used & pending[t].step != INDEX_DATA & pending[t].outcome != PARK then
@@ -813,48 +855,109 @@ begin
       head := t;
     end;
   end;
-  for t: slot_t do
-    if pending[t].used then
-      if pending[t].step = INDEX_DATA then
-        pending[t].step := COMPARED;
-        compare(t);
-        if pending[t].outcome = PARK then
-          entries[pending[t].entry].parked := true;
-        end;
-      elsif pending[t].step = COMPARED & pending[t].outcome = ALLOCATE & pending[t].seeded then
-        if !line_busy & head_found & t = head then
+  if head_found then
+    alias h: pending[head] do
+      row_set := set_of(h.line);
+      filled := h.step = FILL;
+      writing := false;
+      wrote := false;
+      if h.step = COMPARED & h.outcome = ALLOCATE & h.seeded then
+        if !line_busy then
           line_busy := true;
-          pending[t].seed := old_lines[set_of(pending[t].line)][pending[t].seed_way];
-          pending[t].step := SEED_DATA;
+          line_read := true;
+          line_read_set := row_set;
+          line_read_way := h.seed_way;
+          undefine h.seed_way;
+          h.step := SEED_DATA;
         end;
-      elsif pending[t].step = COMPARED | pending[t].step = SEED_DATA then
-        pending[t].step := WRITING;
+      elsif h.step = SEED_DATA then
+        h.step := FILL;
+
+        -- read ahead of the next store's older version
+        if RULE_SEED_AHEAD & !line_busy then
+          for u: slot_t do
+            if u = head + 1 & pending[u].used & pending[u].step = COMPARED & pending[u].outcome = ALLOCATE
+               & pending[u].seeded
+               & !(RULE_AHEAD_OTHER_ROW & set_of(pending[u].line) = row_set & pending[u].seed_way = h.way) then
+              line_busy := true;
+              line_read := true;
+              line_read_set := set_of(pending[u].line);
+              line_read_way := pending[u].seed_way;
+              pending[u].ahead := true;
+            end;
+          end;
+        end;
+      else
+        -- row write, merged from the line data register or from the row buffer
+        writing := true;
+        if !h.row_written & !line_busy then
+          line_busy := true;
+          wrote := true;
+          h.row_written := true;
+          if h.outcome = ALLOCATE then
+            for b: lane_t do
+              if !h.seeded then
+                lines[row_set][h.way].data[b] := 0;
+                lines[row_set][h.way].mask[b] := false;
+              elsif filled then
+                lines[row_set][h.way].data[b] := register.data[b];
+                lines[row_set][h.way].mask[b] := register.mask[b];
+              else
+                lines[row_set][h.way].data[b] := h.seed.data[b];
+                lines[row_set][h.way].mask[b] := h.seed.mask[b];
+              end;
+            end;
+          end;
+          lines[row_set][h.way].data[h.lane] := h.value;
+          lines[row_set][h.way].mask[h.lane] := true;
+          undefine h.seed;
+        elsif filled then
+          h.seed := register;
+        end;
+        if filled then
+          h.step := WRITING;
+        end;
+      end;
+
+      -- index entry, with the row or after it
+      if !h.index_written & !index_busy
+         & (RULE_INDEX_NOT_FIRST -> (h.row_written & (RULE_ROW_WITH_INDEX | !wrote))) then
+        index_busy := true;
+        h.index_written := true;
+        index[row_set][h.way].valid := true;
+        index[row_set][h.way].line := h.line;
+        index[row_set][h.way].interval := h.interval;
+        index[row_set][h.way].dead := false;
+        if (clear_step = CLEAR_HELD | clear_step = CLEAR_WRITE) & clear_set = row_set then
+          clear_stale := true;
+        end;
+      end;
+
+      -- The line data register keeps a read ahead only until a read of its own, so the next store
+      -- takes it only from a head that writes and leaves at the edge after the read.
+      if writing then
+        for u: slot_t do
+          if u = head + 1 & pending[u].used & pending[u].ahead then
+            if h.row_written & h.index_written & (!RULE_AHEAD_HEAD_LEAVES | (filled & wrote)) then
+              pending[u].step := FILL;
+              pending[u].ahead := false;
+              undefine pending[u].seed_way;
+            elsif RULE_AHEAD_HEAD_LEAVES then
+              pending[u].ahead := false;
+            end;
+          end;
+        end;
       end;
     end;
   end;
+
+  -- decisions, after the head's step so that a store decided at this edge is not read ahead
   for t: slot_t do
-    if head_found & t = head & pending[t].step = WRITING then
-      if !pending[t].row_written & !line_busy then
-        line_busy := true;
-        pending[t].row_written := true;
-        if pending[t].outcome = ALLOCATE then
-          for b: lane_t do
-            lines[set_of(pending[t].line)][pending[t].way].data[b] := pending[t].seeded ? pending[t].seed.data[b] : 0;
-            lines[set_of(pending[t].line)][pending[t].way].mask[b] := pending[t].seeded ? pending[t].seed.mask[b] : false;
-          end;
-        end;
-        lines[set_of(pending[t].line)][pending[t].way].data[pending[t].lane] := pending[t].value;
-        lines[set_of(pending[t].line)][pending[t].way].mask[pending[t].lane] := true;
-      elsif !pending[t].index_written & !index_busy then
-        index_busy := true;
-        pending[t].index_written := true;
-        index[set_of(pending[t].line)][pending[t].way].valid := true;
-        index[set_of(pending[t].line)][pending[t].way].line := pending[t].line;
-        index[set_of(pending[t].line)][pending[t].way].interval := pending[t].interval;
-        index[set_of(pending[t].line)][pending[t].way].dead := false;
-        if (clear_step = CLEAR_HELD | clear_step = CLEAR_WRITE) & clear_set = set_of(pending[t].line) then
-          clear_stale := true;
-        end;
+    if pending[t].used & pending[t].step = INDEX_DATA then
+      pending[t].step := COMPARED;
+      compare(t);
+      if pending[t].outcome = PARK then
+        entries[pending[t].entry].parked := true;
       end;
     end;
   end;
@@ -879,6 +982,16 @@ begin
     end;
   end;
 
+  -- the line data register matters only while a store waits for its older version
+  if !(exists u: slot_t do
+         pending[u].used & (pending[u].step = SEED_DATA | pending[u].step = FILL | pending[u].ahead)
+       end) then
+    undefine line_data;
+    line_read := false;
+    undefine line_read_set;
+    undefine line_read_way;
+  end;
+
   -- store queue head
   if queue.count > 0 & !held_store then
     if !index_busy & pending_count() < PENDING then
@@ -894,6 +1007,7 @@ begin
         pending[s].value := entries[e].value;
         pending[s].row := old_index[set_of(entries[e].line)];
         undefine pending[s].outcome;
+        pending[s].ahead := false;
         pending[s].row_written := false;
         pending[s].index_written := false;
         pop();
@@ -1052,7 +1166,7 @@ end;
 -- Loads probe set 0 only, and stores to set 1 write one lane, to stay within five minutes.
 ruleset line: line_t; close: boolean do
   rule "load"
-    requests_left > 0 & set_of(line) = 0 & (close -> may_close())
+    !SEED_RUN & requests_left > 0 & set_of(line) = 0 & (close -> may_close())
   ==>
   begin
     clock(LOAD, line, 0, 1, close, false, DRAIN, 0);
@@ -1062,7 +1176,7 @@ end;
 ruleset line: line_t; lane: lane_t; value: store_value_t; close: boolean do
   rule "store"
     requests_left > 0 & free_entries() > 0 & queue_room() & (set_of(line) = 1 -> lane = 0)
-    & (close -> may_close())
+    & (SEED_RUN -> line != 1) & (close -> may_close())
   ==>
   begin
     clock(STORE, line, lane, value, close, false, DRAIN, 0);

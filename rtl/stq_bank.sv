@@ -183,6 +183,9 @@ module stq_bank
   logic [WORD_W-1:0]      line_word;
   logic [31:0]            line_data;
   logic [3:0]             line_strb;
+  logic                   line_leaves;
+  logic                   next_seed;
+  logic [7:0]             next_seed_row;
   logic                   line_done;
   logic                   alloc_valid;
   logic [SET_W-1:0]       alloc_set;
@@ -194,8 +197,8 @@ module stq_bank
   logic                   walk_claim;
   logic                   store_quiet;
   logic                   line_claim;
-  logic                   probe_busy;
-  logic [SET_W-1:0]       probe_busy_set;
+  logic [1:0]             probe_busy;
+  logic [1:0][SET_W-1:0]  probe_busy_set;
   logic                   command_read;
   logic                   command_clear;
   logic [SET_W-1:0]       command_set;
@@ -244,6 +247,9 @@ module stq_bank
     .head_word      (line_word),
     .head_data      (line_data),
     .head_strb      (line_strb),
+    .head_leaves    (line_leaves),
+    .next_seed      (next_seed),
+    .next_seed_row  (next_seed_row),
     .line_done      (line_done),
     .vis_valid      (vis_valid),
     .vis_id         (vis_id),
@@ -292,6 +298,9 @@ module stq_bank
     .head_word      (line_word),
     .head_data      (line_data),
     .head_strb      (line_strb),
+    .head_leaves    (line_leaves),
+    .next_seed      (next_seed),
+    .next_seed_row  (next_seed_row),
     .line_done      (line_done),
     .line_claim     (line_claim),
     .drain_read     (drain_read),

@@ -40,8 +40,8 @@ module stq_bank_drain
   input  logic                    index_free,
   input  logic                    store_quiet,      // no store work in the previous cycle
   output logic                    walk_claim,
-  input  logic [SET_W-1:0]        probe_set,
-  input  logic                    probe_busy,
+  input  logic [1:0][SET_W-1:0]   probe_set,
+  input  logic [1:0]              probe_busy,       // a store has read this set and not yet decided
   output logic                    command_read,
   output logic                    command_clear,
   output logic [SET_W-1:0]        command_set,
@@ -258,7 +258,8 @@ module stq_bank_drain
                      + 3'(ahead_read) + 3'(ahead_data);
 
   // The walk claims the index port from its registered state, so the store side yields without a path
-  // from the walk's decisions. A drain gives both ports to the stores while many of them wait, because
+  // from the walk's decisions. Only the line claim reaches the store side's index write, through the row
+  // write that the index write may join. A drain gives both ports to the stores while many of them wait, because
   // the stores hold the bank's credits and a drain read ahead has time to spare. While the line of a held
   // way has no room, a set read ahead would only be put back, so the index port goes to the others.
   // A drain that started before the last stores of its interval were written reads no set that one of
@@ -360,7 +361,8 @@ module stq_bank_drain
 
   assign sweep_read = (walk == WALK_READ) & index_free;
   assign sweep_write = ((walk == WALK_CLEAR) | (walk == WALK_DECIDE)) & index_free
-                     & ~sweep_stale & ~(probe_busy & (probe_set == walk_set));
+                     & ~sweep_stale & ~(probe_busy[0] & (probe_set[0] == walk_set))
+                     & ~(probe_busy[1] & (probe_set[1] == walk_set));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -541,7 +543,8 @@ module stq_bank_drain
   end
 
   assign clear_read = clear_claim & index_free & (clear_step == CLEAR_READ);
-  assign clear_write = clear_claim & index_free & ~clear_stale & ~(probe_busy & (probe_set == clear_set))
+  assign clear_write = clear_claim & index_free & ~clear_stale
+                     & ~(probe_busy[0] & (probe_set[0] == clear_set)) & ~(probe_busy[1] & (probe_set[1] == clear_set))
                      & (((clear_step == CLEAR_DECIDE) & (clear_found_ways != '0)) | (clear_step == CLEAR_WRITE));
   assign clear_done_set = clear_write | ((clear_step == CLEAR_DECIDE) & ~clear_stale & (clear_found_ways == '0));
   assign clear_pop = (clear_step == CLEAR_IDLE) & clear_valid;

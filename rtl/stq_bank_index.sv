@@ -47,6 +47,9 @@ module stq_bank_index
   output logic [WORD_W-1:0]         head_word,
   output logic [31:0]               head_data,
   output logic [3:0]                head_strb,
+  output logic                      head_leaves,
+  output logic                      next_seed,
+  output logic [7:0]                next_seed_row,
   input  logic                      line_done,
 
   // STORE VISIBLE
@@ -66,8 +69,8 @@ module stq_bank_index
   output logic                      index_free,
   input  logic                      walk_claim,
   output logic                      store_quiet,
-  output logic [SET_W-1:0]          probe_busy_set,
-  output logic                      probe_busy,
+  output logic [1:0][SET_W-1:0]     probe_busy_set,
+  output logic [1:0]                probe_busy,       // a store has read this set and not yet decided
   input  logic                      command_read,
   input  logic                      command_clear,
   input  logic [SET_W-1:0]          command_set,
@@ -272,9 +275,18 @@ module stq_bank_index
   assign load_row = {load4_set, load_way};
 
   // STORE PROBE
-  // A store reads its set, then decides in the cycle after the index data register loads.
+  // A store reads its set, waits a cycle for the index data register and decides in the next. A store
+  // can read in every cycle, so one store waits for its data while the one ahead of it decides.
   logic                probe_read;
   logic                probe_decide;
+  logic [ID_W-1:0]     read_id;
+  logic [SET_W-1:0]    read_set;
+  logic [TAG_W-1:0]    read_tag;
+  logic [WORD_W-1:0]   read_word;
+  logic [31:0]         read_data;
+  logic [3:0]          read_strb;
+  logic [INTV_W-1:0]   read_intv;
+  logic                read_clock;
   logic [ID_W-1:0]     probe_id;
   logic [SET_W-1:0]    probe_set;
   logic [TAG_W-1:0]    probe_tag;
@@ -286,8 +298,8 @@ module stq_bank_index
   logic [POINTER_W:0]  table_count;
   logic                table_room;
 
-  assign table_room = table_count + (POINTER_W+1)'(probe_decide) < (POINTER_W+1)'(PENDING);
-  assign store_read = store_valid & ~sweeping & ~walk_claim & ~probe_read & table_room & index_free & ~head_index_write;
+  assign table_room = table_count + (POINTER_W+1)'(probe_read) + (POINTER_W+1)'(probe_decide) < (POINTER_W+1)'(PENDING);
+  assign store_read = store_valid & ~sweeping & ~walk_claim & table_room & index_free & ~head_index_write;
   assign store_issue = store_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -300,21 +312,38 @@ module stq_bank_index
     end
   end
 
-  stq_clock_gate u_probe_gate (
+  stq_clock_gate u_read_gate (
     .clk     (clk),
     .enable  (store_read),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_id <= store_id;
+    read_set <= store_set;
+    read_tag <= store_tag;
+    read_word <= store_word;
+    read_data <= store_data;
+    read_strb <= store_strb;
+    read_intv <= store_intv;
+  end
+
+  stq_clock_gate u_probe_gate (
+    .clk     (clk),
+    .enable  (probe_read),
     .scan_en (scan_en),
     .gclk    (probe_clock)
   );
 
   always_ff @(posedge probe_clock) begin
-    probe_id <= store_id;
-    probe_set <= store_set;
-    probe_tag <= store_tag;
-    probe_word <= store_word;
-    probe_data <= store_data;
-    probe_strb <= store_strb;
-    probe_intv <= store_intv;
+    probe_id <= read_id;
+    probe_set <= read_set;
+    probe_tag <= read_tag;
+    probe_word <= read_word;
+    probe_data <= read_data;
+    probe_strb <= read_strb;
+    probe_intv <= read_intv;
   end
 
   // PENDING-STORE TABLE
@@ -339,7 +368,8 @@ module stq_bank_index
   // WAY VIEW OF THE PROBED SET
   // Allocations still in the table override the stale ways that the probe read. They are taken and
   // registered in the cycle after the read, because an entry pushed later belongs to a younger store
-  // and one that leaves later may have written its index after the read.
+  // and one that leaves later may have written its index after the read. The store deciding in that
+  // cycle is pushed too late for the lookup, so its outcome is passed on to the next decision.
   logic [WAYS-1:0]        table_valid;
   logic [WAYS-1:0]        table_line;
   logic [INTV_W-1:0]      table_intv [WAYS];
@@ -356,9 +386,9 @@ module stq_bank_index
       table_line[w] = 1'b0;
       table_intv[w] = '0;
       for (int e = 0; e < PENDING; e++) begin
-        if (entry_valid[e] && entry_alloc[e] && entry_set[e] == probe_set && entry_way[e] == WAY_W'(w)) begin
+        if (entry_valid[e] && entry_alloc[e] && entry_set[e] == read_set && entry_way[e] == WAY_W'(w)) begin
           table_valid[w] = 1'b1;
-          table_line[w] = entry_tag[e] == probe_tag;
+          table_line[w] = entry_tag[e] == read_tag;
           table_intv[w] = entry_intv[e];
         end
       end
@@ -371,11 +401,42 @@ module stq_bank_index
     pending_intv <= table_intv;
   end
 
+  // OUTCOME OF THE STORE AHEAD
+  logic                   follow_set;
+  logic                   follow_line;
+  logic                   follow_alloc;
+  logic                   follow_park;
+  logic [WAY_W-1:0]       follow_way;
+  logic [INTV_W-1:0]      follow_intv;
+  logic                   decide_alloc;
+  logic                   decide_park;
+  logic [WAY_W-1:0]       decide_free_way;
+  logic [WAYS-1:0]        follow_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow_set <= 1'b0;
+    end else begin
+      follow_set <= probe_read & probe_decide & (read_set == probe_set);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_line <= read_tag == probe_tag;
+    follow_alloc <= decide_alloc;
+    follow_park <= decide_park;
+    follow_way <= decide_free_way;
+    follow_intv <= probe_intv;
+  end
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      view_valid[w] = pending_valid[w] | index_valid[w];
-      view_line[w] = pending_valid[w] ? pending_line[w] : index_tag[TAG_W*w +: TAG_W] == probe_tag;
-      view_intv[w] = pending_valid[w] ? pending_intv[w] : index_intv[INTV_W*w +: INTV_W];
+      follow_valid[w] = follow_set & follow_alloc & (follow_way == WAY_W'(w));
+      view_valid[w] = follow_valid[w] | pending_valid[w] | index_valid[w];
+      view_line[w] = follow_valid[w] ? follow_line
+                   : pending_valid[w] ? pending_line[w] : index_tag[TAG_W*w +: TAG_W] == probe_tag;
+      view_intv[w] = follow_valid[w] ? follow_intv
+                   : pending_valid[w] ? pending_intv[w] : index_intv[INTV_W*w +: INTV_W];
     end
   end
 
@@ -383,7 +444,6 @@ module stq_bank_index
   logic                   decide_hit;
   logic [WAY_W-1:0]       decide_hit_way;
   logic                   decide_free;
-  logic [WAY_W-1:0]       decide_free_way;
   logic                   decide_seed;
   logic [WAY_W-1:0]       decide_seed_way;
   logic [3:0]             seed_match;
@@ -400,7 +460,7 @@ module stq_bank_index
     // The way of a retired entry is free. The clear of that entry re-reads the set if a store writes
     // the set's index after the clear's read, so it never removes the new entry.
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (!view_valid[w] || (!pending_valid[w] && retired[view_intv[w]])) begin
+      if (!view_valid[w] || (!follow_valid[w] && !pending_valid[w] && retired[view_intv[w]])) begin
         decide_free = 1'b1;
         decide_free_way = WAY_W'(w);
       end
@@ -427,18 +487,16 @@ module stq_bank_index
   logic [SETS-1:0]   marker_valid;
   logic [INTV_W-1:0] marker_intv [SETS];
   logic              decide_marked;
-  logic              decide_alloc;
-  logic              decide_park;
   logic              mark;
   logic [SET_W-1:0]  mark_set;
   logic [INTV_W-1:0] mark_intv;
 
-  assign decide_marked = marker_valid[probe_set] & ~retired[marker_intv[probe_set]];
+  assign decide_marked = (marker_valid[probe_set] & ~retired[marker_intv[probe_set]]) | (follow_set & follow_park);
   assign decide_alloc = ~decide_hit & decide_free & ~decide_marked;
   assign decide_park = ~decide_hit & ~decide_alloc;
 
   // The park is registered before it sets the marker, to keep the decision off the marker enables. The
-  // next decision comes two cycles later at the earliest, so it still sees the marker.
+  // next decision takes the park from the store ahead, and the one after that sees the marker.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark <= 1'b0;
@@ -589,7 +647,8 @@ module stq_bank_index
   end
 
   // HEAD OF THE TABLE
-  // The index entry is written after the row, so that no load finds a valid way before its data.
+  // The index entry is written with the row or after it, so that no load finds a valid way before its
+  // data.
   logic head_valid;
 
   assign head_valid = entry_valid[head_pointer];
@@ -605,16 +664,27 @@ module stq_bank_index
   assign head_word = entry_word[head_pointer];
   assign head_data = entry_data[head_pointer];
   assign head_strb = entry_strb[head_pointer];
-  assign head_index_write = head_valid & ~entry_line[head_pointer] & entry_index[head_pointer] & index_free & ~walk_claim;
+  assign head_index_write = head_valid & (~entry_line[head_pointer] | line_done) & entry_index[head_pointer]
+                          & index_free & ~walk_claim;
   // A store leaves with its last write, so the next one can start in the following cycle.
   assign pop = head_valid & (~entry_line[head_pointer] | line_done) & (~entry_index[head_pointer] | head_index_write);
+  assign head_leaves = pop;
+
+  // The store after the head, for a read of its older version ahead of time.
+  logic [POINTER_W-1:0] next_pointer;
+
+  assign next_pointer = head_pointer + POINTER_W'(1);
+  assign next_seed = entry_valid[next_pointer] & entry_line[next_pointer] & entry_alloc[next_pointer]
+                   & entry_seed[next_pointer];
+  assign next_seed_row = {entry_set[next_pointer], entry_seed_way[next_pointer]};
+
   assign store_idle = (table_count == '0) & ~probe_read & ~probe_decide;
   assign store_done = pop;
   assign store_done_intv = head_intv;
   assign store_index_write = head_index_write;
   assign store_index_set = head_set;
-  assign probe_busy = probe_read | probe_decide;
-  assign probe_busy_set = probe_set;
+  assign probe_busy = {probe_read, probe_decide};
+  assign probe_busy_set = {read_set, probe_set};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -24,6 +24,9 @@ module stq_bank_line
   input  logic [WORD_W-1:0]   head_word,
   input  logic [31:0]         head_data,
   input  logic [3:0]          head_strb,
+  input  logic                head_leaves,
+  input  logic                next_seed,        // the next pending store is a seeded allocation
+  input  logic [7:0]          next_seed_row,
   output logic                line_done,
 
   // DRAIN
@@ -39,32 +42,47 @@ module stq_bank_line
   localparam logic [1:0] STEP_WRITE = 2'd3;  // row buffer ready
 
   // STORE STEPS
+  // A hit, or an allocation with no older version, is one write. The row of a new line is the store's
+  // bytes over zeros. A seeded allocation writes the merged row in the cycle its older version arrives,
+  // or from the row buffer once a load or drain has left the port.
+  // While the head waits for its older version, the next store's older version is read ahead unless
+  // the head writes that row. It is used only if the head writes and leaves in the next cycle, so that
+  // no other read can replace it in the line data register.
   logic [1:0] step;
   logic       seed_read;
-  logic       hit_write;
+  logic       ahead_read;
+  logic       ahead;
+  logic       direct_write;
   logic       full_write;
   logic       fill;
 
   assign seed_read = (step == STEP_IDLE) & head_line & head_full & head_seed & ~load_read & ~line_claim;
-  assign hit_write = (step == STEP_IDLE) & head_line & ~head_full & ~load_read & ~line_claim;
-  assign full_write = (step == STEP_WRITE) & ~load_read & ~line_claim;
-  assign fill = ((step == STEP_IDLE) & head_line & head_full & ~head_seed) | (step == STEP_FILL);
-  assign line_done = hit_write | full_write;
+  assign direct_write = (step == STEP_IDLE) & head_line & ~(head_full & head_seed) & ~load_read & ~line_claim;
+  assign full_write = ((step == STEP_FILL) | (step == STEP_WRITE)) & ~load_read & ~line_claim;
+  assign ahead_read = (step == STEP_SEED) & next_seed & (next_seed_row != head_row) & ~load_read & ~line_claim;
+  assign fill = step == STEP_FILL;
+  assign line_done = direct_write | full_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= STEP_IDLE;
+      ahead <= 1'b0;
     end else begin
+      ahead <= ahead_read;
       case (step)
         STEP_IDLE: begin
           if (seed_read) begin
             step <= STEP_SEED;
-          end else if (fill) begin
-            step <= STEP_WRITE;
           end
         end
         STEP_SEED: step <= STEP_FILL;
-        STEP_FILL: step <= STEP_WRITE;
+        STEP_FILL: begin
+          if (!full_write) begin
+            step <= STEP_WRITE;
+          end else if (!(ahead && head_leaves)) begin
+            step <= STEP_IDLE;
+          end
+        end
         default: begin
           if (full_write) begin
             step <= STEP_IDLE;
@@ -79,6 +97,7 @@ module stq_bank_line
   logic         line_we;
   logic [7:0]   line_addr;
   logic [143:0] line_wdata;
+  logic [143:0] row_merged;
   logic [143:0] line_wmask;
   logic [143:0] row_buffer;
   logic [15:0]  strobe_mask;
@@ -100,13 +119,16 @@ module stq_bank_line
       line_addr = drain_row;
     end else if (seed_read) begin
       line_addr = head_seed_row;
+    end else if (ahead_read) begin
+      line_addr = next_seed_row;
     end
   end
 
-  assign line_en = (load_read & load_found) | drain_read | seed_read | hit_write | full_write;
-  assign line_we = hit_write | full_write;
+  assign line_en = (load_read & load_found) | drain_read | seed_read | ahead_read | direct_write | full_write;
+  assign line_we = direct_write | full_write;
 
-  assign line_wdata = head_full ? row_buffer : {16'hFFFF, {4{head_data}}};
+  assign line_wdata = (step == STEP_WRITE) ? row_buffer : row_merged;
+
   assign line_wmask = head_full ? '1 : {strobe_mask, strobe_bits};
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
@@ -148,13 +170,13 @@ module stq_bank_line
   end
 
   // ROW BUFFER
-  // A full row write carries the older version, or zeros, with the store merged over it.
+  // A row write carries the older version, or zeros, with the store merged over it. A hit writes the
+  // same row under the strobes alone.
   logic         row_clock;
-  logic [143:0] row_merged;
 
   for (genvar i = 0; i < 16; i++) begin : g_merge
-    assign row_merged[8*i +: 8] = strobe_mask[i] ? head_data[8*(i % 4) +: 8] : (step == STEP_FILL ? line_data[8*i +: 8] : 8'd0);
-    assign row_merged[128 + i] = strobe_mask[i] | ((step == STEP_FILL) & line_data[128 + i]);
+    assign row_merged[8*i +: 8] = strobe_mask[i] ? head_data[8*(i % 4) +: 8] : (fill ? line_data[8*i +: 8] : 8'd0);
+    assign row_merged[128 + i] = strobe_mask[i] | (fill & line_data[128 + i]);
   end
 
   stq_clock_gate u_row_gate (

@@ -20,7 +20,7 @@ package stq_pkg;
   localparam int ENTRIES = INFLIGHT + PARKED;
   localparam int ID_W = 5;
   localparam int CLOSE_RESERVE = 4;     // requests allowed after core_close_req
-  localparam int STORE_PRESSURE = 11;   // live entries from which the banks serve stores first
+  localparam int STORE_PRESSURE = 10;   // live entries from which the banks serve stores first
 
   // CORE PORT
   localparam int LOAD_RUN = 16;         // loads to one bank in a row before ready drops for a cycle

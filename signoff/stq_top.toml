@@ -144,6 +144,20 @@ plusargs = [
   "+test=traces +trace=model_swept_overflow_line.txt",
   # Two banks with full slots want the one free overflow entry.
   "+test=traces +trace=model_overflow_reserve.txt",
+  # STORE SIDE
+  # A store right after the allocation of its line, or beside a new line of its set, merges into one version.
+  "+test=traces +trace=store_side/follow_outcome.txt",
+  # A store whose older version is the row that the store before it is writing reads that row after the write.
+  "+test=traces +trace=store_side/seed_ahead_same_row.txt",
+  # Twenty parked stores of a failed interval give their bypass entries back after the sweep.
+  "+test=traces +trace=store_side/swept_parked_entry.txt",
+  # STORE SIDE MODEL COUNTEREXAMPLES
+  # A store's older version is read ahead from the row that the store before it is about to write.
+  "+test=traces +trace=model_ahead_head_row.txt",
+  # A read ahead is kept while the store before it waits and a drain reads lines.
+  "+test=traces +trace=model_ahead_kept.txt",
+  # A seeded store writes its index entry before its row, and a load reads the empty row.
+  "+test=traces +trace=model_index_before_row.txt",
   # LINE SUPPLY REVIEW CASES
   # Bank 0 owes the report of DRAIN(0) while DRAIN(1) waits behind its last lines.
   "+test=traces +trace=review_faults/c1_owed_report.txt",
@@ -198,6 +212,25 @@ plusargs = [
   "+test=traces +trace=store_mix/mix80_seed1.txt +steady_partners +store_mix=80",
   # With stores alone over all banks, the port is ready in 99.9% of offered cycles and lines drain in 2.0 cycles.
   "+test=traces +trace=store_mix/mix100_seed1.txt +steady_partners +store_mix=100"
+]
+
+# REQUEST RATE
+# A request in every cycle, spread over the banks, on nine seeds a run: each run fails on a seed under
+# 99.9%, over 2.0 cycles a line or at a load latency other than 8.
+[[extra_bench]]
+top = "stq_rate_tb"
+files = ["tests/cases/request_rate/stq_rate_pkg.sv", "tests/cases/request_rate/stq_rate_core.sv",
+         "tests/cases/request_rate/stq_rate_checker.sv", "tests/cases/request_rate/stq_rate_axi_slave.sv",
+         "tests/cases/request_rate/stq_rate_ahb_reader.sv", "tests/cases/request_rate/stq_rate_tb.sv"]
+plusargs = [
+  "+mix=40 +seeds=9",
+  "+mix=60 +seeds=9",
+  "+mix=80 +seeds=9",
+  "+mix=100 +seeds=9",
+  # Every interval rewrites the same lines, so each first store to a line is seeded from the older version.
+  "+mix=100 +seeds=9 +same_lines",
+  # The same with two stores to each line, so a line drains every two requests, as the drain rate allows.
+  "+mix=100 +seeds=9 +per_line=2 +same_lines"
 ]
 
 # BANK PARTITIONS

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. spares clock_join.tcl]
+
 # The spare flip-flops are held again before any repair.
 set ::spare_flops_held 1
 source [file join [file dirname [info script]] .. spares flops.tcl]
