@@ -692,7 +692,10 @@ Sign-off
 The sign-off runs of release 1.5 are those of r27. Both levels give SIGNOFF PASS in
 ``make signoff``. The bank keeps +0.821 ns of setup and +0.093 ns of hold (release 1.4:
 +0.648 and +0.093 ns), and the top +0.498 and +0.135 ns (release 1.4: +0.580 and
-+0.143 ns). No target of the specification is open.
++0.143 ns). No target of the specification is open. ``signoff run --release`` fails
+the mutant bar at both levels, 25 of 30 against 26, because only the locked testbench
+counts there and the store side's new mutants are caught by the extra benches or show at
+no port.
 
 The top's DRC keeps each bank instance as a black box, checked by the bank's
 own passing run, so the top must be signed off after the bank. The kit's extra

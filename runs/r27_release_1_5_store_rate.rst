@@ -226,4 +226,60 @@ from the tracker's sweep mask into the write master's slot data (+0.496 ns).
 Release run
 -----------
 
-To be run on the release commit.
+``make signoff`` from a clean clone of 323277b, with an empty HOME and an empty build
+folder, ran the bank's and the top's flows and sign-off and the own checks in 25.7
+minutes. Both final DEFs equal those of the working build, so every layout figure above
+is the release run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (r26)
+     - Release 1.5
+   * - bank setup, hold (ns)
+     - +0.648, +0.093
+     - +0.821, +0.093
+   * - top setup, hold (ns)
+     - +0.580, +0.143
+     - +0.498, +0.135
+   * - flat func setup, hold (ns)
+     - +0.541, +0.035
+     - +0.496, +0.101
+   * - bank utilization, corner region
+     - 52.8%, 53.0%
+     - 53.9%, 52.7%
+   * - static IR drop, bank and top
+     - 0.27%, 0.40%
+     - 0.25%, 0.43%
+   * - power, bank and top (mW)
+     - 23.40, 125.72
+     - 24.80, 131.34
+   * - synthesized cells, bank and top's own
+     - 13,229, 25,118
+     - 13,482, 25,274
+   * - mutants, bank with its extra bench and top
+     - 28 of 30, 27 of 30
+     - 27 of 30, 26 of 30
+   * - scan chains, top (bank)
+     - 4570 4596 4604 4550 67 (824 830 828 824)
+     - 4650 4659 4697 4642 67 (844 846 852 846)
+
+Verdicts: bank SIGNOFF PASS (30 checks) and top SIGNOFF PASS (31) in ``make signoff``, and
+every own check passing (scan shift, the spare check, the four-state reset, flat timing,
+clocks and utilization, no shape in the notch, no TopMetal2 pair under 5 um, the power-up
+traces and the probe latency). ``make handoff`` wrote its 24 views and the MANIFEST. CI on
+a fresh clone of 323277b: 6 passed, 0 failed in 14.8 minutes, beside the release run.
+
+``signoff run --release`` (each level with its own folder) fails the mutant bar at both
+levels: at a release only the locked testbench counts, and it catches 25 of 30 at each
+(the bar is 26). Every other check passes at the bank, and at the top every other check
+but ``levels``, which reads the bank's failed release run. The bank's release survivors
+are 9 and 16 as in 1.4, 13 and 25, which its extra bench catches, and the new 20, which
+only turns the read ahead off. The top's are 4, 8 and 15 as in 1.4, 2 (a retired way never
+counted free, above) and 5, which ``store_side/swept_parked_entry`` catches; its control
+draw keeps 14 of 20, the bar, with the new 98 and 106 caught only by the store-side
+cases. Release 1.4 passed the same bars with 26 of 30 at each level.
+
+Not run: the outline derivations were run but not met (above); a metal-only change on
+this layout.

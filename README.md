@@ -9,16 +9,16 @@ youngest queued version of its word in 8 cycles. The design is built in IHP SG13
 ![Routed top level of release 1.5 (run r27): the L around the core pair's notch, u_bank0 and u_bank1 on the south arm in R0, u_bank2 and u_bank3 on the east arm in R270, and the corner region](doc/images/stq_top.png)
 ![Routed bank partition of release 1.5 (run r27): the index SRAMs in the north row, the line SRAMs in the south row, the port edge on the east, the far edge on the west, and the feedthrough nets and repeaters highlighted](doc/images/stq_bank.png)
 
-**Release 1.5 is this commit.** It raises a bank's store throughput and lays both levels out anew in release
+**Release 1.5 is commit 323277b.** It raises a bank's store throughput and lays both levels out anew in release
 1.4's outline. With a request offered in every cycle, stores alone spread over the banks were taken at 99.89 to
 99.95% on release 1.4, and at 90% when each interval rewrote the lines of the one before: a bank started a store
 every other cycle and did the line work of one store at a time. A bank now takes a store in every free index cycle,
 writes an allocation's row in one write (a seeded one as its older version arrives, with the older version of the
 next store read meanwhile), writes the index entry with the row, and the bypass asks the banks to let their stores go
 first from ten live entries (plan, Load probe pipeline and Bypass). The request rate is now measured with a request
-in every cycle, by a testbench of its own in the top's extra bench (`tests/cases/request_rate`). In the working
-build `signoff run` gives SIGNOFF PASS at both levels and every own check passes (r27); the release run from a clean
-clone follows.
+in every cycle, by a testbench of its own in the top's extra bench (`tests/cases/request_rate`). The release run,
+`make signoff` from a clean clone, gives SIGNOFF PASS at both levels and passes every own check (r27). `signoff run
+--release` fails the mutant bar at both levels, because only the locked testbench counts there (below).
 
 What changed from 1.4: the bank's store side as above; `STORE_PRESSURE` 10 instead of 11; the request-rate testbench
 (`make -f tools/checks.mk check-rate`); the pipeline model follows the new store side, with a second run; directed
@@ -52,9 +52,10 @@ a929e32, whose `make handoff` writes the top's views from its ECO database; 1.1 
 
 ## Status
 
-The RTL of release 1.5 is that of this commit, and the testbench is the locked one; the request-rate testbench
+The RTL of release 1.5 is that of commit 323277b, and the testbench is the locked one; the request-rate testbench
 and the store-mix, load-stream and store-side cases run in the top's extra bench. The figures above come from the
-working build of this commit (r27).
+release run of that commit (r27), whose final DEFs equal the working build's; later commits change only documents
+and run records.
 `runs/signoff.csv` holds the recorded figures of both levels. `signoff/pending` holds the two outline derivations
 below, which are the project's own checks. The testbench files other
 than the throughput accounting are locked with the limits, and `signoff run --only lock` compares them.
@@ -74,7 +75,7 @@ Closed:
 - Every case that the traces run can replay runs under the sign-off command, as one extra bench of each level with
   a run per case. The bank's extra bench also binds a report-order check and a core-port stall check, and the top's
   a load-stream check and a store-mix check.
-- Both levels: SIGNOFF PASS in `make signoff` from a clean clone and in `signoff run --release` (r27).
+- Both levels: SIGNOFF PASS in `make signoff` from a clean clone (r27).
 - The request rate at every mix of stores with a request offered in every cycle: the request-rate runs of the top's
   extra bench fail a seed under 99.9%, over 2.0 cycles a line, at a latency other than 8 or with a parked store,
   on nine seeds at each mix and on the same-lines cases, and `check-rate` runs them on 16 (r27).
@@ -98,10 +99,14 @@ Closed:
 - CI (`.ci/run`) as described below.
 
 Open:
-- Mutant survivors. The top's draw is 26 of 30 (control 17 of 20): a counter bit that needs 2^25 events and a clear-done term in one bank (arguments), a reset stage's test bypass and a clear that turns urgent late (port cases in `tests/cases/mutant_ports`), a probe flag left unreset (proof), a marker bit of the index (cycles only), and a store that parks where it could take the way of a retired entry whose clear has not reached its set, which no port shows since which stores park is left free by the interface (`tests/cases/store_side`). The bank's draw is 28 of 30 (control 19 of 20) with its extra
-  bench, as in release 1.3: a map's clock gate held on and the drain queue count left unreset stay, settled as in
-  r20, and the index enable held on (proof). Extra benches do not count at a release, where the bank's draw is 26
-  of 30. Mutant 103 of the 1.1 top draw is caught only by an extra bench.
+- `signoff run --release` fails the mutant bar at both levels (r27). At a release only the locked testbench counts,
+  and it catches 25 of 30 at each level against a bar of 26: the new logic adds survivors that only the extra
+  benches catch (the store-side cases) or that no port shows (a retired way never counted free, the read ahead
+  turned off), and the locked testbench takes no new case. Release 1.4 passed with 26 of 30 at each.
+- Mutant survivors. The top's draw is 26 of 30 (control 17 of 20): a counter bit that needs 2^25 events and a clear-done term in one bank (arguments), a reset stage's test bypass and a clear that turns urgent late (port cases in `tests/cases/mutant_ports`), a probe flag left unreset (proof), a marker bit of the index (cycles only), and a store that parks where it could take the way of a retired entry whose clear has not reached its set, which no port shows since which stores park is left free by the interface (`tests/cases/store_side`). The bank's draw is 27 of 30 (control 19 of 20) with its extra
+  bench: a map's clock gate held on and the drain queue count left unreset stay, settled as in r20, the index
+  enable held on (proof), and the read ahead's valid term stuck at 0, which only costs line cycles. Mutant 103 of
+  the 1.1 top draw is caught only by an extra bench.
 - Extra benches judge only the testbench's verdict and the checks bound into them; the review monitor's counts, the
   probe latency table and the mutant port differences still show through their own scripts. Some model traces no
   longer reach their state on the RTL and pass without showing their fault. The stall bounds of the yield cases are
